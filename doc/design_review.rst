@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and
+the plan. They worked concrete cases through it and reported the faults that they could show. A second reading
+of the plan added cases 13 to 16. Each row gives the failing case, its severity, the fix now in the design and
+the test or run that covers it. The runs are those of the top-level testbench (``+test=NAME``) and the flow's
+reports; the README's results table says which of them pass at its commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A radar 10 to 20 ppm fast needs slightly more than one chip a cycle, so every 50,000 to 100,000 cycles
+       two boundaries fall in one cycle. A one-bit select drops a chip, the captured period is one chip short
+       and the check fails; a 24-bit step for two samples cannot express 1.0 chip a cycle.
+     - serious
+     - The step is per sample and each sample's carry marks a boundary; chip decision, correlators and capture
+       take two chips a cycle.
+     - ``+test=fast_chip`` (0.5% fast, a double boundary every 200 cycles, lock held over several periods)
+   * - R2
+     - A frame step that moves a delay by a chip or more needs words that the prefetch buffer does not hold;
+       with three or four targets on one single-port code copy the last target's words arrive 5 to 9 cycles
+       late, so 10 to 18 samples a target are wrong at every step.
+     - serious
+     - After ``seq_fetch`` each target fetches the words for its new delay into a second word pair, which
+       takes over at ``seq_apply``; ``seq_fetch`` leads by at least 64 cycles.
+     - ``+test=delay_steps``, compared sample by sample with the model
+   * - R3
+     - A core reset in mid-packet left ``cfg_tready`` high and replayed old words; a host reset moved a Gray
+       pointer by several bits, so ``sts_tvalid`` offered stale words.
+     - serious
+     - Each FIFO is reset as a unit from either domain's reset, and both handshakes stay low while either side
+       is in reset.
+     - ``+test=reset_core``, ``+test=reset_host``
+   * - R4
+     - The SRAM needs both enables low in the cycle before and after a change of ``A_BIST_EN``; a prefetch read
+       next to the edge, or a stale request just after exit, broke it, and no timing arc shows it.
+     - serious
+     - The BIST controller holds wrappers and arbiters idle one cycle either side of the edge, frame table writes
+       during BIST are refused, and every wrapper asserts the rule.
+     - ``+test=bist`` with targets active, and the wrapper assertions in every run
+   * - R5
+     - Scanned reset synchronizers take shifted data, and a 0 clears every asynchronously reset flop of the domain
+       during shift.
+     - serious
+     - In test mode each domain's reset comes from its port through a mux on ``test_mode``.
+     - scan shift simulation of every chain on the final netlist
+   * - R6
+     - The derotator removes the carrier offset, and echoes built from the code leave without it, so a target at
+       +5.13 kHz with a 77 kHz offset reads about -140 m/s.
+     - serious
+     - The combiner rotates the summed echo by the carrier phase advanced by the pipeline latency.
+     - ``+test=carrier``, compared with the model
+   * - R7
+     - Four identical partitions on one register bus all take every frame table write, so twelve targets
+       collapse to three, and an 8-bit address cannot map a 256 x 48 table as 32-bit words.
+     - serious
+     - The top drives a separate ``reg_wr`` and ``reg_rd`` to each partition; the table is written through an
+       entry address and two data registers, the high word storing the whole entry.
+     - ``+test=workload`` (twelve distinct targets)
+   * - R8
+     - The top grid on TopMetal1 and TopMetal2 does not reach the top SRAMs' upright Metal4 supply pins.
+     - minor
+     - Metal5 straps over the three top SRAMs, joined to TopMetal1.
+     - the grid check at the top, and the unconnected-supply check in CI
+   * - R9
+     - The horizontal channel carries about 150 of its 166 tracks; a register read-back through it overflows.
+     - minor
+     - The read-back returns over the west column on TopMetal2; scan ports come from the strips.
+     - global route of the top without overflow in the channels
+   * - R10
+     - Three gate levels in the partition need 2.1 to 2.3 ns against a 2.2 ns leg.
+     - minor
+     - Top leg 2.0 ns, partition leg 2.6 ns, still 4.6 ns against the 5.1 ns limit.
+     - the flat insertion delay and skew script at every corner
+   * - R11
+     - A loop latency of 4 + 4 + 2 cycles left nothing in reserve against the limit of 10.
+     - minor
+     - 3 + 3 + 2 cycles, 10 allowed.
+     - an assertion on the cycles from dump to NCO update
+   * - R12
+     - The sign-off cell limit is twice the estimate, so it would pass a design of 51,000 or 39,000 cells.
+     - minor
+     - None: the limit is a ceiling for synthesis variation. The project's own cell count holds the design to the
+       estimates, and the outline fixed at RTL freeze catches growth.
+     - the cell counts per level in the README
+   * - 13
+     - A code of 1,025 chips has a last word of one chip, so word 0 is needed one cycle after the position enters
+       word 16, sooner than an SRAM read and arbitration can deliver it, in every echo and in the replica.
+     - serious
+     - Word 0 is kept in a register in each partition and in the replica reader and serves as the next word at
+       the wrap. The shortest code is 256 chips.
+     - ``+test=short_code``, compared with the model
+   * - 14
+     - A host reset in mid-packet left the decoder expecting payload, so the next header was written as data; a
+       core reset with no packet open discarded the next whole packet.
+     - serious
+     - The host domain keeps an open-packet flag. After a core reset the decoder discards to ``cfg_tlast`` only if
+       it is set; after a host reset the decoder takes the next word as a header.
+     - ``+test=reset_core``, ``+test=reset_host``
+   * - 15
+     - With the partitions' clocks stopped in idle, a register write (which has no ready) is lost, and a root gate
+       that closes as lock falls leaves the last echo sum on the outputs.
+     - serious
+     - The partition clock runs around every register access (the decoder waits for it), while BIST runs, and for
+       64 cycles after lock ends, so the mute reaches the outputs.
+     - ``+test=workload`` (the frame table is written while idle), loss of lock in ``+test=workload``
+   * - 16
+     - A core reset while the host reads a status packet truncated it, so the next packet joined the fragment; a
+       host reset left the generator in mid-packet, so its tail read as a header.
+     - serious
+     - After a core reset an abort word with ``sts_tlast`` closes the open packet; after a host reset the
+       generator drops the rest of the packet.
+     - ``+test=reset_core``, ``+test=reset_host``

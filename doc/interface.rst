@@ -1,0 +1,500 @@
+Sefton-ERG interface
+====================
+
+Sefton-ERG regenerates radar target echoes between the simulator's ADC capture block and its DAC drive
+block. This document gives everything that is visible at its ports and registers: the ports of both levels,
+the registers, the packets on the configuration and status streams, what each reset does, and the outcome
+wherever two requests meet on one address or resource. The datapath arithmetic and the timing of the
+tracking loop are given in the specification (Sefton-ERG specification, sections "Datapath" and "Tracking
+and acquisition").
+
+All numbers are two's complement where signed. Bit 0 is the least significant bit.
+
+Top-level ports
+---------------
+
+The top is ``sefton_erg``. Every functional input is registered at the pins with no logic in front of the
+register, and every functional output comes straight from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 115 MHz (8.695 ns)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core domain reset, active low
+   * - ``host_clk``
+     - in
+     - 1
+     -
+     - Host stream clock, 62.5 MHz (16 ns), asynchronous to ``core_clk``
+   * - ``host_rst_n``
+     - in
+     - 1
+     - async
+     - Host domain reset, active low
+   * - ``adc_valid``
+     - in
+     - 1
+     - core_clk
+     - The two samples of this cycle are valid
+   * - ``adc_i0``, ``adc_q0``, ``adc_i1``, ``adc_q1``
+     - in
+     - 12 each
+     - core_clk
+     - Two complex samples a cycle, sample 0 first in time, signed
+   * - ``dac_valid``
+     - out
+     - 1
+     - core_clk
+     - The two samples of this cycle are valid
+   * - ``dac_i0``, ``dac_q0``, ``dac_i1``, ``dac_q1``
+     - out
+     - 14 each
+     - core_clk
+     - Two complex echo samples a cycle, sample 0 first in time, signed
+   * - ``cfg_tvalid``, ``cfg_tready``, ``cfg_tdata[31:0]``, ``cfg_tlast``
+     - in, out, in, in
+     -
+     - host_clk
+     - Configuration stream (AXI4-Stream slave)
+   * - ``sts_tvalid``, ``sts_tready``, ``sts_tdata[31:0]``, ``sts_tlast``
+     - out, in, out, out
+     -
+     - host_clk
+     - Status stream (AXI4-Stream master)
+   * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - in, in, in, out, in
+     -
+     - tck
+     - IEEE 1149.1 test access port, 25 MHz
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Scan test mode: every clock root selects ``tck``, resets come from their ports
+   * - ``scan_en``
+     - in
+     - 1
+     - tck
+     - Scan shift enable
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - in, out
+     - 20
+     - tck
+     - Scan chains: 4 a partition (``[4p+3:4p]`` for partition ``p``) and 4 of the top (``[19:16]``)
+
+``dac_valid`` is ``adc_valid`` delayed by the pipeline latency of 24 cycles, and the DAC samples are zero in
+every cycle with ``dac_valid`` low. The ADC samples of a cycle with ``adc_valid`` low are taken as zero.
+
+Partition ports
+---------------
+
+The partition is ``echo_partition``, parameter ``TARGETS`` (2 to 4, set to 3). Every input is registered at
+the partition boundary and every output comes from a boundary register, and these registers are also the
+wrapper cells of the partition's core test wrapper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - Partition clock from the top's partition clock control, reset synchronous to it
+   * - ``code_valid``, ``code_first``, ``code_data``
+     - in
+     - 1, 1, 16
+     - Code broadcast beat (see "Code broadcast")
+   * - ``trk_valid``, ``trk_locked``
+     - in
+     - 1, 1
+     - The positions of this cycle are valid; tracking is locked
+   * - ``trk_pos0``, ``trk_pos1``
+     - in
+     - 24 each
+     - Chip position of samples 0 and 1, Q15.9, already advanced by the pipeline latency
+   * - ``seq_fetch``, ``seq_apply``, ``seq_step``
+     - in
+     - 1, 1, 6
+     - Frame step control (see "Frame steps")
+   * - ``reg_wr``, ``reg_rd``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 1, 1, 8, 32
+     - Register bus, decoded for each partition at the top
+   * - ``reg_rdata``, ``reg_rvalid``
+     - out
+     - 32, 1
+     - Register read data, valid for one cycle
+   * - ``echo_valid``, ``echo_i0``, ``echo_q0``, ``echo_i1``, ``echo_q1``
+     - out
+     - 1, 16 each
+     - Echo sum of the partition's targets for samples 0 and 1, signed
+   * - ``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, in, in, out
+     -
+     - Scan
+   * - ``wrp_mode[1:0]``
+     - in
+     - 2
+     - Wrapper mode: 0 functional, 1 inward-facing, 2 outward-facing (3 acts as 0)
+   * - ``bist_start``, ``bist_done``, ``bist_fail[1:0]``
+     - in, out, out
+     -
+     - Memory BIST of the code copy (fail bit 0) and the frame table (fail bit 1)
+
+``echo_*`` in cycle ``t + 12`` is computed from the ``trk_*`` and step inputs at the partition pins in
+cycle ``t``. ``echo_valid`` is ``trk_valid`` delayed by the same 12 cycles, and the sums are zero while it
+is low. In the inward-facing mode the input wrapper cells hold their value and the output cells pass the
+core; in the outward-facing mode the output cells hold their value and the input cells capture the pins.
+
+Code broadcast
+~~~~~~~~~~~~~~
+
+A code word holds 64 chips, chip ``64m + j`` in bit ``j`` of word ``m``. A chip bit of 0 stands for +1 and
+a bit of 1 for -1. The top broadcasts word ``m`` as four beats on consecutive cycles with
+``code_valid`` high, beat ``b`` carrying bits ``[16b+15:16b]``. ``code_first`` is high on beat 0 of word 0
+only, and the words follow in order from 0 to ``M - 1`` with ``M = ceil(N / 64)``. Gaps between words are
+allowed. Each partition writes every word to its code copy at address ``m`` and keeps word 0 in a register
+as well. A partition's code is valid from the last beat of word ``M - 1`` until the next ``code_first`` or
+reset.
+
+Frame steps
+~~~~~~~~~~~
+
+The frame table holds 64 steps of four target slots. ``seq_fetch`` with ``seq_step`` names the step that
+will take over at the next ``seq_apply``. On ``seq_fetch`` each partition reads the entries of its slots for
+that step into shadow registers, and each target fetches the code words for its new delay. ``seq_apply``
+comes in the cycle whose ``trk_pos0`` or ``trk_pos1`` holds the first position of a new code period, and
+the shadow parameters take effect from sample 0 of that cycle. ``seq_fetch`` leads ``seq_apply`` by at least
+64 cycles. A target is muted (contributes zero) until the first ``seq_apply`` after which it is enabled,
+tracking is locked and the code is valid. It is muted again from the first cycle with ``trk_locked`` low or
+without valid code. A change of ``TARGET_ENABLE`` takes effect at the next ``seq_apply``.
+
+Configuration stream
+--------------------
+
+The host sends packets on the configuration stream. A packet is a header word followed by its payload, and
+``cfg_tlast`` marks its last word. The header holds an opcode in ``[31:24]`` and an address in ``[15:0]``;
+bits ``[23:16]`` are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Packet
+     - Payload
+     - Action
+   * - ``0x01``
+     - Write
+     - 1 to any number of words
+     - Writes the payload to registers ``addr``, ``addr + 1`` and so on
+   * - ``0x02``
+     - Read
+     - none (``cfg_tlast`` on the header)
+     - Returns a read response on the status stream
+
+A register address below ``0x1000`` is a top register. Address ``0x1000 + 0x100 p + a`` (``p`` 0 to 3,
+``a`` 0 to 255) is register ``a`` of partition ``p``. Other addresses are unmapped.
+
+Errors end the packet's processing: the decoder sends an error packet and discards words up to and
+including the next ``cfg_tlast``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Error
+   * - ``0x01``
+     - Unknown opcode
+   * - ``0x02``
+     - Wrong length: a write with no payload, or a read whose header lacks ``cfg_tlast``
+   * - ``0x03``
+     - Frame table write refused because memory BIST is running
+   * - ``0x04``
+     - Unmapped address (a write stops at the first unmapped word; the words before it are written)
+
+Status stream
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet
+     - Word 0 (header)
+     - Word 1
+   * - Read response
+     - ``0x82``, ``[23:16]`` 0, ``[15:0]`` address
+     - register value
+   * - Error
+     - ``0xE0``, ``[23:16]`` error code, ``[15:0]`` address of the header
+     - the header word that failed
+   * - Lock event
+     - ``0x90``, ``[23:16]`` 0, ``[15:8]`` 0, ``[7:0]`` new state (``STATE[7:0]``)
+     - ``PERIODS`` at the change
+   * - Abort
+     - ``0xEF000000`` alone, with ``sts_tlast``
+     -
+
+Every packet but the abort has two words, with ``sts_tlast`` on word 1. A lock event is sent whenever
+``STATE.locked`` changes. A lock event that finds the status stream busy or full waits, and a newer change
+replaces an event that has not started, so the host always learns the latest state.
+
+Registers
+---------
+
+Top registers
+~~~~~~~~~~~~~
+
+Registers are 32 bits; unused bits read 0 and ignore writes. A write to a read-only register is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``0x00``
+     - ``ID``
+     - RO
+     - ``0x5EF7E001``
+     - Design identifier
+   * - ``0x01``
+     - ``CONTROL``
+     - RW
+     - 0
+     - ``[0]`` run: acquire and track when a signal is present
+   * - ``0x02``
+     - ``CODE_LEN``
+     - RW
+     - 1023
+     - ``[15:0]`` code length ``N`` in chips, 256 to 32,768
+   * - ``0x03``
+     - ``CHIP_STEP``
+     - RW
+     - ``0x800000``
+     - ``[23:0]`` nominal chip NCO step per sample, in 2^-24 chip
+   * - ``0x04``
+     - ``CAR_STEP``
+     - RW
+     - 0
+     - ``[23:0]`` nominal carrier NCO step per sample, in 2^-24 turn, signed
+   * - ``0x05``
+     - ``DET_THRESHOLD``
+     - RW
+     - ``0x040000``
+     - ``[23:0]`` signal detector threshold
+   * - ``0x06``
+     - ``CHECK_THRESHOLD``
+     - RW
+     - 16
+     - ``[15:0]`` most mismatches for a checked period to be accepted
+   * - ``0x07``
+     - ``LOCK_THRESHOLD``
+     - RW
+     - ``0x020000``
+     - ``[23:0]`` prompt magnitude for a dump to count as in lock
+   * - ``0x08``
+     - ``LOOP_GAINS``
+     - RW
+     - ``0x0C07``
+     - ``[3:0]`` chip proportional shift, ``[7:4]`` chip integral shift, ``[11:8]`` carrier proportional
+       shift, ``[15:12]`` carrier integral shift
+   * - ``0x09``
+     - ``PULLIN_DUMPS``
+     - RW
+     - 8
+     - ``[7:0]`` dumps of pull-in before capture
+   * - ``0x0A``
+     - ``LOSS_DUMPS``
+     - RW
+     - 4
+     - ``[7:0]`` consecutive dumps below the lock threshold that end lock
+   * - ``0x0B``
+     - ``FRAME_STEPS``
+     - RW
+     - 1
+     - ``[6:0]`` steps in a frame, 1 to 64
+   * - ``0x0C``
+     - ``STEP_PERIODS``
+     - RW
+     - 1
+     - ``[7:0]`` code periods a step lasts, 1 to 255 (0 acts as 1)
+   * - ``0x10``
+     - ``STATE``
+     - RO
+     -
+     - ``[2:0]`` acquisition state, ``[8]`` locked, ``[9]`` signal present, ``[10]`` BIST running,
+       ``[11]`` last check failed
+   * - ``0x11``
+     - ``PERIODS``
+     - RO
+     - 0
+     - ``[31:0]`` code periods since reset
+   * - ``0x12``
+     - ``DET_LEVEL``
+     - RO
+     - 0
+     - ``[23:0]`` last detector window sum
+   * - ``0x13``
+     - ``PROMPT``
+     - RO
+     - 0
+     - ``[23:0]`` magnitude of the last prompt dump
+   * - ``0x14``
+     - ``MISMATCHES``
+     - RO
+     - 0
+     - ``[15:0]`` mismatches of the last check
+
+The acquisition states are 0 idle, 2 pull-in, 3 capture, 4 check, 5 commit and 6 locked.
+
+Partition registers
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``0x00``
+     - ``PART_ID``
+     - RO
+     - ``0x0000_TT01``
+     - ``[15:8]`` ``TARGETS``, ``[7:0]`` 1
+   * - ``0x01``
+     - ``TARGET_ENABLE``
+     - RW
+     - 0
+     - ``[3:0]`` one bit a target slot; bits of absent slots read 0
+   * - ``0x02``
+     - ``FT_ADDR``
+     - RW
+     - 0
+     - ``[7:0]`` frame table entry: ``[7:2]`` step, ``[1:0]`` slot
+   * - ``0x03``
+     - ``FT_LOW``
+     - RW
+     - 0
+     - ``[31:0]`` entry bits ``[31:0]``
+   * - ``0x04``
+     - ``FT_HIGH``
+     - RW
+     - 0
+     - ``[15:0]`` entry bits ``[47:32]``; a write stores the whole entry at ``FT_ADDR`` and then
+       increments ``FT_ADDR``
+   * - ``0x05``
+     - ``PART_STATUS``
+     - RO
+     -
+     - ``[0]`` code valid, ``[7:4]`` target active, one bit a slot
+
+A frame table entry holds the delay in ``[23:0]`` (Q15.9 chips), the Doppler step in ``[37:24]`` (signed, in
+2^-24 turn per sample) and the gain in ``[47:38]`` (unsigned, 1023 is just below unity). The delay must be
+below ``N`` chips.
+
+The top register bus writes a partition register in one cycle and returns read data on ``reg_rvalid``
+within 4 cycles. The top issues at most one access to a partition every 8 cycles.
+
+Test access port
+~~~~~~~~~~~~~~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Test-Logic-Reset selects IDCODE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+   * - ``0x1``
+     - IDCODE
+     - 32 bits, ``0x05EF7001`` (manufacturer field to be assigned at integration)
+   * - ``0x8``
+     - MBIST_RUN
+     - 1 bit; Update-DR with 1 starts memory BIST of all 11 SRAMs
+   * - ``0x9``
+     - MBIST_STATUS
+     - 12 bits: ``[11]`` done, ``[10:0]`` fail (``[2:0]`` capture A, capture B, master store; ``[2p+4:2p+3]``
+       code copy and frame table of partition ``p``)
+   * - ``0xA``
+     - WRAPPER
+     - 8 bits, ``wrp_mode`` of partition ``p`` in ``[2p+1:2p]``, 0 after reset
+   * - ``0xF``
+     - BYPASS
+     - 1 bit
+
+Any other code selects BYPASS. The IR captures ``0b0001``.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released in its own clock domain after two
+clock edges. In test mode (``test_mode`` high) each domain takes its reset straight from its port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does alone
+   * - ``core_rst_n``
+     - Clears the datapath, registers, tracking, code, partitions and the core side of both stream FIFOs.
+       ``dac_valid`` is low and the DAC samples zero. Both FIFOs are cleared as a unit, ``cfg_tready`` and
+       ``sts_tvalid`` stay low until the reset has been released in both domains. If the host was
+       receiving a status packet, an abort word closes it once the FIFO restarts. If a configuration
+       packet was open on the host side, the decoder discards words up to its ``cfg_tlast``; otherwise the
+       next word is a header.
+   * - ``host_rst_n``
+     - Clears the host side of both FIFOs and, through them, the core side: both FIFOs restart empty,
+       ``cfg_tready`` and ``sts_tvalid`` stay low until the reset has been released in both domains. The
+       decoder abandons a partly received packet and takes the next word as a header. The status
+       generator drops the rest of a packet that it was sending. Registers and tracking are kept.
+   * - ``trst_n``
+     - Resets the TAP to Test-Logic-Reset, the wrapper modes to functional, and stops a running memory
+       BIST.
+
+No port accepts a transfer while the logic behind it is in reset, and a transfer in the first cycle after
+release is taken normally.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Code broadcast write and prefetch read of the code copy in one cycle
+     - The write goes first; the read waits. A target never reads a word that the current broadcast has not
+       yet written, because targets are muted until the broadcast is complete.
+   * - Host frame table write and sequencer read in one cycle
+     - The sequencer reads first and gets the old entry; the write follows in the next free cycle.
+   * - Host frame table write during memory BIST
+     - Refused with error 0x03 by the top; the entry is unchanged.
+   * - Sequencer read or prefetch read during memory BIST
+     - Not possible: BIST ends lock and mutes every target before it starts.
+   * - Register read and write of one register in one cycle
+     - Not possible at a port: the decoder issues one access at a time.
+   * - Capture write and check read of a capture buffer
+     - Not possible: capture and check use different periods.
+   * - Lock event and read response waiting together
+     - The read response is sent first.

@@ -1,0 +1,495 @@
+Sefton-ERG specification
+========================
+
+Sefton-ERG is the echo regenerator of an automotive radar target simulator. It sits between the
+simulator's ADC capture block and its DAC drive block. It recovers the binary phase code of the radar's
+PMCW transmission, tracks its chip timing and carrier offset, and synthesizes up to twelve target echoes
+from the decoded code, each with its own delay, Doppler shift and gain from a frame table that the host
+loads. Because an echo is built from the decoded code and not from stored samples, its delay can reach a
+full code period.
+
+The design is built in IHP SG13G2 with the kit's standard cells and single-port SRAMs, and hardened in two
+levels. The partition ``echo_partition`` regenerates ``TARGETS`` targets (3) and is placed four times. The
+top ``sefton_erg`` holds the front end, the derotator, the chip decision, the tracking loop, the code writer,
+the packet decoder, the combiner, the test logic and the four partition instances ``u_part0`` to
+``u_part3``. Ports, registers and packets are given in the Sefton-ERG interface document.
+
+Rates and sizes
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core clock
+     - 115 MHz, period 8.695 ns
+   * - Samples
+     - two complex samples a cycle each way, 230 MS/s, 12-bit in and 14-bit out
+   * - Chip rate
+     - 57.5 to 116.1 Mchip/s (``CHIP_STEP`` ``0x400000`` to ``0x810000``), so a cycle can hold two chip
+       boundaries
+   * - Code length ``N``
+     - 256 to 32,768 chips
+   * - Chip position
+     - Q15.9, chip index in ``[23:9]`` and fraction in ``[8:0]``
+   * - Pipeline latency
+     - 24 cycles from the ADC pins to the DAC pins
+   * - Targets
+     - 3 a partition, 12 in all
+
+Datapath
+--------
+
+Samples and cycles
+~~~~~~~~~~~~~~~~~~
+
+Cycle ``j`` is the cycle whose closing edge samples the ADC pins, counted from 0 in the first cycle in which
+the core is out of reset. Its two samples have the indices ``n = 2j`` and ``n = 2j + 1``. A sample of a cycle
+with ``adc_valid`` low is zero. Every quantity below is defined for a sample index, and its register timing is
+free inside a unit as long as the latencies stated here hold.
+
+All right shifts ``>>>`` are arithmetic (they round towards minus infinity). ``sat_w(x)`` clamps ``x`` to
+the signed ``w``-bit range.
+
+Sine and cosine table
+~~~~~~~~~~~~~~~~~~~~~
+
+Every rotation uses one table of 1,024 phases. For an address ``a`` (0 to 1,023),
+``C[a] = floor(2047 cos(2 pi a / 1024) + 0.5)`` and ``S[a] = floor(2047 sin(2 pi a / 1024) + 0.5)``. A 24-bit
+phase ``theta`` (2^24 is one turn) addresses the table with ``theta[23:14]``. The table is generated, with the
+RTL ROM and the model's copy made by one generator.
+
+Signal detector
+~~~~~~~~~~~~~~~
+
+The detector sums ``|i| + |q|`` of both samples over windows of 256 cycles. Window ``w`` covers cycles
+``256w`` to ``256w + 255``. At its end ``DET_LEVEL`` takes the sum, and the signal counts as present when the
+sum is at least ``DET_THRESHOLD``.
+
+Carrier derotation
+~~~~~~~~~~~~~~~~~~
+
+The carrier NCO holds a 24-bit phase ``theta``, which advances by the carrier step ``kappa`` once a sample:
+``theta(n + 1) = theta(n) + kappa`` modulo 2^24, where ``kappa`` is constant within a cycle. A phase
+correction adds to the phase of sample 0 of the cycle in which it takes effect. The derotated sample is
+
+.. code-block:: text
+
+   y_i(n) = sat_12((x_i C + x_q S + 1024) >>> 11)
+   y_q(n) = sat_12((x_q C - x_i S + 1024) >>> 11)      with C, S at theta(n)
+
+The NCO is held at zero, with ``kappa = CAR_STEP``, while the acquisition state is idle.
+
+Chip NCO and chip position
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip NCO holds a 24-bit phase ``phi`` (a fraction of a chip) and a chip index ``c`` (0 to ``N - 1``).
+Once a sample it advances by the step ``sigma``, constant within a cycle: ``phi(n + 1) = (phi(n) + sigma) mod
+2^24``, and ``c(n + 1) = (c(n) + 1) mod N`` when that sum carries, else ``c(n)``. Each carry marks a chip
+boundary, so a cycle has zero, one or two. The NCO is held at ``phi = 0``, ``c = 0`` while the acquisition
+state is idle, and starts from there with the first sample of pull-in.
+
+The partitions receive the chip position advanced by the pipeline latency of 48 samples, so that a delay of
+zero gives an echo aligned with the input at the pins:
+
+.. code-block:: text
+
+   A(n)       = (c(n) 2^24 + phi(n) + 48 sigma) mod (N 2^24)
+   trk_pos(n) = floor(A(n) / 2^15)                     # Q15.9
+
+The positions of cycle ``j`` reach the partition pins in cycle ``j + 5``, with ``trk_valid`` high unless the
+state is idle and ``trk_locked`` high when the state is locked.
+
+Chip decision
+~~~~~~~~~~~~~
+
+The samples of one chip are those with the same chip index in an unbroken run. The decision of a chip is 1
+when the sum of their ``y_i`` is negative and 0 otherwise. A chip bit of 0 stands for +1 and a bit of 1 for -1.
+
+Echo synthesis in the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each active target with delay ``d`` (Q15.9), Doppler step ``delta`` (14 bits, signed) and gain ``g``
+(10 bits), and each sample position ``Q = trk_pos``:
+
+.. code-block:: text
+
+   q   = (Q - d) mod (N 2^9);   ci = q >> 9;   f = q & 511
+   v   = (512 - f) r(ci) + f r((ci + 1) mod N)           # r(c) = +1 for bit 0, -1 for bit 1
+   m   = v g;   u = m >>> 5
+   e_i = (u C) >>> 12;   e_q = (u S) >>> 12              # C, S at the Doppler phase psi(n)
+
+The Doppler phase ``psi`` is 24 bits and advances by ``delta`` (sign-extended) once a sample. It is zero for the
+first sample of a target that has just become active, continues across a change of step, and is held at zero
+while the target is muted. A muted target contributes zero. The partition's echo sum is the sum of its
+targets' ``e_i`` and ``e_q`` for each sample (at most 4 times 8,180, so it needs no saturation).
+
+A target's parameters change only at ``seq_apply`` (the Sefton-ERG interface, section "Frame steps"). Every
+chip that a target needs must come from the current code: the prefetch buffer keeps the words that hold
+``ci`` and ``ci + 1`` of both samples, and the word after the last word of the code is word 0, which each
+partition keeps in a register so that a short last word (``N`` not a multiple of 64) does not starve it.
+
+Carrier restore, sum and saturation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The combiner adds the four partitions' echo sums into ``s_i`` and ``s_q`` (18 bits) and rotates them by the
+carrier phase of the input sample that arrives at the pins when the echo leaves,
+``rho(n) = theta(n) + 48 kappa`` modulo 2^24:
+
+.. code-block:: text
+
+   o_i = sat_14((s_i C - s_q S + 1024) >>> 11)
+   o_q = sat_14((s_q C + s_i S + 1024) >>> 11)         # C, S at rho(n)
+
+The samples of cycle ``j`` leave on the DAC pins in cycle ``j + 24``, with ``dac_valid`` equal to the
+``adc_valid`` of cycle ``j``. The carrier phase reaches the combiner along the north strip with the same
+delay as the echo path.
+
+Tracking and acquisition
+------------------------
+
+Correlators and dumps
+~~~~~~~~~~~~~~~~~~~~~
+
+From the first sample of pull-in (cycle ``j0``), the samples of cycles ``j0 + 256k`` to ``j0 + 256k + 255``
+form dump ``k``. For each sample the early, prompt and late replicas are taken half a chip either side:
+
+.. code-block:: text
+
+   early chip = c(n) + 1 if phi(n) >= 2^23, else c(n)
+   late chip  = c(n) - 1 if phi(n) <  2^23, else c(n)
+   E  += y_i r(early);   P_I += y_i r(c(n));   P_Q += y_q r(c(n));   L += y_i r(late)
+
+The replica ``r`` is the chip decision itself before lock (decision-directed: the previous, current and next
+chip of the sample stream) and the master code store once locked. The correlators hold each sample until
+the decision of its next chip is known, which takes 6 cycles at the lowest chip rate.
+
+Loop update
+~~~~~~~~~~~
+
+At the end of dump ``k`` the discriminator and loop filters compute, with the shifts of ``LOOP_GAINS``:
+
+.. code-block:: text
+
+   err   = |E| - |L|
+   freq  = sat_24(freq + (err >>> KI))                 # freq is 0 at the start of pull-in
+   sigma = clamp(CHIP_STEP + freq + (err >>> KP), 2^21, 2^24 - 1)
+   perr  = P_Q if P_I >= 0, else -P_Q
+   cfreq = sat_24(cfreq + (perr >>> CKI))              # cfreq is 0 at the start of pull-in
+   kappa = (CAR_STEP + cfreq) mod 2^24
+   adj   = perr >>> CKP                                # added once to theta
+
+The new ``sigma``, ``kappa`` and ``adj`` take effect from cycle ``j0 + 256(k + 1) + 14``. In hardware terms the
+dump closes 10 cycles after its last sample reaches the NCO stage, and the correction reaches the NCO 8 cycles
+after the dump (discriminator 3, loop filter 3, step update 2), within the stability limit of 10.
+Until the first update, ``sigma = CHIP_STEP`` and ``kappa = CAR_STEP`` as they were at the start of pull-in.
+``PROMPT`` takes ``|P_I|`` of each dump.
+
+Acquisition states
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Leaves when
+     - Next
+   * - Idle (0)
+     - ``CONTROL.run`` is set and a detector window ends with the signal present; pull-in then starts with
+       cycle ``256(w + 1) + 8`` after window ``w``
+     - pull-in
+   * - Pull-in (2)
+     - ``PULLIN_DUMPS`` dumps have ended and the last had ``|P_I| >= LOCK_THRESHOLD``, at the cycle where that
+       dump's correction takes effect (otherwise it counts the dumps again)
+     - capture
+   * - Capture (3)
+     - the next whole code period (chip 0 to ``N - 1``) after entering has been captured
+     - check
+   * - Check (4)
+     - the period after the captured one has been compared: at most ``CHECK_THRESHOLD`` mismatches
+     - commit, else capture of the next period
+   * - Commit (5)
+     - the period after the check, in which the master store is written and the code broadcast
+     - locked, from the first sample of the following period
+   * - Locked (6)
+     - ``LOSS_DUMPS`` consecutive dumps with ``|P_I| < LOCK_THRESHOLD``, at the cycle where the last one's
+       correction would take effect
+     - idle
+
+Clearing ``CONTROL.run`` returns every state to idle at once, and so does the start of memory BIST. Idle
+holds both NCOs at zero, stops the partitions' clocks and mutes every echo.
+
+Capture writes 32 decisions a word, chip ``32w + b`` in bit ``b`` of word ``w``, words 0 to 511 into capture
+buffer A and 512 to 1,023 into B; the last word is padded with zeros. Check reads the same words and counts
+the decisions that differ. Commit writes master word ``m`` as capture words ``2m + 1`` (bits ``[63:32]``) and
+``2m``, and broadcasts it. Once locked, the replica comes from the master store, whose reader keeps word 0 in
+a register for the same reason as the partitions do.
+
+Frame steps
+~~~~~~~~~~~
+
+The top steps the frame table on the advanced position stream that it sends to the partitions. A code
+period starts in the cycle whose ``trk_pos0`` is below the previous cycle's ``trk_pos1``, or whose
+``trk_pos1`` is below its ``trk_pos0``. On entering lock the step is ``FRAME_STEPS - 1`` and the period count
+``STEP_PERIODS - 1``. Each new period while locked increments the period count, and when it reaches
+``STEP_PERIODS`` it restarts at 0 and the step advances to ``(step + 1) mod FRAME_STEPS``, with
+``seq_apply`` in that cycle, provided that a ``seq_fetch`` for this step was sent in the period before;
+otherwise the step waits for the next period. ``seq_fetch`` is sent in the first cycle of a period whose
+``trk_pos1`` chip index reaches ``N - 128``, if the next period start will advance the step. Both carry the
+new step on ``seq_step``.
+If no ``seq_fetch`` was sent in a period, because lock began after its fetch point, the period count stays at
+``STEP_PERIODS - 1`` and the step advances at the end of the next period.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Function
+   * - ``front_end``
+     - top
+     - input registers at the pins, signal detector
+   * - ``derotator``
+     - top
+     - carrier NCO, sine and cosine, rotation of both samples
+   * - ``chip_decision``
+     - top
+     - sums each chip's samples between NCO boundaries, two decisions a cycle
+   * - ``track_loop``
+     - top
+     - chip NCO, early, prompt and late correlators, discriminator, loop filters, carrier phase correction,
+       acquisition states, advanced position, frame steps, master store replica reader
+   * - ``code_writer``
+     - top
+     - capture buffers, check, master store, commit and broadcast
+   * - ``packet_decoder``
+     - top
+     - both stream FIFOs, packet parser, registers, partition register bus, status packets
+   * - ``combiner``
+     - top
+     - sum of the four partitions, carrier restore, rounding and saturation
+   * - ``test_controller``, ``mbist``, ``clock_control``, ``reset_sync``
+     - top
+     - TAP, memory BIST of the top SRAMs, test clock muxes and root gates, reset synchronizers
+   * - ``code_copy``
+     - partition
+     - code copy SRAM, word 0 register, fixed-priority arbiter (broadcast writes, then prefetch reads)
+   * - ``frame_sequencer``
+     - partition
+     - frame table SRAM, host writes, step fetch into shadow registers
+   * - ``echo_target`` (``TARGETS`` copies)
+     - partition
+     - code prefetch with two word pairs, delay interpolator, Doppler NCO, gain rotation
+   * - ``target_sum``
+     - partition
+     - sum of the targets for both samples
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+     - Access
+   * - ``u_capture_a``, ``u_capture_b``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - decisions of one period, words 0 to 511 and 512 to 1,023
+     - one write or read a word (32 chips)
+   * - ``u_master_code``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - the accepted code
+     - one write a word at commit, one replica read every 64 chips
+   * - ``u_code_copy`` (each partition)
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - the broadcast copy of the code
+     - broadcast writes, one read every 64 chips for each target
+   * - ``u_frame_table`` (each partition)
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - per-step delay, Doppler step and gain
+     - host writes, ``TARGETS`` reads a step
+
+Each SRAM sits in a wrapper whose instance carries the name above, with the macro as ``u_macro``. The memory
+enable is asserted only in a cycle with a read or a write, and ``A_DLY`` is tied high. Read data go straight
+into a register, because the macro's clock-to-output at the slow corner is 6.42 to 6.56 ns (its Liberty, at
+the loads seen here). With 5% derate that leaves 8.695 - 0.261 - 6.89 = 1.54 ns for the wire to the register,
+its setup time and clock skew, which is why nothing may stand between the macro and the register.
+
+Memory BIST drives each macro's own BIST port, with ``A_BIST_CLK`` on the macro's clock. The macro needs
+``A_MEN`` and ``A_BIST_MEN`` low in the cycle before and the cycle after any change of ``A_BIST_EN``. The BIST
+controller of a level therefore raises a hold into the wrappers and arbiters, which forces every functional
+enable low, waits one idle cycle, raises ``A_BIST_EN`` and waits one more cycle before the first access. On
+exit the hold stays one cycle past the falling edge. Each wrapper asserts both rules. BIST destroys the memories'
+contents, so starting it ends lock, and acquisition starts again from idle afterwards.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Clocks
+   * - ``core_clk``
+     - ``core_clk``
+     - 8.695 ns
+     - every datapath, SRAM and BIST register
+   * - ``host_clk``
+     - ``host_clk``
+     - 16.0 ns
+     - the host side of the two stream FIFOs
+   * - ``tck``
+     - ``tck``
+     - 40.0 ns
+     - the TAP, and every scan register in shift mode
+   * - ``clk`` (partition)
+     - ``clk``
+     - 8.695 ns, 40.0 ns in shift
+     - the partition, from the top's partition clock control
+
+The three top clocks are asynchronous to each other. Every crossing goes through a two-stage synchronizer or
+through one of the two stream FIFOs, whose Gray-coded pointers are synchronized and whose data are read only
+behind them. Each domain's reset is asserted asynchronously and released by a two-stage synchronizer. In test
+mode each domain's reset comes straight from its port through a mux on ``test_mode``, so that a scanned
+synchronizer never clears the chains.
+
+The sign-off modes are ``func``, ``shift`` and ``bist``. In ``func`` and ``bist`` the test mode is off, and in
+``bist`` the SRAMs' BIST ports are in use. In ``shift`` the test mode is on, every clock root selects ``tck``
+through its clock mux, and ``scan_en`` is left free, so that shift and capture are both timed at 25 MHz.
+
+Partition clock
+~~~~~~~~~~~~~~~
+
+Each partition's clock passes a root gate in the top's clock control, whose enable comes from a register placed
+beside the gate. The gate is open in the commit and locked states, for 64 cycles after leaving them (so that the
+mute reaches the partition's outputs, 12 cycles deep), while memory BIST runs, and around every register access
+to that partition. The packet decoder requests the clock and issues the access only when the enable register
+has been on for two cycles, because ``reg_wr`` has no ready and a write into a stopped partition would be lost.
+Inside the partition the clock passes a root gate, one gate for each target (closed while the target is muted and
+no activation is pending), gates for the code copy and frame table logic, and then the gates that synthesis
+infers.
+
+Floorplan
+---------
+
+The partition outline is derived from its estimated area. About 17,000 cells at an average of 20 um2 take
+340,000 um2, and the two SRAMs take 150,100 um2 (784.48 x 191.34 um) and 70,850 um2 (596.48 x 118.78 um). At 52%
+utilization (standard cells and macros over the core) that needs 1.08 mm2, and a 1.5:1 outline of
+1,320 x 880 um (1.16 mm2) holds it. The outline is fixed at RTL freeze from the placed area.
+
+The top die follows from the partitions: two columns of 1,320 um with a 40 um channel between them, a 200 um west
+strip and an 88 um east strip give 2,968 um, and two rows of 880 um with a 40 um channel, a 260 um south strip
+and a 60 um north strip give 2,120 um, an aspect of 1.40.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Partition
+     - 1,320 x 880 um (1.5:1), routing Metal1 to TopMetal1
+   * - Top die
+     - 2,968 x 2,120 um (1.4:1), routing Metal1 to TopMetal2
+   * - Partition array
+     - two rows of two, both channels 40 um, south row at y = 260, west column at x = 200
+   * - Strips
+     - west 200 um, east 88 um, south 260 um, north 60 um
+
+Data flows from west to east. The west strip holds the ADC pins, the front end, the derotator, the chip
+decision and the tracking loop, with the packet decoder at its north end near the host pins. The south strip
+holds the three top SRAMs along the south edge in orientation MX (pins facing north), capture A and B nearest
+the west strip and the master store east of them (416.64 + 416.64 + 784.48 = 1,618 um of 2,968), with the
+code writer in the 69 um band above them. The test controller and the test port pins are at the east end of the
+south strip. The east strip holds the combiner and the DAC pins, level with the horizontal channel.
+
+The partition's inputs and its clock pin are on its south edge, west of the frame table, and its outputs are on
+its east edge. The north row is placed R0 and the south row MX, so every partition's input edge faces the
+horizontal channel. The broadcast, position, step and register buses (about 150 wires) run once along that
+channel and feed all four partitions. The channel is 40 um wide, which gives 95 horizontal tracks a layer at
+the 0.42 um pitch of Metal3 and Metal5, and about 166 of those 190 remain beside the supply straps, so the
+register read-back returns over the west column on TopMetal2, and the scan ports reach the partitions from the
+west and south strips. The west column's echo sums cross the vertical channel and run over the east column on
+TopMetal2, which the partitions leave free. Inside the partition, the code copy lies against the north edge
+with its pins facing south, the frame table lies in the south-east corner with its pins facing north, and the
+targets lie between them in data-flow order.
+
+Clock tree
+----------
+
+The ``core_clk`` port is on the west edge level with the horizontal channel. The trunk runs along that channel to
+a clock control cell beside each partition's clock pin (the test clock mux, then the partition's root gate) and
+to the top's own root gates. Three gate levels inside the partition need about 2.1 to 2.3 ns, so the partition
+leg gets 2.6 ns and the top leg 2.0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget, slow corner
+     - Value
+   * - Top port to partition clock pin
+     - 2.0 ns at most
+   * - Partition clock pin to any partition sink
+     - 2.6 ns at most
+   * - Port to any flop or SRAM clock pin, flat
+     - 4.6 ns planned, 5.1 ns limit
+   * - Skew over every ``core_clk`` sink, flat, each corner
+     - 0.4 ns planned, 0.7 ns limit
+
+The insertion limit comes from the ADC and DAC blocks, whose trees match this one, so data move
+system-synchronously across the ports.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Run
+     - What is clocked
+     - Limit
+   * - Full load
+     - ``+test=workload``
+     - tracking locked, all twelve targets
+     - reference
+   * - Partial load
+     - ``+test=partial``
+     - tracking locked, one target a partition
+     - 60% of full load, total and standard-cell power
+   * - Idle
+     - ``+test=idle``
+     - input registers, signal detector, packet decoder, FIFOs, TAP
+     - 15% of full load, standard-cell power
+
+Power is measured at the typical corner on the final netlists with extracted parasitics. At least 90% of the
+flops are behind clock gates. The partition grid has Metal5 straps, which also cross the SRAMs' Metal4 supply
+pins, and TopMetal1 straps, which are the partition's supply pins. The top grid adds TopMetal1 straps in the
+strips and channels, TopMetal2 straps across the whole die, and Metal5 straps over the top SRAMs, whose supply
+pins are upright Metal4 stripes that TopMetal1 cannot reach directly. Supply enters at five taps a rail on
+TopMetal2 along the north and south edges: VDD three north and two south, VSS two north and three south.
+
+Static drop is at most 2% a rail at 1.25 times full-load power. Drop is linear in current, so it is judged at
+full-load power against 1.6%, shared as 1.0% at the top and 0.6% inside the partition, since the two add.
+
+Test
+----
+
+The TAP (Sefton-ERG interface, "Test access port") holds IDCODE, BYPASS, the memory BIST control and status
+registers and the wrapper instruction register, whose bits set each partition's ``wrp_mode``. Every flop is a scan
+flop except the TAP and its registers. The top has four chains of its own and passes each partition's four chains
+to the top ports, so there are twenty chains of at most 700 flops. A chain keeps to one clock tree, or has a
+lockup latch where it changes, and never ends on a synchronizer's first stage. Clock gates have a test enable
+(sg13g2_slgcp_1) driven by ``scan_en``, so they are transparent in shift. Memory BIST runs a March C- test of all
+eleven SRAMs at core clock through their BIST ports, started and read through the TAP.
+
+The partition's boundary registers are the cells of its core test wrapper. In the inward-facing mode the input
+cells hold their value so that the core can be tested from the chains, and in the outward-facing mode the output
+cells hold theirs so that the top's logic around the partition can be tested.
