@@ -1,0 +1,15 @@
+# Tool commands
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+THREADS ?= 4
+
+# Synthesize a level: $(call synthesize,TOP,FILELIST,SDC,OUTDIR,RESETS,BLOCK_LIBS)
+synthesize = mkdir -p $4 && THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $1 $2 $3 $4 '$5' $6 > $4/synth.log 2>&1 \
+	|| { tail -30 $4/synth.log; exit 1; }; grep -E '^(cell counts|Warning)' $4/synth.log || true
+
+# Run a layout script: $(call layout,SCRIPT,LOG)
+layout = $(PNR) -exit -no_splash -threads $(THREADS) -log $2 $1 > /dev/null 2>&1 \
+	|| { tail -30 $2; exit 1; }
