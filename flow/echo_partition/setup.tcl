@@ -1,0 +1,35 @@
+# Echo partition settings
+
+set design echo_partition
+set sdc constraints/echo_partition/flow.sdc
+set block_views {}
+set threads 4
+
+# Floorplan
+set die_area {0 0 1320 880}
+set core_area {10.08 11.34 1309.92 868.98}
+set macro_halo 20
+set code_copy_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set frame_table_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set input_edge_um {20 690}
+set pin_layers {Metal3 Metal4}
+
+# Routing
+set signal_layers Metal2-TopMetal1
+set clock_layers Metal3-TopMetal1
+
+# Power grid
+set rail_width 0.44
+set strap_layers {Metal5 TopMetal1}
+set metal5_width 2.0
+set top_width 2.2
+set top_pitch 75.6
+set macro_strap_pitch 20.0
+set sram_grid_halo 5.0
+
+# Placement
+set place_density 0.60
+set place_seed 1
+set scan_chains {
+    port:clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}}
+}

@@ -1,0 +1,96 @@
+# Stage helpers
+
+set pdk_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set results $::env(FLOW_RESULTS)
+
+# Read technology, cells, SRAMs and hardened blocks at the slow corner
+proc read_libraries {} {
+    global pdk_ref block_views
+    read_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+    read_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    foreach lef [glob $pdk_ref/sg13g2_sram/lef/RM_IHPSG13_1P_*_c2_bm_bist.lef] {
+        if {[regexp {512x32|512x64|256x48} $lef]} { read_lef $lef }
+    }
+    read_liberty $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    foreach lib [glob $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_1P_*_c2_bm_bist_slow_1p08V_125C.lib] {
+        if {[regexp {512x32|512x64|256x48} $lib]} { read_liberty $lib }
+    }
+    foreach {lef lib} $block_views {
+        read_lef $lef
+        read_liberty $lib
+    }
+}
+
+# Load wire parasitics and the layout constraints
+proc read_timing {} {
+    global platform sdc
+    source $platform/setRC.tcl
+    read_sdc $sdc
+}
+
+# Open the database of an earlier stage
+proc open_stage {name} {
+    global results
+    read_libraries
+    read_db $results/$name.odb
+    read_timing
+}
+
+# Save the database and its DEF
+proc save_stage {name} {
+    global results
+    write_db $results/$name.odb
+    write_def $results/$name.def
+    puts "saved $results/$name.odb"
+}
+
+# Report setup and hold at the slow corner
+proc report_stage {name} {
+    global results
+    set report $results/$name.timing.rpt
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $report
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    set setup [sta::worst_slack_cmd max]
+    set tns [sta::total_negative_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    set area [rsz::design_area]
+    set line [format "%s setup %.3f tns %.3f hold %.3f area_um2 %.0f" $name [expr {$setup * 1e9}] \
+        [expr {$tns * 1e9}] [expr {$hold * 1e9}] [expr {$area * 1e12}]]
+    puts $line
+    set handle [open $results/$name.summary w]
+    puts $handle $line
+    close $handle
+}
+
+# Core box in microns
+proc core_box {} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set box [$block getCoreArea]
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $units} }
+}
+
+# The one instance of a macro master
+proc find_macro {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { lappend found $inst }
+    }
+    if {[llength $found] != 1} { error "expected one instance of $master, found [llength $found]" }
+    return [lindex $found 0]
+}
+
+# Width and height of an instance's master in microns
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {double([$master getWidth]) / $units}] [expr {double([$master getHeight]) / $units}]
+}
+
+# Round an x coordinate to the site grid of the core
+proc snap_site {x {how round}} {
+    set left [lindex [core_box] 0]
+    expr {$left + 0.48 * [tcl::mathfunc::$how [expr {($x - $left) / 0.48}]]}
+}
