@@ -13,3 +13,6 @@ synthesize = mkdir -p $4 && THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $1 $2 $3
 # Run a layout script: $(call layout,SCRIPT,LOG)
 layout = $(PNR) -exit -no_splash -threads $(THREADS) -log $2 $1 > /dev/null 2>&1 \
 	|| { tail -30 $2; exit 1; }
+
+# Prove a placed netlist equal to the RTL: $(call equivalence,TOP,FILELIST,NETLIST,STAGES,WORKDIR,CLOCKS)
+equivalence = THREADS=$(THREADS) tools/equiv.sh $1 $2 $3 $4 $5 $6
