@@ -16,6 +16,3 @@ set output_budget 6.0
 set test_budget 6.0
 set input_hold 0.1
 source [file join [file dirname [info script]] common.sdc]
-
-# Ignore the scan outputs, which follow functional registers and are read only while shifting
-set_false_path -to [get_ports {scan_out[*]}]

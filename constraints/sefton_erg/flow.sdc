@@ -8,3 +8,8 @@ set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] common.sdc]
 source [file join [file dirname [info script]] functional.sdc]
+
+# Time scan_en, which the layout leaves free. It is a 25 MHz signal that reaches every flop of the top, so it
+# gets most of the core period here to leave room for its buffer tree.
+set_input_delay {*}$core -max 2.0 [get_ports scan_en]
+set_input_delay {*}$core -min 0.0 [get_ports scan_en]

@@ -18,7 +18,10 @@ set stream_outputs [get_ports {cfg_tready sts_tvalid sts_tdata[*] sts_tlast}]
 set_output_delay {*}$host -max 8.0 $stream_outputs
 set_output_delay {*}$host -min 0.0 $stream_outputs
 
-# Ignore the scan inputs, which only the scan flops' shift inputs read
-set_false_path -from [get_ports {scan_in[*]}]
-# Ignore the scan outputs, which follow functional registers and are read only while shifting
-set_false_path -to [get_ports {scan_out[*]}]
+# Time the scan ports on core_clk as well. Outside shift they carry functional register values that nobody
+# reads, and a budget keeps every endpoint constrained without an exception.
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$core -max 4.0 $scan_inputs
+set_input_delay {*}$core -min 0.0 $scan_inputs
+set_output_delay {*}$core -max 4.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]

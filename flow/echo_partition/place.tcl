@@ -19,7 +19,8 @@ save_stage global_place
 check_constraints
 check_macros
 
-# Legalize and time at the slow corner
+# Repair setup on placement wires, then legalize and time at the slow corner
+repair_timing -setup
 detailed_placement
 check_placement
 check_supplies

@@ -30,6 +30,18 @@ set sram_grid_halo 5.0
 # Placement
 set place_density 0.60
 set place_seed 1
-set scan_chains {
-    port:clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}}
+set scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}}
+
+# Floorplan and scan targets
+set utilization_limit 0.60
+set chain_limit 700
+set top_routing_layer TopMetal1
+set macro_rules {
+    RM_IHPSG13_1P_512x64_c2_bm_bist R0 north
+    RM_IHPSG13_1P_256x48_c2_bm_bist MX {south east}
+}
+set keep_outs {RM_* 20}
+set pin_rules {
+    * INPUT south {20 690}
+    * OUTPUT east {0 880}
 }

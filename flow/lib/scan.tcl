@@ -162,9 +162,9 @@ proc serpentine {units band} {
     return [lmap item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] { lindex $item 2 }]
 }
 
-# Stitch the scan flops of each clock root into chains by location. Roots is a list of {root {chain ...}}, each
-# chain a {scan_in scan_out} pair of port names.
-proc scan_stitch {roots {band_um 40}} {
+# Stitch the scan flops into chains by location, each {scan_in scan_out} pair of ports one chain. Every clock
+# root gets chains of its own in proportion to its flops, so that no chain crosses from one clock tree to another.
+proc scan_stitch {chains {band_um 40}} {
     set block [ord::get_db_block]
     set band [expr {int($band_um * [$block getDbUnitsPerMicron])}]
     set domains {}
@@ -172,20 +172,37 @@ proc scan_stitch {roots {band_um 40}} {
         if {[$inst findITerm SCD] eq "NULL"} continue
         dict lappend domains [clock_root [$inst findITerm CLK]] $inst
     }
-    dict for {root flops} $domains {
-        if {![dict exists $roots $root]} { error "scan flops on clock root $root have no chain" }
+    if {[dict size $domains] > [llength $chains]} {
+        error "[dict size $domains] clock roots ([dict keys $domains]) for [llength $chains] chains"
+    }
+
+    # Share the chains out by flop count, at least one for each root
+    set total 0
+    dict for {root flops} $domains { incr total [llength $flops] }
+    set shares {}
+    set left [llength $chains]
+    set roots [lsort -command {apply {{a b} {
+        upvar domains domains
+        expr {[llength [dict get $domains $b]] - [llength [dict get $domains $a]]}
+    }}} [dict keys $domains]]
+    foreach root $roots {
+        set others [expr {[llength $roots] - [llength $shares] / 2 - 1}]
+        set share [expr {max(1, min($left - $others, round([llength $chains] * double([llength [dict get $domains $root]]) / $total)))}]
+        if {$root eq [lindex $roots end]} { set share $left }
+        lappend shares $root $share
+        incr left -$share
     }
 
     set lengths {}
-    dict for {root chains} $roots {
-        if {![dict exists $domains $root]} { error "no scan flop on clock root $root" }
+    foreach {root count} $shares {
         set flops [dict get $domains $root]
         set units [serpentine [scan_units $flops] $band]
-        set count [llength $chains]
+        set mine [lrange $chains 0 [expr {$count - 1}]]
+        set chains [lrange $chains $count end]
         set total [llength $flops]
         set index 0
         set taken 0
-        foreach chain $chains {
+        foreach chain $mine {
             lassign $chain scan_in scan_out
             incr index
             set share [expr {($total * $index + $count - 1) / $count}]
@@ -211,7 +228,7 @@ proc scan_stitch {roots {band_um 40}} {
                 if {![llength [$old getBTerms]] && [llength [$old getITerms]] <= 1} { odb::dbNet_destroy $old }
             }
             $bterm connect $previous
-            lappend lengths "$scan_out:[llength $members]"
+            lappend lengths "$scan_out:[llength $members]:$root"
         }
     }
     remove_idle_ties

@@ -26,7 +26,26 @@ proc read_libraries {} {
 proc read_timing {} {
     global platform sdc
     source $platform/setRC.tcl
-    read_sdc $sdc
+    read_strict_sdc $sdc
+}
+
+# Read an SDC in which every query must find something, so that a constraint naming nothing stops the flow
+proc read_strict_sdc {file} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks}
+    foreach query $queries {
+        rename ::$query ::loose_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::loose_QUERY {*}$args]
+            if {![llength $found] && "-quiet" ni $args} { error "QUERY $args matches nothing" }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc $file} message options]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::loose_$query ::$query
+    }
+    return -options $options $message
 }
 
 # Open the database of an earlier stage

@@ -1,0 +1,73 @@
+# Sefton-ERG top power grid
+
+source flow/lib/stage.tcl
+source flow/sefton_erg/setup.tcl
+set_thread_count $threads
+open_stage floorplan
+
+# Join cell, SRAM and partition supply pins to the rails
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Tie the rails to TopMetal1 straps in the strips and channels, and those to TopMetal2 straps across the die
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -offset 13.6 -spacing 20.0
+add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch -offset 20.0 -spacing 40.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Cross the SRAMs' upright Metal4 supply pins with Metal5 straps
+define_pdn_grid -name sram -macro -cells [list $capture_master $master_code_master] -grid_over_boundary \
+    -halo $sram_grid_halo
+add_pdn_stripe -grid sram -layer Metal5 -width $metal5_width -pitch $macro_strap_pitch -offset 4.0 -spacing 6.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+# Join the partitions' TopMetal1 supply pins from the TopMetal2 straps
+define_pdn_grid -name partition -macro -cells $partition_master -grid_over_boundary
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+
+pdngen
+
+# Feed each rail at five taps on its outermost TopMetal2 straps: VDD three north and two south, VSS two
+# north and three south
+proc add_taps {net edge count} {
+    global tap_size
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set layer [[ord::get_db_tech] findLayer TopMetal2]
+    set straps {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box getTechLayer] ne $layer || [$box isVia]} continue
+            lappend straps [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+        }
+    }
+    set straps [lsort -integer -index 0 $straps]
+    lassign [lindex $straps [expr {$edge eq "north" ? "end" : 0}]] y_min y_max x_min x_max
+    set half [expr {int($tap_size * $units / 2)}]
+    for {set i 1} {$i <= $count} {incr i} {
+        set x [expr {$x_min + ($x_max - $x_min) * $i / ($count + 1)}]
+        set bterm [odb::dbBTerm_create [$block findNet $net] "${net}_${edge}_$i"]
+        $bterm setIoType INOUT
+        $bterm setSigType [[$block findNet $net] getSigType]
+        set pin [odb::dbBPin_create $bterm]
+        $pin setPlacementStatus FIRM
+        odb::dbBox_create $pin $layer [expr {$x - $half}] $y_min [expr {$x + $half}] $y_max
+    }
+}
+add_taps VDD north 3
+add_taps VDD south 2
+add_taps VSS north 2
+add_taps VSS south 3
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage pdn

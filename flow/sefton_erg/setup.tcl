@@ -1,0 +1,71 @@
+# Sefton-ERG top settings
+
+set design sefton_erg
+set sdc constraints/sefton_erg/flow.sdc
+set partition_results build/flow/echo_partition
+set block_views [list $partition_results/echo_partition.lef $partition_results/echo_partition.lib]
+set threads 4
+
+# Floorplan
+set die_area {0 0 2968 2120}
+set core_area {10.08 11.34 2957.92 2108.66}
+set partition_master echo_partition
+set partition_size {1320 880}
+set partition_columns {200 1560}
+set partition_rows {260 1180}
+set partition_halo 4
+set capture_master RM_IHPSG13_1P_512x32_c2_bm_bist
+set master_code_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_start_x 210
+set sram_gap 40
+set macro_halo 20
+set pin_layers {Metal3 Metal4}
+
+# Pin regions by edge, in microns along the edge
+set adc_region {300 1100}
+set dac_region {900 1400}
+set host_region {100 1200}
+set test_region {1950 2900}
+
+# Routing
+set signal_layers Metal2-TopMetal2
+set clock_layers Metal3-TopMetal2
+
+# Power grid
+set rail_width 0.44
+set tm1_width 2.2
+set tm1_pitch 75.6
+set tm2_width 5.0
+set tm2_pitch 100.0
+set metal5_width 2.0
+set macro_strap_pitch 20.0
+set sram_grid_halo 4.0
+set tap_size 10.0
+
+# Placement
+set place_density 0.55
+set place_seed 1
+set scan_chains {{scan_in[16] scan_out[16]} {scan_in[17] scan_out[17]} {scan_in[18] scan_out[18]} {scan_in[19] scan_out[19]}}
+set tap_clock_ports {tck}
+
+# Floorplan and scan targets
+set utilization_limit 0.90
+set chain_limit 700
+set top_routing_layer TopMetal2
+set macro_rules {
+    echo_partition R0 north_half
+    echo_partition MX south_half
+    RM_IHPSG13_1P_512x32_c2_bm_bist MX south
+    RM_IHPSG13_1P_512x64_c2_bm_bist MX south
+}
+set keep_outs {RM_* 20 echo_partition 4}
+set pin_rules {
+    core_clk * west {1100 1200}
+    core_rst_n * west {}
+    adc_* * west {}
+    dac_* * east {}
+    cfg_* * north {}
+    sts_* * north {}
+    host_* * north {}
+    * * south {}
+}

@@ -1,0 +1,255 @@
+# Floorplan and scan check
+#
+# openroad -exit scripts/check_floorplan.tcl, with CHECK_LEVEL (echo_partition or sefton_erg) and CHECK_DEF set.
+# Exits 1 on the first failed rule.
+
+set level $::env(CHECK_LEVEL)
+set def $::env(CHECK_DEF)
+set pdk_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set results [file dirname $def]
+source flow/$level/setup.tcl
+set failures 0
+
+# Match a macro to the rules of its master: an orientation and the core edges or die halves that it lies on
+proc macro_rule {master place} {
+    global macro_rules core_box size
+    set found {}
+    foreach {pattern orientation sides} $macro_rules {
+        if {![string match $pattern $master]} continue
+        set where ""
+        foreach side $sides {
+            lassign $place x0 y0 x1 y1
+            lassign $core_box cx0 cy0 cx1 cy1
+            set ok [switch $side {
+                north { expr {abs($y1 - $cy1) < 1} }
+                south { expr {abs($y0 - $cy0) < 1} }
+                east { expr {abs($x1 - $cx1) < 1} }
+                west { expr {abs($x0 - $cx0) < 1} }
+                north_half { expr {($y0 + $y1) / 2 > [lindex $size 1] / 2} }
+                south_half { expr {($y0 + $y1) / 2 < [lindex $size 1] / 2} }
+            }]
+            if {!$ok} { append where "is not on the $side side " }
+        }
+        if {$where eq ""} { return [list $orientation ""] }
+        lappend found [list $orientation [string trim $where]]
+    }
+    if {![llength $found]} { return [list none "has no rule"] }
+    return [lindex $found 0]
+}
+
+# Keep-out distance of a macro master
+proc keep_out {master} {
+    foreach {pattern distance} $::keep_outs {
+        if {[string match $pattern $master]} { return $distance }
+    }
+    return 0
+}
+
+# Expected edge of a port, whether it lies in its span, and the span
+proc pin_side {name direction x y} {
+    foreach {pattern wanted edge span} $::pin_rules {
+        if {![string match $pattern $name] || ($wanted ne "*" && $wanted ne $direction)} continue
+        set along [expr {$edge in {north south} ? $x : $y}]
+        set inside [expr {![llength $span] || ($along >= [lindex $span 0] && $along <= [lindex $span 1])}]
+        return [list $edge $inside $span]
+    }
+    return [list none 0 {}]
+}
+
+proc fail {text} {
+    global failures
+    incr failures
+    puts "FAIL $text"
+}
+
+proc pass {text} {
+    puts "ok   $text"
+}
+
+# Read the views and the placed design
+read_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach name {512x32 512x64 256x48} {
+    read_lef $pdk_ref/sg13g2_sram/lef/RM_IHPSG13_1P_${name}_c2_bm_bist.lef
+}
+foreach {lef lib} $block_views {
+    read_lef $lef
+}
+read_def $def
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / $::units} }
+
+# Check the die against the settings
+set die [$block getDieArea]
+set size [list [um [$die dx]] [um [$die dy]]]
+if {abs([lindex $size 0] - [lindex $die_area 2]) > 0.01 || abs([lindex $size 1] - [lindex $die_area 3]) > 0.01} {
+    fail "die is $size, settings say [lrange $die_area 2 3]"
+} else {
+    pass "die [lindex $size 0] x [lindex $size 1] um"
+}
+
+# Check utilization: cells and macros over the core
+set core [$block getCoreArea]
+set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set cell_area 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[$master isBlock]} { lappend macros $inst } elseif {![$master isFiller]} { lappend cells $inst }
+    if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+        fail "[$inst getName] is not placed"
+    }
+}
+set utilization [expr {$cell_area / $core_area}]
+if {$utilization > $utilization_limit} {
+    fail [format "utilization %.1f%% over %.1f%%" [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
+} else {
+    pass [format "utilization %.1f%% (limit %.1f%%)" [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
+}
+
+# Check each macro's orientation and place
+foreach inst $macros {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    set place [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    set rule [macro_rule $master $place]
+    lassign $rule orientation where
+    if {[$inst getOrient] ne $orientation} {
+        fail "$name ($master) is [$inst getOrient], not $orientation"
+    } elseif {$where ne ""} {
+        fail "$name ($master) $where"
+    } else {
+        pass "$name ($master) [$inst getOrient] at [lrange $place 0 1]"
+    }
+}
+
+# Check the keep-out halo of every macro
+foreach inst $macros {
+    set halo [expr {int([keep_out [[$inst getMaster] getName]] * $units)}]
+    set box [$inst getBBox]
+    set intruders 0
+    foreach cell $cells {
+        set cell_box [$cell getBBox]
+        if {[$cell_box xMax] > [$box xMin] - $halo && [$cell_box xMin] < [$box xMax] + $halo &&
+            [$cell_box yMax] > [$box yMin] - $halo && [$cell_box yMin] < [$box yMax] + $halo} {
+            incr intruders
+        }
+    }
+    if {$intruders} {
+        fail "$intruders cells inside the keep-out of [$inst getName]"
+    } else {
+        pass "keep-out of [$inst getName] clear"
+    }
+}
+
+# Check the edge of every signal port
+set wrong 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set edge [expr {$x < 1 ? "west" : $x > [lindex $size 0] - 1 ? "east" : $y < 1 ? "south" : $y > [lindex $size 1] - 1 ? "north" : "inside"}]
+    set expected [pin_side $name [$bterm getIoType] $x $y]
+    if {$edge ne [lindex $expected 0] || ![lindex $expected 1]} {
+        incr wrong
+        if {$wrong <= 10} { fail "port $name on the $edge edge at ($x, $y), expected [lindex $expected 0] [lindex $expected 2]" }
+    }
+    set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    if {[lsearch -exact $pin_layers $layer] < 0} {
+        incr wrong
+        fail "port $name on $layer, not on [join $pin_layers { or }]"
+    }
+}
+if {!$wrong} { pass "every port on its edge and layer" }
+
+# Check the routing layers of the settings
+lassign [split $signal_layers -] bottom top
+if {$top ne $top_routing_layer} {
+    fail "signal routing ends at $top, not $top_routing_layer"
+} else {
+    pass "signal routing $signal_layers"
+}
+
+# Find the scan flops that a net reaches through buffers, and every net on the way
+proc flop_after {net} {
+    set found {}
+    set nets [list $net]
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+        foreach iterm [[lindex $nets $i] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD"} {
+                lappend found $inst
+            } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    list $found $nets
+}
+
+# Follow each chain from its scan input to its scan output
+set chained {}
+foreach chain $scan_chains {
+    lassign $chain scan_in scan_out
+    set net [[$block findBTerm $scan_in] getNet]
+    set out_net [[$block findBTerm $scan_out] getNet]
+    set length 0
+    set last ""
+    set broken ""
+    while {1} {
+        if {$net eq "NULL"} { set broken "an open net after $length flops"; break }
+        lassign [flop_after $net] next nets
+        if {[llength $next] > 1} { set broken "a fork after $length flops"; break }
+        if {![llength $next]} break
+        set last [lindex $next 0]
+        if {[dict exists $chained $last]} { set broken "a flop in two chains"; break }
+        dict set chained $last $scan_out
+        incr length
+        set net [[$last findITerm Q] getNet]
+    }
+    if {$broken eq "" && $out_net ni $nets} { set broken "an end that is not $scan_out" }
+
+    # A last flop whose output feeds one flop alone is taken for a synchronizer's first stage
+    if {$broken eq "" && $last ne ""} {
+        set data_loads 0
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            if {[[$iterm getMTerm] getName] eq "D"} { incr data_loads }
+        }
+        if {$data_loads == 1 && $loads == 1} { set broken "an end on a synchronizer's first stage" }
+    }
+    if {$broken ne ""} {
+        fail "chain $scan_in to $scan_out has $broken"
+    } elseif {$length > $chain_limit} {
+        fail "chain $scan_in to $scan_out holds $length flops, over $chain_limit"
+    } else {
+        pass "chain $scan_in to $scan_out, $length flops"
+    }
+}
+
+# Check that every scan flop is on a chain, and that scan_en drives a buffer tree
+set loose 0
+foreach inst $cells {
+    if {[$inst findITerm SCD] ne "NULL" && ![dict exists $chained $inst]} { incr loose }
+}
+if {$loose} { fail "$loose scan flops on no chain" } else { pass "every scan flop on a chain" }
+set enable_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
+if {$enable_loads > 8} { fail "scan_en drives $enable_loads pins unbuffered" } else { pass "scan_en buffered ($enable_loads loads at the port)" }
+
+if {$failures} {
+    puts "check_floorplan: $failures failed"
+    exit 1
+}
+puts "check_floorplan: all passed"
