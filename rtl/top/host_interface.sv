@@ -1,0 +1,126 @@
+// Host side of the configuration and status streams
+
+module host_interface (
+  input  logic        host_clk,
+  input  logic        host_rst_n,
+  input  logic        fifo_rst_n,
+  input  logic        core_reset_n,
+  input  logic        cfg_tvalid,
+  output logic        cfg_tready,
+  input  logic [31:0] cfg_tdata,
+  input  logic        cfg_tlast,
+  output logic        sts_tvalid,
+  input  logic        sts_tready,
+  output logic [31:0] sts_tdata,
+  output logic        sts_tlast,
+  output logic        config_write,
+  output logic [32:0] config_data,
+  input  logic [3:0]  config_used,
+  output logic        status_read,
+  input  logic [32:0] status_data,
+  input  logic        status_empty
+);
+
+  localparam logic [31:0] ABORT_WORD = 32'hEF00_0000;
+
+  logic        in_valid;
+  logic        in_taken;
+  logic [31:0] in_data;
+  logic        in_last;
+  logic        accepted;
+  logic [4:0]  committed;
+  logic        packet_open;
+  logic        discard;
+  logic        load;
+  logic        taken;
+  logic        status_open;
+  logic        abort_pending;
+
+  // Register the configuration pins
+  always_ff @(posedge host_clk or negedge fifo_rst_n) begin
+    if (!fifo_rst_n) begin
+      in_valid <= 1'b0;
+      in_taken <= 1'b0;
+    end else begin
+      in_valid <= cfg_tvalid;
+      in_taken <= cfg_tready;
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    in_data <= cfg_tdata;
+    in_last <= cfg_tlast;
+  end
+
+  assign accepted = in_valid & in_taken;
+  assign config_write = accepted & ~discard;
+  assign config_data = {in_last, in_data};
+
+  // Offer a slot only if the word in flight and the next one both fit, because the pins are registered
+  assign committed = {1'b0, config_used} + {4'd0, config_write} + {4'd0, cfg_tready};
+
+  always_ff @(posedge host_clk or negedge fifo_rst_n) begin
+    if (!fifo_rst_n) begin
+      cfg_tready <= 1'b0;
+    end else begin
+      cfg_tready <= committed <= 5'd7;
+    end
+  end
+
+  // Drop the rest of a packet whose head a core reset cleared
+  always_ff @(posedge host_clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
+      packet_open <= 1'b0;
+      discard <= 1'b0;
+    end else begin
+      if (accepted) begin
+        packet_open <= ~in_last;
+      end
+      if (!core_reset_n && packet_open) begin
+        discard <= 1'b1;
+      end else if (accepted && in_last) begin
+        discard <= 1'b0;
+      end
+    end
+  end
+
+  // Drive the status pins from registers
+  assign load = ~sts_tvalid | sts_tready;
+  assign taken = sts_tvalid & sts_tready;
+  assign status_read = load & ~abort_pending & ~status_empty;
+
+  always_ff @(posedge host_clk or negedge fifo_rst_n) begin
+    if (!fifo_rst_n) begin
+      sts_tvalid <= 1'b0;
+      sts_tdata <= 32'd0;
+      sts_tlast <= 1'b0;
+    end else if (load) begin
+      sts_tvalid <= abort_pending | ~status_empty;
+      if (abort_pending) begin
+        sts_tdata <= ABORT_WORD;
+        sts_tlast <= 1'b1;
+      end else if (!status_empty) begin
+        sts_tdata <= status_data[31:0];
+        sts_tlast <= status_data[32];
+      end
+    end
+  end
+
+  // Close a status packet that a core reset cut with the abort word
+  always_ff @(posedge host_clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
+      status_open <= 1'b0;
+      abort_pending <= 1'b0;
+    end else begin
+      if (taken) begin
+        status_open <= ~sts_tlast;
+      end
+      if (!core_reset_n && status_open) begin
+        abort_pending <= 1'b1;
+      end else if (load && core_reset_n) begin
+        abort_pending <= 1'b0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,235 @@
+// Packet decoder
+
+module packet_decoder (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             host_clk,
+  input  logic             host_rst_n,
+  input  logic             test_mode,
+  input  logic             cfg_tvalid,
+  output logic             cfg_tready,
+  input  logic [31:0]      cfg_tdata,
+  input  logic             cfg_tlast,
+  output logic             sts_tvalid,
+  input  logic             sts_tready,
+  output logic [31:0]      sts_tdata,
+  output logic             sts_tlast,
+  output logic             control_run,
+  output logic [15:0]      code_len,
+  output logic [23:0]      chip_step,
+  output logic [23:0]      car_step,
+  output logic [23:0]      det_threshold,
+  output logic [15:0]      check_threshold,
+  output logic [23:0]      lock_threshold,
+  output logic [15:0]      loop_gains,
+  output logic [7:0]       pullin_dumps,
+  output logic [7:0]       loss_dumps,
+  output logic [6:0]       frame_steps,
+  output logic [7:0]       step_periods,
+  input  logic [2:0]       state,
+  input  logic             det_present,
+  input  logic             check_failed,
+  input  logic             bist_running,
+  input  logic [31:0]      periods,
+  input  logic [23:0]      det_level,
+  input  logic [23:0]      prompt,
+  input  logic [15:0]      mismatches,
+  output logic [3:0]       reg_wr,
+  output logic [3:0]       reg_rd,
+  output logic [7:0]       reg_addr,
+  output logic [31:0]      reg_wdata,
+  input  logic [3:0][31:0] reg_rdata,
+  input  logic [3:0]       reg_rvalid,
+  output logic [3:0]       part_clock_request,
+  input  logic [3:0]       part_clock_ready
+);
+
+  logic        host_reset_core_n;
+  logic        core_reset_host_n;
+  logic        fifo_core_rst_n;
+  logic        fifo_host_rst_n;
+  logic        config_write;
+  logic [32:0] config_write_data;
+  logic [3:0]  config_used;
+  logic        config_read;
+  logic [32:0] config_read_data;
+  logic        config_empty;
+  logic        status_write;
+  logic [32:0] status_write_data;
+  logic [3:0]  status_used;
+  logic        status_read;
+  logic [32:0] status_read_data;
+  logic        status_empty;
+  logic        register_write;
+  logic [4:0]  register_address;
+  logic [31:0] register_data;
+  logic [31:0] register_read_data;
+  logic        bus_request;
+  logic        bus_write;
+  logic [1:0]  bus_partition;
+  logic [7:0]  bus_address;
+  logic [31:0] bus_data;
+  logic        bus_done;
+  logic [31:0] bus_read_data;
+  logic        response;
+  logic [31:0] response_header;
+  logic [31:0] response_data;
+  logic        response_taken;
+
+  // Reset both FIFOs as a unit from either domain
+  reset_sync u_host_reset_sync (
+    .clk(clk),
+    .rst_in_n(host_rst_n),
+    .test_mode(test_mode),
+    .rst_n(host_reset_core_n)
+  );
+
+  reset_sync u_core_reset_sync (
+    .clk(host_clk),
+    .rst_in_n(rst_n),
+    .test_mode(test_mode),
+    .rst_n(core_reset_host_n)
+  );
+
+  assign fifo_core_rst_n = rst_n & host_reset_core_n;
+  assign fifo_host_rst_n = host_rst_n & core_reset_host_n;
+
+  // Host side
+  host_interface u_host_interface (
+    .host_clk(host_clk),
+    .host_rst_n(host_rst_n),
+    .fifo_rst_n(fifo_host_rst_n),
+    .core_reset_n(core_reset_host_n),
+    .cfg_tvalid(cfg_tvalid),
+    .cfg_tready(cfg_tready),
+    .cfg_tdata(cfg_tdata),
+    .cfg_tlast(cfg_tlast),
+    .sts_tvalid(sts_tvalid),
+    .sts_tready(sts_tready),
+    .sts_tdata(sts_tdata),
+    .sts_tlast(sts_tlast),
+    .config_write(config_write),
+    .config_data(config_write_data),
+    .config_used(config_used),
+    .status_read(status_read),
+    .status_data(status_read_data),
+    .status_empty(status_empty)
+  );
+
+  stream_fifo #(.WIDTH(33)) u_config_fifo (
+    .write_clk(host_clk),
+    .write_rst_n(fifo_host_rst_n),
+    .write(config_write),
+    .write_data(config_write_data),
+    .write_used(config_used),
+    .read_clk(clk),
+    .read_rst_n(fifo_core_rst_n),
+    .read(config_read),
+    .read_data(config_read_data),
+    .empty(config_empty)
+  );
+
+  stream_fifo #(.WIDTH(33)) u_status_fifo (
+    .write_clk(clk),
+    .write_rst_n(fifo_core_rst_n),
+    .write(status_write),
+    .write_data(status_write_data),
+    .write_used(status_used),
+    .read_clk(host_clk),
+    .read_rst_n(fifo_host_rst_n),
+    .read(status_read),
+    .read_data(status_read_data),
+    .empty(status_empty)
+  );
+
+  // Core side
+  packet_parser u_parser (
+    .clk(clk),
+    .rst_n(fifo_core_rst_n),
+    .fifo_empty(config_empty),
+    .fifo_data(config_read_data),
+    .fifo_read(config_read),
+    .bist_running(bist_running),
+    .register_write(register_write),
+    .register_address(register_address),
+    .register_data(register_data),
+    .register_read_data(register_read_data),
+    .bus_request(bus_request),
+    .bus_write(bus_write),
+    .bus_partition(bus_partition),
+    .bus_address(bus_address),
+    .bus_data(bus_data),
+    .bus_done(bus_done),
+    .bus_read_data(bus_read_data),
+    .response(response),
+    .response_header(response_header),
+    .response_data(response_data),
+    .response_taken(response_taken)
+  );
+
+  top_registers u_registers (
+    .clk(clk),
+    .rst_n(rst_n),
+    .write(register_write),
+    .write_address(register_address),
+    .write_data(register_data),
+    .read_address(register_address),
+    .read_data(register_read_data),
+    .control_run(control_run),
+    .code_len(code_len),
+    .chip_step(chip_step),
+    .car_step(car_step),
+    .det_threshold(det_threshold),
+    .check_threshold(check_threshold),
+    .lock_threshold(lock_threshold),
+    .loop_gains(loop_gains),
+    .pullin_dumps(pullin_dumps),
+    .loss_dumps(loss_dumps),
+    .frame_steps(frame_steps),
+    .step_periods(step_periods),
+    .state(state),
+    .det_present(det_present),
+    .bist_running(bist_running),
+    .check_failed(check_failed),
+    .periods(periods),
+    .det_level(det_level),
+    .prompt(prompt),
+    .mismatches(mismatches)
+  );
+
+  partition_bus u_partition_bus (
+    .clk(clk),
+    .rst_n(fifo_core_rst_n),
+    .request(bus_request),
+    .request_write(bus_write),
+    .request_partition(bus_partition),
+    .request_address(bus_address),
+    .request_data(bus_data),
+    .request_done(bus_done),
+    .read_data(bus_read_data),
+    .reg_wr(reg_wr),
+    .reg_rd(reg_rd),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata),
+    .reg_rvalid(reg_rvalid),
+    .part_clock_request(part_clock_request),
+    .part_clock_ready(part_clock_ready)
+  );
+
+  status_generator u_status_generator (
+    .clk(clk),
+    .rst_n(rst_n),
+    .fifo_rst_n(fifo_core_rst_n),
+    .response(response),
+    .response_header(response_header),
+    .response_data(response_data),
+    .response_taken(response_taken),
+    .state(state),
+    .periods(periods),
+    .fifo_write(status_write),
+    .fifo_data(status_write_data),
+    .fifo_used(status_used)
+  );
+
+endmodule

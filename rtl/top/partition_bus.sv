@@ -1,0 +1,87 @@
+// Partition register bus
+
+module partition_bus (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             request,
+  input  logic             request_write,
+  input  logic [1:0]       request_partition,
+  input  logic [7:0]       request_address,
+  input  logic [31:0]      request_data,
+  output logic             request_done,
+  output logic [31:0]      read_data,
+  output logic [3:0]       reg_wr,
+  output logic [3:0]       reg_rd,
+  output logic [7:0]       reg_addr,
+  output logic [31:0]      reg_wdata,
+  input  logic [3:0][31:0] reg_rdata,
+  input  logic [3:0]       reg_rvalid,
+  output logic [3:0]       part_clock_request,
+  input  logic [3:0]       part_clock_ready
+);
+
+  logic [3:0] selected;
+  logic [3:0] gap;
+  logic [1:0] last_partition;
+  logic       reading;
+  logic       issue;
+  logic       read_return;
+
+  assign selected = 4'b0001 << request_partition;
+
+  // Issue one access at a time, at least 8 cycles apart, once the partition clock runs
+  assign issue = request && !reading && !request_done && (gap >= 4'd7) && part_clock_ready[request_partition];
+  assign read_return = reading && reg_rvalid[last_partition];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_wr <= 4'd0;
+      reg_rd <= 4'd0;
+      gap <= 4'd15;
+      last_partition <= 2'd0;
+      reading <= 1'b0;
+      request_done <= 1'b0;
+    end else begin
+      reg_wr <= issue && request_write ? selected : 4'd0;
+      reg_rd <= issue && !request_write ? selected : 4'd0;
+      request_done <= (issue && request_write) || read_return;
+      if (issue) begin
+        gap <= 4'd0;
+        last_partition <= request_partition;
+      end else if (gap != 4'd15) begin
+        gap <= gap + 4'd1;
+      end
+      if (issue && !request_write) begin
+        reading <= 1'b1;
+      end else if (read_return) begin
+        reading <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      reg_addr <= request_address;
+      reg_wdata <= request_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_return) begin
+      read_data <= reg_rdata[last_partition];
+    end
+  end
+
+  // Keep the partition clock requested from the request until 15 cycles after the access
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      part_clock_request <= 4'd0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        part_clock_request[p] <= (request && (request_partition == 2'(p)))
+                                 || ((last_partition == 2'(p)) && (reading || (gap < 4'd14)));
+      end
+    end
+  end
+
+endmodule
