@@ -1,0 +1,134 @@
+// Clock roots, root gates and domain resets
+
+module clock_control (
+  input  logic       core_clk,
+  input  logic       host_clk,
+  input  logic       tck,
+  input  logic       core_rst_n,
+  input  logic       host_rst_n,
+  input  logic       trst_n,
+  input  logic       test_mode,
+  input  logic       scan_en,
+  input  logic [2:0] state,
+  input  logic       bist_running,
+  input  logic       bist_clock_enable,
+  input  logic [3:0] part_clock_request,
+  output logic [3:0] part_clock_ready,
+  output logic       core_root_clk,
+  output logic       host_root_clk,
+  output logic [3:0] part_clk,
+  output logic       bist_clk,
+  output logic       core_reset_n,
+  output logic       host_reset_n,
+  output logic       tck_reset_n
+);
+
+  localparam logic [2:0] COMMIT = 3'd5;
+  localparam logic [2:0] LOCKED = 3'd6;
+
+  logic       tracking;
+  logic [6:0] linger;
+  logic       partitions_on;
+  logic [3:0] part_root_clk;
+  logic [3:0] part_enable;
+  logic [3:0] part_enabled_before;
+  logic       bist_enable;
+
+  // Select tck for every root in test mode
+  clock_mux u_core_mux (
+    .clk0(core_clk),
+    .clk1(tck),
+    .select(test_mode),
+    .clk(core_root_clk)
+  );
+
+  clock_mux u_host_mux (
+    .clk0(host_clk),
+    .clk1(tck),
+    .select(test_mode),
+    .clk(host_root_clk)
+  );
+
+  // Synchronize each domain reset
+  reset_sync u_core_reset (
+    .clk(core_root_clk),
+    .rst_in_n(core_rst_n),
+    .test_mode(test_mode),
+    .rst_n(core_reset_n)
+  );
+
+  reset_sync u_host_reset (
+    .clk(host_root_clk),
+    .rst_in_n(host_rst_n),
+    .test_mode(test_mode),
+    .rst_n(host_reset_n)
+  );
+
+  reset_sync u_tck_reset (
+    .clk(tck),
+    .rst_in_n(trst_n),
+    .test_mode(test_mode),
+    .rst_n(tck_reset_n)
+  );
+
+  // Keep the partitions clocked 64 cycles past commit and lock, so that the mute reaches their outputs
+  assign tracking = (state == COMMIT) || (state == LOCKED);
+
+  always_ff @(posedge core_root_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      linger <= 7'd0;
+    end else if (tracking) begin
+      linger <= 7'd64;
+    end else if (linger != 7'd0) begin
+      linger <= linger - 7'd1;
+    end
+  end
+
+  assign partitions_on = tracking || (linger != 7'd0) || bist_running;
+
+  // Gate each partition root, with its enable register beside the gate because the gate is clocked early
+  for (genvar p = 0; p < 4; p++) begin : g_partition
+    clock_mux u_mux (
+      .clk0(core_clk),
+      .clk1(tck),
+      .select(test_mode),
+      .clk(part_root_clk[p])
+    );
+
+    always_ff @(posedge part_root_clk[p] or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        part_enable[p] <= 1'b0;
+        part_enabled_before[p] <= 1'b0;
+        part_clock_ready[p] <= 1'b0;
+      end else begin
+        part_enable[p] <= partitions_on || part_clock_request[p];
+        part_enabled_before[p] <= part_enable[p];
+        part_clock_ready[p] <= part_enable[p] && part_enabled_before[p] && part_clock_request[p];
+      end
+    end
+
+    clock_gate u_gate (
+      .clk(part_root_clk[p]),
+      .enable(part_enable[p]),
+      .test_enable(scan_en),
+      .gated_clk(part_clk[p])
+    );
+  end
+
+  // Gate the root of the top BIST logic
+  always_ff @(posedge core_root_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      bist_enable <= 1'b0;
+    end else begin
+      bist_enable <= bist_clock_enable;
+    end
+  end
+
+  clock_gate u_bist_gate (
+    .clk(core_root_clk),
+    .enable(bist_enable),
+    .test_enable(scan_en),
+    .gated_clk(bist_clk)
+  );
+
+endmodule
