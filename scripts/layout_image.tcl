@@ -7,10 +7,13 @@ set pdk_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 source flow/$level/setup.tcl
 
 # Read the views and the placed design
-read_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 foreach name {512x32 512x64 256x48} {
-    read_lef $pdk_ref/sg13g2_sram/lef/RM_IHPSG13_1P_${name}_c2_bm_bist.lef
+    set lef $platform/lef/RM_IHPSG13_1P_${name}_c2_bm_bist.lef
+    if {![file exists $lef]} { set lef $pdk_ref/sg13g2_sram/lef/RM_IHPSG13_1P_${name}_c2_bm_bist.lef }
+    read_lef $lef
 }
 foreach {lef lib} $block_views {
     read_lef $lef

@@ -18,8 +18,8 @@ set stream_outputs [get_ports {cfg_tready sts_tvalid sts_tdata[*] sts_tlast}]
 set_output_delay {*}$host -max 8.0 $stream_outputs
 set_output_delay {*}$host -min 0.0 $stream_outputs
 
-# Time the scan ports on core_clk as well. Outside shift they carry functional register values that nobody
-# reads, and a budget keeps every endpoint constrained without an exception.
+# Time the scan ports on core_clk as well. Outside shift they carry register values that nobody reads, and a
+# budget keeps every port constrained without an exception.
 set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay {*}$core -max 4.0 $scan_inputs
 set_input_delay {*}$core -min 0.0 $scan_inputs

@@ -4,13 +4,27 @@ set pdk_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set results $::env(FLOW_RESULTS)
 
-# Read technology, cells, SRAMs and hardened blocks at the slow corner
+# LEFs of the technology, cells and SRAMs, from the platform where it has them
+proc layout_lefs {} {
+    global pdk_ref platform
+    set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
+    foreach size {512x32 512x64 256x48} {
+        set name RM_IHPSG13_1P_${size}_c2_bm_bist.lef
+        if {[file exists $platform/lef/$name]} {
+            lappend lefs $platform/lef/$name
+        } else {
+            lappend lefs $pdk_ref/sg13g2_sram/lef/$name
+        }
+    }
+    return $lefs
+}
+
+# Read technology, cells, SRAMs and hardened blocks at the slow corner. The technology and cell LEFs are the
+# platform's, because the sign-off reads the layout with them and the kit's names other via rules.
 proc read_libraries {} {
     global pdk_ref block_views
-    read_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-    read_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-    foreach lef [glob $pdk_ref/sg13g2_sram/lef/RM_IHPSG13_1P_*_c2_bm_bist.lef] {
-        if {[regexp {512x32|512x64|256x48} $lef]} { read_lef $lef }
+    foreach lef [layout_lefs] {
+        read_lef $lef
     }
     read_liberty $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
     foreach lib [glob $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_1P_*_c2_bm_bist_slow_1p08V_125C.lib] {
