@@ -21,7 +21,7 @@ foreach lib $block_libs {
 }
 
 # Estimate wires from the technology, not from a wire load model
-read_lef -tech $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef -tech $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 # Keep cells that the flow must not use or that need a hand-made context
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn*
