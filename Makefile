@@ -102,7 +102,7 @@ check-floorplan: $(P)/place.odb
 		if [ -f $(BUILD)/$$level/place.def ]; then \
 			echo "check_floorplan: $$level"; \
 			CHECK_LEVEL=$$level CHECK_DEF=$(BUILD)/$$level/place.def \
-				openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | grep -E '^(ok|FAIL|check_floorplan|Error)'; \
+				openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | grep -E '^(ok|FAIL|info|check_floorplan|Error)'; \
 			test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 		fi; \
 	done

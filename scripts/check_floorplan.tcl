@@ -251,6 +251,28 @@ if {$loose} { fail "$loose scan flops on no chain" } else { pass "every scan flo
 set enable_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
 if {$enable_loads > 8} { fail "scan_en drives $enable_loads pins unbuffered" } else { pass "scan_en buffered ($enable_loads loads at the port)" }
 
+# Report the share of flops behind a clock gate, through buffers on the way
+set gated 0
+set flops 0
+foreach inst $cells {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || ![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+    incr flops
+    set net [$clock getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_*lgcp* $master]} { incr gated; break }
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} break
+        set net [[$driver findITerm A] getNet]
+    }
+}
+if {$flops} { puts [format "info %d of %d flops (%.1f%%) behind clock gates" $gated $flops [expr {100.0 * $gated / $flops}]] }
+
 if {$failures} {
     puts "check_floorplan: $failures failed"
     exit 1
