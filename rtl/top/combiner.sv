@@ -1,0 +1,206 @@
+// Echo combiner
+
+module combiner (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [3:0]       echo_valid,
+  input  logic [3:0][15:0] echo_i0,
+  input  logic [3:0][15:0] echo_q0,
+  input  logic [3:0][15:0] echo_i1,
+  input  logic [3:0][15:0] echo_q1,
+  input  logic [23:0]      theta0,
+  input  logic [23:0]      theta1,
+  input  logic [23:0]      kappa,
+  input  logic             x_valid,
+  output logic             dac_valid,
+  output logic [13:0]      dac_i0,
+  output logic [13:0]      dac_q0,
+  output logic [13:0]      dac_i1,
+  output logic [13:0]      dac_q1
+);
+
+  // Cycle of each register for the ADC pin cycle j:
+  //   echo in j+18, sum and sine table j+19, products j+20, rotated and saturated j+21,
+  //   output delay j+22 and j+23, DAC pins j+24.
+  // The echo sums are zero whenever echo_valid is low, so live[] only gates clocks and blanks
+  // stale data. The carrier phase line shifts only while echoes are live. Its contents are stale
+  // for the first 14 cycles after echo_valid rises, but every target is muted until lock, many
+  // dumps later, so a stale phase only ever meets a zero sum.
+  localparam int LIVE_STAGES = 6;
+
+  logic [LIVE_STAGES-1:0] live;
+  logic                   live_busy;
+
+  assign live_busy = (|echo_valid) | (|live);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live <= '0;
+    end else if (live_busy) begin
+      live <= {live[LIVE_STAGES-2:0], |echo_valid};
+    end
+  end
+
+  // Partition outputs
+  logic [3:0][15:0] in_i0;
+  logic [3:0][15:0] in_q0;
+  logic [3:0][15:0] in_i1;
+  logic [3:0][15:0] in_q1;
+
+  always_ff @(posedge clk) begin
+    if (|echo_valid) begin
+      in_i0 <= echo_i0;
+      in_q0 <= echo_q0;
+      in_i1 <= echo_i1;
+      in_q1 <= echo_q1;
+    end
+  end
+
+  // Sum the partitions
+  logic signed [17:0] sum_i [2];
+  logic signed [17:0] sum_q [2];
+
+  function automatic logic signed [17:0] add4(input logic [3:0][15:0] value);
+    return 18'(signed'(value[0])) + 18'(signed'(value[1])) + 18'(signed'(value[2])) +
+           18'(signed'(value[3]));
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (live[0]) begin
+      sum_i[0] <= add4(in_i0);
+      sum_q[0] <= add4(in_q0);
+      sum_i[1] <= add4(in_i1);
+      sum_q[1] <= add4(in_q1);
+    end
+  end
+
+  // Carrier phase
+  logic [9:0]         phase [2];
+  logic signed [11:0] cosine [2];
+  logic signed [11:0] sine [2];
+
+  phase_delay #(.DEPTH(14)) u_phase_delay (
+    .clk    (clk),
+    .enable (live_busy),
+    .theta0 (theta0),
+    .theta1 (theta1),
+    .kappa  (kappa),
+    .phase0 (phase[0]),
+    .phase1 (phase[1])
+  );
+
+  sincos_rom u_sincos0 (
+    .clk    (clk),
+    .phase  (phase[0]),
+    .cosine (cosine[0]),
+    .sine   (sine[0])
+  );
+
+  sincos_rom u_sincos1 (
+    .clk    (clk),
+    .phase  (phase[1]),
+    .cosine (cosine[1]),
+    .sine   (sine[1])
+  );
+
+  // Rotate by rho
+  logic signed [29:0] product_ic [2];
+  logic signed [29:0] product_qs [2];
+  logic signed [29:0] product_qc [2];
+  logic signed [29:0] product_is [2];
+
+  always_ff @(posedge clk) begin
+    if (live[1]) begin
+      for (int k = 0; k < 2; k++) begin
+        product_ic[k] <= sum_i[k] * cosine[k];
+        product_qs[k] <= sum_q[k] * sine[k];
+        product_qc[k] <= sum_q[k] * cosine[k];
+        product_is[k] <= sum_i[k] * sine[k];
+      end
+    end
+  end
+
+  // Round and saturate
+  function automatic logic [13:0] round_saturate(input logic signed [30:0] value);
+    logic signed [30:0] rounded;
+    logic signed [19:0] shifted;
+    rounded = value + 31'sd1024;
+    shifted = 20'(rounded >>> 11);
+    if (shifted > 20'sd8191) begin
+      return 14'h1fff;
+    end else if (shifted < -20'sd8192) begin
+      return 14'h2000;
+    end else begin
+      return shifted[13:0];
+    end
+  endfunction
+
+  logic [13:0] out_i [3][2];
+  logic [13:0] out_q [3][2];
+
+  always_ff @(posedge clk) begin
+    if (live[2]) begin
+      for (int k = 0; k < 2; k++) begin
+        out_i[0][k] <= round_saturate(31'(product_ic[k]) - 31'(product_qs[k]));
+        out_q[0][k] <= round_saturate(31'(product_qc[k]) + 31'(product_is[k]));
+      end
+    end
+  end
+
+  // Delay to the pin cycle
+  for (genvar d = 1; d < 3; d++) begin : g_delay
+    always_ff @(posedge clk) begin
+      if (live[d + 2]) begin
+        out_i[d] <= out_i[d - 1];
+        out_q[d] <= out_q[d - 1];
+      end
+    end
+  end
+
+  // Valid delay
+  localparam int VALID_STAGES = 22;
+
+  logic [VALID_STAGES-1:0] valid_line;
+  logic                    valid_busy;
+
+  assign valid_busy = x_valid | (|valid_line);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_line <= '0;
+    end else if (valid_busy) begin
+      valid_line <= {valid_line[VALID_STAGES-2:0], x_valid};
+    end
+  end
+
+  // DAC registers
+  logic show;
+  logic showing;
+
+  assign show = valid_line[VALID_STAGES-1] & live[LIVE_STAGES-1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dac_valid <= 1'b0;
+    end else begin
+      dac_valid <= valid_line[VALID_STAGES-1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      showing <= 1'b0;
+      dac_i0 <= 14'd0;
+      dac_q0 <= 14'd0;
+      dac_i1 <= 14'd0;
+      dac_q1 <= 14'd0;
+    end else if (show || showing) begin
+      showing <= show;
+      dac_i0 <= show ? out_i[2][0] : 14'd0;
+      dac_q0 <= show ? out_q[2][0] : 14'd0;
+      dac_i1 <= show ? out_i[2][1] : 14'd0;
+      dac_q1 <= show ? out_q[2][1] : 14'd0;
+    end
+  end
+
+endmodule
