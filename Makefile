@@ -20,7 +20,7 @@ define stamp
 endef
 
 rtl_files = $1 $(shell cat $1 2>/dev/null)
-sdc_files = $(wildcard constraints/$1/*.sdc) /opt/signoff/sdc.tcl
+sdc_files = $(filter-out %/func.sdc %/shift.sdc %/bist.sdc,$(wildcard constraints/$1/*.sdc)) /opt/signoff/sdc.tcl
 flow_files = flow/lib/stage.tcl flow/lib/scan.tcl flow/$1/setup.tcl
 
 # Partition
