@@ -9,7 +9,7 @@ BUILD := build/flow
 PARTITION_LIST ?= rtl/echo_partition.f
 TOP_LIST ?= rtl/sefton_erg.f
 
-.PHONY: all synth floorplan pdn place abstract top-synth top-floorplan top-pdn top-place FORCE
+.PHONY: all synth floorplan pdn place clock abstract top-synth top-floorplan top-pdn top-place FORCE
 all: place
 
 # Rewrite a stamp only when the content of its inputs changes, so that dates alone never rerun a stage
@@ -116,3 +116,11 @@ images: $(P)/place.odb $(T)/place.odb
 		IMAGE_LEVEL=$$level IMAGE_DEF=$(BUILD)/$$level/place.def IMAGE_PNG=doc/images/$$level.png QT_QPA_PLATFORM=offscreen \
 			openroad -exit -no_splash scripts/layout_image.tcl > $(BUILD)/$$level/image.log 2>&1 || exit 1; \
 	done
+
+$(P)/clock.inputs: $(P)/place.odb FORCE
+	$(call stamp,$< $(call flow_files,echo_partition) flow/echo_partition/clock.tcl $(call sdc_files,echo_partition))
+$(P)/clock.odb: $(P)/clock.inputs
+	FLOW_RESULTS=$(P) $(call layout,flow/echo_partition/clock.tcl,$(P)/clock.log)
+	@cat $(P)/clock.summary
+
+clock: $(P)/clock.odb

@@ -32,6 +32,11 @@ set place_density 0.60
 set place_seed 1
 set scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}}
 
+# Clock tree
+set clock_cluster_size 8
+set clock_max_skew 0.3
+set hold_margin 0.1
+
 # Floorplan and scan targets
 set utilization_limit 0.60
 set chain_limit 700

@@ -1,0 +1,25 @@
+# Echo partition clock tree
+
+source flow/lib/stage.tcl
+source flow/echo_partition/setup.tcl
+set_thread_count $threads
+open_stage place
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Build the tree within the cells' fanout limit of 8 and a bounded skew
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+
+# Read the constraints again, so that the port budgets count from the tree's mean arrival
+set ::clock_tree_built 1
+read_strict_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# Repair hold with margin for the SRAMs' inputs, then setup, and legalize
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup
+detailed_placement
+check_placement
+report_clock_skew > $results/clock.skew.rpt
+report_stage clock
+save_stage clock
