@@ -1,0 +1,329 @@
+#!/usr/bin/env python3
+"""Test case generator"""
+
+import argparse
+import os
+import sys
+from dataclasses import dataclass, field
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import erg  # noqa: E402
+import radar  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES_DIR = os.path.join(ROOT, "tests", "cases")
+TRACE_DIR = os.path.join(ROOT, "build", "model", "trace")
+
+# Loop settings every case writes
+TUNED = {
+    "DET_THRESHOLD": 0x040000,
+    "CHECK_THRESHOLD": 16,
+    "LOCK_THRESHOLD": 0x020000,
+    "LOOP_GAINS": 0xC0A5,
+    "PULLIN_DUMPS": 8,
+    "LOSS_DUMPS": 4,
+}
+
+REGISTER_ADDRESS = {name: address for address, (name, _, _) in erg.TOP_REGISTERS.items()}
+
+
+def step_of(hertz):
+    """Carrier or Doppler step per sample in 2^-24 turn."""
+    return int(round(hertz / radar.SAMPLE_RATE * (1 << 24)))
+
+
+def chip_step_of(chips_per_second):
+    return int(round(chips_per_second / radar.SAMPLE_RATE * (1 << 24)))
+
+
+@dataclass
+class Target:
+    delay: float          # chips
+    doppler_hz: float
+    gain: int
+
+    def entry(self):
+        delay = int(round(self.delay * 512))
+        doppler = step_of(self.doppler_hz) & 0x3FFF
+        return delay | (doppler << 24) | (self.gain << 38)
+
+
+@dataclass
+class Case:
+    name: str
+    about: str
+    cycles: int
+    code_length: int = 1023
+    start: int = 40
+    valid_from: int = 0
+    amplitude: float = 1000.0
+    chip_rate: float = 100e6          # radar chips per second
+    chip_step: int = None             # programmed CHIP_STEP, nominal rate if None
+    chip_offset: float = 0.37         # radar chip position at the start cycle
+    carrier_hz: float = 0.0           # radar carrier offset
+    car_step: int = None              # programmed CAR_STEP, from carrier_hz if None
+    phase0: float = 0.6
+    noise: int = 20
+    seed: int = 1
+    run: int = 1
+    frame_steps: int = 1
+    step_periods: int = 1
+    enables: tuple = (0b111, 0b111, 0b111, 0b111)
+    steps: list = field(default_factory=list)   # steps[s][3p + slot] = Target
+    compare_all: bool = True
+    locks: bool = True
+    registers: dict = field(default_factory=dict)
+
+
+# Configuration stream
+
+def write_packet(address, values):
+    words = [(0, (0x01 << 24) | address)]
+    words += [(0, value & 0xFFFFFFFF) for value in values]
+    words[-1] = (1, words[-1][1])
+    return words
+
+
+def configuration(case):
+    settings = dict(TUNED)
+    settings.update({
+        "CODE_LEN": case.code_length,
+        "CHIP_STEP": case.chip_step if case.chip_step is not None else chip_step_of(case.chip_rate),
+        "CAR_STEP": (case.car_step if case.car_step is not None else step_of(case.carrier_hz)) & erg.MASK24,
+        "FRAME_STEPS": case.frame_steps,
+        "STEP_PERIODS": case.step_periods,
+    })
+    settings.update(case.registers)
+
+    # Top registers 0x02 to 0x0C in one packet
+    first, last = 0x02, 0x0C
+    values = [settings[erg.TOP_REGISTERS[a][0]] for a in range(first, last + 1)]
+    words = write_packet(first, values)
+
+    # Frame tables, one entry a packet through FT_ADDR, FT_LOW and FT_HIGH
+    for p in range(erg.PARTITIONS):
+        base = erg.PARTITION_BASE + 0x100 * p
+        for s, targets in enumerate(case.steps):
+            for slot in range(erg.TARGETS):
+                entry = targets[erg.TARGETS * p + slot].entry()
+                words += write_packet(base + erg.FT_ADDR,
+                                      [(s << 2) | slot, entry & 0xFFFFFFFF, entry >> 32])
+        words += write_packet(base + erg.TARGET_ENABLE, [case.enables[p]])
+
+    # Start last
+    words += write_packet(REGISTER_ADDRESS["CONTROL"], [case.run])
+    return words
+
+
+def stimulus(case):
+    code = radar.random_code(case.code_length, case.seed)
+    adc = radar.transmission(case.cycles, case.start, code, case.amplitude,
+                             case.chip_rate / radar.SAMPLE_RATE, case.chip_offset, case.carrier_hz,
+                             case.phase0, case.noise, case.seed)
+    valid = (np.arange(case.cycles) >= case.valid_from).astype(np.int64)
+    return valid, adc
+
+
+# Case files
+
+NEVER = 0xFFFFFFFF
+
+def hex_lines(values, digits):
+    return "".join(f"{int(v):0{digits}x}\n" for v in values)
+
+
+def pack(fields, widths):
+    word = 0
+    for value, width in zip(fields, widths):
+        word = (word << width) | (int(value) & ((1 << width) - 1))
+    return word
+
+
+def summary(case, result):
+    tracker = result.tracker
+    locks = tracker.locks
+    lock_cycle = locks[0]["cycle"] if locks else NEVER
+    accepted = [c for c in tracker.checks if c["passed"]]
+    mismatches = accepted[0]["mismatches"] if accepted else 0
+
+    # Steady state in DAC pin cycles: every enabled target active, or locked when none is enabled
+    enabled = [(p, slot) for p in range(erg.PARTITIONS) for slot in range(erg.TARGETS)
+               if case.enables[p] >> slot & 1]
+    first, last = case.start + erg.LATENCY_CYCLES, tracker.cycles - 1
+    if locks:
+        if enabled:
+            together = np.logical_and.reduce([result.partitions[p].active[slot] for p, slot in enabled])
+        else:
+            together = tracker.trace["trk_locked"].astype(bool)
+        on = np.flatnonzero(together)
+        first = int(on[0])
+        end = np.flatnonzero(~together[first:])
+        last = first + int(end[0]) - 1 if len(end) else tracker.cycles - 1 - erg.LATENCY_CYCLES
+        first += erg.LATENCY_CYCLES
+        last += erg.LATENCY_CYCLES
+    return dict(cycles=tracker.cycles, start=case.start, lock=lock_cycle, first=first, last=last,
+                mismatches=mismatches, length=case.code_length, flags=int(case.compare_all))
+
+
+def write_case(case, result, words, valid, adc, directory):
+    os.makedirs(directory, exist_ok=True)
+    with open(os.path.join(directory, "cfg.hex"), "w") as handle:
+        handle.write(hex_lines((pack(w, (4, 32)) for w in words), 9))
+    with open(os.path.join(directory, "adc.hex"), "w") as handle:
+        handle.write(hex_lines((pack((v, *x), (4, 12, 12, 12, 12)) for v, x in zip(valid, adc)), 13))
+    with open(os.path.join(directory, "dac.hex"), "w") as handle:
+        handle.write(hex_lines((pack(d, (4, 14, 14, 14, 14)) for d in result.dac), 15))
+    meta = summary(case, result)
+    with open(os.path.join(directory, "meta.hex"), "w") as handle:
+        handle.write(hex_lines((meta[k] for k in ("cycles", "start", "lock", "first", "last",
+                                                     "mismatches", "length", "flags")), 8))
+    with open(os.path.join(directory, "README.txt"), "w") as handle:
+        handle.write(case.about.strip() + "\n")
+        handle.write("The files are generated by model/gen_cases.py; rerun it rather than editing them.\n")
+    return meta
+
+
+def report(case, result):
+    tracker = result.tracker
+    meta = summary(case, result)
+    states = " ".join(f"{cycle}:{state}" for cycle, state in tracker.state_log)
+    checks = " ".join(f"{c['cycle']}:{c['mismatches']}{'+' if c['passed'] else '-'}" for c in tracker.checks)
+    print(f"{case.name}: cycles {meta['cycles']}, lock {meta['lock']}, steady {meta['first']} to "
+          f"{meta['last']}, mismatches {meta['mismatches']}")
+    print(f"  states {states}")
+    print(f"  checks {checks}")
+    saturated = int((np.abs(result.dac[:, 1:]) >= 8191).sum())
+    print(f"  dac peak {int(np.abs(result.dac[:, 1:]).max())}, saturated samples {saturated}")
+    return meta
+
+
+# The cases
+
+def spread_targets(seed, length, steps, move=0.0, lowest_gain=60):
+    """Twelve targets with distinct delays across the period, Doppler and gains.
+
+    Each later step moves every delay by `move` chips or more, alternating in sign.
+    """
+    rng = np.random.default_rng(seed)
+    slots = erg.PARTITIONS * erg.TARGETS
+    order = rng.permutation(slots)
+    delays = [(order[t] + rng.uniform(0.1, 0.9)) * length / slots for t in range(slots)]
+    dopplers = rng.uniform(-20e3, 20e3, size=slots)
+    gains = rng.permutation(np.arange(lowest_gain, lowest_gain + 10 * slots, 10))
+    table = []
+    for s in range(steps):
+        row = []
+        for t in range(slots):
+            shift = (move + 8.0 * t) * (1 if (s + t) % 2 else -1) * s
+            delay = (delays[t] + shift) % length
+            row.append(Target(float(delay), float(dopplers[t] + 1000.0 * s), int(gains[t])))
+        table.append(row)
+    return table
+
+
+def aligned_phase(carrier_hz, start, turns, pullin_cycle=264):
+    """Radar phase0 that leaves the carrier NCO `turns` off at the first sample of pull-in."""
+    step = radar.fixed(carrier_hz / radar.SAMPLE_RATE)
+    at_pullin = (step * 2 * (pullin_cycle - start)) % (1 << 32) / (1 << 32)
+    return float(2 * np.pi * ((turns - at_pullin) % 1.0))
+
+
+def aligned_offset(chip_rate, start, pullin_cycle=264):
+    """Radar chip offset that puts a chip boundary on the first sample of pull-in."""
+    rate = radar.fixed(chip_rate / radar.SAMPLE_RATE)
+    return float(((-rate * 2 * (pullin_cycle - start)) % (1 << 32)) / (1 << 32))
+
+
+FAST_STEP = 0x80A3D7
+FAST_RATE = FAST_STEP * radar.SAMPLE_RATE / (1 << 24)
+
+ALL = [
+    Case("workload", """
+Full load: tracking locks on a 1,023-chip code at 100 Mchip/s (30 ppm fast) with a 150 kHz carrier
+offset, then twelve targets with distinct delays, Doppler steps and gains run through three frame steps of
+two periods each.""",
+         cycles=14000, chip_rate=100e6 * (1 + 30e-6), chip_step=chip_step_of(100e6),
+         carrier_hz=150.2e3, car_step=step_of(150e3), frame_steps=3, step_periods=2,
+         steps=spread_targets(11, 1023, 3, move=40.0), seed=11),
+    Case("partial", """
+Partial load: the workload case with one target enabled in each partition (slots 0, 1, 2 and 0).""",
+         cycles=14000, chip_rate=100e6 * (1 + 30e-6), chip_step=chip_step_of(100e6),
+         carrier_hz=150.2e3, car_step=step_of(150e3), frame_steps=3, step_periods=2,
+         enables=(0b001, 0b010, 0b100, 0b001), steps=spread_targets(11, 1023, 3, move=40.0), seed=11),
+    Case("fast_chip", """
+Highest chip rate: CHIP_STEP 0x80A3D7, the radar 0.5% above 115 Mchip/s, so a cycle holds two chip
+boundaries about every 200 cycles. Lock holds over several periods with twelve targets. The radar starts
+with a chip boundary on the first pull-in sample, because near two samples a chip the decision-directed
+pull-in has no restoring force.""",
+         cycles=12000, chip_rate=FAST_RATE, chip_step=FAST_STEP, chip_offset=aligned_offset(FAST_RATE, 40),
+         carrier_hz=-40e3, frame_steps=2, steps=spread_targets(23, 1023, 2, move=20.0, lowest_gain=120), seed=23),
+    Case("delay_steps", """
+Frame steps every period (FRAME_STEPS 4, STEP_PERIODS 1) at 80 Mchip/s, each step moving every target's
+delay by 100 chips or more so that the delayed positions cross code word boundaries.""",
+         cycles=16000, chip_rate=80e6 * (1 - 20e-6), chip_step=chip_step_of(80e6),
+         carrier_hz=-12e3, car_step=step_of(-12e3), frame_steps=4, step_periods=1,
+         steps=spread_targets(37, 1023, 4, move=100.0), seed=37),
+    Case("carrier", """
+Carrier restore: CAR_STEP for a 77 kHz offset at 230 MS/s and one target (partition 0, slot 0) with a
+5.13 kHz Doppler step, so the output carries the offset plus the Doppler. The radar starts 0.03 turn
+from the carrier NCO, so the output phase has settled by the first frame step.""",
+         cycles=10000, chip_rate=100e6, carrier_hz=77e3, car_step=step_of(77e3),
+         phase0=aligned_phase(77e3, 40, 0.03),
+         enables=(0b001, 0, 0, 0), steps=[[Target(300.25, 5.13e3, 700)] * 12], seed=41),
+    Case("short_code", """
+Code length 1,025, so the last code word holds one chip, with targets whose delayed positions cross the
+end of the code (delays near 0 and near N).""",
+         cycles=11000, code_length=1025, chip_rate=95e6 * (1 + 10e-6), chip_step=chip_step_of(95e6),
+         carrier_hz=20e3, car_step=step_of(20e3),
+         steps=[[Target(d, 1e3 * (t - 6), 40 + 8 * t) for t, d in enumerate(
+             (0.0, 0.3, 1.0, 1.7, 63.5, 64.2, 512.9, 960.4, 1022.6, 1023.5, 1024.0, 1024.8))]], seed=53),
+    Case("acq32k", """
+Full-length acquisition: a 32,768-chip code at 108 Mchip/s locks after pull-in, capture, check and
+commit of whole periods. No target is enabled; compare dac.hex from the steady state (locked) only.""",
+         cycles=148000, code_length=32768, chip_rate=108e6 * (1 + 15e-6), chip_step=chip_step_of(108e6),
+         carrier_hz=-95e3, car_step=step_of(-95e3), enables=(0, 0, 0, 0),
+         steps=[[Target(100.0, 0.0, 100)] * 12], compare_all=False, seed=67),
+    Case("idle", """
+No usable signal: a weak transmission (amplitude 120) stays below DET_THRESHOLD, so the design stays idle
+and the DAC outputs zero; adc_valid is low for the first 100 cycles.""",
+         cycles=6000, amplitude=120.0, valid_from=100, steps=spread_targets(71, 1023, 1), locks=False,
+         seed=71),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="generate the test vectors under tests/cases")
+    parser.add_argument("names", nargs="*", help="cases to generate (all by default)")
+    parser.add_argument("--dry", action="store_true", help="run the model only, write nothing")
+    parser.add_argument("--no-trace", action="store_true", help="skip the per-cycle traces")
+    args = parser.parse_args()
+
+    chosen = [c for c in ALL if not args.names or c.name in args.names]
+    total = 0
+    failed = []
+    for case in chosen:
+        print(f"gen_cases: {case.name} ({case.cycles} cycles)", flush=True)
+        words = configuration(case)
+        valid, adc = stimulus(case)
+        result = erg.simulate(words, valid, adc)
+        report(case, result)
+        total += case.cycles
+        if bool(result.tracker.locks) != case.locks:
+            failed.append(case.name)
+            print(f"gen_cases: {case.name} {'did not lock' if case.locks else 'locked'}, expected otherwise")
+            continue
+        if args.dry:
+            continue
+        write_case(case, result, words, valid, adc, os.path.join(CASES_DIR, case.name))
+        if not args.no_trace:
+            erg.write_trace(result, os.path.join(TRACE_DIR, case.name + ".csv"))
+    print(f"gen_cases: {len(chosen)} cases, {total} cycles")
+    if failed:
+        raise SystemExit(f"gen_cases: FAILED {' '.join(failed)}")
+
+
+if __name__ == "__main__":
+    main()
