@@ -1,0 +1,174 @@
+// Echo of one target
+
+module echo_target (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic [15:0]        code_length,
+  input  logic [14:0]        last_chip,
+  input  logic [8:0]         last_word,
+  input  logic [63:0]        word0,
+  input  logic               code_valid,
+  input  logic               enable,
+  input  logic               locked,
+  input  logic [23:0]        position0,
+  input  logic [23:0]        position1,
+  input  logic               fetch,
+  input  logic               apply,
+  input  logic               shadow_valid,
+  input  logic [47:0]        shadow_entry,
+  output logic               request,
+  output logic [8:0]         request_word,
+  input  logic               grant,
+  input  logic               response_valid,
+  input  logic [8:0]         response_word,
+  input  logic [63:0]        response_data,
+  output logic signed [15:0] echo_i0,
+  output logic signed [15:0] echo_q0,
+  output logic signed [15:0] echo_i1,
+  output logic signed [15:0] echo_q1,
+  output logic               active,
+  output logic               busy
+);
+
+  logic        prepare;
+  logic        spare_ready;
+  logic        apply_chip;
+  logic        apply_lookup;
+  logic        apply_nco;
+  logic        active_lookup;
+  logic        active_value;
+  logic        active_nco;
+  logic [14:0] chip0;
+  logic [14:0] next0;
+  logic [14:0] chip1;
+  logic [14:0] next1;
+  logic        bit0;
+  logic        bit0_next;
+  logic        bit1;
+  logic        bit1_next;
+  logic signed [10:0] value0;
+  logic signed [10:0] value1;
+  logic signed [11:0] cosine0;
+  logic signed [11:0] sine0;
+  logic signed [11:0] cosine1;
+  logic signed [11:0] sine1;
+
+  // Activate at seq_apply once enabled, locked, with valid code and a full spare pair; mute on lock loss
+  assign prepare = enable && locked && code_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+    end else if (apply) begin
+      active <= prepare && spare_ready;
+    end else begin
+      active <= active && locked && code_valid;
+    end
+  end
+
+  // Carry the apply and activity of each cycle down the pipeline
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apply_chip <= 1'b0;
+      apply_lookup <= 1'b0;
+      apply_nco <= 1'b0;
+      active_lookup <= 1'b0;
+      active_value <= 1'b0;
+      active_nco <= 1'b0;
+    end else begin
+      apply_chip <= apply;
+      apply_lookup <= apply_chip;
+      apply_nco <= apply_lookup;
+      active_lookup <= active;
+      active_value <= active_lookup;
+      active_nco <= active_value;
+    end
+  end
+
+  delay_interpolator u_interpolator (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .code_length  (code_length),
+    .last_chip    (last_chip),
+    .apply        (apply),
+    .shadow_delay (shadow_entry[23:0]),
+    .position0    (position0),
+    .position1    (position1),
+    .chip0        (chip0),
+    .next0        (next0),
+    .chip1        (chip1),
+    .next1        (next1),
+    .bit0         (bit0),
+    .bit0_next    (bit0_next),
+    .bit1         (bit1),
+    .bit1_next    (bit1_next),
+    .active       (active_value),
+    .value0       (value0),
+    .value1       (value1)
+  );
+
+  code_prefetch u_prefetch (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .code_length    (code_length),
+    .last_chip      (last_chip),
+    .last_word      (last_word),
+    .word0          (word0),
+    .fetch          (fetch),
+    .shadow_valid   (shadow_valid),
+    .shadow_chip    (shadow_entry[23:9]),
+    .prepare        (prepare),
+    .copy           (apply_chip),
+    .active         (active_lookup),
+    .chip0          (chip0),
+    .next0          (next0),
+    .chip1          (chip1),
+    .next1          (next1),
+    .bit0           (bit0),
+    .bit0_next      (bit0_next),
+    .bit1           (bit1),
+    .bit1_next      (bit1_next),
+    .spare_ready    (spare_ready),
+    .request        (request),
+    .request_word   (request_word),
+    .grant          (grant),
+    .response_valid (response_valid),
+    .response_word  (response_word),
+    .response_data  (response_data),
+    .busy           (busy)
+  );
+
+  doppler_nco u_nco (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .apply          (apply_lookup),
+    .shadow_doppler (shadow_entry[37:24]),
+    .active         (active_value),
+    .active_before  (active_nco),
+    .cosine0        (cosine0),
+    .sine0          (sine0),
+    .cosine1        (cosine1),
+    .sine1          (sine1)
+  );
+
+  gain_rotator u_rotator (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .apply       (apply_nco),
+    .shadow_gain (shadow_entry[47:38]),
+    .value0      (value0),
+    .value1      (value1),
+    .cosine0     (cosine0),
+    .sine0       (sine0),
+    .cosine1     (cosine1),
+    .sine1       (sine1),
+    .echo_i0     (echo_i0),
+    .echo_q0     (echo_q0),
+    .echo_i1     (echo_i1),
+    .echo_q1     (echo_q1)
+  );
+
+  // Check that a target that stays on across a step has its spare pair ready
+  assert property (@(posedge clk) disable iff (!rst_n) apply && active && prepare |-> spare_ready);
+
+endmodule

@@ -1,0 +1,55 @@
+// Code length from the position stream
+
+module period_monitor (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        valid,
+  input  logic [23:0] position0,
+  input  logic [23:0] position1,
+  output logic [15:0] code_length,
+  output logic [14:0] last_chip,
+  output logic [8:0]  last_word,
+  output logic        length_known
+);
+
+  logic        valid_before;
+  logic [23:0] position_before;
+  logic        wrap_between;
+  logic        wrap_within;
+  logic [14:0] final_chip;
+
+  // Take the chip just before each period start as chip N - 1. A sample advances less than one chip, so the
+  // last chip of a period is never skipped.
+  assign wrap_between = valid && valid_before && (position0 < position_before);
+  assign wrap_within = valid && (position1 < position0);
+  assign final_chip = wrap_within ? position0[23:9] : position_before[23:9];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_before <= 1'b0;
+    end else begin
+      valid_before <= valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid) begin
+      position_before <= position1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_length <= '0;
+      last_chip <= '0;
+      last_word <= '0;
+      length_known <= 1'b0;
+    end else if (wrap_between || wrap_within) begin
+      code_length <= {1'b0, final_chip} + 16'd1;
+      last_chip <= final_chip;
+      last_word <= final_chip[14:6];
+      length_known <= 1'b1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,63 @@
+// Sum of the target echoes
+
+module target_sum #(
+  parameter int TARGETS = 3
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     valid,
+  input  logic [TARGETS-1:0][15:0] echo_i0,
+  input  logic [TARGETS-1:0][15:0] echo_q0,
+  input  logic [TARGETS-1:0][15:0] echo_i1,
+  input  logic [TARGETS-1:0][15:0] echo_q1,
+  output logic                     sum_valid,
+  output logic [15:0]              sum_i0,
+  output logic [15:0]              sum_q0,
+  output logic [15:0]              sum_i1,
+  output logic [15:0]              sum_q1
+);
+
+  logic [15:0] total_i0;
+  logic [15:0] total_q0;
+  logic [15:0] total_i1;
+  logic [15:0] total_q1;
+  logic [1:0]  valid_line;
+  logic [1:0][63:0] sum_line;
+
+  // Add the targets; the sum of four fits in 16 bits
+  always_comb begin
+    total_i0 = '0;
+    total_q0 = '0;
+    total_i1 = '0;
+    total_q1 = '0;
+    for (int k = 0; k < TARGETS; k++) begin
+      total_i0 = total_i0 + echo_i0[k];
+      total_q0 = total_q0 + echo_q0[k];
+      total_i1 = total_i1 + echo_i1[k];
+      total_q1 = total_q1 + echo_q1[k];
+    end
+  end
+
+  // Register the sum and carry it to the boundary at the interface latency
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_line <= '0;
+      sum_line <= '0;
+      sum_valid <= 1'b0;
+      {sum_i0, sum_q0, sum_i1, sum_q1} <= '0;
+    end else begin
+      valid_line <= {valid_line[0], valid};
+      sum_valid <= valid_line[1];
+      if (valid || valid_line[0]) begin
+        sum_line[0] <= valid ? {total_i0, total_q0, total_i1, total_q1} : 64'd0;
+      end
+      if (valid_line[0] || valid_line[1]) begin
+        sum_line[1] <= sum_line[0];
+      end
+      if (valid_line[1] || sum_valid) begin
+        {sum_i0, sum_q0, sum_i1, sum_q1} <= sum_line[1];
+      end
+    end
+  end
+
+endmodule
