@@ -152,7 +152,7 @@ def summary(case, result):
     # Steady state in DAC pin cycles: every enabled target active, or locked when none is enabled
     enabled = [(p, slot) for p in range(erg.PARTITIONS) for slot in range(erg.TARGETS)
                if case.enables[p] >> slot & 1]
-    first, last = case.start + erg.LATENCY_CYCLES, tracker.cycles - 1
+    first, last = max(case.start, case.valid_from) + erg.LATENCY_CYCLES, tracker.cycles - 1
     if locks:
         if enabled:
             together = np.logical_and.reduce([result.partitions[p].active[slot] for p, slot in enabled])
