@@ -1,0 +1,193 @@
+// Carrier NCO and derotation
+
+module derotator (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               x_valid,
+  input  logic signed [11:0] x_i0,
+  input  logic signed [11:0] x_q0,
+  input  logic signed [11:0] x_i1,
+  input  logic signed [11:0] x_q1,
+  input  logic               nco_run,
+  input  logic        [23:0] kappa,
+  input  logic        [23:0] adj,
+  input  logic               adj_strobe,
+  output logic               y_valid,
+  output logic signed [11:0] y_i0,
+  output logic signed [11:0] y_q0,
+  output logic signed [11:0] y_i1,
+  output logic signed [11:0] y_q1,
+  output logic        [23:0] theta0,
+  output logic        [23:0] theta1,
+  output logic        [23:0] kappa_out
+);
+
+  // NCO stage (pin cycle j in cycle j + 1)
+  logic               run;
+  logic        [23:0] phase0;
+  logic        [23:0] phase1;
+  logic        [23:0] step;
+  logic        [23:0] phase0_next;
+  logic        [23:0] phase1_next;
+  logic               nco_enable;
+
+  // Table stage
+  logic               run_table;
+  logic               valid_table;
+  logic signed [11:0] i0_table;
+  logic signed [11:0] q0_table;
+  logic signed [11:0] i1_table;
+  logic signed [11:0] q1_table;
+  logic signed [11:0] cosine0;
+  logic signed [11:0] sine0;
+  logic signed [11:0] cosine1;
+  logic signed [11:0] sine1;
+
+  // Product stage
+  logic               run_product;
+  logic               run_output;
+  logic               valid_product;
+  logic signed [23:0] i0_cosine;
+  logic signed [23:0] q0_sine;
+  logic signed [23:0] q0_cosine;
+  logic signed [23:0] i0_sine;
+  logic signed [23:0] i1_cosine;
+  logic signed [23:0] q1_sine;
+  logic signed [23:0] q1_cosine;
+  logic signed [23:0] i1_sine;
+
+  // Phase delay to the output
+  logic        [23:0] phase0_table;
+  logic        [23:0] phase1_table;
+  logic        [23:0] step_table;
+  logic        [23:0] phase0_product;
+  logic        [23:0] phase1_product;
+  logic        [23:0] step_product;
+
+  // Advance the phase once a sample
+  // The controls of pin cycle j arrive in cycle j, one cycle ahead of its samples. The first cycle out of
+  // idle starts from zero, and a correction lands on sample 0.
+  assign phase0_next = !nco_run ? 24'd0
+                     : !run     ? 24'd0
+                     : phase0 + {step[22:0], 1'b0} + (adj_strobe ? adj : 24'd0);
+  assign phase1_next = phase0_next + kappa;
+  assign nco_enable  = nco_run || run;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run    <= 1'b0;
+      phase0 <= 24'd0;
+      phase1 <= 24'd0;
+      step   <= 24'd0;
+    end else if (nco_enable) begin
+      run    <= nco_run;
+      phase0 <= phase0_next;
+      phase1 <= phase1_next;
+      step   <= kappa;
+    end
+  end
+
+  // Look up sine and cosine of both samples
+  sincos_rom u_rom0 (
+    .clk    (clk),
+    .phase  (phase0[23:14]),
+    .cosine (cosine0),
+    .sine   (sine0)
+  );
+
+  sincos_rom u_rom1 (
+    .clk    (clk),
+    .phase  (phase1[23:14]),
+    .cosine (cosine1),
+    .sine   (sine1)
+  );
+
+  // Take a sample of an invalid cycle as zero
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_table   <= 1'b0;
+      valid_table <= 1'b0;
+    end else begin
+      run_table   <= run;
+      valid_table <= x_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run || run_table) begin
+      i0_table     <= x_valid ? x_i0 : 12'sd0;
+      q0_table     <= x_valid ? x_q0 : 12'sd0;
+      i1_table     <= x_valid ? x_i1 : 12'sd0;
+      q1_table     <= x_valid ? x_q1 : 12'sd0;
+      phase0_table <= phase0;
+      phase1_table <= phase1;
+      step_table   <= step;
+    end
+  end
+
+  // Multiply
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_product   <= 1'b0;
+      valid_product <= 1'b0;
+    end else begin
+      run_product   <= run_table;
+      valid_product <= valid_table;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run_table || run_product) begin
+      i0_cosine      <= i0_table * cosine0;
+      q0_sine        <= q0_table * sine0;
+      q0_cosine      <= q0_table * cosine0;
+      i0_sine        <= i0_table * sine0;
+      i1_cosine      <= i1_table * cosine1;
+      q1_sine        <= q1_table * sine1;
+      q1_cosine      <= q1_table * cosine1;
+      i1_sine        <= i1_table * sine1;
+      phase0_product <= phase0_table;
+      phase1_product <= phase1_table;
+      step_product   <= step_table;
+    end
+  end
+
+  // Round, saturate and register the outputs
+  function automatic logic signed [11:0] round_saturate(input logic signed [23:0] first,
+                                                        input logic signed [23:0] second);
+    logic signed [24:0] total;
+    logic signed [13:0] shifted;
+    total   = 25'(first) + 25'(second) + 25'sd1024;
+    shifted = total[24:11];
+    if (shifted > 14'sd2047) begin
+      return 12'sd2047;
+    end else if (shifted < -14'sd2048) begin
+      return -12'sd2048;
+    end else begin
+      return shifted[11:0];
+    end
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y_valid    <= 1'b0;
+      run_output <= 1'b0;
+    end else begin
+      y_valid    <= valid_product;
+      run_output <= run_product;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run_product || run_output) begin
+      y_i0      <= round_saturate(i0_cosine, q0_sine);
+      y_q0      <= round_saturate(q0_cosine, -i0_sine);
+      y_i1      <= round_saturate(i1_cosine, q1_sine);
+      y_q1      <= round_saturate(q1_cosine, -i1_sine);
+      theta0    <= phase0_product;
+      theta1    <= phase1_product;
+      kappa_out <= step_product;
+    end
+  end
+
+endmodule
