@@ -1,0 +1,127 @@
+// Chip NCO
+
+module chip_nco (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               run,
+  input  logic        [15:0] code_length,
+  input  logic        [23:0] chip_step,
+  input  logic               step_load,
+  input  logic        [23:0] step_next,
+  input  logic        [29:0] step48_next,
+  input  logic        [30:0] step49_next,
+  output logic               active,
+  output logic        [23:0] phase,
+  output logic        [14:0] chip,
+  output logic signed [16:0] chip_minus_length,
+  output logic               period_start,
+  output logic               wrapped,
+  output logic        [23:0] step,
+  output logic        [29:0] step48,
+  output logic        [30:0] step49
+);
+
+  logic        [24:0] single_sum;
+  logic        [25:0] double_sum;
+  logic        [1:0]  crossings;
+  logic               crossing_inside;
+  logic signed [16:0] length;
+  logic signed [16:0] plus_one;
+  logic signed [16:0] plus_two;
+  logic               wrap_one;
+  logic               wrap_two;
+  logic        [14:0] chip_one;
+  logic        [14:0] chip_two;
+  logic signed [16:0] minus_one;
+  logic signed [16:0] minus_two;
+  logic        [14:0] chip_next;
+  logic signed [16:0] minus_next;
+  logic               wrapped_next;
+  logic               enable;
+
+  // Count the boundaries of this cycle
+  // Both sums start from the same phase, so the recurrence is one adder deep. A carry of the single sum
+  // is the boundary between the two samples, and the rest of the double sum's carries lie after sample 1.
+  assign single_sum      = {1'b0, phase} + {1'b0, step};
+  assign double_sum      = {2'b00, phase} + {1'b0, step, 1'b0};
+  assign crossings       = double_sum[25:24];
+  assign crossing_inside = single_sum[24];
+
+  // Prepare the chip index one and two chips on, modulo the code length
+  assign length    = 17'(code_length);
+  assign plus_one  = chip_minus_length + 17'sd1;
+  assign plus_two  = chip_minus_length + 17'sd2;
+  assign wrap_one  = !plus_one[16];
+  assign wrap_two  = !plus_two[16];
+  assign chip_one  = wrap_one ? plus_one[14:0] : chip + 15'd1;
+  assign chip_two  = wrap_two ? plus_two[14:0] : chip + 15'd2;
+  assign minus_one = wrap_one ? plus_one - length : plus_one;
+  assign minus_two = wrap_two ? plus_two - length : plus_two;
+
+  always_comb begin
+    case (crossings)
+      2'd1: begin
+        chip_next    = chip_one;
+        minus_next   = minus_one;
+        wrapped_next = wrap_one;
+      end
+      2'd2: begin
+        chip_next    = chip_two;
+        minus_next   = minus_two;
+        wrapped_next = wrap_two;
+      end
+      default: begin
+        chip_next    = chip;
+        minus_next   = chip_minus_length;
+        wrapped_next = 1'b0;
+      end
+    endcase
+  end
+
+  // Step the NCO, start it from zero, or hold it at zero
+  assign enable = run || active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active            <= 1'b0;
+      phase             <= 24'd0;
+      chip              <= 15'd0;
+      chip_minus_length <= -17'sd1;
+      period_start      <= 1'b0;
+      wrapped           <= 1'b0;
+    end else if (enable) begin
+      active <= run;
+      if (run && active) begin
+        phase             <= double_sum[23:0];
+        chip              <= chip_next;
+        chip_minus_length <= minus_next;
+        period_start      <= crossings != {1'b0, crossing_inside} && chip_next == 15'd0;
+        wrapped           <= wrapped_next;
+      end else begin
+        phase             <= 24'd0;
+        chip              <= 15'd0;
+        chip_minus_length <= -length;
+        period_start      <= run;
+        wrapped           <= 1'b0;
+      end
+    end
+  end
+
+  // Take a new step from the loop filter, or the nominal step at the start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step   <= 24'd0;
+      step48 <= 30'd0;
+      step49 <= 31'd0;
+    end else if (run && !active) begin
+      step   <= chip_step;
+      step48 <= {1'b0, chip_step, 5'd0} + {2'b00, chip_step, 4'd0};
+      step49 <= {2'b00, chip_step, 5'd0} + {3'b000, chip_step, 4'd0} + {7'd0, chip_step};
+    end else if (run && step_load) begin
+      step   <= step_next;
+      step48 <= step48_next;
+      step49 <= step49_next;
+    end
+  end
+
+endmodule

@@ -1,0 +1,183 @@
+// Early, prompt and late correlators
+
+module correlator (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic        [15:0] code_length,
+  input  logic               active,
+  input  logic               locked,
+  input  logic               dump_first,
+  input  logic               dump_last,
+  input  logic signed [11:0] y_i0,
+  input  logic signed [11:0] y_q0,
+  input  logic signed [11:0] y_i1,
+  input  logic signed [11:0] y_q1,
+  input  logic               half0,
+  input  logic               half1,
+  input  logic               boundary0,
+  input  logic        [14:0] chip0,
+  input  logic        [3:0]  sequence0,
+  input  logic        [3:0]  sequence1,
+  input  logic        [15:0] history,
+  input  logic               preload,
+  output logic               preload_done,
+  output logic               dump_valid,
+  output logic signed [23:0] early,
+  output logic signed [23:0] prompt_i,
+  output logic signed [23:0] prompt_q,
+  output logic signed [23:0] late,
+  output logic               rep_read,
+  output logic        [8:0]  rep_addr,
+  input  logic        [63:0] rep_data,
+  input  logic               rep_rvalid
+);
+
+  localparam int HOLD = 5;
+
+  typedef struct packed {
+    logic               locked;
+    logic               dump_first;
+    logic               dump_last;
+    logic signed [11:0] y_i0;
+    logic signed [11:0] y_q0;
+    logic signed [11:0] y_i1;
+    logic signed [11:0] y_q1;
+    logic               half0;
+    logic               half1;
+    logic               boundary0;
+    logic        [14:0] chip0;
+    logic        [3:0]  sequence0;
+    logic        [3:0]  sequence1;
+  } sample_t;
+
+  sample_t            pipe [HOLD];
+  logic    [HOLD-1:0] pipe_active;
+  sample_t            entry;
+  sample_t            sample;
+  logic               sample_active;
+  logic        [3:0]  replica;
+  logic               early0;
+  logic               prompt0;
+  logic               late0;
+  logic               early1;
+  logic               prompt1;
+  logic               late1;
+  logic        [3:0]  sequence0_next;
+  logic        [3:0]  sequence0_back;
+  logic        [3:0]  sequence1_next;
+  logic        [3:0]  sequence1_back;
+  logic        [2:0]  locked1;
+  logic signed [23:0] early_sum;
+  logic signed [23:0] prompt_i_sum;
+  logic signed [23:0] prompt_q_sum;
+  logic signed [23:0] late_sum;
+  logic signed [23:0] early_total;
+  logic signed [23:0] prompt_i_total;
+  logic signed [23:0] prompt_q_total;
+  logic signed [23:0] late_total;
+
+  // Hold each sample until the decision of its next chip is known
+  assign entry = '{locked: locked, dump_first: dump_first, dump_last: dump_last,
+                   y_i0: y_i0, y_q0: y_q0, y_i1: y_i1, y_q1: y_q1, half0: half0, half1: half1,
+                   boundary0: boundary0, chip0: chip0, sequence0: sequence0, sequence1: sequence1};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipe_active <= '0;
+    end else begin
+      pipe_active <= {pipe_active[HOLD-2:0], active};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (active) begin
+      pipe[0] <= entry;
+    end
+    for (int k = 1; k < HOLD; k++) begin
+      if (pipe_active[k - 1]) begin
+        pipe[k] <= pipe[k - 1];
+      end
+    end
+  end
+
+  assign sample        = pipe[HOLD - 1];
+  assign sample_active = pipe_active[HOLD - 1];
+
+  // Read the master code once locked
+  replica_reader u_replica_reader (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .code_length    (code_length),
+    .preload        (preload),
+    .preload_done   (preload_done),
+    .advance_locked (pipe_active[HOLD - 3] && pipe[HOLD - 3].locked),
+    .advance_chip   (pipe[HOLD - 3].chip0),
+    .chip           (pipe[HOLD - 2].chip0),
+    .replica        (replica),
+    .rep_read       (rep_read),
+    .rep_addr       (rep_addr),
+    .rep_data       (rep_data),
+    .rep_rvalid     (rep_rvalid)
+  );
+
+  // Choose the replica chips, half a chip either side
+  assign sequence0_next = sample.sequence0 + 4'd1;
+  assign sequence0_back = sample.sequence0 - 4'd1;
+  assign sequence1_next = sample.sequence1 + 4'd1;
+  assign sequence1_back = sample.sequence1 - 4'd1;
+  assign locked1        = sample.boundary0 ? replica[3:1] : replica[2:0];
+
+  always_comb begin
+    if (sample.locked) begin
+      prompt0 = replica[1];
+      early0  = sample.half0 ? replica[2] : replica[1];
+      late0   = sample.half0 ? replica[1] : replica[0];
+      prompt1 = locked1[1];
+      early1  = sample.half1 ? locked1[2] : locked1[1];
+      late1   = sample.half1 ? locked1[1] : locked1[0];
+    end else begin
+      prompt0 = history[sample.sequence0];
+      early0  = sample.half0 ? history[sequence0_next] : history[sample.sequence0];
+      late0   = sample.half0 ? history[sample.sequence0] : history[sequence0_back];
+      prompt1 = history[sample.sequence1];
+      early1  = sample.half1 ? history[sequence1_next] : history[sample.sequence1];
+      late1   = sample.half1 ? history[sample.sequence1] : history[sequence1_back];
+    end
+  end
+
+  // Accumulate both samples into the dump
+  function automatic logic signed [23:0] signed_sample(input logic signed [11:0] value, input logic negate);
+    return negate ? -24'(value) : 24'(value);
+  endfunction
+
+  assign early_sum    = sample.dump_first ? 24'sd0 : early;
+  assign prompt_i_sum = sample.dump_first ? 24'sd0 : prompt_i;
+  assign prompt_q_sum = sample.dump_first ? 24'sd0 : prompt_q;
+  assign late_sum     = sample.dump_first ? 24'sd0 : late;
+
+  assign early_total    = early_sum + signed_sample(sample.y_i0, early0) + signed_sample(sample.y_i1, early1);
+  assign prompt_i_total = prompt_i_sum + signed_sample(sample.y_i0, prompt0) + signed_sample(sample.y_i1, prompt1);
+  assign prompt_q_total = prompt_q_sum + signed_sample(sample.y_q0, prompt0) + signed_sample(sample.y_q1, prompt1);
+  assign late_total     = late_sum + signed_sample(sample.y_i0, late0) + signed_sample(sample.y_i1, late1);
+
+  // Close the dump with its last cycle
+  // The running sums and the closed dump share registers: the sums restart from zero with the first cycle
+  // of the next dump, and the loop filter takes the closed values in the cycle of dump_valid.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_valid <= 1'b0;
+    end else begin
+      dump_valid <= sample_active && sample.dump_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sample_active) begin
+      early    <= early_total;
+      prompt_i <= prompt_i_total;
+      prompt_q <= prompt_q_total;
+      late     <= late_total;
+    end
+  end
+
+endmodule

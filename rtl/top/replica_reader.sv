@@ -1,0 +1,142 @@
+// Master code replica reader
+
+module replica_reader (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [15:0] code_length,
+  input  logic        preload,
+  output logic        preload_done,
+  input  logic        advance_locked,
+  input  logic [14:0] advance_chip,
+  input  logic [14:0] chip,
+  output logic [3:0]  replica,
+  output logic        rep_read,
+  output logic [8:0]  rep_addr,
+  input  logic [63:0] rep_data,
+  input  logic        rep_rvalid
+);
+
+  localparam logic [1:0] TO_NEXT    = 2'd0;
+  localparam logic [1:0] TO_CURRENT = 2'd1;
+  localparam logic [1:0] TO_FIRST   = 2'd2;
+
+  logic [8:0]   last_word;
+  logic [5:0]   last_bit;
+  logic [8:0]   current_index;
+  logic [63:0]  current_word;
+  logic [63:0]  next_word;
+  logic [63:0]  first_word;
+  logic         previous_top;
+  logic         last_chip;
+  logic [1:0]   preload_step;
+  logic [1:0]   target_pipe [2];
+  logic         advance;
+  logic [8:0]   advance_word;
+  logic [128:0] window;
+  logic [3:0]   window_bits;
+  logic [15:0]  chip_wide;
+
+  assign last_word = 9'((code_length - 16'd1) >> 6);
+  assign last_bit  = 6'(code_length - 16'd1);
+
+  // Preload the last word and word 0 before lock
+  // The window starts on the last word with word 0 behind it, so the first locked sample may fall on
+  // either side of the period start.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preload_step <= 2'd0;
+    end else if (!preload) begin
+      preload_step <= 2'd0;
+    end else if (preload_step != 2'd3) begin
+      preload_step <= preload_step + 2'd1;
+    end
+  end
+
+  assign preload_done = preload_step == 2'd3 && target_pipe[0] == TO_NEXT && target_pipe[1] == TO_NEXT
+                        && !rep_rvalid;
+
+  // Move the window when the sample at the stage before the lookup enters a new word
+  assign advance_word = advance_chip[14:6];
+  assign advance      = advance_locked && advance_word != current_index;
+
+  always_comb begin
+    rep_read = 1'b0;
+    rep_addr = 9'd0;
+    if (preload && preload_step == 2'd0) begin
+      rep_read = 1'b1;
+      rep_addr = last_word;
+    end else if (preload && preload_step == 2'd1) begin
+      rep_read = 1'b1;
+      rep_addr = 9'd0;
+    end else if (advance && advance_word != last_word) begin
+      rep_read = 1'b1;
+      rep_addr = advance_word + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      target_pipe[0] <= TO_NEXT;
+      target_pipe[1] <= TO_NEXT;
+    end else begin
+      target_pipe[0] <= !preload ? TO_NEXT
+                      : preload_step == 2'd0 ? TO_CURRENT
+                      : preload_step == 2'd1 ? TO_FIRST
+                      : TO_NEXT;
+      target_pipe[1] <= target_pipe[0];
+    end
+  end
+
+  // Fill the window from the read data
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_index <= 9'd0;
+      previous_top  <= 1'b0;
+      last_chip     <= 1'b0;
+    end else if (rep_rvalid && target_pipe[1] == TO_CURRENT) begin
+      current_index <= last_word;
+      last_chip     <= rep_data[last_bit];
+    end else if (advance) begin
+      current_index <= advance_word;
+      previous_top  <= current_word[63];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rep_rvalid && target_pipe[1] == TO_CURRENT) begin
+      current_word <= rep_data;
+    end else if (advance) begin
+      current_word <= next_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rep_rvalid && target_pipe[1] == TO_FIRST) begin
+      first_word <= rep_data;
+    end
+  end
+
+  // Put word 0 behind the last word at once, because a short last word leaves no time for a read
+  always_ff @(posedge clk) begin
+    if (rep_rvalid && target_pipe[1] != TO_CURRENT) begin
+      next_word <= rep_data;
+    end else if (advance && advance_word == last_word) begin
+      next_word <= first_word;
+    end
+  end
+
+  // Pick chips c - 1 to c + 2 of the sample at the lookup stage
+  assign window      = {next_word, current_word, previous_top};
+  assign window_bits = window[{2'b00, chip[5:0]} +: 4];
+  assign chip_wide   = {1'b0, chip};
+
+  always_ff @(posedge clk) begin
+    replica[0] <= chip == 15'd0 ? last_chip : window_bits[0];
+    replica[1] <= window_bits[1];
+    replica[2] <= chip_wide + 16'd1 == code_length ? first_word[0] : window_bits[2];
+    replica[3] <= chip_wide + 16'd1 == code_length ? first_word[1]
+                : chip_wide + 16'd2 == code_length ? first_word[0]
+                : window_bits[3];
+  end
+
+endmodule

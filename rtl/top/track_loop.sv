@@ -1,0 +1,540 @@
+// Code tracking loop and acquisition
+
+module track_loop (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // Configuration
+  input  logic               control_run,
+  input  logic        [15:0] code_length,
+  input  logic        [23:0] chip_step,
+  input  logic        [23:0] car_step,
+  input  logic        [23:0] lock_threshold,
+  input  logic        [15:0] loop_gains,
+  input  logic        [7:0]  pullin_dumps,
+  input  logic        [7:0]  loss_dumps,
+  input  logic        [6:0]  frame_steps,
+  input  logic        [7:0]  step_periods,
+
+  // Front end and derotator
+  input  logic               window_end,
+  input  logic               det_present,
+  input  logic signed [11:0] y_i0,
+  input  logic signed [11:0] y_q0,
+  input  logic signed [11:0] y_i1,
+  input  logic signed [11:0] y_q1,
+  output logic               nco_run,
+  output logic        [23:0] kappa,
+  output logic        [23:0] adj,
+  output logic               adj_strobe,
+
+  // Partitions
+  output logic               trk_valid,
+  output logic               trk_locked,
+  output logic        [23:0] trk_pos0,
+  output logic        [23:0] trk_pos1,
+  output logic               seq_fetch,
+  output logic               seq_apply,
+  output logic        [5:0]  seq_step,
+
+  // Code writer
+  output logic        [2:0]  state,
+  output logic        [1:0]  dec_valid,
+  output logic        [1:0]  dec_bit,
+  output logic        [14:0] dec_index0,
+  output logic        [14:0] dec_index1,
+  output logic               period_start,
+  input  logic               check_done,
+  input  logic               check_pass,
+  input  logic               commit_done,
+  output logic               rep_read,
+  output logic        [8:0]  rep_addr,
+  input  logic        [63:0] rep_data,
+  input  logic               rep_rvalid,
+
+  // Status and test
+  output logic        [23:0] prompt,
+  output logic        [31:0] periods,
+  output logic               check_failed,
+  input  logic               bist_request,
+  input  logic               bist_running
+);
+
+  localparam logic [2:0] IDLE    = 3'd0;
+  localparam logic [2:0] PULLIN  = 3'd2;
+  localparam logic [2:0] CAPTURE = 3'd3;
+  localparam logic [2:0] CHECK   = 3'd4;
+  localparam logic [2:0] COMMIT  = 3'd5;
+  localparam logic [2:0] LOCKED  = 3'd6;
+
+  // Run control, pin cycle j in cycle j
+  logic               stop;
+  logic        [2:0]  start_count;
+  logic               loss_pending;
+  logic        [2:0]  run_delay;
+
+  // Chip NCO, pin cycle j in cycle j + 4
+  logic               nco_active;
+  logic        [23:0] phase;
+  logic        [14:0] chip;
+  logic signed [16:0] chip_minus_length;
+  logic               nco_period_start;
+  logic               wrapped;
+  logic        [23:0] step;
+  logic        [29:0] step48;
+  logic        [30:0] step49;
+  logic        [24:0] single_sum;
+  logic        [25:0] double_sum;
+  logic               boundary0;
+  logic               boundary1;
+  logic        [14:0] chip_after;
+  logic               start_inside;
+  logic               pin_period_start;
+  logic               advanced_start;
+  logic               fetch_reached;
+  logic               stepper_locked;
+
+  // Acquisition state, pin cycle j in cycle j + 5
+  logic        [2:0]  pin_state;
+  logic        [2:0]  pin_state_next;
+  logic               armed;
+  logic               armed_next;
+  logic               capture_pending;
+  logic               commit_seen;
+  logic        [7:0]  pullin_count;
+  logic        [7:0]  loss_count;
+  logic               effect;
+
+  // Stage 5 samples
+  logic               sample_active;
+  logic               sample_locked;
+  logic        [7:0]  dump_count;
+  logic signed [11:0] sample_i0;
+  logic signed [11:0] sample_q0;
+  logic signed [11:0] sample_i1;
+  logic signed [11:0] sample_q1;
+  logic               sample_boundary0;
+  logic               sample_boundary1;
+  logic        [14:0] sample_chip0;
+  logic        [14:0] sample_chip1;
+  logic               sample_half0;
+  logic               sample_half1;
+  logic               sample_period_start;
+  logic        [3:0]  sequence0;
+  logic        [3:0]  sequence1;
+  logic        [15:0] history;
+
+  // Correlator and loop filter
+  logic               preload_done;
+  logic               dump_valid;
+  logic signed [23:0] early;
+  logic signed [23:0] prompt_i;
+  logic signed [23:0] prompt_q;
+  logic signed [23:0] late;
+  logic               prompt_valid;
+  logic               in_lock;
+  logic               carrier_load;
+  logic        [23:0] filter_kappa;
+  logic        [23:0] filter_adj;
+  logic               step_load;
+  logic        [23:0] filter_step;
+  logic        [29:0] filter_step48;
+  logic        [30:0] filter_step49;
+
+  // Stop at once on a cleared run bit or memory BIST
+  assign stop = !control_run || bist_request || bist_running;
+
+  // Start pull-in eight cycles after the window that found a signal
+  // The window ends at pin cycle 256w + 255 and window_end follows in 256w + 258, so nco_run rises six
+  // cycles after window_end. The state of that last window cycle is the run flag three stages on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_count <= 3'd0;
+    end else if (stop || nco_run) begin
+      start_count <= 3'd0;
+    end else if (start_count != 3'd0) begin
+      start_count <= start_count - 3'd1;
+    end else if (window_end && det_present && !run_delay[2] && !nco_active) begin
+      start_count <= 3'd5;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nco_run <= 1'b0;
+    end else if (stop || (carrier_load && loss_pending)) begin
+      nco_run <= 1'b0;
+    end else if (start_count == 3'd1) begin
+      nco_run <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_delay <= 3'd0;
+    end else begin
+      run_delay <= {run_delay[1:0], nco_run};
+    end
+  end
+
+  // Present the carrier corrections with their pin cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kappa <= 24'd0;
+    end else if (!nco_run) begin
+      kappa <= car_step;
+    end else if (carrier_load) begin
+      kappa <= filter_kappa;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      adj_strobe <= 1'b0;
+    end else begin
+      adj_strobe <= carrier_load && nco_run;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (carrier_load) begin
+      adj <= filter_adj;
+    end
+  end
+
+  // Chip NCO
+  chip_nco u_chip_nco (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .run               (run_delay[2]),
+    .code_length       (code_length),
+    .chip_step         (chip_step),
+    .step_load         (step_load),
+    .step_next         (filter_step),
+    .step48_next       (filter_step48),
+    .step49_next       (filter_step49),
+    .active            (nco_active),
+    .phase             (phase),
+    .chip              (chip),
+    .chip_minus_length (chip_minus_length),
+    .period_start      (nco_period_start),
+    .wrapped           (wrapped),
+    .step              (step),
+    .step48            (step48),
+    .step49            (step49)
+  );
+
+  // Find the boundaries inside this cycle and after it
+  assign single_sum       = {1'b0, phase} + {1'b0, step};
+  assign double_sum       = {2'b00, phase} + {1'b0, step, 1'b0};
+  assign boundary0        = single_sum[24];
+  assign boundary1        = double_sum[25:24] != {1'b0, boundary0};
+  assign start_inside     = boundary0 && chip_minus_length == -17'sd1;
+  assign chip_after       = !boundary0 ? chip : start_inside ? 15'd0 : chip + 15'd1;
+  assign pin_period_start = nco_period_start || start_inside;
+
+  // Advance the position for the partitions
+  position_advance u_position_advance (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .active            (nco_active),
+    .phase             (phase),
+    .chip              (chip),
+    .chip_minus_length (chip_minus_length),
+    .wrapped           (wrapped),
+    .step48            (step48),
+    .step49            (step49),
+    .period_start      (advanced_start),
+    .fetch_reached     (fetch_reached),
+    .trk_pos0          (trk_pos0),
+    .trk_pos1          (trk_pos1)
+  );
+
+  // Step the frame table
+  // The stepper sees lock one cycle late. That is safe because the advanced stream is dozens of chips into
+  // its period when lock begins, so no step event can fall in the first locked cycle.
+  assign stepper_locked = pin_state == LOCKED && nco_active;
+
+  frame_stepper u_frame_stepper (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .locked        (stepper_locked),
+    .period_start  (advanced_start),
+    .fetch_reached (fetch_reached),
+    .frame_steps   (frame_steps),
+    .step_periods  (step_periods),
+    .seq_fetch     (seq_fetch),
+    .seq_apply     (seq_apply),
+    .seq_step      (seq_step)
+  );
+
+  // Acquisition states
+  // Dump results change the state in the cycle where their correction takes effect, and code periods
+  // change it in the cycle that holds the first sample of chip 0. A check ends with its mismatch count,
+  // which the code writer returns a few cycles after the period start.
+  always_comb begin
+    pin_state_next = pin_state;
+    armed_next     = armed;
+    if (!nco_active) begin
+      pin_state_next = IDLE;
+    end else if (pin_state == IDLE) begin
+      pin_state_next = PULLIN;
+    end else begin
+      if (effect && capture_pending && pin_state == PULLIN) begin
+        pin_state_next = CAPTURE;
+        armed_next     = 1'b0;
+      end
+      case (pin_state_next)
+        CAPTURE: begin
+          if (pin_period_start) begin
+            if (armed_next) begin
+              pin_state_next = CHECK;
+            end else begin
+              armed_next = 1'b1;
+            end
+          end
+        end
+        CHECK: begin
+          if (check_done) begin
+            pin_state_next = check_pass ? COMMIT : CAPTURE;
+            armed_next     = 1'b1;
+          end
+        end
+        COMMIT: begin
+          if (pin_period_start) begin
+            pin_state_next = LOCKED;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_state  <= IDLE;
+      armed      <= 1'b0;
+      trk_valid  <= 1'b0;
+      trk_locked <= 1'b0;
+    end else if (nco_active || pin_state != IDLE) begin
+      pin_state  <= pin_state_next;
+      armed      <= armed_next;
+      trk_valid  <= pin_state_next != IDLE;
+      trk_locked <= pin_state_next == LOCKED;
+    end
+  end
+
+  // Find the effect cycle of a dump at this stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      effect <= 1'b0;
+    end else begin
+      effect <= step_load;
+    end
+  end
+
+  // Count pull-in and loss dumps
+  assign in_lock = prompt >= lock_threshold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pullin_count    <= 8'd0;
+      capture_pending <= 1'b0;
+    end else if (pin_state != PULLIN) begin
+      pullin_count    <= 8'd0;
+      capture_pending <= 1'b0;
+    end else if (prompt_valid) begin
+      if (pullin_count + 8'd1 >= pullin_dumps) begin
+        pullin_count    <= 8'd0;
+        capture_pending <= in_lock;
+      end else begin
+        pullin_count <= pullin_count + 8'd1;
+      end
+    end else if (effect) begin
+      capture_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loss_count   <= 8'd0;
+      loss_pending <= 1'b0;
+    end else if (pin_state != LOCKED) begin
+      loss_count   <= 8'd0;
+      loss_pending <= 1'b0;
+    end else if (prompt_valid) begin
+      loss_count   <= in_lock ? 8'd0 : loss_count + 8'd1;
+      loss_pending <= !in_lock && loss_count + 8'd1 >= loss_dumps;
+    end
+  end
+
+  // Note a finished commit and preload the replica
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_seen <= 1'b0;
+    end else if (pin_state != COMMIT) begin
+      commit_seen <= 1'b0;
+    end else if (commit_done) begin
+      commit_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_failed <= 1'b0;
+    end else if (check_done) begin
+      check_failed <= !check_pass;
+    end
+  end
+
+  // Register the samples with their chips
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_active       <= 1'b0;
+      sample_period_start <= 1'b0;
+    end else begin
+      sample_active       <= nco_active;
+      sample_period_start <= nco_active && pin_period_start;
+    end
+  end
+
+  assign sample_locked = pin_state == LOCKED;
+
+  always_ff @(posedge clk) begin
+    if (nco_active) begin
+      dump_count       <= pin_state == IDLE ? 8'd0 : dump_count + 8'd1;
+      sample_i0        <= y_i0;
+      sample_q0        <= y_q0;
+      sample_i1        <= y_i1;
+      sample_q1        <= y_q1;
+      sample_boundary0 <= boundary0;
+      sample_boundary1 <= boundary1;
+      sample_chip0     <= chip;
+      sample_chip1     <= chip_after;
+      sample_half0     <= phase[23];
+      sample_half1     <= single_sum[23];
+    end
+  end
+
+  // Decide the chips
+  chip_decision u_chip_decision (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .active     (sample_active),
+    .y_i0       (sample_i0),
+    .y_i1       (sample_i1),
+    .boundary0  (sample_boundary0),
+    .boundary1  (sample_boundary1),
+    .chip0      (sample_chip0),
+    .chip1      (sample_chip1),
+    .sequence0  (sequence0),
+    .sequence1  (sequence1),
+    .history    (history),
+    .dec_valid  (dec_valid),
+    .dec_bit    (dec_bit),
+    .dec_index0 (dec_index0),
+    .dec_index1 (dec_index1),
+    .dec_first  (period_start)
+  );
+
+  // Correlate
+  correlator u_correlator (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .code_length  (code_length),
+    .active       (sample_active),
+    .locked       (sample_locked),
+    .dump_first   (dump_count == 8'd0),
+    .dump_last    (dump_count == 8'd255),
+    .y_i0         (sample_i0),
+    .y_q0         (sample_q0),
+    .y_i1         (sample_i1),
+    .y_q1         (sample_q1),
+    .half0        (sample_half0),
+    .half1        (sample_half1),
+    .boundary0    (sample_boundary0),
+    .chip0        (sample_chip0),
+    .sequence0    (sequence0),
+    .sequence1    (sequence1),
+    .history      (history),
+    .preload      (commit_seen),
+    .preload_done (preload_done),
+    .dump_valid   (dump_valid),
+    .early        (early),
+    .prompt_i     (prompt_i),
+    .prompt_q     (prompt_q),
+    .late         (late),
+    .rep_read     (rep_read),
+    .rep_addr     (rep_addr),
+    .rep_data     (rep_data),
+    .rep_rvalid   (rep_rvalid)
+  );
+
+  // Filter
+  loop_filter u_loop_filter (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .running      (nco_run),
+    .loop_gains   (loop_gains),
+    .chip_step    (chip_step),
+    .car_step     (car_step),
+    .dump_valid   (dump_valid),
+    .early        (early),
+    .prompt_i     (prompt_i),
+    .prompt_q     (prompt_q),
+    .late         (late),
+    .prompt_valid (prompt_valid),
+    .prompt       (prompt),
+    .carrier_load (carrier_load),
+    .kappa        (filter_kappa),
+    .adj          (filter_adj),
+    .step_load    (step_load),
+    .step         (filter_step),
+    .step48       (filter_step48),
+    .step49       (filter_step49)
+  );
+
+  // Align the state with the decisions
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else begin
+      state <= pin_state;
+    end
+  end
+
+  // Count code periods
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      periods <= 32'd0;
+    end else if (sample_period_start) begin
+      periods <= periods + 32'd1;
+    end
+  end
+
+  // Check the loop delay from dump to chip NCO
+  logic [3:0] dump_age;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_age <= 4'd0;
+    end else if (dump_valid) begin
+      dump_age <= 4'd1;
+    end else if (dump_age != 4'd0 && dump_age != 4'd15) begin
+      dump_age <= dump_age + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && step_load) begin
+      assert (dump_age + 4'd1 == 4'd8 && dump_age + 4'd1 <= 4'd10)
+        else $error("chip step update %0d cycles after the dump", dump_age + 4'd1);
+    end
+    if (rst_n && nco_active && pin_state == COMMIT && pin_state_next == LOCKED) begin
+      assert (preload_done)
+        else $error("lock entered before the master code replica was loaded");
+    end
+  end
+
+endmodule
