@@ -20,11 +20,11 @@ module combiner (
 );
 
   // Cycle of each register for the ADC pin cycle j:
-  //   echo in j+18, sum and sine table j+19, products j+20, rotated and saturated j+21,
-  //   output delay j+22 and j+23, DAC pins j+24.
+  //   echo in j+18, partition sum and rotation factors j+19, products j+20, rotated and saturated
+  //   j+21, output delay j+22 and j+23, DAC pins j+24.
   // The echo sums are zero whenever echo_valid is low, so live[] only gates clocks and blanks
   // stale data. The carrier phase line shifts only while echoes are live. Its contents are stale
-  // for the first 14 cycles after echo_valid rises, but every target is muted until lock, many
+  // for the first cycles after echo_valid rises, but every target is muted until lock, many
   // dumps later, so a stale phase only ever meets a zero sum.
   localparam int LIVE_STAGES = 6;
 
@@ -57,20 +57,29 @@ module combiner (
   end
 
   // Sum the partitions
+  // The rotation uses three products a sample: k1 = C (s_i + s_q), k2 = s_i (S - C) and
+  // k3 = s_q (C + S) give s_i C - s_q S = k1 - k3 and s_q C + s_i S = k1 + k2 exactly.
   logic signed [17:0] sum_i [2];
   logic signed [17:0] sum_q [2];
+  logic signed [18:0] sum_iq [2];
 
-  function automatic logic signed [17:0] add4(input logic [3:0][15:0] value);
-    return 18'(signed'(value[0])) + 18'(signed'(value[1])) + 18'(signed'(value[2])) +
-           18'(signed'(value[3]));
+  function automatic logic signed [18:0] add8(input logic [3:0][15:0] first, input logic [3:0][15:0] second);
+    logic signed [18:0] total;
+    total = '0;
+    for (int p = 0; p < 4; p++) begin
+      total = total + 19'(signed'(first[p])) + 19'(signed'(second[p]));
+    end
+    return total;
   endfunction
 
   always_ff @(posedge clk) begin
     if (live[0]) begin
-      sum_i[0] <= add4(in_i0);
-      sum_q[0] <= add4(in_q0);
-      sum_i[1] <= add4(in_i1);
-      sum_q[1] <= add4(in_q1);
+      sum_i[0] <= 18'(add8(in_i0, '0));
+      sum_q[0] <= 18'(add8(in_q0, '0));
+      sum_iq[0] <= add8(in_i0, in_q0);
+      sum_i[1] <= 18'(add8(in_i1, '0));
+      sum_q[1] <= 18'(add8(in_q1, '0));
+      sum_iq[1] <= add8(in_i1, in_q1);
     end
   end
 
@@ -79,7 +88,7 @@ module combiner (
   logic signed [11:0] cosine [2];
   logic signed [11:0] sine [2];
 
-  phase_delay #(.DEPTH(14)) u_phase_delay (
+  phase_delay #(.DEPTH(13)) u_phase_delay (
     .clk    (clk),
     .enable (live_busy),
     .theta0 (theta0),
@@ -103,19 +112,32 @@ module combiner (
     .sine   (sine[1])
   );
 
+  // Rotation factors
+  logic signed [11:0] factor_c [2];
+  logic signed [12:0] factor_s_minus_c [2];
+  logic signed [12:0] factor_c_plus_s [2];
+
+  always_ff @(posedge clk) begin
+    if (live_busy) begin
+      for (int k = 0; k < 2; k++) begin
+        factor_c[k] <= cosine[k];
+        factor_s_minus_c[k] <= 13'(sine[k]) - 13'(cosine[k]);
+        factor_c_plus_s[k] <= 13'(cosine[k]) + 13'(sine[k]);
+      end
+    end
+  end
+
   // Rotate by rho
-  logic signed [29:0] product_ic [2];
-  logic signed [29:0] product_qs [2];
-  logic signed [29:0] product_qc [2];
-  logic signed [29:0] product_is [2];
+  logic signed [30:0] product_1 [2];
+  logic signed [30:0] product_2 [2];
+  logic signed [30:0] product_3 [2];
 
   always_ff @(posedge clk) begin
     if (live[1]) begin
       for (int k = 0; k < 2; k++) begin
-        product_ic[k] <= sum_i[k] * cosine[k];
-        product_qs[k] <= sum_q[k] * sine[k];
-        product_qc[k] <= sum_q[k] * cosine[k];
-        product_is[k] <= sum_i[k] * sine[k];
+        product_1[k] <= sum_iq[k] * factor_c[k];
+        product_2[k] <= sum_i[k] * factor_s_minus_c[k];
+        product_3[k] <= sum_q[k] * factor_c_plus_s[k];
       end
     end
   end
@@ -141,8 +163,8 @@ module combiner (
   always_ff @(posedge clk) begin
     if (live[2]) begin
       for (int k = 0; k < 2; k++) begin
-        out_i[0][k] <= round_saturate(31'(product_ic[k]) - 31'(product_qs[k]));
-        out_q[0][k] <= round_saturate(31'(product_qc[k]) + 31'(product_is[k]));
+        out_i[0][k] <= round_saturate(product_1[k] - product_3[k]);
+        out_q[0][k] <= round_saturate(product_1[k] + product_2[k]);
       end
     end
   end
