@@ -706,7 +706,10 @@ def write_trace(result, path):
     tracker = result.tracker
     trace = tracker.trace
     cycles = tracker.cycles
-    columns = ["cycle", "adc_valid", "state", "phi0", "chip0", "sigma", "theta0", "kappa", "adj",
+    # Each row is sample cycle j: trk_* and seq_* reach the partition pins in j + 5, echo* leave the
+    # partitions in j + 17 and out_* leave the DAC pins in j + 24. A dump shows in the row of its last
+    # cycle and takes effect 15 cycles later.
+    columns = ["cycle", "adc_valid", "state", "phi0", "chip0", "sigma", "theta0", "theta1", "kappa", "adj",
                "trk_valid", "trk_locked", "trk_pos0", "trk_pos1", "seq_fetch", "seq_apply", "seq_step",
                "det_level"]
     data = [np.arange(cycles), tracker.adc_valid] + [trace[name] for name in columns[2:]]
