@@ -1,0 +1,12 @@
+# Sefton-ERG top level
+include = "signoff/sefton_erg.limits.toml"
+design = "design.json"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
