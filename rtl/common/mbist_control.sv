@@ -5,13 +5,13 @@ module mbist_control #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               request,
-  output logic               hold,
-  output logic               bist_en,
-  output logic               run,
+  input  logic               request,      // a rising edge starts a run, low stops it
+  output logic               hold,         // to every wrapper and arbiter of the level
+  output logic               bist_en,      // to every wrapper
+  output logic               run,          // to every engine
   input  logic [ENGINES-1:0] engine_done,
-  output logic               running,
-  output logic               done
+  output logic               running,      // from the hold to its release
+  output logic               done          // the last run ended unstopped, held until the next
 );
 
   typedef enum logic [2:0] {

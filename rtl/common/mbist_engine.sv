@@ -6,13 +6,13 @@ module mbist_engine #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              run,
+  input  logic              run,          // from mbist_control; a rising edge restarts the test
   output logic              bist_read,
   output logic              bist_write,
   output logic [ADDR_W-1:0] bist_addr,
   output logic [DATA_W-1:0] bist_wdata,
   input  logic [DATA_W-1:0] bist_rdata,
-  output logic              done,
+  output logic              done,         // held with fail until the next run
   output logic              fail
 );
 

@@ -30,15 +30,16 @@ module host_interface (
   logic        accepted;
   logic [4:0]  committed;
   logic        packet_open;
+  logic        open_next;
   logic        discard;
   logic        load;
   logic        taken;
   logic        status_open;
   logic        abort_pending;
 
-  // Register the configuration pins
-  always_ff @(posedge host_clk or negedge fifo_rst_n) begin
-    if (!fifo_rst_n) begin
+  // Register the configuration pins, keeping a word taken just before a core reset so that it still opens a packet
+  always_ff @(posedge host_clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
       in_valid <= 1'b0;
       in_taken <= 1'b0;
     end else begin
@@ -68,16 +69,16 @@ module host_interface (
   end
 
   // Drop the rest of a packet whose head a core reset cleared
+  assign open_next = accepted ? ~in_last : packet_open;
+
   always_ff @(posedge host_clk or negedge host_rst_n) begin
     if (!host_rst_n) begin
       packet_open <= 1'b0;
       discard <= 1'b0;
     end else begin
-      if (accepted) begin
-        packet_open <= ~in_last;
-      end
-      if (!core_reset_n && packet_open) begin
-        discard <= 1'b1;
+      packet_open <= open_next;
+      if (!core_reset_n) begin
+        discard <= open_next;
       end else if (accepted && in_last) begin
         discard <= 1'b0;
       end
