@@ -313,7 +313,7 @@ Registers are 32 bits; unused bits read 0 and ignore writes. A write to a read-o
    * - ``0x08``
      - ``LOOP_GAINS``
      - RW
-     - ``0x0C07``
+     - ``0xC0A5``
      - ``[3:0]`` chip proportional shift, ``[7:4]`` chip integral shift, ``[11:8]`` carrier proportional
        shift, ``[15:12]`` carrier integral shift
    * - ``0x09``

@@ -105,7 +105,13 @@ Chip decision
 ~~~~~~~~~~~~~
 
 The samples of one chip are those with the same chip index in an unbroken run. The decision of a chip is 1
-when the sum of their ``y_i`` is negative and 0 otherwise. A chip bit of 0 stands for +1 and a bit of 1 for -1.
+when the sum of ``y_i`` over its samples in the middle half of the chip (``phi[23] ^ phi[22]`` set) is negative,
+and 0 otherwise. A chip with no sample in its middle half is decided over all its samples. A chip bit of 0
+stands for +1 and a bit of 1 for -1.
+
+Deciding from the middle half keeps the samples next to a boundary out of the decision. Near two samples a chip,
+a decision over every sample of a chip follows the NCO's own grouping, and the decision-directed discriminator
+then has no restoring force, so pull-in can fail to lock.
 
 Echo synthesis in the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -115,10 +121,14 @@ For each active target with delay ``d`` (Q15.9), Doppler step ``delta`` (14 bits
 
 .. code-block:: text
 
-   q   = (Q - d) mod (N 2^9);   ci = q >> 9;   f = q & 511
+   q   = (Q - d - 256) mod (N 2^9);   ci = q >> 9;   f = q & 511
    v   = (512 - f) r(ci) + f r((ci + 1) mod N)           # r(c) = +1 for bit 0, -1 for bit 1
    m   = v g;   u = m >>> 5
    e_i = (u C) >>> 12;   e_q = (u S) >>> 12              # C, S at the Doppler phase psi(n)
+
+Chip ``c`` spans positions ``c`` to ``c + 1``, so its centre lies at ``c + 0.5``. The interpolation runs
+between chip centres, which is why half a chip (256) is taken off the position: a delay of zero then puts every
+chip transition of the echo where the input has it.
 
 The Doppler phase ``psi`` is 24 bits and advances by ``delta`` (sign-extended) once a sample. It is zero for the
 first sample of a target that has just become active, continues across a change of step, and is held at zero
