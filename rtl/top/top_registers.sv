@@ -43,7 +43,7 @@ module top_registers (
       det_threshold <= 24'h04_0000;
       check_threshold <= 16'd16;
       lock_threshold <= 24'h02_0000;
-      loop_gains <= 16'h0C07;
+      loop_gains <= 16'hC0A5;
       pullin_dumps <= 8'd8;
       loss_dumps <= 8'd4;
       frame_steps <= 7'd1;
