@@ -13,14 +13,12 @@ module code_prefetch (
   input  logic        prepare,
   input  logic        copy,
   input  logic        active,
-  input  logic [14:0] chip0,
-  input  logic [14:0] next0,
-  input  logic [14:0] chip1,
-  input  logic [14:0] next1,
-  output logic        bit0,
-  output logic        bit0_next,
-  output logic        bit1,
-  output logic        bit1_next,
+  input  logic [14:0] chip,
+  input  logic [14:0] chip_next,
+  input  logic [14:0] chip_after,
+  output logic        bit_chip,
+  output logic        bit_next,
+  output logic        bit_after,
   output logic        spare_ready,
   output logic        request,
   output logic [8:0]  request_word,
@@ -77,10 +75,10 @@ module code_prefetch (
   // Move on when sample 0 enters the newer word
   assign older = ~newer;
   assign advance_word = (word_index[{1'b0, newer}] == last_word) ? 9'd0 : word_index[{1'b0, newer}] + 9'd1;
-  assign advance = active && !copy && (chip0[14:6] == word_index[{1'b0, newer}]);
+  assign advance = active && !copy && (chip[14:6] == word_index[{1'b0, newer}]);
 
   // Sample 0 can step over a last word of one chip straight into word 0
-  assign wrap_skip = active && !copy && (chip0[14:6] == 9'd0) && (word_index[{1'b0, older}] != 9'd0)
+  assign wrap_skip = active && !copy && (chip[14:6] == 9'd0) && (word_index[{1'b0, older}] != 9'd0)
                      && (word_index[{1'b0, newer}] != 9'd0);
 
   always_comb begin
@@ -231,36 +229,34 @@ module code_prefetch (
   assign busy = request || granted || granted_late;
 
   // Pick each chip from word 0, the current word or the next one
-  function automatic logic chip_bit(input logic [14:0] chip, input logic [63:0] first, input logic [8:0] first_index,
+  function automatic logic chip_bit(input logic [14:0] index, input logic [63:0] first, input logic [8:0] first_index,
                                     input logic [63:0] second, input logic [63:0] zero);
     logic [63:0] word;
-    if (chip[14:6] == 9'd0) begin
+    if (index[14:6] == 9'd0) begin
       word = zero;
-    end else if (chip[14:6] == first_index) begin
+    end else if (index[14:6] == first_index) begin
       word = first;
     end else begin
       word = second;
     end
-    chip_bit = word[chip[5:0]];
+    chip_bit = word[index[5:0]];
   endfunction
 
   always_ff @(posedge clk) begin
-    bit0 <= chip_bit(chip0, word_data[0], word_index[0], word_data[1], word0);
-    bit0_next <= chip_bit(next0, word_data[0], word_index[0], word_data[1], word0);
-    bit1 <= chip_bit(chip1, word_data[0], word_index[0], word_data[1], word0);
-    bit1_next <= chip_bit(next1, word_data[0], word_index[0], word_data[1], word0);
+    bit_chip <= chip_bit(chip, word_data[0], word_index[0], word_data[1], word0);
+    bit_next <= chip_bit(chip_next, word_data[0], word_index[0], word_data[1], word0);
+    bit_after <= chip_bit(chip_after, word_data[0], word_index[0], word_data[1], word0);
   end
 
   // Check that an active target reads only loaded words
-  function automatic logic usable(input logic [14:0] chip, input logic [8:0] index0, input logic ready0,
+  function automatic logic usable(input logic [14:0] index, input logic [8:0] index0, input logic ready0,
                                   input logic [8:0] index1, input logic ready1);
-    usable = (chip[14:6] == 9'd0) || ((chip[14:6] == index0) && ready0) || ((chip[14:6] == index1) && ready1);
+    usable = (index[14:6] == 9'd0) || ((index[14:6] == index0) && ready0) || ((index[14:6] == index1) && ready1);
   endfunction
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    active |-> usable(chip0, word_index[0], loaded[0], word_index[1], loaded[1])
-            && usable(next0, word_index[0], loaded[0], word_index[1], loaded[1])
-            && usable(chip1, word_index[0], loaded[0], word_index[1], loaded[1])
-            && usable(next1, word_index[0], loaded[0], word_index[1], loaded[1]));
+    active |-> usable(chip, word_index[0], loaded[0], word_index[1], loaded[1])
+            && usable(chip_next, word_index[0], loaded[0], word_index[1], loaded[1])
+            && usable(chip_after, word_index[0], loaded[0], word_index[1], loaded[1]));
 
 endmodule

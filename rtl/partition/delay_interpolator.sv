@@ -9,14 +9,12 @@ module delay_interpolator (
   input  logic [23:0]        shadow_delay,
   input  logic [23:0]        position0,
   input  logic [23:0]        position1,
-  output logic [14:0]        chip0,
-  output logic [14:0]        next0,
-  output logic [14:0]        chip1,
-  output logic [14:0]        next1,
-  input  logic               bit0,
-  input  logic               bit0_next,
-  input  logic               bit1,
-  input  logic               bit1_next,
+  output logic [14:0]        chip,
+  output logic [14:0]        chip_next,
+  output logic [14:0]        chip_after,
+  input  logic               bit_chip,
+  input  logic               bit_next,
+  input  logic               bit_after,
   input  logic               active,
   output logic signed [10:0] value0,
   output logic signed [10:0] value1
@@ -26,10 +24,12 @@ module delay_interpolator (
   logic [23:0] delay_used;
   logic [24:0] difference0;
   logic [24:0] difference1;
-  logic [14:0] chip0_next;
-  logic [14:0] next0_next;
-  logic [14:0] chip1_next;
-  logic [14:0] next1_next;
+  logic [14:0] chip0_folded;
+  logic [14:0] chip1_folded;
+  logic [14:0] next_sum;
+  logic [14:0] after_sum;
+  logic        same;
+  logic        same_late;
   logic [8:0]  fraction0;
   logic [8:0]  fraction1;
   logic [8:0]  fraction0_late;
@@ -53,31 +53,29 @@ module delay_interpolator (
   end
 
   // Fold a negative difference back into the code period
-  function automatic logic [29:0] chip_pair(input logic [24:0] difference, input logic [15:0] length,
-                                            input logic [14:0] last);
-    logic        negative;
-    logic [15:0] raw;
-    logic [15:0] wrap;
-    logic [15:0] chip;
-    logic [15:0] following;
-    logic        at_last;
-    negative = difference[24];
-    raw = difference[24:9];
-    wrap = negative ? length : 16'd0;
-    chip = raw + wrap;
-    following = raw + wrap + 16'd1;
-    at_last = negative ? (raw == 16'hFFFF) : (raw[14:0] == last);
-    chip_pair = {chip[14:0], at_last ? 15'd0 : following[14:0]};
+  function automatic logic [14:0] fold(input logic [24:0] difference, input logic [15:0] length);
+    logic [15:0] chip_sum;
+    chip_sum = difference[24:9] + (difference[24] ? length : 16'd0);
+    fold = chip_sum[14:0];
   endfunction
 
-  assign {chip0_next, next0_next} = chip_pair(difference0, code_length, last_chip);
-  assign {chip1_next, next1_next} = chip_pair(difference1, code_length, last_chip);
+  assign chip0_folded = fold(difference0, code_length);
+  assign chip1_folded = fold(difference1, code_length);
+  assign next_sum = chip0_folded + 15'd1;
+  assign after_sum = chip0_folded + 15'd2;
 
+  // Sample 1 lies on the chip of sample 0 or the one after, so three chips serve both samples
   always_ff @(posedge clk) begin
-    chip0 <= chip0_next;
-    next0 <= next0_next;
-    chip1 <= chip1_next;
-    next1 <= next1_next;
+    chip <= chip0_folded;
+    if (chip0_folded == last_chip) begin
+      chip_next <= '0;
+      chip_after <= 15'd1;
+    end else begin
+      chip_next <= next_sum;
+      chip_after <= (next_sum == last_chip) ? 15'd0 : after_sum;
+    end
+    same <= chip1_folded == chip0_folded;
+    same_late <= same;
     fraction0 <= difference0[8:0];
     fraction1 <= difference1[8:0];
     fraction0_late <= fraction0;
@@ -102,8 +100,14 @@ module delay_interpolator (
       value0 <= '0;
       value1 <= '0;
     end else begin
-      value0 <= active ? interpolate(bit0, bit0_next, fraction0_late) : 11'sd0;
-      value1 <= active ? interpolate(bit1, bit1_next, fraction1_late) : 11'sd0;
+      value0 <= active ? interpolate(bit_chip, bit_next, fraction0_late) : 11'sd0;
+      if (!active) begin
+        value1 <= '0;
+      end else if (same_late) begin
+        value1 <= interpolate(bit_chip, bit_next, fraction1_late);
+      end else begin
+        value1 <= interpolate(bit_next, bit_after, fraction1_late);
+      end
     end
   end
 

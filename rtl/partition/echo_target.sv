@@ -38,14 +38,12 @@ module echo_target (
   logic        active_lookup;
   logic        active_value;
   logic        active_nco;
-  logic [14:0] chip0;
-  logic [14:0] next0;
-  logic [14:0] chip1;
-  logic [14:0] next1;
-  logic        bit0;
-  logic        bit0_next;
-  logic        bit1;
-  logic        bit1_next;
+  logic [14:0] chip;
+  logic [14:0] chip_next;
+  logic [14:0] chip_after;
+  logic        bit_chip;
+  logic        bit_next;
+  logic        bit_after;
   logic signed [10:0] value0;
   logic signed [10:0] value1;
   logic signed [11:0] cosine0;
@@ -94,14 +92,12 @@ module echo_target (
     .shadow_delay (shadow_entry[23:0]),
     .position0    (position0),
     .position1    (position1),
-    .chip0        (chip0),
-    .next0        (next0),
-    .chip1        (chip1),
-    .next1        (next1),
-    .bit0         (bit0),
-    .bit0_next    (bit0_next),
-    .bit1         (bit1),
-    .bit1_next    (bit1_next),
+    .chip         (chip),
+    .chip_next    (chip_next),
+    .chip_after   (chip_after),
+    .bit_chip     (bit_chip),
+    .bit_next     (bit_next),
+    .bit_after    (bit_after),
     .active       (active_value),
     .value0       (value0),
     .value1       (value1)
@@ -120,14 +116,12 @@ module echo_target (
     .prepare        (prepare),
     .copy           (apply_chip),
     .active         (active_lookup),
-    .chip0          (chip0),
-    .next0          (next0),
-    .chip1          (chip1),
-    .next1          (next1),
-    .bit0           (bit0),
-    .bit0_next      (bit0_next),
-    .bit1           (bit1),
-    .bit1_next      (bit1_next),
+    .chip           (chip),
+    .chip_next      (chip_next),
+    .chip_after     (chip_after),
+    .bit_chip       (bit_chip),
+    .bit_next       (bit_next),
+    .bit_after      (bit_after),
     .spare_ready    (spare_ready),
     .request        (request),
     .request_word   (request_word),

@@ -17,15 +17,17 @@ module gain_rotator (
   output logic signed [15:0] echo_q1
 );
 
+  // The scaled amplitude stays within 512 x 1023 / 32, so 15 bits hold it
+
   logic [9:0]         gain;
   logic signed [21:0] scaled0;
   logic signed [21:0] scaled1;
-  logic signed [15:0] amplitude0;
-  logic signed [15:0] amplitude1;
-  logic signed [27:0] product_i0;
-  logic signed [27:0] product_q0;
-  logic signed [27:0] product_i1;
-  logic signed [27:0] product_q1;
+  logic signed [14:0] amplitude0;
+  logic signed [14:0] amplitude1;
+  logic signed [26:0] product_i0;
+  logic signed [26:0] product_q0;
+  logic signed [26:0] product_i1;
+  logic signed [26:0] product_q1;
 
   // Take the new gain where the apply cycle reaches the multiplier
   always_ff @(posedge clk or negedge rst_n) begin
@@ -45,8 +47,8 @@ module gain_rotator (
       amplitude0 <= '0;
       amplitude1 <= '0;
     end else begin
-      amplitude0 <= scaled0[20:5];
-      amplitude1 <= scaled1[20:5];
+      amplitude0 <= scaled0[19:5];
+      amplitude1 <= scaled1[19:5];
     end
   end
 
@@ -63,10 +65,10 @@ module gain_rotator (
       echo_i1 <= '0;
       echo_q1 <= '0;
     end else begin
-      echo_i0 <= product_i0[27:12];
-      echo_q0 <= product_q0[27:12];
-      echo_i1 <= product_i1[27:12];
-      echo_q1 <= product_q1[27:12];
+      echo_i0 <= {product_i0[26], product_i0[26:12]};
+      echo_q0 <= {product_q0[26], product_q0[26:12]};
+      echo_i1 <= {product_i1[26], product_i1[26:12]};
+      echo_q1 <= {product_q1[26], product_q1[26:12]};
     end
   end
 
