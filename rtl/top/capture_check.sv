@@ -75,6 +75,8 @@ module capture_check (
   logic [14:0] last_chip;
   logic [1:0]  flag_valid;
   logic        flag_start;
+  logic        flag_capture;
+  logic        flag_check;
   logic [1:0]  flag_bit;
   logic [1:0]  flag_first;
   logic [1:0]  flag_last;
@@ -90,6 +92,8 @@ module capture_check (
     if (!rst_n) begin
       flag_valid <= 2'b00;
       flag_start <= 1'b0;
+      flag_capture <= 1'b0;
+      flag_check <= 1'b0;
       flag_bit <= 2'b00;
       flag_first <= 2'b00;
       flag_last <= 2'b00;
@@ -101,6 +105,8 @@ module capture_check (
     end else if (acquiring) begin
       flag_valid <= in_valid;
       flag_start <= in_start;
+      flag_capture <= state_q == STATE_CAPTURE;
+      flag_check <= state_q == STATE_CHECK;
       flag_bit <= in_bit;
       flag_first[0] <= in_index0 == 15'd0;
       flag_first[1] <= in_index1 == 15'd0;
@@ -116,7 +122,11 @@ module capture_check (
   end
 
   // Period tracking
-  logic armed;
+  // The state arrives aligned with the decisions. A chip 0 decided in capture starts the writer,
+  // and every period is written until a chip 0 comes with the state in check; that period is
+  // compared. A chip 0 that began before the change to capture may start the writer one period
+  // early, which the next period then overwrites. After a checked period the writer captures
+  // again at once, because a failed check returns to capture before the state shows it.
   logic running;
   logic checking;
   logic stop;
@@ -126,34 +136,29 @@ module capture_check (
   logic take1;
   logic done0;
   logic done1;
-  logic period_end;
+  logic period_next;
 
   assign stop = check_done & check_pass;
-  // The tracking loop marks the chip 0 that opens the period to capture. Later marks are ignored
-  // because a failed check goes straight on to capture the period after the one checked.
-  assign start0 = armed & flag_start & flag_valid[0] & flag_first[0];
-  assign start1 = armed & flag_start & ~start0 & flag_valid[1] & flag_first[1];
+  assign start0 = ~running & flag_capture & flag_start & flag_valid[0] & flag_first[0];
+  assign start1 = ~running & flag_capture & flag_start & ~start0 & flag_valid[1] & flag_first[1];
   assign take0 = flag_valid[0] & (running | start0);
   assign take1 = flag_valid[1] & (running | start0 | start1);
   assign done0 = take0 & flag_end[0];
   assign done1 = take1 & flag_end[1];
-  assign period_end = (done0 & flag_last[0]) | (done1 & flag_last[1]);
+  assign period_next = running & ((take0 & flag_first[0]) | (take1 & flag_first[1]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      armed <= 1'b0;
       running <= 1'b0;
       checking <= 1'b0;
     end else if (!acquiring || stop) begin
-      armed <= 1'b0;
       running <= 1'b0;
       checking <= 1'b0;
-    end else if (!armed && !running && state_q == STATE_CAPTURE) begin
-      armed <= 1'b1;
-    end else if (armed || running) begin
-      armed <= armed & ~(start0 | start1);
-      running <= running | start0 | start1;
-      checking <= checking ^ period_end;
+    end else if (start0 || start1) begin
+      running <= 1'b1;
+      checking <= 1'b0;
+    end else if (period_next) begin
+      checking <= ~checking & flag_check;
     end
   end
 
