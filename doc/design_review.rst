@@ -64,7 +64,7 @@ reports; the README's results table says which of them pass at its commit.
      - serious
      - The top drives a separate ``reg_wr`` and ``reg_rd`` to each partition; the table is written through an
        entry address and two data registers, the high word storing the whole entry.
-     - ``+test=workload`` (twelve distinct targets)
+     - ``+test=workload`` (every target distinct)
    * - R8
      - The top grid on TopMetal1 and TopMetal2 does not reach the top SRAMs' upright Metal4 supply pins.
      - minor

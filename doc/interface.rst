@@ -101,7 +101,7 @@ every cycle with ``dac_valid`` low. The ADC samples of a cycle with ``adc_valid`
 Partition ports
 ---------------
 
-The partition is ``echo_partition``, parameter ``TARGETS`` (2 to 4, set to 3). Every input is registered at
+The partition is ``echo_partition``, parameter ``TARGETS`` (2 to 4, set to 2). Every input is registered at
 the partition boundary and every output comes from a boundary register, and these registers are also the
 wrapper cells of the partition's core test wrapper.
 

@@ -3,13 +3,13 @@ Sefton-ERG specification
 
 Sefton-ERG is the echo regenerator of an automotive radar target simulator. It sits between the
 simulator's ADC capture block and its DAC drive block. It recovers the binary phase code of the radar's
-PMCW transmission, tracks its chip timing and carrier offset, and synthesizes up to twelve target echoes
+PMCW transmission, tracks its chip timing and carrier offset, and synthesizes up to eight target echoes
 from the decoded code, each with its own delay, Doppler shift and gain from a frame table that the host
 loads. Because an echo is built from the decoded code and not from stored samples, its delay can reach a
 full code period.
 
 The design is built in IHP SG13G2 with the kit's standard cells and single-port SRAMs, and hardened in two
-levels. The partition ``echo_partition`` regenerates ``TARGETS`` targets (3) and is placed four times. The
+levels. The partition ``echo_partition`` regenerates ``TARGETS`` targets (2) and is placed four times. The
 top ``sefton_erg`` holds the front end, the derotator, the chip decision, the tracking loop, the code writer,
 the packet decoder, the combiner, the test logic and the four partition instances ``u_part0`` to
 ``u_part3``. Ports, registers and packets are given in the Sefton-ERG interface document.
@@ -36,7 +36,34 @@ Rates and sizes
    * - Pipeline latency
      - 24 cycles from the ADC pins to the DAC pins
    * - Targets
-     - 3 a partition, 12 in all
+     - 2 a partition, 8 in all (``TARGETS``, see "Size")
+
+Size
+----
+
+The first synthesis counted the cells of each level at the slow corner (see the run record "First synthesis and
+the choice of TARGETS"). A target came out at 6,200 to 8,400 cells, not the 4,300 of the first estimate, because
+it rotates two samples a cycle with four 15 x 12 multipliers and two sine lookups, and the top's derotator and
+combiner are larger for the same reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TARGETS``
+     - Partition cells
+     - Whole block (four partitions and a top of about 42,000)
+   * - 2
+     - 23,983
+     - about 138,000
+   * - 3
+     - 30,179
+     - about 163,000
+   * - 4
+     - 44,200
+     - about 219,000
+
+``TARGETS`` is set within 2 to 4 to bring the whole block nearest 81,000 cells, so it is 2, and the block
+regenerates eight targets.
 
 Datapath
 --------
@@ -468,7 +495,7 @@ Power
      - Limit
    * - Full load
      - ``+test=workload``
-     - tracking locked, all twelve targets
+     - tracking locked, all eight targets
      - reference
    * - Partial load
      - ``+test=partial``

@@ -1,0 +1,29 @@
+Runs
+====
+
+One row a run that decided something. WNS and TNS are setup slack at the slow corner in ns, hold at the fast
+corner, overflow is global-route overflow, area is the standard-cell area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - first synthesis, partition ``TARGETS`` = 3
+     - ``324fede``
+     - synthesis
+     - -1.06 (estimate)
+     - -122.9 (estimate)
+     -
+     -
+     -
+     - 436,671
+     - First synthesis and the choice of TARGETS
