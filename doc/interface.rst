@@ -14,7 +14,9 @@ Top-level ports
 ---------------
 
 The top is ``sefton_erg``. Every functional input is registered at the pins with no logic in front of the
-register, and every functional output comes straight from a register.
+register, and every functional output comes straight from a register. The one exception is ``sts_tready``, which
+enables the status output register directly, because the stream handshake must take effect in the cycle that it
+is sampled.
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +210,7 @@ bits ``[23:16]`` are ignored.
      - none (``cfg_tlast`` on the header)
      - Returns a read response on the status stream
 
-A register address below ``0x1000`` is a top register. Address ``0x1000 + 0x100 p + a`` (``p`` 0 to 3,
+A register address below ``0x1000`` that the register table lists is a top register. Address ``0x1000 + 0x100 p + a`` (``p`` 0 to 3,
 ``a`` 0 to 255) is register ``a`` of partition ``p``. Other addresses are unmapped.
 
 Errors end the packet's processing: the decoder sends an error packet and discards words up to and
@@ -413,7 +415,8 @@ A frame table entry holds the delay in ``[23:0]`` (Q15.9 chips), the Doppler ste
 below ``N`` chips.
 
 The top register bus writes a partition register in one cycle and returns read data on ``reg_rvalid``
-within 4 cycles. The top issues at most one access to a partition every 8 cycles.
+within 4 cycles. The top issues at most one partition access every 8 cycles, to any partition, and only once that
+partition's clock has run for two cycles.
 
 Test access port
 ~~~~~~~~~~~~~~~~
