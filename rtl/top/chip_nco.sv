@@ -8,8 +8,6 @@ module chip_nco (
   input  logic        [23:0] chip_step,
   input  logic               step_load,
   input  logic        [23:0] step_next,
-  input  logic        [29:0] step48_next,
-  input  logic        [30:0] step49_next,
   output logic               active,
   output logic        [23:0] phase,
   output logic        [14:0] chip,
@@ -38,6 +36,7 @@ module chip_nco (
   logic signed [16:0] minus_next;
   logic               wrapped_next;
   logic               enable;
+  logic        [23:0] step_source;
 
   // Count the boundaries of this cycle
   // Both sums start from the same phase, so the recurrence is one adder deep. A carry of the single sum
@@ -48,15 +47,16 @@ module chip_nco (
   assign crossing_inside = single_sum[24];
 
   // Prepare the chip index one and two chips on, modulo the code length
+  // Every candidate comes from the registers in parallel, so the boundary count only drives the select.
   assign length    = 17'(code_length);
   assign plus_one  = chip_minus_length + 17'sd1;
   assign plus_two  = chip_minus_length + 17'sd2;
-  assign wrap_one  = !plus_one[16];
-  assign wrap_two  = !plus_two[16];
-  assign chip_one  = wrap_one ? plus_one[14:0] : chip + 15'd1;
-  assign chip_two  = wrap_two ? plus_two[14:0] : chip + 15'd2;
-  assign minus_one = wrap_one ? plus_one - length : plus_one;
-  assign minus_two = wrap_two ? plus_two - length : plus_two;
+  assign wrap_one  = chip_minus_length == -17'sd1;
+  assign wrap_two  = chip_minus_length == -17'sd1 || chip_minus_length == -17'sd2;
+  assign chip_one  = wrap_one ? 15'd0 : chip + 15'd1;
+  assign chip_two  = wrap_two ? {14'd0, wrap_one} : chip + 15'd2;
+  assign minus_one = wrap_one ? -length : plus_one;
+  assign minus_two = wrap_two ? {16'h0000, wrap_one} - length : plus_two;
 
   always_comb begin
     case (crossings)
@@ -107,20 +107,18 @@ module chip_nco (
     end
   end
 
-  // Take a new step from the loop filter, or the nominal step at the start
+  // Take a new step from the loop filter, or the nominal step at the start, with 48 and 49 times it
+  assign step_source = active ? step_next : chip_step;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step   <= 24'd0;
       step48 <= 30'd0;
       step49 <= 31'd0;
-    end else if (run && !active) begin
-      step   <= chip_step;
-      step48 <= {1'b0, chip_step, 5'd0} + {2'b00, chip_step, 4'd0};
-      step49 <= {2'b00, chip_step, 5'd0} + {3'b000, chip_step, 4'd0} + {7'd0, chip_step};
-    end else if (run && step_load) begin
-      step   <= step_next;
-      step48 <= step48_next;
-      step49 <= step49_next;
+    end else if (run && (!active || step_load)) begin
+      step   <= step_source;
+      step48 <= {1'b0, step_source, 5'd0} + {2'b00, step_source, 4'd0};
+      step49 <= {2'b00, step_source, 5'd0} + {3'b000, step_source, 4'd0} + {7'd0, step_source};
     end
   end
 

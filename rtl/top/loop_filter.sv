@@ -18,9 +18,7 @@ module loop_filter (
   output logic        [23:0] kappa,
   output logic        [23:0] adj,
   output logic               step_load,
-  output logic        [23:0] step,
-  output logic        [29:0] step48,
-  output logic        [30:0] step49
+  output logic        [23:0] step
 );
 
   logic        [3:0]  chip_proportional;
@@ -126,12 +124,8 @@ module loop_filter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (strobe[1]) begin
-      error_integral     <= error >>> chip_integral;
-      error_proportional <= error >>> chip_proportional;
-    end
-  end
+  assign error_integral     = error >>> chip_integral;
+  assign error_proportional = error >>> chip_proportional;
 
   // Filter the chip step
   assign frequency_sum = 26'(frequency) + 26'(error_integral);
@@ -164,14 +158,9 @@ module loop_filter (
     end
   end
 
-  // Scale the step for the position advance
-  always_ff @(posedge clk) begin
-    if (strobe[5]) begin
-      step48 <= {1'b0, step, 5'd0} + {2'b00, step, 4'd0};
-      step49 <= {2'b00, step, 5'd0} + {3'b000, step, 4'd0} + {7'd0, step};
-    end
-  end
-
+  // Hand the step to the NCO in the eighth cycle after the dump
+  // The step waits one cycle here because the loop's delay is fixed at eight cycles, not at the least
+  // that the arithmetic needs.
   assign step_load = strobe[6] && running;
 
 endmodule

@@ -138,8 +138,6 @@ module track_loop (
   logic        [23:0] filter_adj;
   logic               step_load;
   logic        [23:0] filter_step;
-  logic        [29:0] filter_step48;
-  logic        [30:0] filter_step49;
 
   // Stop at once on a cleared run bit or memory BIST
   assign stop = !control_run || bist_request || bist_running;
@@ -211,8 +209,6 @@ module track_loop (
     .chip_step         (chip_step),
     .step_load         (step_load),
     .step_next         (filter_step),
-    .step48_next       (filter_step48),
-    .step49_next       (filter_step49),
     .active            (nco_active),
     .phase             (phase),
     .chip              (chip),
@@ -490,9 +486,7 @@ module track_loop (
     .kappa        (filter_kappa),
     .adj          (filter_adj),
     .step_load    (step_load),
-    .step         (filter_step),
-    .step48       (filter_step48),
-    .step49       (filter_step49)
+    .step         (filter_step)
   );
 
   // Align the state with the decisions
