@@ -7,3 +7,39 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/echo_partition/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/echo_partition/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/echo_partition/bist.sdc"]
+
+# Port budgets, derived from the top's in the specification ("Partition port budgets")
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func", "bist"]
+input_ns = [0.1, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 15.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "bist"]
+input_ns = [0.1, 6.0]
+output_ns = [0.0, 6.0]
+driver = "sg13g2_buf_4"
+load_ff = 15.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.1, 12.0]
+output_ns = [0.0, 12.0]
+driver = "sg13g2_buf_4"
+load_ff = 15.0

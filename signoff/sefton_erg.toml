@@ -10,3 +10,22 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sefton_erg/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sefton_erg/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/sefton_erg/bist.sdc"]
+
+# Scan ports outside shift: the chains still end on core_clk registers, so their pins keep a budget
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
