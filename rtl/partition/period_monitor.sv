@@ -19,9 +19,10 @@ module period_monitor (
   logic [14:0] final_chip;
 
   // Take the chip just before each period start as chip N - 1. A sample advances less than one chip, so the
-  // last chip of a period is never skipped.
-  assign wrap_between = valid && valid_before && (position0 < position_before);
-  assign wrap_within = valid && (position1 < position0);
+  // last chip of a period is never skipped and the first position of a period lies in chip 0. Requiring chip 0
+  // keeps a stream that resumes after a stopped clock from passing for a period start.
+  assign wrap_between = valid && valid_before && (position0 < position_before) && (position0[23:9] == 15'd0);
+  assign wrap_within = valid && (position1 < position0) && (position1[23:9] == 15'd0);
   assign final_chip = wrap_within ? position0[23:9] : position_before[23:9];
 
   always_ff @(posedge clk or negedge rst_n) begin
