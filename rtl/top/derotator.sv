@@ -47,14 +47,18 @@ module derotator (
   logic               run_product;
   logic               run_output;
   logic               valid_product;
-  logic signed [23:0] i0_cosine;
-  logic signed [23:0] q0_sine;
-  logic signed [23:0] q0_cosine;
-  logic signed [23:0] i0_sine;
-  logic signed [23:0] i1_cosine;
-  logic signed [23:0] q1_sine;
-  logic signed [23:0] q1_cosine;
-  logic signed [23:0] i1_sine;
+  logic signed [12:0] sum0_table;
+  logic signed [12:0] sum1_table;
+  logic signed [24:0] shared0;
+  logic signed [24:0] i0_term;
+  logic signed [24:0] q0_term;
+  logic signed [24:0] shared1;
+  logic signed [12:0] difference0;
+  logic signed [12:0] total0;
+  logic signed [12:0] difference1;
+  logic signed [12:0] total1;
+  logic signed [24:0] i1_term;
+  logic signed [24:0] q1_term;
 
   // Phase delay to the output
   logic        [23:0] phase0_table;
@@ -119,13 +123,17 @@ module derotator (
       q0_table     <= x_valid ? x_q0 : 12'sd0;
       i1_table     <= x_valid ? x_i1 : 12'sd0;
       q1_table     <= x_valid ? x_q1 : 12'sd0;
+      sum0_table   <= x_valid ? 13'(x_i0) + 13'(x_q0) : 13'sd0;
+      sum1_table   <= x_valid ? 13'(x_i1) + 13'(x_q1) : 13'sd0;
       phase0_table <= phase0;
       phase1_table <= phase1;
       step_table   <= step;
     end
   end
 
-  // Multiply
+  // Multiply with three products a sample
+  // With shared = C (i + q), i C + q S is shared - q (C - S) and q C - i S is shared - i (C + S), which
+  // is exact and saves one multiplier a sample.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_product   <= 1'b0;
@@ -136,16 +144,19 @@ module derotator (
     end
   end
 
+  assign difference0 = 13'(cosine0) - 13'(sine0);
+  assign total0      = 13'(cosine0) + 13'(sine0);
+  assign difference1 = 13'(cosine1) - 13'(sine1);
+  assign total1      = 13'(cosine1) + 13'(sine1);
+
   always_ff @(posedge clk) begin
     if (run_table || run_product) begin
-      i0_cosine      <= i0_table * cosine0;
-      q0_sine        <= q0_table * sine0;
-      q0_cosine      <= q0_table * cosine0;
-      i0_sine        <= i0_table * sine0;
-      i1_cosine      <= i1_table * cosine1;
-      q1_sine        <= q1_table * sine1;
-      q1_cosine      <= q1_table * cosine1;
-      i1_sine        <= i1_table * sine1;
+      shared0        <= sum0_table * cosine0;
+      q0_term        <= q0_table * difference0;
+      i0_term        <= i0_table * total0;
+      shared1        <= sum1_table * cosine1;
+      q1_term        <= q1_table * difference1;
+      i1_term        <= i1_table * total1;
       phase0_product <= phase0_table;
       phase1_product <= phase1_table;
       step_product   <= step_table;
@@ -153,15 +164,15 @@ module derotator (
   end
 
   // Round, saturate and register the outputs
-  function automatic logic signed [11:0] round_saturate(input logic signed [23:0] first,
-                                                        input logic signed [23:0] second);
-    logic signed [24:0] total;
-    logic signed [13:0] shifted;
-    total   = 25'(first) + 25'(second) + 25'sd1024;
-    shifted = total[24:11];
-    if (shifted > 14'sd2047) begin
+  function automatic logic signed [11:0] round_saturate(input logic signed [24:0] shared,
+                                                        input logic signed [24:0] term);
+    logic signed [25:0] total;
+    logic signed [14:0] shifted;
+    total   = 26'(shared) - 26'(term) + 26'sd1024;
+    shifted = total[25:11];
+    if (shifted > 15'sd2047) begin
       return 12'sd2047;
-    end else if (shifted < -14'sd2048) begin
+    end else if (shifted < -15'sd2048) begin
       return -12'sd2048;
     end else begin
       return shifted[11:0];
@@ -180,10 +191,10 @@ module derotator (
 
   always_ff @(posedge clk) begin
     if (run_product || run_output) begin
-      y_i0      <= round_saturate(i0_cosine, q0_sine);
-      y_q0      <= round_saturate(q0_cosine, -i0_sine);
-      y_i1      <= round_saturate(i1_cosine, q1_sine);
-      y_q1      <= round_saturate(q1_cosine, -i1_sine);
+      y_i0      <= round_saturate(shared0, q0_term);
+      y_q0      <= round_saturate(shared0, i0_term);
+      y_i1      <= round_saturate(shared1, q1_term);
+      y_q1      <= round_saturate(shared1, i1_term);
       theta0    <= phase0_product;
       theta1    <= phase1_product;
       kappa_out <= step_product;
