@@ -38,6 +38,7 @@ module echo_target (
   logic        active_lookup;
   logic        active_value;
   logic        active_nco;
+  logic        active_rotate;
   logic [14:0] chip;
   logic [14:0] chip_next;
   logic [14:0] chip_after;
@@ -73,6 +74,7 @@ module echo_target (
       active_lookup <= 1'b0;
       active_value <= 1'b0;
       active_nco <= 1'b0;
+      active_rotate <= 1'b0;
     end else begin
       apply_chip <= apply;
       apply_lookup <= apply_chip;
@@ -80,6 +82,7 @@ module echo_target (
       active_lookup <= active;
       active_value <= active_lookup;
       active_nco <= active_value;
+      active_rotate <= active_nco;
     end
   end
 
@@ -156,6 +159,7 @@ module echo_target (
     .sine0       (sine0),
     .cosine1     (cosine1),
     .sine1       (sine1),
+    .active      (active_rotate),
     .echo_i0     (echo_i0),
     .echo_q0     (echo_q0),
     .echo_i1     (echo_i1),

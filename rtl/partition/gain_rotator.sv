@@ -11,13 +11,13 @@ module gain_rotator (
   input  logic signed [11:0] sine0,
   input  logic signed [11:0] cosine1,
   input  logic signed [11:0] sine1,
+  input  logic               active,
   output logic signed [15:0] echo_i0,
   output logic signed [15:0] echo_q0,
   output logic signed [15:0] echo_i1,
   output logic signed [15:0] echo_q1
 );
 
-  // The scaled amplitude stays within 512 x 1023 / 32, so 15 bits hold it
 
   logic [9:0]         gain;
   logic signed [21:0] scaled0;
@@ -42,6 +42,7 @@ module gain_rotator (
   assign scaled0 = value0 * $signed({1'b0, gain});
   assign scaled1 = value1 * $signed({1'b0, gain});
 
+  // Keep 15 bits, because the amplitude stays within 512 x 1023 / 32
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       amplitude0 <= '0;
@@ -52,7 +53,7 @@ module gain_rotator (
     end
   end
 
-  // Rotate by the Doppler phase
+  // Rotate by the Doppler phase, zero while muted
   assign product_i0 = amplitude0 * cosine0;
   assign product_q0 = amplitude0 * sine0;
   assign product_i1 = amplitude1 * cosine1;
@@ -64,11 +65,16 @@ module gain_rotator (
       echo_q0 <= '0;
       echo_i1 <= '0;
       echo_q1 <= '0;
-    end else begin
+    end else if (active) begin
       echo_i0 <= {product_i0[26], product_i0[26:12]};
       echo_q0 <= {product_q0[26], product_q0[26:12]};
       echo_i1 <= {product_i1[26], product_i1[26:12]};
       echo_q1 <= {product_q1[26], product_q1[26:12]};
+    end else begin
+      echo_i0 <= '0;
+      echo_q0 <= '0;
+      echo_i1 <= '0;
+      echo_q1 <= '0;
     end
   end
 
