@@ -59,6 +59,7 @@ module code_prefetch (
   logic [14:0] base_chip;
   logic [8:0]  base_word;
   logic [8:0]  base_following;
+  logic        base_ready;
   logic        older;
   logic [8:0]  advance_word;
   logic        advance;
@@ -69,8 +70,22 @@ module code_prefetch (
   // Place the earliest chip of the apply cycle, two chips before the delay folded into the period
   assign base_difference = {1'b0, code_length} - 17'd2 - {2'b0, shadow_chip};
   assign base_chip = base_difference[16] ? last_chip : base_difference[14:0];
-  assign base_word = base_chip[14:6];
-  assign base_following = (base_word == last_word) ? 9'd0 : base_word + 9'd1;
+
+  // Register the two words a cycle after the shadow delay arrives
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_ready <= 1'b0;
+    end else begin
+      base_ready <= (spare_state == SPARE_ARMED) && shadow_valid && !fetch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (spare_state == SPARE_ARMED) begin
+      base_word <= base_chip[14:6];
+      base_following <= (base_chip[14:6] == last_word) ? 9'd0 : base_chip[14:6] + 9'd1;
+    end
+  end
 
   // Move on when sample 0 enters the newer word
   assign older = ~newer;
@@ -145,7 +160,7 @@ module code_prefetch (
         asked_next[e] = 1'b0;
         fill[e] = 1'b0;
       end
-    end else if ((spare_state == SPARE_ARMED) && shadow_valid && prepare) begin
+    end else if ((spare_state == SPARE_ARMED) && base_ready && prepare) begin
       spare_next = SPARE_SET;
       index_next[2] = base_word;
       index_next[3] = base_following;

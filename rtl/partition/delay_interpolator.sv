@@ -5,7 +5,7 @@ module delay_interpolator (
   input  logic               rst_n,
   input  logic [15:0]        code_length,
   input  logic [14:0]        last_chip,
-  input  logic               apply,
+  input  logic               load,
   input  logic [23:0]        shadow_delay,
   input  logic [23:0]        position0,
   input  logic [23:0]        position1,
@@ -21,7 +21,6 @@ module delay_interpolator (
 );
 
   logic [23:0] delay;
-  logic [23:0] delay_used;
   logic [24:0] difference0;
   logic [24:0] difference1;
   logic [14:0] chip0_folded;
@@ -35,21 +34,19 @@ module delay_interpolator (
   logic [8:0]  fraction0_late;
   logic [8:0]  fraction1_late;
 
-  // Take the shadow delay with sample 0 of the apply cycle
-  assign delay_used = apply ? shadow_delay : delay;
-
+  // Take the shadow delay one cycle ahead, so that sample 0 of the apply cycle subtracts it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delay <= '0;
-    end else if (apply) begin
+    end else if (load) begin
       delay <= shadow_delay;
     end
   end
 
   // Subtract the delay from both positions
   always_ff @(posedge clk) begin
-    difference0 <= {1'b0, position0} - {1'b0, delay_used};
-    difference1 <= {1'b0, position1} - {1'b0, delay_used};
+    difference0 <= {1'b0, position0} - {1'b0, delay};
+    difference1 <= {1'b0, position1} - {1'b0, delay};
   end
 
   // Fold a negative difference back into the code period

@@ -121,6 +121,7 @@ module echo_partition #(
   logic [8:0]               response_word;
   logic [63:0]              response_data;
   logic [TARGETS-1:0]       target_active;
+  logic [TARGETS-1:0]       target_echo_active;
   logic [TARGETS-1:0]       target_busy;
   logic [TARGETS-1:0][15:0] target_i0;
   logic [TARGETS-1:0][15:0] target_q0;
@@ -431,6 +432,7 @@ module echo_partition #(
       .position0      (position0),
       .position1      (position1),
       .fetch          (fetch),
+      .apply_early    (apply_in),
       .apply          (apply),
       .shadow_valid   (shadow_valid[k]),
       .shadow_entry   (shadow_entry[k]),
@@ -445,6 +447,7 @@ module echo_partition #(
       .echo_i1        (target_i1[k]),
       .echo_q1        (target_q1[k]),
       .active         (target_active[k]),
+      .echo_active    (target_echo_active[k]),
       .busy           (target_busy[k])
     );
   end
@@ -462,6 +465,7 @@ module echo_partition #(
     .clk       (root_clk),
     .rst_n     (rst_n),
     .valid     (valid_line[5]),
+    .active    (target_echo_active),
     .echo_i0   (target_i0),
     .echo_q0   (target_q0),
     .echo_i1   (target_i1),

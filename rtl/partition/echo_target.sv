@@ -13,6 +13,7 @@ module echo_target (
   input  logic [23:0]        position0,
   input  logic [23:0]        position1,
   input  logic               fetch,
+  input  logic               apply_early,
   input  logic               apply,
   input  logic               shadow_valid,
   input  logic [47:0]        shadow_entry,
@@ -27,6 +28,7 @@ module echo_target (
   output logic signed [15:0] echo_i1,
   output logic signed [15:0] echo_q1,
   output logic               active,
+  output logic               echo_active,
   output logic               busy
 );
 
@@ -75,6 +77,7 @@ module echo_target (
       active_value <= 1'b0;
       active_nco <= 1'b0;
       active_rotate <= 1'b0;
+      echo_active <= 1'b0;
     end else begin
       apply_chip <= apply;
       apply_lookup <= apply_chip;
@@ -83,6 +86,7 @@ module echo_target (
       active_value <= active_lookup;
       active_nco <= active_value;
       active_rotate <= active_nco;
+      echo_active <= active_rotate;
     end
   end
 
@@ -91,7 +95,7 @@ module echo_target (
     .rst_n        (rst_n),
     .code_length  (code_length),
     .last_chip    (last_chip),
-    .apply        (apply),
+    .load         (apply_early),
     .shadow_delay (shadow_entry[23:0]),
     .position0    (position0),
     .position1    (position1),
@@ -159,7 +163,6 @@ module echo_target (
     .sine0       (sine0),
     .cosine1     (cosine1),
     .sine1       (sine1),
-    .active      (active_rotate),
     .echo_i0     (echo_i0),
     .echo_q0     (echo_q0),
     .echo_i1     (echo_i1),

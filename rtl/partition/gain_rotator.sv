@@ -11,7 +11,6 @@ module gain_rotator (
   input  logic signed [11:0] sine0,
   input  logic signed [11:0] cosine1,
   input  logic signed [11:0] sine1,
-  input  logic               active,
   output logic signed [15:0] echo_i0,
   output logic signed [15:0] echo_q0,
   output logic signed [15:0] echo_i1,
@@ -53,7 +52,7 @@ module gain_rotator (
     end
   end
 
-  // Rotate by the Doppler phase, zero while muted
+  // Rotate by the Doppler phase
   assign product_i0 = amplitude0 * cosine0;
   assign product_q0 = amplitude0 * sine0;
   assign product_i1 = amplitude1 * cosine1;
@@ -65,16 +64,11 @@ module gain_rotator (
       echo_q0 <= '0;
       echo_i1 <= '0;
       echo_q1 <= '0;
-    end else if (active) begin
+    end else begin
       echo_i0 <= {product_i0[26], product_i0[26:12]};
       echo_q0 <= {product_q0[26], product_q0[26:12]};
       echo_i1 <= {product_i1[26], product_i1[26:12]};
       echo_q1 <= {product_q1[26], product_q1[26:12]};
-    end else begin
-      echo_i0 <= '0;
-      echo_q0 <= '0;
-      echo_i1 <= '0;
-      echo_q1 <= '0;
     end
   end
 

@@ -6,6 +6,7 @@ module target_sum #(
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     valid,
+  input  logic [TARGETS-1:0]       active,
   input  logic [TARGETS-1:0][15:0] echo_i0,
   input  logic [TARGETS-1:0][15:0] echo_q0,
   input  logic [TARGETS-1:0][15:0] echo_i1,
@@ -24,17 +25,17 @@ module target_sum #(
   logic [1:0]  valid_line;
   logic [1:0][63:0] sum_line;
 
-  // Add the targets; the sum of four fits in 16 bits
+  // Add the active targets; the sum of four fits in 16 bits
   always_comb begin
     total_i0 = '0;
     total_q0 = '0;
     total_i1 = '0;
     total_q1 = '0;
     for (int k = 0; k < TARGETS; k++) begin
-      total_i0 = total_i0 + echo_i0[k];
-      total_q0 = total_q0 + echo_q0[k];
-      total_i1 = total_i1 + echo_i1[k];
-      total_q1 = total_q1 + echo_q1[k];
+      total_i0 = total_i0 + (active[k] ? echo_i0[k] : 16'd0);
+      total_q0 = total_q0 + (active[k] ? echo_q0[k] : 16'd0);
+      total_i1 = total_i1 + (active[k] ? echo_i1[k] : 16'd0);
+      total_q1 = total_q1 + (active[k] ? echo_q1[k] : 16'd0);
     end
   end
 
