@@ -218,8 +218,9 @@ At the end of dump ``k`` the discriminator and loop filters compute, with the sh
    adj   = perr >>> CKP                                # added once to theta
 
 The new ``sigma``, ``kappa`` and ``adj`` take effect from cycle ``j0 + 256(k + 1) + 14``. In hardware terms the
-dump closes 10 cycles after its last sample reaches the NCO stage, and the correction reaches the NCO 8 cycles
-after the dump (discriminator 3, loop filter 3, step update 2), within the stability limit of 10.
+chip NCO works on pin cycle ``j`` in cycle ``j + 4``, the dump closes 7 cycles after its last sample has passed the
+NCO, and the correction reaches the NCO 8 cycles after the dump (discriminator 3, loop filter 3, step update 2),
+within the stability limit of 10.
 Until the first update, ``sigma = CHIP_STEP`` and ``kappa = CAR_STEP`` as they were at the start of pull-in.
 ``PROMPT`` takes ``|P_I|`` of each dump.
 
