@@ -1,0 +1,174 @@
+// Test port and memory BIST run of the Sefton-ERG testbench
+
+  localparam string BIST_CASE = "workload";
+  localparam real BIST_TIMEOUT_NS = 3.0e6;
+  localparam int BIST_EVENT_LATE = 160;
+  localparam int MUTE_LATENCY = 64;
+
+  task automatic expect_tap(string what, logic [63:0] seen, logic [63:0] expected, int width);
+    logic [63:0] mask;
+    mask = (width == 64) ? '1 : ((64'd1 << width) - 64'd1);
+    if ((seen & mask) != (expected & mask)) fail($sformatf("TAP %s shifted out %h, expected %h", what, seen & mask, expected & mask));
+  endtask
+
+  // Pulse trst_n, leaving the TAP in Run-Test/Idle
+  task automatic pulse_trst();
+    @(negedge tck);
+    #7.0;
+    trst_n = 1'b0;
+    repeat (3) @(posedge tck);
+    #5.0;
+    trst_n = 1'b1;
+    u_jtag.step(1'b0);
+    u_jtag.step(1'b0);
+  endtask
+
+  // Instructions and data registers of the TAP, with the core held in reset
+  task automatic check_tap_registers();
+    logic [3:0] captured;
+    logic [63:0] seen;
+
+    u_jtag.reset_by_tms();
+    u_jtag.scan_dr(32, 64'h0, seen);
+    expect_tap("IDCODE after Test-Logic-Reset", seen, 64'(IDCODE_VALUE), 32);
+
+    u_jtag.scan_ir(IR_BYPASS, captured);
+    if (captured != IR_CAPTURE) fail($sformatf("IR captured %b, expected %b", captured, IR_CAPTURE));
+    u_jtag.scan_dr(9, 64'h0A5, seen);
+    expect_tap("BYPASS", seen, {64'h0A5, 1'b0}, 9);
+
+    // Unused codes select BYPASS
+    u_jtag.scan_ir(4'h3, captured);
+    if (captured != IR_CAPTURE) fail($sformatf("IR captured %b, expected %b", captured, IR_CAPTURE));
+    u_jtag.scan_dr(9, 64'h13C, seen);
+    expect_tap("unused instruction 0x3", seen, {64'h13C, 1'b0}, 9);
+    u_jtag.scan_ir(4'h0, captured);
+    u_jtag.scan_dr(9, 64'h0C3, seen);
+    expect_tap("unused instruction 0x0", seen, {64'h0C3, 1'b0}, 9);
+
+    u_jtag.scan_ir(IR_IDCODE, captured);
+    u_jtag.scan_dr(32, 64'hFFFF_FFFF, seen);
+    expect_tap("IDCODE", seen, 64'(IDCODE_VALUE), 32);
+
+    u_jtag.scan_ir(IR_MBIST_STATUS, captured);
+    u_jtag.scan_dr(12, 64'hFFF, seen);
+    expect_tap("MBIST_STATUS before any run", seen, 64'h0, 12);
+
+    // Write the wrapper modes and read them back, then clear them with trst_n
+    u_jtag.scan_ir(IR_WRAPPER, captured);
+    u_jtag.scan_dr(8, 64'hE4, seen);
+    expect_tap("WRAPPER after reset", seen, 64'h00, 8);
+    u_jtag.scan_dr(8, 64'h1B, seen);
+    expect_tap("WRAPPER read-back", seen, 64'hE4, 8);
+    u_jtag.scan_dr(8, 64'h1B, seen);
+    expect_tap("WRAPPER second read-back", seen, 64'h1B, 8);
+    pulse_trst();
+    u_jtag.scan_dr(32, 64'h0, seen);
+    expect_tap("IDCODE after trst_n", seen, 64'(IDCODE_VALUE), 32);
+    u_jtag.scan_ir(IR_WRAPPER, captured);
+    u_jtag.scan_dr(8, 64'h00, seen);
+    expect_tap("WRAPPER after trst_n", seen, 64'h00, 8);
+    progress("TAP instructions, BYPASS and WRAPPER checked");
+  endtask
+
+  task automatic test_bist();
+    logic [3:0] captured;
+    logic [63:0] seen;
+    logic [31:0] value;
+    packet_t event_packet;
+    longint bist_cycle;
+    longint replay;
+    int reads;
+    real poll_start;
+
+    // Test port first, with the core in reset
+    load_case(BIST_CASE);
+    assert_all_resets();
+    repeat (8) @(posedge host_clk);
+    trst_n = 1'b1;
+    release_host();
+    check_tap_registers();
+
+    // Lock on the case with every target active
+    adc_base = 0;
+    adc_on = 1'b1;
+    release_core();
+    progress("core reset released");
+    send_configuration();
+    check_configuration_time();
+    compare_first = compare_all ? 0 : steady_first;
+    compare_last = compare_all ? case_cycles - 1 : steady_last;
+    dac_compare = 1'b1;
+    run_to_line(steady_first + 200);
+    check_lock_events(1'b1);
+
+    // Reset the TAP in the middle of a WRAPPER shift, which must leave the echoes alone
+    u_jtag.scan_ir(IR_WRAPPER, captured);
+    u_jtag.start_dr(5, 64'h1F);
+    pulse_trst();
+    u_jtag.scan_dr(32, 64'h0, seen);
+    expect_tap("IDCODE after trst_n in mid-shift", seen, 64'(IDCODE_VALUE), 32);
+    u_jtag.scan_ir(IR_WRAPPER, captured);
+    u_jtag.scan_dr(8, 64'h00, seen);
+    expect_tap("WRAPPER after trst_n in mid-shift", seen, 64'h00, 8);
+    run_to_line(core_cycle - adc_base + 300);
+    progress("trst_n in mid-shift left tracking and echoes unchanged");
+
+    // Start memory BIST while locked; the signal stops with it, so the design stays idle afterwards
+    u_jtag.scan_ir(IR_MBIST_RUN, captured);
+    dac_compare = 1'b0;
+    u_sts.clear();
+    u_jtag.scan_dr(1, 64'h1, seen);
+    adc_on = 1'b0;
+    bist_cycle = core_cycle;
+    progress("memory BIST started");
+
+    // BIST shows in STATE, mutes every echo and refuses frame table writes
+    reads = 0;
+    do begin
+      read_reg(REG_STATE, value);
+      reads++;
+      if (reads > 20) fail($sformatf("STATE %h never showed BIST running", value));
+    end while (!value[STATE_BIST_BIT]);
+    if (value[2:0] != ST_IDLE || value[STATE_LOCKED_BIT]) fail($sformatf("STATE %h during BIST, expected idle and not locked", value));
+    repeat (MUTE_LATENCY) @(negedge core_clk);
+    dac_muted_check = 1'b1;
+    send_and_expect_error('{header(OP_WRITE, part_addr(0, PREG_FT_HIGH)), 32'h0000_1234}, ERR_BIST);
+    send_and_expect_error('{header(OP_WRITE, part_addr(3, PREG_FT_HIGH)), 32'h0000_4321}, ERR_BIST);
+
+    // Wait for BIST to finish
+    u_jtag.scan_ir(IR_MBIST_STATUS, captured);
+    poll_start = $realtime;
+    do begin
+      u_jtag.scan_dr(12, 64'h0, seen);
+      if ($realtime - poll_start > BIST_TIMEOUT_NS) fail($sformatf("MBIST_STATUS %h not done after %0.0f ns", seen[11:0], BIST_TIMEOUT_NS));
+    end while (!seen[11]);
+    if (seen[10:0] != 11'd0) fail($sformatf("memory BIST failed, MBIST_STATUS %h", seen[11:0]));
+    progress($sformatf("memory BIST passed in %0d cycles", core_cycle - bist_cycle));
+
+    // Lock ended at the start of BIST
+    if (u_sts.lock_events.size() != 1) fail($sformatf("%0d lock events after BIST started, expected one", u_sts.lock_events.size()));
+    event_packet = u_sts.lock_events[0];
+    if (event_packet.header != {STS_LOCK, 16'h0000, 5'd0, ST_IDLE})
+      fail($sformatf("lock event %h after BIST started, expected state %0d", event_packet.header, ST_IDLE));
+    if (longint'(event_packet.cycle) > bist_cycle + BIST_EVENT_LATE)
+      fail($sformatf("lock event %0d cycles after BIST started", longint'(event_packet.cycle) - bist_cycle));
+    read_reg(REG_STATE, value);
+    if (value[STATE_BIST_BIT] || value[2:0] != ST_IDLE || value[STATE_LOCKED_BIT]) fail($sformatf("STATE %h after BIST, expected idle", value));
+
+    // Reload the frame tables, which BIST overwrote, and replay the case on the detector's window grid
+    send_configuration();
+    replay = ((core_cycle + 512) / 256 + 1) * 256;
+    u_sts.clear();
+    adc_base = replay;
+    adc_on = 1'b1;
+    wait_cycle(replay);
+    dac_muted_check = 1'b0;
+    dac_compare = 1'b1;
+    progress($sformatf("case replayed from cycle %0d", replay));
+    run_to_line(steady_first > case_cycles - 2500 ? steady_first : case_cycles - 2500);
+    check_locked_state();
+    run_to_line(case_cycles);
+    check_lock_events(1'b1);
+    finish_compare();
+  endtask
