@@ -1,7 +1,7 @@
 // Echo partition
 
 module echo_partition #(
-  parameter int TARGETS = 3
+  parameter int TARGETS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

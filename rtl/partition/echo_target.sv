@@ -33,6 +33,10 @@ module echo_target (
 );
 
   logic        prepare;
+  logic [24:0] delay_sum;
+  logic [24:0] period_length;
+  logic [24:0] delay_wrapped;
+  logic [23:0] centred_delay;
   logic        spare_ready;
   logic        apply_chip;
   logic        apply_lookup;
@@ -53,6 +57,12 @@ module echo_target (
   logic signed [11:0] sine0;
   logic signed [11:0] cosine1;
   logic signed [11:0] sine1;
+
+  // Take half a chip more delay, because the interpolation runs between chip centres
+  assign delay_sum = {1'b0, shadow_entry[23:0]} + 25'd256;
+  assign period_length = {code_length, 9'd0};
+  assign delay_wrapped = delay_sum - period_length;
+  assign centred_delay = (delay_sum >= period_length) ? delay_wrapped[23:0] : delay_sum[23:0];
 
   // Activate at seq_apply once enabled, locked, with valid code and a full spare pair; mute on lock loss
   assign prepare = enable && locked && code_valid;
@@ -96,7 +106,7 @@ module echo_target (
     .code_length  (code_length),
     .last_chip    (last_chip),
     .load         (apply_early),
-    .shadow_delay (shadow_entry[23:0]),
+    .shadow_delay (centred_delay),
     .position0    (position0),
     .position1    (position1),
     .chip         (chip),
@@ -119,7 +129,7 @@ module echo_target (
     .word0          (word0),
     .fetch          (fetch),
     .shadow_valid   (shadow_valid),
-    .shadow_chip    (shadow_entry[23:9]),
+    .shadow_chip    (centred_delay[23:9]),
     .prepare        (prepare),
     .copy           (apply_chip),
     .active         (active_lookup),
