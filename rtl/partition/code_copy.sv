@@ -87,7 +87,7 @@ module code_copy #(
     end
   end
 
-  // Count the words written since code_first; the code is whole after word M - 1
+  // Count the words written since code_first; the code is whole after word M - 1, and BIST overwrites it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
@@ -98,7 +98,7 @@ module code_copy #(
       end else if (issue_write) begin
         write_pending <= 1'b0;
       end
-      if (beat_valid && beat_first) begin
+      if ((beat_valid && beat_first) || hold) begin
         words_written <= '0;
       end else if (issue_write) begin
         words_written <= {1'b0, write_word} + 10'd1;
