@@ -26,7 +26,7 @@ module capture_check (
   localparam logic [2:0] STATE_CHECK = 3'd4;
   localparam logic [2:0] STATE_COMMIT = 3'd5;
 
-  // Decisions in
+  // Register the decisions
   logic        collect;
   logic [1:0]  in_valid;
   logic        in_start;
@@ -71,7 +71,7 @@ module capture_check (
 
   assign acquiring = (state_q == STATE_CAPTURE) | (state_q == STATE_CHECK) | (state_q == STATE_COMMIT);
 
-  // Chip flags
+  // Flag word and period ends
   logic [14:0] last_chip;
   logic [1:0]  flag_valid;
   logic        flag_start;
@@ -121,11 +121,11 @@ module capture_check (
     end
   end
 
-  // Period tracking
+  // Track the periods
   // The state arrives aligned with the decisions. A chip 0 decided in capture starts the writer,
-  // and every period is written until a chip 0 comes with the state in check; that period is
+  // and every period is written until a chip 0 comes with the state in check. That period is
   // compared. A chip 0 that began before the change to capture may start the writer one period
-  // early, which the next period then overwrites. After a checked period the writer captures
+  // early, and the next period then overwrites it. After a checked period the writer captures
   // again at once, because a failed check returns to capture before the state shows it.
   logic running;
   logic checking;
@@ -162,7 +162,7 @@ module capture_check (
     end
   end
 
-  // Word packing
+  // Pack decisions into words
   logic [31:0] packed_bits;
   logic [31:0] base;
   logic [31:0] bits0;
@@ -192,7 +192,7 @@ module capture_check (
     end
   end
 
-  // Completed words
+  // Hold completed words
   // A period whose last word holds one chip can complete two words in one cycle. The second one
   // has only bit 0 and waits in the spill register, which is free again long before the next
   // word completes (a word is at least 16 cycles).
@@ -241,7 +241,7 @@ module capture_check (
     end
   end
 
-  // Buffer access
+  // Write or read the buffer
   assign buffer_write = word_valid & ~word_check;
   assign buffer_read = word_valid & word_check;
   assign buffer_addr = word_addr;
@@ -363,7 +363,7 @@ module capture_check (
     end
   end
 
-  // Protocol checks
+  // Check the word timing
   assert property (@(posedge clk) disable iff (!rst_n) acquiring |-> !(spill_valid && (done0 || done1)))
     else $error("capture_check: word completed while the spill register was full");
   assert property (@(posedge clk) disable iff (!rst_n) acquiring |-> !(stop && (done0 || done1 || word_valid)))

@@ -62,7 +62,7 @@ module code_writer (
 
   assign acquiring = (state == 3'd3) | (state == 3'd4) | (state == 3'd5);
 
-  // Capture and check
+  // Capture and check periods
   capture_check u_capture_check (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -104,7 +104,7 @@ module code_writer (
     .commit_done  (commit_done)
   );
 
-  // Capture buffers
+  // Share the capture buffers
   // Capture and check accesses end before the commit starts, so the two requesters never meet.
   logic        buffer_read;
   logic [8:0]  buffer_addr;
@@ -156,8 +156,8 @@ module code_writer (
 
   assign buffer_rdata = capture_b_rvalid ? capture_b_rdata : capture_a_rdata;
 
-  // Master code store
-  // Replica reads come only in lock and commit writes only before it; a write wins regardless.
+  // Serve the master store
+  // Replica reads come only in lock and commit writes only before it. A write wins regardless.
   sram_512x64 u_master_code (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -176,7 +176,7 @@ module code_writer (
     .bist_rdata (master_bist_rdata)
   );
 
-  // Access checks
+  // Check the requesters
   assert property (@(posedge clk) disable iff (!rst_n) !(check_read && commit_read))
     else $error("code_writer: check and commit read the capture buffers together");
   assert property (@(posedge clk) disable iff (!rst_n) !(check_write && commit_read))

@@ -19,9 +19,10 @@ module combiner (
   output logic [13:0]      dac_q1
 );
 
-  // Cycle of each register for the ADC pin cycle j:
-  //   echo in j+18, partition sum and rotation factors j+19, products j+20, rotated and saturated
-  //   j+21, output delay j+22 and j+23, DAC pins j+24.
+  // Track live echoes
+  // The values of ADC pin cycle j are in the echo registers in cycle j+18, the partition sums and
+  // rotation factors in j+19, the products in j+20, the rotated samples in j+21, the output delay
+  // in j+22 and j+23, and the DAC registers in j+24.
   // The echo sums are zero whenever echo_valid is low, so live[] only gates clocks and blanks
   // stale data. The carrier phase line shifts only while echoes are live. Its contents are stale
   // for the first cycles after echo_valid rises, but every target is muted until lock, many
@@ -41,7 +42,7 @@ module combiner (
     end
   end
 
-  // Partition outputs
+  // Register the partition outputs
   logic [3:0][15:0] in_i0;
   logic [3:0][15:0] in_q0;
   logic [3:0][15:0] in_i1;
@@ -83,7 +84,7 @@ module combiner (
     end
   end
 
-  // Carrier phase
+  // Look up the carrier phase
   logic [9:0]         phase [2];
   logic signed [11:0] cosine [2];
   logic signed [11:0] sine [2];
@@ -112,7 +113,7 @@ module combiner (
     .sine   (sine[1])
   );
 
-  // Rotation factors
+  // Form the rotation factors
   logic signed [11:0] factor_c [2];
   logic signed [12:0] factor_s_minus_c [2];
   logic signed [12:0] factor_c_plus_s [2];
@@ -179,7 +180,7 @@ module combiner (
     end
   end
 
-  // Valid delay
+  // Delay the valid
   localparam int VALID_STAGES = 22;
 
   logic [VALID_STAGES-1:0] valid_line;
@@ -195,7 +196,7 @@ module combiner (
     end
   end
 
-  // DAC registers
+  // Drive the DAC registers
   logic show;
   logic showing;
 

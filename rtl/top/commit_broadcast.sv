@@ -18,7 +18,7 @@ module commit_broadcast (
   output logic        commit_done
 );
 
-  // Each master word takes a round of four cycles: capture words 2m and 2m+1 are read in slots 0
+  // Each master word takes a round of four cycles. Capture words 2m and 2m+1 are read in slots 0
   // and 1 and arrive in slots 2 and 3. In the next round the word is written to the master store
   // in slot 0 and sent as beat s in slot s.
   logic [14:0] last_chip;
@@ -37,7 +37,7 @@ module commit_broadcast (
   assign last_word = last_chip[14:6];
   assign final_round = sending & ~reading;
 
-  // Round and slot counters
+  // Count rounds and slots
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
@@ -70,7 +70,7 @@ module commit_broadcast (
     end
   end
 
-  // Capture buffer reads
+  // Read the capture words
   assign buffer_read = active & reading & ~slot[1];
   assign buffer_addr = {round, slot[0]};
 
@@ -92,12 +92,12 @@ module commit_broadcast (
     end
   end
 
-  // Master store write
+  // Write the master store
   assign master_write = active & sending & (slot == 2'd0);
   assign master_addr = write_addr;
   assign master_wdata = assembled;
 
-  // Broadcast beats
+  // Send the beats
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       code_valid <= 1'b0;
