@@ -13,6 +13,7 @@ global_placement -density $place_density -random_seed $place_seed -timing_driven
 
 # Stitch the chains by location, then buffer scan_en and other wide nets
 scan_stitch $scan_chains
+global_connect
 estimate_parasitics -placement
 repair_design
 save_stage global_place

@@ -137,14 +137,23 @@ proc scan_units {flops} {
         dict set next $inst [$sink getInst]
         dict set has_previous [$sink getInst] 1
     }
+    # Start units at flops that nothing feeds alone, then break rings of flops at any member
     set units {}
-    foreach inst $flops {
-        if {[dict exists $has_previous $inst]} continue
-        set unit [list $inst]
-        while {[dict exists $next [lindex $unit end]] && [llength $unit] < 16} {
-            lappend unit [dict get $next [lindex $unit end]]
+    set placed {}
+    foreach pass {heads rings} {
+        foreach inst $flops {
+            if {[dict exists $placed $inst]} continue
+            if {$pass eq "heads" && [dict exists $has_previous $inst]} continue
+            set unit [list $inst]
+            dict set placed $inst 1
+            while {[dict exists $next [lindex $unit end]] && [llength $unit] < 16} {
+                set following [dict get $next [lindex $unit end]]
+                if {[dict exists $placed $following]} break
+                lappend unit $following
+                dict set placed $following 1
+            }
+            lappend units $unit
         }
-        lappend units $unit
     }
     return $units
 }
@@ -162,8 +171,36 @@ proc serpentine {units band} {
     return [lmap item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] { lindex $item 2 }]
 }
 
-# Stitch the scan flops into chains by location, each {scan_in scan_out} pair of ports one chain. Every clock
-# root gets chains of its own in proportion to its flops, so that no chain crosses from one clock tree to another.
+# Make a lockup latch that holds the scan data of a flop for half a cycle of its clock, so that a chain can pass
+# into a tree that is clocked later
+proc lockup_latch {flop index} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] "scan_lockup_$index"]
+    [$latch findITerm D] connect [[$flop findITerm Q] getNet]
+    [$latch findITerm GATE_N] connect [[$flop findITerm CLK] getNet]
+
+    # Hold the latch out of reset with a tie cell of its own
+    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "scan_lockup_${index}_tie"]
+    set high [odb::dbNet_create $block "scan_lockup_${index}_high"]
+    [$tie findITerm L_HI] connect $high
+    [$latch findITerm RESET_B] connect $high
+    set out [odb::dbNet_create $block "scan_lockup_${index}_q"]
+    [$latch findITerm Q] connect $out
+
+    # Start both beside the flop; legalization moves them
+    lassign [$flop getLocation] x y
+    foreach inst [list $latch $tie] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    return $out
+}
+
+# Stitch the scan flops into chains by location, each {scan_in scan_out} pair of ports one chain. The flops of
+# each clock root are ordered by location, the roots follow one another from the largest, and the sequence is
+# cut into chains of equal length. Where a chain passes from one root to the next, a lockup latch clocked by
+# the root that it leaves holds the data for the later tree.
 proc scan_stitch {chains {band_um 40}} {
     set block [ord::get_db_block]
     set band [expr {int($band_um * [$block getDbUnitsPerMicron])}]
@@ -172,65 +209,69 @@ proc scan_stitch {chains {band_um 40}} {
         if {[$inst findITerm SCD] eq "NULL"} continue
         dict lappend domains [clock_root [$inst findITerm CLK]] $inst
     }
-    if {[dict size $domains] > [llength $chains]} {
-        error "[dict size $domains] clock roots ([dict keys $domains]) for [llength $chains] chains"
-    }
-
-    # Share the chains out by flop count, at least one for each root
-    set total 0
-    dict for {root flops} $domains { incr total [llength $flops] }
-    set shares {}
-    set left [llength $chains]
     set roots [lsort -command {apply {{a b} {
         upvar domains domains
-        expr {[llength [dict get $domains $b]] - [llength [dict get $domains $a]]}
+        set order [expr {[llength [dict get $domains $b]] - [llength [dict get $domains $a]]}]
+        expr {$order ? $order : [string compare $a $b]}
     }}} [dict keys $domains]]
+
+    # Keep units whole, so that no chain ends on a synchronizer's first stage
+    set sequence {}
+    set total 0
     foreach root $roots {
-        set others [expr {[llength $roots] - [llength $shares] / 2 - 1}]
-        set share [expr {max(1, min($left - $others, round([llength $chains] * double([llength [dict get $domains $root]]) / $total)))}]
-        if {$root eq [lindex $roots end]} { set share $left }
-        lappend shares $root $share
-        incr left -$share
+        foreach unit [serpentine [scan_units [dict get $domains $root]] $band] {
+            lappend sequence [list $root $unit]
+        }
+        incr total [llength [dict get $domains $root]]
     }
 
+    set count [llength $chains]
     set lengths {}
-    foreach {root count} $shares {
-        set flops [dict get $domains $root]
-        set units [serpentine [scan_units $flops] $band]
-        set mine [lrange $chains 0 [expr {$count - 1}]]
-        set chains [lrange $chains $count end]
-        set total [llength $flops]
-        set index 0
-        set taken 0
-        foreach chain $mine {
-            lassign $chain scan_in scan_out
-            incr index
-            set share [expr {($total * $index + $count - 1) / $count}]
-            set members {}
-            while {$taken < $share && [llength $units]} {
-                set units [lassign $units unit]
-                lappend members {*}$unit
-                incr taken [llength $unit]
-            }
-            set previous [port_net $scan_in]
-            foreach inst $members {
+    set latches 0
+    set taken 0
+    set index 0
+    foreach chain $chains {
+        lassign $chain scan_in scan_out
+        incr index
+        set share [expr {($total * $index + $count - 1) / $count}]
+        set previous [port_net $scan_in]
+        set previous_root ""
+        set previous_flop ""
+        set members 0
+        set crossings {}
+        while {$taken < $share && [llength $sequence]} {
+            set sequence [lassign $sequence item]
+            lassign $item root unit
+            foreach inst $unit {
+                if {$previous_root ne "" && $root ne $previous_root} {
+                    set previous [lockup_latch $previous_flop $latches]
+                    incr latches
+                    lappend crossings $root
+                }
                 set scd [$inst findITerm SCD]
                 $scd disconnect
                 $scd connect $previous
                 set previous [[$inst findITerm Q] getNet]
+                set previous_root $root
+                set previous_flop $inst
+                incr members
             }
-
-            # Drive the scan output from the last flop's net
-            set bterm [$block findBTerm $scan_out]
-            set old [$bterm getNet]
-            if {$old ne "NULL"} {
-                $bterm disconnect
-                if {![llength [$old getBTerms]] && [llength [$old getITerms]] <= 1} { odb::dbNet_destroy $old }
-            }
-            $bterm connect $previous
-            lappend lengths "$scan_out:[llength $members]:$root"
+            incr taken [llength $unit]
         }
+
+        # Drive the scan output from the last flop's net
+        set bterm [$block findBTerm $scan_out]
+        set old [$bterm getNet]
+        if {$old ne "NULL"} {
+            $bterm disconnect
+            if {![llength [$old getBTerms]] && [llength [$old getITerms]] <= 1} { odb::dbNet_destroy $old }
+        }
+        $bterm connect $previous
+        lappend lengths "$scan_out:$members:[llength $crossings]"
     }
     remove_idle_ties
-    puts "scan stitch: [join $lengths { }]"
+    puts "scan stitch: [join $lengths { }] (chain:flops:lockup latches), [llength $roots] clock roots, $latches lockup latches"
+    foreach root $roots {
+        puts "scan root: $root [llength [dict get $domains $root]] flops"
+    }
 }
