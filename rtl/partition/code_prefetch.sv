@@ -14,8 +14,8 @@ module code_prefetch (
   input  logic        copy,
   input  logic        active,
   input  logic [14:0] chip,
-  input  logic [14:0] chip_next,
-  input  logic [14:0] chip_after,
+  input  logic        at_last,
+  input  logic        before_last,
   output logic        bit_chip,
   output logic        bit_next,
   output logic        bit_after,
@@ -64,6 +64,15 @@ module code_prefetch (
   logic [8:0]  advance_word;
   logic        advance;
   logic        wrap_skip;
+  logic [8:0]  chip_word;
+  logic [5:0]  chip_offset;
+  logic        in_first;
+  logic        following_first;
+  logic [63:0] chip_data;
+  logic [1:0]  following_data;
+  logic [63:0] window_next;
+  logic [63:0] window_after;
+  logic        reaches_following;
   logic [3:0]  need;
   logic [3:0]  matched;
 
@@ -243,35 +252,40 @@ module code_prefetch (
   assign spare_ready = (spare_state == SPARE_SET) && loaded[2] && loaded[3];
   assign busy = request || granted || granted_late;
 
-  // Pick each chip from word 0, the current word or the next one
-  function automatic logic chip_bit(input logic [14:0] index, input logic [63:0] first, input logic [8:0] first_index,
-                                    input logic [63:0] second, input logic [63:0] zero);
-    logic [63:0] word;
-    if (index[14:6] == 9'd0) begin
-      word = zero;
-    end else if (index[14:6] == first_index) begin
-      word = first;
-    end else begin
-      word = second;
-    end
-    chip_bit = word[index[5:0]];
-  endfunction
+  // Pick the word of the chip from word 0 or the current pair, and the first two chips of the word after it
+  assign chip_word = chip[14:6];
+  assign chip_offset = chip[5:0];
+  assign in_first = chip_word == word_index[0];
+  assign following_first = word_index[0] == chip_word + 9'd1;
+  assign chip_data = (chip_word == 9'd0) ? word0 : (in_first ? word_data[0] : word_data[1]);
+  assign following_data = following_first ? word_data[0][1:0] : word_data[1][1:0];
+
+  // Shift the word so the chip and the two after it fall at bit 0; the code wraps to chip 0 after chip N - 1
+  assign window_next = {following_data[0], chip_data[63:1]};
+  assign window_after = {following_data, chip_data[63:2]};
 
   always_ff @(posedge clk) begin
-    bit_chip <= chip_bit(chip, word_data[0], word_index[0], word_data[1], word0);
-    bit_next <= chip_bit(chip_next, word_data[0], word_index[0], word_data[1], word0);
-    bit_after <= chip_bit(chip_after, word_data[0], word_index[0], word_data[1], word0);
+    bit_chip <= chip_data[chip_offset];
+    bit_next <= at_last ? word0[0] : window_next[chip_offset];
+    if (at_last) begin
+      bit_after <= word0[1];
+    end else if (before_last) begin
+      bit_after <= word0[0];
+    end else begin
+      bit_after <= window_after[chip_offset];
+    end
   end
 
   // Check that an active target reads only loaded words
-  function automatic logic usable(input logic [14:0] index, input logic [8:0] index0, input logic ready0,
+  function automatic logic usable(input logic [8:0] word, input logic [8:0] index0, input logic ready0,
                                   input logic [8:0] index1, input logic ready1);
-    usable = (index[14:6] == 9'd0) || ((index[14:6] == index0) && ready0) || ((index[14:6] == index1) && ready1);
+    usable = (word == 9'd0) || ((word == index0) && ready0) || ((word == index1) && ready1);
   endfunction
 
+  assign reaches_following = (chip_offset >= 6'd62) && !at_last && !before_last;
+
   assert property (@(posedge clk) disable iff (!rst_n)
-    active |-> usable(chip, word_index[0], loaded[0], word_index[1], loaded[1])
-            && usable(chip_next, word_index[0], loaded[0], word_index[1], loaded[1])
-            && usable(chip_after, word_index[0], loaded[0], word_index[1], loaded[1]));
+    active |-> usable(chip_word, word_index[0], loaded[0], word_index[1], loaded[1])
+            && (!reaches_following || usable(chip_word + 9'd1, word_index[0], loaded[0], word_index[1], loaded[1])));
 
 endmodule

@@ -10,8 +10,8 @@ module delay_interpolator (
   input  logic [23:0]        position0,
   input  logic [23:0]        position1,
   output logic [14:0]        chip,
-  output logic [14:0]        chip_next,
-  output logic [14:0]        chip_after,
+  output logic               at_last,
+  output logic               before_last,
   input  logic               bit_chip,
   input  logic               bit_next,
   input  logic               bit_after,
@@ -26,7 +26,6 @@ module delay_interpolator (
   logic [14:0] chip0_folded;
   logic [14:0] chip1_folded;
   logic [14:0] next_sum;
-  logic [14:0] after_sum;
   logic        same;
   logic        same_late;
   logic [8:0]  fraction0;
@@ -59,18 +58,13 @@ module delay_interpolator (
   assign chip0_folded = fold(difference0, code_length);
   assign chip1_folded = fold(difference1, code_length);
   assign next_sum = chip0_folded + 15'd1;
-  assign after_sum = chip0_folded + 15'd2;
 
-  // Sample 1 lies on the chip of sample 0 or the one after, so three chips serve both samples
+  // Sample 1 lies on the chip of sample 0 or the one after, so three chips serve both samples. Flag the two
+  // chips after which the code wraps to chip 0.
   always_ff @(posedge clk) begin
     chip <= chip0_folded;
-    if (chip0_folded == last_chip) begin
-      chip_next <= '0;
-      chip_after <= 15'd1;
-    end else begin
-      chip_next <= next_sum;
-      chip_after <= (next_sum == last_chip) ? 15'd0 : after_sum;
-    end
+    at_last <= chip0_folded == last_chip;
+    before_last <= next_sum == last_chip;
     same <= chip1_folded == chip0_folded;
     same_late <= same;
     fraction0 <= difference0[8:0];

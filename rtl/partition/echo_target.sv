@@ -46,8 +46,8 @@ module echo_target (
   logic        active_nco;
   logic        active_rotate;
   logic [14:0] chip;
-  logic [14:0] chip_next;
-  logic [14:0] chip_after;
+  logic        at_last;
+  logic        before_last;
   logic        bit_chip;
   logic        bit_next;
   logic        bit_after;
@@ -110,8 +110,8 @@ module echo_target (
     .position0    (position0),
     .position1    (position1),
     .chip         (chip),
-    .chip_next    (chip_next),
-    .chip_after   (chip_after),
+    .at_last      (at_last),
+    .before_last  (before_last),
     .bit_chip     (bit_chip),
     .bit_next     (bit_next),
     .bit_after    (bit_after),
@@ -134,8 +134,8 @@ module echo_target (
     .copy           (apply_chip),
     .active         (active_lookup),
     .chip           (chip),
-    .chip_next      (chip_next),
-    .chip_after     (chip_after),
+    .at_last        (at_last),
+    .before_last    (before_last),
     .bit_chip       (bit_chip),
     .bit_next       (bit_next),
     .bit_after      (bit_after),
