@@ -49,7 +49,7 @@ module code_copy #(
   logic               read_valid;
   logic               word_done;
 
-  // Collect four beats into a word; code_first restarts at word 0
+  // Collect four beats into a word, from word 0 again on code_first
   assign beat_position = beat_first ? 2'd0 : beat;
   assign word_done = beat_valid && (beat_position == 2'd3);
 
@@ -87,7 +87,7 @@ module code_copy #(
     end
   end
 
-  // Count the words written since code_first; the code is whole after word M - 1, and BIST overwrites it
+  // Count the words written since code_first, which make the code whole at word M - 1. BIST overwrites the copy.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pending <= 1'b0;

@@ -99,10 +99,10 @@ module code_prefetch (
   // Move on when sample 0 enters the newer word
   assign older = ~newer;
   assign advance_word = (word_index[{1'b0, newer}] == last_word) ? 9'd0 : word_index[{1'b0, newer}] + 9'd1;
-  assign advance = active && !copy && (chip[14:6] == word_index[{1'b0, newer}]);
+  assign advance = active && !copy && (chip_word == word_index[{1'b0, newer}]);
 
   // Sample 0 can step over a last word of one chip straight into word 0
-  assign wrap_skip = active && !copy && (chip[14:6] == 9'd0) && (word_index[{1'b0, older}] != 9'd0)
+  assign wrap_skip = active && !copy && (chip_word == 9'd0) && (word_index[{1'b0, older}] != 9'd0)
                      && (word_index[{1'b0, newer}] != 9'd0);
 
   always_comb begin
@@ -125,7 +125,7 @@ module code_prefetch (
       end
     end
 
-    // Aim the older entry one word past the newer; word 0 is always at hand
+    // Aim the older entry one word past the newer, with word 0 always at hand
     if (advance) begin
       index_next[{1'b0, older}] = advance_word;
       loaded_next[{1'b0, older}] = advance_word == 9'd0;
@@ -260,7 +260,7 @@ module code_prefetch (
   assign chip_data = (chip_word == 9'd0) ? word0 : (in_first ? word_data[0] : word_data[1]);
   assign following_data = following_first ? word_data[0][1:0] : word_data[1][1:0];
 
-  // Shift the word so the chip and the two after it fall at bit 0; the code wraps to chip 0 after chip N - 1
+  // Shift the word so the chip and the two after it fall at bit 0, and wrap to chip 0 after chip N - 1
   assign window_next = {following_data[0], chip_data[63:1]};
   assign window_after = {following_data, chip_data[63:2]};
 

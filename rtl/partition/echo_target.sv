@@ -64,7 +64,7 @@ module echo_target (
   assign delay_wrapped = delay_sum - period_length;
   assign centred_delay = (delay_sum >= period_length) ? delay_wrapped[23:0] : delay_sum[23:0];
 
-  // Activate at seq_apply once enabled, locked, with valid code and a full spare pair; mute on lock loss
+  // Activate at seq_apply once enabled and locked with valid code and a full spare pair, and mute on lock loss
   assign prepare = enable && locked && code_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -33,7 +33,7 @@ module partition_registers #(
   logic [3:0]  enable_field;
   logic [3:0]  active_field;
 
-  // Write the registers; FT_HIGH posts the whole entry and steps the address
+  // Write the registers, with FT_HIGH posting the whole entry and stepping the address
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       target_enable <= '0;

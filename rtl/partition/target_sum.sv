@@ -25,7 +25,7 @@ module target_sum #(
   logic [1:0]  valid_line;
   logic [1:0][63:0] sum_line;
 
-  // Add the active targets; the sum of four fits in 16 bits
+  // Add the active targets, whose sum fits in 16 bits
   always_comb begin
     total_i0 = '0;
     total_q0 = '0;
