@@ -135,6 +135,7 @@ module echo_partition #(
   logic [15:0] sum_i1;
   logic [15:0] sum_q1;
   logic        bist_hold;
+  logic        memory_hold;
   logic        bist_en;
   logic        bist_run;
   logic        bist_running;
@@ -356,6 +357,9 @@ module echo_partition #(
     .read_data     (read_data)
   );
 
+  // Keep both memories idle in scan test too, so that shifted control registers never access them
+  assign memory_hold = bist_hold || test_mode;
+
   // Code copy and frame table
   code_copy #(.TARGETS(TARGETS)) u_code (
     .clk            (code_clk),
@@ -376,7 +380,7 @@ module echo_partition #(
     .word0          (word0),
     .code_valid     (code_ready),
     .busy           (code_busy),
-    .hold           (bist_hold),
+    .hold           (memory_hold),
     .bist_en        (bist_en),
     .bist_read      (code_bist_read),
     .bist_write     (code_bist_write),
@@ -399,7 +403,7 @@ module echo_partition #(
     .shadow_valid  (shadow_valid),
     .shadow_entry  (shadow_entry),
     .busy          (frame_busy),
-    .hold          (bist_hold),
+    .hold          (memory_hold),
     .bist_en       (bist_en),
     .bist_read     (frame_bist_read),
     .bist_write    (frame_bist_write),
