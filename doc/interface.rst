@@ -157,7 +157,8 @@ wrapper cells of the partition's core test wrapper.
    * - ``bist_start``, ``bist_done``, ``bist_fail[1:0]``
      - in, out, out
      -
-     - Memory BIST of the code copy (fail bit 0) and the frame table (fail bit 1)
+     - Memory BIST of the code copy (fail bit 0) and the frame table (fail bit 1): a rising edge of
+       ``bist_start`` starts it, the level is held through the run, and a fall stops it
 
 ``echo_*`` in cycle ``t + 12`` is computed from the ``trk_*`` and step inputs at the partition pins in
 cycle ``t``. ``echo_valid`` is ``trk_valid`` delayed by the same 12 cycles, and the sums are zero while it
@@ -172,8 +173,11 @@ a bit of 1 for -1. The top broadcasts word ``m`` as four beats on consecutive cy
 ``code_valid`` high, beat ``b`` carrying bits ``[16b+15:16b]``. ``code_first`` is high on beat 0 of word 0
 only, and the words follow in order from 0 to ``M - 1`` with ``M = ceil(N / 64)``. Gaps between words are
 allowed. Each partition writes every word to its code copy at address ``m`` and keeps word 0 in a register
-as well. A partition's code is valid from the last beat of word ``M - 1`` until the next ``code_first`` or
-reset.
+as well. The partition has no code length register: it takes ``N`` from the position stream as the chip index
+just before a period start plus one, counting only a period start whose new position lies in chip 0. Its code is
+valid once ``ceil(N / 64)`` words have been written since ``code_first``, and stays valid until the next
+``code_first``, memory BIST (which overwrites the code copy) or reset. The top's clock control keeps the
+partition clock running through commit and the period start that follows it, so the partition sees both.
 
 Frame steps
 ~~~~~~~~~~~
