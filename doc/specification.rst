@@ -415,6 +415,24 @@ Inside the partition the clock passes a root gate, one gate for each target (clo
 no activation is pending), gates for the code copy and frame table logic, and then the gates that synthesis
 infers.
 
+Port budgets
+~~~~~~~~~~~~
+
+The top's port budgets are the specification's: ADC inputs 3.9 ns and DAC outputs 3.5 ns on ``core_clk``, the host
+streams 8 ns on ``host_clk``, and the test port 10 ns on ``tck``, all counted from the mean clock arrival at the
+port registers. Each port is registered next to its pins, so the budget covers only the pad-side wire and the
+register's setup time.
+
+The partition's budgets are derived from the top's. Every partition input and output is registered at the
+partition boundary, so inside the partition a port needs only a buffer and a wire to its boundary register. Of
+the 8.695 ns period, the setup uncertainty (0.261 ns) and a register's setup time (about 0.3 ns) leave about
+8.1 ns. The top takes 6.0 ns of it: the partition's inputs and outputs have 6.0 ns of external delay on ``clk``,
+counted from the mean clock arrival at its port registers, with minimums of 0.1 ns for inputs and 0 ns for
+outputs. That covers the top register's clock-to-output and up to about 2.9 mm of buffered wire, along the
+horizontal channel or over the east column on TopMetal2. ``rst_n`` gets 3.0 ns outside, because its tree inside
+the partition reaches every register. In shift mode, at 40 ns, every partition port gets 12 ns: the top's 10 ns
+test-port budget and 2 ns of wire to the partition.
+
 Floorplan
 ---------
 
