@@ -4,7 +4,7 @@ module capture_check (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [2:0]  state,
-  input  logic [15:0] code_length,
+  input  logic [14:0] last_chip,
   input  logic [15:0] check_threshold,
   input  logic [1:0]  dec_valid,
   input  logic [1:0]  dec_bit,
@@ -72,7 +72,6 @@ module capture_check (
   assign acquiring = (state_q == STATE_CAPTURE) | (state_q == STATE_CHECK) | (state_q == STATE_COMMIT);
 
   // Flag word and period ends
-  logic [14:0] last_chip;
   logic [1:0]  flag_valid;
   logic        flag_start;
   logic        flag_capture;
@@ -85,8 +84,6 @@ module capture_check (
   logic [4:0]  flag_pos1;
   logic [9:0]  flag_word0;
   logic [9:0]  flag_word1;
-
-  assign last_chip = code_length[14:0] - 15'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -62,12 +62,25 @@ module code_writer (
 
   assign acquiring = (state == 3'd3) | (state == 3'd4) | (state == 3'd5);
 
+  // Register the last chip index
+  // The code length comes from the far corner of the die, so its decrement gets a register of its
+  // own. It follows the register outside acquisition and holds still through it.
+  logic [14:0] last_chip;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_chip <= 15'd0;
+    end else if (!acquiring) begin
+      last_chip <= code_length[14:0] - 15'd1;
+    end
+  end
+
   // Capture and check periods
   capture_check u_capture_check (
     .clk             (clk),
     .rst_n           (rst_n),
     .state           (state),
-    .code_length     (code_length),
+    .last_chip       (last_chip),
     .check_threshold (check_threshold),
     .dec_valid       (dec_valid),
     .dec_bit         (dec_bit),
@@ -91,7 +104,7 @@ module code_writer (
     .rst_n        (rst_n),
     .start        (check_done & check_pass),
     .abort        (~acquiring),
-    .code_length  (code_length),
+    .last_chip    (last_chip),
     .buffer_read  (commit_read),
     .buffer_addr  (commit_addr),
     .buffer_rdata (buffer_rdata),

@@ -5,7 +5,7 @@ module commit_broadcast (
   input  logic        rst_n,
   input  logic        start,
   input  logic        abort,
-  input  logic [15:0] code_length,
+  input  logic [14:0] last_chip,
   output logic        buffer_read,
   output logic [9:0]  buffer_addr,
   input  logic [31:0] buffer_rdata,
@@ -21,7 +21,6 @@ module commit_broadcast (
   // Each master word takes a round of four cycles. Capture words 2m and 2m+1 are read in slots 0
   // and 1 and arrive in slots 2 and 3. In the next round the word is written to the master store
   // in slot 0 and sent as beat s in slot s.
-  logic [14:0] last_chip;
   logic [8:0]  last_word;
   logic        active;
   logic        reading;
@@ -33,7 +32,6 @@ module commit_broadcast (
   logic        final_round;
   logic        high_blank;
 
-  assign last_chip = code_length[14:0] - 15'd1;
   assign last_word = last_chip[14:6];
   assign final_round = sending & ~reading;
 
