@@ -6,6 +6,8 @@ module chip_decision (
   input  logic               active,
   input  logic signed [11:0] y_i0,
   input  logic signed [11:0] y_i1,
+  input  logic               middle0,
+  input  logic               middle1,
   input  logic               boundary0,
   input  logic               boundary1,
   input  logic        [14:0] chip0,
@@ -20,20 +22,41 @@ module chip_decision (
   output logic               dec_first
 );
 
-  logic signed [15:0] chip_sum;
+  logic signed [14:0] chip_sum;
+  logic               middle_seen;
   logic        [3:0]  open_sequence;
-  logic signed [15:0] sum0;
-  logic signed [15:0] sum1;
+  logic signed [14:0] start1;
+  logic               seen1;
+  logic signed [14:0] sum0;
+  logic signed [14:0] sum1;
+  logic               seen0_after;
+  logic               seen1_after;
   logic               bit0;
   logic               bit1;
   logic        [15:0] history_next;
   logic               enable;
 
-  // Sum y_i over the open chip
-  assign sum0 = chip_sum + 16'(y_i0);
-  assign sum1 = (boundary0 ? 16'sd0 : sum0) + 16'(y_i1);
-  assign bit0 = sum0[15];
-  assign bit1 = sum1[15];
+  // Add a sample to the open chip
+  // The sum covers every sample of the chip until one falls in the middle half, restarts there and from then
+  // on takes only middle samples, so it ends as the middle sum, or as the full sum of a chip without one.
+  // Eight samples of 2,048 at most fit the 15 bits, because the step is at least an eighth of a chip.
+  function automatic logic signed [14:0] chip_add(input logic signed [14:0] sum, input logic seen,
+                                                  input logic middle, input logic signed [11:0] value);
+    logic signed [14:0] base;
+    logic signed [14:0] term;
+    base = (middle && !seen) ? 15'sd0 : sum;
+    term = (middle || !seen) ? 15'(value) : 15'sd0;
+    return base + term;
+  endfunction
+
+  assign sum0        = chip_add(chip_sum, middle_seen, middle0, y_i0);
+  assign seen0_after = middle_seen || middle0;
+  assign start1      = boundary0 ? 15'sd0 : sum0;
+  assign seen1       = !boundary0 && seen0_after;
+  assign sum1        = chip_add(start1, seen1, middle1, y_i1);
+  assign seen1_after = seen1 || middle1;
+  assign bit0        = sum0[14];
+  assign bit1        = sum1[14];
 
   // Number the chips from the start of pull-in
   assign sequence0 = open_sequence;
@@ -51,20 +74,23 @@ module chip_decision (
     end
   end
 
-  assign enable = active || open_sequence != 4'd0 || history != 16'd0 || chip_sum != 16'sd0;
+  assign enable = active || open_sequence != 4'd0 || history != 16'd0 || chip_sum != 15'sd0 || middle_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      chip_sum      <= 16'sd0;
+      chip_sum      <= 15'sd0;
+      middle_seen   <= 1'b0;
       open_sequence <= 4'd0;
       history       <= 16'd0;
     end else if (enable) begin
       if (!active) begin
-        chip_sum      <= 16'sd0;
+        chip_sum      <= 15'sd0;
+        middle_seen   <= 1'b0;
         open_sequence <= 4'd0;
         history       <= 16'd0;
       end else begin
-        chip_sum      <= boundary1 ? 16'sd0 : sum1;
+        chip_sum      <= boundary1 ? 15'sd0 : sum1;
+        middle_seen   <= !boundary1 && seen1_after;
         open_sequence <= open_sequence + 4'(boundary0) + 4'(boundary1);
         history       <= history_next;
       end

@@ -119,6 +119,8 @@ module track_loop (
   logic        [14:0] sample_chip1;
   logic               sample_half0;
   logic               sample_half1;
+  logic               sample_middle0;
+  logic               sample_middle1;
   logic               sample_period_start;
   logic        [3:0]  sequence0;
   logic        [3:0]  sequence1;
@@ -410,6 +412,8 @@ module track_loop (
       sample_chip1     <= chip_after;
       sample_half0     <= phase[23];
       sample_half1     <= single_sum[23];
+      sample_middle0   <= phase[23] ^ phase[22];
+      sample_middle1   <= single_sum[23] ^ single_sum[22];
     end
   end
 
@@ -420,6 +424,8 @@ module track_loop (
     .active     (sample_active),
     .y_i0       (sample_i0),
     .y_i1       (sample_i1),
+    .middle0    (sample_middle0),
+    .middle1    (sample_middle1),
     .boundary0  (sample_boundary0),
     .boundary1  (sample_boundary1),
     .chip0      (sample_chip0),
