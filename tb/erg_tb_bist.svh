@@ -4,6 +4,7 @@
   localparam real BIST_TIMEOUT_NS = 3.0e6;
   localparam int BIST_EVENT_LATE = 160;
   localparam int MUTE_LATENCY = 64;
+  localparam int TRST_RELEASE_STEPS = 4;
 
   task automatic expect_tap(string what, logic [63:0] seen, logic [63:0] expected, int width);
     logic [63:0] mask;
@@ -11,7 +12,7 @@
     if ((seen & mask) != (expected & mask)) fail($sformatf("TAP %s shifted out %h, expected %h", what, seen & mask, expected & mask));
   endtask
 
-  // Pulse trst_n, leaving the TAP in Run-Test/Idle
+  // Pulse trst_n, leaving the TAP in Run-Test/Idle once its reset synchronizer has let go
   task automatic pulse_trst();
     @(negedge tck);
     #7.0;
@@ -19,8 +20,7 @@
     repeat (3) @(posedge tck);
     #5.0;
     trst_n = 1'b1;
-    u_jtag.step(1'b0);
-    u_jtag.step(1'b0);
+    repeat (TRST_RELEASE_STEPS) u_jtag.step(1'b0);
   endtask
 
   // Instructions and data registers of the TAP, with the core held in reset
@@ -77,7 +77,6 @@
     logic [31:0] value;
     packet_t event_packet;
     longint bist_cycle;
-    longint replay;
     int reads;
     real poll_start;
 
@@ -90,15 +89,11 @@
     check_tap_registers();
 
     // Lock on the case with every target active
-    adc_base = 0;
-    adc_on = 1'b1;
+    adc_on = 1'b0;
     release_core();
     progress("core reset released");
     send_configuration();
-    check_configuration_time();
-    compare_first = compare_all ? 0 : steady_first;
-    compare_last = compare_all ? case_cycles - 1 : steady_last;
-    dac_compare = 1'b1;
+    place_case();
     run_to_line(steady_first + 200);
     check_lock_events(1'b1);
 
@@ -158,14 +153,10 @@
 
     // Reload the frame tables, which BIST overwrote, and replay the case on the detector's window grid
     send_configuration();
-    replay = ((core_cycle + 512) / 256 + 1) * 256;
     u_sts.clear();
-    adc_base = replay;
-    adc_on = 1'b1;
-    wait_cycle(replay);
+    place_case();
+    wait_cycle(adc_base);
     dac_muted_check = 1'b0;
-    dac_compare = 1'b1;
-    progress($sformatf("case replayed from cycle %0d", replay));
     run_to_line(steady_first > case_cycles - 2500 ? steady_first : case_cycles - 2500);
     check_locked_state();
     run_to_line(case_cycles);

@@ -112,14 +112,11 @@
     repeat (CORE_RESET_CYCLES) @(negedge core_clk);
     shadow_reset();
     shadow_configuration();
-    adc_base = 0;
-    adc_on = 1'b1;
     u_sts.clear();
     release_core();
     expect_ready_soon("the second core reset");
     send_configuration();
-    check_configuration_time();
-    dac_compare = 1'b1;
+    place_case();
     run_to_line(steady_first > case_cycles - 2500 ? steady_first : case_cycles - 2500);
     expect_no_response("after the discarded packet");
     check_locked_state();

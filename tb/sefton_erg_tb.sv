@@ -8,8 +8,8 @@ module sefton_erg_tb;
 
   // Rising edges of core_clk from the release of core_rst_n to the start of cycle 0. The bench releases
   // core_rst_n half a cycle after edge e(-1), and the reset synchronizer lets the core out after e0 and e1,
-  // so cycle j runs from edge e(j+1) to edge e(j+2). In cycle j the bench drives ADC line j and compares
-  // the DAC pins with DAC line j, both on the falling edge inside the cycle.
+  // so cycle j runs from edge e(j+1) to edge e(j+2). In cycle j the bench drives ADC line j - adc_base and
+  // compares the DAC pins with DAC line j - adc_base, both on the falling edge inside the cycle.
   localparam int CYCLE0_EDGE = 2;
 
   localparam int LATENCY = 24;
@@ -18,6 +18,7 @@ module sefton_erg_tb;
   localparam int LOCK_EVENT_EARLY = 16;
   localparam int LOCK_EVENT_LATE = 96;
   localparam int CFG_MARGIN = 64;
+  localparam int DETECTOR_WINDOW = 256;
   localparam int READY_LATENCY = 12;
   localparam longint RESPONSE_TIMEOUT = 8000;
 
@@ -131,6 +132,7 @@ module sefton_erg_tb;
   logic [35:0] cfg_mem [0:MAX_CFG_WORDS-1];
   logic [51:0] adc_mem [0:MAX_CYCLES-1];
   logic [59:0] dac_mem [0:MAX_CYCLES-1];
+  logic [32:0] meta_lines [0:7];
   logic [31:0] meta [0:7];
   int cfg_words = 0;
   longint case_cycles = 0;
@@ -158,6 +160,10 @@ module sefton_erg_tb;
   logic dac_muted_check = 1'b0;
   logic valid_history [0:63];
   longint compared_samples = 0;
+  int mismatch_count = 0;
+  int mismatch_limit = 1;
+  logic skip_model = 1'b0;
+  string first_mismatch = "";
   longint steady_valid_cycles = 0;
   real steady_start_ns = 0.0;
   real steady_end_ns = 0.0;
@@ -257,12 +263,17 @@ module sefton_erg_tb;
       if (!dac_valid && seen[55:0] != 56'd0) fail($sformatf("DAC samples %h not zero with dac_valid low", seen[55:0]));
       if (dac_muted_check && seen[55:0] != 56'd0) fail($sformatf("DAC samples %h while every echo is muted", seen[55:0]));
       if (dac_compare && line >= compare_first && line <= compare_last) begin
-        if (seen != dac_mem[line])
-          fail($sformatf("DAC mismatch in case line %0d: expected %h (i0 %0d q0 %0d i1 %0d q1 %0d valid %b), seen %h (i0 %0d q0 %0d i1 %0d q1 %0d valid %b)",
+        if (seen != dac_mem[line] && !skip_model) begin
+          mismatch_count++;
+          if (mismatch_count == 1) first_mismatch = $sformatf("DAC mismatch in case line %0d: expected %h (i0 %0d q0 %0d i1 %0d q1 %0d valid %b), seen %h (i0 %0d q0 %0d i1 %0d q1 %0d valid %b)",
                          line, dac_mem[line],
                          $signed(dac_mem[line][55:42]), $signed(dac_mem[line][41:28]),
                          $signed(dac_mem[line][27:14]), $signed(dac_mem[line][13:0]), dac_mem[line][56],
-                         seen, $signed(dac_i0), $signed(dac_q0), $signed(dac_i1), $signed(dac_q1), dac_valid));
+                         seen, $signed(dac_i0), $signed(dac_q0), $signed(dac_i1), $signed(dac_q1), dac_valid);
+          if (mismatch_count > 1 || mismatch_limit > 1)
+            $display("[%0t] line %0d: expected %h, seen %h", $time, line, dac_mem[line], seen);
+          if (mismatch_count >= mismatch_limit) fail(first_mismatch);
+        end
         compared_samples++;
       end
       if (adc_on && line == steady_first) steady_start_ns = $realtime;
@@ -291,14 +302,17 @@ module sefton_erg_tb;
     int handle;
     case_name = name;
     path = {"tests/cases/", name, "/"};
-    foreach (meta[i]) meta[i] = 32'hFFFF_FFFF;
+    foreach (meta_lines[i]) meta_lines[i] = {1'b1, 32'h0};
     foreach (cfg_mem[i]) cfg_mem[i] = {36{1'b1}};
     handle = $fopen({path, "meta.hex"}, "r");
     if (handle == 0) fail($sformatf("case %s has no meta.hex", name));
     $fclose(handle);
-    $readmemh({path, "meta.hex"}, meta);
+    $readmemh({path, "meta.hex"}, meta_lines);
     $readmemh({path, "cfg.hex"}, cfg_mem);
-    foreach (meta[i]) if (meta[i] === 32'hFFFF_FFFF) fail($sformatf("meta.hex of case %s has fewer than 8 lines", name));
+    foreach (meta_lines[i]) begin
+      if (meta_lines[i][32]) fail($sformatf("meta.hex of case %s has fewer than 8 lines", name));
+      meta[i] = meta_lines[i][31:0];
+    end
     case_cycles = longint'(meta[0]);
     signal_start = longint'(meta[1]);
     lock_cycle = longint'(meta[2]);
@@ -320,6 +334,8 @@ module sefton_erg_tb;
     $readmemh({path, "dac.hex"}, dac_mem, 0, case_cycles - 1);
     if (adc_mem[case_cycles - 1][51:49] != 3'd0) fail($sformatf("adc.hex of case %s is shorter than %0d lines", name, case_cycles));
     if (dac_mem[case_cycles - 1][59:57] != 3'd0) fail($sformatf("dac.hex of case %s is shorter than %0d lines", name, case_cycles));
+    for (longint i = 0; i < signal_start && i < case_cycles; i++)
+      if (adc_mem[i][47:0] != 48'd0) fail($sformatf("case %s has ADC samples in line %0d, before its signal", name, i));
 
     cfg_words = 0;
     while (cfg_words < MAX_CFG_WORDS && cfg_mem[cfg_words][35:33] == 3'd0) cfg_words++;
@@ -476,13 +492,21 @@ module sefton_erg_tb;
     progress($sformatf("configuration of %0d words sent", cfg_words));
   endtask
 
-  task automatic check_configuration_time();
-    if (core_cycle - adc_base > longint'(signal_start - CFG_MARGIN))
-      fail($sformatf("configuration done in line %0d, less than %0d cycles before the signal at %0d",
-                     core_cycle - adc_base, CFG_MARGIN, signal_start));
+  // Play line 0 of the case on a detector window boundary late enough that the configuration is in before the
+  // signal. The design idles on the silent lines before the signal, so the shift changes no later sample.
+  task automatic place_case();
+    longint first;
+    first = core_cycle + CFG_MARGIN - signal_start;
+    if (first < 0) first = 0;
+    adc_base = (first + DETECTOR_WINDOW - 1) / DETECTOR_WINDOW * DETECTOR_WINDOW;
+    compare_first = compare_all ? 0 : steady_first;
+    compare_last = compare_all ? case_cycles - 1 : steady_last;
+    adc_on = 1'b1;
+    dac_compare = 1'b1;
+    progress($sformatf("case %s placed with line 0 in cycle %0d", case_name, adc_base));
   endtask
 
-  // Reset every domain, release the core at edge e(-1) and play the case from cycle 0
+  // Reset every domain, release the core at edge e(-1), configure and play the case
   task automatic start_case(string name);
     load_case(name);
     assert_all_resets();
@@ -490,15 +514,11 @@ module sefton_erg_tb;
     trst_n = 1'b1;
     release_host();
     repeat (3) @(posedge host_clk);
-    adc_base = 0;
-    adc_on = 1'b1;
+    adc_on = 1'b0;
     release_core();
     progress("core reset released");
     send_configuration();
-    check_configuration_time();
-    compare_first = compare_all ? 0 : steady_first;
-    compare_last = compare_all ? case_cycles - 1 : steady_last;
-    dac_compare = 1'b1;
+    place_case();
   endtask
 
   task automatic run_to_line(longint line);
@@ -624,6 +644,8 @@ module sefton_erg_tb;
     string test;
     longint start_cycle;
     if (!$value$plusargs("test=%s", test)) test = "workload";
+    void'($value$plusargs("mismatch_limit=%d", mismatch_limit));
+    skip_model = $test$plusargs("skip_dac_model");
     for (int i = 0; i < 64; i++) valid_history[i] = 1'b0;
     $display("sefton_erg_tb: test %s, core_clk period %0.3f ns", test, core_period_ns);
     case (test)
@@ -641,6 +663,8 @@ module sefton_erg_tb;
       "bist": test_bist();
       default: fail({"unknown test ", test});
     endcase
+    // A run that skipped the model comparison never passes
+    if (skip_model) fail("every other check passed, but the DAC samples were not compared (+skip_dac_model)");
     if (!failed) begin
       $display("FIGURE cycles %0d", core_cycle);
       $display("BENCH PASS");
