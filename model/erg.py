@@ -11,7 +11,7 @@ import sincos  # noqa: E402
 
 IDLE, PULLIN, CAPTURE, CHECK, COMMIT, LOCKED = 0, 2, 3, 4, 5, 6
 
-TARGETS = 3
+TARGETS = 2
 PARTITIONS = 4
 SLOTS = 4
 LATENCY_CYCLES = 24
@@ -24,6 +24,7 @@ FETCH_LEAD_CHIPS = 128
 
 MASK24 = (1 << 24) - 1
 HALF_CHIP = 1 << 23
+HALF_CHIP_Q9 = 1 << 8
 SIGMA_MIN = 1 << 21
 
 COS = [int(v) for v in sincos.COS]
@@ -56,7 +57,7 @@ TOP_REGISTERS = {
     0x05: ("DET_THRESHOLD", 0x040000, MASK24),
     0x06: ("CHECK_THRESHOLD", 16, 0xFFFF),
     0x07: ("LOCK_THRESHOLD", 0x020000, MASK24),
-    0x08: ("LOOP_GAINS", 0x0C07, 0xFFFF),
+    0x08: ("LOOP_GAINS", 0xC0A5, 0xFFFF),
     0x09: ("PULLIN_DUMPS", 8, 0xFF),
     0x0A: ("LOSS_DUMPS", 4, 0xFF),
     0x0B: ("FRAME_STEPS", 1, 0x7F),
@@ -186,23 +187,38 @@ class ChipNco:
 # Chip decision
 
 class ChipDecision:
-    """Sums y_i over each run of one chip index; index g counts chips from pull-in."""
+    """Sums y_i over each run of one chip index; index g counts chips from pull-in.
+
+    A chip is decided from its samples in the middle half (phi[23] ^ phi[22]), or from all of its
+    samples when none falls there.
+    """
 
     def __init__(self):
         self.bits = []
-        self.run_sum = 0
+        self.log = []
         self.run_chip = None
+        self.run_sum = 0
+        self.middle_sum = 0
+        self.middle_count = 0
 
-    def take(self, y_i, chip):
+    def take(self, y_i, chip, phi):
         """Returns True when this sample starts a new chip."""
-        if self.run_chip is None or chip != self.run_chip:
+        new_chip = self.run_chip is None or chip != self.run_chip
+        if new_chip:
             if self.run_chip is not None:
-                self.bits.append(1 if self.run_sum < 0 else 0)
+                total = self.middle_sum if self.middle_count else self.run_sum
+                bit = 1 if total < 0 else 0
+                self.bits.append(bit)
+                self.log.append((self.run_chip, bit, self.middle_sum, self.middle_count, self.run_sum))
             self.run_chip = chip
-            self.run_sum = y_i
-            return True
+            self.run_sum = 0
+            self.middle_sum = 0
+            self.middle_count = 0
         self.run_sum += y_i
-        return False
+        if (phi >> 22) & 3 in (1, 2):
+            self.middle_sum += y_i
+            self.middle_count += 1
+        return new_chip
 
     def replica(self, g):
         # A chip before the first one of pull-in reads as bit 0 (+1): the decision register starts cleared.
@@ -328,6 +344,9 @@ class FrameStepper:
 
 # Tracking loop and acquisition
 
+DECISION_FIELDS = ("chip", "bit", "mid", "mid_n", "all")
+DECISION_COLUMNS = tuple(f"dec{k}_{f}" for k in range(2) for f in DECISION_FIELDS)
+
 class Tracker:
     """Front end to partition pins: one pass over the cycles of a case."""
 
@@ -355,7 +374,7 @@ class Tracker:
         self.trace = {name: np.zeros(n, dtype=np.int64) for name in (
             "state", "phi0", "chip0", "sigma", "theta0", "theta1", "kappa", "adj",
             "trk_valid", "trk_locked", "trk_pos0", "trk_pos1", "seq_fetch", "seq_apply", "seq_step",
-            "det_level")}
+            "det_level", "dec_count") + DECISION_COLUMNS}
 
     def set_state(self, state, cycle):
         self.state = state
@@ -486,6 +505,7 @@ class Tracker:
         x = samples
 
         # Step both NCOs and derotate
+        decided = len(decision.log)
         positions = []
         derotated = []
         starts = []
@@ -501,10 +521,14 @@ class Tracker:
             derotated.append((y_i, y_q))
 
             # Decide chips as their runs end
-            new_chip = decision.take(y_i, chip)
+            new_chip = decision.take(y_i, chip, phi)
             if new_chip and chip == 0:
                 starts.append(2 * j + s)
         trace["phi0"][j], trace["chip0"][j] = positions[0]
+        trace["dec_count"][j] = len(decision.log) - decided
+        for k, entry in enumerate(decision.log[decided:]):
+            for name, value in zip(DECISION_FIELDS, entry):
+                trace[f"dec{k}_{name}"][j] = value
         trace["sigma"][j] = nco.sigma
         trace["kappa"][j] = self.carrier.kappa
 
@@ -596,7 +620,9 @@ class Partition:
         # Delayed chip position and interpolation, per sample
         active_s = np.repeat(active, 2)
         position = np.stack([trace["trk_pos0"], trace["trk_pos1"]], axis=1).reshape(-1)
-        q = (position - np.repeat(delay, 2)) % (n << 9)
+        # Take half a chip off because the interpolation runs between chip centres, so that a delay of zero
+        # keeps the echo's chip transitions where the input has them.
+        q = (position - np.repeat(delay, 2) - HALF_CHIP_Q9) % (n << 9)
         chip = q >> 9
         fraction = q & 511
         code = code_at
@@ -708,10 +734,12 @@ def write_trace(result, path):
     cycles = tracker.cycles
     # Each row is sample cycle j: trk_* and seq_* reach the partition pins in j + 5, echo* leave the
     # partitions in j + 17 and out_* leave the DAC pins in j + 24. A dump shows in the row of its last
-    # cycle and takes effect 15 cycles later.
+    # cycle and takes effect 15 cycles later. A chip decision shows in the row of the cycle that holds the
+    # first sample of the next chip, dec0 before dec1, with its chip index, bit, middle-half sum and
+    # sample count, and the sum over all of its samples.
     columns = ["cycle", "adc_valid", "state", "phi0", "chip0", "sigma", "theta0", "theta1", "kappa", "adj",
                "trk_valid", "trk_locked", "trk_pos0", "trk_pos1", "seq_fetch", "seq_apply", "seq_step",
-               "det_level"]
+               "det_level", "dec_count", *DECISION_COLUMNS]
     data = [np.arange(cycles), tracker.adc_valid] + [trace[name] for name in columns[2:]]
 
     # Dump results in the row of the dump's last cycle

@@ -19,8 +19,8 @@ def random_code(length, seed):
 
 
 def transmission(cycles, start, code, amplitude, chips_per_sample, chip_offset, carrier_hz, phase0,
-                 noise=0, seed=0):
-    """ADC samples x(n) = A r(chip) exp(j(2 pi f n + phase0)), zero before cycle start.
+                 noise=0, seed=0, stop=None):
+    """ADC samples x(n) = A r(chip) exp(j(2 pi f n + phase0)), zero before cycle start and from cycle stop.
 
     Chip position and carrier phase advance as 32-bit fixed-point integers, so the only floats are one
     cosine and one sine a sample.
@@ -28,6 +28,8 @@ def transmission(cycles, start, code, amplitude, chips_per_sample, chip_offset, 
     samples = 2 * cycles
     n = np.arange(samples, dtype=np.int64) - 2 * start
     on = n >= 0
+    if stop is not None:
+        on &= n < 2 * (stop - start)
     n = np.where(on, n, 0)
 
     # Chip of each sample
