@@ -2,49 +2,58 @@
 
 module sincos_rom (
   input  logic               clk,
+  input  logic               enable = 1'b1,
   input  logic        [9:0]  phase,
   output logic signed [11:0] cosine,
   output logic signed [11:0] sine
 );
 
-  logic [9:0]        cosine_phase;
-  logic [7:0]        sine_index;
-  logic [7:0]        cosine_index;
-  logic [10:0]       sine_quarter;
-  logic [10:0]       cosine_quarter;
-  logic [10:0]       sine_magnitude;
-  logic [10:0]       cosine_magnitude;
+  logic        [6:0]  octant_index;
+  logic        [6:0]  mirror_index;
+  logic        [10:0] lower_quarter;
+  logic        [10:0] upper_quarter;
+  logic        [10:0] lower_value;
+  logic        [10:0] upper_value;
+  logic               swap;
+  logic        [10:0] sine_magnitude;
+  logic        [10:0] cosine_magnitude;
   logic signed [11:0] sine_next;
   logic signed [11:0] cosine_next;
 
-  // Cosine is the sine a quarter turn later
-  assign cosine_phase = phase + 10'd256;
+  // Fold the phase into the first octant
+  // Within a quarter the cosine index is 256 minus the sine index, so both values lie at one distance m from
+  // the nearer end of the quarter: Q[m] and Q[256 - m]. Two half tables then serve both outputs.
+  assign octant_index = phase[7] ? 7'd0 - phase[6:0] : phase[6:0];
+  assign mirror_index = 7'd0 - octant_index;
 
-  // Mirror the index in the second and fourth quarters
-  assign sine_index   = phase[8] ? 8'd0 - phase[7:0] : phase[7:0];
-  assign cosine_index = cosine_phase[8] ? 8'd0 - cosine_phase[7:0] : cosine_phase[7:0];
-
-  sincos_quarter u_sine_quarter (
-    .index (sine_index),
-    .value (sine_quarter)
+  sincos_quarter u_lower_quarter (
+    .index ({1'b0, octant_index}),
+    .value (lower_quarter)
   );
 
-  sincos_quarter u_cosine_quarter (
-    .index (cosine_index),
-    .value (cosine_quarter)
+  sincos_quarter u_upper_quarter (
+    .index ({1'b1, mirror_index}),
+    .value (upper_quarter)
   );
 
-  // The mirrored index 256 lies outside the quarter table: it is the peak
-  assign sine_magnitude   = (phase[8] && phase[7:0] == 8'd0) ? 11'd2047 : sine_quarter;
-  assign cosine_magnitude = (cosine_phase[8] && cosine_phase[7:0] == 8'd0) ? 11'd2047 : cosine_quarter;
+  // A distance of 128 falls outside the lower half table, and 0 mirrors to the peak
+  assign lower_value = (phase[7] && phase[6:0] == 7'd0) ? upper_quarter : lower_quarter;
+  assign upper_value = (!phase[7] && phase[6:0] == 7'd0) ? 11'd2047 : upper_quarter;
 
-  // Negate the second half turn
+  // Take the sine from the lower table in the first and fourth octant of each quarter
+  assign swap             = phase[8] ^ phase[7];
+  assign sine_magnitude   = swap ? upper_value : lower_value;
+  assign cosine_magnitude = swap ? lower_value : upper_value;
+
+  // Negate the second half turn of each
   assign sine_next   = phase[9] ? -$signed({1'b0, sine_magnitude}) : $signed({1'b0, sine_magnitude});
-  assign cosine_next = cosine_phase[9] ? -$signed({1'b0, cosine_magnitude}) : $signed({1'b0, cosine_magnitude});
+  assign cosine_next = (phase[9] ^ phase[8]) ? -$signed({1'b0, cosine_magnitude}) : $signed({1'b0, cosine_magnitude});
 
   always_ff @(posedge clk) begin
-    sine   <= sine_next;
-    cosine <= cosine_next;
+    if (enable) begin
+      sine   <= sine_next;
+      cosine <= cosine_next;
+    end
   end
 
 endmodule

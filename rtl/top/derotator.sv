@@ -32,6 +32,7 @@ module derotator (
   logic               nco_enable;
 
   // Table stage
+  logic               table_enable;
   logic               run_table;
   logic               valid_table;
   logic signed [11:0] i0_table;
@@ -94,6 +95,7 @@ module derotator (
   // Look up sine and cosine of both samples
   sincos_rom u_rom0 (
     .clk    (clk),
+    .enable (table_enable),
     .phase  (phase0[23:14]),
     .cosine (cosine0),
     .sine   (sine0)
@@ -101,12 +103,15 @@ module derotator (
 
   sincos_rom u_rom1 (
     .clk    (clk),
+    .enable (table_enable),
     .phase  (phase1[23:14]),
     .cosine (cosine1),
     .sine   (sine1)
   );
 
   // Take a sample of an invalid cycle as zero
+  assign table_enable = run || run_table;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_table   <= 1'b0;
@@ -118,7 +123,7 @@ module derotator (
   end
 
   always_ff @(posedge clk) begin
-    if (run || run_table) begin
+    if (table_enable) begin
       i0_table     <= x_valid ? x_i0 : 12'sd0;
       q0_table     <= x_valid ? x_q0 : 12'sd0;
       i1_table     <= x_valid ? x_i1 : 12'sd0;
