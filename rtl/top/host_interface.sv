@@ -15,7 +15,7 @@ module host_interface (
   output logic        sts_tlast,
   output logic        config_write,
   output logic [32:0] config_data,
-  input  logic [3:0]  config_used,
+  input  logic [2:0]  config_used,
   output logic        status_read,
   input  logic [32:0] status_data,
   input  logic        status_empty
@@ -28,7 +28,7 @@ module host_interface (
   logic [31:0] in_data;
   logic        in_last;
   logic        accepted;
-  logic [4:0]  committed;
+  logic [3:0]  committed;
   logic        packet_open;
   logic        open_next;
   logic        discard;
@@ -58,13 +58,13 @@ module host_interface (
   assign config_data = {in_last, in_data};
 
   // Offer a slot only if the word in flight and the next one both fit, because the pins are registered
-  assign committed = {1'b0, config_used} + {4'd0, config_write} + {4'd0, cfg_tready};
+  assign committed = {1'b0, config_used} + {3'd0, config_write} + {3'd0, cfg_tready};
 
   always_ff @(posedge host_clk or negedge fifo_rst_n) begin
     if (!fifo_rst_n) begin
       cfg_tready <= 1'b0;
     end else begin
-      cfg_tready <= committed <= 5'd7;
+      cfg_tready <= committed <= 4'd3;
     end
   end
 

@@ -50,13 +50,13 @@ module packet_decoder (
   logic        fifo_host_rst_n;
   logic        config_write;
   logic [32:0] config_write_data;
-  logic [3:0]  config_used;
+  logic [2:0]  config_used;
   logic        config_read;
   logic [32:0] config_read_data;
   logic        config_empty;
   logic        status_write;
   logic [32:0] status_write_data;
-  logic [3:0]  status_used;
+  logic [2:0]  status_used;
   logic        status_read;
   logic [32:0] status_read_data;
   logic        status_empty;

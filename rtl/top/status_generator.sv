@@ -12,7 +12,7 @@ module status_generator (
   input  logic [31:0] periods,
   output logic        fifo_write,
   output logic [32:0] fifo_data,
-  input  logic [3:0]  fifo_used
+  input  logic [2:0]  fifo_used
 );
 
   localparam logic [2:0] LOCKED = 3'd6;
@@ -29,7 +29,7 @@ module status_generator (
   logic        start_event;
 
   assign locked = state == LOCKED;
-  assign room = fifo_used != 4'd8;
+  assign room = fifo_used != 3'd4;
   assign start = !sending && room && (response || event_pending);
   assign start_event = start && !response;
 

@@ -1,13 +1,14 @@
 // Stream FIFO across two clocks
 
 module stream_fifo #(
-  parameter int WIDTH = 33
+  parameter int WIDTH = 33,
+  parameter int DEPTH = 4
 ) (
   input  logic             write_clk,
   input  logic             write_rst_n,
   input  logic             write,
   input  logic [WIDTH-1:0] write_data,
-  output logic [3:0]       write_used,
+  output logic [$clog2(DEPTH):0] write_used,
   input  logic             read_clk,
   input  logic             read_rst_n,
   input  logic             read,
@@ -15,37 +16,39 @@ module stream_fifo #(
   output logic             empty
 );
 
-  logic [WIDTH-1:0] memory [8];
-  logic [3:0]       write_count;
-  logic [3:0]       write_count_next;
-  logic [3:0]       write_gray;
-  logic [3:0]       write_gray_synced;
-  logic [3:0]       read_count;
-  logic [3:0]       read_count_next;
-  logic [3:0]       read_gray;
-  logic [3:0]       read_gray_synced;
-  logic [3:0]       read_count_synced;
+  localparam int COUNT_W = $clog2(DEPTH) + 1;
 
-  function automatic logic [3:0] to_gray(input logic [3:0] value);
+  logic [WIDTH-1:0]   memory [DEPTH];
+  logic [COUNT_W-1:0] write_count;
+  logic [COUNT_W-1:0] write_count_next;
+  logic [COUNT_W-1:0] write_gray;
+  logic [COUNT_W-1:0] write_gray_synced;
+  logic [COUNT_W-1:0] read_count;
+  logic [COUNT_W-1:0] read_count_next;
+  logic [COUNT_W-1:0] read_gray;
+  logic [COUNT_W-1:0] read_gray_synced;
+  logic [COUNT_W-1:0] read_count_synced;
+
+  function automatic logic [COUNT_W-1:0] to_gray(input logic [COUNT_W-1:0] value);
     return value ^ (value >> 1);
   endfunction
 
-  function automatic logic [3:0] from_gray(input logic [3:0] value);
-    logic [3:0] result;
-    result[3] = value[3];
-    for (int i = 2; i >= 0; i--) begin
+  function automatic logic [COUNT_W-1:0] from_gray(input logic [COUNT_W-1:0] value);
+    logic [COUNT_W-1:0] result;
+    result[COUNT_W-1] = value[COUNT_W-1];
+    for (int i = COUNT_W - 2; i >= 0; i--) begin
       result[i] = result[i + 1] ^ value[i];
     end
     return result;
   endfunction
 
   // Write side
-  assign write_count_next = write_count + 4'd1;
+  assign write_count_next = write_count + COUNT_W'(1);
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
-      write_count <= 4'd0;
-      write_gray <= 4'd0;
+      write_count <= '0;
+      write_gray <= '0;
     end else if (write) begin
       write_count <= write_count_next;
       write_gray <= to_gray(write_count_next);
@@ -54,11 +57,11 @@ module stream_fifo #(
 
   always_ff @(posedge write_clk) begin
     if (write) begin
-      memory[write_count[2:0]] <= write_data;
+      memory[write_count[COUNT_W-2:0]] <= write_data;
     end
   end
 
-  sync_2ff #(.WIDTH(4)) u_read_sync (
+  sync_2ff #(.WIDTH(COUNT_W)) u_read_sync (
     .clk(write_clk),
     .rst_n(write_rst_n),
     .d(read_gray),
@@ -69,19 +72,19 @@ module stream_fifo #(
   assign write_used = write_count - read_count_synced;
 
   // Read side
-  assign read_count_next = read_count + 4'd1;
+  assign read_count_next = read_count + COUNT_W'(1);
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
-      read_count <= 4'd0;
-      read_gray <= 4'd0;
+      read_count <= '0;
+      read_gray <= '0;
     end else if (read) begin
       read_count <= read_count_next;
       read_gray <= to_gray(read_count_next);
     end
   end
 
-  sync_2ff #(.WIDTH(4)) u_write_sync (
+  sync_2ff #(.WIDTH(COUNT_W)) u_write_sync (
     .clk(read_clk),
     .rst_n(read_rst_n),
     .d(write_gray),
@@ -89,6 +92,6 @@ module stream_fifo #(
   );
 
   assign empty = read_gray == write_gray_synced;
-  assign read_data = memory[read_count[2:0]];
+  assign read_data = memory[read_count[COUNT_W-2:0]];
 
 endmodule
