@@ -58,6 +58,7 @@ class Case:
     cycles: int
     code_length: int = 1023
     start: int = 40
+    stop: int = None                  # first cycle without the transmission, if it stops
     valid_from: int = 0
     amplitude: float = 1000.0
     chip_rate: float = 100e6          # radar chips per second
@@ -71,8 +72,8 @@ class Case:
     run: int = 1
     frame_steps: int = 1
     step_periods: int = 1
-    enables: tuple = (0b111, 0b111, 0b111, 0b111)
-    steps: list = field(default_factory=list)   # steps[s][3p + slot] = Target
+    enables: tuple = (0b11, 0b11, 0b11, 0b11)
+    steps: list = field(default_factory=list)   # steps[s][2p + slot] = Target
     compare_all: bool = True
     locks: bool = True
     registers: dict = field(default_factory=dict)
@@ -122,7 +123,7 @@ def stimulus(case):
     code = radar.random_code(case.code_length, case.seed)
     adc = radar.transmission(case.cycles, case.start, code, case.amplitude,
                              case.chip_rate / radar.SAMPLE_RATE, case.chip_offset, case.carrier_hz,
-                             case.phase0, case.noise, case.seed)
+                             case.phase0, case.noise, case.seed, case.stop)
     valid = (np.arange(case.cycles) >= case.valid_from).astype(np.int64)
     return valid, adc
 
@@ -164,6 +165,8 @@ def summary(case, result):
         last = first + int(end[0]) - 1 if len(end) else tracker.cycles - 1 - erg.LATENCY_CYCLES
         first += erg.LATENCY_CYCLES
         last += erg.LATENCY_CYCLES
+        if case.stop is not None:
+            last = min(last, case.stop - 1 + erg.LATENCY_CYCLES)
     return dict(cycles=tracker.cycles, start=case.start, lock=lock_cycle, first=first, last=last,
                 mismatches=mismatches, length=case.code_length, flags=int(case.compare_all))
 
@@ -200,10 +203,33 @@ def report(case, result):
     return meta
 
 
+def unexpected(case, result):
+    """What the case did against what it is for: lock on the first check, and keep it until the stop."""
+    tracker = result.tracker
+    if not case.locks:
+        return ["locked, expected no lock"] if tracker.locks else []
+    if not tracker.locks:
+        return ["did not lock"]
+    problems = []
+    if not tracker.checks[0]["passed"]:
+        problems.append(f"failed its first check ({tracker.checks[0]['mismatches']} mismatches)")
+    lock = tracker.locks[0]["cycle"]
+    losses = [cycle for cycle, state in tracker.state_log if state == erg.IDLE and cycle > lock]
+    if case.stop is None and losses:
+        problems.append(f"lost lock in cycle {losses[0]}")
+    if case.stop is not None:
+        if not losses or losses[0] < case.stop:
+            problems.append("did not lose lock after the transmission stopped" if not losses
+                            else f"lost lock in cycle {losses[0]}, before the stop")
+        elif np.abs(result.dac[losses[0] + erg.LATENCY_CYCLES:, 1:]).any():
+            problems.append("DAC outputs not zero after the loss of lock")
+    return problems
+
+
 # The cases
 
 def spread_targets(seed, length, steps, move=0.0, lowest_gain=60):
-    """Twelve targets with distinct delays across the period, Doppler and gains.
+    """Eight targets with distinct delays across the period, Doppler and gains.
 
     Each later step moves every delay by `move` chips or more, alternating in sign.
     """
@@ -231,34 +257,34 @@ def aligned_phase(carrier_hz, start, turns, pullin_cycle=264):
     return float(2 * np.pi * ((turns - at_pullin) % 1.0))
 
 
-def aligned_offset(chip_rate, start, pullin_cycle=264):
-    """Radar chip offset that puts a chip boundary on the first sample of pull-in."""
-    rate = radar.fixed(chip_rate / radar.SAMPLE_RATE)
-    return float(((-rate * 2 * (pullin_cycle - start)) % (1 << 32)) / (1 << 32))
+TARGETS_ALL = erg.PARTITIONS * erg.TARGETS
 
-
-FAST_STEP = 0x80A3D7
-FAST_RATE = FAST_STEP * radar.SAMPLE_RATE / (1 << 24)
+FAST_PPM = 100
+FAST_RATE = 115e6 * (1 + FAST_PPM * 1e-6)
+FAST_OFFSET = 0.61
 
 ALL = [
     Case("workload", """
 Full load: tracking locks on a 1,023-chip code at 100 Mchip/s (30 ppm fast) with a 150 kHz carrier
-offset, then twelve targets with distinct delays, Doppler steps and gains run through three frame steps of
-two periods each.""",
-         cycles=14000, chip_rate=100e6 * (1 + 30e-6), chip_step=chip_step_of(100e6),
+offset, then eight targets with distinct delays, Doppler steps and gains run through three frame steps of
+two periods each. The transmission stops at cycle 13,600 (the ADC samples are zero from there, with
+adc_valid high), so lock is lost after LOSS_DUMPS dumps and the DAC outputs return to zero. The steady
+state ends with the last DAC cycle computed from a transmitted sample.""",
+         cycles=15600, stop=13600, chip_rate=100e6 * (1 + 30e-6), chip_step=chip_step_of(100e6),
          carrier_hz=150.2e3, car_step=step_of(150e3), frame_steps=3, step_periods=2,
          steps=spread_targets(11, 1023, 3, move=40.0), seed=11),
     Case("partial", """
-Partial load: the workload case with one target enabled in each partition (slots 0, 1, 2 and 0).""",
+Partial load: the workload case, without the stop, with one target enabled in each partition (slots 0,
+1, 0 and 1).""",
          cycles=14000, chip_rate=100e6 * (1 + 30e-6), chip_step=chip_step_of(100e6),
          carrier_hz=150.2e3, car_step=step_of(150e3), frame_steps=3, step_periods=2,
-         enables=(0b001, 0b010, 0b100, 0b001), steps=spread_targets(11, 1023, 3, move=40.0), seed=11),
-    Case("fast_chip", """
-Highest chip rate: CHIP_STEP 0x80A3D7, the radar 0.5% above 115 Mchip/s, so a cycle holds two chip
-boundaries about every 200 cycles. Lock holds over several periods with twelve targets. The radar starts
-with a chip boundary on the first pull-in sample, because near two samples a chip the decision-directed
-pull-in has no restoring force.""",
-         cycles=12000, chip_rate=FAST_RATE, chip_step=FAST_STEP, chip_offset=aligned_offset(FAST_RATE, 40),
+         enables=(0b01, 0b10, 0b01, 0b10), steps=spread_targets(11, 1023, 3, move=40.0), seed=11),
+    Case("fast_chip", f"""
+Highest chip rate: CHIP_STEP is the nominal 0x800000 (115 Mchip/s) and the radar runs {FAST_PPM} ppm
+faster, so a locked cycle holds two chip boundaries about every {round(1 / (FAST_PPM * 1e-6)):,} cycles, and
+pull-in adds more. Lock holds over several periods with eight targets through two frame steps. The radar
+is {FAST_OFFSET} chip into a chip at its first sample, with no alignment to the pull-in start.""",
+         cycles=20000, chip_rate=FAST_RATE, chip_step=0x800000, chip_offset=FAST_OFFSET,
          carrier_hz=-40e3, frame_steps=2, steps=spread_targets(23, 1023, 2, move=20.0, lowest_gain=120), seed=23),
     Case("delay_steps", """
 Frame steps every period (FRAME_STEPS 4, STEP_PERIODS 1) at 80 Mchip/s, each step moving every target's
@@ -272,20 +298,20 @@ Carrier restore: CAR_STEP for a 77 kHz offset at 230 MS/s and one target (partit
 from the carrier NCO, so the output phase has settled by the first frame step.""",
          cycles=10000, chip_rate=100e6, carrier_hz=77e3, car_step=step_of(77e3),
          phase0=aligned_phase(77e3, 40, 0.03),
-         enables=(0b001, 0, 0, 0), steps=[[Target(300.25, 5.13e3, 700)] * 12], seed=41),
+         enables=(0b001, 0, 0, 0), steps=[[Target(300.25, 5.13e3, 700)] * TARGETS_ALL], seed=41),
     Case("short_code", """
 Code length 1,025, so the last code word holds one chip, with targets whose delayed positions cross the
 end of the code (delays near 0 and near N).""",
          cycles=11000, code_length=1025, chip_rate=95e6 * (1 + 10e-6), chip_step=chip_step_of(95e6),
          carrier_hz=20e3, car_step=step_of(20e3),
-         steps=[[Target(d, 1e3 * (t - 6), 40 + 8 * t) for t, d in enumerate(
-             (0.0, 0.3, 1.0, 1.7, 63.5, 64.2, 512.9, 960.4, 1022.6, 1023.5, 1024.0, 1024.8))]], seed=53),
+         steps=[[Target(d, 1e3 * (t - 4), 40 + 12 * t) for t, d in enumerate(
+             (0.0, 0.3, 0.5, 1.7, 64.2, 1022.6, 1024.0, 1024.8))]], seed=53),
     Case("acq32k", """
 Full-length acquisition: a 32,768-chip code at 108 Mchip/s locks after pull-in, capture, check and
 commit of whole periods. No target is enabled; compare dac.hex from the steady state (locked) only.""",
          cycles=148000, code_length=32768, chip_rate=108e6 * (1 + 15e-6), chip_step=chip_step_of(108e6),
          carrier_hz=-95e3, car_step=step_of(-95e3), enables=(0, 0, 0, 0),
-         steps=[[Target(100.0, 0.0, 100)] * 12], compare_all=False, seed=67),
+         steps=[[Target(100.0, 0.0, 100)] * TARGETS_ALL], compare_all=False, seed=67),
     Case("idle", """
 No usable signal: a weak transmission (amplitude 120) stays below DET_THRESHOLD, so the design stays idle
 and the DAC outputs zero; adc_valid is low for the first 100 cycles.""",
@@ -311,9 +337,11 @@ def main():
         result = erg.simulate(words, valid, adc)
         report(case, result)
         total += case.cycles
-        if bool(result.tracker.locks) != case.locks:
+        problems = unexpected(case, result)
+        if problems:
             failed.append(case.name)
-            print(f"gen_cases: {case.name} {'did not lock' if case.locks else 'locked'}, expected otherwise")
+            for problem in problems:
+                print(f"gen_cases: {case.name} {problem}")
             continue
         if args.dry:
             continue
