@@ -28,7 +28,7 @@ Rates and sizes
      - two complex samples a cycle each way, 230 MS/s, 12-bit in and 14-bit out
    * - Chip rate
      - 57.5 to 116.1 Mchip/s (``CHIP_STEP`` ``0x400000`` to ``0x810000``), so a cycle can hold two chip
-       boundaries
+       boundaries; the radar's rate must lie within 200 ppm of ``CHIP_STEP``
    * - Code length ``N``
      - 256 to 32,768 chips
    * - Chip position
@@ -223,6 +223,12 @@ NCO, and the correction reaches the NCO 8 cycles after the dump (discriminator 3
 within the stability limit of 10.
 Until the first update, ``sigma = CHIP_STEP`` and ``kappa = CAR_STEP`` as they were at the start of pull-in.
 ``PROMPT`` takes ``|P_I|`` of each dump.
+
+Near two samples a chip the early and late correlators give no error while the NCO groups the samples
+correctly, so the loop senses chip timing but hardly frequency. Its pull-in range at the nominal 115 Mchip/s is
+therefore about 200 ppm. The model locked every one of 40 random starts at 50 to 200 ppm and none at 0.5%, so
+``CHIP_STEP`` must be programmed within 200 ppm of the radar's chip rate. A radar 10 to 20 ppm fast against the core
+clock, as in the plan, is well inside that range.
 
 Acquisition states
 ~~~~~~~~~~~~~~~~~~
