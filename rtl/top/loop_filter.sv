@@ -21,33 +21,26 @@ module loop_filter (
   output logic        [23:0] step
 );
 
-  logic        [3:0]  chip_proportional;
-  logic        [3:0]  chip_integral;
-  logic        [3:0]  carrier_proportional;
-  logic        [3:0]  carrier_integral;
   logic        [7:0]  strobe;
-
-  // Discriminator stages
-  logic        [23:0] early_magnitude;
-  logic        [23:0] late_magnitude;
-  logic signed [24:0] error;
-  logic signed [24:0] error_integral;
-  logic signed [24:0] error_proportional;
+  logic               early_negative;
+  logic               late_negative;
   logic signed [23:0] phase_error;
-
-  // Filter stages
+  logic signed [25:0] error;
   logic signed [23:0] frequency;
   logic signed [23:0] carrier_frequency;
+
+  // Shared shifter and adders
+  logic signed [24:0] shift_operand;
+  logic        [3:0]  shift_amount;
+  logic signed [24:0] shifted;
+  logic signed [23:0] filter_state;
+  logic signed [25:0] filter_sum;
+  logic signed [23:0] filter_saturated;
+  logic        [23:0] step_base;
+  logic signed [25:0] step_offset;
   logic signed [26:0] step_sum;
-  logic signed [25:0] frequency_sum;
-  logic signed [25:0] carrier_sum;
 
-  assign chip_proportional    = loop_gains[3:0];
-  assign chip_integral        = loop_gains[7:4];
-  assign carrier_proportional = loop_gains[11:8];
-  assign carrier_integral     = loop_gains[15:12];
-
-  // Count the stages after the dump
+  // Count the cycles after the dump
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       strobe <= 8'd0;
@@ -56,23 +49,16 @@ module loop_filter (
     end
   end
 
-  function automatic logic signed [23:0] saturate24(input logic signed [25:0] value);
-    if (value > 26'sd8388607) begin
-      return 24'sd8388607;
-    end else if (value < -26'sd8388608) begin
-      return -24'sd8388608;
-    end else begin
-      return value[23:0];
-    end
-  endfunction
+  // Take the prompt magnitude, the carrier phase error and the chip timing error
+  // |E| - |L| is one addition: each magnitude is the value or its complement plus the sign, and the
+  // subtraction complements |L| once more.
+  assign early_negative = early[23];
+  assign late_negative  = late[23];
 
-  // Take magnitudes and the carrier phase error
   always_ff @(posedge clk) begin
     if (dump_valid) begin
-      early_magnitude <= early[23] ? -early : early;
-      late_magnitude  <= late[23] ? -late : late;
-      prompt          <= prompt_i[23] ? -prompt_i : prompt_i;
-      phase_error     <= prompt_i[23] ? -prompt_q : prompt_q;
+      prompt      <= prompt_i[23] ? -prompt_i : prompt_i;
+      phase_error <= prompt_i[23] ? -prompt_q : prompt_q;
     end
   end
 
@@ -84,8 +70,30 @@ module loop_filter (
     end
   end
 
-  // Update the carrier loop and present it by the fourth cycle after the dump
-  assign carrier_sum = 26'(carrier_frequency) + 26'(phase_error >>> carrier_integral);
+  // Shift one operand a cycle by the gain of the step that uses it
+  // strobe[0] integrates the carrier, strobe[2] forms the carrier corrections, strobe[3] integrates the chip
+  // timing and strobe[4] adds its proportional term.
+  assign shift_operand = (strobe[0] || strobe[2]) ? 25'(phase_error) : error[24:0];
+  assign shift_amount  = strobe[0] ? loop_gains[15:12]
+                       : strobe[2] ? loop_gains[11:8]
+                       : strobe[3] ? loop_gains[7:4]
+                       : loop_gains[3:0];
+  assign shifted       = shift_operand >>> shift_amount;
+
+  // Integrate either frequency
+  function automatic logic signed [23:0] saturate24(input logic signed [25:0] value);
+    if (value > 26'sd8388607) begin
+      return 24'sd8388607;
+    end else if (value < -26'sd8388608) begin
+      return -24'sd8388608;
+    end else begin
+      return value[23:0];
+    end
+  endfunction
+
+  assign filter_state     = strobe[0] ? carrier_frequency : frequency;
+  assign filter_sum       = 26'(filter_state) + 26'(shifted);
+  assign filter_saturated = saturate24(filter_sum);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -93,21 +101,38 @@ module loop_filter (
     end else if (!running) begin
       carrier_frequency <= 24'sd0;
     end else if (strobe[0]) begin
-      carrier_frequency <= saturate24(carrier_sum);
+      carrier_frequency <= filter_saturated;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (strobe[0]) begin
-      adj <= 24'(phase_error >>> carrier_proportional);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frequency <= 24'sd0;
+    end else if (!running) begin
+      frequency <= 24'sd0;
+    end else if (strobe[3]) begin
+      frequency <= filter_saturated;
     end
   end
 
+  // Keep the timing error until its proportional term replaces it with frequency plus that term
   always_ff @(posedge clk) begin
-    if (strobe[1]) begin
-      kappa <= car_step + carrier_frequency;
+    if (dump_valid) begin
+      error <= {2'b00, early ^ {24{early_negative}}} + {2'b11, late ^ {24{!late_negative}}}
+               + 26'(early_negative) + 26'(!late_negative);
+    end else if (strobe[4]) begin
+      error <= filter_sum;
     end
   end
+
+  // Add the nominal steps
+  assign step_base   = strobe[2] ? car_step : chip_step;
+  assign step_offset = strobe[2] ? 26'(carrier_frequency) : error;
+  assign step_sum    = 27'(step_base) + 27'(step_offset);
+
+  // Present the carrier corrections in the cycle of carrier_load, the fourth after the dump
+  assign kappa = step_sum[23:0];
+  assign adj   = 24'(shifted);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -117,37 +142,9 @@ module loop_filter (
     end
   end
 
-  // Discriminate the chip timing
+  // Clamp the chip step
   always_ff @(posedge clk) begin
-    if (strobe[0]) begin
-      error <= 25'(early_magnitude) - 25'(late_magnitude);
-    end
-  end
-
-  assign error_integral     = error >>> chip_integral;
-  assign error_proportional = error >>> chip_proportional;
-
-  // Filter the chip step
-  assign frequency_sum = 26'(frequency) + 26'(error_integral);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frequency <= 24'sd0;
-    end else if (!running) begin
-      frequency <= 24'sd0;
-    end else if (strobe[2]) begin
-      frequency <= saturate24(frequency_sum);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (strobe[3]) begin
-      step_sum <= 27'(chip_step) + 27'(frequency) + 27'(error_proportional);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (strobe[4]) begin
+    if (strobe[5]) begin
       if (step_sum < 27'sd2097152) begin
         step <= 24'd2097152;
       end else if (step_sum > 27'sd16777215) begin
@@ -158,9 +155,7 @@ module loop_filter (
     end
   end
 
-  // Hand the step to the NCO in the eighth cycle after the dump
-  // The step waits one cycle here because the loop's delay is fixed at eight cycles, not at the least
-  // that the arithmetic needs.
+  // Hand the step to the chip NCO in the eighth cycle after the dump
   assign step_load = strobe[6] && running;
 
 endmodule
