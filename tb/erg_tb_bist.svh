@@ -151,6 +151,10 @@
     read_reg(REG_STATE, value);
     if (value[STATE_BIST_BIT] || value[2:0] != ST_IDLE || value[STATE_LOCKED_BIT]) fail($sformatf("STATE %h after BIST, expected idle", value));
 
+    // BIST overwrote every code copy, so no partition has valid code or an active target
+    for (int p = 0; p < PARTITIONS; p++)
+      expect_reg(part_addr(p, PREG_PART_STATUS), 32'd0, 32'hFFFF_FFFF, $sformatf("PART_STATUS of partition %0d after BIST", p));
+
     // Reload the frame tables, which BIST overwrote, and replay the case on the detector's window grid
     send_configuration();
     u_sts.clear();

@@ -32,6 +32,10 @@
     send_and_expect_error('{header(OP_READ, 16'h1400)}, ERR_UNMAPPED);
     send_and_expect_error('{header(OP_READ, 16'hFFFF)}, ERR_UNMAPPED);
     send_and_expect_error('{header(OP_READ, 16'h7105)}, ERR_UNMAPPED);
+    send_and_expect_error('{header(OP_READ, 16'h000D)}, ERR_UNMAPPED);
+    send_and_expect_error('{header(OP_READ, 16'h0015)}, ERR_UNMAPPED);
+    send_and_expect_error('{header(OP_READ, 16'h0FFF)}, ERR_UNMAPPED);
+    send_and_expect_error('{header(OP_WRITE, 16'h000F), 32'h0000_0001}, ERR_UNMAPPED);
     send_and_expect_error('{header(OP_WRITE, 16'h2000), 32'h0000_0001, 32'h0000_0002}, ERR_UNMAPPED);
     send_and_expect_error('{header(OP_WRITE, 16'h13FF), 32'h0000_0000, 32'h0000_0000, 32'h0000_0000}, ERR_UNMAPPED);
 

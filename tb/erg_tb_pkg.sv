@@ -47,7 +47,7 @@ package erg_tb_pkg;
     32'h0000_00FF};
   localparam logic [31:0] TOP_RESET [0:12] = '{
     ID_VALUE, 32'd0, 32'd1023, 32'h0080_0000, 32'd0, 32'h0004_0000,
-    32'd16, 32'h0002_0000, 32'h0000_0C07, 32'd8, 32'd4, 32'd1,
+    32'd16, 32'h0002_0000, 32'h0000_C0A5, 32'd8, 32'd4, 32'd1,
     32'd1};
 
   // State codes and STATE fields
@@ -63,7 +63,7 @@ package erg_tb_pkg;
 
   // Partition registers
   localparam int PARTITIONS = 4;
-  localparam int TARGETS = 3;
+  localparam int TARGETS = 2;
   localparam logic [15:0] PART_BASE = 16'h1000;
   localparam logic [7:0] PREG_PART_ID = 8'h00;
   localparam logic [7:0] PREG_TARGET_ENABLE = 8'h01;

@@ -86,6 +86,12 @@
     expect_no_response("after the core reset");
     progress("registers back at their reset values");
 
+    // A burst that runs past the last listed top register writes the words before the unmapped one
+    send_and_expect_error('{header(OP_WRITE, REG_FRAME_STEPS), 32'h0000_0005, 32'h0000_0007, 32'h0000_0009, 32'h0000_000B}, ERR_UNMAPPED);
+    expect_reg(REG_FRAME_STEPS, 32'd5, 32'hFFFF_FFFF, "FRAME_STEPS written before an unmapped word");
+    expect_reg(REG_STEP_PERIODS, 32'd7, 32'hFFFF_FFFF, "STEP_PERIODS written before an unmapped word");
+    expect_reg(REG_LOSS_DUMPS, TOP_RESET[REG_LOSS_DUMPS], 32'hFFFF_FFFF, "LOSS_DUMPS next to a burst");
+
     // Core reset in the middle of a configuration packet, then the whole case again
     open_first = -1;
     packet_start = 0;

@@ -28,10 +28,11 @@ module sefton_erg_tb;
   logic host_clk = 1'b0;
   logic tck = 1'b0;
 
-  // Resets and test inputs
-  logic core_rst_n = 1'b0;
-  logic host_rst_n = 1'b0;
-  logic trst_n = 1'b0;
+  // Resets and test inputs. The resets start high and fall shortly after time 0, so that every flop sees
+  // a falling reset edge even where its clock is gated.
+  logic core_rst_n = 1'b1;
+  logic host_rst_n = 1'b1;
+  logic trst_n = 1'b1;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [19:0] scan_in = 20'd0;
@@ -396,6 +397,7 @@ module sefton_erg_tb;
   // Resets
 
   task automatic assert_all_resets();
+    #0.5;
     core_rst_n = 1'b0;
     host_rst_n = 1'b0;
     trst_n = 1'b0;
