@@ -1,17 +1,5 @@
 # Flat clock insertion delay and skew
 
-# Run from the repository root with the settings of scripts/flat_design.tcl, plus:
-#   CHECK_CLOCK        clock port, core_clk
-#   CHECK_SDC          constraints of the functional mode
-#   CHECK_BLOCK_PIN    clock pin of the hardened block, clk
-#   CHECK_LIMITS       insertion cap, skew cap, top leg, block leg, in ns
-#   CHECK_REPORTS      folder for the sink report
-# Each corner is timed in a session of its own, so that every arrival is that corner's alone. Insertion delay
-# is the late arrival of the rising edge at each flop and SRAM clock pin, counted from the clock port; skew is
-# the spread of those arrivals at one corner. The legs are judged at the slow corner only, as budgeted. Clocks
-# are always propagated here: where a level has no tree yet, its unbuffered nets give the figures, which then
-# fail, as 'make check-clock TOP_STAGE=place' shows on the top's placement.
-
 set check_name clock_insertion
 source [file join [file dirname [info script]] flat_design.tcl]
 set corners [check_env CHECK_CORNERS]
@@ -19,7 +7,10 @@ set reports [check_env CHECK_REPORTS]
 lassign [check_env CHECK_LIMITS] insertion_cap skew_cap top_leg_cap block_leg_cap
 file mkdir $reports
 
-# Measure each corner in its own session and judge the results
+# Measure each corner in a session of its own, so that every arrival is that corner's alone, and judge the
+# results against CHECK_LIMITS: insertion cap, skew cap, top leg and partition leg, in ns. The legs are judged at
+# the slow corner, as budgeted. A level without its clock tree gives figures of unbuffered nets, which fail, as
+# 'make check-clock TOP_STAGE=place' shows on the top's placement.
 if {![info exists ::env(CHECK_CORNER)]} {
     set failed 0
     set measured 0
@@ -69,6 +60,7 @@ if {![info exists ::env(CHECK_CORNER)]} {
     exit 0
 }
 
+# Time one corner with the functional constraints and propagated clocks
 set corner $::env(CHECK_CORNER)
 set clock_port [check_env CHECK_CLOCK]
 load_flat_design [list $corner]
@@ -93,7 +85,7 @@ foreach pin [get_pins -hierarchical */A_BIST_CLK] {
 }
 if {![llength $sinks]} { fail "no flop or SRAM is clocked by $clock_port" }
 
-# Write each sink's early and late arrival, and find the extremes
+# Write each sink's early and late arrival, and take insertion delay and skew from the late arrivals
 set report [open $reports/sinks.$corner.txt w]
 set latest -1e9
 set earliest 1e9

@@ -1,13 +1,5 @@
 # Flat design across the levels
 
-# Inputs come from the environment, as scripts/checks.mk sets them:
-#   CHECK_TOP          top module
-#   CHECK_NETLISTS     netlists, hardened blocks first
-#   CHECK_SPEFS        pairs of hierarchy path and SPEF file, {} for the top
-#   CHECK_SPEF_NOTE    what the parasitics are, for the output
-#   CHECK_PROPAGATE    1 when every level has its clock tree
-#   CHECK_CORNERS      corners, such as {slow fast}
-
 set pdk_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
@@ -34,7 +26,8 @@ proc need_file {path} {
     return $path
 }
 
-# Read the cells and SRAMs of every corner, then the netlists, and link the top
+# Read the cells and SRAMs of every corner, then the netlists of CHECK_NETLISTS (hardened blocks first), and
+# link CHECK_TOP
 proc load_flat_design {corners} {
     global pdk_ref corner_libs
     define_corners {*}$corners
@@ -51,7 +44,8 @@ proc load_flat_design {corners} {
     }
     link_design [check_env CHECK_TOP]
 
-    # Read each level's parasitics into every corner, a block's once for each of its instances
+    # Read each level's parasitics into every corner, a block's once for each of its instances. CHECK_SPEFS
+    # pairs a hierarchy path, {} for the top, with a SPEF file; CHECK_SPEF_NOTE says what they are.
     foreach {path spef} [check_env CHECK_SPEFS] {
         need_file $spef
         foreach corner $corners {
@@ -65,7 +59,7 @@ proc load_flat_design {corners} {
     puts "$::check_name: parasitics: [check_env CHECK_SPEF_NOTE]"
 }
 
-# Read a mode's constraints, with propagated clocks once every level has its tree
+# Read a mode's constraints, with propagated clocks once every level has its tree (CHECK_PROPAGATE)
 proc read_mode {sdc} {
     set ::clock_tree_built [check_env CHECK_PROPAGATE]
     read_sdc [need_file $sdc]

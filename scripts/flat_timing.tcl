@@ -1,19 +1,14 @@
 # Flat timing across the levels
 
-# Run from the repository root with the settings of scripts/flat_design.tcl, plus:
-#   CHECK_MODES        modes, each timed by CHECK_SDC_DIR/MODE.sdc
-#   CHECK_REPORTS      folder for the path reports
-# Each mode is timed in a session of its own, because linking again drops the parasitics. Setting CHECK_MODE
-# times that mode alone. A mode whose worst setup or hold slack at any corner is negative, or that cannot be
-# timed, fails the check: 'make check-flat-timing FLAT_MODES=test' fails for want of constraints/sefton_erg/test.sdc.
-
 set check_name flat_timing
 source [file join [file dirname [info script]] flat_design.tcl]
 set corners [check_env CHECK_CORNERS]
 set reports [check_env CHECK_REPORTS]
 file mkdir $reports
 
-# Time each mode in its own session of this tool and gather the results
+# Time each mode of CHECK_MODES in a session of its own, because linking again drops the parasitics, and gather
+# the results. A mode with negative setup or hold slack at any corner, or one that cannot be timed, fails:
+# 'make check-flat-timing FLAT_MODES=test' fails for want of constraints/sefton_erg/test.sdc.
 if {![info exists ::env(CHECK_MODE)]} {
     set failed 0
     set table {}

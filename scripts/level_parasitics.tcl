@@ -1,9 +1,5 @@
 # Netlist and estimated parasitics of one level
 
-# Estimates stand in for extraction until a level is routed. Wires are estimated from the global routes, or
-# from where the cells stand before global routing (CHECK_ESTIMATE), with the platform's layer resistance and
-# capacitance, so clock and signal nets alike are only approximate.
-
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set pdk_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set database $::env(CHECK_DB)
@@ -36,7 +32,9 @@ foreach lib [split [expr {[info exists ::env(CHECK_BLOCK_LIBS)] ? $::env(CHECK_B
 }
 read_db $database
 
-# Estimate every net and write it with the netlist that names its nets
+# Estimate every net and write it with the netlist that names its nets. The estimates stand in for extraction
+# until a level is routed: from the global routes, or from where the cells stand before global routing
+# (CHECK_ESTIMATE), so clock and signal nets alike are only approximate.
 source $platform/setRC.tcl
 file mkdir [file dirname $spef]
 estimate_parasitics -$estimate -spef_file $spef
