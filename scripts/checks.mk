@@ -1,0 +1,141 @@
+# Project checks beyond sign-off
+
+include tools/checks.mk
+
+CHECKS_DIR := build/checks
+PARTITION_FLOW ?= build/flow/echo_partition
+TOP_FLOW ?= build/flow/sefton_erg
+PARTITION_INSTANCES ?= u_part0 u_part1 u_part2 u_part3
+PARTITION_COPIES = $(words $(PARTITION_INSTANCES))
+
+# Netlists: the synthesized one, and the latest of a layout stage that finished (wrote its summary)
+finished = $(and $(wildcard $1/$2.$3),$(wildcard $1/$2.summary))
+latest_netlist = $(firstword $(foreach stage,final route place,$(if $(call finished,$1,$(stage),v),$1/$(stage).v)))
+PARTITION_SYNTH ?= $(PARTITION_FLOW)/synth/echo_partition.v
+TOP_SYNTH ?= $(TOP_FLOW)/synth/sefton_erg.v
+PARTITION_NETLIST ?= $(call latest_netlist,$(PARTITION_FLOW))
+TOP_NETLIST ?= $(call latest_netlist,$(TOP_FLOW))
+
+.PHONY: checks check-scan check-scan-self-test check-xprop check-xprop-self-test check-flat-timing check-clock \
+	check-gating check-gating-self-test check-power check-power-self-test power-runs check-cells flat-parasitics
+
+# Run every check, even after a failure, and list the failures at the end
+CHECK_TARGETS := check-scan check-xprop check-flat-timing check-clock check-gating check-power check-cells
+checks:
+	@failed=""; \
+	for check in $(CHECK_TARGETS); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: FAIL:$$failed"; exit 1; fi; \
+	echo "checks: PASS: $(CHECK_TARGETS)"
+
+# Scan shift through every chain of each level, the top with its partitions
+check-scan:
+	scripts/scan_shift --top echo_partition --chains 4 --shift-clock clk --design designs/echo_partition.json \
+		--netlist "$(PARTITION_NETLIST)" --work $(CHECKS_DIR)/scan/echo_partition --threads $(THREADS)
+	scripts/scan_shift --top sefton_erg --chains 20 --shift-clock tck --design design.json \
+		--netlist "$(TOP_NETLIST)" --netlist "$(PARTITION_NETLIST)" --work $(CHECKS_DIR)/scan/sefton_erg \
+		--threads $(THREADS)
+
+check-scan-self-test:
+	scripts/scan_shift --top echo_partition --chains 4 --shift-clock clk --design designs/echo_partition.json \
+		--netlist "$(PARTITION_NETLIST)" --work $(CHECKS_DIR)/scan/self_test --threads $(THREADS) --self-test
+
+# Control outputs after reset, four states: the RTL, the partition's netlist, and the top's with the partition's
+check-xprop:
+	FOUR_STATE_SIM='$(FOUR_STATE_SIM)' scripts/xprop_sim --design designs/echo_partition.json \
+		--netlist "$(PARTITION_NETLIST)" --work $(CHECKS_DIR)/xprop
+	FOUR_STATE_SIM='$(FOUR_STATE_SIM)' scripts/xprop_sim --design design.json --rtl \
+		--netlist "$(TOP_NETLIST)" --netlist "$(PARTITION_NETLIST)" --work $(CHECKS_DIR)/xprop
+
+check-xprop-self-test:
+	FOUR_STATE_SIM='$(FOUR_STATE_SIM)' scripts/xprop_sim --design designs/echo_partition.json \
+		--netlist "$(PARTITION_NETLIST)" --work $(CHECKS_DIR)/xprop --self-test
+
+# Flat timing and clock insertion read each level's latest stage: its extracted parasitics once routed, until then
+# the estimates that scripts/level_parasitics.tcl writes from the global routes or the placement
+latest_stage = $(firstword $(foreach stage,final route groute clock place,$(if $(call finished,$1,$(stage),odb),$(stage))))
+PARTITION_STAGE ?= $(call latest_stage,$(PARTITION_FLOW))
+TOP_STAGE ?= $(call latest_stage,$(TOP_FLOW))
+extracted = $(wildcard $1/$2.spef)
+flat_netlist = $(if $(call extracted,$2,$3),$2/$3.v,$(CHECKS_DIR)/flat/$1.$3.v)
+flat_spef = $(if $(call extracted,$2,$3),$2/$3.spef,$(CHECKS_DIR)/flat/$1.$3.spef)
+estimate_from = $(if $(filter place clock,$1),placement,global_routing)
+flat_note = $1 at $3, $(if $(call extracted,$2,$3),extracted,estimated from the $(subst _, ,$(call estimate_from,$3)))
+PARTITION_FLAT_NETLIST = $(call flat_netlist,echo_partition,$(PARTITION_FLOW),$(PARTITION_STAGE))
+PARTITION_FLAT_SPEF = $(call flat_spef,echo_partition,$(PARTITION_FLOW),$(PARTITION_STAGE))
+TOP_FLAT_NETLIST = $(call flat_netlist,sefton_erg,$(TOP_FLOW),$(TOP_STAGE))
+TOP_FLAT_SPEF = $(call flat_spef,sefton_erg,$(TOP_FLOW),$(TOP_STAGE))
+FLAT_MODES ?= func shift bist
+FLAT_CORNERS ?= slow fast
+CLOCK_CORNERS ?= slow typ fast
+
+# Write a level's netlist and estimated parasitics where it has no extracted ones: $(call estimate,LEVEL,FLOW,STAGE)
+estimate = if [ -z "$3" ]; then echo "$1 has no database in $2"; exit 1; fi; \
+	if [ -z "$(call extracted,$2,$3)" ]; then \
+		mkdir -p $(CHECKS_DIR)/flat; \
+		CHECK_DB=$2/$3.odb CHECK_ESTIMATE=$(call estimate_from,$3) CHECK_NETLIST_OUT=$(CHECKS_DIR)/flat/$1.$3.v CHECK_SPEF_OUT=$(CHECKS_DIR)/flat/$1.$3.spef \
+			CHECK_BLOCK_LEFS="$(if $(filter sefton_erg,$1),$(PARTITION_FLOW)/echo_partition.lef)" \
+			CHECK_BLOCK_LIBS="$(if $(filter sefton_erg,$1),$(PARTITION_FLOW)/echo_partition_typ.lib)" \
+			$(CHECK_LAYOUT) scripts/level_parasitics.tcl > $(CHECKS_DIR)/flat/$1.$3.log 2>&1 \
+			|| { tail -20 $(CHECKS_DIR)/flat/$1.$3.log; exit 1; }; \
+		grep '^level_parasitics:' $(CHECKS_DIR)/flat/$1.$3.log; \
+	fi
+
+flat-parasitics:
+	@$(call estimate,echo_partition,$(PARTITION_FLOW),$(PARTITION_STAGE))
+	@$(call estimate,sefton_erg,$(TOP_FLOW),$(TOP_STAGE))
+
+flat_env = CHECK_TOP=sefton_erg CHECK_NETLISTS="$(PARTITION_FLAT_NETLIST) $(TOP_FLAT_NETLIST)" \
+	CHECK_SPEFS="{} $(TOP_FLAT_SPEF) $(foreach instance,$(PARTITION_INSTANCES),$(instance) $(PARTITION_FLAT_SPEF))" \
+	CHECK_SPEF_NOTE="$(call flat_note,echo_partition,$(PARTITION_FLOW),$(PARTITION_STAGE)); $(call flat_note,sefton_erg,$(TOP_FLOW),$(TOP_STAGE))" \
+	CHECK_PROPAGATE=$(if $(filter place,$(PARTITION_STAGE) $(TOP_STAGE)),0,1) THREADS=$(THREADS)
+
+# Worst setup and hold of every mode and corner, flat across the levels
+check-flat-timing: flat-parasitics
+	$(flat_env) CHECK_MODES="$(FLAT_MODES)" CHECK_CORNERS="$(FLAT_CORNERS)" CHECK_SDC_DIR=constraints/sefton_erg \
+		CHECK_REPORTS=$(CHECKS_DIR)/flat $(CHECK_LAYOUT) scripts/flat_timing.tcl
+
+# Insertion delay and skew of core_clk at every corner, with the top and partition legs
+CLOCK_LIMITS ?= 5.1 0.7 2.0 2.6
+check-clock: flat-parasitics
+	$(flat_env) CHECK_CORNERS="$(CLOCK_CORNERS)" CHECK_CLOCK=core_clk CHECK_SDC=constraints/sefton_erg/func.sdc \
+		CHECK_BLOCK_PIN=clk CHECK_LIMITS="$(CLOCK_LIMITS)" CHECK_REPORTS=$(CHECKS_DIR)/clock \
+		$(CHECK_LAYOUT) scripts/clock_insertion.tcl
+
+# Flops behind clock gates, each level and the whole block
+GATING_LIMIT ?= 90
+check-gating:
+	scripts/gating_share --limit $(GATING_LIMIT) --level echo_partition "$(PARTITION_NETLIST)" $(PARTITION_COPIES) \
+		--level sefton_erg "$(TOP_NETLIST)" 1
+
+check-gating-self-test:
+	scripts/gating_share --limit $(GATING_LIMIT) --level echo_partition "$(PARTITION_NETLIST)" $(PARTITION_COPIES) \
+		--self-test $(CHECKS_DIR)/gating
+
+# Power of the partial and idle runs against the full-load run, from the sign-off power check of each
+POWER_FULL ?= build/signoff/sefton_erg/report.json
+POWER_PARTIAL ?= build/signoff/sefton_erg-partial/report.json
+POWER_IDLE ?= build/signoff/sefton_erg-idle/report.json
+check-power:
+	scripts/power_ratio --full $(POWER_FULL) --partial $(POWER_PARTIAL) --idle $(POWER_IDLE)
+
+check-power-self-test:
+	scripts/power_ratio --self-test $(CHECKS_DIR)/power/self_test
+
+# Run the sign-off power check on the partial and idle runs, each from a configuration that names its run
+power-runs:
+	@mkdir -p $(CHECKS_DIR)/power
+	for run in partial idle; do \
+		printf '# Power of the %s run\ninclude = "signoff/sefton_erg.toml"\n\n[power]\nworkload = "test=%s"\n' \
+			$$run $$run > $(CHECKS_DIR)/power/sefton_erg-$$run.toml; \
+		signoff run $(CHECKS_DIR)/power/sefton_erg-$$run.toml --only power || exit 1; \
+	done
+
+# Cells of each level and of the whole block, held to the plan
+CELLS_PLAN ?= echo_partition 17000 sefton_erg 13000 all 81000
+CELLS_TOLERANCE ?= 10
+check-cells:
+	scripts/cell_counts --tolerance $(CELLS_TOLERANCE) $(foreach pair,$(shell echo $(CELLS_PLAN) | xargs -n 2 | tr ' ' ':'),--plan $(subst :, ,$(pair))) \
+		--level echo_partition "$(PARTITION_SYNTH)" "$(PARTITION_NETLIST)" $(PARTITION_COPIES) \
+		--level sefton_erg "$(TOP_SYNTH)" "$(TOP_NETLIST)" 1
