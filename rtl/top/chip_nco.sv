@@ -15,8 +15,12 @@ module chip_nco (
   output logic               period_start,
   output logic               wrapped,
   output logic        [23:0] step,
-  output logic        [29:0] step48,
-  output logic        [30:0] step49
+  output logic               boundary0,
+  output logic               boundary1,
+  output logic        [1:0]  phase1_top,
+  output logic        [14:0] chip_one,
+  output logic               wrap_one,
+  output logic        [29:0] step48
 );
 
   logic        [24:0] single_sum;
@@ -26,9 +30,7 @@ module chip_nco (
   logic signed [16:0] length;
   logic signed [16:0] plus_one;
   logic signed [16:0] plus_two;
-  logic               wrap_one;
   logic               wrap_two;
-  logic        [14:0] chip_one;
   logic        [14:0] chip_two;
   logic signed [16:0] minus_one;
   logic signed [16:0] minus_two;
@@ -45,6 +47,11 @@ module chip_nco (
   assign double_sum      = {2'b00, phase} + {1'b0, step, 1'b0};
   assign crossings       = double_sum[25:24];
   assign crossing_inside = single_sum[24];
+
+  // Tell the loop where the boundaries of this cycle fall and where sample 1 lies
+  assign boundary0  = crossing_inside;
+  assign boundary1  = crossings != {1'b0, crossing_inside};
+  assign phase1_top = single_sum[23:22];
 
   // Prepare the chip index one and two chips on, modulo the code length
   // Every candidate comes from the registers in parallel, so the boundary count only drives the select.
@@ -107,18 +114,16 @@ module chip_nco (
     end
   end
 
-  // Take a new step from the loop filter, or the nominal step at the start, with 48 and 49 times it
+  // Take a new step from the loop filter, or the nominal step at the start, with 48 times it
   assign step_source = active ? step_next : chip_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step   <= 24'd0;
       step48 <= 30'd0;
-      step49 <= 31'd0;
     end else if (run && (!active || step_load)) begin
       step   <= step_source;
       step48 <= {1'b0, step_source, 5'd0} + {2'b00, step_source, 4'd0};
-      step49 <= {2'b00, step_source, 5'd0} + {3'b000, step_source, 4'd0} + {7'd0, step_source};
     end
   end
 

@@ -146,8 +146,11 @@ module correlator (
   end
 
   // Accumulate both samples into the dump
-  function automatic logic signed [23:0] signed_sample(input logic signed [11:0] value, input logic negate);
-    return negate ? -24'(value) : 24'(value);
+  // A negated sample is its complement plus one, so both carries join the pair sum and each correlator
+  // takes one narrow addition before its 24-bit one.
+  function automatic logic signed [13:0] pair_sum(input logic signed [11:0] value0, input logic negate0,
+                                                  input logic signed [11:0] value1, input logic negate1);
+    return 14'($signed(value0 ^ {12{negate0}})) + 14'($signed(value1 ^ {12{negate1}})) + 14'(negate0) + 14'(negate1);
   endfunction
 
   assign early_sum    = sample.dump_first ? 24'sd0 : early;
@@ -155,10 +158,10 @@ module correlator (
   assign prompt_q_sum = sample.dump_first ? 24'sd0 : prompt_q;
   assign late_sum     = sample.dump_first ? 24'sd0 : late;
 
-  assign early_total    = early_sum + signed_sample(sample.y_i0, early0) + signed_sample(sample.y_i1, early1);
-  assign prompt_i_total = prompt_i_sum + signed_sample(sample.y_i0, prompt0) + signed_sample(sample.y_i1, prompt1);
-  assign prompt_q_total = prompt_q_sum + signed_sample(sample.y_q0, prompt0) + signed_sample(sample.y_q1, prompt1);
-  assign late_total     = late_sum + signed_sample(sample.y_i0, late0) + signed_sample(sample.y_i1, late1);
+  assign early_total    = early_sum + 24'(pair_sum(sample.y_i0, early0, sample.y_i1, early1));
+  assign prompt_i_total = prompt_i_sum + 24'(pair_sum(sample.y_i0, prompt0, sample.y_i1, prompt1));
+  assign prompt_q_total = prompt_q_sum + 24'(pair_sum(sample.y_q0, prompt0, sample.y_q1, prompt1));
+  assign late_total     = late_sum + 24'(pair_sum(sample.y_i0, late0, sample.y_i1, late1));
 
   // Close the dump with its last cycle
   // The running sums and the closed dump share registers: the sums restart from zero with the first cycle

@@ -9,7 +9,7 @@ module position_advance (
   input  logic signed [16:0] chip_minus_length,
   input  logic               wrapped,
   input  logic        [29:0] step48,
-  input  logic        [30:0] step49,
+  input  logic        [23:0] step,
   output logic               period_start,
   output logic               fetch_reached,
   output logic        [23:0] trk_pos0,
@@ -29,9 +29,9 @@ module position_advance (
   logic        [14:0] chip0;
   logic        [14:0] chip1;
 
-  // Add 48 and 49 steps to the phase of sample 0
+  // Add 48 steps to the phase of sample 0 and one more for sample 1
   assign advanced0 = {7'd0, phase} + {1'b0, step48};
-  assign advanced1 = {7'd0, phase} + step49;
+  assign advanced1 = advanced0 + {7'd0, step};
   assign chips0    = advanced0[30:24];
   assign chips1    = advanced1[30:24];
 

@@ -16,10 +16,6 @@ module replica_reader (
   input  logic        rep_rvalid
 );
 
-  localparam logic [1:0] TO_NEXT    = 2'd0;
-  localparam logic [1:0] TO_CURRENT = 2'd1;
-  localparam logic [1:0] TO_FIRST   = 2'd2;
-
   logic [8:0]   last_word;
   logic [5:0]   last_bit;
   logic [8:0]   current_index;
@@ -29,9 +25,12 @@ module replica_reader (
   logic         previous_top;
   logic         last_chip;
   logic [1:0]   preload_step;
-  logic [1:0]   target_pipe [2];
+  logic [1:0]   first_pipe;
+  logic         first_arrives;
+  logic         pick_last;
   logic         advance;
   logic [8:0]   advance_word;
+  logic [5:0]   select;
   logic [128:0] window;
   logic [3:0]   window_bits;
   logic [15:0]  chip_wide;
@@ -40,7 +39,8 @@ module replica_reader (
   assign last_bit  = 6'(code_length - 16'd1);
 
   // Preload the last word and word 0 before lock
-  // The window starts on the last word with word 0 behind it, so the first locked sample may fall on
+  // Both pass through the next word, and the last word moves on into the current word when word 0 arrives,
+  // so the window starts on the last word with word 0 behind it and the first locked sample may fall on
   // either side of the period start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -52,8 +52,7 @@ module replica_reader (
     end
   end
 
-  assign preload_done = preload_step == 2'd3 && target_pipe[0] == TO_NEXT && target_pipe[1] == TO_NEXT
-                        && !rep_rvalid;
+  assign preload_done = preload_step == 2'd3 && first_pipe == 2'b00 && !rep_rvalid;
 
   // Move the window when the sample at the stage before the lookup enters a new word
   assign advance_word = advance_chip[14:6];
@@ -74,28 +73,26 @@ module replica_reader (
     end
   end
 
+  // Mark the read of word 0 until its data arrive
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      target_pipe[0] <= TO_NEXT;
-      target_pipe[1] <= TO_NEXT;
+      first_pipe <= 2'b00;
+      pick_last  <= 1'b0;
     end else begin
-      target_pipe[0] <= !preload ? TO_NEXT
-                      : preload_step == 2'd0 ? TO_CURRENT
-                      : preload_step == 2'd1 ? TO_FIRST
-                      : TO_NEXT;
-      target_pipe[1] <= target_pipe[0];
+      first_pipe <= {first_pipe[0], preload && preload_step == 2'd1};
+      pick_last  <= first_arrives;
     end
   end
+
+  assign first_arrives = rep_rvalid && first_pipe[1];
 
   // Fill the window from the read data
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_index <= 9'd0;
       previous_top  <= 1'b0;
-      last_chip     <= 1'b0;
-    end else if (rep_rvalid && target_pipe[1] == TO_CURRENT) begin
+    end else if (first_arrives) begin
       current_index <= last_word;
-      last_chip     <= rep_data[last_bit];
     end else if (advance) begin
       current_index <= advance_word;
       previous_top  <= current_word[63];
@@ -103,22 +100,20 @@ module replica_reader (
   end
 
   always_ff @(posedge clk) begin
-    if (rep_rvalid && target_pipe[1] == TO_CURRENT) begin
-      current_word <= rep_data;
-    end else if (advance) begin
+    if (first_arrives || advance) begin
       current_word <= next_word;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rep_rvalid && target_pipe[1] == TO_FIRST) begin
+    if (first_arrives) begin
       first_word <= rep_data;
     end
   end
 
   // Put word 0 behind the last word at once, because a short last word leaves no time for a read
   always_ff @(posedge clk) begin
-    if (rep_rvalid && target_pipe[1] != TO_CURRENT) begin
+    if (rep_rvalid) begin
       next_word <= rep_data;
     end else if (advance && advance_word == last_word) begin
       next_word <= first_word;
@@ -126,9 +121,20 @@ module replica_reader (
   end
 
   // Pick chips c - 1 to c + 2 of the sample at the lookup stage
+  // Once after the preload the window picks the last chip of the code instead, which chip 0 needs as its
+  // late chip. No locked sample reaches the lookup before then.
+  assign select      = pick_last ? last_bit : chip[5:0];
   assign window      = {next_word, current_word, previous_top};
-  assign window_bits = window[{2'b00, chip[5:0]} +: 4];
+  assign window_bits = window[{2'b00, select} +: 4];
   assign chip_wide   = {1'b0, chip};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_chip <= 1'b0;
+    end else if (pick_last) begin
+      last_chip <= window_bits[1];
+    end
+  end
 
   always_ff @(posedge clk) begin
     replica[0] <= chip == 15'd0 ? last_chip : window_bits[0];

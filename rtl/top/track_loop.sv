@@ -82,9 +82,9 @@ module track_loop (
   logic               wrapped;
   logic        [23:0] step;
   logic        [29:0] step48;
-  logic        [30:0] step49;
-  logic        [24:0] single_sum;
-  logic        [25:0] double_sum;
+  logic        [1:0]  phase1_top;
+  logic        [14:0] chip_one;
+  logic               wrap_one;
   logic               boundary0;
   logic               boundary1;
   logic        [14:0] chip_after;
@@ -218,17 +218,17 @@ module track_loop (
     .period_start      (nco_period_start),
     .wrapped           (wrapped),
     .step              (step),
-    .step48            (step48),
-    .step49            (step49)
+    .boundary0         (boundary0),
+    .boundary1         (boundary1),
+    .phase1_top        (phase1_top),
+    .chip_one          (chip_one),
+    .wrap_one          (wrap_one),
+    .step48            (step48)
   );
 
-  // Find the boundaries inside this cycle and after it
-  assign single_sum       = {1'b0, phase} + {1'b0, step};
-  assign double_sum       = {2'b00, phase} + {1'b0, step, 1'b0};
-  assign boundary0        = single_sum[24];
-  assign boundary1        = double_sum[25:24] != {1'b0, boundary0};
-  assign start_inside     = boundary0 && chip_minus_length == -17'sd1;
-  assign chip_after       = !boundary0 ? chip : start_inside ? 15'd0 : chip + 15'd1;
+  // Take the chip of sample 1 and a period start between the samples
+  assign start_inside     = boundary0 && wrap_one;
+  assign chip_after       = boundary0 ? chip_one : chip;
   assign pin_period_start = nco_period_start || start_inside;
 
   // Advance the position for the partitions
@@ -241,7 +241,7 @@ module track_loop (
     .chip_minus_length (chip_minus_length),
     .wrapped           (wrapped),
     .step48            (step48),
-    .step49            (step49),
+    .step              (step),
     .period_start      (advanced_start),
     .fetch_reached     (fetch_reached),
     .trk_pos0          (trk_pos0),
@@ -411,9 +411,9 @@ module track_loop (
       sample_chip0     <= chip;
       sample_chip1     <= chip_after;
       sample_half0     <= phase[23];
-      sample_half1     <= single_sum[23];
+      sample_half1     <= phase1_top[1];
       sample_middle0   <= phase[23] ^ phase[22];
-      sample_middle1   <= single_sum[23] ^ single_sum[22];
+      sample_middle1   <= phase1_top[1] ^ phase1_top[0];
     end
   end
 
