@@ -31,11 +31,13 @@ checks:
 
 # Scan shift through every chain of each level, the top with its partitions
 check-scan:
+	@status=0; \
 	scripts/scan_shift --top echo_partition --chains 4 --shift-clock clk --design designs/echo_partition.json \
-		--netlist "$(PARTITION_NETLIST)" --work $(CHECKS_DIR)/scan/echo_partition --threads $(THREADS)
+		--netlist "$(PARTITION_NETLIST)" --work $(CHECKS_DIR)/scan/echo_partition --threads $(THREADS) || status=1; \
 	scripts/scan_shift --top sefton_erg --chains 20 --shift-clock tck --design design.json \
 		--netlist "$(TOP_NETLIST)" --netlist "$(PARTITION_NETLIST)" --work $(CHECKS_DIR)/scan/sefton_erg \
-		--threads $(THREADS)
+		--threads $(THREADS) || status=1; \
+	exit $$status
 
 check-scan-self-test:
 	scripts/scan_shift --top echo_partition --chains 4 --shift-clock clk --design designs/echo_partition.json \
@@ -43,10 +45,12 @@ check-scan-self-test:
 
 # Control outputs after reset, four states: the RTL, the partition's netlist, and the top's with the partition's
 check-xprop:
+	@status=0; \
 	FOUR_STATE_SIM='$(FOUR_STATE_SIM)' scripts/xprop_sim --design designs/echo_partition.json \
-		--netlist "$(PARTITION_NETLIST)" --work $(CHECKS_DIR)/xprop
+		--netlist "$(PARTITION_NETLIST)" --work $(CHECKS_DIR)/xprop || status=1; \
 	FOUR_STATE_SIM='$(FOUR_STATE_SIM)' scripts/xprop_sim --design design.json --rtl \
-		--netlist "$(TOP_NETLIST)" --netlist "$(PARTITION_NETLIST)" --work $(CHECKS_DIR)/xprop
+		--netlist "$(TOP_NETLIST)" --netlist "$(PARTITION_NETLIST)" --work $(CHECKS_DIR)/xprop || status=1; \
+	exit $$status
 
 check-xprop-self-test:
 	FOUR_STATE_SIM='$(FOUR_STATE_SIM)' scripts/xprop_sim --design designs/echo_partition.json \
