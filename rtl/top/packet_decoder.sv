@@ -70,6 +70,7 @@ module packet_decoder (
   logic [7:0]  bus_address;
   logic [31:0] bus_data;
   logic        bus_done;
+  logic        bus_read_valid;
   logic [31:0] bus_read_data;
   logic        response;
   logic [31:0] response_header;
@@ -160,6 +161,7 @@ module packet_decoder (
     .bus_address(bus_address),
     .bus_data(bus_data),
     .bus_done(bus_done),
+    .bus_read_valid(bus_read_valid),
     .bus_read_data(bus_read_data),
     .response(response),
     .response_header(response_header),
@@ -206,6 +208,7 @@ module packet_decoder (
     .request_address(bus_address),
     .request_data(bus_data),
     .request_done(bus_done),
+    .read_valid(bus_read_valid),
     .read_data(bus_read_data),
     .reg_wr(reg_wr),
     .reg_rd(reg_rd),

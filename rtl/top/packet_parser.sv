@@ -17,6 +17,7 @@ module packet_parser (
   output logic [7:0]  bus_address,
   output logic [31:0] bus_data,
   input  logic        bus_done,
+  input  logic        bus_read_valid,
   input  logic [31:0] bus_read_data,
   output logic        response,
   output logic [31:0] response_header,
@@ -59,6 +60,9 @@ module packet_parser (
   logic [7:0]  fail_code;
   logic        open_after_fail;
   logic        discard_after;
+  logic        response_error;
+  logic [2:0]  response_code;
+  logic [15:0] response_address;
 
   // Hold the next word of the FIFO in a register
   assign fifo_read = !fifo_empty && (!word_valid || word_taken);
@@ -202,17 +206,30 @@ module packet_parser (
   end
 
   // Form the response packet
+  // Partition read data are taken as they return, a cycle before bus_done, because the bus keeps no copy.
+  // The response is not offered before bus_done, so the early load is never seen.
   always_ff @(posedge clk) begin
     if (fail) begin
-      response_header <= {8'hE0, fail_code, state == HEADER ? word[15:0] : header[15:0]};
+      response_error <= 1'b1;
+      response_code <= 3'(fail_code);
+      response_address <= state == HEADER ? word[15:0] : header[15:0];
+    end else if (read_word && (top_access || bus_done)) begin
+      response_error <= 1'b0;
+      response_address <= address;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fail) begin
       response_data <= state == HEADER ? word : header;
     end else if (read_word && top_access) begin
-      response_header <= {8'h82, 8'd0, address};
       response_data <= register_read_data;
-    end else if (read_word && bus_done) begin
-      response_header <= {8'h82, 8'd0, address};
+    end else if (read_word && bus_read_valid) begin
       response_data <= bus_read_data;
     end
   end
+
+  assign response_header = response_error ? {8'hE0, 5'd0, response_code, response_address}
+                                          : {8'h82, 8'd0, response_address};
 
 endmodule

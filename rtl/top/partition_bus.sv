@@ -9,6 +9,7 @@ module partition_bus (
   input  logic [7:0]       request_address,
   input  logic [31:0]      request_data,
   output logic             request_done,
+  output logic             read_valid,
   output logic [31:0]      read_data,
   output logic [3:0]       reg_wr,
   output logic [3:0]       reg_rd,
@@ -66,11 +67,9 @@ module partition_bus (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_return) begin
-      read_data <= reg_rdata[last_partition];
-    end
-  end
+  // Pass the read data on as they return
+  assign read_valid = read_return;
+  assign read_data  = reg_rdata[last_partition];
 
   // Keep the partition clock requested from the request until 15 cycles after the access
   always_ff @(posedge clk or negedge rst_n) begin
