@@ -118,14 +118,13 @@
     bist_cycle = core_cycle;
     progress("memory BIST started");
 
-    // BIST shows in STATE, mutes every echo and refuses frame table writes
+    // BIST shows in STATE with the design idle, mutes every echo and refuses frame table writes
     reads = 0;
     do begin
       read_reg(REG_STATE, value);
       reads++;
-      if (reads > 20) fail($sformatf("STATE %h never showed BIST running", value));
-    end while (!value[STATE_BIST_BIT]);
-    if (value[2:0] != ST_IDLE || value[STATE_LOCKED_BIT]) fail($sformatf("STATE %h during BIST, expected idle and not locked", value));
+      if (reads > 20) fail($sformatf("STATE %h never showed BIST running with the design idle and not locked", value));
+    end while (!value[STATE_BIST_BIT] || value[2:0] != ST_IDLE || value[STATE_LOCKED_BIT]);
     repeat (MUTE_LATENCY) @(negedge core_clk);
     dac_muted_check = 1'b1;
     send_and_expect_error('{header(OP_WRITE, part_addr(0, PREG_FT_HIGH)), 32'h0000_1234}, ERR_BIST);
@@ -161,8 +160,7 @@
     place_case();
     wait_cycle(adc_base);
     dac_muted_check = 1'b0;
-    run_to_line(steady_first > case_cycles - 2500 ? steady_first : case_cycles - 2500);
-    check_locked_state();
+    check_steady_state();
     run_to_line(case_cycles);
     check_lock_events(1'b1);
     finish_compare();

@@ -136,8 +136,7 @@
     check_backpressure();
 
     // The design kept tracking through all of it
-    run_to_line(steady_first > case_cycles - 2500 ? steady_first : case_cycles - 2500);
-    check_locked_state();
+    check_steady_state();
     run_to_line(case_cycles);
     check_lock_events(1'b0);
     finish_compare();

@@ -123,9 +123,8 @@
     expect_ready_soon("the second core reset");
     send_configuration();
     place_case();
-    run_to_line(steady_first > case_cycles - 2500 ? steady_first : case_cycles - 2500);
     expect_no_response("after the discarded packet");
-    check_locked_state();
+    check_steady_state();
     run_to_line(case_cycles);
     check_lock_events(1'b1);
     finish_compare();
@@ -161,8 +160,7 @@
     progress("registers kept through the host reset");
 
     // Tracking went on unchanged
-    run_to_line(steady_first > case_cycles - 2500 ? steady_first : case_cycles - 2500);
-    check_locked_state();
+    check_steady_state();
     run_to_line(case_cycles);
     check_lock_events(1'b1);
     finish_compare();

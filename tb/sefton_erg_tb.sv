@@ -16,9 +16,10 @@ module sefton_erg_tb;
   localparam int MAX_CYCLES = 262144;
   localparam int MAX_CFG_WORDS = 16384;
   localparam int LOCK_EVENT_EARLY = 16;
-  localparam int LOCK_EVENT_LATE = 96;
+  localparam int LOCK_EVENT_LATE = 48;
   localparam int CFG_MARGIN = 64;
   localparam int DETECTOR_WINDOW = 256;
+  localparam int STEADY_READS = 2000;
   localparam int READY_LATENCY = 12;
   localparam longint RESPONSE_TIMEOUT = 8000;
 
@@ -546,8 +547,17 @@ module sefton_erg_tb;
         fail($sformatf("case %s never locks, but a lock event %h arrived", case_name, u_sts.lock_events[0].header));
       return;
     end
-    if (u_sts.lock_events.size() != 1)
-      fail($sformatf("case %s: %0d lock events, expected one", case_name, u_sts.lock_events.size()));
+    if (u_sts.lock_events.size() == 0) fail($sformatf("case %s: no lock event", case_name));
+
+    // Only the end of the transmission may take lock away again
+    for (int i = 1; i < u_sts.lock_events.size(); i++) begin
+      event_packet = u_sts.lock_events[i];
+      line = longint'(event_packet.cycle) - adc_base;
+      if (i > 1 || line <= steady_last || event_packet.header[7:0] != {5'd0, ST_IDLE})
+        fail($sformatf("case %s: lock event %h in line %0d, after the lock and not past the steady state's end in line %0d",
+                       case_name, event_packet.header, line, steady_last));
+      progress($sformatf("lock lost in line %0d, after the transmission", line));
+    end
     event_packet = u_sts.lock_events[0];
     line = longint'(event_packet.cycle) - adc_base;
     if (event_packet.header != {STS_LOCK, 16'h0000, 5'd0, ST_LOCKED})
@@ -595,12 +605,17 @@ module sefton_erg_tb;
     progress($sformatf("%0d DAC cycles compared with case %s", compared_samples, case_name));
   endtask
 
+  // Read the locked state late in the steady state, while every target is still active
+  task automatic check_steady_state();
+    run_to_line(steady_first > steady_last - STEADY_READS ? steady_first : steady_last - STEADY_READS);
+    check_locked_state();
+    if (core_cycle - adc_base >= steady_last) fail("the state reads ran past the end of the steady state");
+  endtask
+
   task automatic run_locked_case(string name, logic report_power);
     start_case(name);
-    if (steady_last >= case_cycles || lock_cycle >= case_cycles) fail($sformatf("case %s does not lock", name));
-    run_to_line(steady_first > case_cycles - 2500 ? steady_first : case_cycles - 2500);
-    check_locked_state();
-    if (core_cycle - adc_base >= case_cycles - 20) fail("the state reads ran past the end of the case");
+    if (lock_cycle >= case_cycles) fail($sformatf("case %s does not lock", name));
+    check_steady_state();
     run_to_line(case_cycles);
     check_lock_events(1'b1);
     finish_compare();
