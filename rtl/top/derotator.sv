@@ -109,7 +109,7 @@ module derotator (
     .sine   (sine1)
   );
 
-  // Take a sample of an invalid cycle as zero
+  // Register the samples with their phases
   assign table_enable = run || run_table;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -124,12 +124,12 @@ module derotator (
 
   always_ff @(posedge clk) begin
     if (table_enable) begin
-      i0_table     <= x_valid ? x_i0 : 12'sd0;
-      q0_table     <= x_valid ? x_q0 : 12'sd0;
-      i1_table     <= x_valid ? x_i1 : 12'sd0;
-      q1_table     <= x_valid ? x_q1 : 12'sd0;
-      sum0_table   <= x_valid ? 13'(x_i0) + 13'(x_q0) : 13'sd0;
-      sum1_table   <= x_valid ? 13'(x_i1) + 13'(x_q1) : 13'sd0;
+      i0_table     <= x_i0;
+      q0_table     <= x_q0;
+      i1_table     <= x_i1;
+      q1_table     <= x_q1;
+      sum0_table   <= 13'(x_i0) + 13'(x_q0);
+      sum1_table   <= 13'(x_i1) + 13'(x_q1);
       phase0_table <= phase0;
       phase1_table <= phase1;
       step_table   <= step;
@@ -168,7 +168,7 @@ module derotator (
     end
   end
 
-  // Round, saturate and register the outputs
+  // Round, saturate and register the outputs, taking a sample of an invalid cycle as zero
   function automatic logic signed [11:0] round_saturate(input logic signed [24:0] shared,
                                                         input logic signed [24:0] term);
     logic signed [25:0] total;
@@ -196,10 +196,10 @@ module derotator (
 
   always_ff @(posedge clk) begin
     if (run_product || run_output) begin
-      y_i0      <= round_saturate(shared0, q0_term);
-      y_q0      <= round_saturate(shared0, i0_term);
-      y_i1      <= round_saturate(shared1, q1_term);
-      y_q1      <= round_saturate(shared1, i1_term);
+      y_i0      <= valid_product ? round_saturate(shared0, q0_term) : 12'sd0;
+      y_q0      <= valid_product ? round_saturate(shared0, i0_term) : 12'sd0;
+      y_i1      <= valid_product ? round_saturate(shared1, q1_term) : 12'sd0;
+      y_q1      <= valid_product ? round_saturate(shared1, i1_term) : 12'sd0;
       theta0    <= phase0_product;
       theta1    <= phase1_product;
       kappa_out <= step_product;

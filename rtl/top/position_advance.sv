@@ -17,12 +17,13 @@ module position_advance (
 );
 
   logic        [30:0] advanced0;
-  logic        [30:0] advanced1;
+  logic        [24:0] advanced1;
+  logic               carry;
   logic        [6:0]  chips0;
-  logic        [6:0]  chips1;
   logic signed [16:0] over0;
-  logic signed [16:0] over1;
-  logic signed [16:0] fetch_over1;
+  logic               last0;
+  logic               fetch_near;
+  logic               fetch_after;
   logic               wrap0;
   logic               wrap1;
   logic               wrap1_previous;
@@ -30,27 +31,32 @@ module position_advance (
   logic        [14:0] chip1;
 
   // Add 48 steps to the phase of sample 0 and one more for sample 1
+  // Sample 1 lies at most one chip further, so only the carry of its fraction matters.
   assign advanced0 = {7'd0, phase} + {1'b0, step48};
-  assign advanced1 = advanced0 + {7'd0, step};
+  assign advanced1 = {1'b0, advanced0[23:0]} + {1'b0, step};
+  assign carry     = advanced1[24];
   assign chips0    = advanced0[30:24];
-  assign chips1    = advanced1[30:24];
 
   // Reduce the chip index modulo the code length
-  // The index minus the length is kept beside the index, so a wrap is the sign of one addition.
-  assign over0       = chip_minus_length + 17'(chips0);
-  assign over1       = chip_minus_length + 17'(chips1);
-  assign fetch_over1 = chip_minus_length + 17'(chips1) + 17'sd128;
-  assign wrap0       = !over0[16];
-  assign wrap1       = !over1[16];
-  assign chip0       = wrap0 ? over0[14:0] : chip + 15'(chips0);
-  assign chip1       = wrap1 ? over1[14:0] : chip + 15'(chips1);
+  // The index minus the length is kept beside the index, so a wrap is the sign of one addition. An advance
+  // of at most 127 chips wraps sample 0 into the start of the code, never onto its last chip.
+  assign over0 = chip_minus_length + 17'(chips0);
+  assign wrap0 = !over0[16];
+  assign chip0 = wrap0 ? over0[14:0] : chip + 15'(chips0);
+  assign last0 = over0 == -17'sd1;
+  assign wrap1 = wrap0 || (carry && last0);
+  assign chip1 = !carry ? chip0 : last0 ? 15'd0 : chip0 + 15'd1;
+
+  // Find the fetch point: sample 1 within the last 128 chips of the code
+  assign fetch_near  = over0[16:7] == 10'h3FF;
+  assign fetch_after = (fetch_near && !last0) || over0 == -17'sd129;
 
   // Find the period start of the advanced stream
   // A position falls below its predecessor exactly when the number of length subtractions between the two
   // grows by one: the NCO's own wrap, or the advance wrapping where it did not before.
   assign period_start  = (wrapped && wrap0 == wrap1_previous) || (!wrapped && wrap0 && !wrap1_previous)
                        || (wrap1 && !wrap0);
-  assign fetch_reached = !fetch_over1[16] && !wrap1;
+  assign fetch_reached = carry ? fetch_after : fetch_near;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
