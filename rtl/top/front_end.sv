@@ -19,10 +19,6 @@ module front_end (
   output logic        [23:0] det_level
 );
 
-  logic        [11:0] magnitude_i0;
-  logic        [11:0] magnitude_q0;
-  logic        [11:0] magnitude_i1;
-  logic        [11:0] magnitude_q1;
   logic        [13:0] cycle_sum;
   logic        [13:0] cycle_sum_next;
   logic        [7:0]  window_cycle;
@@ -50,13 +46,14 @@ module front_end (
   end
 
   // Sum |i| + |q| of both samples
-  // The magnitude of -2048 is 2048, which fits the unsigned 12-bit result.
-  assign magnitude_i0 = x_i0[11] ? 12'd0 - x_i0 : x_i0;
-  assign magnitude_q0 = x_q0[11] ? 12'd0 - x_q0 : x_q0;
-  assign magnitude_i1 = x_i1[11] ? 12'd0 - x_i1 : x_i1;
-  assign magnitude_q1 = x_q1[11] ? 12'd0 - x_q1 : x_q1;
+  // Each magnitude is the value or its complement plus its sign bit, so the four increments join the sum.
+  // The magnitude of -2048 is 2048, which fits.
+  function automatic logic [13:0] folded(input logic signed [11:0] value);
+    return 14'(value ^ {12{value[11]}});
+  endfunction
 
-  assign cycle_sum_next = x_valid ? 14'(magnitude_i0) + 14'(magnitude_q0) + 14'(magnitude_i1) + 14'(magnitude_q1)
+  assign cycle_sum_next = x_valid ? folded(x_i0) + folded(x_q0) + folded(x_i1) + folded(x_q1)
+                                    + 14'(x_i0[11]) + 14'(x_q0[11]) + 14'(x_i1[11]) + 14'(x_q1[11])
                                   : 14'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
