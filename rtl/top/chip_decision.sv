@@ -13,7 +13,6 @@ module chip_decision (
   input  logic        [14:0] chip0,
   input  logic        [14:0] chip1,
   output logic        [3:0]  sequence0,
-  output logic        [3:0]  sequence1,
   output logic        [15:0] history,
   output logic        [1:0]  dec_valid,
   output logic        [1:0]  dec_bit,
@@ -25,6 +24,7 @@ module chip_decision (
   logic signed [14:0] chip_sum;
   logic               middle_seen;
   logic        [3:0]  open_sequence;
+  logic        [3:0]  sequence1;
   logic signed [14:0] start1;
   logic               seen1;
   logic signed [14:0] sum0;

@@ -19,8 +19,7 @@ module chip_nco (
   output logic               boundary1,
   output logic        [1:0]  phase1_top,
   output logic        [14:0] chip_one,
-  output logic               wrap_one,
-  output logic        [29:0] step48
+  output logic               wrap_one
 );
 
   logic        [24:0] single_sum;
@@ -114,16 +113,14 @@ module chip_nco (
     end
   end
 
-  // Take a new step from the loop filter, or the nominal step at the start, with 48 times it
+  // Take a new step from the loop filter, or the nominal step at the start
   assign step_source = active ? step_next : chip_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step   <= 24'd0;
-      step48 <= 30'd0;
+      step <= 24'd0;
     end else if (run && (!active || step_load)) begin
-      step   <= step_source;
-      step48 <= {1'b0, step_source, 5'd0} + {2'b00, step_source, 4'd0};
+      step <= step_source;
     end
   end
 

@@ -17,7 +17,6 @@ module correlator (
   input  logic               boundary0,
   input  logic        [14:0] chip0,
   input  logic        [3:0]  sequence0,
-  input  logic        [3:0]  sequence1,
   input  logic        [15:0] history,
   input  logic               preload,
   output logic               preload_done,
@@ -47,7 +46,6 @@ module correlator (
     logic               boundary0;
     logic        [14:0] chip0;
     logic        [3:0]  sequence0;
-    logic        [3:0]  sequence1;
   } sample_t;
 
   sample_t            pipe [HOLD];
@@ -62,11 +60,10 @@ module correlator (
   logic               early1;
   logic               prompt1;
   logic               late1;
-  logic        [3:0]  sequence0_next;
-  logic        [3:0]  sequence0_back;
-  logic        [3:0]  sequence1_next;
-  logic        [3:0]  sequence1_back;
-  logic        [2:0]  locked1;
+  logic        [3:0]  sequence_back;
+  logic        [3:0]  decided;
+  logic        [3:0]  chips;
+  logic        [2:0]  chips1;
   logic signed [23:0] early_sum;
   logic signed [23:0] prompt_i_sum;
   logic signed [23:0] prompt_q_sum;
@@ -79,7 +76,7 @@ module correlator (
   // Hold each sample until the decision of its next chip is known
   assign entry = '{locked: locked, dump_first: dump_first, dump_last: dump_last,
                    y_i0: y_i0, y_q0: y_q0, y_i1: y_i1, y_q1: y_q1, half0: half0, half1: half1,
-                   boundary0: boundary0, chip0: chip0, sequence0: sequence0, sequence1: sequence1};
+                   boundary0: boundary0, chip0: chip0, sequence0: sequence0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -121,29 +118,23 @@ module correlator (
   );
 
   // Choose the replica chips, half a chip either side
-  assign sequence0_next = sample.sequence0 + 4'd1;
-  assign sequence0_back = sample.sequence0 - 4'd1;
-  assign sequence1_next = sample.sequence1 + 4'd1;
-  assign sequence1_back = sample.sequence1 - 4'd1;
-  assign locked1        = sample.boundary0 ? replica[3:1] : replica[2:0];
+  // Both sources give chips c - 1 to c + 2 of sample 0, and sample 1 takes them one on after a boundary.
+  assign sequence_back = sample.sequence0 - 4'd1;
 
   always_comb begin
-    if (sample.locked) begin
-      prompt0 = replica[1];
-      early0  = sample.half0 ? replica[2] : replica[1];
-      late0   = sample.half0 ? replica[1] : replica[0];
-      prompt1 = locked1[1];
-      early1  = sample.half1 ? locked1[2] : locked1[1];
-      late1   = sample.half1 ? locked1[1] : locked1[0];
-    end else begin
-      prompt0 = history[sample.sequence0];
-      early0  = sample.half0 ? history[sequence0_next] : history[sample.sequence0];
-      late0   = sample.half0 ? history[sample.sequence0] : history[sequence0_back];
-      prompt1 = history[sample.sequence1];
-      early1  = sample.half1 ? history[sequence1_next] : history[sample.sequence1];
-      late1   = sample.half1 ? history[sample.sequence1] : history[sequence1_back];
+    for (int k = 0; k < 4; k++) begin
+      decided[k] = history[sequence_back + 4'(k)];
     end
   end
+
+  assign chips   = sample.locked ? replica : decided;
+  assign chips1  = sample.boundary0 ? chips[3:1] : chips[2:0];
+  assign prompt0 = chips[1];
+  assign early0  = sample.half0 ? chips[2] : chips[1];
+  assign late0   = sample.half0 ? chips[1] : chips[0];
+  assign prompt1 = chips1[1];
+  assign early1  = sample.half1 ? chips1[2] : chips1[1];
+  assign late1   = sample.half1 ? chips1[1] : chips1[0];
 
   // Accumulate both samples into the dump
   // A negated sample is its complement plus one, so both carries join the pair sum and each correlator

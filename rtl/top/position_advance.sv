@@ -8,7 +8,6 @@ module position_advance (
   input  logic        [14:0] chip,
   input  logic signed [16:0] chip_minus_length,
   input  logic               wrapped,
-  input  logic        [29:0] step48,
   input  logic        [23:0] step,
   output logic               period_start,
   output logic               fetch_reached,
@@ -32,7 +31,7 @@ module position_advance (
 
   // Add 48 steps to the phase of sample 0 and one more for sample 1
   // Sample 1 lies at most one chip further, so only the carry of its fraction matters.
-  assign advanced0 = {7'd0, phase} + {1'b0, step48};
+  assign advanced0 = {7'd0, phase} + {2'b00, step, 5'd0} + {3'b000, step, 4'd0};
   assign advanced1 = {1'b0, advanced0[23:0]} + {1'b0, step};
   assign carry     = advanced1[24];
   assign chips0    = advanced0[30:24];

@@ -81,7 +81,6 @@ module track_loop (
   logic               nco_period_start;
   logic               wrapped;
   logic        [23:0] step;
-  logic        [29:0] step48;
   logic        [1:0]  phase1_top;
   logic        [14:0] chip_one;
   logic               wrap_one;
@@ -123,7 +122,6 @@ module track_loop (
   logic               sample_middle1;
   logic               sample_period_start;
   logic        [3:0]  sequence0;
-  logic        [3:0]  sequence1;
   logic        [15:0] history;
 
   // Correlator and loop filter
@@ -222,8 +220,7 @@ module track_loop (
     .boundary1         (boundary1),
     .phase1_top        (phase1_top),
     .chip_one          (chip_one),
-    .wrap_one          (wrap_one),
-    .step48            (step48)
+    .wrap_one          (wrap_one)
   );
 
   // Take the chip of sample 1 and a period start between the samples
@@ -240,7 +237,6 @@ module track_loop (
     .chip              (chip),
     .chip_minus_length (chip_minus_length),
     .wrapped           (wrapped),
-    .step48            (step48),
     .step              (step),
     .period_start      (advanced_start),
     .fetch_reached     (fetch_reached),
@@ -431,7 +427,6 @@ module track_loop (
     .chip0      (sample_chip0),
     .chip1      (sample_chip1),
     .sequence0  (sequence0),
-    .sequence1  (sequence1),
     .history    (history),
     .dec_valid  (dec_valid),
     .dec_bit    (dec_bit),
@@ -458,7 +453,6 @@ module track_loop (
     .boundary0    (sample_boundary0),
     .chip0        (sample_chip0),
     .sequence0    (sequence0),
-    .sequence1    (sequence1),
     .history      (history),
     .preload      (commit_seen),
     .preload_done (preload_done),
