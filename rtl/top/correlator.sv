@@ -64,14 +64,18 @@ module correlator (
   logic        [3:0]  decided;
   logic        [3:0]  chips;
   logic        [2:0]  chips1;
-  logic signed [23:0] early_sum;
-  logic signed [23:0] prompt_i_sum;
-  logic signed [23:0] prompt_q_sum;
-  logic signed [23:0] late_sum;
-  logic signed [23:0] early_total;
-  logic signed [23:0] prompt_i_total;
-  logic signed [23:0] prompt_q_total;
-  logic signed [23:0] late_total;
+  logic signed [21:0] early_sum;
+  logic signed [21:0] prompt_i_sum;
+  logic signed [21:0] prompt_q_sum;
+  logic signed [21:0] late_sum;
+  logic signed [21:0] early_total;
+  logic signed [21:0] prompt_i_total;
+  logic signed [21:0] prompt_q_total;
+  logic signed [21:0] late_total;
+  logic signed [21:0] early_dump;
+  logic signed [21:0] prompt_i_dump;
+  logic signed [21:0] prompt_q_dump;
+  logic signed [21:0] late_dump;
 
   // Hold each sample until the decision of its next chip is known
   assign entry = '{locked: locked, dump_first: dump_first, dump_last: dump_last,
@@ -138,21 +142,22 @@ module correlator (
 
   // Accumulate both samples into the dump
   // A negated sample is its complement plus one, so both carries join the pair sum and each correlator
-  // takes one narrow addition before its 24-bit one.
+  // takes one narrow addition before its wide one. A dump of 512 samples stays within 2^20, so 22 bits
+  // hold every sum.
   function automatic logic signed [13:0] pair_sum(input logic signed [11:0] value0, input logic negate0,
                                                   input logic signed [11:0] value1, input logic negate1);
     return 14'($signed(value0 ^ {12{negate0}})) + 14'($signed(value1 ^ {12{negate1}})) + 14'(negate0) + 14'(negate1);
   endfunction
 
-  assign early_sum    = sample.dump_first ? 24'sd0 : early;
-  assign prompt_i_sum = sample.dump_first ? 24'sd0 : prompt_i;
-  assign prompt_q_sum = sample.dump_first ? 24'sd0 : prompt_q;
-  assign late_sum     = sample.dump_first ? 24'sd0 : late;
+  assign early_sum    = sample.dump_first ? 22'sd0 : early_dump;
+  assign prompt_i_sum = sample.dump_first ? 22'sd0 : prompt_i_dump;
+  assign prompt_q_sum = sample.dump_first ? 22'sd0 : prompt_q_dump;
+  assign late_sum     = sample.dump_first ? 22'sd0 : late_dump;
 
-  assign early_total    = early_sum + 24'(pair_sum(sample.y_i0, early0, sample.y_i1, early1));
-  assign prompt_i_total = prompt_i_sum + 24'(pair_sum(sample.y_i0, prompt0, sample.y_i1, prompt1));
-  assign prompt_q_total = prompt_q_sum + 24'(pair_sum(sample.y_q0, prompt0, sample.y_q1, prompt1));
-  assign late_total     = late_sum + 24'(pair_sum(sample.y_i0, late0, sample.y_i1, late1));
+  assign early_total    = early_sum + 22'(pair_sum(sample.y_i0, early0, sample.y_i1, early1));
+  assign prompt_i_total = prompt_i_sum + 22'(pair_sum(sample.y_i0, prompt0, sample.y_i1, prompt1));
+  assign prompt_q_total = prompt_q_sum + 22'(pair_sum(sample.y_q0, prompt0, sample.y_q1, prompt1));
+  assign late_total     = late_sum + 22'(pair_sum(sample.y_i0, late0, sample.y_i1, late1));
 
   // Close the dump with its last cycle
   // The running sums and the closed dump share registers: the sums restart from zero with the first cycle
@@ -167,11 +172,16 @@ module correlator (
 
   always_ff @(posedge clk) begin
     if (sample_active) begin
-      early    <= early_total;
-      prompt_i <= prompt_i_total;
-      prompt_q <= prompt_q_total;
-      late     <= late_total;
+      early_dump    <= early_total;
+      prompt_i_dump <= prompt_i_total;
+      prompt_q_dump <= prompt_q_total;
+      late_dump     <= late_total;
     end
   end
+
+  assign early    = 24'(early_dump);
+  assign prompt_i = 24'(prompt_i_dump);
+  assign prompt_q = 24'(prompt_q_dump);
+  assign late     = 24'(late_dump);
 
 endmodule
