@@ -22,23 +22,28 @@ module loop_filter (
 );
 
   logic        [7:0]  strobe;
+  logic signed [21:0] early_value;
+  logic signed [21:0] late_value;
+  logic signed [21:0] prompt_i_value;
+  logic signed [21:0] prompt_q_value;
   logic               early_negative;
   logic               late_negative;
-  logic signed [23:0] phase_error;
-  logic signed [25:0] error;
+  logic        [21:0] prompt_magnitude;
+  logic signed [22:0] phase_error;
+  logic signed [24:0] error;
   logic signed [23:0] frequency;
   logic signed [23:0] carrier_frequency;
 
   // Shared shifter and adders
-  logic signed [24:0] shift_operand;
+  logic signed [22:0] shift_operand;
   logic        [3:0]  shift_amount;
-  logic signed [24:0] shifted;
+  logic signed [22:0] shifted;
   logic signed [23:0] filter_state;
-  logic signed [25:0] filter_sum;
+  logic signed [24:0] filter_sum;
   logic signed [23:0] filter_saturated;
   logic        [23:0] step_base;
-  logic signed [25:0] step_offset;
-  logic signed [26:0] step_sum;
+  logic signed [24:0] step_offset;
+  logic signed [25:0] step_sum;
 
   // Count the cycles after the dump
   always_ff @(posedge clk or negedge rst_n) begin
@@ -50,15 +55,22 @@ module loop_filter (
   end
 
   // Take the prompt magnitude, the carrier phase error and the chip timing error
+  // The correlators send 22-bit sums, sign-extended, so the magnitudes and differences need 23 bits.
   // |E| - |L| is one addition: each magnitude is the value or its complement plus the sign, and the
   // subtraction complements |L| once more.
-  assign early_negative = early[23];
-  assign late_negative  = late[23];
+  assign early_value    = early[21:0];
+  assign late_value     = late[21:0];
+  assign prompt_i_value = prompt_i[21:0];
+  assign prompt_q_value = prompt_q[21:0];
+  assign early_negative = early_value[21];
+  assign late_negative  = late_value[21];
+
+  assign prompt_magnitude = prompt_i_value[21] ? 22'd0 - prompt_i_value : prompt_i_value;
 
   always_ff @(posedge clk) begin
     if (dump_valid) begin
-      prompt      <= prompt_i[23] ? -prompt_i : prompt_i;
-      phase_error <= prompt_i[23] ? -prompt_q : prompt_q;
+      prompt      <= 24'(prompt_magnitude);
+      phase_error <= prompt_i_value[21] ? -23'(prompt_q_value) : 23'(prompt_q_value);
     end
   end
 
@@ -73,7 +85,7 @@ module loop_filter (
   // Shift one operand a cycle by the gain of the step that uses it
   // strobe[0] integrates the carrier, strobe[2] forms the carrier corrections, strobe[3] integrates the chip
   // timing and strobe[4] adds its proportional term.
-  assign shift_operand = (strobe[0] || strobe[2]) ? 25'(phase_error) : error[24:0];
+  assign shift_operand = (strobe[0] || strobe[2]) ? phase_error : error[22:0];
   assign shift_amount  = strobe[0] ? loop_gains[15:12]
                        : strobe[2] ? loop_gains[11:8]
                        : strobe[3] ? loop_gains[7:4]
@@ -81,10 +93,10 @@ module loop_filter (
   assign shifted       = shift_operand >>> shift_amount;
 
   // Integrate either frequency
-  function automatic logic signed [23:0] saturate24(input logic signed [25:0] value);
-    if (value > 26'sd8388607) begin
+  function automatic logic signed [23:0] saturate24(input logic signed [24:0] value);
+    if (value > 25'sd8388607) begin
       return 24'sd8388607;
-    end else if (value < -26'sd8388608) begin
+    end else if (value < -25'sd8388608) begin
       return -24'sd8388608;
     end else begin
       return value[23:0];
@@ -92,7 +104,7 @@ module loop_filter (
   endfunction
 
   assign filter_state     = strobe[0] ? carrier_frequency : frequency;
-  assign filter_sum       = 26'(filter_state) + 26'(shifted);
+  assign filter_sum       = 25'(filter_state) + 25'(shifted);
   assign filter_saturated = saturate24(filter_sum);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -118,8 +130,8 @@ module loop_filter (
   // Keep the timing error until its proportional term replaces it with frequency plus that term
   always_ff @(posedge clk) begin
     if (dump_valid) begin
-      error <= {2'b00, early ^ {24{early_negative}}} + {2'b11, late ^ {24{!late_negative}}}
-               + 26'(early_negative) + 26'(!late_negative);
+      error <= 25'($signed({1'b0, early_value ^ {22{early_negative}}} + {1'b1, late_value ^ {22{!late_negative}}}
+                           + 23'(early_negative) + 23'(!late_negative)));
     end else if (strobe[4]) begin
       error <= filter_sum;
     end
@@ -127,8 +139,8 @@ module loop_filter (
 
   // Add the nominal steps
   assign step_base   = strobe[2] ? car_step : chip_step;
-  assign step_offset = strobe[2] ? 26'(carrier_frequency) : error;
-  assign step_sum    = 27'(step_base) + 27'(step_offset);
+  assign step_offset = strobe[2] ? 25'(carrier_frequency) : error;
+  assign step_sum    = 26'(step_base) + 26'(step_offset);
 
   // Present the carrier corrections in the cycle of carrier_load, the fourth after the dump
   assign kappa = step_sum[23:0];
@@ -145,9 +157,9 @@ module loop_filter (
   // Clamp the chip step
   always_ff @(posedge clk) begin
     if (strobe[5]) begin
-      if (step_sum < 27'sd2097152) begin
+      if (step_sum < 26'sd2097152) begin
         step <= 24'd2097152;
-      end else if (step_sum > 27'sd16777215) begin
+      end else if (step_sum > 26'sd16777215) begin
         step <= 24'd16777215;
       end else begin
         step <= step_sum[23:0];
