@@ -108,11 +108,12 @@ module chip_decision (
     end
   end
 
+  // The earlier decided chip is always that of sample 0, which sample 1 shares unless a boundary lies between
   always_ff @(posedge clk) begin
     if (active && (boundary0 || boundary1)) begin
       dec_bit[0]  <= boundary0 ? bit0 : bit1;
       dec_bit[1]  <= bit1;
-      dec_index0  <= boundary0 ? chip0 : chip1;
+      dec_index0  <= chip0;
       dec_index1  <= chip1;
     end
   end

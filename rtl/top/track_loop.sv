@@ -100,8 +100,9 @@ module track_loop (
   logic               armed_next;
   logic               capture_pending;
   logic               commit_seen;
-  logic        [7:0]  pullin_count;
-  logic        [7:0]  loss_count;
+  logic        [7:0]  dump_tally;
+  logic        [8:0]  tally_next;
+  logic               tally_full;
   logic               effect;
 
   // Stage 5 samples
@@ -329,21 +330,33 @@ module track_loop (
   end
 
   // Count pull-in and loss dumps
-  assign in_lock = prompt >= lock_threshold;
+  // Pull-in and lock never overlap, so one count serves both, cleared in every other state.
+  assign in_lock    = prompt >= lock_threshold;
+  assign tally_next = {1'b0, dump_tally} + 9'd1;
+  assign tally_full = tally_next >= {1'b0, pin_state == PULLIN ? pullin_dumps : loss_dumps};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pullin_count    <= 8'd0;
+      dump_tally <= 8'd0;
+    end else if (pin_state != PULLIN && pin_state != LOCKED) begin
+      dump_tally <= 8'd0;
+    end else if (prompt_valid) begin
+      if (pin_state == PULLIN) begin
+        dump_tally <= tally_full ? 8'd0 : tally_next[7:0];
+      end else begin
+        dump_tally <= in_lock ? 8'd0 : tally_next[7:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       capture_pending <= 1'b0;
     end else if (pin_state != PULLIN) begin
-      pullin_count    <= 8'd0;
       capture_pending <= 1'b0;
     end else if (prompt_valid) begin
-      if (pullin_count + 8'd1 >= pullin_dumps) begin
-        pullin_count    <= 8'd0;
+      if (tally_full) begin
         capture_pending <= in_lock;
-      end else begin
-        pullin_count <= pullin_count + 8'd1;
       end
     end else if (effect) begin
       capture_pending <= 1'b0;
@@ -352,14 +365,11 @@ module track_loop (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      loss_count   <= 8'd0;
       loss_pending <= 1'b0;
     end else if (pin_state != LOCKED) begin
-      loss_count   <= 8'd0;
       loss_pending <= 1'b0;
     end else if (prompt_valid) begin
-      loss_count   <= in_lock ? 8'd0 : loss_count + 8'd1;
-      loss_pending <= !in_lock && loss_count + 8'd1 >= loss_dumps;
+      loss_pending <= !in_lock && tally_full;
     end
   end
 
