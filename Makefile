@@ -9,7 +9,8 @@ BUILD := build/flow
 PARTITION_LIST ?= rtl/echo_partition.f
 TOP_LIST ?= rtl/sefton_erg.f
 
-.PHONY: all synth floorplan pdn place clock abstract top-synth top-floorplan top-pdn top-place FORCE
+.PHONY: all synth floorplan pdn place clock groute route gds abstract top-synth top-floorplan top-pdn top-place \
+	top-clock top-groute top-route top-gds FORCE
 all: place
 
 # Rewrite a stamp only when the content of its inputs changes, so that dates alone never rerun a stage
@@ -21,7 +22,7 @@ endef
 
 rtl_files = $1 $(shell cat $1 2>/dev/null)
 sdc_files = $(filter-out %/func.sdc %/shift.sdc %/bist.sdc,$(wildcard constraints/$1/*.sdc)) /opt/signoff/sdc.tcl
-flow_files = flow/lib/stage.tcl flow/lib/scan.tcl flow/$1/setup.tcl
+flow_files = flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/checks.tcl flow/$1/setup.tcl
 
 # Partition
 P := $(BUILD)/echo_partition
@@ -52,10 +53,15 @@ floorplan: $(P)/floorplan.odb
 pdn: $(P)/pdn.odb
 place: $(P)/place.odb
 
-$(P)/abstract.inputs: $(P)/place.odb FORCE
+# Views for the top, one run a corner, from the stage named by VIEWS_FROM
+VIEWS_FROM ?= route
+$(P)/abstract.inputs: $(P)/$(VIEWS_FROM).odb FORCE
 	$(call stamp,$< $(call flow_files,echo_partition) flow/echo_partition/abstract.tcl $(call sdc_files,echo_partition))
 $(P)/echo_partition.lef: $(P)/abstract.inputs
-	FLOW_RESULTS=$(P) $(call layout,flow/echo_partition/abstract.tcl,$(P)/abstract.log)
+	for corner in slow fast typ; do \
+		FLOW_RESULTS=$(P) FLOW_STAGE=$(VIEWS_FROM) FLOW_CORNER=$$corner \
+			$(call layout,flow/echo_partition/abstract.tcl,$(P)/abstract_$$corner.log); \
+	done
 
 abstract: $(P)/echo_partition.lef
 
@@ -63,9 +69,9 @@ abstract: $(P)/echo_partition.lef
 T := $(BUILD)/sefton_erg
 
 $(T)/synth.inputs: $(P)/echo_partition.lef FORCE
-	$(call stamp,$(call rtl_files,$(TOP_LIST)) tools/synth.tcl $(call sdc_files,sefton_erg) $(P)/echo_partition.lib)
+	$(call stamp,$(call rtl_files,$(TOP_LIST)) tools/synth.tcl $(call sdc_files,sefton_erg) $(P)/echo_partition_slow.lib)
 $(T)/synth/sefton_erg.v: $(T)/synth.inputs
-	$(call synthesize,sefton_erg,$(TOP_LIST),constraints/sefton_erg/flow.sdc,$(T)/synth,core_rst_n host_rst_n trst_n,$(P)/echo_partition.lib)
+	$(call synthesize,sefton_erg,$(TOP_LIST),constraints/sefton_erg/flow.sdc,$(T)/synth,core_rst_n host_rst_n trst_n,$(P)/echo_partition_slow.lib)
 
 $(T)/floorplan.inputs: $(T)/synth/sefton_erg.v FORCE
 	$(call stamp,$< $(P)/echo_partition.lef $(call flow_files,sefton_erg) flow/sefton_erg/floorplan.tcl $(call sdc_files,sefton_erg))
@@ -110,17 +116,92 @@ check-floorplan: $(P)/place.odb
 early-def: $(P)/place.odb
 	@echo "placed DEF for signoff run --early: $(P)/place.def"
 
+# Draw each level from its last stage, routed or placed, and shrink the pictures for the documents
 images: $(P)/place.odb $(T)/place.odb
 	@mkdir -p doc/images
-	for level in echo_partition sefton_erg; do \
-		IMAGE_LEVEL=$$level IMAGE_DEF=$(BUILD)/$$level/place.def IMAGE_PNG=doc/images/$$level.png QT_QPA_PLATFORM=offscreen \
+	@for level in echo_partition sefton_erg; do \
+		def=$$(ls $(BUILD)/$$level/route.def $(BUILD)/$$level/place.def 2>/dev/null | head -1); \
+		echo "images: $$level from $$def"; \
+		IMAGE_LEVEL=$$level IMAGE_DEF=$$def IMAGE_PNG=$(BUILD)/$$level/layout.png QT_QPA_PLATFORM=offscreen \
 			openroad -exit -no_splash scripts/layout_image.tcl > $(BUILD)/$$level/image.log 2>&1 || exit 1; \
+		klayout -zz -rd source=$(BUILD)/$$level/layout.png -rd target=doc/images/$$level.png -rd width=800 \
+			-r scripts/shrink_image.py || exit 1; \
 	done
 
+# Time each sign-off mode of a stage of both levels, setup at the slow corner and hold at the fast one
+MODES_STAGE ?= place
+.PHONY: timing-modes
+timing-modes:
+	@for level in echo_partition sefton_erg; do \
+		rm -f $(BUILD)/$$level/$(MODES_STAGE).modes.txt; \
+		for mode in func shift bist; do for corner in slow fast; do \
+			FLOW_RESULTS=$(BUILD)/$$level FLOW_LEVEL=$$level FLOW_STAGE=$(MODES_STAGE) FLOW_MODE=$$mode FLOW_CORNER=$$corner \
+				$(call layout,flow/lib/modes.tcl,$(BUILD)/$$level/$(MODES_STAGE).$$mode.$$corner.log); \
+		done; done; \
+		cat $(BUILD)/$$level/$(MODES_STAGE).modes.txt; \
+	done
+
+# Partition clock tree, global and detailed route, and GDS
 $(P)/clock.inputs: $(P)/place.odb FORCE
 	$(call stamp,$< $(call flow_files,echo_partition) flow/echo_partition/clock.tcl $(call sdc_files,echo_partition))
 $(P)/clock.odb: $(P)/clock.inputs
 	FLOW_RESULTS=$(P) $(call layout,flow/echo_partition/clock.tcl,$(P)/clock.log)
 	@cat $(P)/clock.summary
 
+$(P)/groute.inputs: $(P)/clock.odb FORCE
+	$(call stamp,$< $(call flow_files,echo_partition) flow/echo_partition/groute.tcl $(call sdc_files,echo_partition))
+$(P)/groute.odb: $(P)/groute.inputs
+	FLOW_RESULTS=$(P) $(call layout,flow/echo_partition/groute.tcl,$(P)/groute.log)
+	@cat $(P)/groute.summary
+
+$(P)/route.inputs: $(P)/groute.odb FORCE
+	$(call stamp,$< $(call flow_files,echo_partition) flow/echo_partition/route.tcl $(call sdc_files,echo_partition))
+$(P)/route.odb: $(P)/route.inputs
+	FLOW_RESULTS=$(P) $(call layout,flow/echo_partition/route.tcl,$(P)/route.log)
+	@cat $(P)/route.summary
+
+# Merge the cells' and SRAMs' layouts into the routed DEF
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+sram_lef = $(firstword $(wildcard $(PLATFORM_DIR)/lef/$1.lef) $(SRAM_DIR)/lef/$1.lef)
+sram_gds = $(firstword $(wildcard $(PLATFORM_DIR)/gds/$1.gds) $(SRAM_DIR)/gds/$1.gds)
+SRAMS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(call sram_lef,$(sram)))
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(call sram_gds,$(sram)))
+merge_gds = klayout -zz -rd source=$1 -rd top=$2 -rd lefs="$(CELL_LEFS) $4" -rd gds="$(CELL_GDS) $5" -rd out=$3 \
+	-r scripts/merge_gds.py > $(basename $3).gds.log 2>&1 || { tail -20 $(basename $3).gds.log; exit 1; }; tail -1 $(basename $3).gds.log
+
+$(P)/echo_partition.gds: $(P)/route.odb scripts/merge_gds.py
+	$(call merge_gds,$(P)/route.def,echo_partition,$@)
+
 clock: $(P)/clock.odb
+groute: $(P)/groute.odb
+route: $(P)/route.odb
+gds: $(P)/echo_partition.gds
+
+# Top clock tree, global and detailed route, and GDS with the partitions' layout
+$(T)/clock.inputs: $(T)/place.odb FORCE
+	$(call stamp,$< $(call flow_files,sefton_erg) flow/sefton_erg/clock.tcl $(call sdc_files,sefton_erg))
+$(T)/clock.odb: $(T)/clock.inputs
+	FLOW_RESULTS=$(T) $(call layout,flow/sefton_erg/clock.tcl,$(T)/clock.log)
+	@cat $(T)/clock.summary
+
+$(T)/groute.inputs: $(T)/clock.odb FORCE
+	$(call stamp,$< $(call flow_files,sefton_erg) flow/sefton_erg/groute.tcl $(call sdc_files,sefton_erg))
+$(T)/groute.odb: $(T)/groute.inputs
+	FLOW_RESULTS=$(T) $(call layout,flow/sefton_erg/groute.tcl,$(T)/groute.log)
+	@cat $(T)/groute.summary
+
+$(T)/route.inputs: $(T)/groute.odb FORCE
+	$(call stamp,$< $(call flow_files,sefton_erg) flow/sefton_erg/route.tcl $(call sdc_files,sefton_erg))
+$(T)/route.odb: $(T)/route.inputs
+	FLOW_RESULTS=$(T) $(call layout,flow/sefton_erg/route.tcl,$(T)/route.log)
+	@cat $(T)/route.summary
+
+$(T)/sefton_erg.gds: $(T)/route.odb $(P)/echo_partition.gds scripts/merge_gds.py
+	$(call merge_gds,$(T)/route.def,sefton_erg,$@,$(P)/echo_partition.lef,$(P)/echo_partition.gds)
+
+top-clock: $(T)/clock.odb
+top-groute: $(T)/groute.odb
+top-route: $(T)/route.odb
+top-gds: $(T)/sefton_erg.gds

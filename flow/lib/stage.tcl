@@ -19,28 +19,49 @@ proc layout_lefs {} {
     return $lefs
 }
 
-# Read technology, cells, SRAMs and hardened blocks at the slow corner. The technology and cell LEFs are the
-# platform's, because the sign-off reads the layout with them and the kit's names other via rules.
+# Liberty names of each corner, for the cells and for the SRAMs
+set corner_libs {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+    typ {typ_1p20V_25C typ_1p20V_25C}
+}
+set corners slow
+
+# Read technology, cells, SRAMs and hardened blocks at the corners in $corners. The technology and cell LEFs
+# are the platform's, because the sign-off reads the layout with them and the kit's names other via rules.
 proc read_libraries {} {
-    global pdk_ref block_views
+    global pdk_ref block_views corners corner_libs
     foreach lef [layout_lefs] {
         read_lef $lef
     }
-    read_liberty $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-    foreach lib [glob $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_1P_*_c2_bm_bist_slow_1p08V_125C.lib] {
-        if {[regexp {512x32|512x64|256x48} $lib]} { read_liberty $lib }
-    }
     foreach {lef lib} $block_views {
         read_lef $lef
-        read_liberty $lib
+    }
+    set scene {}
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        if {[llength $corners] > 1} { set scene [list -corner $corner] }
+        lassign [dict get $corner_libs $corner] cell_corner sram_corner
+        read_liberty {*}$scene $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+        foreach size {512x32 512x64 256x48} {
+            read_liberty {*}$scene $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_$sram_corner.lib
+        }
+        foreach {lef lib} $block_views {
+            read_liberty {*}$scene ${lib}_$corner.lib
+        }
     }
 }
 
-# Load wire parasitics and the layout constraints
+# Load wire parasitics and the layout constraints, with propagated clocks once the tree is built
 proc read_timing {} {
     global platform sdc
     source $platform/setRC.tcl
     read_strict_sdc $sdc
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
 }
 
 # Read an SDC in which every query must find something, so that a constraint naming nothing stops the flow

@@ -15,7 +15,10 @@ global_placement -density $place_density -random_seed $place_seed -timing_driven
 scan_stitch $scan_chains
 global_connect
 estimate_parasitics -placement
-repair_design
+
+# Plan every net's buffers anew. Repair of limits alone strung the core reset, which spans the die, into a chain of
+# 28 buffers that missed the partitions' reset pins by 0.77 ns.
+repair_design -pre_placement
 save_stage global_place
 check_constraints
 check_macros

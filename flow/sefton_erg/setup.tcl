@@ -3,7 +3,7 @@
 set design sefton_erg
 set sdc constraints/sefton_erg/flow.sdc
 set partition_results build/flow/echo_partition
-set block_views [list $partition_results/echo_partition.lef $partition_results/echo_partition.lib]
+set block_views [list $partition_results/echo_partition.lef $partition_results/echo_partition]
 set threads 4
 
 # Floorplan
@@ -47,6 +47,18 @@ set place_density 0.55
 set place_seed 1
 set scan_chains {{scan_in[16] scan_out[16]} {scan_in[17] scan_out[17]} {scan_in[18] scan_out[18]} {scan_in[19] scan_out[19]}}
 set tap_clock_ports {tck}
+
+# Clock tree
+set clock_cluster_size 8
+set clock_max_skew 0.3
+set hold_margin 0.1
+
+# Global and detailed route
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
+set route_threads 4
 
 # Floorplan and scan targets
 set utilization_limit 0.90

@@ -1,0 +1,37 @@
+# Sefton-ERG top detailed route
+
+source flow/lib/stage.tcl
+source flow/sefton_erg/setup.tcl
+set_thread_count $route_threads
+set corners {slow fast}
+set ::clock_tree_built 1
+open_stage groute
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Route in detail only a global route that left no gcell over capacity
+if {[file exists $results/groute.congestion.rpt]} {
+    set handle [open $results/groute.congestion.rpt]
+    set overflow [regexp -all {congestion:[1-9]} [read $handle]]
+    close $handle
+    if {$overflow} {
+        error "global route left $overflow gcells over capacity, see $results/groute.congestion.rpt"
+    }
+}
+
+# Route on the global route's guides and check the result
+detailed_route -output_drc $results/route.drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+check_antennas -report_file $results/route.antenna.rpt
+
+# Save before extraction, which drops the router's patches
+write_verilog $results/route.v
+save_stage route
+
+# Time the routed layout on extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/route.spef
+foreach corner $corners {
+    read_spef -corner $corner $results/route.spef
+}
+report_stage route

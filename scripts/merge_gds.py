@@ -1,0 +1,52 @@
+# GDS merge of a routed level
+#
+# klayout -zz -rd source=DEF -rd top=NAME -rd lefs="A.lef B.lef" -rd gds="A.gds B.gds" -rd out=OUT.gds
+#         -r scripts/merge_gds.py
+# The DEF places cells by their LEF names; every such cell must come from one of the GDS files.
+
+import os
+import sys
+
+import pya
+
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+def_file = source
+lef_files = lefs.split()
+gds_files = gds.split()
+
+# Read the DEF with the platform's layer map, taking cell contents from the GDS files
+technology = pya.Technology()
+technology.load(os.path.join(platform, "sg13g2.lyt"))
+options = technology.load_layout_options
+config = options.lefdef_config
+config.map_file = os.path.join(platform, "sg13g2.map")
+config.lef_files = lef_files
+config.read_lef_with_def = False
+config.macro_resolution_mode = 1
+config.macro_layout_files = gds_files
+
+layout = pya.Layout()
+print(f"merge_gds: reading {def_file}")
+layout.read(def_file, options)
+top_cell = layout.cell(top)
+if top_cell is None:
+    print(f"merge_gds: no cell {top} in {def_file}")
+    sys.exit(1)
+
+# Fail on any cell below the top that is still empty
+empty = [
+    layout.cell(index).name
+    for index in top_cell.called_cells()
+    if layout.cell(index).is_empty() and not layout.cell(index).name.startswith("VIA")
+]
+if empty:
+    print(f"merge_gds: {len(empty)} cells have no layout, such as {', '.join(sorted(empty)[:5])}")
+    sys.exit(1)
+
+# Drop cells that the top does not use
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top_cell.cell_index():
+        cell.prune_cell()
+
+layout.write(out)
+print(f"merge_gds: wrote {out} with {len(top_cell.called_cells())} cells below {top}")
