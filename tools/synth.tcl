@@ -56,6 +56,9 @@ link_design $top
 
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc] $sdc
 
+# Build for a late cell derate 5% above the layout's, which the top's long wires across the strips take up
+set_timing_derate -late 1.10 -cell_delay
+
 file mkdir $outdir
 synthesize -stages $outdir/stages
 write_hints $outdir/stages
