@@ -28,8 +28,8 @@ module front_end (
   logic               window_last;
 
   // Register the pins with nothing in front
-  // The samples keep their pin values when adc_valid is low; every user of x_* takes such a sample as
-  // zero, because a mask here would put logic between the pin and its register.
+  // The samples hold their last valid values when adc_valid is low; every user of x_* takes such a sample
+  // as zero, because a mask here would put logic between the pin and its register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       x_valid <= 1'b0;
@@ -39,10 +39,12 @@ module front_end (
   end
 
   always_ff @(posedge clk) begin
-    x_i0 <= adc_i0;
-    x_q0 <= adc_q0;
-    x_i1 <= adc_i1;
-    x_q1 <= adc_q1;
+    if (adc_valid) begin
+      x_i0 <= adc_i0;
+      x_q0 <= adc_q0;
+      x_i1 <= adc_i1;
+      x_q1 <= adc_q1;
+    end
   end
 
   // Sum |i| + |q| of both samples

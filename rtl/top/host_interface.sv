@@ -49,8 +49,10 @@ module host_interface (
   end
 
   always_ff @(posedge host_clk) begin
-    in_data <= cfg_tdata;
-    in_last <= cfg_tlast;
+    if (cfg_tvalid) begin
+      in_data <= cfg_tdata;
+      in_last <= cfg_tlast;
+    end
   end
 
   assign accepted = in_valid & in_taken;
