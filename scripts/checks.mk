@@ -62,8 +62,8 @@ latest_stage = $(firstword $(foreach stage,final route groute clock place,$(if $
 PARTITION_STAGE ?= $(call latest_stage,$(PARTITION_FLOW))
 TOP_STAGE ?= $(call latest_stage,$(TOP_FLOW))
 extracted = $(wildcard $1/$2.spef)
-flat_netlist = $(if $(call extracted,$2,$3),$2/$3.v,$(CHECKS_DIR)/flat/$1.$3.v)
-flat_spef = $(if $(call extracted,$2,$3),$2/$3.spef,$(CHECKS_DIR)/flat/$1.$3.spef)
+flat_netlist = $(CHECKS_DIR)/flat/$1.$3.v
+flat_spef = $(CHECKS_DIR)/flat/$1.$3.spef
 estimate_from = $(if $(filter place clock,$1),placement,global_routing)
 flat_note = $1 at $3, $(if $(call extracted,$2,$3),extracted,estimated from the $(subst _, ,$(call estimate_from,$3)))
 PARTITION_FLAT_NETLIST = $(call flat_netlist,echo_partition,$(PARTITION_FLOW),$(PARTITION_STAGE))
@@ -74,10 +74,14 @@ FLAT_MODES ?= func shift bist
 FLAT_CORNERS ?= slow fast
 CLOCK_CORNERS ?= slow typ fast
 
-# Write a level's netlist and estimated parasitics where it has no extracted ones: $(call estimate,LEVEL,FLOW,STAGE)
+# Copy a level's netlist and extracted parasitics, so that a flow that rewrites them cannot change them between
+# sessions, or write its netlist and estimated parasitics where it has none: $(call estimate,LEVEL,FLOW,STAGE)
 estimate = if [ -z "$3" ]; then echo "$1 has no database in $2"; exit 1; fi; \
-	if [ -z "$(call extracted,$2,$3)" ]; then \
-		mkdir -p $(CHECKS_DIR)/flat; \
+	mkdir -p $(CHECKS_DIR)/flat; \
+	if [ -n "$(call extracted,$2,$3)" ]; then \
+		cp $2/$3.v $(CHECKS_DIR)/flat/$1.$3.v && cp $2/$3.spef $(CHECKS_DIR)/flat/$1.$3.spef || exit 1; \
+		echo "$1: extracted parasitics of $2/$3"; \
+	else \
 		CHECK_DB=$2/$3.odb CHECK_ESTIMATE=$(call estimate_from,$3) CHECK_NETLIST_OUT=$(CHECKS_DIR)/flat/$1.$3.v CHECK_SPEF_OUT=$(CHECKS_DIR)/flat/$1.$3.spef \
 			CHECK_BLOCK_LEFS="$(if $(filter sefton_erg,$1),$(PARTITION_FLOW)/echo_partition.lef)" \
 			CHECK_BLOCK_LIBS="$(if $(filter sefton_erg,$1),$(PARTITION_FLOW)/echo_partition_typ.lib)" \
