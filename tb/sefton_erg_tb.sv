@@ -301,14 +301,10 @@ module sefton_erg_tb;
 
   task automatic load_case(string name);
     string path;
-    int handle;
     case_name = name;
     path = {"tests/cases/", name, "/"};
     foreach (meta_lines[i]) meta_lines[i] = {1'b1, 32'h0};
     foreach (cfg_mem[i]) cfg_mem[i] = {36{1'b1}};
-    handle = $fopen({path, "meta.hex"}, "r");
-    if (handle == 0) fail($sformatf("case %s has no meta.hex", name));
-    $fclose(handle);
     $readmemh({path, "meta.hex"}, meta_lines);
     $readmemh({path, "cfg.hex"}, cfg_mem);
     foreach (meta_lines[i]) begin
@@ -612,9 +608,35 @@ module sefton_erg_tb;
     if (core_cycle - adc_base >= steady_last) fail("the state reads ran past the end of the steady state");
   endtask
 
-  task automatic run_locked_case(string name, logic report_power);
+  // Follow STATE through acquisition: the states come in order, and each shows with its flags
+  task automatic watch_acquisition(longint spacing);
+    logic [31:0] value;
+    logic [2:0] previous;
+    logic [7:0] seen_states;
+    previous = ST_IDLE;
+    seen_states = 8'd0;
+    while (core_cycle - adc_base < lock_cycle + spacing) begin
+      run_to_line(core_cycle - adc_base + spacing);
+      read_reg(REG_STATE, value);
+      if (value[31:12] != 20'd0 || value[7:3] != 5'd0 || value[STATE_BIST_BIT] || value[11])
+        fail($sformatf("STATE %h during acquisition", value));
+      if (value[2:0] == 3'd1 || value[2:0] == 3'd7 || value[2:0] < previous)
+        fail($sformatf("STATE %h after state %0d", value, previous));
+      if (value[STATE_LOCKED_BIT] != (value[2:0] == ST_LOCKED))
+        fail($sformatf("STATE %h: locked flag disagrees with the state", value));
+      if (value[2:0] != ST_IDLE && !value[STATE_SIGNAL_BIT])
+        fail($sformatf("STATE %h: acquiring without the signal present", value));
+      if (value[2:0] != previous) progress($sformatf("state %0d", value[2:0]));
+      previous = value[2:0];
+      seen_states[previous] = 1'b1;
+    end
+    if (seen_states[6:2] != 5'b11111) fail($sformatf("acquisition skipped a state, states seen %b", seen_states));
+  endtask
+
+  task automatic run_locked_case(string name, logic report_power, longint watch_spacing = 0);
     start_case(name);
     if (lock_cycle >= case_cycles) fail($sformatf("case %s does not lock", name));
+    if (watch_spacing > 0) watch_acquisition(watch_spacing);
     check_steady_state();
     run_to_line(case_cycles);
     check_lock_events(1'b1);
@@ -669,7 +691,7 @@ module sefton_erg_tb;
       "workload": test_workload();
       "idle": test_idle();
       "partial": run_locked_case("partial", 1'b1);
-      "acq32k": run_locked_case("acq32k", 1'b0);
+      "acq32k": run_locked_case("acq32k", 1'b0, 1000);
       "fast_chip": run_locked_case("fast_chip", 1'b0);
       "delay_steps": run_locked_case("delay_steps", 1'b0);
       "carrier": run_locked_case("carrier", 1'b0);
