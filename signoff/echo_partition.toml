@@ -8,6 +8,10 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# The capture buffers sit in the top, which the bench runs around the partition
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/echo_partition/func.sdc"]
@@ -43,3 +47,14 @@ input_ns = [0.1, 12.0]
 output_ns = [0.0, 12.0]
 driver = "sg13g2_buf_4"
 load_ff = 15.0
+
+[files]
+synth = "build/flow/echo_partition/synth/echo_partition.v"
+def = "build/flow/echo_partition/route.def"
+gds = "build/flow/echo_partition/echo_partition.gds"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by the layout flow after global placement"
