@@ -181,7 +181,7 @@ if {$top ne $top_routing_layer} {
     pass "signal routing $signal_layers"
 }
 
-# Find the scan flops that a net reaches through buffers and lockup latches, and every net on the way
+# Find the scan flops that a net reaches through buffers, inverters and lockup latches, and every net on the way
 proc flop_after {net} {
     set found {}
     set nets [list $net]
@@ -194,6 +194,8 @@ proc flop_after {net} {
                 lappend found $inst
             } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
                 lappend nets [[$inst findITerm X] getNet]
+            } elseif {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
             } elseif {[string match sg13g2_dllrq_* [[$inst getMaster] getName]] && $pin eq "D"} {
                 lappend nets [[$inst findITerm Q] getNet]
             }

@@ -8,13 +8,24 @@ set ::clock_tree_built 1
 open_stage groute
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Route globally once more from scratch for the guides and the congestion report. Markers of the earlier routes
+# stay in the database and would go into the report, so they are cleared first.
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+foreach category [[ord::get_db_block] getMarkerCategories] {
+    if {[$category getName] eq "Global route"} { odb::dbMarkerCategory_destroy $category }
+}
+file delete $results/route.congestion.rpt
+global_route -congestion_report_file $results/route.congestion.rpt -allow_congestion -congestion_iterations $route_iterations
+
 # Route in detail only a global route that left no gcell over capacity
-if {[file exists $results/groute.congestion.rpt]} {
-    set handle [open $results/groute.congestion.rpt]
+if {[file exists $results/route.congestion.rpt]} {
+    set handle [open $results/route.congestion.rpt]
     set overflow [regexp -all {congestion:[1-9]} [read $handle]]
     close $handle
     if {$overflow} {
-        error "global route left $overflow gcells over capacity, see $results/groute.congestion.rpt"
+        error "global route left $overflow gcells over capacity, see $results/route.congestion.rpt"
     }
 }
 

@@ -28,7 +28,7 @@ set macro_strap_pitch 20.0
 set sram_grid_halo 5.0
 
 # Placement
-set place_density 0.60
+set place_density 0.50
 set place_seed 1
 set scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}}
 
@@ -43,6 +43,7 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 set route_threads 4
+set route_iterations 200
 
 # Floorplan and scan targets
 set utilization_limit 0.60

@@ -34,14 +34,6 @@ filler_placement $fill_cells
 global_connect
 check_supplies
 
-# Route once more from scratch for the guides and the congestion report. Markers of the earlier routes stay in
-# the database and would go into the report, so they are cleared first.
-foreach category [[ord::get_db_block] getMarkerCategories] {
-    if {[$category getName] eq "Global route"} { odb::dbMarkerCategory_destroy $category }
-}
-file delete $results/groute.congestion.rpt
-global_route -congestion_report_file $results/groute.congestion.rpt -allow_congestion
-
 estimate_parasitics -global_routing
 report_stage groute
 save_stage groute

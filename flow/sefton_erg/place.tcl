@@ -14,6 +14,9 @@ global_placement -density $place_density -random_seed $place_seed -timing_driven
 # Stitch the chains by location, then buffer scan_en and other wide nets
 scan_stitch $scan_chains
 global_connect
+
+# Put a buffer on every port, so that no port meets logic directly
+buffer_ports
 estimate_parasitics -placement
 
 # Plan every net's buffers anew. Repair of limits alone strung the core reset, which spans the die, into a chain of

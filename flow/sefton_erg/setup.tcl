@@ -59,6 +59,7 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 set route_threads 4
+set route_iterations 200
 
 # Floorplan and scan targets
 set utilization_limit 0.90
