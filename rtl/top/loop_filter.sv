@@ -67,9 +67,17 @@ module loop_filter (
 
   assign prompt_magnitude = prompt_i_value[21] ? 22'd0 - prompt_i_value : prompt_i_value;
 
+  // Clear the prompt magnitude in reset, because it is the PROMPT register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prompt <= 24'd0;
+    end else if (dump_valid) begin
+      prompt <= 24'(prompt_magnitude);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (dump_valid) begin
-      prompt      <= 24'(prompt_magnitude);
       phase_error <= prompt_i_value[21] ? -23'(prompt_q_value) : 23'(prompt_q_value);
     end
   end
