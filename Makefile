@@ -205,3 +205,6 @@ top-clock: $(T)/clock.odb
 top-groute: $(T)/groute.odb
 top-route: $(T)/route.odb
 top-gds: $(T)/sefton_erg.gds
+
+# The project's own checks beyond sign-off
+include scripts/checks.mk
