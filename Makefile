@@ -120,7 +120,8 @@ early-def: $(P)/place.odb
 images: $(P)/place.odb $(T)/place.odb
 	@mkdir -p doc/images
 	@for level in echo_partition sefton_erg; do \
-		def=$$(ls $(BUILD)/$$level/route.def $(BUILD)/$$level/place.def 2>/dev/null | head -1); \
+		def=$(BUILD)/$$level/place.def; \
+		if [ -f $(BUILD)/$$level/route.def ]; then def=$(BUILD)/$$level/route.def; fi; \
 		echo "images: $$level from $$def"; \
 		IMAGE_LEVEL=$$level IMAGE_DEF=$$def IMAGE_PNG=$(BUILD)/$$level/layout.png QT_QPA_PLATFORM=offscreen \
 			openroad -exit -no_splash scripts/layout_image.tcl > $(BUILD)/$$level/image.log 2>&1 || exit 1; \
