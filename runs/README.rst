@@ -27,3 +27,23 @@ corner, overflow is global-route overflow, area is the standard-cell area in um2
      -
      - 436,671
      - First synthesis and the choice of TARGETS
+   * - partition ``TARGETS`` = 2, to GDS
+     - ``f75687e``
+     - detailed route, GDS, views
+     - +0.353
+     - 0.000
+     - +0.066
+     - 0
+     - 0
+     - 367,872
+     - First layout of both levels
+   * - top, clock tree and global route
+     - ``f75687e``
+     - global route
+     - -0.572
+     - -115.4
+     - +0.093
+     - 65% of the die
+     -
+     - 730,819
+     - First layout of both levels
