@@ -18,7 +18,6 @@ module erg_sts_monitor
   int ready_mode = READY_ALWAYS;
   logic [31:0] ready_state = 32'h2468_ACE1;
   int stall_left = 0;
-  longint words_seen = 0;
   longint aborts = 0;
   longint valid_stalled_cycles = 0;
 
@@ -104,7 +103,6 @@ module erg_sts_monitor
 
     if (sts_tvalid && sts_tready) begin
       word = sts_tdata;
-      words_seen++;
       if (!open) begin
         case (word[31:24])
           STS_READ, STS_ERROR, STS_LOCK: begin

@@ -154,6 +154,26 @@
     for (int p = 0; p < PARTITIONS; p++)
       expect_reg(part_addr(p, PREG_PART_STATUS), 32'd0, 32'hFFFF_FFFF, $sformatf("PART_STATUS of partition %0d after BIST", p));
 
+    // Start BIST again and stop it with trst_n
+    u_jtag.scan_ir(IR_MBIST_RUN, captured);
+    u_jtag.scan_dr(1, 64'h1, seen);
+    reads = 0;
+    do begin
+      read_reg(REG_STATE, value);
+      reads++;
+      if (reads > 20) fail($sformatf("STATE %h never showed the second BIST running", value));
+    end while (!value[STATE_BIST_BIT]);
+    repeat (500) @(negedge core_clk);
+    pulse_trst();
+    reads = 0;
+    do begin
+      read_reg(REG_STATE, value);
+      reads++;
+      if (reads > 20) fail($sformatf("STATE %h still shows BIST running after trst_n", value));
+    end while (value[STATE_BIST_BIT]);
+    if (value[2:0] != ST_IDLE || value[STATE_LOCKED_BIT]) fail($sformatf("STATE %h after the stopped BIST, expected idle", value));
+    progress("trst_n stopped a running BIST");
+
     // Reload the frame tables, which BIST overwrote, and replay the case on the detector's window grid
     send_configuration();
     u_sts.clear();

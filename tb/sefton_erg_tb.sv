@@ -292,10 +292,6 @@ module sefton_erg_tb;
     while (!(core_rst_n && core_cycle >= cycle)) @(negedge core_clk);
   endtask
 
-  task automatic wait_line(longint line);
-    wait_cycle(adc_base + line);
-  endtask
-
   //------------------------------------------------------------------------------------------------
   // Case files
 
@@ -496,7 +492,7 @@ module sefton_erg_tb;
   task automatic place_case();
     longint first;
     first = core_cycle + CFG_MARGIN - signal_start;
-    if (first < 0) first = 0;
+    if (first <= core_cycle) first = core_cycle + 1;
     adc_base = (first + DETECTOR_WINDOW - 1) / DETECTOR_WINDOW * DETECTOR_WINDOW;
     compare_first = compare_all ? 0 : steady_first;
     compare_last = compare_all ? case_cycles - 1 : steady_last;
@@ -534,7 +530,7 @@ module sefton_erg_tb;
     end
   endtask
 
-  // A locked case sends exactly one lock event, close to the model's lock cycle
+  // A locked case sends one lock event near the model's lock cycle, and may lose lock only after its steady state
   task automatic check_lock_events(logic timed);
     packet_t event_packet;
     longint line;
@@ -630,7 +626,8 @@ module sefton_erg_tb;
       previous = value[2:0];
       seen_states[previous] = 1'b1;
     end
-    if (seen_states[6:2] != 5'b11111) fail($sformatf("acquisition skipped a state, states seen %b", seen_states));
+    if (!seen_states[ST_PULLIN] || !seen_states[ST_CAPTURE] || !seen_states[ST_CHECK] || !seen_states[ST_COMMIT] || !seen_states[ST_LOCKED])
+      fail($sformatf("acquisition skipped a state, states seen %b", seen_states));
   endtask
 
   task automatic run_locked_case(string name, logic report_power, longint watch_spacing = 0);
