@@ -161,14 +161,14 @@ $(P)/route.odb: $(P)/route.inputs
 	FLOW_RESULTS=$(P) $(call layout,flow/echo_partition/route.tcl,$(P)/route.log)
 	@cat $(P)/route.summary
 
-# Merge the cells' and SRAMs' layouts into the routed DEF
+# Merge the kit's layouts of the cells and SRAMs into the routed DEF
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 sram_lef = $(firstword $(wildcard $(PLATFORM_DIR)/lef/$1.lef) $(SRAM_DIR)/lef/$1.lef)
-sram_gds = $(firstword $(wildcard $(PLATFORM_DIR)/gds/$1.gds) $(SRAM_DIR)/gds/$1.gds)
+sram_gds = $(SRAM_DIR)/gds/$1.gds
 SRAMS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(call sram_lef,$(sram)))
-CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(call sram_gds,$(sram)))
+CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(call sram_gds,$(sram)))
 merge_gds = klayout -zz -rd source=$1 -rd top=$2 -rd lefs="$(CELL_LEFS) $4" -rd gds="$(CELL_GDS) $5" -rd out=$3 \
 	-r scripts/merge_gds.py > $(basename $3).gds.log 2>&1 || { tail -20 $(basename $3).gds.log; exit 1; }; tail -1 $(basename $3).gds.log
 

@@ -2,7 +2,7 @@
 #
 # klayout -zz -rd source=DEF -rd top=NAME -rd lefs="A.lef B.lef" -rd gds="A.gds B.gds" -rd out=OUT.gds
 #         -r scripts/merge_gds.py
-# The DEF places cells by their LEF names; every such cell must come from one of the GDS files.
+# The DEF places cells by their LEF names; every such cell must come from one of the GDS files, read as drawn.
 
 import os
 import sys
@@ -14,7 +14,7 @@ def_file = source
 lef_files = lefs.split()
 gds_files = gds.split()
 
-# Read the DEF with the platform's layer map, taking cell contents from the GDS files
+# Read the DEF with the platform's layer map, leaving the cells that it places empty
 technology = pya.Technology()
 technology.load(os.path.join(platform, "sg13g2.lyt"))
 options = technology.load_layout_options
@@ -23,7 +23,6 @@ config.map_file = os.path.join(platform, "sg13g2.map")
 config.lef_files = lef_files
 config.read_lef_with_def = False
 config.macro_resolution_mode = 1
-config.macro_layout_files = gds_files
 
 layout = pya.Layout()
 print(f"merge_gds: reading {def_file}")
@@ -33,10 +32,16 @@ if top_cell is None:
     print(f"merge_gds: no cell {top} in {def_file}")
     sys.exit(1)
 
-# Fail on any cell below the top that is still empty
+# Fill the cells from the GDS files as drawn, labels included. Read through the layer map, the labels were lost.
+for gds_file in gds_files:
+    print(f"merge_gds: reading {gds_file}")
+    layout.read(gds_file)
+
+# Fail on any cell that the DEF places and no GDS file filled
+placed = {inst.cell_index for inst in top_cell.each_inst()}
 empty = [
     layout.cell(index).name
-    for index in top_cell.called_cells()
+    for index in placed
     if layout.cell(index).is_empty() and not layout.cell(index).name.startswith("VIA")
 ]
 if empty:
