@@ -67,9 +67,15 @@ module code_copy #(
     end
   end
 
+  // Write each beat by a fixed slice. A part-select at a variable offset on the left reads back from netlist
+  // writers as an out-of-range shift, which some simulators fill with unknowns.
   always_ff @(posedge clk) begin
     if (beat_valid && !word_done) begin
-      partial[16 * beat_position +: 16] <= beat_data;
+      case (beat_position)
+        2'd0: partial[15:0] <= beat_data;
+        2'd1: partial[31:16] <= beat_data;
+        default: partial[47:32] <= beat_data;
+      endcase
     end
   end
 
