@@ -34,8 +34,12 @@ in which ``scan_en`` is free.
      - -0.572 (+0.093)
      - not started
 
-The routed partition has no router or antenna violation, and sign-off's slack, clocks and electrical checks
-pass on it (setup +0.581 ns, hold +0.036 ns over all modes and corners). Its tree reaches the registers
+The routed partition has no router or antenna violation. With its sign-off configuration's layout files,
+the checks slack, clocks, electrical, placement, grid, macros, antenna, routing and lvs pass on it (setup
++0.581 ns, hold +0.036 ns over all modes and corners). The first GDS failed lvs with 22,565 shorts and 268
+unlabelled pins: the merge had read the cells' layouts through the DEF reader's layer map, which drops their
+labels, and two SRAMs from the platform's folder, whose files differ from the kit's. The merge now reads the
+kit's files as drawn. Its tree reaches the registers
 1.42 to 1.63 ns after the clock pin and the SRAMs at 0.56 ns. The top's tree reaches the partitions' clock
 pins at 0.76 ns and its own registers at 1.71 to 3.28 ns.
 
@@ -156,9 +160,16 @@ vertical layer at all. Abstracts with the partitions' shapes alone (no blocked l
 route adjustments of 0.15 on every layer 28%. The top logic is 2.6 times the planned 14,500 cells, in strips
 of 60 to 260 um. The detailed route refuses any global route with a gcell over capacity.
 
+Its 717,000 um2 of cells fill the west strip to 69% of its area, the south strip beside the SRAMs to 57% and
+the east strip to 52%. A trial die of 3,280 x 2,343 um (west strip 400 um, east 200, south 360, north 183,
+aspect 1.40) left 26% of the die over capacity at its first global route, against 59% for the planned die at
+the same step, with the worst gcells at the partitions' input edges beside the horizontal channel.
+
 Not checked
 -----------
 
-Flat timing and skew across both levels, the top's hold in shift at the fast corner after the tree (-0.058 ns
-on two Gray pointer bits into the configuration FIFO's synchronizer), power, IR drop, DRC and LVS of the
-partition's GDS, and equivalence of the routed netlists.
+Flat timing and skew across both levels, the top's hold in shift at the fast corner after the tree (-0.055 ns
+on two Gray pointer bits into the configuration FIFO's synchronizer, which the layout constraints leave
+untimed for hold), power and IR drop. A hold repair in shift ahead of the functional one did not last, since
+the later setup repair removes buffers that only shift needs, and it was taken back. The routed partition
+netlist was proved equal to the RTL.
