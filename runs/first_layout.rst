@@ -35,7 +35,7 @@ in which ``scan_en`` is free.
      - not started
 
 The routed partition has no router or antenna violation. With its sign-off configuration's layout files,
-the checks slack, clocks, electrical, placement, grid, macros, antenna, routing and lvs pass on it (setup
+the checks slack, clocks, electrical, placement, grid, macros, antenna, routing, drc and lvs pass on it (setup
 +0.581 ns, hold +0.036 ns over all modes and corners). The first GDS failed lvs with 22,565 shorts and 268
 unlabelled pins: the merge had read the cells' layouts through the DEF reader's layer map, which drops their
 labels, and two SRAMs from the platform's folder, whose files differ from the kit's. The merge now reads the
