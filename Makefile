@@ -209,3 +209,19 @@ top-gds: $(T)/sefton_erg.gds
 
 # The project's own checks beyond sign-off
 include scripts/checks.mk
+
+# Landing checks, the test command that CI runs: the function checks of both levels through the sign-off
+# command (mutation runs included), the partition through placement with its equivalence, floorplan and scan
+# checks, and the early sign-off of both levels. The top's early run reads its synthesized netlist, for which
+# the partition's views come from its placed database.
+SIGNOFF_CI := build/signoff-ci
+.PHONY: test
+test: place equiv early-def
+	@if $(MAKE) --no-print-directory check-floorplan; then :; \
+	elif grep -q '^check_floorplan ' signoff/pending; then echo "check_floorplan: miss listed in signoff/pending"; \
+	else exit 1; fi
+	$(MAKE) --no-print-directory VIEWS_FROM=place $(T)/synth/sefton_erg.v
+	signoff run signoff/echo_partition.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/echo_partition-function
+	signoff run signoff/sefton_erg.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/sefton_erg-function
+	signoff run signoff/echo_partition.toml --early $(P)/place.def --out $(SIGNOFF_CI)/echo_partition-early
+	signoff run signoff/sefton_erg.toml --early $(T)/synth/sefton_erg.v --out $(SIGNOFF_CI)/sefton_erg-early

@@ -29,3 +29,10 @@ name = ["scan_*"]
 modes = ["func", "bist"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# The hardened partition, by the views that its flow writes
+[[macro]]
+name = "echo_partition"
+lef = "build/flow/echo_partition/echo_partition.lef"
+gds = "build/flow/echo_partition/echo_partition.gds"
+lib = { slow = "build/flow/echo_partition/echo_partition_slow.lib", typical = "build/flow/echo_partition/echo_partition_typ.lib", fast = "build/flow/echo_partition/echo_partition_fast.lib" }
