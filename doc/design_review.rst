@@ -50,7 +50,10 @@ reports; the README's results table says which of them pass at its commit.
      - Scanned reset synchronizers take shifted data, and a 0 clears every asynchronously reset flop of the domain
        during shift.
      - serious
-     - In test mode each domain's reset comes from its port through a mux on ``test_mode``.
+     - The synchronizers' stages are left out of the scan chains, so no shifted data reaches them; in test mode
+       each port, held inactive during shift, resets its domain through them. A mux on ``test_mode`` after the
+       stages, the fix first planned, also met R5, but beside the clock muxes it kept synthesis from gating any
+       top register (4.2% of the top's flops behind gates).
      - scan shift simulation of every chain on the final netlist
    * - R6
      - The derotator removes the carrier offset, and echoes built from the code leave without it, so a target at

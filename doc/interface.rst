@@ -456,7 +456,8 @@ Resets
 ------
 
 Each domain has its own reset, asserted asynchronously and released in its own clock domain after two
-clock edges. In test mode (``test_mode`` high) each domain takes its reset straight from its port.
+clock edges. The synchronizers' stages are not on the scan chains: in test mode (``test_mode`` high) each
+domain is reset from its port through them, on ``tck``, and the port is held inactive during shift.
 
 .. list-table::
    :header-rows: 1

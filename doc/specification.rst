@@ -401,9 +401,12 @@ Clocks, resets and modes
 
 The three top clocks are asynchronous to each other. Every crossing goes through a two-stage synchronizer or
 through one of the two stream FIFOs, whose Gray-coded pointers are synchronized and whose data are read only
-behind them. Each domain's reset is asserted asynchronously and released by a two-stage synchronizer. In test
-mode each domain's reset comes straight from its port through a mux on ``test_mode``, so that a scanned
-synchronizer never clears the chains.
+behind them. Each domain's reset is asserted asynchronously and released by a two-stage synchronizer. The
+synchronizers' stages are left out of the scan chains, so that shifted data never clears a domain; in test mode
+the port resets the domain through them, released after two ``tck`` edges, and is held inactive during shift.
+A bypass mux on ``test_mode`` after the stages would also keep shifted data out, but together with the clock
+muxes it puts ``test_mode`` on both the clock and the reset of every top register, and synthesis then infers
+no clock gate at the top.
 
 The sign-off modes are ``func``, ``shift`` and ``bist``. In ``func`` and ``bist`` the test mode is off, and in
 ``bist`` the SRAMs' BIST ports are in use. In ``shift`` the test mode is on, every clock root selects ``tck``

@@ -61,9 +61,16 @@ proc remove_idle_ties {} {
     }
 }
 
-# Swap every flop for its scan twin, except those clocked straight from the excluded ports, and open the
-# clock gates that synthesis tied off to scan_en
-proc scan_swap {swap_map scan_enable {excluded_ports {}}} {
+proc name_matches {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+
+# Swap every flop for its scan twin, except those clocked straight from the excluded ports and those whose
+# names match the excluded patterns, and open the clock gates that synthesis tied off to scan_en
+proc scan_swap {swap_map scan_enable {excluded_ports {}} {excluded_names {}}} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set enable_net [port_net $scan_enable]
@@ -73,11 +80,11 @@ proc scan_swap {swap_map scan_enable {excluded_ports {}}} {
         set master_name [[$inst getMaster] getName]
         if {![dict exists $swap_map $master_name]} continue
         set root [clock_root [$inst findITerm CLK]]
-        if {[string range $root 5 end] in $excluded_ports} {
+        set name [$inst getName]
+        if {[string range $root 5 end] in $excluded_ports || [name_matches $name $excluded_names]} {
             incr kept
             continue
         }
-        set name [$inst getName]
         set pins {}
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]

@@ -67,8 +67,9 @@ set_io_pin_constraint -pin_names [get_ports {tck tms tdi tdo trst_n test_mode sc
     -region "bottom:[join $test_region -]"
 place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -min_distance 4
 
-# Swap flops for scan flops before the grid is built, leaving the TAP's registers plain
+# Swap flops for scan flops before the grid is built, leaving the TAP's registers and the reset synchronizers'
+# stages plain, so that shifted data never resets a domain
 scan_swap {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1
-    sg13g2_dfrbp_2 sg13g2_sdfrbp_2} scan_en $tap_clock_ports
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2} scan_en $tap_clock_ports {*_reset*.stage*}
 
 save_stage floorplan

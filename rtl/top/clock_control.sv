@@ -53,21 +53,18 @@ module clock_control (
   reset_sync u_core_reset (
     .clk(core_root_clk),
     .rst_in_n(core_rst_n),
-    .test_mode(test_mode),
     .rst_n(core_reset_n)
   );
 
   reset_sync u_host_reset (
     .clk(host_root_clk),
     .rst_in_n(host_rst_n),
-    .test_mode(test_mode),
     .rst_n(host_reset_n)
   );
 
   reset_sync u_tck_reset (
     .clk(tck),
     .rst_in_n(trst_n),
-    .test_mode(test_mode),
     .rst_n(tck_reset_n)
   );
 

@@ -5,7 +5,6 @@ module mbist (
   input  logic            bist_clk,
   input  logic            rst_n,
   input  logic            trst_n,
-  input  logic            test_mode,
   input  logic            start_toggle,
   output logic            bist_running,
   output logic            bist_clock_enable,
@@ -57,7 +56,6 @@ module mbist (
   reset_sync u_tap_reset (
     .clk(clk),
     .rst_in_n(trst_n),
-    .test_mode(test_mode),
     .rst_n(tap_reset_n)
   );
 

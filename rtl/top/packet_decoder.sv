@@ -5,7 +5,6 @@ module packet_decoder (
   input  logic             rst_n,
   input  logic             host_clk,
   input  logic             host_rst_n,
-  input  logic             test_mode,
   input  logic             cfg_tvalid,
   output logic             cfg_tready,
   input  logic [31:0]      cfg_tdata,
@@ -81,14 +80,12 @@ module packet_decoder (
   reset_sync u_host_reset_sync (
     .clk(clk),
     .rst_in_n(host_rst_n),
-    .test_mode(test_mode),
     .rst_n(host_reset_core_n)
   );
 
   reset_sync u_core_reset_sync (
     .clk(host_clk),
     .rst_in_n(rst_n),
-    .test_mode(test_mode),
     .rst_n(core_reset_host_n)
   );
 
