@@ -92,6 +92,18 @@ module packet_decoder (
   assign fifo_core_rst_n = rst_n & host_reset_core_n;
   assign fifo_host_rst_n = host_rst_n & core_reset_host_n;
 
+  // Take the BIST flag through a register of its own, because it comes from the far end of the die. BIST touches
+  // no SRAM until 32 cycles after the flag rises, so a frame-table write accepted one cycle late still lands first.
+  logic bist_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_busy <= 1'b0;
+    end else begin
+      bist_busy <= bist_running;
+    end
+  end
+
   // Host side
   host_interface u_host_interface (
     .host_clk(host_clk),
@@ -147,7 +159,7 @@ module packet_decoder (
     .fifo_empty(config_empty),
     .fifo_data(config_read_data),
     .fifo_read(config_read),
-    .bist_running(bist_running),
+    .bist_running(bist_busy),
     .register_write(register_write),
     .register_address(register_address),
     .register_data(register_data),
@@ -188,7 +200,7 @@ module packet_decoder (
     .step_periods(step_periods),
     .state(state),
     .det_present(det_present),
-    .bist_running(bist_running),
+    .bist_running(bist_busy),
     .check_failed(check_failed),
     .periods(periods),
     .det_level(det_level),
