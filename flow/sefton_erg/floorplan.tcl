@@ -57,6 +57,20 @@ foreach inst [[ord::get_db_block] getInsts] {
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
+# Keep logic out of both channels, so that their tracks serve the buses between the strips and the partitions.
+# Buffers may still go there. Left open, the placer filled the vertical channel with the packet decoder.
+lassign $partition_columns west_x east_x
+lassign $partition_rows south_y north_y
+lassign $partition_size partition_width partition_height
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+foreach {x1 y1 x2 y2} [list \
+        [expr {$west_x + $partition_width}] $south_y $east_x [expr {$north_y + $partition_height}] \
+        $west_x [expr {$south_y + $partition_height}] [expr {$east_x + $partition_width}] $north_y] {
+    set channel [odb::dbBlockage_create [ord::get_db_block] [expr {int($x1 * $units)}] [expr {int($y1 * $units)}] \
+        [expr {int($x2 * $units)}] [expr {int($y2 * $units)}]]
+    $channel setSoft
+}
+
 # Put the core clock west level with the channel, the ADC west, the DAC east, the host streams north and the test port south
 set channel_y [expr {[lindex $partition_rows 1] - 20}]
 place_pin -pin_name core_clk -layer [lindex $pin_layers 0] -location [list 0 $channel_y] -pin_size {0.6 2.0}
