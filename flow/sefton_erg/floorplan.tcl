@@ -57,15 +57,17 @@ foreach inst [[ord::get_db_block] getInsts] {
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
-# Keep logic out of both channels, so that their tracks serve the buses between the strips and the partitions.
-# Buffers may still go there. Left open, the placer filled the vertical channel with the packet decoder.
+# Keep logic out of both channels and out of the north strip east of the west strip, so that their tracks serve
+# the buses between the strips and the partitions. Buffers may still go there. Left open, the placer filled the
+# vertical channel and then the north strip with the packet decoder.
 lassign $partition_columns west_x east_x
 lassign $partition_rows south_y north_y
 lassign $partition_size partition_width partition_height
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 foreach {x1 y1 x2 y2} [list \
         [expr {$west_x + $partition_width}] $south_y $east_x [expr {$north_y + $partition_height}] \
-        $west_x [expr {$south_y + $partition_height}] [expr {$east_x + $partition_width}] $north_y] {
+        $west_x [expr {$south_y + $partition_height}] [expr {$east_x + $partition_width}] $north_y \
+        $west_x [expr {$north_y + $partition_height}] [lindex $die_area 2] [lindex $die_area 3]] {
     set channel [odb::dbBlockage_create [ord::get_db_block] [expr {int($x1 * $units)}] [expr {int($y1 * $units)}] \
         [expr {int($x2 * $units)}] [expr {int($y2 * $units)}]]
     $channel setSoft
