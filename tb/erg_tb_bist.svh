@@ -5,6 +5,49 @@
   localparam int BIST_EVENT_LATE = 160;
   localparam int MUTE_LATENCY = 64;
   localparam int TRST_RELEASE_STEPS = 4;
+  localparam int HELD_MARGIN = 2000;
+
+  task automatic wait_bist_running(string what);
+    logic [31:0] value;
+    int reads = 0;
+    do begin
+      read_reg(REG_STATE, value);
+      reads++;
+      if (reads > 20) fail($sformatf("STATE %h never showed BIST running %s", value, what));
+    end while (!value[STATE_BIST_BIT]);
+  endtask
+
+  task automatic wait_bist_stopped(string what);
+    logic [31:0] value;
+    int reads = 0;
+    do begin
+      read_reg(REG_STATE, value);
+      reads++;
+      if (reads > 20) fail($sformatf("STATE %h still shows BIST running %s", value, what));
+    end while (value[STATE_BIST_BIT]);
+    if (value[2:0] != ST_IDLE || value[STATE_LOCKED_BIT]) fail($sformatf("STATE %h %s, expected idle", value, what));
+  endtask
+
+  task automatic start_bist();
+    logic [3:0] captured;
+    logic [63:0] seen;
+    u_jtag.scan_ir(IR_MBIST_RUN, captured);
+    u_jtag.scan_dr(1, 64'h1, seen);
+  endtask
+
+  // Poll MBIST_STATUS until done, and expect every SRAM to pass
+  task automatic wait_bist_passed(string what);
+    logic [3:0] captured;
+    logic [63:0] seen;
+    real poll_start;
+    u_jtag.scan_ir(IR_MBIST_STATUS, captured);
+    poll_start = $realtime;
+    do begin
+      u_jtag.scan_dr(12, 64'h0, seen);
+      if ($realtime - poll_start > BIST_TIMEOUT_NS) fail($sformatf("MBIST_STATUS %h not done after %0.0f ns %s", seen[11:0], BIST_TIMEOUT_NS, what));
+    end while (!seen[11]);
+    if (seen[10:0] != 11'd0) fail($sformatf("memory BIST failed %s, MBIST_STATUS %h", what, seen[11:0]));
+  endtask
 
   task automatic expect_tap(string what, logic [63:0] seen, logic [63:0] expected, int width);
     logic [63:0] mask;
@@ -54,6 +97,18 @@
     u_jtag.scan_dr(12, 64'hFFF, seen);
     expect_tap("MBIST_STATUS before any run", seen, 64'h0, 12);
 
+    // Pause both scans halfway, and end the WRAPPER scans from Pause-xR
+    u_jtag.scan_ir_paused(IR_IDCODE, 2, 1'b0, captured);
+    if (captured != IR_CAPTURE) fail($sformatf("IR captured %b through Pause-IR, expected %b", captured, IR_CAPTURE));
+    u_jtag.scan_dr_paused(32, 13, 1'b0, 64'h0, seen);
+    expect_tap("IDCODE through Pause-DR", seen, 64'(IDCODE_VALUE), 32);
+    u_jtag.scan_ir_paused(IR_WRAPPER, 4, 1'b1, captured);
+    if (captured != IR_CAPTURE) fail($sformatf("IR captured %b on a scan ended in Pause-IR, expected %b", captured, IR_CAPTURE));
+    u_jtag.scan_dr_paused(8, 3, 1'b1, 64'h93, seen);
+    expect_tap("WRAPPER before a paused write", seen, 64'h00, 8);
+    u_jtag.scan_dr_paused(8, 5, 1'b0, 64'h00, seen);
+    expect_tap("WRAPPER written from Pause-DR", seen, 64'h93, 8);
+
     // Write the wrapper modes and read them back, then clear them with trst_n
     u_jtag.scan_ir(IR_WRAPPER, captured);
     u_jtag.scan_dr(8, 64'hE4, seen);
@@ -77,8 +132,8 @@
     logic [31:0] value;
     packet_t event_packet;
     longint bist_cycle;
+    longint bist_cycles;
     int reads;
-    real poll_start;
 
     // Test port first, with the core in reset
     load_case(BIST_CASE);
@@ -131,14 +186,9 @@
     send_and_expect_error('{header(OP_WRITE, part_addr(3, PREG_FT_HIGH)), 32'h0000_4321}, ERR_BIST);
 
     // Wait for BIST to finish
-    u_jtag.scan_ir(IR_MBIST_STATUS, captured);
-    poll_start = $realtime;
-    do begin
-      u_jtag.scan_dr(12, 64'h0, seen);
-      if ($realtime - poll_start > BIST_TIMEOUT_NS) fail($sformatf("MBIST_STATUS %h not done after %0.0f ns", seen[11:0], BIST_TIMEOUT_NS));
-    end while (!seen[11]);
-    if (seen[10:0] != 11'd0) fail($sformatf("memory BIST failed, MBIST_STATUS %h", seen[11:0]));
-    progress($sformatf("memory BIST passed in %0d cycles", core_cycle - bist_cycle));
+    wait_bist_passed("while locked");
+    bist_cycles = core_cycle - bist_cycle;
+    progress($sformatf("memory BIST passed in %0d cycles", bist_cycles));
 
     // Lock ended at the start of BIST
     if (u_sts.lock_events.size() != 1) fail($sformatf("%0d lock events after BIST started, expected one", u_sts.lock_events.size()));
@@ -154,25 +204,38 @@
     for (int p = 0; p < PARTITIONS; p++)
       expect_reg(part_addr(p, PREG_PART_STATUS), 32'd0, 32'hFFFF_FFFF, $sformatf("PART_STATUS of partition %0d after BIST", p));
 
-    // Start BIST again and stop it with trst_n
-    u_jtag.scan_ir(IR_MBIST_RUN, captured);
-    u_jtag.scan_dr(1, 64'h1, seen);
-    reads = 0;
-    do begin
-      read_reg(REG_STATE, value);
-      reads++;
-      if (reads > 20) fail($sformatf("STATE %h never showed the second BIST running", value));
-    end while (!value[STATE_BIST_BIT]);
+    // Start BIST again and stop it with trst_n, which leaves every partition's bist_done low
+    start_bist();
+    wait_bist_running("the second time");
     repeat (500) @(negedge core_clk);
     pulse_trst();
-    reads = 0;
-    do begin
-      read_reg(REG_STATE, value);
-      reads++;
-      if (reads > 20) fail($sformatf("STATE %h still shows BIST running after trst_n", value));
-    end while (value[STATE_BIST_BIT]);
-    if (value[2:0] != ST_IDLE || value[STATE_LOCKED_BIT]) fail($sformatf("STATE %h after the stopped BIST, expected idle", value));
+    wait_bist_stopped("after trst_n");
     progress("trst_n stopped a running BIST");
+
+    // Partition 0 outward-facing holds its bist_done low, so a BIST never completes
+    u_jtag.scan_ir(IR_WRAPPER, captured);
+    u_jtag.scan_dr(8, 64'h02, seen);
+    start_bist();
+    wait_bist_running("with partition 0 outward-facing");
+    repeat (bist_cycles + HELD_MARGIN) @(negedge core_clk);
+    u_jtag.scan_ir(IR_MBIST_STATUS, captured);
+    u_jtag.scan_dr(12, 64'h0, seen);
+    if (seen[11]) fail($sformatf("MBIST_STATUS %h shows done while partition 0 holds its outputs", seen[11:0]));
+    progress("BIST held by an outward-facing partition");
+
+    // End the held BIST with a core reset, clear the wrapper modes with trst_n, then run one to the end
+    #(core_period_ns * 0.29);
+    core_rst_n = 1'b0;
+    repeat (CORE_RESET_CYCLES) @(negedge core_clk);
+    release_core();
+    pulse_trst();
+    wait_bist_stopped("after the core reset");
+    progress("core reset ended the held BIST");
+    start_bist();
+    wait_bist_running("after the core reset");
+    wait_bist_passed("after the core reset");
+    wait_bist_stopped("after the BIST that followed the core reset");
+    progress("memory BIST passed after the core reset");
 
     // Reload the frame tables, which BIST overwrote, and replay the case on the detector's window grid
     send_configuration();
