@@ -1,6 +1,8 @@
 // Reset runs of the Sefton-ERG testbench
 
   localparam string RESET_CASE = "partial";
+  localparam string CORE_RESET_CASE = "workload";
+  localparam int WALK_PASSES = 3;
   localparam int CORE_RESET_CYCLES = 40;
   localparam int HOST_RESET_CYCLES = 6;
 
@@ -33,6 +35,53 @@
       expect_reg(part_addr(p, PREG_PART_STATUS), 32'd0, 32'hFFFF_FFFF, $sformatf("%s: PART_STATUS of partition %0d", what, p));
   endtask
 
+  // Give every read-write register values of its own, read all of them back, then return them to reset
+  task automatic check_register_walk();
+    logic [31:0] pattern;
+    logic [31:0] value;
+    logic [31:0] values [$];
+    pattern = 32'h5EED_0001;
+    for (int pass = 0; pass < WALK_PASSES; pass++) begin
+      values.delete();
+      for (int a = TOP_RW_FIRST; a <= TOP_RW_LAST; a++) begin
+        repeat (11) pattern = lfsr_next(pattern);
+        case (pass)
+          0: value = 32'hFFFF_FFFF;
+          1: value = pattern;
+          default: value = ~pattern;
+        endcase
+        // Start acquisition only with the all-ones pass, whose detector threshold the silent input never reaches
+        if (a == REG_CONTROL && pass != 0) value = 32'd0;
+        values.push_back(value);
+        shadow_write(16'(a), value);
+      end
+      write_regs(16'(TOP_RW_FIRST), values);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        values.delete();
+        for (int r = PREG_TARGET_ENABLE; r <= PREG_FT_HIGH; r++) begin
+          repeat (11) pattern = lfsr_next(pattern);
+          value = (pass == 0) ? 32'hFFFF_FFFF : pattern;
+          values.push_back(value);
+          shadow_write(part_addr(p, 8'(r)), value);
+        end
+        write_regs(part_addr(p, PREG_TARGET_ENABLE), values);
+      end
+      check_configured_registers($sformatf("register walk, pass %0d", pass));
+    end
+
+    // Back to the reset values
+    values.delete();
+    for (int a = TOP_RW_FIRST; a <= TOP_RW_LAST; a++) values.push_back(TOP_RESET[a]);
+    write_regs(16'(TOP_RW_FIRST), values);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      write_regs(part_addr(p, PREG_TARGET_ENABLE), '{32'd0, 32'd0, 32'd0, 32'd0});
+      write_regs(part_addr(p, PREG_FT_ADDR), '{32'd0});
+    end
+    shadow_reset();
+    check_configured_registers("after the register walk");
+    progress("register walk checked");
+  endtask
+
   task automatic wait_abort(longint count);
     int waited = 0;
     while (u_sts.aborts < count) begin
@@ -55,8 +104,8 @@
     int open_last;
     int packet_start;
 
-    // Core reset while locked, with both streams in mid-packet
-    start_case(RESET_CASE);
+    // Core reset while locked with every target active, with both streams in mid-packet
+    start_case(CORE_RESET_CASE);
     run_to_line(steady_first + 200);
     check_lock_events(1'b1);
     open_traffic();
@@ -85,6 +134,7 @@
     check_reset_registers("after the core reset");
     expect_no_response("after the core reset");
     progress("registers back at their reset values");
+    check_register_walk();
 
     // A burst that runs past the last listed top register writes the words before the unmapped one
     send_and_expect_error('{header(OP_WRITE, REG_FRAME_STEPS), 32'h0000_0005, 32'h0000_0007, 32'h0000_0009, 32'h0000_000B}, ERR_UNMAPPED);
