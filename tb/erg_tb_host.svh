@@ -7,6 +7,42 @@
   // Spare frame table entry: step 63 of the absent slot 3, which no target reads
   localparam logic [31:0] SPARE_ENTRY = 32'h0000_00FF;
 
+  // Entry for the spare: a delay of 5 chips, Doppler step 256 and gain 1023, unlike any case's entry
+  localparam logic [31:0] SPARE_LOW = 32'h0000_0A00;
+  localparam logic [31:0] SPARE_HIGH = 32'h0000_FFC1;
+  localparam int FLOOD_QUEUE = 4;
+
+  // Rewrite the spare entry of partition 0 over and over while a case runs, so that some writes meet the
+  // sequencer's reads. The entry after the spare is step 0, slot 0, so a write that lands one entry late
+  // changes the echoes.
+  logic spare_flood = 1'b0;
+  longint spare_writes = 0;
+
+  initial begin
+    forever begin
+      @(posedge host_clk);
+      if (spare_flood && u_cfg.pending() < FLOOD_QUEUE) begin
+        write_regs(part_addr(0, PREG_FT_ADDR), '{SPARE_ENTRY, SPARE_LOW, SPARE_HIGH});
+        spare_writes++;
+      end
+    end
+  end
+
+  task automatic start_spare_flood();
+    shadow_write(part_addr(0, PREG_FT_ADDR), SPARE_ENTRY);
+    shadow_write(part_addr(0, PREG_FT_LOW), SPARE_LOW);
+    shadow_write(part_addr(0, PREG_FT_HIGH), SPARE_HIGH);
+    spare_writes = 0;
+    spare_flood = 1'b1;
+    progress("rewriting the spare frame table entry of partition 0 from now on");
+  endtask
+
+  task automatic stop_spare_flood();
+    spare_flood = 1'b0;
+    u_cfg.wait_sent(RESPONSE_TIMEOUT);
+    progress($sformatf("spare frame table entry of partition 0 rewritten %0d times", spare_writes));
+  endtask
+
   task automatic send_and_expect_error(logic [31:0] packet [$], logic [7:0] code);
     send_words(packet);
     expect_error(code, packet[0]);

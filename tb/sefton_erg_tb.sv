@@ -630,12 +630,14 @@ module sefton_erg_tb;
       fail($sformatf("acquisition skipped a state, states seen %b", seen_states));
   endtask
 
-  task automatic run_locked_case(string name, logic report_power, longint watch_spacing = 0);
+  task automatic run_locked_case(string name, logic report_power, longint watch_spacing = 0, logic flood = 1'b0);
     start_case(name);
     if (lock_cycle >= case_cycles) fail($sformatf("case %s does not lock", name));
+    if (flood) start_spare_flood();
     if (watch_spacing > 0) watch_acquisition(watch_spacing);
     check_steady_state();
     run_to_line(case_cycles);
+    if (flood) stop_spare_flood();
     check_lock_events(1'b1);
     finish_compare();
     if (report_power) report_steady_window();
@@ -689,8 +691,8 @@ module sefton_erg_tb;
       "idle": test_idle();
       "partial": run_locked_case("partial", 1'b1);
       "acq32k": run_locked_case("acq32k", 1'b0, 1000);
-      "fast_chip": run_locked_case("fast_chip", 1'b0);
-      "delay_steps": run_locked_case("delay_steps", 1'b0);
+      "fast_chip": run_locked_case("fast_chip", 1'b0, 0, 1'b1);
+      "delay_steps": run_locked_case("delay_steps", 1'b0, 0, 1'b1);
       "carrier": run_locked_case("carrier", 1'b0);
       "short_code": run_locked_case("short_code", 1'b0);
       "host_errors": test_host_errors();
