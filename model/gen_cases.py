@@ -260,7 +260,8 @@ def aligned_phase(carrier_hz, start, turns, pullin_cycle=264):
 TARGETS_ALL = erg.PARTITIONS * erg.TARGETS
 
 FAST_PPM = 100
-FAST_RATE = 115e6 * (1 + FAST_PPM * 1e-6)
+FAST_STEP = 0x810000
+FAST_RATE = FAST_STEP / (1 << 24) * radar.SAMPLE_RATE * (1 + FAST_PPM * 1e-6)
 FAST_OFFSET = 0.61
 
 ALL = [
@@ -280,11 +281,11 @@ Partial load: the workload case, without the stop, with one target enabled in ea
          carrier_hz=150.2e3, car_step=step_of(150e3), frame_steps=3, step_periods=2,
          enables=(0b01, 0b10, 0b01, 0b10), steps=spread_targets(11, 1023, 3, move=40.0), seed=11),
     Case("fast_chip", f"""
-Highest chip rate: CHIP_STEP is the nominal 0x800000 (115 Mchip/s) and the radar runs {FAST_PPM} ppm
-faster, so a locked cycle holds two chip boundaries about every {round(1 / (FAST_PPM * 1e-6)):,} cycles, and
-pull-in adds more. Lock holds over several periods with eight targets through two frame steps. The radar
-is {FAST_OFFSET} chip into a chip at its first sample, with no alignment to the pull-in start.""",
-         cycles=20000, chip_rate=FAST_RATE, chip_step=0x800000, chip_offset=FAST_OFFSET,
+Highest chip rate: CHIP_STEP is the largest, 0x{FAST_STEP:X} ({FAST_STEP / (1 << 24) * radar.SAMPLE_RATE / 1e6:.1f} Mchip/s), and the radar runs {FAST_PPM} ppm
+faster, so a locked cycle holds two chip boundaries about every {round(1 / (2 * FAST_STEP / (1 << 24) * (1 + FAST_PPM * 1e-6) - 1))} cycles, and a few chips have both
+samples outside their middle half. Lock holds over several periods with eight targets through two frame
+steps. The radar is {FAST_OFFSET} chip into a chip at its first sample, with no alignment to the pull-in start.""",
+         cycles=20000, chip_rate=FAST_RATE, chip_step=FAST_STEP, chip_offset=FAST_OFFSET,
          carrier_hz=-40e3, frame_steps=2, steps=spread_targets(23, 1023, 2, move=20.0, lowest_gain=120), seed=23),
     Case("delay_steps", """
 Frame steps every period (FRAME_STEPS 4, STEP_PERIODS 1) at 80 Mchip/s, each step moving every target's
