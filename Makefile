@@ -225,3 +225,15 @@ test: place equiv early-def
 	signoff run signoff/sefton_erg.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/sefton_erg-function
 	signoff run signoff/echo_partition.toml --early $(P)/place.def --out $(SIGNOFF_CI)/echo_partition-early
 	signoff run signoff/sefton_erg.toml --early $(T)/synth/sefton_erg.v --out $(SIGNOFF_CI)/sefton_erg-early
+
+# Full sign-off: the partition, then the top with the partition's run beside it, the power of the partial and idle
+# runs, and the project's own checks. Every step runs; the command fails if any failed.
+.PHONY: signoff
+signoff: gds abstract top-gds
+	@failed=""; \
+	signoff run signoff/echo_partition.toml || failed="$$failed echo_partition"; \
+	signoff run signoff/sefton_erg.toml || failed="$$failed sefton_erg"; \
+	$(MAKE) --no-print-directory power-runs || failed="$$failed power-runs"; \
+	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: every run finished"

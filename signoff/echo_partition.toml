@@ -58,3 +58,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by the layout flow after global placement"
+
+[[retimed]]
+registers = ["g_target*.u_target.u_prefetch.*", "g_target*.u_target.active"]
+reason = "the layout flow's equivalence check proves the netlist, these registers included, against the RTL; the register-by-register comparison finds their next states different from some start states, so what they feed rests on its random runs"

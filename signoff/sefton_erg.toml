@@ -36,3 +36,19 @@ name = "echo_partition"
 lef = "build/flow/echo_partition/echo_partition.lef"
 gds = "build/flow/echo_partition/echo_partition.gds"
 lib = { slow = "build/flow/echo_partition/echo_partition_slow.lib", typical = "build/flow/echo_partition/echo_partition_typ.lib", fast = "build/flow/echo_partition/echo_partition_fast.lib" }
+
+[files]
+synth = "build/flow/sefton_erg/synth/sefton_erg.v"
+def = "build/flow/sefton_erg/route.def"
+gds = "build/flow/sefton_erg/sefton_erg.gds"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by the layout flow after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold shifted data for half a cycle where a scan chain passes from one clock root to the next"
