@@ -122,3 +122,13 @@ reports; the README's results table says which of them pass at its commit.
      - After a core reset an abort word with ``sts_tlast`` closes the open packet; after a host reset the
        generator drops the rest of the packet.
      - ``+test=reset_core``, ``+test=reset_host``
+   * - 17
+     - A core reset during memory BIST clears ``A_BIST_EN`` asynchronously one edge after a BIST access, against
+       the SRAMs' rule that both enables are low in the cycle before and after ``A_BIST_EN`` changes. The word
+       under access may be corrupted.
+     - minor
+     - None yet. The reset aborts the BIST, whose pattern the next run rewrites, and the code copy is rewritten by
+       the next broadcast, so no function depends on the word. The wrapper's assertion of the rule fires in this
+       sequence, and it stays open.
+     - a ``+test=bist`` variant that resets the core 1,000 cycles into a BIST fails on that assertion; it is not
+       among the bench's runs

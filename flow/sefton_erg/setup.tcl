@@ -7,16 +7,16 @@ set block_views [list $partition_results/echo_partition.lef $partition_results/e
 set threads 4
 
 # Floorplan
-set die_area {0 0 3360 2200}
-set core_area {10.08 11.34 3349.92 2188.26}
+set die_area {0 0 3220 2300}
+set core_area {10.08 11.34 3209.92 2286.90}
 set partition_master echo_partition
 set partition_size {1320 880}
-set partition_columns {400 1800}
-set partition_rows {320 1280}
+set partition_columns {300 1700}
+set partition_rows {340 1300}
 set partition_halo 4
 set capture_master RM_IHPSG13_1P_512x32_c2_bm_bist
 set master_code_master RM_IHPSG13_1P_512x64_c2_bm_bist
-set sram_start_x 410
+set sram_start_x 310
 set sram_gap 40
 set macro_halo 20
 set pin_layers {Metal3 Metal4}
@@ -24,8 +24,8 @@ set pin_layers {Metal3 Metal4}
 # Pin regions by edge, in microns along the edge
 set adc_region {300 1100}
 set dac_region {1000 1500}
-set host_region {20 380}
-set test_region {2200 3200}
+set host_region {20 400}
+set test_region {2100 3100}
 
 # Routing
 set signal_layers Metal2-TopMetal2
