@@ -11,8 +11,13 @@ import pya
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 def_file = source
-lef_files = lefs.split()
-gds_files = gds.split()
+# The DEF reader takes relative LEF paths from the DEF's folder, so make them absolute
+lef_files = [os.path.abspath(path) for path in lefs.split()]
+gds_files = [os.path.abspath(path) for path in gds.split()]
+missing = [path for path in lef_files + gds_files if not os.path.isfile(path)]
+if missing:
+    print(f"merge_gds: missing {', '.join(missing)}")
+    sys.exit(1)
 
 # Read the DEF with the platform's layer map, leaving the cells that it places empty
 technology = pya.Technology()
