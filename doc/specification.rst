@@ -450,9 +450,15 @@ The partition outline is derived from its estimated area. About 17,000 cells at 
 utilization (standard cells and macros over the core) that needs 1.08 mm2, and a 1.5:1 outline of
 1,320 x 880 um (1.16 mm2) holds it. The outline is fixed at RTL freeze from the placed area.
 
-The top die follows from the partitions: two columns of 1,320 um with a 40 um channel between them, a 200 um west
-strip and an 88 um east strip give 2,968 um, and two rows of 880 um with a 40 um channel, a 260 um south strip
-and a 60 um north strip give 2,120 um, an aspect of 1.40.
+The first cut of the top die followed from the partitions and a top of 14,500 cells: 40 um channels, a west strip
+of 200 um, an east strip of 88 um, a south strip of 260 um and a north strip of 60 um, 2,968 x 2,120 um. The top
+as synthesized is 2.1 times that size (about 31,000 cells and 600,000 um2 of standard cells), which those strips
+could not hold: global routing left 59% of the die over capacity. At RTL freeze the top die is derived from the
+partitions and the top's placed area instead. Strips of 300 um (west), 200 um (east), 340 um (south) and 120 um
+(north) hold the top's cells in about a third of their area, and channels of 80 um give 190 horizontal tracks a layer
+on Metal3 and Metal5 beside the supply straps. With channels of 40 um and strips sized alike, global routing left 6%
+of the die over capacity and detailed routing did not converge, so the channels are 80 um, against the limit of
+40 um (listed as open).
 
 .. list-table::
    :header-rows: 1
@@ -460,27 +466,29 @@ and a 60 um north strip give 2,120 um, an aspect of 1.40.
    * - Item
      - Value
    * - Partition
-     - 1,320 x 880 um (1.5:1), routing Metal1 to TopMetal1
+     - 1,320 x 880 um (1.5:1), 1,161,600 um2, routing Metal1 to TopMetal1
    * - Top die
-     - 2,968 x 2,120 um (1.4:1), routing Metal1 to TopMetal2
+     - 3,220 x 2,300 um (1.4:1), 7,406,000 um2, routing Metal1 to TopMetal2
    * - Partition array
-     - two rows of two, both channels 40 um, south row at y = 260, west column at x = 200
+     - two rows of two, both channels 80 um, south row at y = 340, west column at x = 300
    * - Strips
-     - west 200 um, east 88 um, south 260 um, north 60 um
+     - west 300 um, east 200 um, south 340 um, north 120 um
+
+The placer is kept out of both channels and out of the north strip east of the west strip, where only buffers
+may go. Left open, it filled the vertical channel and then the north strip with the packet decoder, whose wires
+then crowded the only vertical route between the rows.
 
 Data flows from west to east. The west strip holds the ADC pins, the front end, the derotator, the chip
 decision and the tracking loop, with the packet decoder at its north end near the host pins. The south strip
 holds the three top SRAMs along the south edge in orientation MX (pins facing north), capture A and B nearest
-the west strip and the master store east of them (416.64 + 416.64 + 784.48 = 1,618 um of 2,968), with the
-code writer in the 69 um band above them. The test controller and the test port pins are at the east end of the
+the west strip and the master store east of them (416.64 + 416.64 + 784.48 = 1,618 um of 3,220), with the
+code writer in the band above them. The test controller and the test port pins are at the east end of the
 south strip. The east strip holds the combiner and the DAC pins, level with the horizontal channel.
 
 The partition's inputs and its clock pin are on its south edge, west of the frame table, and its outputs are on
 its east edge. The north row is placed R0 and the south row MX, so every partition's input edge faces the
 horizontal channel. The broadcast, position, step and register buses (about 150 wires) run once along that
-channel and feed all four partitions. The channel is 40 um wide, which gives 95 horizontal tracks a layer at
-the 0.42 um pitch of Metal3 and Metal5, and about 166 of those 190 remain beside the supply straps, so the
-register read-back returns over the west column on TopMetal2, and the scan ports reach the partitions from the
+channel and feed all four partitions. The register read-back returns over the west column on TopMetal2, and the scan ports reach the partitions from the
 west and south strips. The west column's echo sums cross the vertical channel and run over the east column on
 TopMetal2, which the partitions leave free. Inside the partition, the code copy lies against the north edge
 with its pins facing south, the frame table lies in the south-east corner with its pins facing north, and the

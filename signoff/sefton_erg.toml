@@ -52,3 +52,56 @@ reason = "the scan chains are stitched by the layout flow after global placement
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold shifted data for half a cycle where a scan chain passes from one clock root to the next"
+
+# Clock-domain crossings: core_clk, host_clk and tck are asynchronous to each other
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.status_done", "u_packet_decoder.u_config_fifo.read_gray", "u_packet_decoder.u_config_fifo.write_gray", "u_packet_decoder.u_status_fifo.read_gray", "u_packet_decoder.u_status_fifo.write_gray", "u_test_controller.bist_toggle"]
+reason = "Gray-coded stream FIFO pointers, the BIST start toggle and the BIST done flag, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_clock_control.u_tck_reset.stage", "u_mbist.u_tap_reset.stage"]
+reason = "TAP reset, released in tck and in core_clk by synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["host_rst_n"]
+to = ["u_clock_control.u_host_reset.stage"]
+reason = "host domain reset, released by its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clock_control.u_core_reset.stage"]
+reason = "core domain reset, released by its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_control.u_core_reset.stage[1]", "u_clock_control.u_host_reset.stage[1]"]
+reason = "each domain's reset also resets both stream FIFOs, released in the other domain by a synchronizer of its own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_packet_decoder.u_config_fifo.memory"]
+to = ["u_packet_decoder.u_parser.word", "u_packet_decoder.u_parser.word_last"]
+reason = "configuration FIFO words are read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_packet_decoder.u_status_fifo.memory"]
+to = ["u_packet_decoder.u_host_interface.sts_tdata", "u_packet_decoder.u_host_interface.sts_tlast"]
+reason = "status FIFO words are read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "static"
+from = ["u_mbist.u_capture_a_engine.fail", "u_mbist.u_capture_b_engine.fail", "u_mbist.u_master_engine.fail", "u_part*.bist_fail"]
+to = ["u_test_controller.dr_shift"]
+reason = "BIST fail bits hold still once BIST is done; the TAP reads them after the synchronized done flag is set"
+
+[[crossing]]
+scheme = "static"
+from = ["u_test_controller.wrp_mode"]
+to = ["u_part*.wrp_mode"]
+reason = "the wrapper mode is set through the TAP before a test and held through it"

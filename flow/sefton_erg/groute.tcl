@@ -17,7 +17,7 @@ global_route -allow_congestion
 
 # Repair on global-route wires at both corners, then route the changes
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -33,8 +33,8 @@ set clock_layers Metal3-TopMetal2
 
 # Power grid
 set rail_width 0.44
-set tm1_width 2.2
-set tm1_pitch 75.6
+set tm1_width 6.0
+set tm1_pitch 50.4
 set tm2_width 5.0
 set tm2_pitch 100.0
 set metal5_width 2.0
