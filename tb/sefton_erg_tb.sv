@@ -389,11 +389,19 @@ module sefton_erg_tb;
   //------------------------------------------------------------------------------------------------
   // Resets
 
+  // Pulse the core reset once after its synchronizer has released. A simulated register resets on the falling
+  // edge of its reset, and the partitions' reset comes from the synchronizer, which can start low and never fall.
   task automatic assert_all_resets();
     #0.5;
     core_rst_n = 1'b0;
     host_rst_n = 1'b0;
     trst_n = 1'b0;
+    repeat (2) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    repeat (2) @(posedge core_clk);
+    #0.5;
+    core_rst_n = 1'b0;
   endtask
 
   // Release core_rst_n half a cycle after a rising edge, which is edge e(-1)
