@@ -10,7 +10,7 @@ PARTITION_LIST ?= rtl/echo_partition.f
 TOP_LIST ?= rtl/sefton_erg.f
 
 .PHONY: all synth floorplan pdn place clock groute route gds abstract top-synth top-floorplan top-pdn top-place \
-	top-clock top-groute top-route top-gds FORCE
+	top-clock top-groute top-route top-final top-gds FORCE
 all: place
 
 # Rewrite a stamp only when the content of its inputs changes, so that dates alone never rerun a stage
@@ -122,6 +122,7 @@ images: $(P)/place.odb $(T)/place.odb
 	@for level in echo_partition sefton_erg; do \
 		def=$(BUILD)/$$level/place.def; \
 		if [ -f $(BUILD)/$$level/route.def ]; then def=$(BUILD)/$$level/route.def; fi; \
+		if [ -f $(BUILD)/$$level/final.def ]; then def=$(BUILD)/$$level/final.def; fi; \
 		echo "images: $$level from $$def"; \
 		IMAGE_LEVEL=$$level IMAGE_DEF=$$def IMAGE_PNG=$(BUILD)/$$level/layout.png QT_QPA_PLATFORM=offscreen \
 			openroad -exit -no_splash scripts/layout_image.tcl > $(BUILD)/$$level/image.log 2>&1 || exit 1; \
@@ -199,12 +200,21 @@ $(T)/route.odb: $(T)/route.inputs
 	FLOW_RESULTS=$(T) $(call layout,flow/sefton_erg/route.tcl,$(T)/route.log)
 	@cat $(T)/route.summary
 
-$(T)/sefton_erg.gds: $(T)/route.odb $(P)/echo_partition.gds scripts/merge_gds.py
-	$(call merge_gds,$(T)/route.def,sefton_erg,$@,$(P)/echo_partition.lef,$(P)/echo_partition.gds)
+# Repair the routed top on its extracted wires: hold of shift mode, then slew, load and setup, and route again
+$(T)/final.inputs: $(T)/route.odb FORCE
+	$(call stamp,$< $(call flow_files,sefton_erg) flow/sefton_erg/final_shift.tcl flow/sefton_erg/final.tcl $(call sdc_files,sefton_erg) constraints/sefton_erg/shift.sdc)
+$(T)/final.odb: $(T)/final.inputs
+	FLOW_RESULTS=$(T) $(call layout,flow/sefton_erg/final_shift.tcl,$(T)/final_shift.log)
+	FLOW_RESULTS=$(T) $(call layout,flow/sefton_erg/final.tcl,$(T)/final.log)
+	@cat $(T)/final.summary
+
+$(T)/sefton_erg.gds: $(T)/final.odb $(P)/echo_partition.gds scripts/merge_gds.py
+	$(call merge_gds,$(T)/final.def,sefton_erg,$@,$(P)/echo_partition.lef,$(P)/echo_partition.gds)
 
 top-clock: $(T)/clock.odb
 top-groute: $(T)/groute.odb
 top-route: $(T)/route.odb
+top-final: $(T)/final.odb
 top-gds: $(T)/sefton_erg.gds
 
 # The project's own checks beyond sign-off

@@ -39,7 +39,7 @@ lib = { slow = "build/flow/echo_partition/echo_partition_slow.lib", typical = "b
 
 [files]
 synth = "build/flow/sefton_erg/synth/sefton_erg.v"
-def = "build/flow/sefton_erg/route.def"
+def = "build/flow/sefton_erg/final.def"
 gds = "build/flow/sefton_erg/sefton_erg.gds"
 
 [[inserted]]
