@@ -12,9 +12,11 @@ foreach corner $corners {
     read_spef -corner $corner $results/route.spef
 }
 
-# Repair slew, load and setup of the functional mode on the extracted wires, then legalize and fill
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup
+# Repair slew, load and setup of the functional mode on the extracted wires, then legalize and fill. The
+# sign-off reads up to 0.7 ns more on long wires at the slow corner than this extraction, so both repairs keep a
+# margin.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.8
 detailed_placement
 check_placement
 filler_placement $fill_cells
