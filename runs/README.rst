@@ -47,3 +47,33 @@ corner, overflow is global-route overflow, area is the standard-cell area in um2
      -
      - 730,819
      - First layout of both levels
+   * - top, planned die, synthesis gating the top
+     - ``d96ce95``
+     - global route
+     - -0.45 (estimate)
+     -
+     -
+     - 59% of the die
+     -
+     -
+     - Top layout to GDS
+   * - top, 3,220 x 2,300 um, 80 um channels, final ECO
+     - ``417949b``
+     - final route, GDS
+     - +0.281
+     - 0.000
+     - +0.110
+     - none without free tracks
+     - 0
+     - 662,043
+     - Top layout to GDS
+   * - partition, whole sign-off
+     - ``ebc87d2``
+     - sign-off
+     - +0.581
+     - 0.000
+     - +0.036
+     -
+     - 0
+     - 367,871
+     - ``signoff.csv``, written by ``signoff run --record``
