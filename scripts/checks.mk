@@ -80,6 +80,7 @@ estimate = if [ -z "$3" ]; then echo "$1 has no database in $2"; exit 1; fi; \
 	mkdir -p $(CHECKS_DIR)/flat; \
 	if [ -n "$(call extracted,$2,$3)" ]; then \
 		cp $2/$3.v $(CHECKS_DIR)/flat/$1.$3.v && cp $2/$3.spef $(CHECKS_DIR)/flat/$1.$3.spef || exit 1; \
+		for corner in $(CLOCK_CORNERS); do cp $2/$3.$$corner.spef $(CHECKS_DIR)/flat/$1.$3.$$corner.spef || exit 1; done; \
 		echo "$1: extracted parasitics of $2/$3"; \
 	else \
 		CHECK_DB=$2/$3.odb CHECK_ESTIMATE=$(call estimate_from,$3) CHECK_NETLIST_OUT=$(CHECKS_DIR)/flat/$1.$3.v CHECK_SPEF_OUT=$(CHECKS_DIR)/flat/$1.$3.spef \

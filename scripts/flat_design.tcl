@@ -45,14 +45,17 @@ proc load_flat_design {corners} {
     link_design [check_env CHECK_TOP]
 
     # Read each level's parasitics into every corner, a block's once for each of its instances. CHECK_SPEFS
-    # pairs a hierarchy path, {} for the top, with a SPEF file; CHECK_SPEF_NOTE says what they are.
+    # pairs a hierarchy path, {} for the top, with a SPEF file; CHECK_SPEF_NOTE says what they are. Extracted
+    # wires have a SPEF of each corner beside the nominal one, which estimates don't.
     foreach {path spef} [check_env CHECK_SPEFS] {
         need_file $spef
         foreach corner $corners {
+            set corner_spef [file rootname $spef].$corner.spef
+            if {![file exists $corner_spef]} { set corner_spef $spef }
             if {$path eq ""} {
-                read_spef -corner $corner $spef
+                read_spef -corner $corner $corner_spef
             } else {
-                read_spef -corner $corner -path $path $spef
+                read_spef -corner $corner -path $path $corner_spef
             }
         }
     }

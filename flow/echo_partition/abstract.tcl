@@ -15,7 +15,7 @@ open_stage $abstract_stage
 
 # Time routed wires where the stage has them
 if {$abstract_stage eq "route"} {
-    read_spef $results/route.spef
+    read_stage_spefs route
 } else {
     estimate_parasitics -placement
 }

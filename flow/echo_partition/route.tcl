@@ -39,10 +39,5 @@ write_verilog $results/route.v
 save_stage route
 
 # Time the routed layout on extracted wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/route.spef
-foreach corner $corners {
-    read_spef -corner $corner $results/route.spef
-}
+extract_stage route
 report_stage route

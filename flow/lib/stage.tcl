@@ -54,10 +54,23 @@ proc read_libraries {} {
     }
 }
 
-# Load wire parasitics and the layout constraints, with propagated clocks once the tree is built
+# Ohms per cut of the kit's technology LEF, which leaves Via3 out (taken as its neighbours)
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+# Wire capacitance at each corner against the extraction's nominal
+set corner_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# Load wire parasitics and the layout constraints, with propagated clocks once the tree is built. The platform's
+# RC script sets every cut ten times below the kit's resistance, which the estimates and the extraction then
+# use, so the kit's values go back afterwards.
 proc read_timing {} {
-    global platform sdc
+    global platform sdc cut_resistance
     source $platform/setRC.tcl
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} $cut_resistance {
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+        [$tech findLayer $layer] setResistance $ohms
+    }
     read_strict_sdc $sdc
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
@@ -116,6 +129,33 @@ proc report_stage {name} {
     set handle [open $results/$name.summary w]
     puts $handle $line
     close $handle
+}
+
+# Extract the routed wires into a SPEF for each corner, and time the stage on them
+proc extract_stage {name} {
+    global platform results corner_cap_scale
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $results/$name.spef
+    set handle [open $results/$name.spef]
+    set text [read $handle]
+    close $handle
+    dict for {corner scale} $corner_cap_scale {
+        if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} { error "no C_UNIT line in $name.spef" }
+        set handle [open $results/$name.$corner.spef w]
+        puts -nonewline $handle $scaled
+        close $handle
+    }
+    read_stage_spefs $name
+}
+
+# Read a stage's SPEF of each corner in $corners
+proc read_stage_spefs {name} {
+    global results corners
+    foreach corner $corners {
+        set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        read_spef {*}$scene $results/$name.$corner.spef
+    }
 }
 
 # Core box in microns

@@ -8,15 +8,12 @@ set corners {slow fast}
 set ::clock_tree_built 1
 open_stage final_shift
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach corner $corners {
-    read_spef -corner $corner $results/route.spef
-}
+read_stage_spefs route
 
-# Repair slew, load and setup of the functional mode on the extracted wires, then legalize and fill. The
-# sign-off reads up to 0.7 ns more on long wires at the slow corner than this extraction, so both repairs keep a
-# margin.
+# Repair slew, load and setup of the functional mode on the extracted wires, then legalize and fill. Both
+# repairs keep a margin for the wires that the new route moves.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.8
+repair_timing -setup -setup_margin 0.2
 detailed_placement
 check_placement
 filler_placement $fill_cells
@@ -38,10 +35,5 @@ write_verilog $results/final.v
 save_stage final
 
 # Time the layout on extracted wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/final.spef
-foreach corner $corners {
-    read_spef -corner $corner $results/final.spef
-}
+extract_stage final
 report_stage final

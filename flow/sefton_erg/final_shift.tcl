@@ -9,9 +9,7 @@ set ::clock_tree_built 1
 # Time in shift mode, where every root takes tck, so the crossings between the three clocks become paths
 set sdc constraints/sefton_erg/shift.sdc
 open_stage route
-foreach corner $corners {
-    read_spef -corner $corner $results/route.spef
-}
+read_stage_spefs route
 
 # Repair hold on the extracted wires, then legalize. The input ports' own buffers must stay the first cell on each
 # input, so the nets from the ports are left alone.
