@@ -35,6 +35,41 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 pdngen
 
+# Widen the two outermost TopMetal2 straps of each rail on the north and south edges into buses that spread each
+# tap's current along the edge. With straps of 5 um alone, the drop from a tap out along its strap was most of the
+# top's share. Each bus stays inside the core and below 30 um, beyond which the kit wants slits.
+proc widen_edge_straps {net} {
+    global edge_bus_width
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set layer [[ord::get_db_tech] findLayer TopMetal2]
+    lassign [lmap value [core_box] { expr {round($value * $units)} }] - core_bottom - core_top
+    set straps {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box getTechLayer] ne $layer || [$box isVia]} continue
+            lappend straps [list $swire $box]
+        }
+    }
+    set rows [lsort -integer -unique [lmap strap $straps { [lindex $strap 1] yMin }]]
+    set edge_rows [list {*}[lrange $rows 0 1] {*}[lrange $rows end-1 end]]
+    set half [expr {round($edge_bus_width * $units / 2)}]
+    foreach strap $straps {
+        lassign $strap swire box
+        if {[$box yMin] ni $edge_rows} continue
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        set bottom [expr {max($centre - $half, $core_bottom)}]
+        set top [expr {min($centre + $half, $core_top)}]
+        set x_min [$box xMin]
+        set x_max [$box xMax]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $layer $x_min $bottom $x_max $top STRIPE
+        puts [format "%s edge bus %.2f to %.2f um" $net [expr {double($bottom) / $units}] [expr {double($top) / $units}]]
+    }
+}
+widen_edge_straps VDD
+widen_edge_straps VSS
+
 # Feed each rail at five taps on its outermost TopMetal2 straps: VDD three north and two south, VSS two
 # north and three south
 proc add_taps {net edge count} {
