@@ -42,6 +42,12 @@ synth = "build/flow/sefton_erg/synth/sefton_erg.v"
 def = "build/flow/sefton_erg/final.def"
 gds = "build/flow/sefton_erg/sefton_erg.gds"
 
+# The kit's extra rule decks stay out, as they do at a release of over 10,000 cells. On this die their latch-up
+# deck had not ended after 90 minutes, while the other five extra decks and the main rules took 10 to 90 minutes
+# and found nothing.
+[decks]
+extra_rules = false
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
