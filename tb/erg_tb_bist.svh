@@ -35,8 +35,8 @@
     u_jtag.scan_dr(1, 64'h1, seen);
   endtask
 
-  // Poll MBIST_STATUS until done, and expect every SRAM to pass
-  task automatic wait_bist_passed(string what);
+  // Poll MBIST_STATUS until done, and expect the given fail bits
+  task automatic wait_bist_result(string what, logic [10:0] expected);
     logic [3:0] captured;
     logic [63:0] seen;
     real poll_start;
@@ -46,7 +46,29 @@
       u_jtag.scan_dr(12, 64'h0, seen);
       if ($realtime - poll_start > BIST_TIMEOUT_NS) fail($sformatf("MBIST_STATUS %h not done after %0.0f ns %s", seen[11:0], BIST_TIMEOUT_NS, what));
     end while (!seen[11]);
-    if (seen[10:0] != 11'd0) fail($sformatf("memory BIST failed %s, MBIST_STATUS %h", what, seen[11:0]));
+    if (seen[10:0] != expected) fail($sformatf("memory BIST %s: MBIST_STATUS %h, expected fail bits %h", what, seen[11:0], expected));
+  endtask
+
+  task automatic wait_bist_passed(string what);
+    wait_bist_result(what, 11'd0);
+  endtask
+
+  // Give each SRAM in turn one stuck bit through its model, and expect BIST to fail that SRAM alone
+  task automatic check_bist_faults();
+    check_sram_models();
+    for (int k = 0; k < SRAMS; k++) begin
+      fault_status_bit = k;
+      fault_address = (37 * (k + 1)) % 256;
+      fault_bit = (5 * k + 3) % 32;
+      fault_value = k[0];
+      start_bist();
+      wait_bist_running($sformatf("with a stuck bit in SRAM %0d", k));
+      wait_bist_result($sformatf("with bit %0d of word %0d stuck at %b in SRAM %0d", fault_bit, fault_address, fault_value, k),
+                       11'(1) << k);
+      wait_bist_stopped($sformatf("after the stuck bit in SRAM %0d", k));
+    end
+    fault_status_bit = -1;
+    progress($sformatf("memory BIST found a stuck bit in each of the %0d SRAMs", SRAMS));
   endtask
 
   task automatic expect_tap(string what, logic [63:0] seen, logic [63:0] expected, int width);
@@ -203,6 +225,8 @@
     // BIST overwrote every code copy, so no partition has valid code or an active target
     for (int p = 0; p < PARTITIONS; p++)
       expect_reg(part_addr(p, PREG_PART_STATUS), 32'd0, 32'hFFFF_FFFF, $sformatf("PART_STATUS of partition %0d after BIST", p));
+
+    if (sram_checks) check_bist_faults();
 
     // Start BIST again and stop it with trst_n, which leaves every partition's bist_done low
     start_bist();

@@ -96,6 +96,21 @@ package erg_tb_pkg;
   localparam int READY_HOLD = 2;
   localparam int READY_AFTER_ONE = 3;
 
+  // SRAMs in the order of the MBIST_STATUS fail bits
+  localparam int SRAMS = 11;
+  localparam int SRAM_MASTER = 2;
+
+  // Stuck bit that the SRAM models apply, named by the memory's MBIST_STATUS fail bit (-1 for none)
+  int fault_status_bit = -1;
+  int fault_address = 0;
+  int fault_bit = 0;
+  logic fault_value = 1'b0;
+  int sram_models = 0;
+
+  // Functional reads and writes of each SRAM, counted by its model in the same order
+  longint sram_reads [SRAMS] = '{default: 0};
+  longint sram_writes [SRAMS] = '{default: 0};
+
   // Stop at the first failure; the flag keeps a pass line from following it in the same time step
   bit failed = 1'b0;
 

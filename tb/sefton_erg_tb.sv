@@ -22,6 +22,7 @@ module sefton_erg_tb;
   localparam int STEADY_READS = 2000;
   localparam int READY_LATENCY = 12;
   localparam longint RESPONSE_TIMEOUT = 8000;
+  localparam int MASTER_READS_BEFORE_LOCK = 4;
 
   // Clocks
   real core_period_ns = 8.695;
@@ -165,11 +166,22 @@ module sefton_erg_tb;
   int mismatch_count = 0;
   int mismatch_limit = 1;
   logic skip_model = 1'b0;
+  logic sram_checks = 1'b0;
   string first_mismatch = "";
   longint steady_valid_cycles = 0;
   real steady_start_ns = 0.0;
   real steady_end_ns = 0.0;
   real deadline_ns = 5.0e6;
+
+  // SRAM accesses that the models count, from the case's start, at the steady state's ends and up to the lock event
+  longint writes_at_place [SRAMS];
+  longint reads_at_steady_first [SRAMS];
+  longint reads_at_steady_last [SRAMS];
+  logic steady_counted = 1'b0;
+  longint master_reads_at_place = 0;
+  longint master_reads_before_lock = 0;
+  int events_at_place = 0;
+  logic watching_lock = 1'b0;
 
   // Report and stop at the first failure
   function automatic void fail(string message);
@@ -279,6 +291,11 @@ module sefton_erg_tb;
         compared_samples++;
       end
       if (adc_on && line == steady_first) steady_start_ns = $realtime;
+      if (adc_on && line == steady_first) reads_at_steady_first = sram_reads;
+      if (adc_on && line == steady_last) reads_at_steady_last = sram_reads;
+      if (adc_on && line == steady_last) steady_counted = 1'b1;
+      if (watching_lock && u_sts.lock_events.size() > events_at_place) watching_lock = 1'b0;
+      if (watching_lock) master_reads_before_lock = sram_reads[SRAM_MASTER] - master_reads_at_place;
       if (adc_on && line >= steady_first && line <= steady_last && dac_valid) steady_valid_cycles++;
       if (adc_on && line == steady_last + 1) steady_end_ns = $realtime;
     end else begin
@@ -506,6 +523,12 @@ module sefton_erg_tb;
     compare_last = compare_all ? case_cycles - 1 : steady_last;
     adc_on = 1'b1;
     dac_compare = 1'b1;
+    writes_at_place = sram_writes;
+    steady_counted = 1'b0;
+    master_reads_at_place = sram_reads[SRAM_MASTER];
+    master_reads_before_lock = 0;
+    events_at_place = u_sts.lock_events.size();
+    watching_lock = 1'b1;
     progress($sformatf("case %s placed with line 0 in cycle %0d", case_name, adc_base));
   endtask
 
@@ -603,6 +626,55 @@ module sefton_erg_tb;
   task automatic finish_compare();
     if (compared_samples == 0) fail("no DAC sample was compared");
     progress($sformatf("%0d DAC cycles compared with case %s", compared_samples, case_name));
+    if (sram_checks) check_sram_accesses();
+  endtask
+
+  task automatic check_sram_models();
+    if (sram_models != SRAMS) fail($sformatf("%0d SRAMs have the bench's model, expected %0d", sram_models, SRAMS));
+  endtask
+
+  // Hold the accesses of the master store and the code copies to the memory table. Outside lock the replica is the
+  // chip decision, so the master store is read before the lock event only for the words that the first locked
+  // chips need.
+  task automatic check_sram_accesses();
+    real chips;
+    longint code_words;
+    longint words;
+    longint steps;
+    longint limit;
+    longint seen;
+    int p;
+    check_sram_models();
+    if (master_reads_before_lock > MASTER_READS_BEFORE_LOCK)
+      fail($sformatf("%0d reads of the master store before the lock event, at most %0d", master_reads_before_lock, MASTER_READS_BEFORE_LOCK));
+    progress($sformatf("%0d reads of the master store before the lock event", master_reads_before_lock));
+    if (lock_cycle >= case_cycles) return;
+    if (!steady_counted) fail("the SRAM reads were not counted to the end of the steady state");
+
+    // One commit writes every code word once into the master store and each code copy
+    code_words = (code_length + 63) / 64;
+    seen = sram_writes[SRAM_MASTER] - writes_at_place[SRAM_MASTER];
+    if (seen != code_words) fail($sformatf("%0d writes of the master store in the case, expected %0d", seen, code_words));
+    for (p = 0; p < PARTITIONS; p++) begin
+      seen = sram_writes[2 * p + 3] - writes_at_place[2 * p + 3];
+      if (seen != code_words) fail($sformatf("%0d writes of the code copy of partition %0d in the case, expected %0d", seen, p, code_words));
+    end
+
+    // One replica read every 64 chips, and for each active target one code read every 64 chips and two a step
+    chips = real'(steady_last - steady_first) * 2.0 * real'(top_shadow[REG_CHIP_STEP]) / 16777216.0;
+    words = longint'($floor(chips / 64.0));
+    steps = longint'($floor(chips / real'(code_length) / real'(top_shadow[REG_STEP_PERIODS] == 0 ? 1 : top_shadow[REG_STEP_PERIODS]))) + 1;
+    seen = reads_at_steady_last[SRAM_MASTER] - reads_at_steady_first[SRAM_MASTER];
+    limit = words + 2;
+    if (seen > limit) fail($sformatf("%0d reads of the master store in the steady state of %0.0f chips, at most %0d", seen, chips, limit));
+    progress($sformatf("master store: %0d reads in the steady state, at most %0d", seen, limit));
+    for (p = 0; p < PARTITIONS; p++) begin
+      seen = reads_at_steady_last[2 * p + 3] - reads_at_steady_first[2 * p + 3];
+      limit = longint'($countones(enable_shadow[p])) * (words + 2 * steps + 2);
+      if (seen > limit)
+        fail($sformatf("%0d reads of the code copy of partition %0d in the steady state, at most %0d", seen, p, limit));
+      progress($sformatf("code copy of partition %0d: %0d reads in the steady state, at most %0d", p, seen, limit));
+    end
   endtask
 
   // Read the locked state late in the steady state, while every target is still active
@@ -692,6 +764,7 @@ module sefton_erg_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     void'($value$plusargs("mismatch_limit=%d", mismatch_limit));
     skip_model = $test$plusargs("skip_dac_model");
+    sram_checks = $test$plusargs("sram_checks");
     for (int i = 0; i < 64; i++) valid_history[i] = 1'b0;
     $display("sefton_erg_tb: test %s, core_clk period %0.3f ns", test, core_period_ns);
     case (test)
