@@ -4,13 +4,16 @@ design = "designs/echo_partition.json"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/erg_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/erg_sram_models.sv"]
 
 # The capture buffers sit in the top, which the bench runs around the partition
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/erg_sram_models.sv"]
 
 [[mode]]
 name = "func"

@@ -764,7 +764,7 @@ module sefton_erg_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     void'($value$plusargs("mismatch_limit=%d", mismatch_limit));
     skip_model = $test$plusargs("skip_dac_model");
-    sram_checks = $test$plusargs("sram_checks");
+    sram_checks = !$test$plusargs("no_sram_checks");
     for (int i = 0; i < 64; i++) valid_history[i] = 1'b0;
     $display("sefton_erg_tb: test %s, core_clk period %0.3f ns", test, core_period_ns);
     case (test)
