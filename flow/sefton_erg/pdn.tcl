@@ -39,7 +39,7 @@ pdngen
 # tap's current along the edge. With straps of 5 um alone, the drop from a tap out along its strap was most of the
 # top's share. Each bus stays inside the core and below 30 um, beyond which the kit wants slits.
 proc widen_edge_straps {net} {
-    global edge_bus_width
+    global edge_bus_width bus_keepout
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set layer [[ord::get_db_tech] findLayer TopMetal2]
@@ -65,6 +65,12 @@ proc widen_edge_straps {net} {
         odb::dbSBox_destroy $box
         odb::dbSBox_create $swire $layer $x_min $bottom $x_max $top STRIPE
         puts [format "%s edge bus %.2f to %.2f um" $net [expr {double($bottom) / $units}] [expr {double($top) / $units}]]
+
+        # Keep signal wires 5 um from the bus, as the kit's rule for long runs beside wide TopMetal2 wants. The
+        # technology LEF has only the 2 um spacing, so a blockage along each edge stands in for the rule.
+        set band [expr {round($bus_keepout * $units)}]
+        odb::dbObstruction_create $block $layer $x_min [expr {$bottom - $band}] $x_max $bottom
+        odb::dbObstruction_create $block $layer $x_min $top $x_max [expr {$top + $band}]
     }
 }
 widen_edge_straps VDD

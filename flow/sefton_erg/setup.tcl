@@ -38,6 +38,7 @@ set tm1_pitch 50.4
 set tm2_width 5.0
 set tm2_pitch 100.0
 set edge_bus_width 25.0
+set bus_keepout 5.0
 set metal5_width 2.0
 set macro_strap_pitch 20.0
 set sram_grid_halo 4.0
