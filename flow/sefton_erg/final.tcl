@@ -10,6 +10,73 @@ open_stage final_shift
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_stage_spefs route
 
+# Shorten the buffer chains that leave registers late. The tree builder delays the enable registers beside each
+# partition's root gate by a chain of small buffers to match the partition's own insertion, and balances it on
+# placement estimates, so on extracted wires they came up to 0.5 ns after the other registers and set the skew.
+# From the latest register on, each late one loses the small buffers above it that sit next to their driver and
+# feed only the next one, as long as the delay taken off, by its own and earlier removals, stays within its
+# lateness against the median register. The walk goes on past repeaters and small branches.
+proc clock_arrival {pin} {
+    get_property [get_pins $pin] arrival_max_rise
+}
+# A small buffer next to its driver only delays, so taking it out leaves the driver the same wire and load
+proc delay_buffer {name driver near} {
+    if {[get_property [get_cells $name] ref_name] ni {sg13g2_buf_1 sg13g2_buf_2}} { return 0 }
+    set block [ord::get_db_block]
+    set from [$block findInst $driver]
+    if {$from eq "NULL"} { return 0 }
+    lassign [[$block findInst $name] getLocation] x y
+    lassign [$from getLocation] driver_x driver_y
+    expr {abs($x - $driver_x) + abs($y - $driver_y) <= $near * [$block getDbUnitsPerMicron]}
+}
+proc trim_late_clock_chains {late_by branch_loads near} {
+    set arrivals {}
+    foreach pin [all_registers -edge_triggered -clock_pins -clock core_clk] {
+        if {![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set arrival [clock_arrival $pin]
+        if {[string is double -strict $arrival]} { lappend arrivals [list [get_full_name $pin] $arrival] }
+    }
+    set sorted [lsort -real -index 1 $arrivals]
+    set median [lindex $sorted [expr {[llength $sorted] / 2}] 1]
+    set removed {}
+    foreach entry [lreverse $sorted] {
+        lassign $entry pin arrival
+        set excess [expr {$arrival - $median}]
+        if {$excess < $late_by} break
+        set taken 0.0
+        set net [get_nets -of_objects [get_pins $pin]]
+        while 1 {
+            set driver [get_pins -of_objects $net -filter "direction==output"]
+            if {[llength $driver] != 1} break
+            set buffer [get_cells -of_objects $driver]
+            set name [get_full_name $buffer]
+            if {![string match sg13g2_buf_* [get_property $buffer ref_name]]} break
+            set input [get_nets -of_objects [get_pins $name/A]]
+            set source [get_pins -of_objects $input -filter "direction==output"]
+            set stage [expr {[clock_arrival $driver] - [clock_arrival $source]}]
+            set loads [llength [get_pins -of_objects $input -filter "direction==input"]]
+            if {[dict exists $removed $name]} {
+                set taken [expr {$taken + $stage}]
+            } elseif {$loads == 1 && [delay_buffer $name [get_full_name [get_cells -of_objects $source]] $near]} {
+                if {$taken + $stage > $excess} break
+                set taken [expr {$taken + $stage}]
+                dict set removed $name $stage
+            } elseif {$loads > $branch_loads} {
+                break
+            }
+            set net $input
+        }
+        if {$taken > 0} {
+            puts [format "clock chain: %s at %.3f ns, median %.3f ns, %.3f ns taken off" $pin $arrival $median $taken]
+        }
+    }
+    if {[dict size $removed]} {
+        puts "clock chain: removing [dict size $removed] buffers: [dict keys $removed]"
+        remove_buffers {*}[dict keys $removed]
+    }
+}
+trim_late_clock_chains 0.2 4 60
+
 # Repair slew, load and setup of the functional mode on the extracted wires, then legalize and fill. Both
 # repairs keep a margin for the wires that the new route moves.
 repair_design -slew_margin 20 -cap_margin 20
