@@ -74,6 +74,7 @@ proc trim_late_clock_chains {late_by branch_loads near} {
         puts "clock chain: removing [dict size $removed] buffers: [dict keys $removed]"
         remove_buffers {*}[dict keys $removed]
     }
+    dict size $removed
 }
 trim_late_clock_chains 0.2 4 60
 
@@ -88,19 +89,34 @@ global_connect
 check_supplies
 
 # Route anew on a fresh global route; the detailed route keeps every wire that still connects its pins
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
+proc route_final {} {
+    global route_adjustments route_iterations results signal_layers
+    foreach {layer adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    foreach category [[ord::get_db_block] getMarkerCategories] {
+        if {[$category getName] eq "Global route"} { odb::dbMarkerCategory_destroy $category }
+    }
+    global_route -allow_congestion -congestion_iterations $route_iterations
+    detailed_route -output_drc $results/final.drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+        -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+    check_antennas -report_file $results/final.antenna.rpt
+    write_verilog $results/final.v
+    save_stage final
 }
-foreach category [[ord::get_db_block] getMarkerCategories] {
-    if {[$category getName] eq "Global route"} { odb::dbMarkerCategory_destroy $category }
-}
-global_route -allow_congestion -congestion_iterations $route_iterations
-detailed_route -output_drc $results/final.drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
-check_antennas -report_file $results/final.antenna.rpt
-write_verilog $results/final.v
-save_stage final
+route_final
 
 # Time the layout on extracted wires
 extract_stage final
+
+# Shorten the chains once more on the new extraction, since a buffer taken out gives back less than its stage
+# delay once its driver carries the whole wire, then fill and route again
+if {[trim_late_clock_chains 0.2 4 60]} {
+    remove_fillers
+    filler_placement $fill_cells
+    global_connect
+    check_supplies
+    route_final
+    extract_stage final
+}
 report_stage final
