@@ -15,3 +15,20 @@ echo_partition,setup_slack_ns,0.799885
 echo_partition,synth_cells,18779
 echo_partition,timed_endpoints,24905
 echo_partition,wire_length_um,1.44098e+06
+sefton_erg,bench_cycles,16368
+sefton_erg,bench_dac_msps,230.02
+sefton_erg,bench_steady_end_ns,125353
+sefton_erg,bench_steady_start_ns,70556.9
+sefton_erg,cell_area_um2,661645
+sefton_erg,core_area_um2,7.28106e+06
+sefton_erg,die_area_um2,7.406e+06
+sefton_erg,excepted_endpoints,468
+sefton_erg,exceptions,13
+sefton_erg,hold_slack_ns,0.107516
+sefton_erg,max_delays_ns,8
+sefton_erg,period_ns,8.695
+sefton_erg,power_mw,74.1724
+sefton_erg,setup_slack_ns,0.455471
+sefton_erg,synth_cells,30795
+sefton_erg,timed_endpoints,42535
+sefton_erg,wire_length_um,5.3031e+06
