@@ -77,3 +77,53 @@ corner, overflow is global-route overflow, area is the standard-cell area in um2
      - 0
      - 367,871
      - ``signoff.csv``, written by ``signoff run --record``
+   * - partition, kit's cut resistances and corner SPEFs, whole sign-off
+     - ``a73a274``
+     - sign-off
+     - +0.800
+     - 0.000
+     - +0.039
+     -
+     - 0
+     - 370,002
+     - Extraction, edge buses and the top's DRC
+   * - top, edge buses, whole sign-off
+     - ``0c4654e``
+     - sign-off, FAIL on DRC (TM2.bR)
+     - +0.360
+     - 0.000
+     - +0.110
+     -
+     - 12 markers
+     - 669,800
+     - Extraction, edge buses and the top's DRC
+   * - top, blockages along the buses, whole sign-off
+     - ``9167833``
+     - sign-off, FAIL on port skew
+     - +0.455
+     - 0.000
+     - +0.111
+     -
+     - 0
+     - 661,732
+     - Extraction, edge buses and the top's DRC
+   * - partition, bench SRAM models, whole sign-off
+     - ``1d51914``
+     - SIGNOFF PASS
+     - +0.800
+     - 0.000
+     - +0.039
+     -
+     - 0
+     - 370,002
+     - ``signoff.csv``, ``signoff_excerpts.rst``
+   * - top, late clock chains shortened twice, whole sign-off
+     - ``9ed0795``
+     - SIGNOFF PASS
+     - +0.455
+     - 0.000
+     - +0.108
+     - none without free tracks
+     - 0
+     - 661,640
+     - ``signoff.csv``, ``signoff_excerpts.rst``

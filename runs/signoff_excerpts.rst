@@ -1,49 +1,54 @@
 Sign-off report excerpts
 ========================
 
-Short excerpts of the whole sign-off runs, as the sign-off command printed them. The partition's run is at
-commit ``ebc87d2``, the top's at ``417949b``, and the top's run of slack and electrical at ``9b1ae18``.
+Short excerpts of the whole sign-off runs, as the sign-off command printed them: the partition's at commit
+``1d51914`` and the top's at commit ``9ed0795``. Each run's notes and items are in its report, which
+``signoff run`` writes under ``build/signoff/``.
 
 Partition
 ---------
 
 ::
 
-    N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  design       14 of 14 items passed, 2 s
-    PASS  size         2 of 2 items passed, 3 s
-    PASS  structure    6 of 6 items passed, 8 s
-    PASS  antenna      1 of 1 items passed, 24 s
-    PASS  crossings    6 of 6 items passed, 25 s
-    PASS  placement    3 of 3 items passed, 27 s
-    PASS  bench        15 of 15 items passed, 34 s
-    PASS  grid         7 of 7 items passed, 36 s
-    PASS  equiv        6 of 6 items passed, 38 s
-    PASS  parasitics   3 of 3 items passed, 56 s
-    PASS  electrical   28 of 28 items passed, 59 s
-    PASS  corners      15 of 15 items passed, 60 s
-    PASS  slack        63 of 63 items passed, 60 s
-    PASS  coverage     3 of 3 items passed, 71 s
-    PASS  macros       11 of 11 items passed, 71 s
-    PASS  clocks       15 of 15 items passed, 139 s
-    PASS  constrained  26 of 26 items passed, 151 s
-    PASS  exceptions   3 of 3 items passed, 151 s
-    PASS  sdc          29 of 29 items passed, 152 s
-    PASS  gatesim      24 of 24 items passed, 189 s
-    PASS  power        3 of 3 items passed, 204 s
-    PASS  routing      6 of 6 items passed, 228 s
-    PASS  ir           2 of 2 items passed, 254 s
-    OPEN  mutants      1 of 2 items passed, 274 s
-    PASS  lvs          11 of 11 items passed, 352 s
-    PASS  rtl          7 of 7 items passed, 362 s
-    PASS  drc          3 of 3 items passed, 1325 s
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  structure    6 of 6 items passed, 14 s
+    PASS  crossings    6 of 6 items passed, 32 s
+    PASS  antenna      1 of 1 items passed, 41 s
+    PASS  grid         7 of 7 items passed, 42 s
+    PASS  placement    3 of 3 items passed, 44 s
+    PASS  bench        15 of 15 items passed, 46 s
+    PASS  equiv        6 of 6 items passed, 47 s
+    PASS  parasitics   3 of 3 items passed, 69 s
+    PASS  electrical   28 of 28 items passed, 71 s
+    PASS  slack        63 of 63 items passed, 72 s
+    PASS  corners      15 of 15 items passed, 72 s
+    PASS  coverage     3 of 3 items passed, 89 s
+    PASS  macros       11 of 11 items passed, 98 s
+    PASS  clocks       15 of 15 items passed, 108 s
+    PASS  constrained  26 of 26 items passed, 108 s
+    PASS  exceptions   3 of 3 items passed, 108 s
+    PASS  sdc          29 of 29 items passed, 109 s
+    PASS  gatesim      24 of 24 items passed, 232 s
+    PASS  power        3 of 3 items passed, 244 s
+    PASS  routing      6 of 6 items passed, 269 s
+    PASS  mutants      2 of 2 items passed, 275 s
+    PASS  ir           2 of 2 items passed, 292 s
+    PASS  lvs          11 of 11 items passed, 386 s
+    PASS  rtl          7 of 7 items passed, 396 s
+    PASS  drc          3 of 3 items passed, 1351 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     N/A   goals        no [[goal]] has a bound
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       16 figures were written to runs/signoff.csv, not compared
-    SIGNOFF OPEN echo_partition (not signed off): 27 passed; open: mutants; not applicable: frozen, rebuilt, level
+    figures: bench_steady_start_ns=70557 bench_steady_end_ns=1.2535e+05 bench_dac_msps=230.02
+        bench_cycles=16368 synth_cells=18779 die_area_um2=1.1616e+06 core_area_um2=1.1104e+06
+        cell_area_um2=3.7e+05 wire_length_um=1.441e+06 power_mw=8.2292 period_ns=8.695 setup_slack_ns=0.79988
+        hold_slack_ns=0.039351 timed_endpoints=24905 exceptions=11 excepted_endpoints=0
+    SIGNOFF PASS echo_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
 Top
 ---
@@ -51,52 +56,57 @@ Top
 ::
 
     PASS  lock         2 of 2 items passed, 0 s
-    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  design       14 of 14 items passed, 2 s
     PASS  size         2 of 2 items passed, 6 s
-    PASS  structure    7 of 7 items passed, 22 s
-    PASS  bench        17 of 17 items passed, 37 s
-    PASS  placement    3 of 3 items passed, 55 s
-    PASS  equiv        6 of 6 items passed, 73 s
-    PASS  antenna      1 of 1 items passed, 105 s
-    PASS  grid         7 of 7 items passed, 147 s
-    PASS  crossings    15 of 15 items passed, 148 s
-    PASS  coverage     3 of 3 items passed, 182 s
-    PASS  parasitics   3 of 3 items passed, 245 s
-    FAIL  electrical   21 of 28 items passed, 250 s
-            fail slew/func/slow_1p08V_125C: 1 pins over; worst _31335_/B1 2.542 ns (at most 2.507)
-            fail capacitance/func/slow_1p08V_125C: 2 pins over; worst rebuffer7162/X 309 fF (at most 300), u_track
-            fail slew/shift/slow_1p08V_125C: 1 pins over; worst _31335_/B1 2.542 ns (at most 2.507)
-            fail capacitance/shift/slow_1p08V_125C: 2 pins over; worst rebuffer7162/X 309 fF (at most 300), u_trac
-            fail slew/bist/slow_1p08V_125C: 1 pins over; worst _31335_/B1 2.542 ns (at most 2.507)
-            fail capacitance/bist/slow_1p08V_125C: 2 pins over; worst rebuffer7162/X 309 fF (at most 300), u_track
-            fail port_buffers: 1 ports meet logic with no buffer or pad between: host_rst_n
-    FAIL  slack        70 of 72 items passed, 255 s
-            fail setup/func/slow_1p08V_125C: -0.34429 ns (at least 0), u_packet_decoder.u_parser.address[3]$_DFFE_
-            fail setup/bist/slow_1p08V_125C: -0.34429 ns (at least 0), u_packet_decoder.u_parser.address[3]$_DFFE_
-    PASS  corners      15 of 15 items passed, 275 s
-    PASS  gatesim      24 of 24 items passed, 320 s
-    PASS  power        5 of 5 items passed, 332 s
-    PASS  macros       15 of 15 items passed, 386 s
-    PASS  constrained  26 of 26 items passed, 395 s
-    PASS  exceptions   3 of 3 items passed, 396 s
-    PASS  clocks       27 of 27 items passed, 396 s
-    PASS  sdc          34 of 34 items passed, 398 s
-    PASS  routing      6 of 6 items passed, 666 s
-    FAIL  ir           1 of 2 items passed, 1080 s
-            fail drop/VDD: 1.1888 % (at most 1), 14.3 mV at clkbuf_2_0_0__00588_ (983.477, 1225.17)
-    OPEN  mutants      1 of 2 items passed, 1188 s
-    PASS  rtl          7 of 7 items passed, 1290 s
-    PASS  lvs          12 of 12 items passed, 1616 s
+    PASS  structure    7 of 7 items passed, 20 s
+    PASS  bench        17 of 17 items passed, 34 s
+    PASS  equiv        6 of 6 items passed, 53 s
+    PASS  antenna      1 of 1 items passed, 79 s
+    PASS  crossings    15 of 15 items passed, 86 s
+    PASS  grid         7 of 7 items passed, 128 s
+    PASS  placement    3 of 3 items passed, 130 s
+    PASS  coverage     3 of 3 items passed, 145 s
+    PASS  parasitics   3 of 3 items passed, 161 s
+    PASS  electrical   28 of 28 items passed, 162 s
+    PASS  slack        72 of 72 items passed, 164 s
+    PASS  corners      15 of 15 items passed, 168 s
+    PASS  gatesim      24 of 24 items passed, 210 s
+    PASS  macros       15 of 15 items passed, 263 s
+    PASS  power        5 of 5 items passed, 267 s
+    PASS  constrained  26 of 26 items passed, 308 s
+    PASS  clocks       27 of 27 items passed, 309 s
+    PASS  exceptions   3 of 3 items passed, 310 s
+    PASS  sdc          34 of 34 items passed, 311 s
+    PASS  ir           2 of 2 items passed, 917 s
+    PASS  routing      6 of 6 items passed, 918 s
+    PASS  mutants      2 of 2 items passed, 1018 s
+    PASS  rtl          7 of 7 items passed, 1110 s
+    PASS  lvs          12 of 12 items passed, 1411 s
+    PASS  drc          3 of 3 items passed, 1566 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: bench_steady_start_ns=70557 bench_steady_end_ns=1.2535e+05 bench_dac_msps=230.02
+        bench_cycles=16368 synth_cells=30795 die_area_um2=7.406e+06 core_area_um2=7.2811e+06
+        cell_area_um2=6.6164e+05 wire_length_um=5.3031e+06 power_mw=74.172 period_ns=8.695
+        setup_slack_ns=0.45547 hold_slack_ns=0.10752 timed_endpoints=42535 exceptions=13
+        excepted_endpoints=468 max_delays_ns=8
+    SIGNOFF PASS sefton_erg: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-Top, slack and electrical at ``9b1ae18``
-------------------------------------------
+Notes printed by the top's run
+------------------------------
+
+Some of the notes that the top's run printed beside its passes, which say what it left out:
 
 ::
 
-    PASS  electrical   28 of 28 items passed, 105 s
-    FAIL  slack        70 of 72 items passed, 106 s
-            fail setup/func/slow_1p08V_125C: -0.27189 ns (at least 0), u_packet_decoder.u_parser.address[3]$_DFFE_
-            fail setup/bist/slow_1p08V_125C: -0.27189 ns (at least 0), u_packet_decoder.u_parser.address[3]$_DFFE_
-    figures: period_ns=8.695 setup_slack_ns=-0.27189 hold_slack_ns=0.093738
+    drc    note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    drc    note: density was not checked
+    rtl    note: not a full proof: 450 of 15624 compare points rest on 20000 random cycles
+    slack  note: timed by the project's Liberty views as given, not flat: echo_partition
+    corners note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+    power  note: each echo_partition counts with the 8.229 mW of its own run
+    ir     note: static, with ideal supplies: VDD over its 5 pin shapes on TopMetal2; VSS over its 5 pin shapes

@@ -1,0 +1,116 @@
+Extraction, edge buses and the top's DRC
+========================================
+
+The top's whole sign-off at ``417949b`` failed setup on two endpoints and the static drop on VDD, and its
+DRC had not finished. These runs found the causes and closed both levels' layout checks. Every run used 4
+threads and placement seed 1.
+
+Extraction against the sign-off
+-------------------------------
+
+The flow read +0.57 ns on the packet parser's read-back path (``u_packet_decoder.u_parser.response_data``)
+where the sign-off read -0.272 ns. On the same routed top, the flow's SPEF gave the path +0.667 ns and the
+sign-off's -0.413 ns. One long net on it had 699 ohms in the flow's SPEF and 2,938 in the sign-off's: the
+platform's RC script sets every cut to a tenth of the kit's resistance (2 ohms for ``Via1``, against 20 in the
+technology LEF), and the extraction took the cuts from there. The sign-off's SPEF also carries wire
+capacitance 12% higher at the slow corner and 12% lower at the fast one.
+
+Since ``a73a274`` every stage puts the kit's resistance per cut back after the RC script, and each extraction
+writes a SPEF for each corner with that capacitance spread. The final ECO's setup margin fell from 0.8 to
+0.2 ns. The flow's setup slack at slow is now within 0.16 ns of the sign-off's, and on the safe side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit
+     - Flow, route
+     - Flow, final
+     - Sign-off setup
+     - Sign-off hold
+   * - partition
+     - ``ebc87d2``
+     - +0.353
+     -
+     - +0.581
+     - +0.036
+   * - partition
+     - ``a73a274``
+     - +0.235
+     -
+     - +0.800
+     - +0.039
+   * - top
+     - ``9b1ae18``
+     -
+     - +0.57 on the failing path
+     - -0.272
+     - +0.094
+   * - top
+     - ``0c4654e``
+     - -0.646
+     - +0.207
+     - +0.360
+     - +0.110
+
+Edge buses for the supply taps
+------------------------------
+
+The worst static drop on VDD lay in the channel between the partition rows, 1.19% against the top's share of
+1%. Taking the sign-off's own sources and resistances on the routed top, most of it was each tap's current
+running out along one 5 um TopMetal2 strap. The two outermost TopMetal2 straps of each rail on the north and
+south edges became 25 um buses (``82a69e0``), which probes on that layout put at 0.72% (VDD) and 0.58% (VSS).
+The whole sign-off of ``0c4654e`` read 0.717% and 0.560%.
+
+The same run's DRC then failed rule TM2.bR with 12 markers: signal wires ran 4.3 um beside a bus, where the
+kit wants 5 um along runs over 50 um beside TopMetal2 wider than 2.5 um. The technology LEF knows only the 2
+um spacing, so the router could not see the rule. A 5 um routing blockage now runs along each long edge of
+every bus.
+
+Clock tree against its budgets
+------------------------------
+
+The corrected extraction makes the top's clock tree slower than the tree builder planned, since it balances on
+placement estimates. On the layout of ``9167833`` the flat skew over every ``core_clk`` sink at slow was
+0.877 ns (limit 0.7), and the sign-off's port skew 0.539 ns (limit 0.5). Both were set by the enable registers
+beside each partition's root gate. The tree delays them by chains of small buffers to match the partition's
+own insertion, and on extracted wires they came up to 0.62 ns after the median register. The earliest sinks are
+the partitions' SRAM clock pins.
+
+The final ECO stage now takes small buffers that sit next to their driver out of such chains, within each late
+register's lateness against the median, and does so twice: once on the route's extraction and once more on its
+own, since a buffer taken out gives back only part of its stage delay once its driver carries the whole wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final stage
+     - Latest sink
+     - Flat skew, slow
+     - Port skew (sign-off)
+     - Top legs
+   * - no trimming (``9167833``)
+     - 3.901 ns
+     - 0.877 ns
+     - 0.539 ns
+     - 1.70 to 1.80 ns
+   * - one pass (``af62aba``)
+     - 3.767 ns
+     - 0.743 ns
+     - 0.409 ns
+     - 1.70 to 1.80 ns
+   * - two passes
+     - 3.653 ns
+     - 0.628 ns
+     - 0.307 ns
+     - 1.70 to 1.80 ns
+
+Other trees were tried from the same placement, none committed. A skew limit of 0.2 or 0.12 ns gave one
+tree for both, whose registers the tree builder's timer put 597 ps apart against 650 ps, before routing. A
+tree of strong buffers only (``sg13g2_buf_4`` to ``_16``), with and without non-default rules on every level,
+was stopped in detailed routing with 11,642 violations left after 10 iterations, where the committed tree
+routes clean after 5. A tree balanced on estimates taken from the extraction rules was stopped with over
+4,000 violations after 12 iterations. Placing the enable registers beside their gates in the channel left
+over 5,000 violations after 13 iterations, and was stopped. A repair of the routed tree evened the skew by its
+own measure (740 to 626 ps), but moved the legs later (up to 2.18 ns) and took the flow's setup slack from
++0.207 to -0.072 ns.
