@@ -17,9 +17,10 @@ layout = $(PNR) -exit -no_splash -threads $(THREADS) -log $2 $1 > /dev/null 2>&1
 # Prove a placed netlist equal to the RTL: $(call equivalence,TOP,FILELIST,NETLIST,STAGES,WORKDIR,CLOCKS)
 equivalence = THREADS=$(THREADS) tools/equiv.sh $1 $2 $3 $4 $5 $6
 
-# Stop at once if a tool of this folder is absent
+# Stop at once if a tool of this folder is absent. The default goal stays that of the including Makefile.
 .PHONY: tools-present
 tools-present:
 	@for tool in $(SYNTH) $(PNR) $(EQUIV); do \
 		command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
 	done
+.DEFAULT_GOAL :=
