@@ -114,3 +114,15 @@ routes clean after 5. A tree balanced on estimates taken from the extraction rul
 over 5,000 violations after 13 iterations, and was stopped. A repair of the routed tree evened the skew by its
 own measure (740 to 626 ps), but moved the legs later (up to 2.18 ns) and took the flow's setup slack from
 +0.207 to -0.072 ns.
+
+The kit's extra DRC decks on the final top
+------------------------------------------
+
+The top's configuration leaves the kit's extra decks out, as a release does. A generated copy of it with them
+on ran ``--only drc`` on the layout of ``9ed0795``. The main rules, and four of the six extra decks, found
+nothing. The fifth deck found two markers of M2.d (Metal2 area under 0.144 um2), each the 0.21 x 0.29 um
+Metal2 pad of a Via2 inside ``u_part3`` just below the partition's edge at (1949.1, 1219.5) and (1953.3,
+1219.5). In the merged GDS each pad lies on the end of a 13 um Metal2 wire of the partition. The GDS that the
+decks check holds the partition as a black box and keeps its pins with the vias at them, but not that wire, so
+the pad stands alone there. The partition's own run of every deck is clean. The latch-up deck had not ended
+after 90 minutes, and the run was left unfinished.
