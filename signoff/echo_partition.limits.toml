@@ -21,3 +21,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline fixed at RTL freeze: 1,320 x 880 um (1.5:1 at 52% utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 1161600

@@ -73,3 +73,8 @@ load_ff = 15.0
 [[goal]]
 figure = "bench_dac_msps"
 min = 230.0
+
+# Outline fixed at RTL freeze: 3,220 x 2,300 um (1.4:1)
+[[goal]]
+figure = "die_area_um2"
+max = 7406000
