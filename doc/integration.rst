@@ -1,0 +1,570 @@
+Sefton-ERG integration
+======================
+
+Sefton-ERG is delivered to the chip as one hard block, ``sefton_erg``, with four placed copies of the hardened
+partition ``echo_partition`` inside it. The ADC capture block feeds its west edge, the DAC drive block takes its
+east edge, the host streams enter from the north and the test port from the south. The figures below come from
+the layout of commit ``9ed0795``, which passed the top's whole sign-off, with the partition of commit ``1d51914``,
+which passed its own. Ports, registers and packets are given in the
+Sefton-ERG interface document.
+
+Outline
+-------
+
+The block is a rectangle of 3,220 x 2,300 um (1.4:1, 7,406,000 um2). Coordinates below are in um from its
+lower-left corner. The standard-cell rows run from (10.08, 11.34) to (3209.92, 2286.90). The block routes on
+Metal1 to TopMetal2 and reserves every layer over its whole outline (see "Keep-outs").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Lower-left corner
+     - Orientation
+   * - ``u_part0``
+     - ``echo_partition`` (1,320 x 880 um)
+     - (300, 1300)
+     - R0
+   * - ``u_part1``
+     - ``echo_partition``
+     - (1700, 1300)
+     - R0
+   * - ``u_part2``
+     - ``echo_partition``
+     - (300, 340)
+     - MX
+   * - ``u_part3``
+     - ``echo_partition``
+     - (1700, 340)
+     - MX
+   * - ``u_code_writer.u_capture_a.u_macro``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - (310.08, 11.34)
+     - MX
+   * - ``u_code_writer.u_capture_b.u_macro``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - (766.56, 11.34)
+     - MX
+   * - ``u_code_writer.u_master_code.u_macro``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - (1223.52, 11.34)
+     - MX
+
+Each partition holds two more SRAMs of its own (a 512x64 code copy and a 256x48 frame table).
+
+Pins
+----
+
+Signal pins are 0.72 x 0.2 um on Metal3 on the west and east edges, and 0.2 x 0.72 um on Metal4 on the north and
+south edges, except ``core_clk``, which is 0.6 x 2.0 um on Metal3. They sit at a pitch of 4.32 um on the west
+and east edges and 4.2 um on the north and south edges. Positions are pin centres along the edge, y on the west
+and east edges and x on the north and south edges. The pin placer interleaves the bits of a bus, so the tables
+give the span of each group. The LEF abstract and the DEF of the hand-off give the place of every bit.
+
+West edge (x = 0), Metal3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Direction
+     - Position (um)
+   * - ``adc_i1[11:0]``
+     - in
+     - 671.52 to 948.00
+   * - ``adc_q1[11:0]``
+     - in
+     - 883.20 to 939.36
+   * - ``adc_valid``
+     - in
+     - 991.20
+   * - ``adc_q0[11:0]``
+     - in
+     - 995.52 to 1094.88
+   * - ``adc_i0[11:0]``
+     - in
+     - 999.84 to 1056.00
+   * - ``core_rst_n``
+     - in
+     - 1099.20
+   * - ``core_clk``
+     - in
+     - 1280.00
+
+East edge (x = 3220), Metal3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Direction
+     - Position (um)
+   * - ``dac_i1[13:0]``
+     - out
+     - 1004.16 to 1068.96
+   * - ``dac_i0[13:0]``
+     - out
+     - 1056.00 to 1254.72
+   * - ``dac_q0[13:0]``
+     - out
+     - 1073.28 to 1189.92
+   * - ``dac_q1[13:0]``
+     - out
+     - 1081.92 to 1176.96
+   * - ``dac_valid``
+     - out
+     - 1198.56
+
+North edge (y = 2300), Metal4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Direction
+     - Position (um)
+   * - ``sts_tvalid``
+     - out
+     - 43.68
+   * - ``sts_tready``
+     - in
+     - 47.88
+   * - ``sts_tlast``
+     - out
+     - 52.08
+   * - ``host_rst_n``
+     - in
+     - 56.28
+   * - ``cfg_tvalid``
+     - in
+     - 60.48
+   * - ``cfg_tready``
+     - out
+     - 64.68
+   * - ``cfg_tdata[31:0]``
+     - in
+     - 68.88 to 207.48
+   * - ``cfg_tlast``
+     - in
+     - 169.68
+   * - ``sts_tdata[31:0]``
+     - out
+     - 194.88 to 337.68
+   * - ``host_clk``
+     - in
+     - 396.48
+
+South edge (y = 0), Metal4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Direction
+     - Position (um)
+   * - ``scan_in[15:0]``
+     - in
+     - 2101.68 to 2164.68
+   * - ``scan_out[3:0]``, ``scan_out[11:8]``, ``scan_out[19:16]``
+     - out
+     - 2168.88 to 2219.28
+   * - ``scan_en``
+     - in
+     - 2189.88
+   * - ``test_mode``
+     - in
+     - 2223.48
+   * - ``tck``
+     - in
+     - 2227.68
+   * - ``trst_n``
+     - in
+     - 2273.88
+   * - ``tdi``
+     - in
+     - 2290.68
+   * - ``tdo``
+     - out
+     - 2294.88
+   * - ``tms``
+     - in
+     - 2303.28
+   * - ``scan_out[7:4]``, ``scan_out[15:12]``
+     - out
+     - 3004.68 to 3034.08
+   * - ``scan_in[19:16]``
+     - in
+     - 3084.48 to 3097.08
+
+The ten supply pins are TopMetal2 shapes inside the outline, listed under "Supply".
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Pin
+   * - ``core_clk``
+     - 8.695 ns (115 MHz)
+     - west edge, y = 1280.00, level with the channel between the partition rows
+   * - ``host_clk``
+     - 16.0 ns (62.5 MHz)
+     - north edge, x = 396.48
+   * - ``tck``
+     - 40.0 ns (25 MHz)
+     - south edge, x = 2227.68
+
+The three clocks are asynchronous to each other. In test mode (``test_mode`` high) every clock root of the block
+takes ``tck``.
+
+Data cross the ADC and DAC ports system-synchronously, so the trees of the ADC and DAC blocks must match this
+one. The port budgets below count from the mean clock arrival at the block's port registers. Build the launch
+tree of the ADC block and the capture tree of the DAC block to the same mean arrival, from the same chip-level
+clock point that drives ``core_clk``. A difference between those trees and this one is added to or taken from the
+3.9 ns and 3.5 ns budgets one for one. Because the minimum delays are 0 ns, the block was checked for hold with
+ADC data that change no earlier than the mean arrival at its port registers, so an ADC tree that clocks earlier
+than this one must be held back by the difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+     - Run
+   * - Mean arrival at the ``core_clk`` port registers (114 registers)
+     - 3.014 ns
+     - 1.909 ns
+     - 1.282 ns
+     - sign-off of the top at ``9ed0795``
+   * - Skew over those port registers
+     - 0.307 ns
+     - 0.131 ns
+     - 0.038 ns
+     - sign-off of the top at ``9ed0795``
+   * - Latest ``core_clk`` sink (flop or SRAM clock pin, flat)
+     - 3.653 ns
+     - 2.239 ns
+     - 1.487 ns
+     - clock insertion check of ``make checks`` on the layout of ``9ed0795``
+   * - Skew over every ``core_clk`` sink, flat
+     - 0.628 ns
+     - 0.339 ns
+     - 0.237 ns
+     - clock insertion check of ``make checks`` on the layout of ``9ed0795``
+   * - Mean arrival at the ``host_clk`` port registers (77 registers)
+     - 1.142 ns
+     - 0.717 ns
+     - 0.478 ns
+     - sign-off of the top at ``9ed0795``
+   * - Mean arrival at the ``tck`` port registers (10 registers)
+     - 3.590 ns
+     - 2.315 ns
+     - 1.588 ns
+     - sign-off of the top at ``9ed0795``
+
+The specification's limits are 5.1 ns of insertion delay from the ``core_clk`` pin to any flop or SRAM clock pin
+and 0.7 ns of skew over them, at each corner. The leg from the pin to each partition's clock pin is 1.70 to 1.80
+ns at the slow corner against its budget of 2.0 ns (same check). The arrivals carry the 5% derates of the
+functional constraints. The check writes every sink's early and late arrival to
+``build/checks/clock/sinks.CORNER.txt`` if you need the arrival at a particular register.
+
+Port budgets
+------------
+
+Each budget is the external share of the period, counted from the mean clock arrival at the port registers.
+Minimum delays are 0 ns. Every input is taken as driven by ``sg13g2_buf_4`` and every output as loaded with
+15 fF. Every functional port is registered next to its pins, so the block's own share is the wire to that
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ``func`` and ``bist``
+     - ``shift``
+   * - ``adc_*``
+     - input 3.9 ns on ``core_clk``
+     - input 10 ns on ``tck``
+   * - ``dac_*``
+     - output 3.5 ns on ``core_clk``
+     - output 10 ns on ``tck``
+   * - ``cfg_*``, ``sts_*``
+     - input and output 8 ns on ``host_clk``
+     - input and output 10 ns on ``tck``
+   * - ``scan_in``, ``scan_out``
+     - input and output 4 ns on ``core_clk``
+     - input and output 10 ns on ``tck``
+   * - ``tms``, ``tdi``, ``tdo``
+     - input and output 10 ns on ``tck``
+     - input and output 10 ns on ``tck``
+   * - ``scan_en``
+     - held at 0
+     - input 10 ns on ``tck``
+   * - ``test_mode``
+     - held at 0
+     - held at 1
+   * - ``core_rst_n``, ``host_rst_n``, ``trst_n``
+     - 8 ns from the pin to its synchronizers, no hold check
+     - the same
+
+The scan ports keep a budget outside shift because the chains end on ``core_clk`` registers, whose values
+nobody reads there. ``tdo`` changes on the falling edge of ``tck``. In ``bist`` the SRAMs' BIST ports are in use,
+and the port budgets are those of ``func``.
+
+Resets
+------
+
+Each clock domain has its own reset, asserted asynchronously at the pin and released through a two-stage
+synchronizer in its domain. The clock of a domain must run for its reset to be released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Released on
+     - Resets
+   * - ``core_rst_n``
+     - ``core_clk``
+     - the datapath, tracking, registers, memory BIST and the four partitions (their ``rst_n`` comes from this
+       synchronizer), and the core side of both stream FIFOs
+   * - ``host_rst_n``
+     - ``host_clk``
+     - the host side of both stream FIFOs, and the packet decoder through them
+   * - ``trst_n``
+     - ``tck``, and ``core_clk`` for the BIST controller's copy
+     - the TAP, the partitions' wrapper modes, and a running memory BIST
+
+The core leaves reset at the second rising edge of ``core_clk`` after ``core_rst_n`` rises, and the ADC pins are
+first sampled at the third. Either stream reset also clears the other side of both FIFOs through a synchronizer
+in the other domain, so ``cfg_tready`` rises only when both ``core_clk`` and ``host_clk`` are running and both
+resets have been released.
+
+Bring the block up in this order:
+
+#. Hold ``core_rst_n``, ``host_rst_n`` and ``trst_n`` low while the clocks start. Assert ``trst_n`` even if you
+   do not use the TAP, because the partitions' wrapper modes are held in the TAP and only a TAP reset, or five
+   ``tck`` cycles with ``tms`` high, sets them to functional. Without a TAP you can tie ``trst_n`` low, which
+   also keeps memory BIST from starting.
+#. Release the three resets in any order.
+#. Wait for ``cfg_tready`` before you send the first configuration packet, load the registers and frame tables,
+   and then set ``CONTROL.run``.
+
+What a reset of one domain alone does to traffic in flight is given in the Sefton-ERG interface, section
+"Resets". In test mode each port resets its domain through the same synchronizers on ``tck``, and you must hold
+the three resets inactive while shifting.
+
+Supply
+------
+
+The block has one supply, ``VDD`` and ``VSS``, at 1.2 V nominal. Supply enters at five taps a rail, each a
+TopMetal2 pin of 10 um along the edge on one of the two outermost TopMetal2 straps of its rail, which are widened
+to 25 um buses along the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Rail
+     - Centre (x, y)
+     - Shape (x by y)
+   * - ``VDD_north_1``
+     - VDD
+     - (819.38, 2275.37)
+     - 10 x 23.06 um
+   * - ``VDD_north_2``
+     - VDD
+     - (1602.08, 2275.37)
+     - 10 x 23.06 um
+   * - ``VDD_north_3``
+     - VDD
+     - (2384.78, 2275.37)
+     - 10 x 23.06 um
+   * - ``VDD_south_1``
+     - VDD
+     - (1080.28, 76.34)
+     - 10 x 25 um
+   * - ``VDD_south_2``
+     - VDD
+     - (2123.88, 76.34)
+     - 10 x 25 um
+   * - ``VSS_north_1``
+     - VSS
+     - (1081.08, 2231.34)
+     - 10 x 25 um
+   * - ``VSS_north_2``
+     - VSS
+     - (2141.48, 2231.34)
+     - 10 x 25 um
+   * - ``VSS_south_1``
+     - VSS
+     - (815.98, 31.34)
+     - 10 x 25 um
+   * - ``VSS_south_2``
+     - VSS
+     - (1611.28, 31.34)
+     - 10 x 25 um
+   * - ``VSS_south_3``
+     - VSS
+     - (2406.58, 31.34)
+     - 10 x 25 um
+
+Inside, the grid has Metal1 rails, TopMetal1 straps of 6 um at a pitch of 50.4 um in the strips and channels,
+Metal5 straps over the three top SRAMs, and horizontal TopMetal2 straps of 5 um across the whole die, at a pitch
+of 100 um a rail. The ``VDD`` straps lie at y = 76.34 + 100 k and span x = 36.68 to 3167.48, with the
+northernmost bus cut back to the rows and centred at 2275.37. The ``VSS`` straps lie at y = 31.34 + 100 k and span
+x = 20.68 to 3201.88. The TopMetal2 straps feed each partition's TopMetal1
+supply pins, which are straps of 2.2 um at a pitch of 75.6 um.
+
+The outermost bus on the north edge is ``VDD`` (y = 2263.84 to 2286.90) and on the south edge ``VSS`` (y = 18.84
+to 43.84). Those taps can be reached from outside the outline on TopMetal2. The ``VSS`` taps on the north edge
+and the ``VDD`` taps on the south edge lie on the second bus, behind the full-length bus of the other rail, so a
+TopMetal2 wire from the edge would short to it. They must be fed from directly above (a pad opening or bump on
+the tap), or the chip's supply plan must change the taps, which is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Power at full load (tracking locked, all eight targets), typical corner
+     - 74.17 mW, with each partition at the 8.229 mW of its own run
+     - sign-off of the top at ``9ed0795``
+   * - Static drop at full-load power, top
+     - 0.723% on ``VDD`` (8.68 mV), 0.566% on ``VSS`` (6.79 mV), against its share of 1%
+     - sign-off of the top at ``9ed0795``
+   * - Static drop at full-load power, partition
+     - 0.042% on ``VDD``, 0.031% on ``VSS``, against its share of 0.6%
+     - sign-off of the partition at ``1d51914``
+
+The drop was computed with ideal sources on the ten tap shapes. The chip's own drop up to the taps adds to it,
+and the specification's limit of 2% a rail at 1.25 times full-load power holds for the sum.
+
+Keep-outs
+---------
+
+Nothing from the chip may be placed or routed over the block, on any layer. TopMetal2 is the highest routing
+layer of the kit, and the block uses it across the whole outline:
+
+- the supply straps and edge buses described under "Supply"
+- signal and clock wires of 151 nets, 68,534 um in all in the layout of ``9ed0795``, among them the register
+  read-back over the west column of partitions and the echo sums over the east column
+- routing blockages of 5 um along each long edge of the eight edge buses, because the kit wants 5 um between
+  a TopMetal2 wire wider than 2.5 um and a signal wire that runs beside it for over 50 um, a rule that the
+  technology LEF does not carry
+
+Below TopMetal2 the partitions block Metal1 to TopMetal1 over their outlines, and the top's cells, SRAMs and
+TopMetal1 straps fill the strips and channels. A chip TopMetal2 wire that runs along the north or south edge
+outside the outline is at least 13.1 um (north) or 18.8 um (south) from the edge buses, which meets the same rule.
+
+The GDS holds filler cells but no metal fill, and the sign-off did not check density. The chip's fill must
+therefore cover the block. The kit's main DRC rules pass on the merged GDS of the top (sign-off of the top at
+``9ed0795``), with the partitions and kit SRAMs checked as black boxes and the partition clean in its own run. The
+kit's extra decks, run on the same layout, marked rule M2.d twice at Metal2 pads of vias inside ``u_part3``,
+where the black box drops the partition's Metal2 wire under them (run record "Extraction, edge buses and the
+top's DRC"). A flat DRC of the chip sees the whole wire. The latch-up deck did not finish.
+
+Test access
+-----------
+
+Test access is through the south edge: the TAP (``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``), ``test_mode``,
+``scan_en`` and twenty scan chains. Tie ``test_mode`` and ``scan_en`` low in functional use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Flops
+     - Longest chain
+   * - four a partition, partition ``p`` on bits ``4p`` to ``4p + 3``
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 2,805 a partition
+     - 703
+   * - four of the top
+     - ``scan_in[19:16]``, ``scan_out[19:16]``
+     - 4,737
+     - 1,185
+
+The figures are those of the scan shift check of ``make checks`` on the layout of ``9ed0795``, which flushed every
+chain of the final netlist. The specification's limit of 700 flops a chain is not met, so a pattern takes 1,185
+``tck`` cycles (47.4 us at 25 MHz) to load. The top's chains cross clock roots through lockup latches
+(``scan_lockup_*``). The TAP's registers and the reset synchronizers are not on the chains.
+
+To shift, hold ``test_mode`` high, which gives every clock root ``tck``, hold the three resets inactive, and
+drive ``scan_en`` high to shift and low to capture, both at 25 MHz. Clock gates are transparent while
+``scan_en`` is high. The partitions keep their SRAMs idle in test mode. The TAP runs on ``tck`` too, so keep
+``tms`` low while you shift and capture, which leaves the TAP in Run-Test/Idle and keeps the wrapper modes.
+
+Each partition's boundary registers form its core test wrapper. Load the WRAPPER instruction to set each
+partition's ``wrp_mode``: inward-facing to test a partition's core from its chains, outward-facing to test the
+top's logic around it.
+
+Memory BIST runs a March C- test of all eleven SRAMs at ``core_clk``, so ``core_clk`` must run and the core must
+be out of reset. Start it by loading MBIST_RUN and updating its data register with 1, then read MBIST_STATUS until
+its done bit is set. The run takes a little over 5,120 ``core_clk`` cycles (about 45 us), set by the 512-word
+SRAMs at ten accesses a word. It ends tracking and overwrites every SRAM, so the host must load the frame tables
+again afterwards. Instruction codes and register bits are in the Sefton-ERG interface, section "Test access
+port".
+
+The TAP uses the IEEE 1149.1 state machine and instruction protocol but has no boundary-scan register, and
+``tdo`` is driven at all times. It must sit behind the chip's TAP or a TAP selection scheme. The manufacturer
+field of its IDCODE (``0x05EF7001``) is zero and must be assigned at chip level.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from databases that already exist. It never starts the flow,
+so build the routed partition and the top's final stage with its GDS first (``make top-gds``, which builds the
+partition on the way). The target stops if a stage file or a corner's parasitics are missing or older than the
+database. The rules stand in ``scripts/handoff.mk``, which is new, and the views have not yet been taken
+through the sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/handoff/LEVEL/``
+     - Contents
+   * - ``LEVEL.odb``, ``LEVEL.def``
+     - The database of the final stage (``route`` for the partition, ``final`` for the top) and its DEF
+   * - ``LEVEL.gds``
+     - The merged GDS, with the kit's cell and SRAM layouts and, at the top, the partition's
+   * - ``LEVEL.lef``
+     - The LEF abstract with its supply pins, obstructions covering every layer that the level occupies
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - Liberty timing models, one corner each, each written in a run of its own from that corner's parasitics
+   * - ``LEVEL.v``, ``LEVEL.pg.v``
+     - The final netlist without and with supply pins, without filler cells. The top's files end with the
+       partition's netlist.
+   * - ``LEVEL.slow.spef``, ``LEVEL.typ.spef``, ``LEVEL.fast.spef``
+     - Extracted parasitics of each corner
+   * - ``sdc/func.sdc``, ``sdc/shift.sdc``, ``sdc/bist.sdc``
+     - The constraints of each mode as the sign-off reads them, with every file that they source
+   * - ``MANIFEST.tsv``
+     - Every file with its size and SHA-256, the checksum of the database it came from, and the commit and state
+       of the working tree
+
+``LEVEL`` is ``echo_partition`` or ``sefton_erg``. The logs of each run go to ``build/handoff/log/LEVEL/``. The
+constraints place each port budget at the mean clock arrival of the layout that they are read with, through the
+sign-off command's SDC script, which is copied beside them. Timing the block with them therefore needs a tool that runs
+Tcl, such as OpenSTA. The copied ``common.sdc`` still sources that script from its installed path
+(``/opt/signoff/sdc.tcl``), so point that line at the copy where the sign-off command is not installed.
+
+Open points
+-----------
+
+- The inner taps (``VSS`` north, ``VDD`` south) cannot be reached on TopMetal2 from outside the outline.
+- The block has no metal fill, and density was not checked.
+- The hand-off views of the top are new and have not been compared with the signed-off layout. The partition's
+  LEF and Liberty, as used in the top's sign-off, matched its layout there.
+- The TAP is not a chip-level IEEE 1149.1 TAP (no boundary-scan register, no manufacturer code).
+- A core reset during memory BIST breaks the SRAMs' enable rule for the access under way (Sefton-ERG design
+  review, case 17). Reset the TAP, not the core, to stop a BIST.
+- Scan chains exceed the specification's 700 flops, and the idle and partial-load power ratios are not met.
+  Both stand in the pending list of the sign-off, with their figures.
