@@ -219,6 +219,7 @@ top-gds: $(T)/sefton_erg.gds
 
 # The project's own checks beyond sign-off
 include scripts/checks.mk
+include scripts/handoff.mk
 
 # Landing checks, the test command that CI runs: the function checks of both levels through the sign-off
 # command (mutation runs included), the partition through placement with its equivalence, floorplan and scan
