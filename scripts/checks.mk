@@ -122,23 +122,56 @@ check-gating-self-test:
 	scripts/gating_share --limit $(GATING_LIMIT) --level echo_partition "$(PARTITION_NETLIST)" $(PARTITION_COPIES) \
 		--self-test $(CHECKS_DIR)/gating
 
-# Power of the partial and idle runs against the full-load run, from the sign-off power check of each
-POWER_FULL ?= build/signoff/sefton_erg/report.json
-POWER_PARTIAL ?= build/signoff/sefton_erg-partial/report.json
-POWER_IDLE ?= build/signoff/sefton_erg-idle/report.json
+# Power of each workload over the whole block: the top's cells and SRAMs and each partition with its own activity.
+# The bench enables different targets in the partitions at partial load, so two instances are measured in every
+# workload and each stands for two copies.
+SIGNOFF_RUNS ?= build/signoff
+POWER_WORKLOADS ?= workload partial idle
+POWER_INSTANCES ?= u_part0 u_part1
+PARTITION_INSTANCE := $(shell sed -n 's/.*"instance": *"dut\.\([^"]*\)".*/\1/p' designs/echo_partition.json)
+power_run = echo_partition-$1$(if $(filter $(PARTITION_INSTANCE),$2),,-$2)
+power_runs = $(SIGNOFF_RUNS)/sefton_erg-$1 $(foreach instance,$(POWER_INSTANCES),$(SIGNOFF_RUNS)/$(call power_run,$1,$(instance)))
+
 check-power:
-	scripts/power_ratio --full $(POWER_FULL) --partial $(POWER_PARTIAL) --idle $(POWER_IDLE)
+	scripts/power_ratio --copies $(PARTITION_COPIES) --full $(call power_runs,workload) \
+		--partial $(call power_runs,partial) --idle $(call power_runs,idle)
 
 check-power-self-test:
 	scripts/power_ratio --self-test $(CHECKS_DIR)/power/self_test
 
-# Run the sign-off power check on the partial and idle runs, each from a configuration that names its run
+# Run the sign-off power check of each partition instance, then of the top with the partitions at their mean power.
+# The design's own instance runs from the partition's configuration; another runs from a copy whose design names it.
 power-runs:
 	@mkdir -p $(CHECKS_DIR)/power
-	for run in partial idle; do \
-		printf '# Power of the %s run\ninclude = "signoff/sefton_erg.toml"\n\n[power]\nworkload = "test=%s"\n' \
-			$$run $$run > $(CHECKS_DIR)/power/sefton_erg-$$run.toml; \
-		signoff run $(CHECKS_DIR)/power/sefton_erg-$$run.toml --only power || exit 1; \
+	@for workload in $(POWER_WORKLOADS); do \
+		partitions=""; \
+		for instance in $(POWER_INSTANCES); do \
+			case $$instance in \
+				$(PARTITION_INSTANCE)) name=echo_partition-$$workload; \
+					printf '# Power of the %s run\ninclude = "signoff/echo_partition.toml"\n' $$workload \
+						> $(CHECKS_DIR)/power/$$name.toml;; \
+				*) name=echo_partition-$$workload-$$instance; \
+					design=$(CHECKS_DIR)/power/echo_partition-$$instance.json; \
+					sed 's/"instance": *"dut\.$(PARTITION_INSTANCE)"/"instance": "dut.'$$instance'"/' \
+						designs/echo_partition.json > $$design; \
+					grep -q "\"dut\.$$instance\"" $$design || { echo "power-runs: no bench instance in $$design"; exit 1; }; \
+					sed 's|^design = .*|design = "'$$design'"|' signoff/echo_partition.toml > $(CHECKS_DIR)/power/$$name.toml; \
+					grep -q "^design = \"$$design\"" $(CHECKS_DIR)/power/$$name.toml \
+						|| { echo "power-runs: no design line in signoff/echo_partition.toml"; exit 1; };; \
+			esac; \
+			printf '\n[power]\nworkload = "test=%s"\n' $$workload >> $(CHECKS_DIR)/power/$$name.toml; \
+			echo "power-runs: $$name"; \
+			signoff run $(CHECKS_DIR)/power/$$name.toml --only power -j $(THREADS) --out $(SIGNOFF_RUNS)/$$name 2>&1 | tee $(CHECKS_DIR)/power/$$name.log; \
+			test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+			partitions="$$partitions $(SIGNOFF_RUNS)/$$name"; \
+		done; \
+		partition_mw=$$(scripts/power_ratio --mean-power $$workload $$partitions) || { echo "$$partition_mw"; exit 1; }; \
+		printf '# Power of the %s run\ninclude = "signoff/sefton_erg.toml"\n\n[power]\nworkload = "test=%s"\nmacro_mw.echo_partition = %s\n' \
+			$$workload $$workload $$partition_mw > $(CHECKS_DIR)/power/sefton_erg-$$workload.toml; \
+		echo "power-runs: sefton_erg-$$workload, each partition at $$partition_mw mW"; \
+		signoff run $(CHECKS_DIR)/power/sefton_erg-$$workload.toml --only power -j $(THREADS) --out $(SIGNOFF_RUNS)/sefton_erg-$$workload 2>&1 \
+			| tee $(CHECKS_DIR)/power/sefton_erg-$$workload.log; \
+		test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
 
 # Cells of each level and of the whole block, held to the plan
