@@ -41,8 +41,9 @@ Rates and sizes
 Size
 ----
 
-The first synthesis counted the cells of each level at the slow corner (see the run record "First synthesis and
-the choice of TARGETS"). A target came out at 6,200 to 8,400 cells, not the 4,300 of the first estimate, because
+The first estimate put the whole block at about 81,000 cells, 17,000 a partition and 13,000 for the top. The
+first synthesis counted the cells of each level at the slow corner (see the run record "First synthesis and the
+choice of TARGETS"). A target came out at 6,200 to 8,400 cells, not the 4,300 of the first estimate, because
 it rotates two samples a cycle with four 15 x 12 multipliers and two sine lookups, and the top's derotator and
 combiner are larger for the same reason.
 
@@ -63,7 +64,33 @@ combiner are larger for the same reason.
      - about 219,000
 
 ``TARGETS`` is set within 2 to 4 to bring the whole block nearest 81,000 cells, so it is 2, and the block
-regenerates eight targets.
+regenerates eight targets. The design is neither padded nor cut to reach the first estimate.
+
+The planned sizes below come from the synthesis at RTL freeze and replace the first estimate, which stands
+beside them for reference. The cell-count check (``make check-cells``) holds every figure of the table within 10%.
+A synthesized count is taken from the level's synthesized netlist, and a placed count from its final layout with
+the clock tree and the repair buffers. Neither counts fillers and decaps, and the whole block counts four
+partitions and the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First estimate
+     - Synthesized cells
+     - Placed cells
+   * - ``echo_partition``
+     - 17,000
+     - 18,800
+     -
+   * - ``sefton_erg``
+     - 13,000
+     - 31,000
+     -
+   * - Whole block
+     - 81,000
+     - 106,000
+     - 133,000
 
 Datapath
 --------

@@ -17,7 +17,8 @@ PARTITION_NETLIST ?= $(call latest_netlist,$(PARTITION_FLOW))
 TOP_NETLIST ?= $(call latest_netlist,$(TOP_FLOW))
 
 .PHONY: checks check-scan check-scan-self-test check-xprop check-xprop-self-test check-flat-timing check-clock \
-	check-gating check-gating-self-test check-power check-power-self-test power-runs check-cells flat-parasitics
+	check-gating check-gating-self-test check-power check-power-self-test power-runs check-cells \
+	check-cells-self-test flat-parasitics
 
 # Run every check, even after a failure, and list the failures at the end
 CHECK_TARGETS := check-scan check-xprop check-flat-timing check-clock check-gating check-power check-cells
@@ -174,10 +175,13 @@ power-runs:
 		test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
 
-# Cells of each level and of the whole block, held to the plan
-CELLS_PLAN ?= echo_partition 17000 sefton_erg 13000 all 81000
+# Cells of each level and of the whole block, held to the specification's Size table
 CELLS_TOLERANCE ?= 10
+cell_levels = --level echo_partition "$(PARTITION_SYNTH)" "$(PARTITION_NETLIST)" $(PARTITION_COPIES) \
+	--level sefton_erg "$(TOP_SYNTH)" "$(TOP_NETLIST)" 1
 check-cells:
-	scripts/cell_counts --tolerance $(CELLS_TOLERANCE) $(foreach pair,$(shell echo $(CELLS_PLAN) | xargs -n 2 | tr ' ' ':'),--plan $(subst :, ,$(pair))) \
-		--level echo_partition "$(PARTITION_SYNTH)" "$(PARTITION_NETLIST)" $(PARTITION_COPIES) \
-		--level sefton_erg "$(TOP_SYNTH)" "$(TOP_NETLIST)" 1
+	scripts/cell_counts --tolerance $(CELLS_TOLERANCE) --spec doc/specification.rst $(cell_levels)
+
+check-cells-self-test:
+	scripts/cell_counts --tolerance $(CELLS_TOLERANCE) --spec doc/specification.rst $(cell_levels) \
+		--self-test $(CHECKS_DIR)/cells/self_test
