@@ -14,9 +14,9 @@ Top-level ports
 ---------------
 
 The top is ``sefton_erg``. Every functional input is registered at the pins with no logic in front of the
-register, and every functional output comes straight from a register. The one exception is ``sts_tready``, which
-enables the status output register directly, because the stream handshake must take effect in the cycle that it
-is sampled.
+register, and every functional output comes straight from a register. ``sts_tready`` also enables the status
+output registers directly, because the stream handshake must take effect in the cycle that it is sampled.
+``adc_valid`` and ``cfg_tvalid`` are also the load enables of the sample and data registers beside them.
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +98,12 @@ is sampled.
      - Scan chains: 4 a partition (``[4p+3:4p]`` for partition ``p``) and 4 of the top (``[19:16]``)
 
 ``dac_valid`` is ``adc_valid`` delayed by the pipeline latency of 24 cycles, and the DAC samples are zero in
-every cycle with ``dac_valid`` low. The ADC samples of a cycle with ``adc_valid`` low are taken as zero.
+every cycle with ``dac_valid`` low. The ADC samples of a cycle with ``adc_valid`` low are taken as zero. The DAC
+samples are also zero while every target is muted.
+
+While the core is in reset, ``dac_valid`` and the DAC samples are 0. While either stream domain is in reset,
+``cfg_tready``, ``sts_tvalid``, ``sts_tlast`` and ``sts_tdata`` are 0. While the TAP is in reset, ``tdo`` is 0.
+Each ``scan_out`` bit follows the last register of its chain.
 
 Partition ports
 ---------------
@@ -141,7 +146,7 @@ wrapper cells of the partition's core test wrapper.
    * - ``reg_rdata``, ``reg_rvalid``
      - out
      - 32, 1
-     - Register read data, valid for one cycle
+     - Register read data and its one-cycle valid. ``reg_rdata`` holds its value until the next read.
    * - ``echo_valid``, ``echo_i0``, ``echo_q0``, ``echo_i1``, ``echo_q1``
      - out
      - 1, 16 each
@@ -175,9 +180,10 @@ only, and the words follow in order from 0 to ``M - 1`` with ``M = ceil(N / 64)`
 allowed. Each partition writes every word to its code copy at address ``m`` and keeps word 0 in a register
 as well. The partition has no code length register: it takes ``N`` from the position stream as the chip index
 just before a period start plus one, counting only a period start whose new position lies in chip 0. Its code is
-valid once ``ceil(N / 64)`` words have been written since ``code_first``, and stays valid until the next
-``code_first``, memory BIST (which overwrites the code copy) or reset. The top's clock control keeps the
-partition clock running through commit and the period start that follows it, so the partition sees both.
+valid once it has measured ``N`` and ``ceil(N / 64)`` words have been written since ``code_first``, and stays
+valid until the next ``code_first``, memory BIST (which overwrites the code copy) or reset. The top's clock
+control keeps the partition clock running through commit and the period start that follows it, so the partition
+sees both.
 
 Frame steps
 ~~~~~~~~~~~
@@ -187,9 +193,12 @@ will take over at the next ``seq_apply``. On ``seq_fetch`` each partition reads 
 that step into shadow registers, and each target fetches the code words for its new delay. ``seq_apply``
 comes in the cycle whose ``trk_pos0`` or ``trk_pos1`` holds the first position of a new code period, and
 the shadow parameters take effect from sample 0 of that cycle. ``seq_fetch`` leads ``seq_apply`` by at least
-64 cycles. A target is muted (contributes zero) until the first ``seq_apply`` after which it is enabled,
-tracking is locked and the code is valid. It is muted again from the first cycle with ``trk_locked`` low or
-without valid code. A change of ``TARGET_ENABLE`` takes effect at the next ``seq_apply``.
+64 cycles. A target is muted (contributes zero) until a ``seq_apply`` at which it is enabled, tracking is
+locked, the code is valid and the two code words for its new delay have arrived. Those words are fetched only
+while the first three conditions hold, so a target enabled within a few cycles of a ``seq_apply`` can stay muted
+until the next one. It is muted again from the first cycle with ``trk_locked`` low or without valid code. A
+change of ``TARGET_ENABLE`` takes effect at the next ``seq_apply``, and a write that lands in the cycle of a
+``seq_apply`` takes effect at the one after.
 
 Configuration stream
 --------------------
@@ -217,8 +226,15 @@ bits ``[23:16]`` are ignored.
 A register address below ``0x1000`` that the register table lists is a top register. Address ``0x1000 + 0x100 p + a`` (``p`` 0 to 3,
 ``a`` 0 to 255) is register ``a`` of partition ``p``. Other addresses are unmapped.
 
-Errors end the packet's processing: the decoder sends an error packet and discards words up to and
-including the next ``cfg_tlast``.
+The decoder carries out a packet word by word as the words arrive, so each payload word of a write has taken
+effect before the next one is read. A write burst steps the 16-bit address by one a word. It runs on from one
+partition's registers into the next partition's (``0x10FF`` is followed by ``0x1100``), and it fails at the first
+unmapped word, for example at ``0x0D`` after ``0x0C``. A write to a read-only register is ignored without an
+error.
+
+Errors end the packet's processing: the decoder sends an error packet and, unless the failing word carries
+``cfg_tlast``, discards the words that follow up to and including the next ``cfg_tlast``. A packet gives at most
+one status packet: a read gives its response or an error, and a write gives nothing or an error.
 
 .. list-table::
    :header-rows: 1
@@ -230,9 +246,11 @@ including the next ``cfg_tlast``.
    * - ``0x02``
      - Wrong length: a write with no payload, or a read whose header lacks ``cfg_tlast``
    * - ``0x03``
-     - Frame table write refused because memory BIST is running
+     - Frame table write refused because memory BIST is running: a write to a partition's ``FT_HIGH`` while
+       ``STATE[10]`` is set. The words before it are written, and the entry and ``FT_ADDR`` are unchanged.
    * - ``0x04``
-     - Unmapped address (a write stops at the first unmapped word; the words before it are written)
+     - Unmapped address. A write stops at the first unmapped word, and the words before it are written. A read
+       of a partition's ``FT_HIGH`` while ``STATE[10]`` is set also fails with this code.
 
 Status stream
 -------------
@@ -258,7 +276,13 @@ Status stream
 
 Every packet but the abort has two words, with ``sts_tlast`` on word 1. A lock event is sent whenever
 ``STATE.locked`` changes. A lock event that finds the status stream busy or full waits, and a newer change
-replaces an event that has not started, so the host always learns the latest state.
+replaces an event that has not started, so the host always learns the latest state. A change in the cycle that an
+event starts is sent as a second event after it.
+
+The two words of a packet are queued back to back, and packets never interleave. The status path holds four
+words ahead of the output register. While the host does not take them, a read response or error waits, the
+decoder takes no further configuration words, and ``cfg_tready`` falls once the four-word configuration FIFO is
+full. A write packet needs no status room.
 
 Registers
 ---------
@@ -336,7 +360,7 @@ Registers are 32 bits; unused bits read 0 and ignore writes. A write to a read-o
      - ``FRAME_STEPS``
      - RW
      - 1
-     - ``[6:0]`` steps in a frame, 1 to 64
+     - ``[6:0]`` steps in a frame, 1 to 64 (0 acts as 1)
    * - ``0x0C``
      - ``STEP_PERIODS``
      - RW
@@ -345,14 +369,15 @@ Registers are 32 bits; unused bits read 0 and ignore writes. A write to a read-o
    * - ``0x10``
      - ``STATE``
      - RO
-     -
+     - 0
      - ``[2:0]`` acquisition state, ``[8]`` locked, ``[9]`` signal present, ``[10]`` BIST running,
        ``[11]`` last check failed
    * - ``0x11``
      - ``PERIODS``
      - RO
      - 0
-     - ``[31:0]`` code periods since reset
+     - ``[31:0]`` code periods that the chip NCO has started since the core reset, counted while the
+       acquisition state is not idle
    * - ``0x12``
      - ``DET_LEVEL``
      - RO
@@ -370,6 +395,20 @@ Registers are 32 bits; unused bits read 0 and ignore writes. A write to a read-o
      - ``[15:0]`` mismatches of the last check
 
 The acquisition states are 0 idle, 2 pull-in, 3 capture, 4 check, 5 commit and 6 locked.
+
+A write to a read-write register takes effect in the cycle after the decoder takes its word, and the core reads
+these registers continuously. ``DET_THRESHOLD`` applies at the end of each detector window, ``CHECK_THRESHOLD`` at
+the end of each check, ``LOCK_THRESHOLD``, ``PULLIN_DUMPS`` and ``LOSS_DUMPS`` at the end of each dump,
+``LOOP_GAINS``, ``CHIP_STEP`` and ``CAR_STEP`` at each loop update (the two steps also when pull-in starts), and
+``FRAME_STEPS`` and ``STEP_PERIODS`` at each code period while locked. Write ``CODE_LEN`` only while
+``CONTROL.run`` is 0 and the state is idle, because a change while tracking gives no defined result. Clearing
+``CONTROL.run`` returns the state to idle at once. Setting it starts pull-in after the next detector window that
+finds a signal.
+
+``STATE[9]`` and ``DET_LEVEL`` change at the end of each detector window, ``PROMPT`` at the end of each dump, and
+``MISMATCHES`` and ``STATE[11]`` at the end of each check. ``STATE[10]`` is set from the cycle after the BIST
+controller starts until it returns to idle, 16 cycles after the test ends, and the same flag refuses
+``FT_HIGH`` writes. No register is written by both the host and the core.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -411,21 +450,30 @@ Partition registers
    * - ``0x05``
      - ``PART_STATUS``
      - RO
-     -
-     - ``[0]`` code valid, ``[7:4]`` target active, one bit a slot
+     - 0
+     - ``[0]`` code valid, ``[7:4]`` target active (not muted), one bit a slot
 
 A frame table entry holds the delay in ``[23:0]`` (Q15.9 chips), the Doppler step in ``[37:24]`` (signed, in
 2^-24 turn per sample) and the gain in ``[47:38]`` (unsigned, 1023 is just below unity). The delay must be
 below ``N`` chips.
 
-The top register bus writes a partition register in one cycle and returns read data on ``reg_rvalid``
-within 4 cycles. The top issues at most one partition access every 8 cycles, to any partition, and only once that
-partition's clock has run for two cycles.
+A partition access is a one-cycle pulse of ``reg_wr`` or ``reg_rd`` with ``reg_addr`` and ``reg_wdata``. A
+write takes effect at the end of the second cycle after the pulse. For a read, ``reg_rvalid`` is high for one
+cycle, three cycles after ``reg_rd``, with the value that the register held two cycles after the pulse. The top
+issues at most one partition access every 8 cycles, to any partition, and only once that partition's clock has
+run for two cycles.
+
+Addresses ``0x06`` to ``0xFF`` hold no register. They read as 0, ignore writes and draw no error. ``FT_LOW`` and
+``FT_HIGH`` read back the values last written to them, not the table, and the host cannot read the frame table.
+``FT_ADDR`` wraps from 255 to 0. A core reset clears the registers but not the frame table, whose entries stay as
+they were apart from one being written when the reset arrived.
 
 Test access port
 ~~~~~~~~~~~~~~~~
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Test-Logic-Reset selects IDCODE.
+The TAP uses the IEEE 1149.1 state machine and instruction protocol with a 4-bit instruction register, but it has
+no boundary-scan register, and ``tdo`` is driven at all times, holding its last bit outside Shift-IR and
+Shift-DR. ``tdo`` changes on the falling edge of ``tck``. Test-Logic-Reset selects IDCODE.
 
 .. list-table::
    :header-rows: 1
@@ -441,8 +489,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Test-Logic-Reset 
      - 1 bit; Update-DR with 1 starts memory BIST of all 11 SRAMs
    * - ``0x9``
      - MBIST_STATUS
-     - 12 bits: ``[11]`` done, ``[10:0]`` fail (``[2:0]`` capture A, capture B, master store; ``[2p+4:2p+3]``
-       code copy and frame table of partition ``p``)
+     - 12 bits: ``[11]`` done, ``[10:0]`` fail bits (see below)
    * - ``0xA``
      - WRAPPER
      - 8 bits, ``wrp_mode`` of partition ``p`` in ``[2p+1:2p]``, 0 after reset
@@ -450,7 +497,39 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Test-Logic-Reset 
      - BYPASS
      - 1 bit
 
-Any other code selects BYPASS. The IR captures ``0b0001``.
+Any other code selects BYPASS. The IR captures ``0b0001``, and BYPASS and MBIST_RUN capture 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - MBIST_STATUS bit
+     - Meaning
+   * - ``[0]``
+     - capture buffer A failed
+   * - ``[1]``
+     - capture buffer B failed
+   * - ``[2]``
+     - master code store failed
+   * - ``[2p + 3]``
+     - code copy of partition ``p`` failed
+   * - ``[2p + 4]``
+     - frame table of partition ``p`` failed
+   * - ``[11]``
+     - the last run ended without being stopped
+
+The fail bits read 0 while ``[11]`` is 0. The done bit is cleared when a run starts and by a core reset, and stays
+0 after a run that a TAP reset stopped. A finished result stays readable through a TAP reset.
+
+An Update-DR of MBIST_RUN with 1 starts a run only while the BIST controller is idle, the core is out of reset and
+the TAP reset has been released. An update while a run is under way is ignored, and one during a core reset is
+lost. A run first stops acquisition and mutes every target, waits 32 cycles, and then tests every SRAM with
+March C-, which takes a little over 5,120 cycles for the 512-word SRAMs. A completed run leaves every SRAM holding
+zeros, apart from faulty bits, and a stopped one leaves them partly overwritten. A TAP reset through ``trst_n``
+stops a run. Test-Logic-Reset reached through ``tms`` resets the instruction and the wrapper modes but does not
+stop a run.
+
+The wrapper modes act on the partitions at once, without a synchronizer, so set them before a test and hold them
+through it.
 
 Resets
 ------
@@ -470,18 +549,26 @@ domain is reset from its port through them, on ``tck``, and the port is held ina
        ``sts_tvalid`` stay low until the reset has been released in both domains. If the host was
        receiving a status packet, an abort word closes it once the FIFO restarts. If a configuration
        packet was open on the host side, the decoder discards words up to its ``cfg_tlast``; otherwise the
-       next word is a header.
+       next word is a header. A packet whose last word had been accepted but not yet carried out is lost
+       without a response. A running memory BIST stops and its result is cleared, and the SRAM access under
+       way can break the SRAMs' enable rule (Sefton-ERG design review, case 17).
    * - ``host_rst_n``
      - Clears the host side of both FIFOs and, through them, the core side: both FIFOs restart empty,
        ``cfg_tready`` and ``sts_tvalid`` stay low until the reset has been released in both domains. The
        decoder abandons a partly received packet and takes the next word as a header. The status
-       generator drops the rest of a packet that it was sending. Registers and tracking are kept.
+       generator drops the rest of a packet that it was sending. Registers and tracking are kept. Read
+       responses and errors not yet sent, status words in the FIFO and any lock event that falls due before the
+       FIFOs restart are lost, so read ``STATE`` after a host reset. A partition access already sent to
+       the partition completes, but the data of such a read are dropped.
    * - ``trst_n``
      - Resets the TAP to Test-Logic-Reset, the wrapper modes to functional, and stops a running memory
        BIST.
 
 No port accepts a transfer while the logic behind it is in reset, and a transfer in the first cycle after
-release is taken normally.
+release is taken normally. A domain leaves reset at the second rising edge of its clock after its reset pin
+rises, so its clock must run. The ADC pins are first sampled at the third rising edge of ``core_clk``.
+``cfg_tready`` rises only when both stream domains are out of reset, and a word offered in its first cycle high
+is taken.
 
 Where requests meet
 -------------------
@@ -495,14 +582,48 @@ Where requests meet
      - The write goes first; the read waits. A target never reads a word that the current broadcast has not
        yet written, because targets are muted until the broadcast is complete.
    * - Host frame table write and sequencer read in one cycle
-     - The sequencer reads first and gets the old entry; the write follows in the next free cycle.
+     - The sequencer's reads for a ``seq_fetch`` go first, one slot a cycle, and the posted write waits until they
+       end. A shadow entry therefore holds the whole old entry or the whole new one. The host cannot see when a
+       step is fetched, so a write to an entry of the next step lands before or after its fetch in free order,
+       and takes effect at that step or at its next turn. Write a step's entries while it is not the next step,
+       or while ``CONTROL.run`` is 0.
    * - Host frame table write during memory BIST
-     - Refused with error 0x03 by the top; the entry is unchanged.
+     - Refused with error 0x03 while ``STATE[10]`` is set, and the entry is unchanged. An entry accepted before
+       that reaches the table before BIST does, and BIST then overwrites it, so load the frame tables again
+       after BIST.
    * - Sequencer read or prefetch read during memory BIST
-     - Not possible: BIST ends lock and mutes every target before it starts.
+     - Not possible: BIST ends lock and mutes every target before it starts, and its hold keeps both idle until
+       one cycle after BIST releases the SRAMs.
+   * - Commit write and replica read of the master store in one cycle
+     - The write goes first. They do not meet in operation, because replica reads come only in lock and commit
+       writes only before it.
    * - Register read and write of one register in one cycle
-     - Not possible at a port: the decoder issues one access at a time.
+     - Not possible at a port: the decoder issues one access at a time. No register is written by both the host
+       and the core, and a read of a status register returns the value that it holds in the cycle of the read.
+   * - Accesses to two partitions, or to a partition whose clock is stopped
+     - The decoder makes one access at a time, in packet order and at least 8 cycles apart. It requests the
+       partition's clock and sends the access once that clock has run for two cycles.
+   * - ``TARGET_ENABLE`` write and ``seq_apply`` in one cycle
+     - The apply uses the old value, and the write takes effect at the next ``seq_apply``.
+   * - ``FT_HIGH`` write while the previous entry still waits for the table
+     - Not possible: accesses are 8 cycles apart, and a posted entry waits at most ``TARGETS`` cycles for the
+       sequencer. The partition asserts it.
+   * - Clearing ``CONTROL.run`` and a state change in one cycle
+     - The state returns to idle.
+   * - Memory BIST started during traffic
+     - Acquisition returns to idle at once, a lock event reports state 0 if the block was locked, every target
+       is muted and the DAC samples are zero. Register traffic goes on, apart from ``FT_HIGH`` (errors 0x03 and
+       0x04). After BIST, acquisition starts again from idle if ``CONTROL.run`` is set, and the code is valid
+       again after the next commit.
+   * - MBIST_RUN update during a run, or during a core reset
+     - Ignored during a run, and lost during a core reset.
    * - Capture write and check read of a capture buffer
      - Not possible: capture and check use different periods.
-   * - Lock event and read response waiting together
-     - The read response is sent first.
+   * - Read response and error for one packet
+     - Not possible: a packet gives at most one status packet.
+   * - Lock event and read response or error waiting together
+     - The read response or error is sent first, and the lock event follows.
+   * - Two changes of ``STATE.locked`` before their event starts
+     - One lock event is sent, with the latest state.
+   * - Read response or error with the status path full
+     - It waits for room, and the decoder takes no further configuration words meanwhile.
