@@ -57,10 +57,12 @@ Pins
 ----
 
 Signal pins are 0.72 x 0.2 um on Metal3 on the west and east edges, and 0.2 x 0.72 um on Metal4 on the north and
-south edges, except ``core_clk``, which is 0.6 x 2.0 um on Metal3. They sit at a pitch of 4.32 um on the west
-and east edges and 4.2 um on the north and south edges. Positions are pin centres along the edge, y on the west
-and east edges and x on the north and south edges. The pin placer interleaves the bits of a bus, so the tables
-give the span of each group. The LEF abstract and the DEF of the hand-off give the place of every bit.
+south edges, except ``core_clk``, which is 0.6 x 2.0 um on Metal3 and centred on the west edge, so it reaches
+0.3 um beyond the outline (x = -0.3 to 0.3). The LEF's obstructions start at x = -0.3 as well, so leave that much
+room west of the block. Signal pins sit at a pitch of 4.32 um on the west and east edges and 4.2 um on the north
+and south edges. Positions are pin centres along the edge, y on the west and east edges and x on the north and
+south edges. The pin placer interleaves the bits of a bus, so the tables give the span of each group. The LEF
+abstract and the DEF of the hand-off give the place of every bit.
 
 West edge (x = 0), Metal3:
 
@@ -418,14 +420,17 @@ Inside, the grid has Metal1 rails, TopMetal1 straps of 6 um at a pitch of 50.4 u
 Metal5 straps over the three top SRAMs, and horizontal TopMetal2 straps of 5 um across the whole die, at a pitch
 of 100 um a rail. The ``VDD`` straps lie at y = 76.34 + 100 k and span x = 36.68 to 3167.48, with the
 northernmost bus cut back to the rows and centred at 2275.37. The ``VSS`` straps lie at y = 31.34 + 100 k and span
-x = 20.68 to 3201.88. The TopMetal2 straps feed each partition's TopMetal1
-supply pins, which are straps of 2.2 um at a pitch of 75.6 um.
+x = 20.68 to 3201.88. The TopMetal2 straps feed each partition's TopMetal1 supply pins, which are straps of 2.2 um
+at a pitch of 75.6 um.
 
 The outermost bus on the north edge is ``VDD`` (y = 2263.84 to 2286.90) and on the south edge ``VSS`` (y = 18.84
-to 43.84). Those taps can be reached from outside the outline on TopMetal2. The ``VSS`` taps on the north edge
-and the ``VDD`` taps on the south edge lie on the second bus, behind the full-length bus of the other rail, so a
-TopMetal2 wire from the edge would short to it. They must be fed from directly above (a pad opening or bump on
-the tap), or the chip's supply plan must change the taps, which is open.
+to 43.84). TopMetal2 is the highest routing layer, so the chip can reach a tap only on TopMetal2 itself, by a
+wire that crosses the margin between the edge and the bus, 13.1 um on the north edge and 18.8 um on the south
+edge. That wire lies inside the outline, where the LEF abstract marks TopMetal2 as obstructed, so it has to be
+drawn as part of the chip's supply plan and checked in the chip's DRC. The ``VSS`` taps on the north edge and the
+``VDD`` taps on the south edge lie on the second bus, behind the full-length bus of the other rail, so such a wire
+would short to that bus. They can be fed only from directly above (a pad opening or bump on the tap), or the taps
+must be changed. Both points are open.
 
 .. list-table::
    :header-rows: 1
@@ -523,8 +528,10 @@ Hand-off views
 ``make handoff`` writes the views of both levels from databases that already exist. It never starts the flow,
 so build the routed partition and the top's final stage with its GDS first (``make top-gds``, which builds the
 partition on the way). The target stops if a stage file or a corner's parasitics are missing or older than the
-database. The rules stand in ``scripts/handoff.mk``, which is new, and the views have not yet been taken
-through the sign-off.
+database. The rules stand in ``scripts/handoff.mk``. The first hand-off, made at commit ``0633300``, was
+written from the layouts signed off at ``9ed0795`` and ``1d51914``. The top's DEF and GDS and the partition's GDS
+in its manifests have the checksums that the two sign-offs read, and the partition's LEF is the one that the top's
+sign-off used. The other views have not been taken through the sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -547,19 +554,21 @@ through the sign-off.
    * - ``sdc/func.sdc``, ``sdc/shift.sdc``, ``sdc/bist.sdc``
      - The constraints of each mode as the sign-off reads them, with every file that they source
    * - ``MANIFEST.tsv``
-     - Every file with its size and SHA-256, the checksum of the database it came from, and the commit and state
-       of the working tree
+     - Every file with its size and SHA-256, the checksum of the database it came from, the commit and state of
+       the working tree, and the installed path of each constraint file copied into ``sdc/``
 
 ``LEVEL`` is ``echo_partition`` or ``sefton_erg``. The logs of each run go to ``build/handoff/log/LEVEL/``. The
 constraints place each port budget at the mean clock arrival of the layout that they are read with, through the
-sign-off command's SDC script, which is copied beside them. Timing the block with them therefore needs a tool that runs
-Tcl, such as OpenSTA. The copied ``common.sdc`` still sources that script from its installed path
+sign-off command's SDC script, which is copied beside them. Timing the block with them therefore needs a tool
+that runs Tcl, such as OpenSTA. The copied ``common.sdc`` still sources that script from its installed path
 (``/opt/signoff/sdc.tcl``), so point that line at the copy where the sign-off command is not installed.
 
 Open points
 -----------
 
-- The inner taps (``VSS`` north, ``VDD`` south) cannot be reached on TopMetal2 from outside the outline.
+- The taps are reached only by chip TopMetal2 inside the outline, and the inner ones (``VSS`` north, ``VDD``
+  south) not at all from the edge.
+- The ``core_clk`` pin reaches 0.3 um beyond the west edge.
 - The block has no metal fill, and density was not checked.
 - The hand-off views of the top are new and have not been compared with the signed-off layout. The partition's
   LEF and Liberty, as used in the top's sign-off, matched its layout there.
