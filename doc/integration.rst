@@ -5,8 +5,7 @@ Sefton-ERG is delivered to the chip as one hard block, ``sefton_erg``, with four
 partition ``echo_partition`` inside it. The ADC capture block feeds its west edge, the DAC drive block takes its
 east edge, the host streams enter from the north and the test port from the south. The figures below come from
 the layout of commit ``9ed0795``, which passed the top's whole sign-off, with the partition of commit ``1d51914``,
-which passed its own. Ports, registers and packets are given in the
-Sefton-ERG interface document.
+which passed its own. Ports, registers and packets are given in the Sefton-ERG interface document.
 
 Outline
 -------
@@ -228,8 +227,8 @@ one. The port budgets below count from the mean clock arrival at the block's por
 tree of the ADC block and the capture tree of the DAC block to the same mean arrival, from the same chip-level
 clock point that drives ``core_clk``. A difference between those trees and this one is added to or taken from the
 3.9 ns and 3.5 ns budgets one for one. Because the minimum delays are 0 ns, the block was checked for hold with
-ADC data that change no earlier than the mean arrival at its port registers, so an ADC tree that clocks earlier
-than this one must be held back by the difference.
+ADC data that change no earlier than the mean arrival at its port registers. An ADC block whose tree is earlier
+than this one therefore needs the difference as extra hold delay on its data.
 
 .. list-table::
    :header-rows: 1
@@ -353,7 +352,7 @@ Bring the block up in this order:
    do not use the TAP, because the partitions' wrapper modes are held in the TAP and only a TAP reset, or five
    ``tck`` cycles with ``tms`` high, sets them to functional. Without a TAP you can tie ``trst_n`` low, which
    also keeps memory BIST from starting.
-#. Release the three resets in any order.
+#. Release the resets in any order.
 #. Wait for ``cfg_tready`` before you send the first configuration packet, load the registers and frame tables,
    and then set ``CONTROL.run``.
 
@@ -454,8 +453,9 @@ and the specification's limit of 2% a rail at 1.25 times full-load power holds f
 Keep-outs
 ---------
 
-Nothing from the chip may be placed or routed over the block, on any layer. TopMetal2 is the highest routing
-layer of the kit, and the block uses it across the whole outline:
+Nothing from the chip may be placed or routed over the block, on any layer, apart from the supply wires to the
+taps described under "Supply". TopMetal2 is the highest routing layer of the kit, and the block uses it across the
+whole outline:
 
 - the supply straps and edge buses described under "Supply"
 - signal and clock wires of 151 nets, 68,534 um in all in the layout of ``9ed0795``, among them the register
@@ -570,8 +570,8 @@ Open points
   south) not at all from the edge.
 - The ``core_clk`` pin reaches 0.3 um beyond the west edge.
 - The block has no metal fill, and density was not checked.
-- The hand-off views of the top are new and have not been compared with the signed-off layout. The partition's
-  LEF and Liberty, as used in the top's sign-off, matched its layout there.
+- The top's LEF, Liberty views and netlists from the hand-off have not been checked against its signed-off
+  layout. The partition's LEF and Liberty, as used in the top's sign-off, matched its layout there.
 - The TAP is not a chip-level IEEE 1149.1 TAP (no boundary-scan register, no manufacturer code).
 - A core reset during memory BIST breaks the SRAMs' enable rule for the access under way (Sefton-ERG design
   review, case 17). Reset the TAP, not the core, to stop a BIST.
