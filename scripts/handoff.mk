@@ -1,11 +1,11 @@
-# Hand-off views
+# Hand-off views and IR maps
 
 HANDOFF_FLOW ?= build/flow
 HANDOFF ?= build/handoff
 HANDOFF_LOGS = $(HANDOFF)/log
 HANDOFF_CORNERS := slow typ fast
 
-.PHONY: handoff handoff-echo_partition handoff-sefton_erg
+.PHONY: handoff handoff-echo_partition handoff-sefton_erg ir-maps
 
 handoff: handoff-echo_partition handoff-sefton_erg
 
@@ -79,3 +79,12 @@ handoff-sefton_erg: handoff-echo_partition
 	$(call handoff_views,sefton_erg,final)
 	$(call handoff_copies,sefton_erg,final)
 	$(call handoff_manifest,sefton_erg,final)
+
+# Map the static drop of each rail from the last whole sign-off run of each level
+IR_RUNS ?= build/signoff
+IR_LEFS = $(filter-out %_tech.lef %_stdcell.lef,$(CELL_LEFS)) $(HANDOFF_FLOW)/echo_partition/echo_partition.lef
+ir-maps:
+	@for level in echo_partition sefton_erg; do \
+		scripts/ir_map --run $(IR_RUNS)/$$level --config signoff/$$level.toml $(addprefix --lef ,$(IR_LEFS)) \
+			--out doc/images || exit 1; \
+	done
