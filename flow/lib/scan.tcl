@@ -206,8 +206,8 @@ proc lockup_latch {flop index} {
 
 # Stitch the scan flops into chains by location, each {scan_in scan_out} pair of ports one chain. The flops of
 # each clock root are ordered by location, the roots follow one another from the largest, and the sequence is
-# cut into chains of equal length. Where a chain passes from one root to the next, a lockup latch clocked by
-# the root that it leaves holds the data for the later tree.
+# cut into chains of equal length, at the unit boundary nearest each even share. Where a chain passes from one
+# root to the next, a lockup latch clocked by the root that it leaves holds the data for the later tree.
 proc scan_stitch {chains {band_um 40}} {
     set block [ord::get_db_block]
     set band [expr {int($band_um * [$block getDbUnitsPerMicron])}]
@@ -234,19 +234,24 @@ proc scan_stitch {chains {band_um 40}} {
 
     set count [llength $chains]
     set lengths {}
+    set flop_counts {}
     set latches 0
     set taken 0
     set index 0
     foreach chain $chains {
         lassign $chain scan_in scan_out
         incr index
-        set share [expr {($total * $index + $count - 1) / $count}]
+        set share [expr {double($total) * $index / $count}]
         set previous [port_net $scan_in]
         set previous_root ""
         set previous_flop ""
         set members 0
         set crossings {}
-        while {$taken < $share && [llength $sequence]} {
+
+        # Leave a unit to the next chain when taking it would overshoot the share by more than it falls short
+        while {[llength $sequence]} {
+            set size [llength [lindex $sequence 0 1]]
+            if {$index < $count && $taken + $size / 2.0 > $share} break
             set sequence [lassign $sequence item]
             lassign $item root unit
             foreach inst $unit {
@@ -275,9 +280,14 @@ proc scan_stitch {chains {band_um 40}} {
         }
         $bterm connect $previous
         lappend lengths "$scan_out:$members:[llength $crossings]"
+        lappend flop_counts $members
     }
     remove_idle_ties
     puts "scan stitch: [join $lengths { }] (chain:flops:lockup latches), [llength $roots] clock roots, $latches lockup latches"
+    set longest [tcl::mathfunc::max {*}$flop_counts]
+    set shortest [tcl::mathfunc::min {*}$flop_counts]
+    puts [format "scan balance: %d to %d flops a chain, the shortest %.2f%% of the longest" $shortest $longest \
+        [expr {100.0 * $shortest / max($longest, 1)}]]
     foreach root $roots {
         puts "scan root: $root [llength [dict get $domains $root]] flops"
     }
