@@ -585,10 +585,32 @@ Test
 The TAP (Sefton-ERG interface, "Test access port") holds IDCODE, BYPASS, the memory BIST control and status
 registers and the wrapper instruction register, whose bits set each partition's ``wrp_mode``. Every flop is a scan
 flop except the TAP and its registers. The top has four chains of its own and passes each partition's four chains
-to the top ports, so there are twenty chains of at most 700 flops. A chain keeps to one clock tree, or has a
-lockup latch where it changes, and never ends on a synchronizer's first stage. Clock gates have a test enable
-(sg13g2_slgcp_1) driven by ``scan_en``, so they are transparent in shift. Memory BIST runs a March C- test of all
-eleven SRAMs at core clock through their BIST ports, started and read through the TAP.
+to the top ports, so there are twenty chains. A chain keeps to one clock tree, or has a lockup latch where it
+changes, and never ends on a synchronizer's first stage. Clock gates have a test enable (sg13g2_slgcp_1) driven by
+``scan_en``, so they are transparent in shift. Memory BIST runs a March C- test of all eleven SRAMs at core clock
+through their BIST ports, started and read through the TAP.
+
+Each level shares its own scan flops evenly among its four chains. A chain holds at most the planned length of
+its level, and the shortest chain of a level holds at least 99% of the longest. Lockup latches are not counted,
+because they add no shift cycle. The top's chains are the longest, so they set the shift time at about 47 us a
+pattern at 25 MHz. The floorplan check and the scan shift simulation take the planned lengths from the table
+below, and each level's ``chain_limit`` setting in the flow must equal its planned length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Scan flops
+     - Chains
+     - Planned chain length
+   * - ``echo_partition``
+     - 2,805
+     - 4
+     - 702
+   * - ``sefton_erg``
+     - 4,737
+     - 4
+     - 1,185
 
 The partition's boundary registers are the cells of its core test wrapper. In the inward-facing mode the input
 cells hold their value so that the core can be tested from the chains, and in the outward-facing mode the output

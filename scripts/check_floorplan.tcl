@@ -1,10 +1,12 @@
 # Floorplan and scan check
 #
-# openroad -exit scripts/check_floorplan.tcl, with CHECK_LEVEL (echo_partition or sefton_erg) and CHECK_DEF set.
-# Exits 1 on the first failed rule.
+# openroad -exit scripts/check_floorplan.tcl, with CHECK_LEVEL (echo_partition or sefton_erg) and CHECK_DEF set,
+# and CHECK_SPEC for a specification other than doc/specification.rst. Exits 1 if any rule failed.
 
 set level $::env(CHECK_LEVEL)
 set def $::env(CHECK_DEF)
+set spec doc/specification.rst
+if {[info exists ::env(CHECK_SPEC)]} { set spec $::env(CHECK_SPEC) }
 set pdk_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set results [file dirname $def]
 source flow/$level/setup.tcl
@@ -64,6 +66,47 @@ proc fail {text} {
 
 proc pass {text} {
     puts "ok   $text"
+}
+
+# Read a level's row of the chain table in the specification's Test section: scan flops, chains, planned length
+proc planned_chains {path level} {
+    if {![file exists $path]} { return "no specification at $path" }
+    set handle [open $path]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set section ""
+    set rows {}
+    foreach line $lines next [lrange $lines 1 end] {
+        if {[string trim $line] ne "" && [regexp {^-{3,}$} [string trim $next]]} {
+            set section [string trim $line]
+        }
+        if {$section ne "Test"} continue
+        if {[regexp {^   \* - ?(.*)$} $line -> cell]} {
+            lappend rows [list [string trim $cell]]
+        } elseif {[regexp {^     - ?(.*)$} $line -> cell] && [llength $rows]} {
+            lset rows end [concat [lindex $rows end] [list [string trim $cell]]]
+        }
+    }
+    set header [lindex $rows 0]
+    set columns {}
+    foreach name {"Scan flops" "Chains" "Planned chain length"} {
+        set column [lsearch -exact $header $name]
+        if {[lindex $header 0] ne "Level" || $column < 0} {
+            return "the Test section of $path has no table of Level, Scan flops, Chains and Planned chain length"
+        }
+        lappend columns $column
+    }
+    foreach row [lrange $rows 1 end] {
+        if {[string trim [lindex $row 0] `] ne $level} continue
+        set figures {}
+        foreach column $columns {
+            set figure [string map {, {}} [lindex $row $column]]
+            if {![string is digit -strict $figure]} { return "unreadable figure '[lindex $row $column]' for $level in $path" }
+            lappend figures $figure
+        }
+        return $figures
+    }
+    return "the chain table of $path has no row for $level"
 }
 
 # Read the views and the placed design
@@ -204,8 +247,26 @@ proc flop_after {net} {
     list $found $nets
 }
 
+# Take the planned chains from the specification, which the flow's chain_limit must follow
+set planned [planned_chains $spec $level]
+if {[llength $planned] == 3} {
+    lassign $planned planned_flops planned_count planned_length
+    if {$chain_limit != $planned_length} {
+        fail "the flow's chain_limit is $chain_limit, the specification plans chains of $planned_length flops"
+    } else {
+        pass "chain_limit $chain_limit, as planned in $spec"
+    }
+    if {[llength $scan_chains] != $planned_count} {
+        fail "the flow stitches [llength $scan_chains] chains, the specification plans $planned_count"
+    }
+} else {
+    fail $planned
+    lassign {unknown unknown Inf} planned_flops planned_count planned_length
+}
+
 # Follow each chain from its scan input to its scan output
 set chained {}
+set lengths {}
 foreach chain $scan_chains {
     lassign $chain scan_in scan_out
     set net [[$block findBTerm $scan_in] getNet]
@@ -239,11 +300,22 @@ foreach chain $scan_chains {
     }
     if {$broken ne ""} {
         fail "chain $scan_in to $scan_out has $broken"
-    } elseif {$length > $chain_limit} {
-        fail "chain $scan_in to $scan_out holds $length flops, over $chain_limit"
+    } elseif {$length > $planned_length} {
+        fail "chain $scan_in to $scan_out holds $length flops, over the planned $planned_length"
     } else {
         pass "chain $scan_in to $scan_out, $length flops"
     }
+    lappend lengths $length
+}
+
+# Check the balance: the shortest chain at least 99% of the longest
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+set balance [expr {$longest ? 100.0 * $shortest / $longest : 0.0}]
+if {$balance < 99.0} {
+    fail [format "chains of %d to %d flops, the shortest %.2f%% of the longest, under 99%%" $shortest $longest $balance]
+} else {
+    pass [format "chains of %d to %d flops, the shortest %.2f%% of the longest" $shortest $longest $balance]
 }
 
 # Check that every scan flop is on a chain, and that scan_en drives a buffer tree
@@ -252,6 +324,7 @@ foreach inst $cells {
     if {[$inst findITerm SCD] ne "NULL" && ![dict exists $chained $inst]} { incr loose }
 }
 if {$loose} { fail "$loose scan flops on no chain" } else { pass "every scan flop on a chain" }
+puts "info [dict size $chained] scan flops on the chains, $planned_flops in the specification"
 set enable_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
 if {$enable_loads > 8} { fail "scan_en drives $enable_loads pins unbuffered" } else { pass "scan_en buffered ($enable_loads loads at the port)" }
 

@@ -16,7 +16,7 @@ TOP_SYNTH ?= $(TOP_FLOW)/synth/sefton_erg.v
 PARTITION_NETLIST ?= $(call latest_netlist,$(PARTITION_FLOW))
 TOP_NETLIST ?= $(call latest_netlist,$(TOP_FLOW))
 
-.PHONY: checks check-scan check-scan-self-test check-xprop check-xprop-self-test check-flat-timing check-clock \
+.PHONY: checks check-scan check-scan-self-test check-floorplan-self-test check-xprop check-xprop-self-test check-flat-timing check-clock \
 	check-gating check-gating-self-test check-power check-power-self-test power-runs check-cells \
 	check-cells-self-test flat-parasitics
 
@@ -30,19 +30,42 @@ checks:
 	if [ -n "$$failed" ]; then echo "checks: FAIL:$$failed"; exit 1; fi; \
 	echo "checks: PASS: $(CHECK_TARGETS)"
 
-# Scan shift through every chain of each level, the top with its partitions
+# Scan shift through every chain of each level, the top with its partitions, against the specification's chain table
 check-scan:
 	@status=0; \
 	scripts/scan_shift --top echo_partition --chains 4 --shift-clock clk --design designs/echo_partition.json \
-		--netlist "$(PARTITION_NETLIST)" --work $(CHECKS_DIR)/scan/echo_partition --threads $(THREADS) || status=1; \
-	scripts/scan_shift --top sefton_erg --chains 20 --shift-clock tck --design design.json \
+		--spec doc/specification.rst --netlist "$(PARTITION_NETLIST)" --work $(CHECKS_DIR)/scan/echo_partition \
+		--threads $(THREADS) || status=1; \
+	scripts/scan_shift --top sefton_erg --chains 20 --shift-clock tck --design design.json --spec doc/specification.rst \
 		--netlist "$(TOP_NETLIST)" --netlist "$(PARTITION_NETLIST)" --work $(CHECKS_DIR)/scan/sefton_erg \
 		--threads $(THREADS) || status=1; \
 	exit $$status
 
 check-scan-self-test:
 	scripts/scan_shift --top echo_partition --chains 4 --shift-clock clk --design designs/echo_partition.json \
-		--netlist "$(PARTITION_NETLIST)" --work $(CHECKS_DIR)/scan/self_test --threads $(THREADS) --self-test
+		--spec doc/specification.rst --netlist "$(PARTITION_NETLIST)" --work $(CHECKS_DIR)/scan/self_test \
+		--threads $(THREADS) --self-test
+
+# Floorplan check of the placed partition against a specification that plans 600-flop chains, and against one
+# without the chain table; both must fail
+check-floorplan-self-test:
+	@mkdir -p $(CHECKS_DIR)/floorplan
+	@awk '/^   \* - /{row = /``echo_partition``/; cell = 0} /^     - / && row && ++cell == 3 {print "     - 600"; next} {print}' \
+		doc/specification.rst > $(CHECKS_DIR)/floorplan/specification_short.rst
+	@sed 's/Planned chain length/Chain length/' doc/specification.rst > $(CHECKS_DIR)/floorplan/specification_without_table.rst
+	@for case in short without_table; do \
+		echo "check_floorplan: self-test with $(CHECKS_DIR)/floorplan/specification_$$case.rst"; \
+		CHECK_LEVEL=echo_partition CHECK_DEF=$(PARTITION_FLOW)/place.def \
+			CHECK_SPEC=$(CHECKS_DIR)/floorplan/specification_$$case.rst \
+			openroad -exit -no_splash scripts/check_floorplan.tcl > $(CHECKS_DIR)/floorplan/self_test_$$case.log 2>&1; \
+		status=$$?; \
+		grep -E '^(FAIL|check_floorplan)' $(CHECKS_DIR)/floorplan/self_test_$$case.log; \
+		test $$status -eq 1 || { echo "check_floorplan: FAIL: self-test, the $$case specification passed"; exit 1; }; \
+	done
+	@grep -q 'over the planned 600' $(CHECKS_DIR)/floorplan/self_test_short.log \
+		&& grep -q 'has no table' $(CHECKS_DIR)/floorplan/self_test_without_table.log \
+		|| { echo "check_floorplan: FAIL: self-test, a chain rule went unseen"; exit 1; }
+	@echo "check_floorplan: PASS: self-test, the short chains and the missing table both failed"
 
 # Control outputs after reset, four states: the RTL, the partition's netlist, and the top's with the partition's
 check-xprop:

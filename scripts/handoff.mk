@@ -1,11 +1,11 @@
-# Hand-off views and IR maps
+# Hand-off views, IR maps and power table
 
 HANDOFF_FLOW ?= build/flow
 HANDOFF ?= build/handoff
 HANDOFF_LOGS = $(HANDOFF)/log
 HANDOFF_CORNERS := slow typ fast
 
-.PHONY: handoff handoff-echo_partition handoff-sefton_erg ir-maps
+.PHONY: handoff handoff-echo_partition handoff-sefton_erg ir-maps power-table power-table-self-test
 
 handoff: handoff-echo_partition handoff-sefton_erg
 
@@ -88,3 +88,17 @@ ir-maps:
 		scripts/ir_map --run $(IR_RUNS)/$$level --config signoff/$$level.toml $(addprefix --lef ,$(IR_LEFS)) \
 			--out doc/images || exit 1; \
 	done
+
+# Tabulate the power of each workload from the power runs of both levels. Each partition instance measured in a
+# workload stands for an equal share of the four copies.
+POWER_TABLE_RUNS ?= build/signoff
+POWER_TABLE_INSTANCES ?= u_part1
+POWER_TABLE_COPIES ?= 4
+power_table_runs = $(POWER_TABLE_RUNS)/sefton_erg-$1 $(POWER_TABLE_RUNS)/echo_partition-$1 \
+	$(foreach instance,$(POWER_TABLE_INSTANCES),$(POWER_TABLE_RUNS)/echo_partition-$1-$(instance))
+power-table:
+	scripts/power_table --copies $(POWER_TABLE_COPIES) --full $(call power_table_runs,workload) \
+		--partial $(call power_table_runs,partial) --idle $(call power_table_runs,idle) --out doc/power_table.rst
+
+power-table-self-test:
+	scripts/power_table --self-test $(HANDOFF_LOGS)/power_table_self_test
