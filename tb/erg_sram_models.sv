@@ -82,6 +82,35 @@ module erg_sram_array #(
     end
   end
 
+  // Count the BIST accesses
+  always @(posedge A_BIST_CLK) begin
+    if (A_BIST_EN && A_BIST_MEN && status_bit >= 0) erg_tb_pkg::sram_bist_accesses[status_bit]++;
+  end
+
+  // Hold both enables low at the clock edges on either side of a change of A_BIST_EN. A change between two
+  // edges, such as an asynchronous reset makes, is noted when it happens, so that a pulse is not missed.
+  logic bist_en_at_edge = 1'b0;
+  logic enabled_at_edge = 1'b0;
+  logic bist_en_moved = 1'b0;
+  logic enabled_now;
+
+  assign enabled_now = (A_MEN !== 1'b0) || (A_BIST_MEN !== 1'b0);
+
+  always @(A_BIST_EN) begin
+    if (erg_tb_pkg::sram_rule_checks) bist_en_moved = 1'b1;
+  end
+
+  always @(posedge A_CLK) begin
+    if (erg_tb_pkg::sram_rule_checks && (bist_en_moved || A_BIST_EN !== bist_en_at_edge)
+        && (enabled_at_edge || enabled_now)) begin
+      erg_tb_pkg::stop_with_failure($sformatf("%m: A_BIST_EN changed (%b at the edge before, %b now) with A_MEN or A_BIST_MEN high at the edge %s",
+                                              bist_en_at_edge, A_BIST_EN, enabled_at_edge ? "before" : "after"));
+    end
+    bist_en_at_edge = A_BIST_EN;
+    enabled_at_edge = enabled_now;
+    bist_en_moved = 1'b0;
+  end
+
   // Write and read, through the stuck bit
   always @(posedge clock) begin
     if (enable && write) begin

@@ -111,6 +111,10 @@ package erg_tb_pkg;
   longint sram_reads [SRAMS] = '{default: 0};
   longint sram_writes [SRAMS] = '{default: 0};
 
+  // BIST port accesses of each SRAM, and whether the models hold the enable rule around A_BIST_EN yet
+  longint sram_bist_accesses [SRAMS] = '{default: 0};
+  bit sram_rule_checks = 1'b0;
+
   // Stop at the first failure; the flag keeps a pass line from following it in the same time step
   bit failed = 1'b0;
 

@@ -419,6 +419,7 @@ module sefton_erg_tb;
     repeat (2) @(posedge core_clk);
     #0.5;
     core_rst_n = 1'b0;
+    sram_rule_checks = 1'b1;
   endtask
 
   // Release core_rst_n half a cycle after a rising edge, which is edge e(-1)
