@@ -95,7 +95,7 @@
       "+test=host_errors",
       "+test=reset_core",
       "+test=reset_host",
-      "+test=bist"
+      "+test=bist +core_reset_at=1000"
     ]
   },
   "spec": "doc/specification.rst",

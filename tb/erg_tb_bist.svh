@@ -71,6 +71,51 @@
     progress($sformatf("memory BIST found a stuck bit in each of the %0d SRAMs", SRAMS));
   endtask
 
+  // Reset the core partway into a BIST of the configured design. The reset must end the BIST and return every
+  // register to its reset value, the SRAMs' enable rule must hold through it, and the next BIST must pass.
+  task automatic check_core_reset_in_bist(longint cycles);
+    logic [3:0] captured;
+    logic [63:0] seen;
+    longint start_cycle;
+    longint accesses [SRAMS];
+
+    send_configuration();
+    start_bist();
+    start_cycle = core_cycle;
+    wait_bist_running("before the core reset");
+    if (core_cycle >= start_cycle + cycles - 8) fail($sformatf("BIST showed in STATE only %0d cycles after its start", core_cycle - start_cycle));
+
+    // Note the BIST accesses of the last cycles, then assert the reset between two edges
+    while (core_cycle < start_cycle + cycles - 4) @(negedge core_clk);
+    accesses = sram_bist_accesses;
+    repeat (4) @(negedge core_clk);
+    for (int k = 0; k < SRAMS && sram_checks; k++) begin
+      if (sram_bist_accesses[k] == accesses[k])
+        fail($sformatf("SRAM %0d had no BIST access in the 4 cycles before the core reset", k));
+    end
+    #(core_period_ns * 0.29);
+    core_rst_n = 1'b0;
+    progress($sformatf("core reset %0d cycles into memory BIST, with every SRAM under test", core_cycle - start_cycle));
+    repeat (CORE_RESET_CYCLES) @(negedge core_clk);
+    release_core();
+
+    // The reset ended the BIST without a result, and cleared the registers
+    wait_bist_stopped("after a core reset during BIST");
+    u_jtag.scan_ir(IR_MBIST_STATUS, captured);
+    u_jtag.scan_dr(12, 64'h0, seen);
+    if (seen[11]) fail($sformatf("MBIST_STATUS %h shows a finished BIST after the core reset that ended it", seen[11:0]));
+    check_reset_registers("after a core reset during BIST");
+    shadow_configuration();
+    progress("core reset ended the BIST and cleared every register");
+
+    // The next BIST rewrites every pattern and passes
+    start_bist();
+    wait_bist_running("after the core reset during BIST");
+    wait_bist_passed("after the core reset during BIST");
+    wait_bist_stopped("after the BIST that followed the core reset during BIST");
+    progress("memory BIST passed after the core reset during BIST");
+  endtask
+
   task automatic expect_tap(string what, logic [63:0] seen, logic [63:0] expected, int width);
     logic [63:0] mask;
     mask = (width == 64) ? '1 : ((64'd1 << width) - 64'd1);
@@ -169,6 +214,7 @@
     adc_on = 1'b0;
     release_core();
     progress("core reset released");
+    if (core_reset_at > 0) check_core_reset_in_bist(core_reset_at);
     send_configuration();
     place_case();
     run_to_line(steady_first + 200);

@@ -167,6 +167,7 @@ module sefton_erg_tb;
   int mismatch_limit = 1;
   logic skip_model = 1'b0;
   logic sram_checks = 1'b0;
+  longint core_reset_at = 0;
   string first_mismatch = "";
   longint steady_valid_cycles = 0;
   real steady_start_ns = 0.0;
@@ -766,6 +767,7 @@ module sefton_erg_tb;
     void'($value$plusargs("mismatch_limit=%d", mismatch_limit));
     skip_model = $test$plusargs("skip_dac_model");
     sram_checks = !$test$plusargs("no_sram_checks");
+    void'($value$plusargs("core_reset_at=%d", core_reset_at));
     for (int i = 0; i < 64; i++) valid_history[i] = 1'b0;
     $display("sefton_erg_tb: test %s, core_clk period %0.3f ns", test, core_period_ns);
     case (test)
