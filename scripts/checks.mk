@@ -208,3 +208,5 @@ check-cells:
 check-cells-self-test:
 	scripts/cell_counts --tolerance $(CELLS_TOLERANCE) --spec doc/specification.rst $(cell_levels) \
 		--self-test $(CHECKS_DIR)/cells/self_test
+
+include scripts/netlist_sims.mk
