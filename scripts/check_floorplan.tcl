@@ -101,7 +101,9 @@ proc planned_chains {path level} {
         set figures {}
         foreach column $columns {
             set figure [string map {, {}} [lindex $row $column]]
-            if {![string is digit -strict $figure]} { return "unreadable figure '[lindex $row $column]' for $level in $path" }
+            if {![string is digit -strict $figure]} {
+                return "unreadable figure '[lindex $row $column]' for $level in $path"
+            }
             lappend figures $figure
         }
         return $figures
