@@ -16,9 +16,9 @@ TOP_SYNTH ?= $(TOP_FLOW)/synth/sefton_erg.v
 PARTITION_NETLIST ?= $(call latest_netlist,$(PARTITION_FLOW))
 TOP_NETLIST ?= $(call latest_netlist,$(TOP_FLOW))
 
-.PHONY: checks check-scan check-scan-self-test check-floorplan-self-test check-xprop check-xprop-self-test check-flat-timing check-clock \
-	check-gating check-gating-self-test check-power check-power-self-test power-runs check-cells \
-	check-cells-self-test flat-parasitics
+.PHONY: checks check-scan check-scan-self-test check-floorplan-self-test check-xprop check-xprop-self-test \
+	check-flat-timing check-clock check-gating check-gating-self-test check-power check-power-self-test power-runs \
+	power-breakdown power-breakdown-self-test check-cells check-cells-self-test flat-parasitics
 
 # Run every check, even after a failure, and list the failures at the end
 CHECK_TARGETS := check-scan check-xprop check-flat-timing check-clock check-gating check-power check-cells
@@ -50,9 +50,10 @@ check-scan-self-test:
 # without the chain table; both must fail
 check-floorplan-self-test:
 	@mkdir -p $(CHECKS_DIR)/floorplan
-	@awk '/^   \* - /{row = /``echo_partition``/; cell = 0} /^     - / && row && ++cell == 3 {print "     - 600"; next} {print}' \
-		doc/specification.rst > $(CHECKS_DIR)/floorplan/specification_short.rst
-	@sed 's/Planned chain length/Chain length/' doc/specification.rst > $(CHECKS_DIR)/floorplan/specification_without_table.rst
+	@awk '/^   \* - /{row = /``echo_partition``/; cell = 0} /^     - / && row && ++cell == 3 {print "     - 600"; next} \
+		{print}' doc/specification.rst > $(CHECKS_DIR)/floorplan/specification_short.rst
+	@sed 's/Planned chain length/Chain length/' doc/specification.rst \
+		> $(CHECKS_DIR)/floorplan/specification_without_table.rst
 	@for case in short without_table; do \
 		echo "check_floorplan: self-test with $(CHECKS_DIR)/floorplan/specification_$$case.rst"; \
 		CHECK_LEVEL=echo_partition CHECK_DEF=$(PARTITION_FLOW)/place.def \
@@ -154,11 +155,13 @@ POWER_WORKLOADS ?= workload partial idle
 POWER_INSTANCES ?= u_part0 u_part1
 PARTITION_INSTANCE := $(shell sed -n 's/.*"instance": *"dut\.\([^"]*\)".*/\1/p' designs/echo_partition.json)
 power_run = echo_partition-$1$(if $(filter $(PARTITION_INSTANCE),$2),,-$2)
-power_runs = $(SIGNOFF_RUNS)/sefton_erg-$1 $(foreach instance,$(POWER_INSTANCES),$(SIGNOFF_RUNS)/$(call power_run,$1,$(instance)))
+power_runs = $(SIGNOFF_RUNS)/sefton_erg-$1 \
+	$(foreach instance,$(POWER_INSTANCES),$(SIGNOFF_RUNS)/$(call power_run,$1,$(instance)))
+power_workloads = --copies $(PARTITION_COPIES) --full $(call power_runs,workload) --partial $(call power_runs,partial) \
+	--idle $(call power_runs,idle)
 
 check-power:
-	scripts/power_ratio --copies $(PARTITION_COPIES) --full $(call power_runs,workload) \
-		--partial $(call power_runs,partial) --idle $(call power_runs,idle)
+	scripts/power_ratio $(power_workloads)
 
 check-power-self-test:
 	scripts/power_ratio --self-test $(CHECKS_DIR)/power/self_test
@@ -185,18 +188,29 @@ power-runs:
 			esac; \
 			printf '\n[power]\nworkload = "test=%s"\n' $$workload >> $(CHECKS_DIR)/power/$$name.toml; \
 			echo "power-runs: $$name"; \
-			signoff run $(CHECKS_DIR)/power/$$name.toml --only power -j $(THREADS) --out $(SIGNOFF_RUNS)/$$name 2>&1 | tee $(CHECKS_DIR)/power/$$name.log; \
+			signoff run $(CHECKS_DIR)/power/$$name.toml --only power -j $(THREADS) --out $(SIGNOFF_RUNS)/$$name 2>&1 \
+				| tee $(CHECKS_DIR)/power/$$name.log; \
 			test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 			partitions="$$partitions $(SIGNOFF_RUNS)/$$name"; \
 		done; \
 		partition_mw=$$(scripts/power_ratio --mean-power $$workload $$partitions) || { echo "$$partition_mw"; exit 1; }; \
-		printf '# Power of the %s run\ninclude = "signoff/sefton_erg.toml"\n\n[power]\nworkload = "test=%s"\nmacro_mw.echo_partition = %s\n' \
-			$$workload $$workload $$partition_mw > $(CHECKS_DIR)/power/sefton_erg-$$workload.toml; \
+		printf '# Power of the %s run\ninclude = "signoff/sefton_erg.toml"\n\n[power]\nworkload = "test=%s"\n' \
+			$$workload $$workload > $(CHECKS_DIR)/power/sefton_erg-$$workload.toml; \
+		printf 'macro_mw.echo_partition = %s\n' $$partition_mw >> $(CHECKS_DIR)/power/sefton_erg-$$workload.toml; \
 		echo "power-runs: sefton_erg-$$workload, each partition at $$partition_mw mW"; \
-		signoff run $(CHECKS_DIR)/power/sefton_erg-$$workload.toml --only power -j $(THREADS) --out $(SIGNOFF_RUNS)/sefton_erg-$$workload 2>&1 \
+		signoff run $(CHECKS_DIR)/power/sefton_erg-$$workload.toml --only power -j $(THREADS) \
+			--out $(SIGNOFF_RUNS)/sefton_erg-$$workload 2>&1 \
 			| tee $(CHECKS_DIR)/power/sefton_erg-$$workload.log; \
 		test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
+
+# Power of each workload by unit, from the power runs, into the run record
+POWER_RUNS_COMMIT ?= HEAD
+power-breakdown:
+	scripts/power_breakdown $(power_workloads) --runs-commit $(POWER_RUNS_COMMIT) --out runs/power_breakdown.rst
+
+power-breakdown-self-test:
+	scripts/power_breakdown $(power_workloads) --self-test $(CHECKS_DIR)/power/breakdown_self_test
 
 # Cells of each level and of the whole block, held to the specification's Size table
 CELLS_TOLERANCE ?= 10
