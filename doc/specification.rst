@@ -579,6 +579,365 @@ TopMetal2 along the north and south edges: VDD three north and two south, VSS tw
 Static drop is at most 2% a rail at 1.25 times full-load power. Drop is linear in current, so it is judged at
 full-load power against 1.6%, shared as 1.0% at the top and 0.6% inside the partition, since the two add.
 
+Power plan
+~~~~~~~~~~
+
+The plan stops every top unit that a workload does not use at a root gate next to the clock root, holds the inputs
+of what it stops, and regenerates the carrier phase in the combiner instead of carrying it there from the
+derotator. The partition does not change. Its own gates already stop a muted target, and the top stops the whole
+partition outside lock.
+
+Clock domains
+^^^^^^^^^^^^^
+
+The top's registers fall into the clock domains below. Each root gate is a ``clock_gate`` instance
+(sg13g2_slgcp_1) in ``clock_control`` with ``scan_en`` on its test enable. Its enable is a register that is set in
+the cycle after the condition in the table holds, and cleared when the condition has been false for the number of
+cycles given. The gate opens in the cycle after its enable register sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Root gate
+     - Clocks
+     - Open while
+   * - ``core_root_clk``
+     - none
+     - clock control, front end, ``start_count`` of the tracking loop, packet decoder, the combiner's valid delay
+       and ``dac_valid``, BIST control
+     - always
+   * - ``track_clk``
+     - ``u_track_gate``
+     - derotator, tracking loop without the chip decision and ``start_count``, master store wrapper, the
+       combiner's carrier phase
+     - ``start_count`` not 0, ``nco_run`` set, state not idle, or memory BIST running or holding the SRAMs
+       (``bist_running`` or ``sram_hold``), and 31 cycles after that
+   * - ``decision_clk``
+     - ``u_decision_gate``
+     - chip decision
+     - ``start_count`` not 0, ``nco_run`` set or state not idle, except in the locked state, and 15 cycles
+       after that
+   * - ``writer_clk``
+     - ``u_writer_gate``
+     - capture check, commit and broadcast, both capture buffer wrappers
+     - state pull-in, capture, check or commit, or memory BIST running or holding the SRAMs, and 15 cycles after
+       that
+   * - ``combiner_clk``
+     - ``u_combiner_gate``
+     - combiner without its valid delay and ``dac_valid``
+     - partition clocks on for tracking or BIST (state commit or locked, the 64 cycles after, or
+       ``bist_running``), and 15 cycles after that
+   * - ``part_clk[p]``
+     - ``g_partition[p].u_gate``
+     - partition ``p``
+     - as in "Partition clock"
+
+The host side of the FIFOs stays on ``host_root_clk`` and the TAP on ``tck``, both free, and the BIST engines keep
+their gate on ``bist_clk``. In idle only ``core_root_clk``, ``host_root_clk`` and ``tck`` run, with a partition
+clock for the cycles of a register access. From pull-in to commit the track, decision and writer clocks run as
+well. In lock, at full and partial load, the track and combiner clocks and the partition clocks run, and the chip
+decision, capture, check and commit are stopped. Beyond the units of the idle row, idle clocks only the control
+that has to see a change of state: the enable registers and reset synchronizers of the clock control,
+``start_count``, which starts pull-in, the BIST control with its synchronizers, and the combiner's valid delay,
+because ``dac_valid`` follows ``adc_valid`` in every state.
+
+Each root gate is placed right after the core clock mux ``u_core_mux`` at the west edge, so that the whole tree of
+its domain stops with it, including the trunk of ``combiner_clk`` along the horizontal channel. The partition root
+gates move there too, with their test clock muxes and enable registers, so that the four trunks along the channel
+stop with them (0.63 mW in every workload at 9ed0795). Every enable register is placed beside its gate, because
+the gate is clocked early in the tree and its enable has that much less of the cycle. A root gate adds about
+0.3 ns at the slow corner to its domain, and the tree builder delays the free domain to match. At 9ed0795 the
+flat insertion delay is 3.653 ns at most and the skew 0.628 ns at the slow corner. If the flat check shows a skew
+above 0.7 ns at any corner, move the gate of the latest domain one level down the tree, to the branch of its
+strip.
+
+A stopped unit has its inputs held, so that ADC data toggle nothing behind the signal detector. The front end
+passes its samples to the derotator ANDed with the track enable register, and zeros while that register is clear,
+and the detector reads the input registers unmasked. The chip decision takes its two samples ANDed with the
+decision enable register, so that its adders hold still in lock while the correlators go on. The code writer, the
+combiner and the partitions need no masks, because all their inputs come from registers of stopped domains or
+stopped partitions.
+
+The plan changes no output. A gate opens before its domain is needed and closes only when the registers behind it
+hold values that no running unit reads. The first edge through the track and decision gates comes two cycles after
+``start_count`` is loaded, three cycles before ``nco_run`` rises. The decision gate closes 15 cycles into lock,
+after the correlators have taken their last decision-directed replica (5 cycles), and when it opens again for the
+next pull-in, the chip decision clears its history in the cycles before its first sample, as it does now in idle.
+The writer gate is open from pull-in, so that the last-chip register follows ``CODE_LEN`` until capture. The 31
+cycles of the track drain cover the longest pipeline behind it, the 15 stages of the carrier phase. The combiner
+gate closes after the 64 cycles that keep the partitions clocked past lock, by which time the mute has reached the
+DAC registers, so that the DAC samples stay zero while it is closed.
+
+At 9ed0795, 1,159 of the top's 4,805 registers have no clock gate. The table gives what each group gets. Synthesis
+left the combiner's enables as multiplexers. They read ``echo_valid`` straight from the partition pins, and
+synthesis keeps a multiplexer for an enable that arrives late. Behind ``combiner_clk`` they need no gate of their
+own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers without a gate at 9ed0795
+     - Bits
+     - Plan
+   * - combiner carrier phase delay (``u_phase_delay.line0``, ``line1``)
+     - 260
+     - removed (see "Carrier restore")
+   * - combiner ``in_i0`` to ``in_q1``, rotation factors, sine and cosine, ``live``
+     - 386
+     - ``combiner_clk``
+   * - combiner ``dac_valid``
+     - 1
+     - free
+   * - tracking loop (``periods``, chip decision ``history``, state and flags), derotator
+     - 100
+     - ``track_clk``, chip decision on ``decision_clk``
+   * - tracking loop ``start_count``
+     - 3
+     - free
+   * - code writer
+     - 27
+     - ``writer_clk``, master store wrapper on ``track_clk``
+   * - host interface ``in_data``, ``in_last``
+     - 33
+     - enable ``cfg_tready`` (a register) in place of the ``cfg_tvalid`` pin
+   * - partition bus ``reg_addr``, ``reg_wdata``
+     - 40
+     - enable ``request`` (a register) in place of the strobe that starts an access, which reads
+       ``part_clock_ready``
+   * - top registers ``PULLIN_DUMPS``, ``LOSS_DUMPS``, ``FRAME_STEPS``, ``STEP_PERIODS``, ``CONTROL.run``
+     - 32
+     - one clock gate on the register write strobe
+   * - other packet decoder registers (``sts_tdata``, ``response_data``, synchronizers, handshake flags)
+     - 140
+     - free
+   * - front end (input registers, signal detector)
+     - 95
+     - free
+   * - clock control (enable registers, reset synchronizers)
+     - 19
+     - free
+   * - BIST control and its synchronizers, TAP state
+     - 23
+     - free
+
+After the changes the top has 4,497 registers (the carrier restore takes off 476 and adds 147, and the four new
+gates bring 21 enable and drain registers, which stay free). Of these, 302 are free, so 93.3% are behind clock
+gates. If synthesis infers no gate from the three packet decoder enables, 407 stay free and the share is 90.9%.
+The partition has 2,787 of its 2,805 registers behind gates (99.4%) and does not change.
+
+Carrier restore
+^^^^^^^^^^^^^^^
+
+The combiner rotates the summed echo by ``rho(n)``. At 9ed0795 the derotator carries ``theta`` and its step
+through nine registers of 24 bits to its outputs, and the combiner delays the table address through 13 stages of
+two 10-bit registers. These 476 registers draw 3.98 mW at full load (1.77 mW in the derotator and 2.21 mW in the
+combiner, with the wires along the north strip).
+
+The plan regenerates the phase in the combiner instead. A copy of the carrier NCO (module ``carrier_phase``, on
+``track_clk``, in the east strip) runs on the derotator's controls delayed by 15 cycles. Only ``nco_run`` and
+``adj_strobe`` pass through 15 one-bit stages, and ``kappa`` and ``adj`` are read as they are at the end of the
+line. That is exact because, while ``nco_run`` is set, ``kappa`` and ``adj`` change only in the cycle before
+``adj_strobe`` and then hold for a dump of 256 cycles, and ``kappa`` cannot change in the 15 cycles after
+``nco_run`` rises. The copy works on pin cycle ``j`` in cycle ``j + 15``, registers ``rho[23:14]`` of both samples
+in cycle ``j + 17`` and feeds the sine tables where the delay line did, so the combiner's timing from cycle
+``j + 18`` is unchanged. It has 147 registers and should draw about 0.8 mW, as the derotator's own NCO does, which
+saves about 3.2 mW in every locked workload.
+
+Folding the carrier restore into each target's Doppler rotation, so that the top rotates nothing twice, would also
+remove the combiner's rotation. At full load that is 8.4 mW (products 5.93 mW, factors 0.96 mW, sine and cosine
+0.78 mW, the sum ``s_i + s_q`` 0.74 mW) and the phase copy, against about 0.5 mW a partition (an estimate) for the
+phase inputs, their boundary registers and two phase adders a target. The net saving would be about 7 mW in every
+locked workload. The plan does not take it now. The partition's RTL and outline are frozen since RTL freeze, and
+the fold needs two new partition inputs (20 more wires in the horizontal channel), new echo equations here and in
+the model, and a new hardening and sign-off of the partition. It would also leave partial load near 79%, so it
+does not decide the partial-load limit.
+
+Budget
+^^^^^^
+
+The budget is counted over the steady state of each run (see "Measuring power"). Full-load standard-cell power of
+the whole block is the top's cells plus four times the partition's standard cells. The SRAMs draw under 0.01 mW in
+every run, so the totals and the standard-cell figures agree to the digits shown. The partition does not change,
+so its budget is its measurement. Rows are rounded and may miss their totals by 0.02 mW. Each top row holds the
+unit's cells, the clock buffers and gates that clock only its registers, and the buffers that the layout added in
+its paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (mW)
+     - Measured full
+     - Measured partial
+     - Measured idle
+     - Budget full
+     - Budget partial
+     - Budget idle
+   * - Clock root, trunks and clock control
+     - 3.40
+     - 3.40
+     - 3.24
+     - 3.6
+     - 3.6
+     - 1.3
+   * - ``front_end``
+     - 1.75
+     - 1.75
+     - 1.49
+     - 1.8
+     - 1.8
+     - 1.5
+   * - ``derotator``
+     - 10.29
+     - 10.30
+     - 1.04
+     - 8.5
+     - 8.5
+     - 0.1
+   * - ``track_loop`` without the chip decision
+     - 10.09
+     - 10.11
+     - 1.75
+     - 10.1
+     - 10.1
+     - 0.3
+   * - ``chip_decision``
+     - 0.79
+     - 0.79
+     - 0.13
+     - 0.1
+     - 0.1
+     - 0.0
+   * - ``combiner``
+     - 22.46
+     - 21.91
+     - 5.26
+     - 21.1
+     - 20.5
+     - 0.2
+   * - ``packet_decoder``
+     - 2.60
+     - 2.60
+     - 1.88
+     - 2.1
+     - 2.1
+     - 1.4
+   * - ``code_writer``
+     - 0.80
+     - 0.80
+     - 0.70
+     - 0.2
+     - 0.2
+     - 0.1
+   * - Test logic (TAP, memory BIST)
+     - 0.30
+     - 0.30
+     - 0.25
+     - 0.3
+     - 0.3
+     - 0.3
+   * - Port buffers and unassigned cells
+     - 0.81
+     - 0.80
+     - 0.00
+     - 0.8
+     - 0.8
+     - 0.1
+   * - Top
+     - 53.28
+     - 52.74
+     - 15.74
+     - 48.6
+     - 48.0
+     - 5.3
+   * - Partition, target 0
+     - 5.31
+     - 5.26
+     - 0.00
+     - 5.31
+     - 5.26
+     - 0.00
+   * - Partition, target 1
+     - 5.41
+     - 0.43
+     - 0.00
+     - 5.41
+     - 0.43
+     - 0.00
+   * - Partition, shared logic
+     - 5.06
+     - 4.75
+     - 0.01
+     - 5.06
+     - 4.75
+     - 0.01
+   * - Partition
+     - 15.78
+     - 10.44
+     - 0.01
+     - 15.78
+     - 10.44
+     - 0.01
+   * - Block (top and four partitions)
+     - 116.4
+     - 94.5
+     - 15.8
+     - 111.7
+     - 89.8
+     - 5.3
+   * - Share of full load
+     - 
+     - 81.2%
+     - 13.6%
+     - 
+     - 80.3%
+     - 4.8%
+
+With the budget, full load is 48.6 + 4 x 15.78 = 111.7 mW. Idle may draw 0.15 x 111.7 = 16.8 mW, and its budget is
+5.3 + 4 x 0.01 = 5.34 mW (4.8%). Partial load may draw 0.60 x 111.7 = 67.0 mW, and its budget is
+48.0 + 4 x 10.44 = 89.8 mW (80.3%). Over the same windows at 9ed0795, idle already meets its limit (13.6%, 1.7 mW
+to spare), and the plan leaves 11.4 mW to spare. The budget changes at the top come from the plan: the derotator
+loses the phase registers (1.8 mW), the combiner trades its phase delay for the phase copy (2.2 mW out, 0.8 mW
+in), the chip decision and the code writer stop in lock, and the packet decoder's gated registers save their clock
+pins. In idle every stopped domain is left with its leakage, and the free tree keeps about 400 of the 1,800 sinks
+that the free clock feeds at 9ed0795.
+
+No budget that keeps the top's locked work running meets the partial-load limit. The four partitions alone are at
+10.44 / 15.78 = 66.2% of their full-load power, because a partition's shared logic (sum, boundary registers,
+period monitor and clock root, 4.75 mW at partial load) runs for either target, and a muted target still draws
+0.43 mW from inputs that keep toggling. A top that drew nothing would thus leave the block at 66%, and the top's
+locked work (front end, derotator, tracking loop and combiner, 41 mW at partial load in this budget) takes it to
+80.3%. The plan budgets 80.3%, and the miss stays listed as pending. No change inside the top reaches 60%.
+
+Measuring power
+^^^^^^^^^^^^^^^
+
+You measure each workload with the sign-off power check on the final netlists and extracted parasitics at the
+typical corner, over the run's steady state. For ``+test=workload`` the window runs from the bench's FIGURE
+``steady_start_ns`` to ``steady_end_ns``. The partial and idle cases stay in their steady state to the end, and
+their ``steady_end_ns`` reads 0, so their window runs from ``steady_start_ns`` to the end of the run. Averaged
+over the whole run, full load would include the acquisition before lock. In the workload run the tracking loop is
+locked for 51.7% of the time and the partitions are clocked for 60% (activity of the whole-run check at 9ed0795),
+and the whole-run power runs of 731ca45 give 74.2 mW for the block at full load, against 116.4 mW over the steady
+state.
+
+The top's check gives the top's own cells and SRAMs as its power less the partitions, which it counts at the
+figure of the partition's default run. Each partition is measured by the partition's own power check on the same
+bench run and window, with the activity of its instance in the top's bench. At partial load ``u_part0`` and
+``u_part2`` run target 0 and ``u_part1`` and ``u_part3`` target 1, so you measure ``u_part0`` and ``u_part1`` and
+count each for two copies. The block is the top's cells and SRAMs plus four partitions, and its standard-cell
+power leaves out the SRAMs of both levels. The gating share counts, on each level's final netlist, the flops whose
+clock passes a clock gate cell on its way from the clock port.
+
+The measured figures above come from these checks, run at 8e73872 on the final layouts of the partition at 1d51914
+and of the top at 9ed0795, with the windows above. Only ``u_part0`` was measured in the windows, and it stands for
+all four copies. The split by unit groups the cells of each check's table of instances by the registers they feed
+in the final netlist. Clock buffers and gates go with the unit whose registers they clock, and those that clock
+several units form the clock root row. The plan is not implemented yet, so the budget columns are estimates.
+Glitch power is not counted, because the check takes its activity from a simulation without cell delays. The
+project's power runs (``make power-runs``) at 8e73872 average whole runs, so they must take these windows before
+they can judge the limits.
+
 Test
 ----
 
