@@ -74,8 +74,9 @@ foreach {x1 y1 x2 y2} [list \
 }
 
 # Put the core clock west level with the channel, the ADC west, the DAC east, the host streams north and the test port south
-set channel_y [expr {[lindex $partition_rows 1] - 20}]
-place_pin -pin_name core_clk -layer [lindex $pin_layers 0] -location [list 0 $channel_y] -pin_size {0.6 2.0}
+# The pin's centre sits half its width inside the edge, so that no metal lies outside the die
+set channel_y [expr {([lindex $partition_rows 0] + [lindex $partition_size 1] + [lindex $partition_rows 1]) / 2}]
+place_pin -pin_name core_clk -layer [lindex $pin_layers 0] -location [list 0.3 $channel_y] -pin_size {0.6 2.0}
 set_io_pin_constraint -pin_names [get_ports {adc_* core_rst_n}] -region "left:[join $adc_region -]"
 set_io_pin_constraint -pin_names [get_ports {dac_*}] -region "right:[join $dac_region -]"
 set_io_pin_constraint -pin_names [get_ports {cfg_* sts_* host_clk host_rst_n}] -region "top:[join $host_region -]"

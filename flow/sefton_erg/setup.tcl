@@ -75,7 +75,7 @@ set macro_rules {
 }
 set keep_outs {RM_* 20 echo_partition 4}
 set pin_rules {
-    core_clk * west {1100 1200}
+    core_clk * west {1220 1300}
     core_rst_n * west {}
     adc_* * west {}
     dac_* * east {}
