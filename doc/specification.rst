@@ -521,6 +521,86 @@ TopMetal2, which the partitions leave free. Inside the partition, the code copy 
 with its pins facing south, the frame table lies in the south-east corner with its pins facing north, and the
 targets lie between them in data-flow order.
 
+Channel capacity
+~~~~~~~~~~~~~~~~
+
+The nets below are counted from the synthesized top netlist, each shared net once. The horizontal channel
+carries the input buses along its length, and every partition takes them from its input edge. The vertical
+channel is crossed by the outputs of the west column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Nets
+     - Route
+   * - Code broadcast (``code_valid``, ``code_first``, ``code_data``)
+     - 18
+     - along the horizontal channel
+   * - Chip position (``trk_valid``, ``trk_locked``, ``trk_pos0``, ``trk_pos1``)
+     - 50
+     - along the horizontal channel
+   * - Step control (``seq_fetch``, ``seq_apply``, ``seq_step``)
+     - 8
+     - along the horizontal channel
+   * - Register address and write data
+     - 40
+     - along the horizontal channel
+   * - Register strobes (``reg_wr``, ``reg_rd``, one pair a partition)
+     - 8
+     - along the horizontal channel
+   * - Test mode, scan enable, wrapper mode, BIST start, resets
+     - 12
+     - along the horizontal channel
+   * - Scan inputs (four a partition)
+     - 16
+     - into the channel at each partition's west end
+   * - Partition clocks
+     - 4
+     - from the clock control cells in the channel
+   * - Echo sums (65 a partition)
+     - 260
+     - the west column's 130 across the vertical channel, then over the east column
+   * - Register read-back (33 a partition)
+     - 132
+     - to the packet decoder at the north end of the west strip
+   * - BIST results and scan outputs
+     - 28
+     - from the east edges
+
+About 156 of these nets pass the west end of the horizontal channel: every shared bus, the east column's
+strobes, scan inputs and clocks, and the west column's own. The free tracks of each channel follow from the
+power grid of each outline. A track counts as free where no supply stripe of its layer lies on it, so the
+figures for Metal2 to Metal4 leave out the via stacks under the TopMetal1 straps and are slightly high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Layers along it
+     - Channels of 40 um
+     - Channels of 80 um
+   * - Horizontal channel
+     - Metal3, Metal5, TopMetal2
+     - 84 + 57 + 4 = 145
+     - 167 + 112 + 15 = 294
+   * - Vertical channel
+     - Metal2, Metal4, TopMetal1
+     - 95 + 95 + 8 = 198
+     - 190 + 190 + 19 = 399
+   * - Over the north row, over the south row
+     - TopMetal2
+     - 172, 178
+     - 167, 178
+
+At 40 um the horizontal channel holds 145 tracks for the 156 nets that run along its west half, before any net
+turns into a pin or takes a detour. The channel cannot carry the buses as planned, whatever the layers of the
+other nets. Metal5 loses a third of its tracks to the landing pads of the TopMetal1 straps' via stacks, which
+repeat every 50.4 um along the channel. At 80 um the same nets use about half of the horizontal channel, and
+the top routes without a violation. Meeting the 40 um limit needs fewer nets along the channel, for example
+a narrower chip position bus or part of the inputs on a second partition edge, which changes the partition.
+The runs that tried 40 um are described in the run record "Top layout to GDS".
+
 Clock tree
 ----------
 

@@ -91,6 +91,52 @@ horizontal channel over its whole west half and the vertical channel, carrying t
 partitions' inputs and outputs, and the top's own west-to-east nets. The channels stay at 80 um, which is
 listed in the pending list.
 
+Channels of 40 um, further runs
+-------------------------------
+
+Four more layouts tried channels of 40 um on the die of 3,220 x 2,300 um, with the partitions at x = 300 and
+1,660 um and y = 340 and 1,260 um (east strip 240 um, north strip 160 um). Each started from the synthesized
+top of ``9ed0795`` and the routed partition, in a separate work tree at ``0f1799e``, 4 threads, seed 1. The
+congestion was read after each global route from the router's report, summed by area (strips, channels and the
+area over each partition), and drawn as a map. None of the changes is kept in the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Global route
+     - Detailed route
+   * - A
+     - Full Metal2 to Metal5 capacity in the channels (the strips keep their adjustments as region
+       adjustments), and the west column's echo sums and all read-back held to TopMetal1 and TopMetal2
+     - 11% of the die over capacity, the horizontal channel clean
+     - 254,372 violations after 2 rounds, stopped; TopMetal1 and TopMetal2 shorts in the vertical channel and
+       the east strip
+   * - B
+     - As A, with the packet decoder and the combiner fenced into their strips
+     - 18% over capacity, the fences themselves crowded
+     - not started
+   * - C
+     - As A, without layer ranges
+     - 11% over capacity
+     - 57,229 violations after 4 iterations, stopped
+   * - D
+     - As A with Metal4 to TopMetal2 for those nets, and the partition's echo and read-back pins spaced at the
+       4 um TopMetal2 pitch along its east edge
+     - 12% over capacity
+     - 273,303 violations after 4 iterations, stopped
+
+Raising the channels' track capacity cleared the horizontal channel's overflow in the router's estimate, but
+each run then overflowed the south half of the vertical channel and the gcells over the partitions beside it.
+That is where nets from the middle of the south strip (the code writer, parts of the packet decoder and the
+tracking loop) climb to the horizontal channel, and where the south row's outputs turn. Holding the long
+buses to the top layers made it worse, because the vertical channel has only 8 free TopMetal1 tracks beside
+the supply straps. Fencing units into their strips reserved the fenced rows for those units alone and crowded
+them. Counted against the tracks (the specification's "Channel capacity"), the horizontal channel at 40 um
+has 145 tracks for about 156 nets along its west half, so no change of the top's placement or layers alone can
+route it. The channels stay at 80 um.
+
 First whole sign-off of the top
 -------------------------------
 
