@@ -51,6 +51,12 @@ output_ns = [0.0, 12.0]
 driver = "sg13g2_buf_4"
 load_ff = 15.0
 
+# Full load is tracking locked with every target on, so power is taken over the steady state of each run (the
+# workload run by default), which the bench reports, and not over its acquisition
+[power]
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+
 [files]
 synth = "build/flow/echo_partition/synth/echo_partition.v"
 def = "build/flow/echo_partition/route.def"

@@ -40,6 +40,12 @@ lef = "build/flow/echo_partition/echo_partition.lef"
 gds = "build/flow/echo_partition/echo_partition.gds"
 lib = { slow = "build/flow/echo_partition/echo_partition_slow.lib", typical = "build/flow/echo_partition/echo_partition_typ.lib", fast = "build/flow/echo_partition/echo_partition_fast.lib" }
 
+# Full load is tracking locked with every target on, so power is taken over the steady state of each run (the
+# workload run by default), which the bench reports, and not over its acquisition
+[power]
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+
 [files]
 synth = "build/flow/sefton_erg/synth/sefton_erg.v"
 def = "build/flow/sefton_erg/final.def"

@@ -726,6 +726,8 @@ module sefton_erg_tb;
   endtask
 
   task automatic report_steady_window();
+    // Close a steady state that lasts to the last line of its case
+    if (steady_counted && steady_end_ns == 0.0) steady_end_ns = $realtime;
     $display("FIGURE steady_start_ns %0.3f", steady_start_ns);
     $display("FIGURE steady_end_ns %0.3f", steady_end_ns);
   endtask
