@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it and had only the requirements and
 the plan. They worked concrete cases through it and reported the faults that they could show. A second reading
-of the plan added cases 13 to 16. Each row gives the failing case, its severity, the fix now in the design and
+of the plan added cases 13 to 16, and a review of the power plan against the requirements and the plan added
+cases 18 and 19. Each row gives the failing case, its severity, the fix now in the design and
 the test or run that covers it. The runs are those of the top-level testbench (``+test=NAME``) and the flow's
 reports; the README's results table says which of them pass at its commit.
 
@@ -132,3 +133,27 @@ reports; the README's results table says which of them pass at its commit.
        sequence, and it stays open.
      - a ``+test=bist`` variant that resets the core 1,000 cycles into a BIST fails on that assertion; it is not
        among the bench's runs
+   * - 18
+     - The carrier phase copy of the power plan reads ``kappa`` undelayed at the end of its 15-cycle line, but
+       ``kappa`` changes in the same cycle as ``adj_strobe``. For the 15 pin cycles before every carrier update
+       the copy steps with the new value where the derotator used the old one, so ``rho`` moves by 30 times the
+       change and ends 30 ``cfreq`` off (about 10 table steps, 3.6 degrees, at a 77 kHz offset). When
+       ``nco_run`` falls, ``kappa`` reloads ``CAR_STEP`` in the next cycle, and the last 14 unmuted echo cycles
+       are rotated with it.
+     - serious
+     - The copy keeps its own ``kappa`` register, loaded while its delayed ``nco_run`` is low and at its
+       delayed ``adj_strobe``, and uses the new value from that pin cycle on. ``adj`` can still be read
+       undelayed, because it holds for the whole dump. The copy gains 24 registers, so the top has 4,521 and
+       still 93.3% behind gates.
+     - ``+test=carrier`` compared with the model over several carrier updates, and the loss of lock in
+       ``+test=workload``
+   * - 19
+     - In lock the power plan closes the decision gate and masks only ``y_i0`` and ``y_i1``. The chip
+       boundaries, middle flags and chip indices still come from the running tracking loop, so the second
+       sample's sum switches between zero and the frozen ``chip_sum`` at every boundary, the history decoders
+       follow, and the two 15-bit chip 0 comparators change with the chip index every cycle. The adders do not
+       hold still, as the chip decision's budget of 0.1 mW in lock assumes.
+     - minor
+     - The boundary, middle and chip index inputs are ANDed with the decision enable register as well, so that
+       every input of the chip decision is constant while its gate is closed.
+     - the steady-state power check of ``+test=workload``, with the chip decision within its budget
