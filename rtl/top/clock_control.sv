@@ -10,21 +10,39 @@ module clock_control (
   input  logic       test_mode,
   input  logic       scan_en,
   input  logic [2:0] state,
+  input  logic       start_pending,
+  input  logic       nco_run,
   input  logic       bist_running,
   input  logic       bist_clock_enable,
+  input  logic       sram_hold,
   input  logic [3:0] part_clock_request,
   output logic [3:0] part_clock_ready,
   output logic       core_root_clk,
   output logic       host_root_clk,
   output logic [3:0] part_clk,
+  output logic       track_clk,
+  output logic       decision_clk,
+  output logic       writer_clk,
+  output logic       combiner_clk,
+  output logic       track_enable,
+  output logic       decision_enable,
   output logic       bist_clk,
   output logic       core_reset_n,
   output logic       host_reset_n,
   output logic       tck_reset_n
 );
 
-  localparam logic [2:0] COMMIT = 3'd5;
-  localparam logic [2:0] LOCKED = 3'd6;
+  localparam logic [2:0] IDLE    = 3'd0;
+  localparam logic [2:0] PULLIN  = 3'd2;
+  localparam logic [2:0] CAPTURE = 3'd3;
+  localparam logic [2:0] CHECK   = 3'd4;
+  localparam logic [2:0] COMMIT  = 3'd5;
+  localparam logic [2:0] LOCKED  = 3'd6;
+
+  localparam int TRACK    = 0;
+  localparam int DECISION = 1;
+  localparam int WRITER   = 2;
+  localparam int COMBINER = 3;
 
   logic       tracking;
   logic [6:0] linger;
@@ -33,6 +51,10 @@ module clock_control (
   logic [3:0] part_enable;
   logic [3:0] part_enabled_before;
   logic       bist_enable;
+  logic       acquiring;
+  logic       memory_test;
+  logic [3:0] domain_want;
+  logic [3:0] domain_enable;
 
   // Select tck for every root in test mode
   clock_mux u_core_mux (
@@ -111,6 +133,71 @@ module clock_control (
       .gated_clk(part_clk[p])
     );
   end
+
+  // Decide which core domains run
+  assign acquiring   = start_pending || nco_run || (state != IDLE);
+  assign memory_test = bist_running || sram_hold;
+
+  assign domain_want[TRACK]    = acquiring || memory_test;
+  assign domain_want[DECISION] = acquiring && (state != LOCKED);
+  assign domain_want[WRITER]   = (state == PULLIN) || (state == CAPTURE) || (state == CHECK) || (state == COMMIT)
+                                 || memory_test;
+  assign domain_want[COMBINER] = partitions_on;
+
+  // Hold each domain enable for its drain after the want falls
+  // The drain outlasts every pipeline behind the gate, so a domain stops only with its registers settled.
+  for (genvar d = 0; d < 4; d++) begin : g_domain
+    localparam int DRAIN = (d == TRACK) ? 31 : 15;
+    localparam int WIDTH = $clog2(DRAIN + 1);
+
+    logic [WIDTH-1:0] drain;
+
+    always_ff @(posedge core_root_clk or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        drain <= '0;
+        domain_enable[d] <= 1'b0;
+      end else begin
+        domain_enable[d] <= domain_want[d] || (drain != '0);
+        if (domain_want[d]) begin
+          drain <= WIDTH'(DRAIN);
+        end else if (drain != '0) begin
+          drain <= drain - 1'b1;
+        end
+      end
+    end
+  end
+
+  assign track_enable    = domain_enable[TRACK];
+  assign decision_enable = domain_enable[DECISION];
+
+  // Gate the core domains at the root, each beside its enable register
+  clock_gate u_track_gate (
+    .clk(core_root_clk),
+    .enable(domain_enable[TRACK]),
+    .test_enable(scan_en),
+    .gated_clk(track_clk)
+  );
+
+  clock_gate u_decision_gate (
+    .clk(core_root_clk),
+    .enable(domain_enable[DECISION]),
+    .test_enable(scan_en),
+    .gated_clk(decision_clk)
+  );
+
+  clock_gate u_writer_gate (
+    .clk(core_root_clk),
+    .enable(domain_enable[WRITER]),
+    .test_enable(scan_en),
+    .gated_clk(writer_clk)
+  );
+
+  clock_gate u_combiner_gate (
+    .clk(core_root_clk),
+    .enable(domain_enable[COMBINER]),
+    .test_enable(scan_en),
+    .gated_clk(combiner_clk)
+  );
 
   // Gate the root of the top BIST logic
   always_ff @(posedge core_root_clk or negedge core_reset_n) begin

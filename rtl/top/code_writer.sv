@@ -2,6 +2,7 @@
 
 module code_writer (
   input  logic        clk,
+  input  logic        master_clk,
   input  logic        rst_n,
 
   input  logic [2:0]  state,
@@ -170,9 +171,10 @@ module code_writer (
   assign buffer_rdata = capture_b_rvalid ? capture_b_rdata : capture_a_rdata;
 
   // Serve the master store
-  // Replica reads come only in lock and commit writes only before it. A write wins regardless.
+  // Replica reads come only in lock and commit writes only before it. A write wins regardless. The store is on
+  // the track clock, which runs in lock, where this unit's own clock stops.
   sram_512x64 u_master_code (
-    .clk        (clk),
+    .clk        (master_clk),
     .rst_n      (rst_n),
     .read       (rep_read & ~master_write),
     .write      (master_write),
@@ -194,7 +196,7 @@ module code_writer (
     else $error("code_writer: check and commit read the capture buffers together");
   assert property (@(posedge clk) disable iff (!rst_n) !(check_write && commit_read))
     else $error("code_writer: capture write during commit");
-  assert property (@(posedge clk) disable iff (!rst_n) !(rep_read && master_write))
+  assert property (@(posedge master_clk) disable iff (!rst_n) !(rep_read && master_write))
     else $error("code_writer: replica read during a commit write");
 
 endmodule

@@ -2,6 +2,7 @@
 
 module combiner (
   input  logic             clk,
+  input  logic             valid_clk,
   input  logic             rst_n,
   input  logic [3:0]       echo_valid,
   input  logic [3:0][15:0] echo_i0,
@@ -180,7 +181,7 @@ module combiner (
     end
   end
 
-  // Delay the valid
+  // Delay the valid on the free clock, because dac_valid follows adc_valid in every state
   localparam int VALID_STAGES = 22;
 
   logic [VALID_STAGES-1:0] valid_line;
@@ -188,7 +189,7 @@ module combiner (
 
   assign valid_busy = x_valid | (|valid_line);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_line <= '0;
     end else if (valid_busy) begin
@@ -202,7 +203,7 @@ module combiner (
 
   assign show = valid_line[VALID_STAGES-1] & live[LIVE_STAGES-1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       dac_valid <= 1'b0;
     end else begin

@@ -9,6 +9,7 @@ module front_end (
   input  logic signed [11:0] adc_i1,
   input  logic signed [11:0] adc_q1,
   input  logic        [23:0] det_threshold,
+  input  logic               pass,
   output logic               x_valid,
   output logic signed [11:0] x_i0,
   output logic signed [11:0] x_q0,
@@ -19,6 +20,10 @@ module front_end (
   output logic        [23:0] det_level
 );
 
+  logic signed [11:0] in_i0;
+  logic signed [11:0] in_q0;
+  logic signed [11:0] in_i1;
+  logic signed [11:0] in_q1;
   logic        [13:0] cycle_sum;
   logic        [13:0] cycle_sum_next;
   logic        [7:0]  window_cycle;
@@ -40,12 +45,18 @@ module front_end (
 
   always_ff @(posedge clk) begin
     if (adc_valid) begin
-      x_i0 <= adc_i0;
-      x_q0 <= adc_q0;
-      x_i1 <= adc_i1;
-      x_q1 <= adc_q1;
+      in_i0 <= adc_i0;
+      in_q0 <= adc_q0;
+      in_i1 <= adc_i1;
+      in_q1 <= adc_q1;
     end
   end
+
+  // Pass the samples to the derotator only while its clock runs, so that ADC data toggle nothing behind the detector
+  assign x_i0 = in_i0 & {12{pass}};
+  assign x_q0 = in_q0 & {12{pass}};
+  assign x_i1 = in_i1 & {12{pass}};
+  assign x_q1 = in_q1 & {12{pass}};
 
   // Sum |i| + |q| of both samples
   // Each magnitude is the value or its complement plus its sign bit, so the four increments join the sum.
@@ -54,8 +65,8 @@ module front_end (
     return 14'(value ^ {12{value[11]}});
   endfunction
 
-  assign cycle_sum_next = x_valid ? folded(x_i0) + folded(x_q0) + folded(x_i1) + folded(x_q1)
-                                    + 14'(x_i0[11]) + 14'(x_q0[11]) + 14'(x_i1[11]) + 14'(x_q1[11])
+  assign cycle_sum_next = x_valid ? folded(in_i0) + folded(in_q0) + folded(in_i1) + folded(in_q1)
+                                    + 14'(in_i0[11]) + 14'(in_q0[11]) + 14'(in_i1[11]) + 14'(in_q1[11])
                                   : 14'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin

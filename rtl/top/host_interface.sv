@@ -48,8 +48,10 @@ module host_interface (
     end
   end
 
+  // Load the word on cfg_tready, a register, so that synthesis can gate these bits. Only a word with both
+  // cfg_tvalid and cfg_tready is used, and that word was loaded by the same cfg_tready.
   always_ff @(posedge host_clk) begin
-    if (cfg_tvalid) begin
+    if (cfg_tready) begin
       in_data <= cfg_tdata;
       in_last <= cfg_tlast;
     end

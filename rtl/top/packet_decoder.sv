@@ -5,6 +5,7 @@ module packet_decoder (
   input  logic             rst_n,
   input  logic             host_clk,
   input  logic             host_rst_n,
+  input  logic             scan_en,
   input  logic             cfg_tvalid,
   output logic             cfg_tready,
   input  logic [31:0]      cfg_tdata,
@@ -181,6 +182,7 @@ module packet_decoder (
   top_registers u_registers (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .write(register_write),
     .write_address(register_address),
     .write_data(register_data),

@@ -26,6 +26,7 @@ module partition_bus (
   logic [1:0] last_partition;
   logic       reading;
   logic       issue;
+  logic       load;
   logic       read_return;
 
   assign selected = 4'b0001 << request_partition;
@@ -60,8 +61,12 @@ module partition_bus (
     end
   end
 
+  // Load the address and data while a request waits, from registers alone, so that synthesis can gate them.
+  // The last load is that of the issue cycle, and the partitions take them only with reg_wr or reg_rd.
+  assign load = request && !reading && !request_done;
+
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (load) begin
       reg_addr <= request_address;
       reg_wdata <= request_data;
     end

@@ -43,6 +43,12 @@ module sefton_erg (
   logic       core_root_clk;
   logic       host_root_clk;
   logic [3:0] part_clk;
+  logic       track_clk;
+  logic       decision_clk;
+  logic       writer_clk;
+  logic       combiner_clk;
+  logic       track_enable;
+  logic       decision_enable;
   logic       bist_clk;
   logic       core_reset_n;
   logic       host_reset_n;
@@ -71,6 +77,7 @@ module sefton_erg (
   logic        window_end;
   logic        det_present;
   logic [23:0] det_level;
+  logic        start_pending;
   logic        nco_run;
   logic [23:0] kappa;
   logic [23:0] adj;
@@ -167,13 +174,22 @@ module sefton_erg (
     .test_mode          (test_mode),
     .scan_en            (scan_en),
     .state              (state),
+    .start_pending      (start_pending),
+    .nco_run            (nco_run),
     .bist_running       (bist_running),
     .bist_clock_enable  (bist_clock_enable),
+    .sram_hold          (sram_hold),
     .part_clock_request (part_clock_request),
     .part_clock_ready   (part_clock_ready),
     .core_root_clk      (core_root_clk),
     .host_root_clk      (host_root_clk),
     .part_clk           (part_clk),
+    .track_clk          (track_clk),
+    .decision_clk       (decision_clk),
+    .writer_clk         (writer_clk),
+    .combiner_clk       (combiner_clk),
+    .track_enable       (track_enable),
+    .decision_enable    (decision_enable),
     .bist_clk           (bist_clk),
     .core_reset_n       (core_reset_n),
     .host_reset_n       (host_reset_n),
@@ -190,6 +206,7 @@ module sefton_erg (
     .adc_i1        (adc_i1),
     .adc_q1        (adc_q1),
     .det_threshold (det_threshold),
+    .pass          (track_enable),
     .x_valid       (x_valid),
     .x_i0          (x_i0),
     .x_q0          (x_q0),
@@ -201,7 +218,7 @@ module sefton_erg (
   );
 
   derotator u_derotator (
-    .clk        (core_root_clk),
+    .clk        (track_clk),
     .rst_n      (core_reset_n),
     .x_valid    (x_valid),
     .x_i0       (x_i0),
@@ -223,58 +240,63 @@ module sefton_erg (
   );
 
   track_loop u_track_loop (
-    .clk            (core_root_clk),
-    .rst_n          (core_reset_n),
-    .control_run    (control_run),
-    .code_length    (code_len),
-    .chip_step      (chip_step),
-    .car_step       (car_step),
-    .lock_threshold (lock_threshold),
-    .loop_gains     (loop_gains),
-    .pullin_dumps   (pullin_dumps),
-    .loss_dumps     (loss_dumps),
-    .frame_steps    (frame_steps),
-    .step_periods   (step_periods),
-    .window_end     (window_end),
-    .det_present    (det_present),
-    .y_i0           (y_i0),
-    .y_q0           (y_q0),
-    .y_i1           (y_i1),
-    .y_q1           (y_q1),
-    .nco_run        (nco_run),
-    .kappa          (kappa),
-    .adj            (adj),
-    .adj_strobe     (adj_strobe),
-    .trk_valid      (trk_valid),
-    .trk_locked     (trk_locked),
-    .trk_pos0       (trk_pos0),
-    .trk_pos1       (trk_pos1),
-    .seq_fetch      (seq_fetch),
-    .seq_apply      (seq_apply),
-    .seq_step       (seq_step),
-    .state          (state),
-    .dec_valid      (dec_valid),
-    .dec_bit        (dec_bit),
-    .dec_index0     (dec_index0),
-    .dec_index1     (dec_index1),
-    .period_start   (period_start),
-    .check_done     (check_done),
-    .check_pass     (check_pass),
-    .commit_done    (commit_done),
-    .rep_read       (rep_read),
-    .rep_addr       (rep_addr),
-    .rep_data       (rep_data),
-    .rep_rvalid     (rep_rvalid),
-    .prompt         (prompt),
-    .periods        (periods),
-    .check_failed   (check_failed),
-    .bist_request   (bist_running),
-    .bist_running   (bist_running)
+    .clk             (core_root_clk),
+    .track_clk       (track_clk),
+    .decision_clk    (decision_clk),
+    .rst_n           (core_reset_n),
+    .decision_enable (decision_enable),
+    .control_run     (control_run),
+    .code_length     (code_len),
+    .chip_step       (chip_step),
+    .car_step        (car_step),
+    .lock_threshold  (lock_threshold),
+    .loop_gains      (loop_gains),
+    .pullin_dumps    (pullin_dumps),
+    .loss_dumps      (loss_dumps),
+    .frame_steps     (frame_steps),
+    .step_periods    (step_periods),
+    .window_end      (window_end),
+    .det_present     (det_present),
+    .y_i0            (y_i0),
+    .y_q0            (y_q0),
+    .y_i1            (y_i1),
+    .y_q1            (y_q1),
+    .start_pending   (start_pending),
+    .nco_run         (nco_run),
+    .kappa           (kappa),
+    .adj             (adj),
+    .adj_strobe      (adj_strobe),
+    .trk_valid       (trk_valid),
+    .trk_locked      (trk_locked),
+    .trk_pos0        (trk_pos0),
+    .trk_pos1        (trk_pos1),
+    .seq_fetch       (seq_fetch),
+    .seq_apply       (seq_apply),
+    .seq_step        (seq_step),
+    .state           (state),
+    .dec_valid       (dec_valid),
+    .dec_bit         (dec_bit),
+    .dec_index0      (dec_index0),
+    .dec_index1      (dec_index1),
+    .period_start    (period_start),
+    .check_done      (check_done),
+    .check_pass      (check_pass),
+    .commit_done     (commit_done),
+    .rep_read        (rep_read),
+    .rep_addr        (rep_addr),
+    .rep_data        (rep_data),
+    .rep_rvalid      (rep_rvalid),
+    .prompt          (prompt),
+    .periods         (periods),
+    .check_failed    (check_failed),
+    .bist_request    (bist_running),
+    .bist_running    (bist_running)
   );
 
   // South strip: code writer and the top SRAMs
   code_writer u_code_writer (
-    .clk                  (core_root_clk),
+    .clk                  (writer_clk),
+    .master_clk           (track_clk),
     .rst_n                (core_reset_n),
     .state                (state),
     .code_length          (code_len),
@@ -323,6 +345,7 @@ module sefton_erg (
     .rst_n              (core_reset_n),
     .host_clk           (host_root_clk),
     .host_rst_n         (host_reset_n),
+    .scan_en            (scan_en),
     .cfg_tvalid         (cfg_tvalid),
     .cfg_tready         (cfg_tready),
     .cfg_tdata          (cfg_tdata),
@@ -500,7 +523,8 @@ module sefton_erg (
 
   // East strip: combiner and DAC registers
   combiner u_combiner (
-    .clk       (core_root_clk),
+    .clk       (combiner_clk),
+    .valid_clk (core_root_clk),
     .rst_n     (core_reset_n),
     .echo_valid(echo_valid),
     .echo_i0   (echo_i0),

@@ -3,6 +3,7 @@
 module top_registers (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        write,
   input  logic [4:0]  write_address,
   input  logic [31:0] write_data,
@@ -33,8 +34,19 @@ module top_registers (
   localparam logic [31:0] DESIGN_ID = 32'h5EF7_E001;
   localparam logic [2:0]  LOCKED = 3'd6;
 
+  // Gate the read-write registers on the write strobe
+  // Synthesis infers no gate for fields narrower than its minimum, so one gate is placed here for them all.
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk(clk),
+    .enable(write),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
   // Write the read-write registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       control_run <= 1'b0;
       code_len <= 16'd1023;

@@ -2,7 +2,10 @@
 
 module track_loop (
   input  logic               clk,
+  input  logic               track_clk,
+  input  logic               decision_clk,
   input  logic               rst_n,
+  input  logic               decision_enable,
 
   // Configuration
   input  logic               control_run,
@@ -23,6 +26,7 @@ module track_loop (
   input  logic signed [11:0] y_q0,
   input  logic signed [11:0] y_i1,
   input  logic signed [11:0] y_q1,
+  output logic               start_pending,
   output logic               nco_run,
   output logic        [23:0] kappa,
   output logic        [23:0] adj,
@@ -158,7 +162,9 @@ module track_loop (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign start_pending = start_count != 3'd0;
+
+  always_ff @(posedge track_clk or negedge rst_n) begin
     if (!rst_n) begin
       nco_run <= 1'b0;
     end else if (stop || (carrier_load && loss_pending)) begin
@@ -168,7 +174,7 @@ module track_loop (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge track_clk or negedge rst_n) begin
     if (!rst_n) begin
       run_delay <= 3'd0;
     end else begin
@@ -177,7 +183,7 @@ module track_loop (
   end
 
   // Present the carrier corrections with their pin cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge track_clk or negedge rst_n) begin
     if (!rst_n) begin
       kappa <= 24'd0;
     end else if (!nco_run) begin
@@ -187,7 +193,7 @@ module track_loop (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge track_clk or negedge rst_n) begin
     if (!rst_n) begin
       adj_strobe <= 1'b0;
     end else begin
@@ -195,7 +201,7 @@ module track_loop (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge track_clk) begin
     if (carrier_load) begin
       adj <= filter_adj;
     end
@@ -203,7 +209,7 @@ module track_loop (
 
   // Chip NCO
   chip_nco u_chip_nco (
-    .clk               (clk),
+    .clk               (track_clk),
     .rst_n             (rst_n),
     .run               (run_delay[2]),
     .code_length       (code_length),
@@ -231,7 +237,7 @@ module track_loop (
 
   // Advance the position for the partitions
   position_advance u_position_advance (
-    .clk               (clk),
+    .clk               (track_clk),
     .rst_n             (rst_n),
     .active            (nco_active),
     .phase             (phase),
@@ -251,7 +257,7 @@ module track_loop (
   assign stepper_locked = pin_state == LOCKED && nco_active;
 
   frame_stepper u_frame_stepper (
-    .clk           (clk),
+    .clk           (track_clk),
     .rst_n         (rst_n),
     .locked        (stepper_locked),
     .period_start  (advanced_start),
@@ -306,7 +312,7 @@ module track_loop (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge track_clk or negedge rst_n) begin
     if (!rst_n) begin
       pin_state  <= IDLE;
       armed      <= 1'b0;
@@ -321,7 +327,7 @@ module track_loop (
   end
 
   // Find the effect cycle of a dump at this stage
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge track_clk or negedge rst_n) begin
     if (!rst_n) begin
       effect <= 1'b0;
     end else begin
@@ -335,7 +341,7 @@ module track_loop (
   assign tally_next = {1'b0, dump_tally} + 9'd1;
   assign tally_full = tally_next >= {1'b0, pin_state == PULLIN ? pullin_dumps : loss_dumps};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge track_clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_tally <= 8'd0;
     end else if (pin_state != PULLIN && pin_state != LOCKED) begin
@@ -349,7 +355,7 @@ module track_loop (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge track_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_pending <= 1'b0;
     end else if (pin_state != PULLIN) begin
@@ -363,7 +369,7 @@ module track_loop (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge track_clk or negedge rst_n) begin
     if (!rst_n) begin
       loss_pending <= 1'b0;
     end else if (pin_state != LOCKED) begin
@@ -374,7 +380,7 @@ module track_loop (
   end
 
   // Note a finished commit and preload the replica
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge track_clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_seen <= 1'b0;
     end else if (pin_state != COMMIT) begin
@@ -384,7 +390,7 @@ module track_loop (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge track_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_failed <= 1'b0;
     end else if (check_done) begin
@@ -393,7 +399,7 @@ module track_loop (
   end
 
   // Register the samples with their chips
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge track_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_active       <= 1'b0;
       sample_period_start <= 1'b0;
@@ -405,7 +411,7 @@ module track_loop (
 
   assign sample_locked = pin_state == LOCKED;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge track_clk) begin
     if (nco_active) begin
       dump_count       <= pin_state == IDLE ? 8'd0 : dump_count + 8'd1;
       sample_i0        <= y_i0;
@@ -424,18 +430,38 @@ module track_loop (
   end
 
   // Decide the chips
+  // Every input but active is masked with the decision enable, so that the chip decision's logic holds still
+  // in lock while the correlators go on with the same samples. Active is constant in lock.
+  logic signed [11:0] decide_i0;
+  logic signed [11:0] decide_i1;
+  logic               decide_middle0;
+  logic               decide_middle1;
+  logic               decide_boundary0;
+  logic               decide_boundary1;
+  logic        [14:0] decide_chip0;
+  logic        [14:0] decide_chip1;
+
+  assign decide_i0        = sample_i0 & {12{decision_enable}};
+  assign decide_i1        = sample_i1 & {12{decision_enable}};
+  assign decide_middle0   = sample_middle0 && decision_enable;
+  assign decide_middle1   = sample_middle1 && decision_enable;
+  assign decide_boundary0 = sample_boundary0 && decision_enable;
+  assign decide_boundary1 = sample_boundary1 && decision_enable;
+  assign decide_chip0     = sample_chip0 & {15{decision_enable}};
+  assign decide_chip1     = sample_chip1 & {15{decision_enable}};
+
   chip_decision u_chip_decision (
-    .clk        (clk),
+    .clk        (decision_clk),
     .rst_n      (rst_n),
     .active     (sample_active),
-    .y_i0       (sample_i0),
-    .y_i1       (sample_i1),
-    .middle0    (sample_middle0),
-    .middle1    (sample_middle1),
-    .boundary0  (sample_boundary0),
-    .boundary1  (sample_boundary1),
-    .chip0      (sample_chip0),
-    .chip1      (sample_chip1),
+    .y_i0       (decide_i0),
+    .y_i1       (decide_i1),
+    .middle0    (decide_middle0),
+    .middle1    (decide_middle1),
+    .boundary0  (decide_boundary0),
+    .boundary1  (decide_boundary1),
+    .chip0      (decide_chip0),
+    .chip1      (decide_chip1),
     .sequence0  (sequence0),
     .history    (history),
     .dec_valid  (dec_valid),
@@ -447,7 +473,7 @@ module track_loop (
 
   // Correlate
   correlator u_correlator (
-    .clk          (clk),
+    .clk          (track_clk),
     .rst_n        (rst_n),
     .code_length  (code_length),
     .active       (sample_active),
@@ -479,7 +505,7 @@ module track_loop (
 
   // Filter
   loop_filter u_loop_filter (
-    .clk          (clk),
+    .clk          (track_clk),
     .rst_n        (rst_n),
     .running      (nco_run),
     .loop_gains   (loop_gains),
@@ -500,7 +526,7 @@ module track_loop (
   );
 
   // Align the state with the decisions
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge track_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
     end else begin
@@ -509,7 +535,7 @@ module track_loop (
   end
 
   // Count code periods
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge track_clk or negedge rst_n) begin
     if (!rst_n) begin
       periods <= 32'd0;
     end else if (sample_period_start) begin
@@ -520,7 +546,7 @@ module track_loop (
   // Check the loop delay from dump to chip NCO
   logic [3:0] dump_age;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge track_clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_age <= 4'd0;
     end else if (dump_valid) begin
@@ -530,7 +556,7 @@ module track_loop (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge track_clk) begin
     if (rst_n && step_load) begin
       assert (dump_age + 4'd1 == 4'd8 && dump_age + 4'd1 <= 4'd10)
         else $error("chip step update %0d cycles after the dump", dump_age + 4'd1);
