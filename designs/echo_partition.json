@@ -43,6 +43,7 @@
     "top": "sefton_erg_tb",
     "files": [
       "rtl/top/capture_check.sv",
+      "rtl/top/carrier_phase.sv",
       "rtl/top/chip_decision.sv",
       "rtl/top/chip_nco.sv",
       "rtl/top/clock_control.sv",
@@ -59,7 +60,6 @@
       "rtl/top/packet_decoder.sv",
       "rtl/top/packet_parser.sv",
       "rtl/top/partition_bus.sv",
-      "rtl/top/phase_delay.sv",
       "rtl/top/position_advance.sv",
       "rtl/top/replica_reader.sv",
       "rtl/top/sefton_erg.sv",

@@ -23,6 +23,7 @@ rtl/partition/partition_registers.sv
 rtl/partition/period_monitor.sv
 rtl/partition/target_sum.sv
 rtl/top/capture_check.sv
+rtl/top/carrier_phase.sv
 rtl/top/chip_decision.sv
 rtl/top/chip_nco.sv
 rtl/top/clock_control.sv
@@ -39,7 +40,6 @@ rtl/top/mbist.sv
 rtl/top/packet_decoder.sv
 rtl/top/packet_parser.sv
 rtl/top/partition_bus.sv
-rtl/top/phase_delay.sv
 rtl/top/position_advance.sv
 rtl/top/replica_reader.sv
 rtl/top/sefton_erg.sv

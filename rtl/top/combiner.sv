@@ -3,15 +3,17 @@
 module combiner (
   input  logic             clk,
   input  logic             valid_clk,
+  input  logic             track_clk,
   input  logic             rst_n,
   input  logic [3:0]       echo_valid,
   input  logic [3:0][15:0] echo_i0,
   input  logic [3:0][15:0] echo_q0,
   input  logic [3:0][15:0] echo_i1,
   input  logic [3:0][15:0] echo_q1,
-  input  logic [23:0]      theta0,
-  input  logic [23:0]      theta1,
+  input  logic             nco_run,
   input  logic [23:0]      kappa,
+  input  logic [23:0]      adj,
+  input  logic             adj_strobe,
   input  logic             x_valid,
   output logic             dac_valid,
   output logic [13:0]      dac_i0,
@@ -25,9 +27,7 @@ module combiner (
   // rotation factors in j+19, the products in j+20, the rotated samples in j+21, the output delay
   // in j+22 and j+23, and the DAC registers in j+24.
   // The echo sums are zero whenever echo_valid is low, so live[] only gates clocks and blanks
-  // stale data. The carrier phase line shifts only while echoes are live. Its contents are stale
-  // for the first cycles after echo_valid rises, but every target is muted until lock, many
-  // dumps later, so a stale phase only ever meets a zero sum.
+  // stale data.
   localparam int LIVE_STAGES = 6;
 
   logic [LIVE_STAGES-1:0] live;
@@ -90,14 +90,16 @@ module combiner (
   logic signed [11:0] cosine [2];
   logic signed [11:0] sine [2];
 
-  phase_delay #(.DEPTH(13)) u_phase_delay (
-    .clk    (clk),
-    .enable (live_busy),
-    .theta0 (theta0),
-    .theta1 (theta1),
-    .kappa  (kappa),
-    .phase0 (phase[0]),
-    .phase1 (phase[1])
+  // Regenerate the phase from the derotator's controls on the track clock, which runs from the start of pull-in
+  carrier_phase u_carrier_phase (
+    .clk        (track_clk),
+    .rst_n      (rst_n),
+    .nco_run    (nco_run),
+    .kappa      (kappa),
+    .adj        (adj),
+    .adj_strobe (adj_strobe),
+    .phase0     (phase[0]),
+    .phase1     (phase[1])
   );
 
   sincos_rom u_sincos0 (

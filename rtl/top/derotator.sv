@@ -16,10 +16,7 @@ module derotator (
   output logic signed [11:0] y_i0,
   output logic signed [11:0] y_q0,
   output logic signed [11:0] y_i1,
-  output logic signed [11:0] y_q1,
-  output logic        [23:0] theta0,
-  output logic        [23:0] theta1,
-  output logic        [23:0] kappa_out
+  output logic signed [11:0] y_q1
 );
 
   // NCO stage (pin cycle j in cycle j + 1)
@@ -61,14 +58,6 @@ module derotator (
   logic signed [24:0] i1_term;
   logic signed [24:0] q1_term;
 
-  // Phase delay to the output
-  logic        [23:0] phase0_table;
-  logic        [23:0] phase1_table;
-  logic        [23:0] step_table;
-  logic        [23:0] phase0_product;
-  logic        [23:0] phase1_product;
-  logic        [23:0] step_product;
-
   // Advance the phase once a sample
   // The controls of pin cycle j arrive in cycle j, one cycle ahead of its samples. The first cycle out of
   // idle starts from zero, and a correction lands on sample 0.
@@ -109,7 +98,7 @@ module derotator (
     .sine   (sine1)
   );
 
-  // Register the samples with their phases
+  // Register the samples
   assign table_enable = run || run_table;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -124,15 +113,12 @@ module derotator (
 
   always_ff @(posedge clk) begin
     if (table_enable) begin
-      i0_table     <= x_i0;
-      q0_table     <= x_q0;
-      i1_table     <= x_i1;
-      q1_table     <= x_q1;
-      sum0_table   <= 13'(x_i0) + 13'(x_q0);
-      sum1_table   <= 13'(x_i1) + 13'(x_q1);
-      phase0_table <= phase0;
-      phase1_table <= phase1;
-      step_table   <= step;
+      i0_table   <= x_i0;
+      q0_table   <= x_q0;
+      i1_table   <= x_i1;
+      q1_table   <= x_q1;
+      sum0_table <= 13'(x_i0) + 13'(x_q0);
+      sum1_table <= 13'(x_i1) + 13'(x_q1);
     end
   end
 
@@ -156,15 +142,12 @@ module derotator (
 
   always_ff @(posedge clk) begin
     if (run_table || run_product) begin
-      shared0        <= sum0_table * cosine0;
-      q0_term        <= q0_table * difference0;
-      i0_term        <= i0_table * total0;
-      shared1        <= sum1_table * cosine1;
-      q1_term        <= q1_table * difference1;
-      i1_term        <= i1_table * total1;
-      phase0_product <= phase0_table;
-      phase1_product <= phase1_table;
-      step_product   <= step_table;
+      shared0 <= sum0_table * cosine0;
+      q0_term <= q0_table * difference0;
+      i0_term <= i0_table * total0;
+      shared1 <= sum1_table * cosine1;
+      q1_term <= q1_table * difference1;
+      i1_term <= i1_table * total1;
     end
   end
 
@@ -196,13 +179,10 @@ module derotator (
 
   always_ff @(posedge clk) begin
     if (run_product || run_output) begin
-      y_i0      <= valid_product ? round_saturate(shared0, q0_term) : 12'sd0;
-      y_q0      <= valid_product ? round_saturate(shared0, i0_term) : 12'sd0;
-      y_i1      <= valid_product ? round_saturate(shared1, q1_term) : 12'sd0;
-      y_q1      <= valid_product ? round_saturate(shared1, i1_term) : 12'sd0;
-      theta0    <= phase0_product;
-      theta1    <= phase1_product;
-      kappa_out <= step_product;
+      y_i0 <= valid_product ? round_saturate(shared0, q0_term) : 12'sd0;
+      y_q0 <= valid_product ? round_saturate(shared0, i0_term) : 12'sd0;
+      y_i1 <= valid_product ? round_saturate(shared1, q1_term) : 12'sd0;
+      y_q1 <= valid_product ? round_saturate(shared1, i1_term) : 12'sd0;
     end
   end
 

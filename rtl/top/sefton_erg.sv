@@ -87,9 +87,6 @@ module sefton_erg (
   logic [11:0] y_q0;
   logic [11:0] y_i1;
   logic [11:0] y_q1;
-  logic [23:0] theta0;
-  logic [23:0] theta1;
-  logic [23:0] kappa_out;
 
   // Tracking and code
   logic [2:0]  state;
@@ -233,10 +230,7 @@ module sefton_erg (
     .y_i0       (y_i0),
     .y_q0       (y_q0),
     .y_i1       (y_i1),
-    .y_q1       (y_q1),
-    .theta0     (theta0),
-    .theta1     (theta1),
-    .kappa_out  (kappa_out)
+    .y_q1       (y_q1)
   );
 
   track_loop u_track_loop (
@@ -523,23 +517,25 @@ module sefton_erg (
 
   // East strip: combiner and DAC registers
   combiner u_combiner (
-    .clk       (combiner_clk),
-    .valid_clk (core_root_clk),
-    .rst_n     (core_reset_n),
-    .echo_valid(echo_valid),
-    .echo_i0   (echo_i0),
-    .echo_q0   (echo_q0),
-    .echo_i1   (echo_i1),
-    .echo_q1   (echo_q1),
-    .theta0    (theta0),
-    .theta1    (theta1),
-    .kappa     (kappa_out),
-    .x_valid   (x_valid),
-    .dac_valid (dac_valid),
-    .dac_i0    (dac_i0),
-    .dac_q0    (dac_q0),
-    .dac_i1    (dac_i1),
-    .dac_q1    (dac_q1)
+    .clk        (combiner_clk),
+    .valid_clk  (core_root_clk),
+    .track_clk  (track_clk),
+    .rst_n      (core_reset_n),
+    .echo_valid (echo_valid),
+    .echo_i0    (echo_i0),
+    .echo_q0    (echo_q0),
+    .echo_i1    (echo_i1),
+    .echo_q1    (echo_q1),
+    .nco_run    (nco_run),
+    .kappa      (kappa),
+    .adj        (adj),
+    .adj_strobe (adj_strobe),
+    .x_valid    (x_valid),
+    .dac_valid  (dac_valid),
+    .dac_i0     (dac_i0),
+    .dac_q0     (dac_q0),
+    .dac_i1     (dac_i1),
+    .dac_q1     (dac_q1)
   );
 
   // East end of the south strip: test access port and memory BIST
