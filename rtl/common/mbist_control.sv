@@ -6,11 +6,10 @@ module mbist_control #(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               request,      // a rising edge starts a run, low stops it
-  output logic               hold,         // to every wrapper and arbiter of the level
+  output logic               hold,         // to every wrapper and arbiter of the level, and high in reset
   output logic               bist_en,      // to every wrapper
   output logic               run,          // to every engine
   input  logic [ENGINES-1:0] engine_done,
-  output logic               running,      // from the hold to its release
   output logic               done          // the last run ended unstopped, held until the next
 );
 
@@ -27,6 +26,8 @@ module mbist_control #(
   state_t state;
   state_t state_next;
   logic   request_last;
+  logic   released;
+  logic   settled;
   logic   completed;
 
   // Sequence the hold around both edges of A_BIST_EN
@@ -55,18 +56,30 @@ module mbist_control #(
     if (!rst_n) begin
       state <= IDLE;
       request_last <= 1'b0;
-      hold <= 1'b0;
-      bist_en <= 1'b0;
       run <= 1'b0;
-      running <= 1'b0;
     end else begin
       state <= state_next;
       request_last <= request;
-      hold <= state_next != IDLE;
-      bist_en <= (state_next == ENTER) || (state_next == TEST) || (state_next == DRAIN) || (state_next == QUIET);
       run <= (state_next == ENTER) || (state_next == TEST);
-      running <= state_next != IDLE;
     end
+  end
+
+  // Hold the memories from reset until the second edge after it, one edge past the fall of bist_en
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settled <= 1'b0;
+      released <= 1'b0;
+    end else begin
+      settled <= 1'b1;
+      released <= settled && (state_next == IDLE);
+    end
+  end
+
+  assign hold = !released;
+
+  // A_BIST_EN keeps its level through a reset, because the macro must see an edge with both enables low first
+  always_ff @(posedge clk) begin
+    bist_en <= (state_next == ENTER) || (state_next == TEST) || (state_next == DRAIN) || (state_next == QUIET);
   end
 
   // Report a run that ended without being stopped

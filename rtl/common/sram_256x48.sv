@@ -70,7 +70,9 @@ module sram_256x48 (
   assert property (@(posedge clk) disable iff (!rst_n) memory_enable |-> (read || write));
   assert property (@(posedge clk) disable iff (!rst_n) !(read && write));
   assert property (@(posedge clk) disable iff (!rst_n) !(bist_read && bist_write));
-  assert property (@(posedge clk) disable iff (!rst_n)
+
+  // Check the A_BIST_EN rule in reset too, because the macro applies it whatever the reset does
+  assert property (@(posedge clk)
     (bist_en != $past(bist_en)) |-> !memory_enable && !bist_memory_enable
                                     && !$past(memory_enable) && !$past(bist_memory_enable));
 

@@ -138,7 +138,6 @@ module echo_partition #(
   logic        memory_hold;
   logic        bist_en;
   logic        bist_run;
-  logic        bist_running;
   logic        bist_finished;
   logic [1:0]  engine_done;
   logic [1:0]  engine_fail;
@@ -250,8 +249,8 @@ module echo_partition #(
     end
   end
 
-  assign code_want = beat_valid_in || beat_valid || code_busy || (|request) || bist_request || bist_running;
-  assign frame_want = fetch_in || fetch || frame_busy || table_write || bist_request || bist_running;
+  assign code_want = beat_valid_in || beat_valid || code_busy || (|request) || bist_request || bist_hold;
+  assign frame_want = fetch_in || fetch || frame_busy || table_write || bist_request || bist_hold;
   assign root_want = valid_in || beat_valid_in || write_in || read_in || apply_in || bist_start_in
                      || code_want || frame_want || (|target_want);
 
@@ -490,7 +489,6 @@ module echo_partition #(
     .bist_en     (bist_en),
     .run         (bist_run),
     .engine_done (engine_done),
-    .running     (bist_running),
     .done        (bist_finished)
   );
 

@@ -127,7 +127,8 @@ module mbist (
     end
   end
 
-  assign bist_clock_enable = bist_running;
+  // Keep the BIST clock on while the hold is up, which after a core reset lasts two edges past the release
+  assign bist_clock_enable = bist_running || sram_hold;
   assign part_bist_start = request;
 
   // Report the fail bits in the order of the MBIST_STATUS register
@@ -144,7 +145,6 @@ module mbist (
     .bist_en(sram_bist_en),
     .run(run),
     .engine_done(engine_done),
-    .running(),
     .done(control_done)
   );
 
