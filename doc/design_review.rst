@@ -128,11 +128,12 @@ reports; the README's results table says which of them pass at its commit.
        the SRAMs' rule that both enables are low in the cycle before and after ``A_BIST_EN`` changes. The word
        under access may be corrupted.
      - minor
-     - None yet. The reset aborts the BIST, whose pattern the next run rewrites, and the code copy is rewritten by
-       the next broadcast, so no function depends on the word. The wrapper's assertion of the rule fires in this
-       sequence, and it stays open.
-     - a ``+test=bist`` variant that resets the core 1,000 cycles into a BIST fails on that assertion; it is not
-       among the bench's runs
+     - ``A_BIST_EN`` has no reset. The reset clears the BIST access enables and raises the hold at once, and
+       ``A_BIST_EN`` falls on the first edge of the BIST controller's clock after the release, one edge before the
+       hold. The hold keeps the top's BIST clock and the partition's memory clocks running, and the wrappers assert
+       the rule in reset too.
+     - ``+test=bist +core_reset_at=1000`` (a core reset 1,000 cycles into a BIST, then a BIST that passes), with
+       the rule checked by the wrappers and the bench's SRAM models
    * - 18
      - The carrier phase copy of the power plan reads ``kappa`` undelayed at the end of its 15-cycle line, but
        ``kappa`` changes in the same cycle as ``adj_strobe``. For the 15 pin cycles before every carrier update

@@ -163,7 +163,8 @@ wrapper cells of the partition's core test wrapper.
      - in, out, out
      -
      - Memory BIST of the code copy (fail bit 0) and the frame table (fail bit 1): a rising edge of
-       ``bist_start`` starts it, the level is held through the run, and a fall stops it
+       ``bist_start`` starts it, the level is held through the run, and a fall stops it. ``rst_n`` also stops
+       it, and clears ``bist_done`` and ``bist_fail``.
 
 ``echo_*`` in cycle ``t + 12`` is computed from the ``trk_*`` and step inputs at the partition pins in
 cycle ``t``. ``echo_valid`` is ``trk_valid`` delayed by the same 12 cycles, and the sums are zero while it
@@ -550,8 +551,8 @@ domain is reset from its port through them, on ``tck``, and the port is held ina
        receiving a status packet, an abort word closes it once the FIFO restarts. If a configuration
        packet was open on the host side, the decoder discards words up to its ``cfg_tlast``; otherwise the
        next word is a header. A packet whose last word had been accepted but not yet carried out is lost
-       without a response. A running memory BIST stops and its result is cleared, and the SRAM access under
-       way can break the SRAMs' enable rule (Sefton-ERG design review, case 17).
+       without a response. A running memory BIST stops, MBIST_STATUS reads 0 until the next run ends, and the
+       contents of every SRAM are undefined.
    * - ``host_rst_n``
      - Clears the host side of both FIFOs and, through them, the core side: both FIFOs restart empty,
        ``cfg_tready`` and ``sts_tvalid`` stay low until the reset has been released in both domains. The

@@ -396,8 +396,18 @@ Memory BIST drives each macro's own BIST port, with ``A_BIST_CLK`` on the macro'
 ``A_MEN`` and ``A_BIST_MEN`` low in the cycle before and the cycle after any change of ``A_BIST_EN``. The BIST
 controller of a level therefore raises a hold into the wrappers and arbiters, which forces every functional
 enable low, waits one idle cycle, raises ``A_BIST_EN`` and waits one more cycle before the first access. On
-exit the hold stays one cycle past the falling edge. Each wrapper asserts both rules. BIST destroys the memories'
-contents, so starting it ends lock, and acquisition starts again from idle afterwards.
+exit the hold stays one cycle past the falling edge. Each wrapper asserts both rules, the one around
+``A_BIST_EN`` in reset as well. BIST destroys the memories' contents, so starting it ends lock, and acquisition
+starts again from idle afterwards.
+
+A core reset during BIST stops it. The reset clears the engines' access enables and raises the hold at once, as
+every core reset does, but ``A_BIST_EN`` has no reset and keeps its level. It falls on the first edge of the BIST controller's clock after
+the release, and the hold falls on the second, so the macro sees an edge with both enables low on either side of
+the change. Every clock gate on the way to an SRAM or a BIST controller is therefore kept open while the hold is
+up. At the top ``A_BIST_EN`` falls in the first cycles after the release. A partition's clock is stopped in
+reset, so its ``A_BIST_EN`` stays high until the partition clock next runs (for a register access, a BIST start
+or lock), and a request that meets the hold waits for it. The memories' contents are undefined after such a
+reset.
 
 Clocks, resets and modes
 ------------------------
@@ -1027,7 +1037,9 @@ flop except the TAP and its registers. The top has four chains of its own and pa
 to the top ports, so there are twenty chains. A chain keeps to one clock tree, or has a lockup latch where it
 changes, and never ends on a synchronizer's first stage. Clock gates have a test enable (sg13g2_slgcp_1) driven by
 ``scan_en``, so they are transparent in shift. Memory BIST runs a March C- test of all eleven SRAMs at core clock
-through their BIST ports, started and read through the TAP.
+through their BIST ports, started and read through the TAP. A core reset stops a run and clears MBIST_STATUS,
+and ``trst_n`` stops it with the done bit low. In both cases the SRAMs leave their BIST ports under the rule in
+"Memories".
 
 Each level shares its own scan flops evenly among its four chains. A chain holds at most the planned length of
 its level, and the shortest chain of a level holds at least 99% of the longest. Lockup latches are not counted,
