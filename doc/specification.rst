@@ -672,10 +672,16 @@ full-load power against 1.6%, shared as 1.0% at the top and 0.6% inside the part
 Power plan
 ~~~~~~~~~~
 
-The plan stops every top unit that a workload does not use at a root gate next to the clock root, holds the inputs
-of what it stops, and regenerates the carrier phase in the combiner instead of carrying it there from the
-derotator. The partition does not change. Its own gates already stop a muted target, and the top stops the whole
-partition outside lock.
+The top stops every unit that a workload does not use at a root gate next to the clock root, holds the inputs of
+what it stops, and regenerates the carrier phase in the combiner instead of carrying it there from the derotator.
+The partition does not change. Its own gates already stop a muted target, and the top stops the whole partition
+outside lock.
+
+The RTL holds all of the plan: the domains, their gates and enable registers, the input masks, the register
+enables of the packet decoder and the carrier phase copy. The layout does not follow it yet. Its scripts neither
+place the new root gates nor move the partition gates beside ``u_core_mux``, and the power and clock figures below
+were measured at 9ed0795, before the change. The budget is therefore still an estimate until the top is laid out
+again and its three power runs are repeated.
 
 Clock domains
 ^^^^^^^^^^^^^
@@ -744,10 +750,11 @@ strip.
 
 A stopped unit has its inputs held, so that ADC data toggle nothing behind the signal detector. The front end
 passes its samples to the derotator ANDed with the track enable register, and zeros while that register is clear,
-and the detector reads the input registers unmasked. The chip decision takes its two samples ANDed with the
-decision enable register, so that its adders hold still in lock while the correlators go on. The code writer, the
-combiner and the partitions need no masks, because all their inputs come from registers of stopped domains or
-stopped partitions.
+and the detector reads the input registers unmasked. The chip decision takes its two samples, both chip
+boundaries, both middle flags and both chip indices ANDed with the decision enable register, so that all its logic
+holds still in lock while the correlators go on with the same samples. Its ``active`` input is constant in lock
+and is not masked. The code writer, the combiner and the partitions need no masks, because all their inputs come
+from registers of stopped domains or stopped partitions.
 
 The plan changes no output. A gate opens before its domain is needed and closes only when the registers behind it
 hold values that no running unit reads. The first edge through the track and decision gates comes two cycles after
@@ -811,10 +818,12 @@ own.
      - 23
      - free
 
-After the changes the top has 4,497 registers (the carrier restore takes off 476 and adds 147, and the four new
-gates bring 21 enable and drain registers, which stay free). Of these, 302 are free, so 93.3% are behind clock
-gates. If synthesis infers no gate from the three packet decoder enables, 407 stay free and the share is 90.9%.
-The partition has 2,787 of its 2,805 registers behind gates (99.4%) and does not change.
+The write strobe of the top registers drives a ``clock_gate`` instance of its own, because synthesis infers no
+gate for fields narrower than its minimum. Synthesis of the present RTL gives the top 4,520 registers (the carrier
+restore takes off 476 and adds 147, and the four new gates bring 4 enable registers and 17 drain bits). Of these,
+285 are free, so 93.7% are behind clock gates, and synthesis infers gates for the host interface, the partition
+bus and the drain counters. You can repeat the count with ``scripts/gating_share`` on the synthesized netlist. The
+partition has 2,787 of its 2,805 registers behind gates (99.4%) and does not change.
 
 Carrier restore
 ^^^^^^^^^^^^^^^
@@ -824,15 +833,18 @@ through nine registers of 24 bits to its outputs, and the combiner delays the ta
 two 10-bit registers. These 476 registers draw 3.98 mW at full load (1.77 mW in the derotator and 2.21 mW in the
 combiner, with the wires along the north strip).
 
-The plan regenerates the phase in the combiner instead. A copy of the carrier NCO (module ``carrier_phase``, on
-``track_clk``, in the east strip) runs on the derotator's controls delayed by 15 cycles. Only ``nco_run`` and
-``adj_strobe`` pass through 15 one-bit stages, and ``kappa`` and ``adj`` are read as they are at the end of the
-line. That is exact because, while ``nco_run`` is set, ``kappa`` and ``adj`` change only in the cycle before
-``adj_strobe`` and then hold for a dump of 256 cycles, and ``kappa`` cannot change in the 15 cycles after
-``nco_run`` rises. The copy works on pin cycle ``j`` in cycle ``j + 15``, registers ``rho[23:14]`` of both samples
-in cycle ``j + 17`` and feeds the sine tables where the delay line did, so the combiner's timing from cycle
-``j + 18`` is unchanged. It has 147 registers and should draw about 0.8 mW, as the derotator's own NCO does, which
-saves about 3.2 mW in every locked workload.
+The combiner regenerates the phase instead. A copy of the carrier NCO (module ``carrier_phase``, on ``track_clk``,
+in the east strip) runs on the derotator's controls delayed by 15 cycles. Only ``nco_run`` and ``adj_strobe`` pass
+through 15 one-bit stages. While ``nco_run`` is set, ``kappa`` and ``adj`` change only in the cycle of
+``adj_strobe`` and then hold for a dump of 256 cycles, so the copy reads ``adj`` undelayed. It cannot read
+``kappa`` undelayed, because the live value is already new in the 15 pin cycles before the delayed strobe, and it
+reloads ``CAR_STEP`` as soon as ``nco_run`` falls. The copy therefore holds the ``kappa`` of each update in a
+register from ``adj_strobe`` to its delayed strobe, where its own step register takes it. Between updates the copy
+steps with its own register, and while its delayed ``nco_run`` is low it takes the live ``kappa``, since those pin
+cycles carry no echo. The copy works on pin cycle ``j`` in cycle ``j + 15``, registers ``rho[23:14]`` of both
+samples in cycle ``j + 17`` and feeds the sine tables where the delay line did, so the combiner's timing from
+cycle ``j + 18`` is unchanged. It has 147 registers and should draw about 0.8 mW, as the derotator's own NCO does,
+which saves about 3.2 mW in every locked workload.
 
 Folding the carrier restore into each target's Doppler rotation, so that the top rotates nothing twice, would also
 remove the combiner's rotation. At full load that is 8.4 mW (products 5.93 mW, factors 0.96 mW, sine and cosine
