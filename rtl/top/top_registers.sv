@@ -35,7 +35,8 @@ module top_registers (
   localparam logic [2:0]  LOCKED = 3'd6;
 
   // Gate the read-write registers on the write strobe
-  // Synthesis infers no gate for fields narrower than its minimum, so one gate is placed here for them all.
+  // Synthesis infers no gate for fields narrower than its minimum, so one gate is placed here for them all, and
+  // the registers below load only at an edge of a write.
   logic write_clk;
 
   clock_gate u_write_gate (
@@ -60,7 +61,7 @@ module top_registers (
       loss_dumps <= 8'd4;
       frame_steps <= 7'd1;
       step_periods <= 8'd1;
-    end else if (write) begin
+    end else begin
       case (write_address)
         5'h01: control_run <= write_data[0];
         5'h02: code_len <= write_data[15:0];
