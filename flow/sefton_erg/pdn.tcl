@@ -76,6 +76,44 @@ proc widen_edge_straps {net} {
 widen_edge_straps VDD
 widen_edge_straps VSS
 
+# Widen the TopMetal1 straps, which alone carry the current from the edge buses to the middle of the die, and
+# keep their vias as built. Drawn at 6 um, the straps gave 1.21% of drop on VDD at the east edge at full load.
+# Vias of the wider width would block the lower layers under each strap at every row.
+proc widen_straps {net layer_name width} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set half [expr {round($width * $units / 2)}]
+    set clearance [expr {round(2.0 * $units)}]
+    set partitions {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $::partition_master} { lappend partitions [$inst getBBox] }
+    }
+    set count 0
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box getTechLayer] ne $layer || [$box isVia]} continue
+            set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y_min [$box yMin]
+            set y_max [$box yMax]
+
+            # Leave a strap beside a partition at its width, clear of the partition's own metal
+            set near 0
+            foreach edge $partitions {
+                if {$y_max < [$edge yMin] || $y_min > [$edge yMax]} continue
+                if {$centre + $half + $clearance > [$edge xMin] && $centre - $half - $clearance < [$edge xMax]} { set near 1 }
+            }
+            if {$near} continue
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $layer [expr {$centre - $half}] $y_min [expr {$centre + $half}] $y_max STRIPE
+            incr count
+        }
+    }
+    puts "$net: $count $layer_name straps drawn $width um wide"
+}
+widen_straps VDD TopMetal1 $tm1_drawn_width
+widen_straps VSS TopMetal1 $tm1_drawn_width
+
 # Feed each rail at five taps on its outermost TopMetal2 straps: VDD three north and two south, VSS two
 # north and three south
 proc add_taps {net edge count} {

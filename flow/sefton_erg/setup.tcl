@@ -34,6 +34,7 @@ set clock_layers Metal3-TopMetal2
 # Power grid
 set rail_width 0.44
 set tm1_width 6.0
+set tm1_drawn_width 14.0
 set tm1_pitch 50.4
 set tm2_width 5.0
 set tm2_pitch 100.0
