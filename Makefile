@@ -237,14 +237,26 @@ test: place equiv early-def
 	signoff run signoff/echo_partition.toml --early $(P)/place.def --out $(SIGNOFF_CI)/echo_partition-early
 	signoff run signoff/sefton_erg.toml --early $(T)/synth/sefton_erg.v --out $(SIGNOFF_CI)/sefton_erg-early
 
-# Full sign-off: the partition, then the top with the partition's run beside it, the power of the partial and idle
-# runs, and the project's own checks. Every step runs; the command fails if any failed.
+# Full sign-off: the partition, then the top with the partition's run beside it, the power of every workload,
+# and the project's own checks. Every step runs; the command fails if any failed. SIGNOFF_ARGS = --record writes
+# the runs' figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: gds abstract top-gds
 	@failed=""; \
-	signoff run signoff/echo_partition.toml || failed="$$failed echo_partition"; \
-	signoff run signoff/sefton_erg.toml || failed="$$failed sefton_erg"; \
+	signoff run signoff/echo_partition.toml $(SIGNOFF_ARGS) || failed="$$failed echo_partition"; \
+	signoff run signoff/sefton_erg.toml $(SIGNOFF_ARGS) || failed="$$failed sefton_erg"; \
 	$(MAKE) --no-print-directory power-runs || failed="$$failed power-runs"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: every run finished"
+
+# Release runs of both levels, with the release bars, on the layouts that make signoff built. An item that is
+# still open fails its level's run.
+.PHONY: release
+release:
+	@failed=""; \
+	signoff run signoff/echo_partition.toml --release || failed="$$failed echo_partition"; \
+	signoff run signoff/sefton_erg.toml --release || failed="$$failed sefton_erg"; \
+	if [ -n "$$failed" ]; then echo "release: FAIL:$$failed"; exit 1; fi; \
+	echo "release: both levels pass the release bars"
