@@ -1053,11 +1053,13 @@ through their BIST ports, started and read through the TAP. A core reset stops a
 and ``trst_n`` stops it with the done bit low. In both cases the SRAMs leave their BIST ports under the rule in
 "Memories".
 
-Each level shares its own scan flops evenly among its four chains. A chain holds at most the planned length of
-its level, and the shortest chain of a level holds at least 99% of the longest. Lockup latches are not counted,
-because they add no shift cycle. The top's chains are the longest, so they set the shift time at about 47 us a
-pattern at 25 MHz. The floorplan check and the scan shift simulation take the planned lengths from the table
-below, and each level's ``chain_limit`` setting in the flow must equal its planned length.
+Each level shares its own scan flops evenly among its four chains. A chain holds the planned length of its level
+to within 1%, since the chains are cut between units, and the shortest chain of a level holds at least 99% of the
+longest. Lockup latches are not counted, because they add no shift cycle. The top's chains are the longest, so
+they set the shift time at about 45 us a pattern at 25 MHz. The floorplan check and the scan shift simulation
+take the planned lengths from the table below, and each level's ``chain_limit`` setting in the flow must equal
+its planned length. The top's scan flops are those of the RTL with the power plan's clock domains, which removed
+the derotator's phase pipeline and the combiner's phase delay line.
 
 .. list-table::
    :header-rows: 1
@@ -1071,9 +1073,9 @@ below, and each level's ``chain_limit`` setting in the flow must equal its plann
      - 4
      - 702
    * - ``sefton_erg``
-     - 4,737
+     - 4,452
      - 4
-     - 1,185
+     - 1,113
 
 The partition's boundary registers are the cells of its core test wrapper. In the inward-facing mode the input
 cells hold their value so that the core can be tested from the chains, and in the outward-facing mode the output

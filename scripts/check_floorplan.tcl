@@ -302,8 +302,8 @@ foreach chain $scan_chains {
     }
     if {$broken ne ""} {
         fail "chain $scan_in to $scan_out has $broken"
-    } elseif {$length > $planned_length} {
-        fail "chain $scan_in to $scan_out holds $length flops, over the planned $planned_length"
+    } elseif {$length > floor(1.01 * $planned_length)} {
+        fail "chain $scan_in to $scan_out holds $length flops, more than 1% over the planned $planned_length"
     } else {
         pass "chain $scan_in to $scan_out, $length flops"
     }
