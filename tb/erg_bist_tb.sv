@@ -149,10 +149,10 @@ module erg_bist_tb;
     end while (seen[11] !== 1'b1);
     if (seen[10:0] !== expected) fail($sformatf("memory BIST %s: MBIST_STATUS %h, expected fail bits %h", what, seen[11:0], expected));
 
-    // Every SRAM must have had at least the accesses of a March C- test
+    // Every SRAM must have had exactly the accesses of a March C- test
     for (int k = 0; k < SRAMS; k++) begin
-      if (sram_bist_accesses[k] - counted[k] < MARCH_OPERATIONS * WORDS[k])
-        fail($sformatf("SRAM %0d had %0d BIST accesses %s, a March C- test of %0d words needs %0d", k,
+      if (sram_bist_accesses[k] - counted[k] != MARCH_OPERATIONS * WORDS[k])
+        fail($sformatf("SRAM %0d had %0d BIST accesses %s, a March C- test of %0d words makes %0d", k,
                        sram_bist_accesses[k] - counted[k], what, WORDS[k], MARCH_OPERATIONS * WORDS[k]));
     end
     progress($sformatf("memory BIST %s: MBIST_STATUS %h after %0.1f us", what, seen[11:0], ($realtime - started) / 1000.0));

@@ -6,6 +6,13 @@
   localparam int MUTE_LATENCY = 64;
   localparam int TRST_RELEASE_STEPS = 4;
   localparam int HELD_MARGIN = 2000;
+  localparam int MARCH_OPERATIONS = 10;
+
+  // Words of each SRAM in the order of the MBIST_STATUS fail bits
+  localparam int WORDS [SRAMS] = '{512, 512, 512, 512, 256, 512, 256, 512, 256, 512, 256};
+
+  // BIST accesses of each SRAM when the last run was started
+  longint bist_accesses_at_start [SRAMS];
 
   task automatic wait_bist_running(string what);
     logic [31:0] value;
@@ -32,7 +39,20 @@
     logic [3:0] captured;
     logic [63:0] seen;
     u_jtag.scan_ir(IR_MBIST_RUN, captured);
+    bist_accesses_at_start = sram_bist_accesses;
     u_jtag.scan_dr(1, 64'h1, seen);
+  endtask
+
+  // A finished run makes exactly the ten March C- operations on every word of every SRAM
+  task automatic check_march_accesses(string what);
+    longint seen;
+    if (!sram_checks) return;
+    for (int k = 0; k < SRAMS; k++) begin
+      seen = sram_bist_accesses[k] - bist_accesses_at_start[k];
+      if (seen != MARCH_OPERATIONS * WORDS[k])
+        fail($sformatf("SRAM %0d had %0d BIST accesses in the run %s, March C- on %0d words makes %0d", k, seen, what,
+                       WORDS[k], MARCH_OPERATIONS * WORDS[k]));
+    end
   endtask
 
   // Poll MBIST_STATUS until done, and expect the given fail bits
@@ -47,6 +67,7 @@
       if ($realtime - poll_start > BIST_TIMEOUT_NS) fail($sformatf("MBIST_STATUS %h not done after %0.0f ns %s", seen[11:0], BIST_TIMEOUT_NS, what));
     end while (!seen[11]);
     if (seen[10:0] != expected) fail($sformatf("memory BIST %s: MBIST_STATUS %h, expected fail bits %h", what, seen[11:0], expected));
+    check_march_accesses(what);
   endtask
 
   task automatic wait_bist_passed(string what);
@@ -236,6 +257,7 @@
     u_jtag.scan_ir(IR_MBIST_RUN, captured);
     dac_compare = 1'b0;
     u_sts.clear();
+    bist_accesses_at_start = sram_bist_accesses;
     u_jtag.scan_dr(1, 64'h1, seen);
     adc_on = 1'b0;
     bist_cycle = core_cycle;
@@ -256,7 +278,7 @@
     // Wait for BIST to finish
     wait_bist_passed("while locked");
     bist_cycles = core_cycle - bist_cycle;
-    progress($sformatf("memory BIST passed in %0d cycles", bist_cycles));
+    progress($sformatf("memory BIST passed in %0d cycles, with %0d March C- operations a word on every SRAM", bist_cycles, MARCH_OPERATIONS));
 
     // Lock ended at the start of BIST
     if (u_sts.lock_events.size() != 1) fail($sformatf("%0d lock events after BIST started, expected one", u_sts.lock_events.size()));

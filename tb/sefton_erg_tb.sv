@@ -23,6 +23,8 @@ module sefton_erg_tb;
   localparam int READY_LATENCY = 12;
   localparam longint RESPONSE_TIMEOUT = 8000;
   localparam int MASTER_READS_BEFORE_LOCK = 4;
+  localparam int CAPTURE_WORDS_BEFORE_ABORT = 4;
+  localparam int ABORT_SILENCE = 600;
 
   // Clocks
   real core_period_ns = 8.695;
@@ -181,6 +183,7 @@ module sefton_erg_tb;
   logic steady_counted = 1'b0;
   longint master_reads_at_place = 0;
   longint master_reads_before_lock = 0;
+  longint capture_writes_before_lock = 0;
   int events_at_place = 0;
   logic watching_lock = 1'b0;
 
@@ -297,6 +300,7 @@ module sefton_erg_tb;
       if (adc_on && line == steady_last) steady_counted = 1'b1;
       if (watching_lock && u_sts.lock_events.size() > events_at_place) watching_lock = 1'b0;
       if (watching_lock) master_reads_before_lock = sram_reads[SRAM_MASTER] - master_reads_at_place;
+      if (watching_lock) capture_writes_before_lock = sram_writes[0] + sram_writes[1] - writes_at_place[0] - writes_at_place[1];
       if (adc_on && line >= steady_first && line <= steady_last && dac_valid) steady_valid_cycles++;
       if (adc_on && line == steady_last + 1) steady_end_ns = $realtime;
     end else begin
@@ -529,6 +533,7 @@ module sefton_erg_tb;
     steady_counted = 1'b0;
     master_reads_at_place = sram_reads[SRAM_MASTER];
     master_reads_before_lock = 0;
+    capture_writes_before_lock = 0;
     events_at_place = u_sts.lock_events.size();
     watching_lock = 1'b1;
     progress($sformatf("case %s placed with line 0 in cycle %0d", case_name, adc_base));
@@ -641,6 +646,7 @@ module sefton_erg_tb;
   task automatic check_sram_accesses();
     real chips;
     longint code_words;
+    longint capture_words;
     longint words;
     longint steps;
     longint limit;
@@ -652,6 +658,13 @@ module sefton_erg_tb;
     progress($sformatf("%0d reads of the master store before the lock event", master_reads_before_lock));
     if (lock_cycle >= case_cycles) return;
     if (!steady_counted) fail("the SRAM reads were not counted to the end of the steady state");
+
+    // Capture writes whole words of 32 decisions, so an acquisition writes whole periods of words
+    capture_words = (code_length + 31) / 32;
+    if (capture_writes_before_lock == 0 || capture_writes_before_lock % capture_words != 0)
+      fail($sformatf("%0d capture buffer writes before the lock event, not a whole number of periods of %0d words",
+                     capture_writes_before_lock, capture_words));
+    progress($sformatf("%0d capture buffer writes before the lock event", capture_writes_before_lock));
 
     // One commit writes every code word once into the master store and each code copy
     code_words = (code_length + 63) / 64;
@@ -712,9 +725,47 @@ module sefton_erg_tb;
       fail($sformatf("acquisition skipped a state, states seen %b", seen_states));
   endtask
 
-  task automatic run_locked_case(string name, logic report_power, longint watch_spacing = 0, logic flood = 1'b0);
+  // Clear CONTROL.run once capture has written a few words, and replay the case from idle. Nothing of the cut
+  // capture may carry over, so the replay must lock when the model does.
+  task automatic abort_capture();
+    logic [31:0] value;
+    longint written;
+    longint after_idle;
+    written = 0;
+    while (written < CAPTURE_WORDS_BEFORE_ABORT) begin
+      @(negedge core_clk);
+      if (core_cycle - adc_base >= lock_cycle) fail("no capture buffer write before the model's lock");
+      written = sram_writes[0] + sram_writes[1] - writes_at_place[0] - writes_at_place[1];
+    end
+    write_regs(REG_CONTROL, '{top_shadow[REG_CONTROL] & ~32'h1});
+
+    // The state follows the run bit a few cycles late, so the read right behind the write may still show capture
+    read_reg(REG_STATE, value);
+    if (value[2:0] != ST_IDLE) begin
+      progress($sformatf("STATE %h in the read right after CONTROL.run was cleared", value));
+      read_reg(REG_STATE, value);
+    end
+    if (value[2:0] != ST_IDLE || value[STATE_LOCKED_BIT]) fail($sformatf("STATE %h after CONTROL.run was cleared in capture", value));
+    progress($sformatf("CONTROL.run cleared after %0d capture buffer writes", written));
+
+    // Stop the signal and check that capture writes stopped with the state
+    dac_compare = 1'b0;
+    adc_on = 1'b0;
+    after_idle = sram_writes[0] + sram_writes[1];
+    repeat (ABORT_SILENCE) @(negedge core_clk);
+    if (sram_writes[0] + sram_writes[1] != after_idle)
+      fail($sformatf("%0d capture buffer writes in idle", sram_writes[0] + sram_writes[1] - after_idle));
+
+    write_regs(REG_CONTROL, '{top_shadow[REG_CONTROL]});
+    expect_reg(REG_STATE, 32'd0, 32'hFFFF_FFFF, "STATE with CONTROL.run set again and no signal");
+    place_case();
+  endtask
+
+  task automatic run_locked_case(string name, logic report_power, longint watch_spacing = 0, logic flood = 1'b0,
+                                 logic abort = 1'b0);
     start_case(name);
     if (lock_cycle >= case_cycles) fail($sformatf("case %s does not lock", name));
+    if (abort) abort_capture();
     if (flood) start_spare_flood();
     if (watch_spacing > 0) watch_acquisition(watch_spacing);
     check_steady_state();
@@ -779,7 +830,7 @@ module sefton_erg_tb;
       "acq32k": run_locked_case("acq32k", 1'b0, 1000);
       "fast_chip": run_locked_case("fast_chip", 1'b0, 0, 1'b1);
       "delay_steps": run_locked_case("delay_steps", 1'b0, 0, 1'b1);
-      "carrier": run_locked_case("carrier", 1'b0);
+      "carrier": run_locked_case("carrier", 1'b0, 0, 1'b0, 1'b1);
       "short_code": run_locked_case("short_code", 1'b0);
       "host_errors": test_host_errors();
       "reset_core": test_reset_core();
