@@ -33,32 +33,105 @@ flag that SRAM and no other. ``+no_sram_checks`` turns the checks off, and a run
 
 The "after" figures come from the whole sign-off runs of ``1d51914`` (partition) and ``9ed0795`` (top).
 
+Exact BIST count and a cut capture
+----------------------------------
+
+After the clock domains, the chip decision masks and the carrier phase copy went into the top, the top caught 26
+of 30 over all modules and 13 of 20 in control logic, one short of its bar of 14. Two of the control survivors
+had a behaviour that the documents state and the bench did not check:
+
+* ``two_ops`` stuck at 1 in one frame table's March C- engine adds an operation to every word of the last
+  element. The test still passes and ends in time, and the bench only counted that each SRAM had some BIST
+  access. Every finished run in the bist run now expects exactly ten operations a word on every SRAM (5,120 on
+  the 512-word memories, 2,560 on the frame tables). The netlist BIST bench expects the same count, where it
+  used to accept more.
+* ``acquiring`` stuck at 1 in the capture check leaves the period writer running when acquisition stops in
+  capture, so the next capture begins with a part word. The carrier run now clears ``CONTROL.run`` after the
+  first four capture buffer writes, checks that the state is idle and that no capture write follows, sets the
+  bit again and replays the case, which must lock at the model's cycle and match it on every DAC cycle. Every
+  locked run also checks that the capture buffer writes before the lock event are a whole number of periods of
+  ``ceil(N / 32)`` words, because each write holds 32 decisions of one period.
+
+The twelve runs take 6.3 s of simulation together (3.4 s before). The workload, partial and idle runs are
+unchanged up to their steady state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules, before
+     - All modules, after
+     - Control logic, before
+     - Control logic, after
+   * - ``echo_partition``
+     - not run
+     - 28 of 30
+     - not run
+     - 14 of 20
+   * - ``sefton_erg``
+     - 26 of 30
+     - 26 of 30
+     - 13 of 20
+     - 15 of 20
+
+The "after" figures come from ``signoff run signoff/NAME.toml --only coverage,mutants`` on both levels. Line
+coverage is 98.9% at the top and 99.0% in the partition, and branch coverage 99.0% and 99.6%.
+
+Note that the read of ``STATE`` that follows the write clearing ``CONTROL.run`` can still show capture, and the
+next read shows idle. The interface document says that clearing the bit returns the state to idle at once, so
+the bench allows one extra read there.
+
 Survivors that no test at the pins can reach
 --------------------------------------------
 
-These survivors of the trial runs were traced through the RTL, and for each only power or nothing changes. They
-are listed here as weaknesses of the bench, not fixed by it.
+These are the survivors of the runs above. Most were traced through the RTL, and for those only power or nothing
+changes at the pins. The rows that say so were not traced. All are weaknesses of the bench, not fixed by it.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no output changes
-   * - partition: ``u_sequencer.slot_returning`` never reset
-     - It only holds the frame table's clock gate open for a cycle.
-   * - partition: ``root_drain[1]`` stuck at 1
-     - It keeps the partition's root gate open longer; the registers behind it hold or shift in zeros while idle.
-   * - partition: ``granted_late`` dropped from a prefetch ``busy``
-     - The drain that starts with ``granted`` already keeps the target's gate open through that cycle, so the
-       gate's enable is the same in every cycle; the prover did not finish.
    * - top: ``u_part2.fetch`` never reset
      - The first partition clock edge after reset clears it, and every register that reads it sits behind a gate
        whose enable is reset and decided a cycle ahead.
    * - top: a target's ``echo_active`` never reset
      - It only selects the target's echo registers into the sum, which reset to zero, and the target's first
        clock edge reloads it.
-   * - top: a clock gate's test enable inverted
-     - The gate stays open; a muted target's registers reload the same values and its echo is masked.
-   * - top: a target's ``doppler`` never reset
-     - A target becomes active only at a ``seq_apply`` with its clock running, which loads the Doppler step
-       from the shadow entry first.
+   * - top: a target gate's test enable inverted
+     - The gate stays open, so only power changes. A muted target's registers reload the same values and its
+       echo is masked.
+   * - top: ``drain[1]`` of the tracking domain stuck at 0
+     - The drain counts 16 cycles in place of 31. Every run that stops tracking and acquires again (BIST, a
+       cleared run bit) still matched the model, so the tracking registers read by the next pull-in had settled.
+       How much of the drain is margin was not traced.
+   * - top: ``middle_seen`` inverted in the chip decision's enable
+     - It can only leave ``middle_seen`` set while the decision is stopped with every other register at zero.
+       The next pull-in starts with the NCO at phase 0, so its first chip has a middle sample, which restarts
+       the sum in both designs.
+   * - top: ``capture`` of partition 3's read data cell stuck at 1
+     - ``reg_rdata`` then follows the core between reads. The top takes ``reg_rdata`` only with ``reg_rvalid``,
+       which still comes from its own cell, so no read at the pins changes.
+   * - top: ``fetch_in`` stuck at 1 in a partition's ``target_want``
+     - The target's clock runs more, so only power changes.
+   * - top: a prefetch's ``loaded`` never reset
+     - The spare pair is cleared at every ``seq_fetch`` and the current pair is loaded from it at ``seq_apply``,
+       so no target uses a stale flag.
+   * - top: ``domain_enable`` never reset
+     - It keeps a domain clocked during a core reset, when its registers are held in reset or unused, and the
+       first edge after reset reloads it.
+   * - partition: ``root_drain[1]`` stuck at 1
+     - It keeps the partition's root gate open longer, so only power changes.
+   * - partition: ``granted_late`` dropped from a prefetch ``busy``
+     - The drain that starts with ``granted`` already keeps the target's gate open through that cycle.
+   * - partition: ``code_enable`` never reset, ``code_drain[0]`` inverted, a term of ``code_want`` stuck at 1
+     - Each changes when the code copy's clock gate opens or closes. No run changed an output, and whether a
+       shorter drain can cut an access was not traced.
+   * - partition: a prefetch's ``request`` never reset
+     - Not traced. It can only differ after a reset that meets a pending request, which the reset_core run
+       makes only by chance.
+   * - partition: ``test_mode`` stuck at 0 in ``memory_hold``
+     - It shows only in scan mode, which no functional run enters.
+   * - partition: ``table_data`` loaded on every register write
+     - ``table_data`` is used only while a posted entry waits, for at most ``TARGETS`` cycles, and register
+       accesses are at least 8 cycles apart.
