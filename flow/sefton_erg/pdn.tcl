@@ -78,41 +78,55 @@ widen_edge_straps VSS
 
 # Widen the TopMetal1 straps, which alone carry the current from the edge buses to the middle of the die, and
 # keep their vias as built. Drawn at 6 um, the straps gave 1.21% of drop on VDD at the east edge at full load.
-# Vias of the wider width would block the lower layers under each strap at every row.
-proc widen_straps {net layer_name width} {
+# Vias of the wider width would block the lower layers under each strap at every row. A strap stays at its width
+# where the wider one would come within 1.8 um of a partition or of a strap of the other rail, widened too, as
+# beside the SRAMs.
+proc widen_straps {layer_name width} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set layer [[ord::get_db_tech] findLayer $layer_name]
     set half [expr {round($width * $units / 2)}]
-    set clearance [expr {round(2.0 * $units)}]
-    set partitions {}
+    set clearance [expr {round(1.8 * $units)}]
+    set fixed {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq $::partition_master} { lappend partitions [$inst getBBox] }
-    }
-    set count 0
-    foreach swire [[$block findNet $net] getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box getTechLayer] ne $layer || [$box isVia]} continue
-            set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y_min [$box yMin]
-            set y_max [$box yMax]
-
-            # Leave a strap beside a partition at its width, clear of the partition's own metal
-            set near 0
-            foreach edge $partitions {
-                if {$y_max < [$edge yMin] || $y_min > [$edge yMax]} continue
-                if {$centre + $half + $clearance > [$edge xMin] && $centre - $half - $clearance < [$edge xMax]} { set near 1 }
-            }
-            if {$near} continue
-            odb::dbSBox_destroy $box
-            odb::dbSBox_create $swire $layer [expr {$centre - $half}] $y_min [expr {$centre + $half}] $y_max STRIPE
-            incr count
+        if {[[$inst getMaster] getName] eq $::partition_master} {
+            set box [$inst getBBox]
+            lappend fixed [list {} [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
-    puts "$net: $count $layer_name straps drawn $width um wide"
+    set straps {}
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box getTechLayer] ne $layer || [$box isVia]} continue
+                lappend straps [list $net $swire $box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend fixed [list $net [expr {min([$box xMin], $centre - $half)}] [$box yMin] \
+                    [expr {max([$box xMax], $centre + $half)}] [$box yMax]]
+            }
+        }
+    }
+    set count 0
+    foreach strap $straps {
+        lassign $strap net swire box x_min y_min x_max y_max
+        set centre [expr {($x_min + $x_max) / 2}]
+        set left [expr {$centre - $half}]
+        set right [expr {$centre + $half}]
+        set clear 1
+        foreach other $fixed {
+            lassign $other other_net other_x_min other_y_min other_x_max other_y_max
+            if {$other_net eq $net} continue
+            if {$y_max + $clearance < $other_y_min || $y_min - $clearance > $other_y_max} continue
+            if {$right + $clearance > $other_x_min && $left - $clearance < $other_x_max} { set clear 0 }
+        }
+        if {!$clear} continue
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $layer $left $y_min $right $y_max STRIPE
+        incr count
+    }
+    puts "$count of [llength $straps] $layer_name straps drawn $width um wide"
 }
-widen_straps VDD TopMetal1 $tm1_drawn_width
-widen_straps VSS TopMetal1 $tm1_drawn_width
+widen_straps TopMetal1 $tm1_drawn_width
 
 # Feed each rail at five taps on its outermost TopMetal2 straps: VDD three north and two south, VSS two
 # north and three south
