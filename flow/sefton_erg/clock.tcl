@@ -10,6 +10,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Build the tree within the cells' fanout limit of 8 and a bounded skew
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
 
+# Delay each partition's clock at its pin. The top's own registers sit behind two gate levels (their domain's root
+# gate, then the gates that synthesis infers), so the tree clocks them up to 0.86 ns after the partitions' SRAMs,
+# against the 0.7 ns skew limit over every sink. The delay cell moves the partitions to the middle of the top's
+# arrivals.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} continue
+    set net [[$inst findITerm clk] getNet]
+    insert_buffer -net [$net getName] -buffer_cell $partition_clock_delay -buffer_name [$inst getName]_clock_delay \
+        -net_name [$inst getName]_clock
+}
+
 # Read the constraints again, so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_strict_sdc $sdc

@@ -54,6 +54,7 @@ set tap_clock_ports {tck}
 # Clock tree
 set clock_cluster_size 8
 set clock_max_skew 0.3
+set partition_clock_delay sg13g2_dlygate4sd1_1
 set hold_margin 0.1
 
 # Global and detailed route
@@ -66,7 +67,7 @@ set route_iterations 200
 
 # Floorplan and scan targets
 set utilization_limit 0.90
-set chain_limit 1185
+set chain_limit 1113
 set top_routing_layer TopMetal2
 set macro_rules {
     echo_partition R0 north_half
