@@ -202,7 +202,7 @@ $(T)/route.odb: $(T)/route.inputs
 
 # Repair the routed top on its extracted wires: hold of shift mode, then slew, load and setup, and route again
 $(T)/final.inputs: $(T)/route.odb FORCE
-	$(call stamp,$< $(call flow_files,sefton_erg) flow/sefton_erg/final_shift.tcl flow/sefton_erg/final.tcl $(call sdc_files,sefton_erg) constraints/sefton_erg/shift.sdc)
+	$(call stamp,$< $(call flow_files,sefton_erg) flow/sefton_erg/final_shift.tcl flow/sefton_erg/final.tcl tools/hooks/route.tcl $(call sdc_files,sefton_erg) constraints/sefton_erg/shift.sdc)
 $(T)/final.odb: $(T)/final.inputs
 	FLOW_RESULTS=$(T) $(call layout,flow/sefton_erg/final_shift.tcl,$(T)/final_shift.log)
 	FLOW_RESULTS=$(T) $(call layout,flow/sefton_erg/final.tcl,$(T)/final.log)

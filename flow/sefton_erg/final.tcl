@@ -88,7 +88,9 @@ filler_placement $fill_cells
 global_connect
 check_supplies
 
-# Route anew on a fresh global route; the detailed route keeps every wire that still connects its pins
+# Route anew on a fresh global route; the detailed route keeps every wire that still connects its pins, and goes
+# on for up to half an hour while it gains
+source tools/hooks/route.tcl
 proc route_final {} {
     global route_adjustments route_iterations results signal_layers
     foreach {layer adjustment} $route_adjustments {
@@ -98,7 +100,8 @@ proc route_final {} {
         if {[$category getName] eq "Global route"} { odb::dbMarkerCategory_destroy $category }
     }
     global_route -allow_congestion -congestion_iterations $route_iterations
-    detailed_route -output_drc $results/final.drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    detailed_route {*}[detailed_route_options 1800] -output_drc $results/final.drc.rpt \
+        -bottom_routing_layer [lindex [split $signal_layers -] 0] \
         -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
     check_antennas -report_file $results/final.antenna.rpt
     write_verilog $results/final.v
