@@ -144,7 +144,7 @@ reports; the README's results table says which of them pass at its commit.
      - serious
      - The copy keeps its own ``kappa`` register, loaded while its delayed ``nco_run`` is low and at its
        delayed ``adj_strobe``, and uses the new value from that pin cycle on. ``adj`` can still be read
-       undelayed, because it holds for the whole dump. The copy gains 24 registers, so the top has 4,521 and
+       undelayed, because it holds for the whole dump. The copy gains 24 registers, so the top has 4,520 and
        still 93.3% behind gates.
      - ``+test=carrier`` compared with the model over several carrier updates, and the loss of lock in
        ``+test=workload``

@@ -636,6 +636,14 @@ leg gets 2.6 ns and the top leg 2.0 ns.
 The insertion limit comes from the ADC and DAC blocks, whose trees match this one, so data move
 system-synchronously across the ports.
 
+The power plan's domain root gates (section "Power") put most of the top's registers behind two gate levels:
+their domain's root gate and then the gates that synthesis infers. The tree balances the top's registers on the
+deeper of the two, and on the first layout with the root gates they were clocked up to 0.86 ns after the
+partitions' SRAMs (flat skew 0.860 ns at slow). The layout therefore places a delay cell (sg13g2_dlygate4sd1_1)
+ahead of each partition's clock pin, which moves the partitions into the middle of the top's arrivals. The flat
+insertion and skew then meet their limits, and the top leg exceeds its 2.0 ns budget by about 1 ns while the
+partition leg stays near 1.75 ns, so the sum stays within the 5.1 ns limit. The top leg's budget is listed as open.
+
 Power
 -----
 
