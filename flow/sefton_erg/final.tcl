@@ -76,7 +76,10 @@ proc trim_late_clock_chains {late_by branch_loads near} {
     }
     dict size $removed
 }
-trim_late_clock_chains 0.2 4 60
+# Trim only registers 0.3 ns past the median. With a delay cell at each partition's clock pin the partitions, not the
+# top's late registers, set the flat skew, and trimming registers 0.2 ns late took 22 clock buffers out of the
+# crowded west strip, whose clock nets then left 757 violations in the last detailed route.
+trim_late_clock_chains 0.3 4 60
 
 # Repair slew, load and setup of the functional mode on the extracted wires, then legalize and fill. Both
 # repairs keep a margin for the wires that the new route moves.
