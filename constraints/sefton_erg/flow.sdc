@@ -13,3 +13,8 @@ source [file join [file dirname [info script]] functional.sdc]
 # gets most of the core period here to leave room for its buffer tree.
 set_input_delay {*}$core -max 2.0 [get_ports scan_en]
 set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+
+# Leave setup from scan_en to the host and TAP registers to shift mode, where tck times it at 25 MHz. Against the
+# core clock's mean arrival the crossing bounds of common.sdc left it under 1 ns for its tree into the west strip,
+# and repair then strung about 1,200 buffers there, which the last detailed route could not wire.
+set_false_path -setup -from [get_ports scan_en] -to [get_clocks {host_clk tck}]
