@@ -81,6 +81,33 @@ Note that the read of ``STATE`` that follows the write clearing ``CONTROL.run`` 
 next read shows idle. The interface document says that clearing the bit returns the state to idle at once, so
 the bench allows one extra read there.
 
+Margin on the top's bar
+-----------------------
+
+At ``29d88e8`` the top catches exactly its bar over all modules, 26 of 30, and 15 of 20 in control logic. These
+figures come from ``signoff run signoff/sefton_erg.toml -j 4 --only lock,design,bench,coverage,mutants``, whose
+mutants step took 647 s. The mutant in which a target's ``doppler`` register is never reset was replaced as
+proved in that run. When the machine is loaded its proof can run out of time, and the mutant then counts as a
+survivor, so the top falls to 25 of 30.
+
+No test was added, because none of these five mutants can change a pin. Two of the four survivors were
+simulated beside the unmutated design in a local copy of the bench that prints the pins every cycle and writes
+signal traces, and the other two were traced through the RTL. The copy and its traces are not committed.
+
+* ``drain[1]`` stuck at 0 in the tracking domain gave the same DAC, status stream and ``cfg_tready`` in every
+  cycle of all twelve runs. A trace of every run shows that no register of the tracking domain changes after
+  the 16th cycle of a drain. The only exception is the derotator's two valid flags after the carrier run's cut
+  capture, and the next start overwrites them before the first sample of pull-in. In these runs the last 15
+  cycles of the 31-cycle drain are margin.
+* The inverted test enable of a target gate changed only that target's position logic in the interpolator and
+  the prefetch, while the target was muted (traced in the delay_steps run).
+* ``fetch`` and ``echo_active`` never reset differ only after a core reset, and the reasons are in the table
+  below.
+
+The ``doppler`` register is loaded at every ``seq_apply``, on the clock edge before the target's Doppler NCO
+first reads it, and a target becomes active only at a ``seq_apply``. No value held from before a core reset is
+ever used, so that mutant is equivalent, as its proof shows when it finishes.
+
 Survivors that no test at the pins can reach
 --------------------------------------------
 
@@ -102,9 +129,11 @@ changes at the pins. The rows that say so were not traced. All are weaknesses of
      - The gate stays open, so only power changes. A muted target's registers reload the same values and its
        echo is masked.
    * - top: ``drain[1]`` of the tracking domain stuck at 0
-     - The drain counts 16 cycles in place of 31. Every run that stops tracking and acquires again (BIST, a
-       cleared run bit) still matched the model, so the tracking registers read by the next pull-in had settled.
-       How much of the drain is margin was not traced.
+     - The drain counts 16 cycles in place of 31. No register of the tracking domain changes after the 16th
+       cycle of a drain, apart from the derotator's valid flags, which the next start overwrites.
+   * - top: a target's ``doppler`` never reset (replaced as proved when its proof finishes)
+     - It is loaded at every ``seq_apply`` before the Doppler NCO reads it, and a target becomes active only at
+       a ``seq_apply``.
    * - top: ``middle_seen`` inverted in the chip decision's enable
      - It can only leave ``middle_seen`` set while the decision is stopped with every other register at zero.
        The next pull-in starts with the NCO at phase 0, so its first chip has a middle sample, which restarts
