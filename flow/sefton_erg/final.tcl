@@ -116,9 +116,17 @@ route_final
 extract_stage final
 
 # Shorten the chains once more on the new extraction, since a buffer taken out gives back less than its stage
-# delay once its driver carries the whole wire, then fill and route again
-if {[trim_late_clock_chains 0.2 4 60]} {
+# delay once its driver carries the whole wire. Where the new wires leave setup short of its margin, repair it on
+# the extraction as well. Then fill and route again.
+set trimmed [trim_late_clock_chains 0.2 4 60]
+set setup_short [expr {[sta::worst_slack_cmd max] < 0.1e-9}]
+if {$trimmed || $setup_short} {
     remove_fillers
+    if {$setup_short} {
+        repair_timing -setup -setup_margin 0.15
+        detailed_placement
+        check_placement
+    }
     filler_placement $fill_cells
     global_connect
     check_supplies
