@@ -3,15 +3,17 @@ Sefton-ERG integration
 
 Sefton-ERG is delivered to the chip as one hard block, ``sefton_erg``, with four placed copies of the hardened
 partition ``echo_partition`` inside it. The ADC capture block feeds its west edge, the DAC drive block takes its
-east edge, the host streams enter from the north and the test port from the south. The figures below come from
-the layout of commit ``9ed0795``, which passed the top's whole sign-off, with the partition of commit ``1d51914``,
-which passed its own. Ports, registers and packets are given in the Sefton-ERG interface document.
+east edge, the host streams enter from the north and the test port from the south. The outline, pins, SRAM
+places, supply taps and grid below are taken from the final layout of commit ``fb78ae1``. The clock, power and
+drop figures and the DRC results still come from the sign-off of the top at ``9ed0795`` with the partition of
+``1d51914``, before the later changes to the clock tree and the power plan, and each of them names its run. Ports,
+registers and packets are given in the Sefton-ERG interface document.
 
 Outline
 -------
 
 The block is a rectangle of 3,220 x 2,300 um (1.4:1, 7,406,000 um2). Coordinates below are in um from its
-lower-left corner. The standard-cell rows run from (10.08, 11.34) to (3209.92, 2286.90). The block routes on
+lower-left corner. The standard-cell rows run from (10.08, 11.34) to (3209.76, 2286.90). The block routes on
 Metal1 to TopMetal2 and reserves every layer over its whole outline (see "Keep-outs").
 
 .. list-table::
@@ -56,12 +58,12 @@ Pins
 ----
 
 Signal pins are 0.72 x 0.2 um on Metal3 on the west and east edges, and 0.2 x 0.72 um on Metal4 on the north and
-south edges, except ``core_clk``, which is 0.6 x 2.0 um on Metal3 and centred on the west edge, so it reaches
-0.3 um beyond the outline (x = -0.3 to 0.3). The LEF's obstructions start at x = -0.3 as well, so leave that much
-room west of the block. Signal pins sit at a pitch of 4.32 um on the west and east edges and 4.2 um on the north
-and south edges. Positions are pin centres along the edge, y on the west and east edges and x on the north and
-south edges. The pin placer interleaves the bits of a bus, so the tables give the span of each group. The LEF
-abstract and the DEF of the hand-off give the place of every bit.
+south edges. The exception is ``core_clk``, a Metal3 pin of 0.6 x 2.0 um from x = 0 to 0.6, centred on the
+horizontal channel between the partition rows. Every pin lies wholly inside the outline. Signal pins sit at a
+pitch of 4.32 um on the west and east edges and 4.2 um on the north and south edges. Positions are pin centres
+along the edge, y on the west and east edges and x on the north and south edges. The pin placer does not keep the
+bits of a bus in order and interleaves some buses, so the tables give the span of each group. The LEF abstract
+and the DEF of the hand-off give the place of every bit.
 
 West edge (x = 0), Metal3:
 
@@ -71,27 +73,27 @@ West edge (x = 0), Metal3:
    * - Pins
      - Direction
      - Position (um)
-   * - ``adc_i1[11:0]``
-     - in
-     - 671.52 to 948.00
-   * - ``adc_q1[11:0]``
-     - in
-     - 883.20 to 939.36
-   * - ``adc_valid``
-     - in
-     - 991.20
-   * - ``adc_q0[11:0]``
-     - in
-     - 995.52 to 1094.88
-   * - ``adc_i0[11:0]``
-     - in
-     - 999.84 to 1056.00
    * - ``core_rst_n``
      - in
-     - 1099.20
+     - 321.60
+   * - ``adc_valid``
+     - in
+     - 891.84
+   * - ``adc_q1[11:0]``
+     - in
+     - 896.16 to 943.68
+   * - ``adc_q0[11:0]``
+     - in
+     - 948.00 to 995.52
+   * - ``adc_i1[11:0]``
+     - in
+     - 999.84 to 1047.36
+   * - ``adc_i0[11:0]``
+     - in
+     - 1051.68 to 1099.20
    * - ``core_clk``
      - in
-     - 1280.00
+     - 1260.00
 
 East edge (x = 3220), Metal3:
 
@@ -101,21 +103,21 @@ East edge (x = 3220), Metal3:
    * - Pins
      - Direction
      - Position (um)
-   * - ``dac_i1[13:0]``
-     - out
-     - 1004.16 to 1068.96
    * - ``dac_i0[13:0]``
      - out
-     - 1056.00 to 1254.72
+     - 1004.16 to 1125.12
+   * - ``dac_i1[13:0]``
+     - out
+     - 1012.80 to 1094.88
    * - ``dac_q0[13:0]``
      - out
-     - 1073.28 to 1189.92
+     - 1116.48 to 1189.92
    * - ``dac_q1[13:0]``
      - out
-     - 1081.92 to 1176.96
+     - 1168.32 to 1241.76
    * - ``dac_valid``
      - out
-     - 1198.56
+     - 1246.08
 
 North edge (y = 2300), Metal4:
 
@@ -127,34 +129,34 @@ North edge (y = 2300), Metal4:
      - Position (um)
    * - ``sts_tvalid``
      - out
-     - 43.68
+     - 81.48
    * - ``sts_tready``
      - in
-     - 47.88
+     - 85.68
    * - ``sts_tlast``
      - out
-     - 52.08
-   * - ``host_rst_n``
-     - in
-     - 56.28
-   * - ``cfg_tvalid``
-     - in
-     - 60.48
-   * - ``cfg_tready``
-     - out
-     - 64.68
-   * - ``cfg_tdata[31:0]``
-     - in
-     - 68.88 to 207.48
-   * - ``cfg_tlast``
-     - in
-     - 169.68
+     - 89.88
    * - ``sts_tdata[31:0]``
      - out
-     - 194.88 to 337.68
+     - 94.08 to 379.68
+   * - ``host_rst_n``
+     - in
+     - 123.48
+   * - ``cfg_tvalid``
+     - in
+     - 127.68
+   * - ``cfg_tready``
+     - out
+     - 131.88
+   * - ``cfg_tdata[31:0]``
+     - in
+     - 136.08 to 278.88
+   * - ``cfg_tlast``
+     - in
+     - 211.68
    * - ``host_clk``
      - in
-     - 396.48
+     - 341.88
 
 South edge (y = 0), Metal4:
 
@@ -164,33 +166,39 @@ South edge (y = 0), Metal4:
    * - Pins
      - Direction
      - Position (um)
-   * - ``scan_in[15:0]``
+   * - ``scan_in[4:0]``, ``scan_in[12:8]``
      - in
-     - 2101.68 to 2164.68
-   * - ``scan_out[3:0]``, ``scan_out[11:8]``, ``scan_out[19:16]``
+     - 2101.68 to 2139.48
+   * - ``scan_out[3:0]``, ``scan_out[11:8]``
      - out
-     - 2168.88 to 2219.28
-   * - ``scan_en``
-     - in
-     - 2189.88
+     - 2143.68 to 2173.08
    * - ``test_mode``
      - in
-     - 2223.48
+     - 2177.28
+   * - ``scan_out[19:16]``
+     - out
+     - 2202.48 to 2215.08
+   * - ``scan_in[7:5]``, ``scan_in[15:13]``
+     - in
+     - 2261.28 to 2282.28
    * - ``tck``
      - in
-     - 2227.68
+     - 2286.48
+   * - ``scan_en``
+     - in
+     - 2353.68
    * - ``trst_n``
      - in
-     - 2273.88
-   * - ``tdi``
-     - in
-     - 2290.68
-   * - ``tdo``
-     - out
-     - 2294.88
+     - 2370.48
    * - ``tms``
      - in
-     - 2303.28
+     - 2399.88
+   * - ``tdi``
+     - in
+     - 2416.68
+   * - ``tdo``
+     - out
+     - 2425.08
    * - ``scan_out[7:4]``, ``scan_out[15:12]``
      - out
      - 3004.68 to 3034.08
@@ -211,16 +219,24 @@ Clocks
      - Pin
    * - ``core_clk``
      - 8.695 ns (115 MHz)
-     - west edge, y = 1280.00, level with the channel between the partition rows
+     - west edge, y = 1260.00, the centre of the channel between the partition rows
    * - ``host_clk``
      - 16.0 ns (62.5 MHz)
-     - north edge, x = 396.48
+     - north edge, x = 341.88
    * - ``tck``
      - 40.0 ns (25 MHz)
-     - south edge, x = 2227.68
+     - south edge, x = 2286.48
 
 The three clocks are asynchronous to each other. In test mode (``test_mode`` high) every clock root of the block
 takes ``tck``.
+
+Behind the ``core_clk`` pin the tree passes the test clock mux and then the root gates of the power plan, which
+stop every unit that a workload does not use (Sefton-ERG specification, section "Clock domains"). The ADC port
+registers and ``dac_valid`` are on the free root. The DAC sample registers are behind the combiner's gate, which
+is open from commit through lock and during memory BIST, and the DAC samples are zero while it is closed. Each
+partition's clock passes a buffer (``u_partN_clock_delay*``, sg13g2_buf_2) just ahead of its pin. It delays the
+partitions' sinks towards the top's own registers, which sit behind their domain's root gate and then the gates
+that synthesis infers.
 
 Data cross the ADC and DAC ports system-synchronously, so the trees of the ADC and DAC blocks must match this
 one. The port budgets below count from the mean clock arrival at the block's port registers. Build the launch
@@ -270,10 +286,11 @@ than this one therefore needs the difference as extra hold delay on its data.
      - sign-off of the top at ``9ed0795``
 
 The specification's limits are 5.1 ns of insertion delay from the ``core_clk`` pin to any flop or SRAM clock pin
-and 0.7 ns of skew over them, at each corner. The leg from the pin to each partition's clock pin is 1.70 to 1.80
-ns at the slow corner against its budget of 2.0 ns (same check). The arrivals carry the 5% derates of the
-functional constraints. The check writes every sink's early and late arrival to
-``build/checks/clock/sinks.CORNER.txt`` if you need the arrival at a particular register.
+and 0.7 ns of skew over them, at each corner. At ``9ed0795``, before the root gates and the partition clock
+buffers, the leg from the pin to each partition's clock pin was 1.70 to 1.80 ns at the slow corner against its
+budget of 2.0 ns (same check). The arrivals carry the 5% derates of the functional constraints. The check writes
+every sink's early and late arrival to ``build/checks/clock/sinks.CORNER.txt`` if you need the arrival at a
+particular register.
 
 Port budgets
 ------------
@@ -415,12 +432,15 @@ to 25 um buses along the north and south edges.
      - (2406.58, 31.34)
      - 10 x 25 um
 
-Inside, the grid has Metal1 rails, TopMetal1 straps of 6 um at a pitch of 50.4 um in the strips and channels,
-Metal5 straps over the three top SRAMs, and horizontal TopMetal2 straps of 5 um across the whole die, at a pitch
-of 100 um a rail. The ``VDD`` straps lie at y = 76.34 + 100 k and span x = 36.68 to 3167.48, with the
-northernmost bus cut back to the rows and centred at 2275.37. The ``VSS`` straps lie at y = 31.34 + 100 k and span
-x = 20.68 to 3201.88. The TopMetal2 straps feed each partition's TopMetal1 supply pins, which are straps of 2.2 um
-at a pitch of 75.6 um.
+Inside, the grid has Metal1 rails, upright TopMetal1 straps at a pitch of 50.4 um a rail in the strips and
+channels, Metal5 straps over the three top SRAMs, and horizontal TopMetal2 straps of 5 um across the whole die, at
+a pitch of 100 um a rail. The TopMetal1 straps are drawn 14 um wide over vias of 6 um, except five of their 339
+segments, which stay 6 um wide because a wider one would come within 1.8 um of a partition or of a strap of the
+other rail. These are the ``VDD`` strap at x = 291.68 beside the west column of partitions and two straps of each
+rail in the south strip between the top SRAMs (x = 745.28 and 756.14, 1198.88 and 1212.14). The ``VDD``
+TopMetal2 straps lie at y = 76.34 + 100 k and span x = 36.68 to 3167.48, with the northernmost bus cut back to
+the rows and centred at 2275.37. The ``VSS`` straps lie at y = 31.34 + 100 k and span x = 20.68 to 3201.88. The
+TopMetal2 straps feed each partition's TopMetal1 supply pins, which are straps of 2.2 um at a pitch of 75.6 um.
 
 The outermost bus on the north edge is ``VDD`` (y = 2263.84 to 2286.90) and on the south edge ``VSS`` (y = 18.84
 to 43.84). TopMetal2 is the highest routing layer, so the chip can reach a tap only on TopMetal2 itself, by a
@@ -458,7 +478,7 @@ taps described under "Supply". TopMetal2 is the highest routing layer of the kit
 whole outline:
 
 - the supply straps and edge buses described under "Supply"
-- signal and clock wires of 151 nets, 68,534 um in all in the layout of ``9ed0795``, among them the register
+- signal and clock wires of 198 nets, 79,909 um in all in the layout of ``fb78ae1``, among them the register
   read-back over the west column of partitions and the echo sums over the east column
 - routing blockages of 5 um along each long edge of the eight edge buses, because the kit wants 5 um between
   a TopMetal2 wire wider than 2.5 um and a signal wire that runs beside it for over 50 um, a rule that the
@@ -486,21 +506,23 @@ Test access is through the south edge: the TAP (``tck``, ``tms``, ``tdi``, ``tdo
 
    * - Chains
      - Ports
-     - Flops
-     - Longest chain
+     - Scan flops
+     - Planned chain length
    * - four a partition, partition ``p`` on bits ``4p`` to ``4p + 3``
      - ``scan_in[15:0]``, ``scan_out[15:0]``
      - 2,805 a partition
-     - 703
+     - 702
    * - four of the top
      - ``scan_in[19:16]``, ``scan_out[19:16]``
-     - 4,737
-     - 1,185
+     - 4,452
+     - 1,113
 
-The figures are those of the scan shift check of ``make checks`` on the layout of ``9ed0795``, which flushed every
-chain of the final netlist. The specification's limit of 700 flops a chain is not met, so a pattern takes 1,185
-``tck`` cycles (47.4 us at 25 MHz) to load. The top's chains cross clock roots through lockup latches
-(``scan_lockup_*``). The TAP's registers and the reset synchronizers are not on the chains.
+Each level shares its scan flops evenly among its four chains, and every chain holds its level's planned length
+to within 1% (Sefton-ERG specification, section "Test"). The top's chains are the longest, so a pattern takes
+about 1,113 ``tck`` cycles (44.5 us at 25 MHz) to load. The layout of ``fb78ae1`` stitched the top's chains at
+1,113 flops each, with 5 lockup latches (``scan_lockup_*``) where they pass from one clock root to the next, and
+the partition's chains at 700 to 703 flops. The scan shift check of ``make checks`` flushes every chain of the
+final netlist. The TAP's registers and the reset synchronizers are not on the chains.
 
 To shift, hold ``test_mode`` high, which gives every clock root ``tck``, hold the three resets inactive, and
 drive ``scan_en`` high to shift and low to capture, both at 25 MHz. Clock gates are transparent while
@@ -518,6 +540,13 @@ SRAMs at ten accesses a word. It ends tracking and overwrites every SRAM, so the
 again afterwards. Instruction codes and register bits are in the Sefton-ERG interface, section "Test access
 port".
 
+You can stop a run with ``trst_n``, which leaves the done bit low, or with a core reset, which also clears
+MBIST_STATUS. Either way the SRAMs leave BIST under their enable rule, because ``A_BIST_EN`` keeps its level
+through a core reset and falls on the first edge of the BIST clock after the release. After a core reset in
+mid-run the SRAMs' contents are undefined, so load the frame tables again. A partition's clock is stopped in reset,
+so the first register access to a partition after such a reset waits until that partition's SRAMs have left
+BIST.
+
 The TAP uses the IEEE 1149.1 state machine and instruction protocol but has no boundary-scan register, and
 ``tdo`` is driven at all times. It must sit behind the chip's TAP or a TAP selection scheme. The manufacturer
 field of its IDCODE (``0x05EF7001``) is zero and must be assigned at chip level.
@@ -531,7 +560,8 @@ partition on the way). The target stops if a stage file or a corner's parasitics
 database. The rules stand in ``scripts/handoff.mk``. The first hand-off, made at commit ``0633300``, was
 written from the layouts signed off at ``9ed0795`` and ``1d51914``. The top's DEF and GDS and the partition's GDS
 in its manifests have the checksums that the two sign-offs read, and the partition's LEF is the one that the top's
-sign-off used. The other views have not been taken through the sign-off.
+sign-off used. The other views have not been taken through the sign-off. That hand-off predates the layout
+described here, so write it again from the layout of ``fb78ae1`` before you use the views.
 
 .. list-table::
    :header-rows: 1
@@ -568,12 +598,14 @@ Open points
 
 - The taps are reached only by chip TopMetal2 inside the outline, and the inner ones (``VSS`` north, ``VDD``
   south) not at all from the edge.
-- The ``core_clk`` pin reaches 0.3 um beyond the west edge.
 - The block has no metal fill, and density was not checked.
 - The top's LEF, Liberty views and netlists from the hand-off have not been checked against its signed-off
   layout. The partition's LEF and Liberty, as used in the top's sign-off, matched its layout there.
 - The TAP is not a chip-level IEEE 1149.1 TAP (no boundary-scan register, no manufacturer code).
-- A core reset during memory BIST breaks the SRAMs' enable rule for the access under way (Sefton-ERG design
-  review, case 17). Reset the TAP, not the core, to stop a BIST.
-- Scan chains exceed the specification's 700 flops, and the idle and partial-load power ratios are not met.
-  Both stand in the pending list of the sign-off, with their figures.
+- The clock, power and drop figures above date from the layout of ``9ed0795``, before the power plan's root
+  gates, the partition clock buffers and the wider TopMetal1 straps, and must be taken again on the present
+  layout.
+- The scan chains are planned at 702 flops in the partition and 1,113 at the top, longer than the 700 flops of
+  the first estimate. The power plan does not reach the partial-load limit of 60% (Sefton-ERG specification,
+  section "Budget"). Every target that is not met yet stands in the pending list of the sign-off, with its
+  figure.
