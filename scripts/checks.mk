@@ -175,8 +175,8 @@ power-runs:
 		for instance in $(POWER_INSTANCES); do \
 			case $$instance in \
 				$(PARTITION_INSTANCE)) name=echo_partition-$$workload; \
-					printf '# Power of the %s run\ninclude = "signoff/echo_partition.toml"\n' $$workload \
-						> $(CHECKS_DIR)/power/$$name.toml;; \
+					printf '# Power of the %s run\ninclude = "signoff/echo_partition.toml"\n\n[power]\nworkload = "test=%s"\n' \
+						$$workload $$workload > $(CHECKS_DIR)/power/$$name.toml;; \
 				*) name=echo_partition-$$workload-$$instance; \
 					design=$(CHECKS_DIR)/power/echo_partition-$$instance.json; \
 					sed 's/"instance": *"dut\.$(PARTITION_INSTANCE)"/"instance": "dut.'$$instance'"/' \
@@ -184,9 +184,11 @@ power-runs:
 					grep -q "\"dut\.$$instance\"" $$design || { echo "power-runs: no bench instance in $$design"; exit 1; }; \
 					sed 's|^design = .*|design = "'$$design'"|' signoff/echo_partition.toml > $(CHECKS_DIR)/power/$$name.toml; \
 					grep -q "^design = \"$$design\"" $(CHECKS_DIR)/power/$$name.toml \
-						|| { echo "power-runs: no design line in signoff/echo_partition.toml"; exit 1; };; \
+						|| { echo "power-runs: no design line in signoff/echo_partition.toml"; exit 1; }; \
+					sed -i '/^\[power\]$$/a workload = "test='$$workload'"' $(CHECKS_DIR)/power/$$name.toml; \
+					grep -q "^workload = \"test=$$workload\"" $(CHECKS_DIR)/power/$$name.toml \
+						|| { echo "power-runs: no [power] table in signoff/echo_partition.toml"; exit 1; };; \
 			esac; \
-			printf '\n[power]\nworkload = "test=%s"\n' $$workload >> $(CHECKS_DIR)/power/$$name.toml; \
 			echo "power-runs: $$name"; \
 			signoff run $(CHECKS_DIR)/power/$$name.toml --only power -j $(THREADS) --out $(SIGNOFF_RUNS)/$$name 2>&1 \
 				| tee $(CHECKS_DIR)/power/$$name.log; \
