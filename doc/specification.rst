@@ -637,12 +637,15 @@ The insertion limit comes from the ADC and DAC blocks, whose trees match this on
 system-synchronously across the ports.
 
 The power plan's domain root gates (section "Power") put most of the top's registers behind two gate levels:
-their domain's root gate and then the gates that synthesis infers. The tree balances the top's registers on the
-deeper of the two, and on the first layout with the root gates they were clocked up to 0.86 ns after the
-partitions' SRAMs (flat skew 0.860 ns at slow). The layout therefore places a delay cell (sg13g2_dlygate4sd1_1)
-ahead of each partition's clock pin, which moves the partitions into the middle of the top's arrivals. The flat
-insertion and skew then meet their limits, and the top leg exceeds its 2.0 ns budget by about 1 ns while the
-partition leg stays near 1.75 ns, so the sum stays within the 5.1 ns limit. The top leg's budget is listed as open.
+their domain's root gate and then the gates that synthesis infers. On the first layout with the root gates the
+tree clocked them up to 0.86 ns after the partitions' SRAMs (flat skew 0.860 ns at slow), so the layout places a
+buffer (sg13g2_buf_2, about 0.2 ns at slow) ahead of each partition's clock pin, which moves the partitions'
+sinks into the middle of the top's arrivals. A delay cell of 0.6 ns, tried first, left them 0.35 ns late (flat
+skew 0.771 ns). On the final layout of fb78ae1 the top's registers are clocked at 3.72 to 4.25 ns at slow and the
+partitions' sinks at 3.75 to 4.10 ns, so the flat insertion and skew meet their limits (4.245 ns and 0.522 ns at
+slow, clock insertion check of ``make checks``). The top leg is 2.33 to 2.43 ns against its 2.0 ns budget while
+the partition leg stays near 1.68 ns, so the sum stays within the 5.1 ns limit. The top leg's budget is listed as
+open.
 
 Power
 -----
@@ -685,11 +688,38 @@ what it stops, and regenerates the carrier phase in the combiner instead of carr
 The partition does not change. Its own gates already stop a muted target, and the top stops the whole partition
 outside lock.
 
-The RTL holds all of the plan: the domains, their gates and enable registers, the input masks, the register
-enables of the packet decoder and the carrier phase copy. The layout does not follow it yet. Its scripts neither
-place the new root gates nor move the partition gates beside ``u_core_mux``, and the power and clock figures below
-were measured at 9ed0795, before the change. The budget is therefore still an estimate until the top is laid out
-again and its three power runs are repeated.
+The RTL and the layout hold all of the plan: the domains, their gates and enable registers, the input masks, the
+register enables of the packet decoder and the carrier phase copy. The budget below was drawn up from the
+measurements at 9ed0795, before the change. The final layout of fb78ae1 was measured with the power runs of
+``make power-runs`` (typical corner, final netlists and extracted parasitics, each run's steady state):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Top, own cells and SRAMs (mW)
+     - Partition, mean of two instances (mW)
+     - Block (mW)
+     - Share of full load
+   * - Full load
+     - 48.41
+     - 15.84
+     - 111.77
+     - 
+   * - Partial load
+     - 47.88
+     - 10.42
+     - 89.54
+     - 80.1%
+   * - Idle
+     - 5.53
+     - 0.010
+     - 5.57
+     - 5.0%
+
+Idle meets its limit of 15%, and partial load misses its limit of 60% by the amount that the budget predicted
+(80.3%). The gating share on the final netlists is 93.7% at the top, 99.4% in the partition and 97.7% for the
+block.
 
 Clock domains
 ^^^^^^^^^^^^^
@@ -1039,14 +1069,13 @@ count each for two copies. The block is the top's cells and SRAMs plus four part
 power leaves out the SRAMs of both levels. The gating share counts, on each level's final netlist, the flops whose
 clock passes a clock gate cell on its way from the clock port.
 
-The measured figures above come from these checks, run at 8e73872 on the final layouts of the partition at 1d51914
-and of the top at 9ed0795, with the windows above. Only ``u_part0`` was measured in the windows, and it stands for
-all four copies. The split by unit groups the cells of each check's table of instances by the registers they feed
-in the final netlist. Clock buffers and gates go with the unit whose registers they clock, and those that clock
-several units form the clock root row. The plan is not implemented yet, so the budget columns are estimates.
-Glitch power is not counted, because the check takes its activity from a simulation without cell delays. The
-project's power runs (``make power-runs``) at 8e73872 average whole runs, so they must take these windows before
-they can judge the limits.
+The measured figures of the budget table come from these checks, run at 8e73872 on the final layouts of the
+partition at 1d51914 and of the top at 9ed0795, with the windows above. Only ``u_part0`` was measured in those
+windows, and it stands for all four copies. The split by unit groups the cells of each check's table of instances
+by the registers they feed in the final netlist. Clock buffers and gates go with the unit whose registers they
+clock, and those that clock several units form the clock root row. The budget columns are estimates, and the
+final layout's figures are those of the table in "Power plan". Glitch power is not counted, because the check
+takes its activity from a simulation without cell delays.
 
 Test
 ----
