@@ -4,9 +4,8 @@ Sefton-ERG integration
 Sefton-ERG is delivered to the chip as one hard block, ``sefton_erg``, with four placed copies of the hardened
 partition ``echo_partition`` inside it. The ADC capture block feeds its west edge, the DAC drive block takes its
 east edge, the host streams enter from the north and the test port from the south. The outline, pins, SRAM
-places, supply taps and grid below are taken from the final layout of commit ``fb78ae1``. The clock, power and
-drop figures and the DRC results still come from the sign-off of the top at ``9ed0795`` with the partition of
-``1d51914``, before the later changes to the clock tree and the power plan, and each of them names its run. Ports,
+places, supply taps and grid below are taken from the final layout of commit ``fb78ae1``. The sign-off figures come
+from ``make signoff`` at ``674c2e6``, whose layouts are those of ``fb78ae1``, and each figure names its run. Ports,
 registers and packets are given in the Sefton-ERG interface document.
 
 Outline
@@ -254,43 +253,43 @@ than this one therefore needs the difference as extra hold delay on its data.
      - Typical
      - Fast
      - Run
-   * - Mean arrival at the ``core_clk`` port registers (114 registers)
-     - 3.014 ns
-     - 1.909 ns
-     - 1.282 ns
-     - sign-off of the top at ``9ed0795``
+   * - Mean arrival at the ``core_clk`` port registers (113 registers)
+     - 3.628 ns
+     - 2.365 ns
+     - 1.631 ns
+     - sign-off of the top at ``674c2e6``
    * - Skew over those port registers
-     - 0.307 ns
-     - 0.131 ns
-     - 0.038 ns
-     - sign-off of the top at ``9ed0795``
+     - 0.153 ns
+     - 0.176 ns
+     - 0.169 ns
+     - sign-off of the top at ``674c2e6``
    * - Latest ``core_clk`` sink (flop or SRAM clock pin, flat)
-     - 3.653 ns
-     - 2.239 ns
-     - 1.487 ns
-     - clock insertion check of ``make checks`` on the layout of ``9ed0795``
+     - 4.245 ns
+     - 2.740 ns
+     - 1.902 ns
+     - clock insertion check of ``make checks`` on the layout of ``fb78ae1``
    * - Skew over every ``core_clk`` sink, flat
-     - 0.628 ns
-     - 0.339 ns
-     - 0.237 ns
-     - clock insertion check of ``make checks`` on the layout of ``9ed0795``
+     - 0.522 ns
+     - 0.387 ns
+     - 0.321 ns
+     - clock insertion check of ``make checks`` on the layout of ``fb78ae1``
    * - Mean arrival at the ``host_clk`` port registers (77 registers)
-     - 1.142 ns
-     - 0.717 ns
-     - 0.478 ns
-     - sign-off of the top at ``9ed0795``
+     - 1.347 ns
+     - 0.837 ns
+     - 0.550 ns
+     - sign-off of the top at ``674c2e6``
    * - Mean arrival at the ``tck`` port registers (10 registers)
-     - 3.590 ns
-     - 2.315 ns
-     - 1.588 ns
-     - sign-off of the top at ``9ed0795``
+     - 3.670 ns
+     - 2.325 ns
+     - 1.553 ns
+     - sign-off of the top at ``674c2e6``
 
 The specification's limits are 5.1 ns of insertion delay from the ``core_clk`` pin to any flop or SRAM clock pin
-and 0.7 ns of skew over them, at each corner. At ``9ed0795``, before the root gates and the partition clock
-buffers, the leg from the pin to each partition's clock pin was 1.70 to 1.80 ns at the slow corner against its
-budget of 2.0 ns (same check). The arrivals carry the 5% derates of the functional constraints. The check writes
-every sink's early and late arrival to ``build/checks/clock/sinks.CORNER.txt`` if you need the arrival at a
-particular register.
+and 0.7 ns of skew over them, at each corner. The leg from the pin to each partition's clock pin, the buffer
+included, is 2.33 to 2.43 ns at the slow corner against its budget of 2.0 ns, and the leg inside each partition
+1.67 to 1.68 ns (same check); the top leg's budget is listed as open. The arrivals carry the 5% derates of the
+functional constraints. The check writes every sink's early and late arrival to
+``build/checks/clock/sinks.CORNER.txt`` if you need the arrival at a particular register.
 
 Port budgets
 ------------
@@ -458,14 +457,14 @@ must be changed. Both points are open.
      - Value
      - Run
    * - Power at full load (tracking locked, all eight targets), typical corner
-     - 74.17 mW, with each partition at the 8.229 mW of its own run
-     - sign-off of the top at ``9ed0795``
+     - 111.7 mW over the steady state, with each partition at the 15.81 mW of its own run
+     - sign-off of the top at ``674c2e6``
    * - Static drop at full-load power, top
-     - 0.723% on ``VDD`` (8.68 mV), 0.566% on ``VSS`` (6.79 mV), against its share of 1%
-     - sign-off of the top at ``9ed0795``
+     - 0.893% on ``VDD`` (10.7 mV), 0.684% on ``VSS`` (8.21 mV), against its share of 1%
+     - sign-off of the top at ``674c2e6``
    * - Static drop at full-load power, partition
-     - 0.042% on ``VDD``, 0.031% on ``VSS``, against its share of 0.6%
-     - sign-off of the partition at ``1d51914``
+     - 0.079% on ``VDD``, 0.051% on ``VSS``, against its share of 0.6%
+     - sign-off of the partition at ``674c2e6``
 
 The drop was computed with ideal sources on the ten tap shapes. The chip's own drop up to the taps adds to it,
 and the specification's limit of 2% a rail at 1.25 times full-load power holds for the sum.
@@ -490,10 +489,11 @@ outside the outline is at least 13.1 um (north) or 18.8 um (south) from the edge
 
 The GDS holds filler cells but no metal fill, and the sign-off did not check density. The chip's fill must
 therefore cover the block. The kit's main DRC rules pass on the merged GDS of the top (sign-off of the top at
-``9ed0795``), with the partitions and kit SRAMs checked as black boxes and the partition clean in its own run. The
-kit's extra decks, run on the same layout, marked rule M2.d twice at Metal2 pads of vias inside ``u_part3``,
-where the black box drops the partition's Metal2 wire under them (run record "Extraction, edge buses and the
-top's DRC"). A flat DRC of the chip sees the whole wire. The latch-up deck did not finish.
+``674c2e6``), with the partitions and kit SRAMs checked as black boxes and the partition clean in its own run of
+every deck. The kit's extra decks were not run on this top layout. On the earlier layout of ``9ed0795`` they
+marked rule M2.d twice at Metal2 pads of vias inside ``u_part3``, where the black box drops the partition's Metal2
+wire under them (run record "Extraction, edge buses and the top's DRC"). A flat DRC of the chip sees the whole
+wire. The latch-up deck did not finish there.
 
 Test access
 -----------
@@ -521,8 +521,8 @@ Each level shares its scan flops evenly among its four chains, and every chain h
 to within 1% (Sefton-ERG specification, section "Test"). The top's chains are the longest, so a pattern takes
 about 1,113 ``tck`` cycles (44.5 us at 25 MHz) to load. The layout of ``fb78ae1`` stitched the top's chains at
 1,113 flops each, with 5 lockup latches (``scan_lockup_*``) where they pass from one clock root to the next, and
-the partition's chains at 700 to 703 flops. The scan shift check of ``make checks`` flushes every chain of the
-final netlist. The TAP's registers and the reset synchronizers are not on the chains.
+the partition's chains at 700 to 703 flops. The scan shift check of ``make checks`` flushed every chain of the
+final netlists of ``fb78ae1`` at 25 MHz. The TAP's registers and the reset synchronizers are not on the chains.
 
 To shift, hold ``test_mode`` high, which gives every clock root ``tck``, hold the three resets inactive, and
 drive ``scan_en`` high to shift and low to capture, both at 25 MHz. Clock gates are transparent while
@@ -557,11 +557,9 @@ Hand-off views
 ``make handoff`` writes the views of both levels from databases that already exist. It never starts the flow,
 so build the routed partition and the top's final stage with its GDS first (``make top-gds``, which builds the
 partition on the way). The target stops if a stage file or a corner's parasitics are missing or older than the
-database. The rules stand in ``scripts/handoff.mk``. The first hand-off, made at commit ``0633300``, was
-written from the layouts signed off at ``9ed0795`` and ``1d51914``. The top's DEF and GDS and the partition's GDS
-in its manifests have the checksums that the two sign-offs read, and the partition's LEF is the one that the top's
-sign-off used. The other views have not been taken through the sign-off. That hand-off predates the layout
-described here, so write it again from the layout of ``fb78ae1`` before you use the views.
+database. The rules stand in ``scripts/handoff.mk``. The hand-off of release 1.0 was written at commit ``674c2e6`` in a clean checkout, from the layouts that
+``make signoff`` signed off there. Its manifests give each file's checksum and commit. The views that the
+sign-off did not read have not been taken through it.
 
 .. list-table::
    :header-rows: 1
@@ -602,9 +600,8 @@ Open points
 - The top's LEF, Liberty views and netlists from the hand-off have not been checked against its signed-off
   layout. The partition's LEF and Liberty, as used in the top's sign-off, matched its layout there.
 - The TAP is not a chip-level IEEE 1149.1 TAP (no boundary-scan register, no manufacturer code).
-- The clock, power and drop figures above date from the layout of ``9ed0795``, before the power plan's root
-  gates, the partition clock buffers and the wider TopMetal1 straps, and must be taken again on the present
-  layout.
+- The clock leg from the pin to each partition's clock pin exceeds its 2.0 ns budget (2.33 to 2.43 ns at
+  slow), while the flat insertion and skew meet their limits.
 - The scan chains are planned at 702 flops in the partition and 1,113 at the top, longer than the 700 flops of
   the first estimate. The power plan does not reach the partial-load limit of 60% (Sefton-ERG specification,
   section "Budget"). Every target that is not met yet stands in the pending list of the sign-off, with its
