@@ -127,3 +127,53 @@ corner, overflow is global-route overflow, area is the standard-cell area in um2
      - 0
      - 661,640
      - ``signoff.csv``, ``signoff_excerpts.rst``
+   * - top, clean-checkout build, clock trim 0.3 ns, final ECO
+     - ``29d88e8``
+     - final route, 598 violations, extraction refused
+     - -1.235 (before the route)
+     - -274.4 (before the route)
+     -
+     - congestion in the west strip
+     - 598
+     -
+     - Closure of the power plan, the grid and the clock
+   * - top, ``scan_en`` setup into host and TAP registers left to shift mode
+     - ``ae420fb``
+     - final route, GDS
+     - -0.096
+     - -0.113
+     - +0.109
+     -
+     - 0
+     -
+     - Closure of the power plan, the grid and the clock
+   * - top, buffer at the partition clock pins, final setup repair on the extraction
+     - ``fb78ae1``
+     - final route, GDS
+     - +0.170
+     - 0.000
+     - +0.109
+     -
+     - 0
+     -
+     - Closure of the power plan, the grid and the clock
+   * - partition, ``make signoff`` in a clean checkout
+     - ``674c2e6``
+     - SIGNOFF PASS
+     - +0.650
+     - 0.000
+     - +0.058
+     -
+     - 0
+     - 371,030
+     - ``signoff.csv``, ``signoff_excerpts.rst``
+   * - top, ``make signoff`` in a clean checkout
+     - ``674c2e6``
+     - SIGNOFF PASS; own checks fail on the clock's top leg and partial-load power
+     - +0.282
+     - 0.000
+     - +0.109
+     -
+     - 0
+     - 645,690
+     - ``signoff.csv``, ``signoff_excerpts.rst``, ``release.rst``
