@@ -2,6 +2,11 @@
 include = "signoff/sefton_erg.limits.toml"
 design = "design.json"
 
+# Give every tool three times its time-out. On a loaded machine the proof that the never-reset doppler register
+# (mutant 25 of the top's draw) changes no output stayed undecided and counted as a survivor, where it ends at once
+# on an idle one.
+patience = 3
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 model = ["tb/erg_sram_models.sv"]
