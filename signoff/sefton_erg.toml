@@ -2,9 +2,8 @@
 include = "signoff/sefton_erg.limits.toml"
 design = "design.json"
 
-# Give every tool three times its time-out. On a loaded machine the proof that the never-reset doppler register
-# (mutant 25 of the top's draw) changes no output stayed undecided and counted as a survivor, where it ends at once
-# on an idle one.
+# Give every tool three times its wall-time limit, for a top of this size. The mutant proofs keep their limits of
+# processor time.
 patience = 3
 
 [[macro]]
