@@ -227,18 +227,13 @@ include scripts/handoff.mk
 # the partition's views come from its placed database.
 SIGNOFF_CI := build/signoff-ci
 .PHONY: test
-# Run the function checks on a few cores. Each mutant proof has a limit of processor time, and the top's proof of
-# mutant 25 needs about 19 s of its 30; with every core busy it ran over and counted as a survivor.
-MUTANT_JOBS ?= 4
 test: place equiv early-def
 	@if $(MAKE) --no-print-directory check-floorplan; then :; \
 	elif grep -q '^check_floorplan ' signoff/pending; then echo "check_floorplan: miss listed in signoff/pending"; \
 	else exit 1; fi
 	$(MAKE) --no-print-directory VIEWS_FROM=place $(T)/synth/sefton_erg.v
-	signoff run signoff/echo_partition.toml --only lock,design,bench,coverage,mutants -j $(MUTANT_JOBS) \
-		--out $(SIGNOFF_CI)/echo_partition-function
-	signoff run signoff/sefton_erg.toml --only lock,design,bench,coverage,mutants -j $(MUTANT_JOBS) \
-		--out $(SIGNOFF_CI)/sefton_erg-function
+	signoff run signoff/echo_partition.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/echo_partition-function
+	signoff run signoff/sefton_erg.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/sefton_erg-function
 	signoff run signoff/echo_partition.toml --early $(P)/place.def --out $(SIGNOFF_CI)/echo_partition-early
 	signoff run signoff/sefton_erg.toml --early $(T)/synth/sefton_erg.v --out $(SIGNOFF_CI)/sefton_erg-early
 

@@ -2,10 +2,6 @@
 include = "signoff/sefton_erg.limits.toml"
 design = "design.json"
 
-# Give every tool three times its wall-time limit, for a top of this size. The mutant proofs keep their limits of
-# processor time.
-patience = 3
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 model = ["tb/erg_sram_models.sv"]
