@@ -177,3 +177,13 @@ corner, overflow is global-route overflow, area is the standard-cell area in um2
      - 0
      - 645,690
      - ``signoff.csv``, ``signoff_excerpts.rst``, ``release.rst``
+   * - both levels, ``signoff run --release`` after ``make handoff``
+     - ``674c2e6``
+     - partition SIGNOFF PASS; top SIGNOFF FAIL on mutants alone (25 of 30)
+     - +0.650, +0.282
+     - 0.000
+     - +0.058, +0.109
+     -
+     - 0
+     -
+     - ``release.rst``

@@ -1,0 +1,84 @@
+Release 1.0
+===========
+
+Release 1.0 is commit ``674c2e6``. Its runs were made in a clean checkout with ``build/`` empty, 4 threads and
+placement seed 1, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``make signoff SIGNOFF_ARGS=--record``
+     - both levels rebuilt to GDS; SIGNOFF PASS for the partition (29 checks) and for the top (30 checks); the
+       project's checks fail on the clock's top leg and the partial-load power, as the pending list says
+       (``signoff_excerpts.rst``)
+   * - ``make handoff``
+     - every view of both levels written to ``build/handoff/``, 19 files for the top and 17 for the partition, each
+       listed in its ``MANIFEST.tsv`` with size, checksum and commit
+   * - ``signoff run signoff/echo_partition.toml --release``
+     - SIGNOFF PASS, 30 checks
+   * - ``signoff run signoff/sefton_erg.toml --release``
+     - SIGNOFF FAIL on mutants alone: 25 of 30 against 26, with the other 30 checks passed
+
+The top's release run left mutant 25 (the never-reset ``doppler`` register of a target's Doppler NCO) undecided,
+where ``make signoff`` had proved it equivalent minutes before on the same commit. Its proof is a property check
+with 30 s of processor time, and it ran over in the release run and in three CI runs after it (alone and beside
+other runs, on four cores or all of them, and with the sign-off's patience at 3). The mutant record traces why the
+register changes no output: it is loaded at every ``seq_apply`` on the edge before the NCO first reads it. This is
+listed in the pending list as a fault of the sign-off's proof budget (``tool:``), so the top's runs now end
+SIGNOFF OPEN on it where the proof runs over. A second release run of the top, at ``c075cc7`` with the patience setting, was stopped once its mutant check had
+failed the same way, and its static drop run was kept for the drop maps.
+
+The manifests say "working tree dirty" because ``--record`` had rewritten ``runs/signoff.csv`` before the hand-off.
+
+Partition release run
+---------------------
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 3 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  structure    6 of 6 items passed, 9 s
+    PASS  crossings    6 of 6 items passed, 31 s
+    PASS  grid         7 of 7 items passed, 42 s
+    PASS  placement    3 of 3 items passed, 43 s
+    PASS  equiv        6 of 6 items passed, 44 s
+    PASS  bench        15 of 15 items passed, 45 s
+    PASS  antenna      1 of 1 items passed, 54 s
+    PASS  parasitics   3 of 3 items passed, 57 s
+    PASS  corners      15 of 15 items passed, 60 s
+    PASS  electrical   28 of 28 items passed, 60 s
+    PASS  slack        63 of 63 items passed, 62 s
+    PASS  macros       11 of 11 items passed, 133 s
+    PASS  clocks       15 of 15 items passed, 134 s
+    PASS  constrained  26 of 26 items passed, 134 s
+    PASS  exceptions   3 of 3 items passed, 146 s
+    PASS  sdc          29 of 29 items passed, 146 s
+    PASS  gatesim      24 of 24 items passed, 188 s
+    PASS  coverage     3 of 3 items passed, 208 s
+    PASS  routing      6 of 6 items passed, 213 s
+    PASS  power        3 of 3 items passed, 231 s
+    PASS  mutants      2 of 2 items passed, 253 s
+    PASS  ir           2 of 2 items passed, 257 s
+    PASS  lvs          11 of 11 items passed, 317 s
+    PASS  drc          3 of 3 items passed, 318 s
+    PASS  rtl          7 of 7 items passed, 329 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS echo_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Top release run
+---------------
+
+::
+
+    FAIL  mutants      1 of 2 items passed, 1013 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent); see
+        build/signoff/sefton_erg/mutants/mutants.csv
+    SIGNOFF FAIL sefton_erg (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
