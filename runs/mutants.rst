@@ -108,6 +108,12 @@ The ``doppler`` register is loaded at every ``seq_apply``, on the clock edge bef
 first reads it, and a target becomes active only at a ``seq_apply``. No value held from before a core reset is
 ever used, so that mutant is equivalent, as its proof shows when it finishes.
 
+Its proof is a property check with 30 s of processor time, which took 19 s in the run above. ``make signoff`` at
+``674c2e6`` proved it (26 of 30), while the top's release run on the same commit and three CI runs after it left
+it undecided (25 of 30): alone and beside other runs, on four cores or all of them, and with the sign-off's
+patience at 3, which lengthens wall-time limits only. The bar is therefore listed as a fault of the sign-off's
+proof budget in the pending list (``release.rst``).
+
 Survivors that no test at the pins can reach
 --------------------------------------------
 
