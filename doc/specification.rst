@@ -688,8 +688,10 @@ what it stops, and regenerates the carrier phase in the combiner instead of carr
 The partition does not change. Its own gates already stop a muted target, and the top stops the whole partition
 outside lock.
 
-The RTL and the layout hold all of the plan: the domains, their gates and enable registers, the input masks, the
-register enables of the packet decoder and the carrier phase copy. The budget below was drawn up from the
+The RTL holds all of the plan: the domains, their gates and enable registers, the input masks, the register
+enables of the packet decoder and the carrier phase copy. The layout's scripts do not place the root gates and
+the partition gates beside ``u_core_mux`` as "Clock domains" below describes; the placer puts them near their
+loads, and each partition's clock pin has a buffer ahead of it (section "Clock tree"). The budget below was drawn up from the
 measurements at 9ed0795, before the change. The final layout of fb78ae1 was measured with the power runs of
 ``make power-runs`` (typical corner, final netlists and extracted parasitics, each run's steady state):
 
