@@ -114,6 +114,11 @@ it undecided (25 of 30): alone and beside other runs, on four cores or all of th
 patience at 3, which lengthens wall-time limits only. The bar is therefore listed as a fault of the sign-off's
 proof budget in the pending list (``release.rst``).
 
+Sign-off version 1.6d gives each such proof about a minute. Its mutant check of the top
+(``signoff run signoff/sefton_erg.toml --only mutants`` at ``1a1138f``, 253 s) proved the ``doppler`` mutant
+and one other equivalent and caught 26 of 30 over all modules and 15 of 20 in control logic, with the survivors
+listed below. The bar is met without the pending row, which is removed.
+
 Survivors that no test at the pins can reach
 --------------------------------------------
 
