@@ -183,8 +183,9 @@ gds: $(P)/echo_partition.gds
 
 # Top clock tree, global and detailed route, and GDS with the partitions' layout
 $(T)/clock.inputs: $(T)/place.odb FORCE
-	$(call stamp,$< $(call flow_files,sefton_erg) flow/sefton_erg/clock.tcl $(call sdc_files,sefton_erg))
+	$(call stamp,$< $(call flow_files,sefton_erg) flow/sefton_erg/clock_tree.tcl flow/sefton_erg/clock.tcl $(call sdc_files,sefton_erg))
 $(T)/clock.odb: $(T)/clock.inputs
+	FLOW_RESULTS=$(T) $(call layout,flow/sefton_erg/clock_tree.tcl,$(T)/clock_tree.log)
 	FLOW_RESULTS=$(T) $(call layout,flow/sefton_erg/clock.tcl,$(T)/clock.log)
 	@cat $(T)/clock.summary
 

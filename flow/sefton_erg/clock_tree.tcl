@@ -1,0 +1,24 @@
+# Sefton-ERG top clock tree, built with the slow corner alone
+
+source flow/lib/stage.tcl
+source flow/sefton_erg/setup.tcl
+set_thread_count $threads
+
+# Build the tree in a session that holds only the slow corner, at which the insertion and skew limits are judged.
+# Built with the fast corner loaded as well, the same placement gave a tree 0.55 ns slower at slow.
+set corners slow
+open_stage place
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Build the tree within the cells' fanout limit of 8 and a bounded skew
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+
+# Delay each partition's clock at its pin by a buffer, which centres the partitions' sinks, 1.4 to 1.8 ns after
+# the pin, on the arrivals of the top's registers behind the root gates
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} continue
+    set net [[$inst findITerm clk] getNet]
+    insert_buffer -net [$net getName] -buffer_cell $partition_clock_delay -buffer_name [$inst getName]_clock_delay \
+        -net_name [$inst getName]_clock
+}
+save_stage clock_tree
