@@ -13,8 +13,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Build the tree within the cells' fanout limit of 8 and a bounded skew
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
 
-# Delay each partition's clock at its pin by a buffer, which centres the partitions' sinks, 1.4 to 1.8 ns after
-# the pin, on the arrivals of the top's registers behind the root gates
+# Delay each partition's clock at its pin by a buffer, which centres the partitions' sinks, 1.4 to 1.7 ns after
+# the pin, on the arrivals of the top's registers behind the root gates. A buf_2 there, which also drives the
+# partition's own trunk wire to its first buffer, left the top leg at 1.99 to 2.06 ns; a buf_4 takes 0.03 ns off.
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $partition_master} continue
     set net [[$inst findITerm clk] getNet]

@@ -54,7 +54,7 @@ set tap_clock_ports {tck}
 # Clock tree
 set clock_cluster_size 8
 set clock_max_skew 0.3
-set partition_clock_delay sg13g2_buf_2
+set partition_clock_delay sg13g2_buf_4
 set hold_margin 0.1
 
 # Global and detailed route
