@@ -81,6 +81,38 @@ proc trim_late_clock_chains {late_by branch_loads near} {
 # crowded west strip, whose clock nets then left 757 violations in the last detailed route.
 trim_late_clock_chains 0.3 4 60
 
+# Give the four partition branches the same buffer after their root gates. The tree builder drives each gated
+# branch, whose only load is the partition's clock pin, with a buffer of its own choosing, and a buf_16 in one of
+# them left that partition 0.07 ns later than the other three (top leg 2.03 ns against 1.95 to 1.97 ns). Made here,
+# the change routes with the other repairs of this stage; made at the tree, it kept detailed routing from closing.
+proc cell_driving {iterm} {
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} { return [$other getInst] }
+    }
+    error "nothing drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc equalize_partition_branches {master} {
+    global partition_master
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $partition_master} continue
+        set delay [cell_driving [$inst findITerm clk]]
+        set buffer [cell_driving [$delay findITerm A]]
+        set gate [cell_driving [$buffer findITerm A]]
+        if {![string match *_clock_delay* [$delay getName]] || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]
+                || ![string match *u_gate* [$gate getName]]} {
+            error "the clock branch of [$inst getName] is not gate, buffer, delay buffer"
+        }
+        if {[[$buffer getMaster] getName] ne $master} {
+            puts "partition branch: [$inst getName] [$buffer getName] [[$buffer getMaster] getName] -> $master"
+            replace_cell [$buffer getName] $master
+            incr changed
+        }
+    }
+    return $changed
+}
+equalize_partition_branches $partition_branch_buffer
+
 # Repair slew, load and setup of the functional mode on the extracted wires, then legalize and fill. Both
 # repairs keep a margin for the wires that the new route moves.
 repair_design -slew_margin 20 -cap_margin 20

@@ -55,6 +55,7 @@ set tap_clock_ports {tck}
 set clock_cluster_size 8
 set clock_max_skew 0.3
 set partition_clock_delay sg13g2_buf_4
+set partition_branch_buffer sg13g2_buf_8
 set hold_margin 0.1
 
 # Global and detailed route
