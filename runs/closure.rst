@@ -109,9 +109,85 @@ A buffer (sg13g2_buf_2) in place of the delay cell (``fb78ae1``) centres them.
      - 0.522
      - 2.326 to 2.428
 
-The figures come from the clock insertion check of ``make checks`` on each layout. The top leg still exceeds its
-budget of 2.0 ns, because the trunk alone reaches the element ahead of each partition pin at 2.01 to 2.14 ns
-(layout of ``ae420fb``).
+The figures come from the clock insertion check of ``make checks`` on each layout. The top leg still exceeded
+its budget of 2.0 ns on both, because the trunk alone reached the element ahead of each partition pin at 2.01 to
+2.14 ns (layout of ``ae420fb``).
+
+The clock's top leg
+-------------------
+
+A trace of the clock from the ``core_clk`` pin on the layout of ``fb78ae1`` showed why the trunk was so slow.
+The placer had put the core clock mux and the four partition muxes at the east edge, near the registers that
+the combiner clocks, so the clock ran 3 mm east from its pin on the west edge (0.81 ns at the muxes) and 2.3 mm
+back west to the gates of the west partitions (1.89 ns at the gate). The top's root gates, fed from the same
+mux, came at 2.3 to 2.9 ns, and their registers at 3.7 to 4.25 ns. The specification's Clock tree section puts
+the muxes on the trunk, beside the partitions' clock pins.
+
+These runs used the placement of ``fb78ae1``. "Clock stage" figures come from a script that times the clock
+stage's database with the slow corner alone on placement parasitics; the others from the clock insertion check
+on the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Top registers, clock stage (ns)
+     - Partition pins, clock stage (ns)
+     - Result on the final layout
+   * - ``fb78ae1``
+     - as released
+     - 3.47 to 3.68
+     - 2.25 to 2.28
+     - top leg 2.326 to 2.428, insertion 4.245, skew 0.522
+   * - trial of the working tree, not committed
+     - muxes and partition gates fixed before global placement
+     - 3.55 to 3.69
+     - 2.18 to 2.29
+     - wire length +7.7%; detailed routing at 76,670 violations after 9 rounds, stopped
+   * - the same trial
+     - and the tree built with the slow corner alone
+     - 2.98 to 3.14
+     - 1.60 to 1.66
+     - 29,115 violations left after 12 rounds of detailed routing; extraction refused the layout
+   * - probe of the clock stage, placement of ``1b9c6fa``
+     - muxes and gates moved after placement; tree built with both corners loaded
+     - 3.15 to 3.31
+     - 1.74 to 1.93
+     - not laid out
+   * - ``1b9c6fa``
+     - muxes and gates moved after placement; tree built with the slow corner alone
+     - 3.33 to 3.51
+     - 1.89 to 1.96
+     - top leg 1.988 to 2.057, insertion 3.972, skew 0.565
+   * - ``03737c8``
+     - a buf_4 ahead of each partition pin in place of the buf_2
+     - 3.33 to 3.51
+     - 1.89 to 1.96
+     - top leg 1.952 to 2.028, insertion 3.968, skew 0.637
+   * - ``6ba131d``
+     - the final stage gives each partition branch the same buffer after its gate
+     - as above
+     - as above
+     - top leg 1.950 to 1.970, insertion 3.973, skew 0.642; flat setup +0.11, hold +0.05
+
+With the core clock mux fixed where the two channels cross and each partition's mux and gate beside its clock
+pin, the trunk reaches the partitions' muxes at 1.02 to 1.17 ns (layout of ``1b9c6fa``). The tree builder's result
+changes with the corners loaded in its session. On the placement of ``1b9c6fa`` with the fast corner loaded as
+well, the top's registers came at 3.15 to 3.31 ns and the partition pins at 1.74 to 1.93 ns on the clock stage;
+with the slow corner alone, at 3.33 to 3.51 and 1.89 to 1.96 ns. The tree is built with the slow corner alone,
+because the top leg has no room for a 0.19 ns spread between the partitions, and timing is repaired at both
+corners after it (``clock_tree.tcl``, then ``clock.tcl``). On the placement of ``fb78ae1``, the slow corner alone
+gave the later tree (3.89 to 4.04 ns against 3.47 to 3.68 ns), so the corner setting is no gain in itself. The element at the pin also drives the partition's own trunk wire to
+its first buffer, so a buf_4 there takes 0.03 to 0.06 ns off the leg. One partition still came 0.07 ns after the
+other three, because the tree builder had given its branch a buf_16 after the gate where the others have a buf_8.
+Changing that cell at the clock stage kept detailed routing from closing (8 to 25 violations in every round for
+39 minutes, in the west strip near the packet decoder), so the final stage makes the change with its other
+repairs, and its route closed.
+
+The flat skew now has 0.058 ns of margin and the top leg 0.030 ns. The earliest sinks are the partitions' code
+SRAMs (3.33 ns), so moving the partitions earlier would break the skew before the top leg gains more. The
+partition leg is 1.63 ns against its 2.6 ns budget.
 
 Last detailed route of the top
 ------------------------------

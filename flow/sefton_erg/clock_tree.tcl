@@ -5,7 +5,10 @@ source flow/sefton_erg/setup.tcl
 set_thread_count $threads
 
 # Build the tree in a session that holds only the slow corner, at which the insertion and skew limits are judged.
-# Built with the fast corner loaded as well, the same placement gave a tree 0.55 ns slower at slow.
+# The tree builder's result changes with the corners loaded. On this placement, with the fast corner loaded as
+# well, the top's registers came 0.19 ns earlier at slow, but the partitions' clock pins spread over 0.19 ns
+# (1.74 to 1.93 ns on placement parasitics) where they spread over 0.03 ns here, and the top leg's budget has no
+# room for that spread.
 set corners slow
 open_stage place
 set_routing_layers -signal $signal_layers -clock $clock_layers
