@@ -639,13 +639,18 @@ system-synchronously across the ports.
 The power plan's domain root gates (section "Power") put most of the top's registers behind two gate levels:
 their domain's root gate and then the gates that synthesis infers. On the first layout with the root gates the
 tree clocked them up to 0.86 ns after the partitions' SRAMs (flat skew 0.860 ns at slow), so the layout places a
-buffer (sg13g2_buf_2, about 0.2 ns at slow) ahead of each partition's clock pin, which moves the partitions'
-sinks into the middle of the top's arrivals. A delay cell of 0.6 ns, tried first, left them 0.35 ns late (flat
-skew 0.771 ns). On the final layout of fb78ae1 the top's registers are clocked at 3.72 to 4.25 ns at slow and the
-partitions' sinks at 3.75 to 4.10 ns, so the flat insertion and skew meet their limits (4.245 ns and 0.522 ns at
-slow, clock insertion check of ``make checks``). The top leg is 2.33 to 2.43 ns against its 2.0 ns budget while
-the partition leg stays near 1.68 ns, so the sum stays within the 5.1 ns limit. The top leg's budget is listed as
-open.
+buffer (sg13g2_buf_4) ahead of each partition's clock pin, which moves the partitions' sinks towards the middle of
+the top's arrivals, and gives each partition's branch the same buffer (sg13g2_buf_8) after its root gate.
+
+The layout fixes the core clock mux ``u_core_mux`` where the two channels cross, in the middle of the die, and
+each partition's test clock mux and root gate in the channel beside that partition's clock pin. The top's own
+root gates are left to the placer, which puts each near its registers. Left to the placer as well, the muxes had
+gone to the east edge, and the trunk ran 3 mm east and 2.3 mm back to the west partitions (top leg 2.33 to
+2.43 ns). The tree is built with the slow corner alone, which gives the four partition branches even arrivals.
+On the final layout of 6ba131d the top's registers are clocked at 3.53 to 3.97 ns at slow and the partitions'
+sinks at 3.33 to 3.60 ns: flat insertion 3.973 ns and skew 0.642 ns at slow (0.408 ns typical, 0.279 ns fast),
+top leg 1.950 to 1.970 ns and partition leg 1.63 ns (clock insertion check of ``make checks``). The earliest
+sinks are the partitions' code SRAMs, so the skew has 0.058 ns of margin and the top leg 0.030 ns.
 
 Power
 -----
@@ -689,8 +694,9 @@ The partition does not change. Its own gates already stop a muted target, and th
 outside lock.
 
 The RTL holds all of the plan: the domains, their gates and enable registers, the input masks, the register
-enables of the packet decoder and the carrier phase copy. The layout's scripts do not place the root gates and
-the partition gates beside ``u_core_mux`` as "Clock domains" below describes; the placer puts them near their
+enables of the packet decoder and the carrier phase copy. The layout does not place the root gates and the partition
+gates beside ``u_core_mux`` at the west edge as "Clock domains" below describes: the core clock mux stands in the
+middle of the die, each partition's gate beside that partition's clock pin, and the top's root gates near their
 loads, and each partition's clock pin has a buffer ahead of it (section "Clock tree"). The budget below was drawn up from the
 measurements at 9ed0795, before the change. The final layout of fb78ae1 was measured with the power runs of
 ``make power-runs`` (typical corner, final netlists and extracted parasitics, each run's steady state):
