@@ -115,9 +115,11 @@ patience at 3, which lengthens wall-time limits only. The bar is therefore liste
 proof budget in the pending list (``release.rst``).
 
 Sign-off version 1.6d gives each such proof about a minute. Its mutant check of the top
-(``signoff run signoff/sefton_erg.toml --only mutants`` at ``1a1138f``, 253 s) proved the ``doppler`` mutant
-and one other equivalent and caught 26 of 30 over all modules and 15 of 20 in control logic, with the survivors
-listed below. The bar is met without the pending row, which is removed.
+(``signoff run signoff/sefton_erg.toml --only mutants`` at ``1a1138f``, 253 s, with nothing else running) proved
+the ``doppler`` mutant and one other equivalent and caught 26 of 30 over all modules and 15 of 20 in control
+logic, with the survivors listed below. The CI run at ``5256c54``, made while a layout and sign-off run used
+four other cores, left the same proof undecided (25 of 30, 267 s for the mutant check). The row was removed at
+``baceae6`` and put back, with both runs, because the fault remains when the machine is loaded.
 
 Survivors that no test at the pins can reach
 --------------------------------------------
