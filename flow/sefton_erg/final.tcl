@@ -148,14 +148,26 @@ route_final
 extract_stage final
 
 # Shorten the chains once more on the new extraction, since a buffer taken out gives back less than its stage
-# delay once its driver carries the whole wire. Where the new wires leave setup short of its margin, repair it on
-# the extraction as well. Then fill and route again.
+# delay once its driver carries the whole wire. Where the new wires leave setup short of its margin, or break a
+# slew or load limit, repair them on the extraction as well. A detour of the route can do the latter: a scan hop
+# in the west strip took 1,719 um of wire between buffers 635 um apart and reached 375 fF against 300. Then fill
+# and route again.
 set trimmed [trim_late_clock_chains 0.2 4 60]
 set setup_short [expr {[sta::worst_slack_cmd max] < 0.1e-9}]
-if {$trimmed || $setup_short} {
+proc electrical_violations {} {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+set electrical_short [expr {[electrical_violations] > 0}]
+puts "final: [electrical_violations] slew and load violations on the extraction"
+if {$trimmed || $setup_short || $electrical_short} {
     remove_fillers
+    if {$electrical_short} {
+        repair_design -slew_margin 20 -cap_margin 20
+    }
     if {$setup_short} {
         repair_timing -setup -setup_margin 0.15
+    }
+    if {$electrical_short || $setup_short} {
         detailed_placement
         check_placement
     }
@@ -164,5 +176,6 @@ if {$trimmed || $setup_short} {
     check_supplies
     route_final
     extract_stage final
+    puts "final: [electrical_violations] slew and load violations on the new extraction"
 }
 report_stage final
