@@ -4,8 +4,9 @@ Sefton-ERG integration
 Sefton-ERG is delivered to the chip as one hard block, ``sefton_erg``, with four placed copies of the hardened
 partition ``echo_partition`` inside it. The ADC capture block feeds its west edge, the DAC drive block takes its
 east edge, the host streams enter from the north and the test port from the south. The outline, pins, SRAM
-places, supply taps and grid below are taken from the final layout of commit ``fb78ae1``. The sign-off figures come
-from ``make signoff`` at ``674c2e6``, whose layouts are those of ``fb78ae1``, and each figure names its run. Ports,
+places, supply taps and grid below are taken from the final layout of commit ``034bdde``, where they are the same
+as in the layout of release 1.0 (``fb78ae1``): the later changes moved only clock cells and buffers. The sign-off
+figures come from ``make signoff`` at ``034bdde``, and each figure names its run. Ports,
 registers and packets are given in the Sefton-ERG interface document.
 
 Outline
@@ -233,9 +234,10 @@ Behind the ``core_clk`` pin the tree passes the test clock mux and then the root
 stop every unit that a workload does not use (Sefton-ERG specification, section "Clock domains"). The ADC port
 registers and ``dac_valid`` are on the free root. The DAC sample registers are behind the combiner's gate, which
 is open from commit through lock and during memory BIST, and the DAC samples are zero while it is closed. Each
-partition's clock passes a buffer (``u_partN_clock_delay*``, sg13g2_buf_2) just ahead of its pin. It delays the
-partitions' sinks towards the top's own registers, which sit behind their domain's root gate and then the gates
-that synthesis infers.
+partition's clock passes its test clock mux and root gate, which stand in the channel beside its clock pin, then
+a buffer (sg13g2_buf_8) and a second buffer (``u_partN_clock_delay*``, sg13g2_buf_4) just ahead of the pin. They
+delay the partitions' sinks towards the top's own registers, which sit behind their domain's root gate and then
+the gates that synthesis infers.
 
 Data cross the ADC and DAC ports system-synchronously, so the trees of the ADC and DAC blocks must match this
 one. The port budgets below count from the mean clock arrival at the block's port registers. Build the launch
@@ -254,40 +256,40 @@ than this one therefore needs the difference as extra hold delay on its data.
      - Fast
      - Run
    * - Mean arrival at the ``core_clk`` port registers (113 registers)
-     - 3.628 ns
-     - 2.365 ns
-     - 1.631 ns
-     - sign-off of the top at ``674c2e6``
+     - 3.429 ns
+     - 2.151 ns
+     - 1.413 ns
+     - sign-off of the top at ``034bdde``
    * - Skew over those port registers
-     - 0.153 ns
-     - 0.176 ns
-     - 0.169 ns
-     - sign-off of the top at ``674c2e6``
+     - 0.166 ns
+     - 0.090 ns
+     - 0.051 ns
+     - sign-off of the top at ``034bdde``
    * - Latest ``core_clk`` sink (flop or SRAM clock pin, flat)
-     - 4.245 ns
-     - 2.740 ns
-     - 1.902 ns
-     - clock insertion check of ``make checks`` on the layout of ``fb78ae1``
+     - 3.973 ns
+     - 2.481 ns
+     - 1.626 ns
+     - clock insertion check of ``make checks`` in ``make signoff`` at ``034bdde``
    * - Skew over every ``core_clk`` sink, flat
-     - 0.522 ns
-     - 0.387 ns
-     - 0.321 ns
-     - clock insertion check of ``make checks`` on the layout of ``fb78ae1``
+     - 0.642 ns
+     - 0.408 ns
+     - 0.278 ns
+     - clock insertion check of ``make checks`` in ``make signoff`` at ``034bdde``
    * - Mean arrival at the ``host_clk`` port registers (77 registers)
-     - 1.347 ns
-     - 0.837 ns
-     - 0.550 ns
-     - sign-off of the top at ``674c2e6``
+     - 1.168 ns
+     - 0.730 ns
+     - 0.480 ns
+     - sign-off of the top at ``034bdde``
    * - Mean arrival at the ``tck`` port registers (10 registers)
-     - 3.670 ns
-     - 2.325 ns
-     - 1.553 ns
-     - sign-off of the top at ``674c2e6``
+     - 3.176 ns
+     - 2.024 ns
+     - 1.376 ns
+     - sign-off of the top at ``034bdde``
 
 The specification's limits are 5.1 ns of insertion delay from the ``core_clk`` pin to any flop or SRAM clock pin
-and 0.7 ns of skew over them, at each corner. The leg from the pin to each partition's clock pin, the buffer
-included, is 2.33 to 2.43 ns at the slow corner against its budget of 2.0 ns, and the leg inside each partition
-1.67 to 1.68 ns (same check); the top leg's budget is listed as open. The arrivals carry the 5% derates of the
+and 0.7 ns of skew over them, at each corner. The leg from the pin to each partition's clock pin, the buffers
+included, is 1.950 to 1.970 ns at the slow corner against its budget of 2.0 ns, and the leg inside each
+partition 1.63 ns (same check). The arrivals carry the 5% derates of the
 functional constraints. The check writes every sink's early and late arrival to
 ``build/checks/clock/sinks.CORNER.txt`` if you need the arrival at a particular register.
 
@@ -457,14 +459,14 @@ must be changed. Both points are open.
      - Value
      - Run
    * - Power at full load (tracking locked, all eight targets), typical corner
-     - 111.7 mW over the steady state, with each partition at the 15.81 mW of its own run
-     - sign-off of the top at ``674c2e6``
+     - 111.2 mW over the steady state, with each partition at the 15.81 mW of its own run
+     - sign-off of the top at ``034bdde``
    * - Static drop at full-load power, top
-     - 0.893% on ``VDD`` (10.7 mV), 0.684% on ``VSS`` (8.21 mV), against its share of 1%
-     - sign-off of the top at ``674c2e6``
+     - 0.877% on ``VDD`` (10.5 mV), 0.674% on ``VSS`` (8.08 mV), against its share of 1%
+     - sign-off of the top at ``034bdde``
    * - Static drop at full-load power, partition
      - 0.079% on ``VDD``, 0.051% on ``VSS``, against its share of 0.6%
-     - sign-off of the partition at ``674c2e6``
+     - sign-off of the partition at ``034bdde``
 
 The drop was computed with ideal sources on the ten tap shapes. The chip's own drop up to the taps adds to it,
 and the specification's limit of 2% a rail at 1.25 times full-load power holds for the sum.
@@ -477,7 +479,7 @@ taps described under "Supply". TopMetal2 is the highest routing layer of the kit
 whole outline:
 
 - the supply straps and edge buses described under "Supply"
-- signal and clock wires of 198 nets, 79,909 um in all in the layout of ``fb78ae1``, among them the register
+- signal and clock wires of 195 nets, 75,585 um in all in the layout of ``034bdde``, among them the register
   read-back over the west column of partitions and the echo sums over the east column
 - routing blockages of 5 um along each long edge of the eight edge buses, because the kit wants 5 um between
   a TopMetal2 wire wider than 2.5 um and a signal wire that runs beside it for over 50 um, a rule that the
@@ -489,8 +491,11 @@ outside the outline is at least 13.1 um (north) or 18.8 um (south) from the edge
 
 The GDS holds filler cells but no metal fill, and the sign-off did not check density. The chip's fill must
 therefore cover the block. The kit's main DRC rules pass on the merged GDS of the top (sign-off of the top at
-``674c2e6``), with the partitions and kit SRAMs checked as black boxes and the partition clean in its own run of
-every deck. The kit's extra decks were not run on this top layout. On the earlier layout of ``9ed0795`` they
+``034bdde``), with the partitions and kit SRAMs checked as black boxes and the partition clean in its own run of
+every deck. The kit's antenna deck, changed so that it gives no credit to a diode that only a higher metal joins and
+computes every ratio without diodes unless the net has one, found no violation on the merged GDS of the top of
+``034bdde`` or of ``fb78ae1``; it was run once by hand with KLayout on each GDS (30 and 23 minutes), outside
+``make checks``, and was not seen to fail on a bad input. The kit's extra decks were not run on this top layout. On the earlier layout of ``9ed0795`` they
 marked rule M2.d twice at Metal2 pads of vias inside ``u_part3``, where the black box drops the partition's Metal2
 wire under them (run record "Extraction, edge buses and the top's DRC"). A flat DRC of the chip sees the whole
 wire. The latch-up deck did not finish there.
@@ -519,10 +524,10 @@ Test access is through the south edge: the TAP (``tck``, ``tms``, ``tdi``, ``tdo
 
 Each level shares its scan flops evenly among its four chains, and every chain holds its level's planned length
 to within 1% (Sefton-ERG specification, section "Test"). The top's chains are the longest, so a pattern takes
-about 1,113 ``tck`` cycles (44.5 us at 25 MHz) to load. The layout of ``fb78ae1`` stitched the top's chains at
+about 1,113 ``tck`` cycles (44.5 us at 25 MHz) to load. The layout of ``034bdde`` stitched the top's chains at
 1,113 flops each, with 5 lockup latches (``scan_lockup_*``) where they pass from one clock root to the next, and
 the partition's chains at 700 to 703 flops. The scan shift check of ``make checks`` flushed every chain of the
-final netlists of ``fb78ae1`` at 25 MHz. The TAP's registers and the reset synchronizers are not on the chains.
+final netlists of ``034bdde`` at 25 MHz (``make signoff`` at ``034bdde``). The TAP's registers and the reset synchronizers are not on the chains.
 
 To shift, hold ``test_mode`` high, which gives every clock root ``tck``, hold the three resets inactive, and
 drive ``scan_en`` high to shift and low to capture, both at 25 MHz. Clock gates are transparent while
@@ -600,8 +605,6 @@ Open points
 - The top's LEF, Liberty views and netlists from the hand-off have not been checked against its signed-off
   layout. The partition's LEF and Liberty, as used in the top's sign-off, matched its layout there.
 - The TAP is not a chip-level IEEE 1149.1 TAP (no boundary-scan register, no manufacturer code).
-- The clock leg from the pin to each partition's clock pin exceeds its 2.0 ns budget (2.33 to 2.43 ns at
-  slow), while the flat insertion and skew meet their limits.
 - The scan chains are planned at 702 flops in the partition and 1,113 at the top, longer than the 700 flops of
   the first estimate. The power plan does not reach the partial-load limit of 60% (Sefton-ERG specification,
   section "Budget"). Every target that is not met yet stands in the pending list of the sign-off, with its

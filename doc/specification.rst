@@ -647,7 +647,7 @@ each partition's test clock mux and root gate in the channel beside that partiti
 root gates are left to the placer, which puts each near its registers. Left to the placer as well, the muxes had
 gone to the east edge, and the trunk ran 3 mm east and 2.3 mm back to the west partitions (top leg 2.33 to
 2.43 ns). The tree is built with the slow corner alone, which gives the four partition branches even arrivals.
-On the final layout of 6ba131d the top's registers are clocked at 3.53 to 3.97 ns at slow and the partitions'
+On the final layout of 034bdde the top's registers are clocked at 3.53 to 3.97 ns at slow and the partitions'
 sinks at 3.33 to 3.60 ns: flat insertion 3.973 ns and skew 0.642 ns at slow (0.408 ns typical, 0.279 ns fast),
 top leg 1.950 to 1.970 ns and partition leg 1.63 ns (clock insertion check of ``make checks``). The earliest
 sinks are the partitions' code SRAMs, so the skew has 0.058 ns of margin and the top leg 0.030 ns.
@@ -698,8 +698,8 @@ enables of the packet decoder and the carrier phase copy. The layout does not pl
 gates beside ``u_core_mux`` at the west edge as "Clock domains" below describes: the core clock mux stands in the
 middle of the die, each partition's gate beside that partition's clock pin, and the top's root gates near their
 loads, and each partition's clock pin has a buffer ahead of it (section "Clock tree"). The budget below was drawn up from the
-measurements at 9ed0795, before the change. The final layout of fb78ae1 was measured with the power runs of
-``make power-runs`` (typical corner, final netlists and extracted parasitics, each run's steady state):
+measurements at 9ed0795, before the change. The final layout of 034bdde was measured with the power runs of
+``make signoff`` at 034bdde (typical corner, final netlists and extracted parasitics, each run's steady state):
 
 .. list-table::
    :header-rows: 1
@@ -710,23 +710,23 @@ measurements at 9ed0795, before the change. The final layout of fb78ae1 was meas
      - Block (mW)
      - Share of full load
    * - Full load
-     - 48.41
+     - 47.94
      - 15.84
-     - 111.77
+     - 111.30
      - 
    * - Partial load
-     - 47.88
+     - 47.42
      - 10.42
-     - 89.54
-     - 80.1%
+     - 89.08
+     - 80.0%
    * - Idle
-     - 5.53
+     - 5.21
      - 0.010
-     - 5.57
-     - 5.0%
+     - 5.25
+     - 4.7%
 
 Idle meets its limit of 15%, and partial load misses its limit of 60% by the amount that the budget predicted
-(80.3%). The gating share on the final netlists is 93.7% at the top, 99.4% in the partition and 97.7% for the
+(80.3%). The layout of fb78ae1 measured 111.77, 89.54 (80.1%) and 5.57 mW (5.0%) in the same runs at 674c2e6. The gating share on the final netlists is 93.7% at the top, 99.4% in the partition and 97.7% for the
 block.
 
 Clock domains

@@ -187,3 +187,63 @@ corner, overflow is global-route overflow, area is the standard-cell area in um2
      - 0
      -
      - ``release.rst``
+   * - top, clock muxes fixed before global placement (working tree, not committed)
+     - after ``1a1138f``
+     - detailed route, stopped at 76,670 violations
+     -
+     -
+     -
+     - wire length +7.7%
+     - 76,670
+     -
+     - Closure of the power plan, the grid and the clock
+   * - top, clock muxes and partition gates moved after placement, tree at the slow corner alone
+     - ``1b9c6fa``
+     - final route, GDS
+     - +0.287
+     - 0.000
+     - +0.110
+     -
+     - 0
+     -
+     - Closure of the power plan, the grid and the clock
+   * - top, buf_4 at the partition clock pins
+     - ``03737c8``
+     - final route, GDS
+     - +0.148
+     - 0.000
+     - +0.110
+     -
+     - 0
+     -
+     - Closure of the power plan, the grid and the clock
+   * - top, same buffer on each partition branch in the final stage
+     - ``6ba131d``
+     - final route
+     - +0.106
+     - 0.000
+     - +0.110
+     -
+     - 0
+     -
+     - Closure of the power plan, the grid and the clock
+   * - both levels, ``make signoff`` in a clean checkout
+     - ``8fddbbe`` to ``d9a144d``
+     - partition SIGNOFF PASS; top stopped after its electrical check failed on one scan net (375 fF against 300)
+     - +0.650, +0.106 (flow)
+     - 0.000
+     - +0.058, +0.110 (flow)
+     -
+     - 0
+     -
+     - Closure of the power plan, the grid and the clock
+   * - both levels, ``make signoff`` in the same checkout after the final stage's slew and load repair
+     - ``034bdde``
+     - SIGNOFF PASS at both levels; the project's checks fail on partial-load power alone
+     - +0.650, +0.242
+     - 0.000
+     - +0.058, +0.111
+     -
+     - 0
+     - 371,030, 641,543
+     - ``signoff.csv``, ``signoff_excerpts.rst``

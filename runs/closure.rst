@@ -185,6 +185,13 @@ Changing that cell at the clock stage kept detailed routing from closing (8 to 2
 39 minutes, in the west strip near the packet decoder), so the final stage makes the change with its other
 repairs, and its route closed.
 
+In the clean-checkout ``make signoff`` of ``d9a144d`` the top's electrical check then failed on one net: a scan
+hop in the west strip, between repair buffers 635 um apart, had taken 1,719 um of wire in the final route (375 fF
+against 300 fF, slew 2.76 ns against 2.51 ns). The final stage now counts slew and load violations on its own
+extraction and, where there are any, repairs them and routes again (``034bdde``): 2 violations before, none after,
+and the sign-off's electrical check passed. The clock figures stayed the same (clock insertion check in
+``make signoff`` at ``034bdde``).
+
 The flat skew now has 0.058 ns of margin and the top leg 0.030 ns. The earliest sinks are the partitions' code
 SRAMs (3.33 ns), so moving the partitions earlier would break the skew before the top leg gains more. The
 partition leg is 1.63 ns against its 2.6 ns budget.
