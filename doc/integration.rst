@@ -562,8 +562,8 @@ Hand-off views
 ``make handoff`` writes the views of both levels from databases that already exist. It never starts the flow,
 so build the routed partition and the top's final stage with its GDS first (``make top-gds``, which builds the
 partition on the way). The target stops if a stage file or a corner's parasitics are missing or older than the
-database. The rules stand in ``scripts/handoff.mk``. The hand-off of release 1.0 was written at commit ``674c2e6`` in a clean checkout, from the layouts that
-``make signoff`` signed off there. Its manifests give each file's checksum and commit. The views that the
+database. The rules stand in ``scripts/handoff.mk``. The hand-off of release 1.1 was written at commit ``c990916`` in the clean checkout where ``make signoff`` at
+``034bdde`` had signed off the layouts (only documents changed between the two commits). Its manifests give each file's checksum and commit. The views that the
 sign-off did not read have not been taken through it.
 
 .. list-table::

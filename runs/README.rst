@@ -247,3 +247,13 @@ corner, overflow is global-route overflow, area is the standard-cell area in um2
      - 0
      - 371,030, 641,543
      - ``signoff.csv``, ``signoff_excerpts.rst``
+   * - top, ``signoff run --release`` after ``make handoff``
+     - ``034bdde``
+     - SIGNOFF PASS, 31 checks
+     - +0.242
+     - 0.000
+     - +0.111
+     -
+     - 0
+     -
+     - ``release.rst``

@@ -1,3 +1,69 @@
+Release 1.1
+===========
+
+Release 1.1 holds the layouts of commit ``034bdde``, on which the clock's top leg meets its budget. Its runs were
+made in one clean checkout with 4 threads and placement seed 1, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``make signoff SIGNOFF_ARGS=--record`` at ``034bdde``
+     - SIGNOFF PASS for the partition (29 checks) and for the top (30 checks); the project's checks pass but for
+       partial-load power, as the pending list says (``signoff_excerpts.rst``). The same checkout had built both
+       levels from an empty ``build/`` in the stopped run of ``d9a144d``, and make ran again only the stages whose
+       inputs had changed.
+   * - ``make handoff`` at ``c990916`` (documents only since ``034bdde``)
+     - every view of both levels written to ``build/handoff/``, 19 files for the top and 17 for the partition,
+       each listed in its ``MANIFEST.tsv`` with size, checksum and commit, working tree clean
+   * - ``signoff run signoff/sefton_erg.toml --release`` at ``034bdde``, with ``runs/signoff.csv`` as recorded
+     - SIGNOFF PASS, 31 checks; the mutant check caught 26 of 30 and 15 of 20 with the machine otherwise idle
+
+The partition's release run was not repeated: no input of the partition has changed since release 1.0, whose
+partition release run passed (below).
+
+Top release run of release 1.1
+------------------------------
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 5 s
+    PASS  structure    7 of 7 items passed, 20 s
+    PASS  bench        17 of 17 items passed, 39 s
+    PASS  equiv        6 of 6 items passed, 56 s
+    PASS  antenna      1 of 1 items passed, 103 s
+    PASS  crossings    15 of 15 items passed, 105 s
+    PASS  placement    3 of 3 items passed, 126 s
+    PASS  coverage     3 of 3 items passed, 143 s
+    PASS  grid         7 of 7 items passed, 148 s
+    PASS  parasitics   3 of 3 items passed, 185 s
+    PASS  electrical   28 of 28 items passed, 189 s
+    PASS  slack        72 of 72 items passed, 194 s
+    PASS  corners      15 of 15 items passed, 214 s
+    PASS  gatesim      24 of 24 items passed, 247 s
+    PASS  power        5 of 5 items passed, 257 s
+    PASS  constrained  26 of 26 items passed, 296 s
+    PASS  clocks       27 of 27 items passed, 297 s
+    PASS  exceptions   3 of 3 items passed, 297 s
+    PASS  sdc          34 of 34 items passed, 298 s
+    PASS  macros       15 of 15 items passed, 317 s
+    PASS  ir           2 of 2 items passed, 966 s
+    PASS  mutants      2 of 2 items passed, 1080 s
+    PASS  routing      6 of 6 items passed, 1168 s
+    PASS  rtl          7 of 7 items passed, 1190 s
+    PASS  lvs          12 of 12 items passed, 1545 s
+    PASS  drc          3 of 3 items passed, 1754 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sefton_erg: 31 passed; not applicable: frozen, rebuilt, faults
+
 Release 1.0
 ===========
 
