@@ -119,7 +119,9 @@ Sign-off version 1.6d gives each such proof about a minute. Its mutant check of 
 the ``doppler`` mutant and one other equivalent and caught 26 of 30 over all modules and 15 of 20 in control
 logic, with the survivors listed below. The CI run at ``5256c54``, made while a layout and sign-off run used
 four other cores, left the same proof undecided (25 of 30, 267 s for the mutant check). The row was removed at
-``baceae6`` and put back, with both runs, because the fault remains when the machine is loaded.
+``baceae6`` and put back, with both runs, because the fault remains. ``make signoff`` and the top's release run
+at ``034bdde`` proved the mutant again (26 of 30), and the CI run at ``9033515``, with nothing else running on the
+machine, left it undecided (25 of 30), so load alone does not explain it.
 
 Survivors that no test at the pins can reach
 --------------------------------------------
