@@ -5,7 +5,8 @@ HANDOFF ?= build/handoff
 HANDOFF_LOGS = $(HANDOFF)/log
 HANDOFF_CORNERS := slow typ fast
 
-.PHONY: handoff handoff-echo_partition handoff-sefton_erg ir-maps power-table power-table-self-test
+.PHONY: handoff handoff-echo_partition handoff-sefton_erg check-views check-views-self-test ir-maps power-table \
+	power-table-self-test
 
 handoff: handoff-echo_partition handoff-sefton_erg
 
@@ -65,6 +66,7 @@ define handoff_manifest
 		done; \
 	} > MANIFEST.tsv
 	@echo "handoff: $(HANDOFF)/$1 holds $$(grep -vc '^#' $(HANDOFF)/$1/MANIFEST.tsv | xargs -I{} expr {} - 1) files, listed in MANIFEST.tsv"
+	scripts/check_views --views $(HANDOFF)/$1 --level $1
 endef
 
 handoff-echo_partition:
@@ -79,6 +81,15 @@ handoff-sefton_erg: handoff-echo_partition
 	$(call handoff_views,sefton_erg,final)
 	$(call handoff_copies,sefton_erg,final)
 	$(call handoff_manifest,sefton_erg,final)
+
+# Check the written views against their layout and each other, and see the check fail on damaged copies
+check-views:
+	@for level in echo_partition sefton_erg; do scripts/check_views --views $(HANDOFF)/$$level --level $$level || exit 1; done
+
+check-views-self-test:
+	@for level in echo_partition sefton_erg; do \
+		scripts/check_views --views $(HANDOFF)/$$level --level $$level --self-test $(HANDOFF_LOGS)/views_self_test || exit 1; \
+	done
 
 # Map the static drop of each rail from the last whole sign-off run of each level
 IR_RUNS ?= build/signoff
