@@ -566,6 +566,16 @@ database. The rules stand in ``scripts/handoff.mk``. The hand-off of release 1.1
 ``034bdde`` had signed off the layouts (only documents changed between the two commits). Its manifests give each file's checksum and commit. The views that the
 sign-off did not read have not been taken through it.
 
+``make handoff`` ends with a check of each level's views (``scripts/check_views``, also ``make check-views``).
+The final DEF is its reference: the LEF must have the die's size and every pin with the same direction, use and
+shapes, both netlists the DEF's ports and its cells without fillers, and each Liberty model the DEF's pins, an
+arc at every output and the same arcs as the other corners. Every clock-to-output delay must fall from the slow
+model to the typical one to the fast one, which shows a fast model written with the slow corner's delays. Each
+SPEF must name the design and its ports, and every file must match its manifest. On the hand-off of release 1.1
+both levels passed (``make check-views`` at ``fb99024``), and a LEF with one pin moved by a track, the slow model
+under the fast name and a netlist with one port renamed each failed (``make check-views-self-test``). The check
+does not time the models against the sign-off's figures.
+
 .. list-table::
    :header-rows: 1
 
@@ -583,7 +593,8 @@ sign-off did not read have not been taken through it.
      - The final netlist without and with supply pins, without filler cells. The top's files end with the
        partition's netlist.
    * - ``LEVEL.slow.spef``, ``LEVEL.typ.spef``, ``LEVEL.fast.spef``
-     - Extracted parasitics of each corner
+     - Extracted parasitics of each corner: one extraction with the kit's rules, whose capacitances the slow and
+       fast files scale by 1.12 and 0.88 (``*C_UNIT``), with resistance unchanged. The sign-off extracts its own.
    * - ``sdc/func.sdc``, ``sdc/shift.sdc``, ``sdc/bist.sdc``
      - The constraints of each mode as the sign-off reads them, with every file that they source
    * - ``MANIFEST.tsv``
@@ -602,8 +613,8 @@ Open points
 - The taps are reached only by chip TopMetal2 inside the outline, and the inner ones (``VSS`` north, ``VDD``
   south) not at all from the edge.
 - The block has no metal fill, and density was not checked.
-- The top's LEF, Liberty views and netlists from the hand-off have not been checked against its signed-off
-  layout. The partition's LEF and Liberty, as used in the top's sign-off, matched its layout there.
+- The top's Liberty models have been checked against its layout for pins and arcs, but not timed against its
+  sign-off. The partition's LEF and Liberty, as used in the top's sign-off, matched its layout there.
 - The TAP is not a chip-level IEEE 1149.1 TAP (no boundary-scan register, no manufacturer code).
 - The scan chains are planned at 702 flops in the partition and 1,113 at the top, longer than the 700 flops of
   the first estimate. The power plan does not reach the partial-load limit of 60% (Sefton-ERG specification,

@@ -121,7 +121,11 @@ logic, with the survivors listed below. The CI run at ``5256c54``, made while a 
 four other cores, left the same proof undecided (25 of 30, 267 s for the mutant check). The row was removed at
 ``baceae6`` and put back, with both runs, because the fault remains. ``make signoff`` and the top's release run
 at ``034bdde`` proved the mutant again (26 of 30), and the CI run at ``9033515``, with nothing else running on the
-machine, left it undecided (25 of 30), so load alone does not explain it.
+machine, left it undecided (25 of 30), so load alone does not explain it. The top's mutant check alone at
+``fb99024`` (282 s, beside two single-threaded DRC runs on a 15-core machine) left it undecided again (25 of 30).
+Its logs show the two proofs that the check gave the mutant: an induction run stopped at its limit of 20 s of
+processor time with no result, and a property-directed reachability run, limited to 30 s, whose log ends at 24 s
+without a result.
 
 Survivors that no test at the pins can reach
 --------------------------------------------
