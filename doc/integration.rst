@@ -489,16 +489,67 @@ Below TopMetal2 the partitions block Metal1 to TopMetal1 over their outlines, an
 TopMetal1 straps fill the strips and channels. A chip TopMetal2 wire that runs along the north or south edge
 outside the outline is at least 13.1 um (north) or 18.8 um (south) from the edge buses, which meets the same rule.
 
-The GDS holds filler cells but no metal fill, and the sign-off did not check density. The chip's fill must
-therefore cover the block. The kit's main DRC rules pass on the merged GDS of the top (sign-off of the top at
-``034bdde``), with the partitions and kit SRAMs checked as black boxes and the partition clean in its own run of
-every deck. The kit's antenna deck, changed so that it gives no credit to a diode that only a higher metal joins and
-computes every ratio without diodes unless the net has one, found no violation on the merged GDS of the top of
-``034bdde`` or of ``fb78ae1``; it was run once by hand with KLayout on each GDS (30 and 23 minutes), outside
-``make checks``, and was not seen to fail on a bad input. The kit's extra decks were not run on this top layout. On the earlier layout of ``9ed0795`` they
-marked rule M2.d twice at Metal2 pads of vias inside ``u_part3``, where the black box drops the partition's Metal2
-wire under them (run record "Extraction, edge buses and the top's DRC"). A flat DRC of the chip sees the whole
-wire. The latch-up deck did not finish there.
+The GDS holds filler cells but no metal fill, so the chip's fill must cover the block. Without fill, every layer
+but GatPoly lies under the kit's minimum density, and none over its maximum. The figures below are global densities
+over each level's outline, from the kit's density deck run by hand on the merged GDS files of ``034bdde`` (run
+record "The extra decks and density on the final layouts"). Beyond these, 800 x 800 um windows lie under 25% on
+Metal1 to Metal5 at the top, and on Metal2 to Metal5 in the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Kit's range
+     - Partition
+     - Top, merged
+   * - Activ
+     - 35% to 55%
+     - 29.3%
+     - 28.0%
+   * - GatPoly
+     - 15% at least
+     - 18.4%
+     - 18.6%
+   * - Metal1
+     - 35% to 60%
+     - 25.4%
+     - 23.6%
+   * - Metal2
+     - 35% to 60%
+     - 13.7%
+     - 13.7%
+   * - Metal3
+     - 35% to 60%
+     - 14.6%
+     - 15.1%
+   * - Metal4
+     - 35% to 60%
+     - 17.7%
+     - 17.8%
+   * - Metal5
+     - 35% to 60%
+     - 7.4%
+     - 9.5%
+   * - TopMetal1
+     - 25% to 70%
+     - 7.3%
+     - 24.6%
+   * - TopMetal2
+     - 25% to 70%
+     - 0.0%
+     - 18.6%
+
+The kit's main DRC rules pass on the merged GDS of the top (sign-off of the top at ``034bdde``), with the
+partitions and kit SRAMs checked as black boxes and the partition clean in its own run of every deck. The kit's
+antenna deck, changed so that it gives no credit to a diode that only a higher metal joins and computes every ratio
+without diodes unless the net has one, found no violation on the merged GDS of the top of ``034bdde`` or of
+``fb78ae1``; it was run once by hand with KLayout on each GDS (30 and 23 minutes), outside ``make checks``, and was
+not seen to fail on a bad input. The kit's extra decks, run by hand on the GDS files of ``034bdde``, found nothing in the
+partition (all six) and nothing on the top in the five that ended there. The top's LU.c latch-up deck had not ended
+after 180 minutes, when the sign-off stopped it at its time limit. On the earlier layout of ``9ed0795`` the extra
+decks marked rule M2.d twice at Metal2 pads of vias inside ``u_part3``, where the black box drops the partition's
+Metal2 wire under them (run record "Extraction, edge buses and the top's DRC"). A flat DRC of the chip sees the
+whole wire.
 
 Test access
 -----------
@@ -612,7 +663,8 @@ Open points
 
 - The taps are reached only by chip TopMetal2 inside the outline, and the inner ones (``VSS`` north, ``VDD``
   south) not at all from the edge.
-- The block has no metal fill, and density was not checked.
+- The block has no metal fill, and every layer but GatPoly lies under the kit's minimum density (Metal5 at 9.5%
+  of the top against 35%).
 - The top's Liberty models have been checked against its layout for pins and arcs, but not timed against its
   sign-off. The partition's LEF and Liberty, as used in the top's sign-off, matched its layout there.
 - The TAP is not a chip-level IEEE 1149.1 TAP (no boundary-scan register, no manufacturer code).

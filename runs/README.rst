@@ -257,3 +257,24 @@ corner, overflow is global-route overflow, area is the standard-cell area in um2
      - 0
      -
      - ``release.rst``
+   * - both levels, the kit's extra decks and density by hand (``--only drc``)
+     - ``034bdde``
+     - main rules and every extra deck that ended clean; the top's LU.c deck stopped at 180 minutes; density
+       under the kit's minimum on every layer but GatPoly (no fill)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Extraction, edge buses and the top's DRC
+   * - both levels, hand-off views check (``make check-views``) on the hand-off of release 1.1
+     - ``fb99024``
+     - PASS at both levels; the self-test's three damaged views each failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - integration notes, "Hand-off views"

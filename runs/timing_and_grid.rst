@@ -126,3 +126,32 @@ Metal2 pad of a Via2 inside ``u_part3`` just below the partition's edge at (1949
 decks check holds the partition as a black box and keeps its pins with the vias at them, but not that wire, so
 the pad stands alone there. The partition's own run of every deck is clean. The latch-up deck had not ended
 after 90 minutes, and the run was left unfinished.
+
+The extra decks and density on the final layouts
+------------------------------------------------
+
+The same hand run was made on the GDS files of ``034bdde`` in the clean checkout of ``make signoff``, with a
+working copy of each level's configuration that turned on ``extra_rules`` and ``density`` (not committed), as
+``signoff run ... --only drc`` with its own output folder. The main rules and every extra deck that ended found
+no marker. Density failed at both levels, since the block has no fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Main rules
+     - Extra decks
+     - Density
+   * - partition
+     - clean (128 s, 128 s and 115 s)
+     - all six clean, the longest LU.c (1,141 s) and NW (1,022 s)
+     - every layer but GatPoly under its minimum, none over its maximum (248 s)
+   * - top
+     - clean (376 s, 398 s and 608 s)
+     - five clean, the longest NW (5,732 s); LU.c had not ended after 180 minutes (the sign-off's time limit)
+     - every layer but GatPoly under its minimum, none over its maximum (3,937 s)
+
+The density figures are in the integration notes, section "Keep-outs". The density deck marked each global minimum
+but GatPoly's and, at the top, 28 to 40 windows of 800 x 800 um on each of Metal1 to Metal5 (6 on each of Metal2 to
+Metal5 in the partition). Rule M2.d, which marked two Metal2 pads at ``9ed0795``, belongs to an extra deck that
+ended on the top in 633 s with no marker.
