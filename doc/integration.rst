@@ -623,8 +623,9 @@ shapes, both netlists the DEF's ports and its cells without fillers, and each Li
 arc at every output and the same arcs as the other corners. Every clock-to-output delay must fall from the slow
 model to the typical one to the fast one, which shows a fast model written with the slow corner's delays. Each
 SPEF must name the design and its ports, and every file must match its manifest. On the hand-off of release 1.1
-both levels passed (``make check-views`` at ``fb99024``), and a LEF with one pin moved by a track, the slow model
-under the fast name and a netlist with one port renamed each failed (``make check-views-self-test``). The check
+both levels passed (``make check-views`` at ``fb99024``), as they did in ``make handoff`` at ``9b3c759`` in the
+same checkout. A LEF with one pin moved by a track, the slow model under the fast name and a netlist with one
+port renamed each failed (``make check-views-self-test``). The check
 does not time the models against the sign-off's figures.
 
 .. list-table::

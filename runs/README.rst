@@ -268,9 +268,10 @@ corner, overflow is global-route overflow, area is the standard-cell area in um2
      - 0
      -
      - Extraction, edge buses and the top's DRC
-   * - both levels, hand-off views check (``make check-views``) on the hand-off of release 1.1
-     - ``fb99024``
-     - PASS at both levels; the self-test's three damaged views each failed
+   * - both levels, hand-off views check (``make check-views``) on the hand-off of release 1.1, then in
+       ``make handoff`` in the same checkout
+     - ``fb99024``, ``9b3c759``
+     - PASS at both levels in each; the self-test's three damaged views each failed
      -
      -
      -
