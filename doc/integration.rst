@@ -625,7 +625,9 @@ model to the typical one to the fast one, which shows a fast model written with 
 SPEF must name the design and its ports, and every file must match its manifest. On the hand-off of release 1.1
 both levels passed (``make check-views`` at ``fb99024``), as they did in ``make handoff`` at ``9b3c759`` in the
 same checkout. A LEF with one pin moved by a track, the slow model under the fast name and a netlist with one
-port renamed each failed (``make check-views-self-test``). The check
+port renamed each failed (``make check-views-self-test``). The partition's views that the top's sign-off read, from its
+abstract stage, were probed by hand with the same code: all 420 clock-to-output tables fall from slow to fast
+(``bist_done`` 2.05, 1.27 and 0.83 ns at its smallest transition and load). The check
 does not time the models against the sign-off's figures.
 
 .. list-table::
