@@ -544,12 +544,12 @@ partitions and kit SRAMs checked as black boxes and the partition clean in its o
 antenna deck, changed so that it gives no credit to a diode that only a higher metal joins and computes every ratio
 without diodes unless the net has one, found no violation on the merged GDS of the top of ``034bdde`` or of
 ``fb78ae1``; it was run once by hand with KLayout on each GDS (30 and 23 minutes), outside ``make checks``, and was
-not seen to fail on a bad input. The kit's extra decks, run by hand on the GDS files of ``034bdde``, found nothing in the
-partition (all six) and nothing on the top in the five that ended there. The top's LU.c latch-up deck had not ended
-after 180 minutes, when the sign-off stopped it at its time limit. On the earlier layout of ``9ed0795`` the extra
-decks marked rule M2.d twice at Metal2 pads of vias inside ``u_part3``, where the black box drops the partition's
-Metal2 wire under them (run record "Extraction, edge buses and the top's DRC"). A flat DRC of the chip sees the
-whole wire.
+not seen to fail on a bad input. The kit's extra decks, run by hand on the GDS files of ``034bdde``, found nothing
+in the partition (all six) and nothing on the top in the five that ended there. The top's LU.c latch-up deck had
+not ended after 180 minutes, when the sign-off stopped it at its time limit, nor had a hand run of that deck in
+KLayout's deep mode after 105 minutes. On the earlier layout of ``9ed0795`` the extra decks marked rule M2.d twice
+at Metal2 pads of vias inside ``u_part3``, where the black box drops the partition's Metal2 wire under them (run
+record "Extraction, edge buses and the top's DRC"). A flat DRC of the chip sees the whole wire.
 
 Test access
 -----------
