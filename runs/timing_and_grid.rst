@@ -149,7 +149,7 @@ no marker. Density failed at both levels, since the block has no fill.
    * - top
      - clean (376 s, 398 s and 608 s)
      - five clean, the longest NW (5,732 s); LU.c had not ended after 180 minutes (the sign-off's time limit), nor in a hand run in KLayout's deep mode
-       with 8 threads after 105 minutes, which was stopped
+       (8 threads asked for, one used) after 105 minutes, which was stopped
      - every layer but GatPoly under its minimum, none over its maximum (3,937 s)
 
 The density figures are in the integration notes, section "Keep-outs". The density deck marked each global minimum
