@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and had only the requirements and
 the plan. They worked concrete cases through it and reported the faults that they could show. A second reading
 of the plan added cases 13 to 16, and a review of the power plan against the requirements and the plan added
-cases 18 and 19. Each row gives the failing case, its severity, the fix now in the design and
+cases 18 and 19. A review of the move of the carrier restore into the targets, read against the requirements, the
+plan and the changed RTL, model and specification, added cases 21 to 24, and the bench found case 20 in the same
+change. Each row gives the failing case, its severity, the fix now in the design and
 the test or run that covers it. The runs are those of the top-level testbench (``+test=NAME``) and the flow's
 reports; the README's results table says which of them pass at its commit.
 
@@ -60,7 +62,8 @@ reports; the README's results table says which of them pass at its commit.
      - The derotator removes the carrier offset, and echoes built from the code leave without it, so a target at
        +5.13 kHz with a 77 kHz offset reads about -140 m/s.
      - serious
-     - The combiner rotates the summed echo by the carrier phase advanced by the pipeline latency.
+     - Each target adds the carrier phase, advanced by the pipeline latency, to its Doppler table address
+       (cases 20 to 23). Up to ``034bdde`` the combiner rotated the summed echo by that phase instead.
      - ``+test=carrier``, compared with the model
    * - R7
      - Four identical partitions on one register bus all take every frame table write, so twelve targets
@@ -158,3 +161,44 @@ reports; the README's results table says which of them pass at its commit.
      - The boundary, middle and chip index inputs are ANDed with the decision enable register as well, so that
        every input of the chip decision is constant while its gate is closed.
      - the steady-state power check of ``+test=workload``, with the chip decision within its budget
+   * - 20
+     - The partition registered the carrier address at its boundary with ``trk_valid`` of the same pin cycle as
+       the enable, but the address of pin cycle ``j`` arrives four cycles after its positions. At a loss of lock
+       ``trk_valid`` fell while the addresses of the last four locked cycles were still on the pins, so those
+       cycles' echoes were turned by a stale carrier phase (DAC samples a few LSB off the model).
+     - serious
+     - The boundary register takes the address when the positions' valid flag of the same samples, four cycles
+       on inside the partition, is set.
+     - ``+test=workload``, which loses lock at its end, compared with the model on every cycle
+   * - 21
+     - The carrier address moves by about 1.3 table steps a cycle at a 150 kHz offset. Staged once for the whole
+       partition on the free-running clock and added straight into each target's table address, it would keep
+       the adders and sine tables of a muted target switching at partial load, where the combiner's two tables on
+       the same address drew 0.78 mW.
+     - minor
+     - Each target stages the address on its own gated clock before its adder, so that a muted target's tables
+       hold still. The partition gains 20 registers.
+     - the power check of ``+test=partial``
+   * - 22
+     - Without its input registers the combiner adds the four partitions' echo sums and saturates them before
+       the first register at the top, on wires that cross the east column from the west partitions. The
+       partition's output budget of 6.0 ns was derived for wire alone.
+     - minor
+     - The budget in the specification's "Port budgets" now holds the sum and saturation as well. The sum stays
+       in one cycle while the top's sign-off and the flat timing check meet setup on these paths.
+     - the top's sign-off slack and the flat timing check of ``make checks``
+   * - 23
+     - Each target's ``(u C) >>> 12`` rounds towards minus infinity. The combiner's rotation used to turn that
+       bias of about -0.5 LSB a target with the carrier. It now stays a constant offset of about -0.5 LSB for each
+       active target on I and Q (about -4 LSB with eight targets, -66 dBFS).
+     - minor
+     - Accepted, because the offset is no larger than the tone at the carrier offset that it replaces. The
+       specification's echo equations state the arithmetic.
+     - the model, whose vectors the bench compares on every cycle
+   * - 24
+     - The specification, the interface notes and the integration notes still gave the old latencies, chain
+       lengths, channel nets and register counts in several places after the change.
+     - minor
+     - Corrected with the change: echo sums at ``j + 15``, the partition's mute 10 cycles deep, 176 nets along the
+       horizontal channel, planned chains of 684 and 1,011 flops, and the sizes of the top and the block.
+     - the floorplan check and the scan shift check, which read the chain table

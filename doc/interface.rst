@@ -135,6 +135,11 @@ wrapper cells of the partition's core test wrapper.
      - in
      - 24 each
      - Chip position of samples 0 and 1, Q15.9, already advanced by the pipeline latency
+   * - ``trk_rho0``, ``trk_rho1``
+     - in
+     - 10 each
+     - Carrier table address of samples 0 and 1, already advanced by the pipeline latency, four cycles after
+       the positions of the same samples, and taken only where those came with ``trk_valid`` high
    * - ``seq_fetch``, ``seq_apply``, ``seq_step``
      - in
      - 1, 1, 6
@@ -166,9 +171,9 @@ wrapper cells of the partition's core test wrapper.
        ``bist_start`` starts it, the level is held through the run, and a fall stops it. ``rst_n`` also stops
        it, and clears ``bist_done`` and ``bist_fail``.
 
-``echo_*`` in cycle ``t + 12`` is computed from the ``trk_*`` and step inputs at the partition pins in
-cycle ``t``. ``echo_valid`` is ``trk_valid`` delayed by the same 12 cycles, and the sums are zero while it
-is low. In the inward-facing mode the input wrapper cells hold their value and the output cells pass the
+``echo_*`` in cycle ``t + 10`` is computed from the ``trk_*`` and step inputs at the partition pins in
+cycle ``t`` and from ``trk_rho0`` and ``trk_rho1`` in cycle ``t + 4``. ``echo_valid`` is ``trk_valid`` delayed by
+the same 10 cycles, and the sums are zero while it is low. In the inward-facing mode the input wrapper cells hold their value and the output cells pass the
 core; in the outward-facing mode the output cells hold their value and the input cells capture the pins.
 
 Code broadcast

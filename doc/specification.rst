@@ -67,7 +67,9 @@ combiner are larger for the same reason.
 regenerates eight targets. The design is neither padded nor cut to reach the first estimate.
 
 The planned sizes below come from the synthesis at RTL freeze and replace the first estimate, which stands
-beside them for reference. The cell-count check (``make check-cells``) holds every figure of the table within 10%.
+beside them for reference. The top and the whole block were planned again when the carrier restore moved into the
+targets (section "Carrier restore" under "Power plan"): the combiner lost its rotation and the top came out at
+21,588 synthesized cells, against 31,000 before. The cell-count check (``make check-cells``) holds every figure of the table within 10%.
 A synthesized count is taken from the level's synthesized netlist, and a placed count from its final layout with
 the clock tree and the repair buffers. Neither counts fillers and decaps, and the whole block counts four
 partitions and the top.
@@ -85,12 +87,12 @@ partitions and the top.
      -
    * - ``sefton_erg``
      - 13,000
-     - 31,000
+     - 21,600
      -
    * - Whole block
      - 81,000
-     - 106,000
-     - 133,000
+     - 97,500
+     - 124,000
 
 Datapath
 --------
@@ -178,7 +180,8 @@ For each active target with delay ``d`` (Q15.9), Doppler step ``delta`` (14 bits
    q   = (Q - d - 256) mod (N 2^9);   ci = q >> 9;   f = q & 511
    v   = (512 - f) r(ci) + f r((ci + 1) mod N)           # r(c) = +1 for bit 0, -1 for bit 1
    m   = v g;   u = m >>> 5
-   e_i = (u C) >>> 12;   e_q = (u S) >>> 12              # C, S at the Doppler phase psi(n)
+   a   = (psi(n)[23:14] + rho(n)[23:14]) mod 1024
+   e_i = (u C[a]) >>> 12;   e_q = (u S[a]) >>> 12
 
 Chip ``c`` spans positions ``c`` to ``c + 1``, so its centre lies at ``c + 0.5``. The interpolation runs
 between chip centres, which is why half a chip (256) is taken off the position: a delay of zero then puts every
@@ -186,7 +189,9 @@ chip transition of the echo where the input has it.
 
 The Doppler phase ``psi`` is 24 bits and advances by ``delta`` (sign-extended) once a sample. It is zero for the
 first sample of a target that has just become active, continues across a change of step, and is held at zero
-while the target is muted. A muted target contributes zero. The partition's echo sum is the sum of its
+while the target is muted. The table address adds the carrier phase ``rho(n)`` of the input sample that arrives
+at the pins when the echo leaves (see "Carrier restore, sum and saturation"), so that each echo leaves with the
+carrier offset that the derotator removed, and the top rotates nothing a second time. A muted target contributes zero. The partition's echo sum is the sum of its
 targets' ``e_i`` and ``e_q`` for each sample (at most 4 times 8,180, so it needs no saturation).
 
 A target's parameters change only at ``seq_apply`` (the Sefton-ERG interface, section "Frame steps"). Every
@@ -197,18 +202,21 @@ partition keeps in a register so that a short last word (``N`` not a multiple of
 Carrier restore, sum and saturation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The combiner adds the four partitions' echo sums into ``s_i`` and ``s_q`` (18 bits) and rotates them by the
-carrier phase of the input sample that arrives at the pins when the echo leaves,
-``rho(n) = theta(n) + 48 kappa`` modulo 2^24:
+The derotator removes the carrier offset, and each echo needs it back. The carrier phase of the input sample that
+arrives at the pins when the echo leaves is ``rho(n) = theta(n) + 48 kappa`` modulo 2^24. The top sends its table
+address ``rho(n)[23:14]`` of both samples to every partition (``trk_rho0``, ``trk_rho1``), and each target adds it
+to its Doppler table address (see "Echo synthesis in the partition"). The combiner adds the four partitions' echo
+sums into ``s_i`` and ``s_q`` (18 bits) and saturates them:
 
 .. code-block:: text
 
-   o_i = sat_14((s_i C - s_q S + 1024) >>> 11)
-   o_q = sat_14((s_q C + s_i S + 1024) >>> 11)         # C, S at rho(n)
+   o_i = sat_14(s_i)
+   o_q = sat_14(s_q)
 
 The samples of cycle ``j`` leave on the DAC pins in cycle ``j + 24``, with ``dac_valid`` equal to the
-``adc_valid`` of cycle ``j``. The carrier phase reaches the combiner along the north strip with the same
-delay as the echo path.
+``adc_valid`` of cycle ``j``. The carrier table addresses of cycle ``j`` reach the partition pins in cycle
+``j + 9``, four cycles after the positions of the same samples, and the echo sums of cycle ``j`` leave the
+partitions in cycle ``j + 15``.
 
 Tracking and acquisition
 ------------------------
@@ -342,7 +350,7 @@ Units
      - both stream FIFOs, packet parser, registers, partition register bus, status packets
    * - ``combiner``
      - top
-     - sum of the four partitions, carrier restore, rounding and saturation
+     - carrier phase copy for the partitions' carrier restore, sum of the four partitions, saturation
    * - ``test_controller``, ``mbist``, ``clock_control``, ``reset_sync``
      - top
      - TAP, memory BIST of the top SRAMs, test clock muxes and root gates, reset synchronizers
@@ -354,7 +362,7 @@ Units
      - frame table SRAM, host writes, step fetch into shadow registers
    * - ``echo_target`` (``TARGETS`` copies)
      - partition
-     - code prefetch with two word pairs, delay interpolator, Doppler NCO, gain rotation
+     - code prefetch with two word pairs, delay interpolator, Doppler NCO with the carrier restore, gain rotation
    * - ``target_sum``
      - partition
      - sum of the targets for both samples
@@ -454,7 +462,7 @@ Partition clock
 
 Each partition's clock passes a root gate in the top's clock control, whose enable comes from a register placed
 beside the gate. The gate is open in the commit and locked states, for 64 cycles after leaving them (so that the
-mute reaches the partition's outputs, 12 cycles deep), while memory BIST runs, and around every register access
+mute reaches the partition's outputs, 10 cycles deep), while memory BIST runs, and around every register access
 to that partition. The packet decoder requests the clock and issues the access only when the enable register
 has been on for two cycles, because ``reg_wr`` has no ready and a write into a stopped partition would be lost.
 Inside the partition the clock passes a root gate, one gate for each target (closed while the target is muted and
@@ -475,7 +483,8 @@ the 8.695 ns period, the setup uncertainty (0.261 ns) and a register's setup tim
 8.1 ns. The top takes 6.0 ns of it: the partition's inputs and outputs have 6.0 ns of external delay on ``clk``,
 counted from the mean clock arrival at its port registers, with minimums of 0.1 ns for inputs and 0 ns for
 outputs. That covers the top register's clock-to-output and up to about 2.9 mm of buffered wire, along the
-horizontal channel or over the east column on TopMetal2. ``rst_n`` gets 3.0 ns outside, because its tree inside
+horizontal channel or over the east column on TopMetal2. On the echo sums it also holds the combiner's sum and
+saturation, which come before the first register at the top. ``rst_n`` gets 3.0 ns outside, because its tree inside
 the partition reaches every register. In shift mode, at 40 ns, every partition port gets 12 ns: the top's 10 ns
 test-port budget and 2 ns of wire to the partition.
 
@@ -524,7 +533,7 @@ south strip. The east strip holds the combiner and the DAC pins, level with the 
 
 The partition's inputs and its clock pin are on its south edge, west of the frame table, and its outputs are on
 its east edge. The north row is placed R0 and the south row MX, so every partition's input edge faces the
-horizontal channel. The broadcast, position, step and register buses (about 150 wires) run once along that
+horizontal channel. The broadcast, position, carrier, step and register buses (about 170 wires) run once along that
 channel and feed all four partitions. The register read-back returns over the west column on TopMetal2, and the scan ports reach the partitions from the
 west and south strips. The west column's echo sums cross the vertical channel and run over the east column on
 TopMetal2, which the partitions leave free. Inside the partition, the code copy lies against the north edge
@@ -549,6 +558,9 @@ channel is crossed by the outputs of the west column.
      - along the horizontal channel
    * - Chip position (``trk_valid``, ``trk_locked``, ``trk_pos0``, ``trk_pos1``)
      - 50
+     - along the horizontal channel
+   * - Carrier table address (``trk_rho0``, ``trk_rho1``)
+     - 20
      - along the horizontal channel
    * - Step control (``seq_fetch``, ``seq_apply``, ``seq_step``)
      - 8
@@ -578,7 +590,7 @@ channel is crossed by the outputs of the west column.
      - 28
      - from the east edges
 
-About 156 of these nets pass the west end of the horizontal channel: every shared bus, the east column's
+About 176 of these nets pass the west end of the horizontal channel: every shared bus, the east column's
 strobes, scan inputs and clocks, and the west column's own. The free tracks of each channel follow from the
 power grid of each outline. A track counts as free where no supply stripe of its layer lies on it, so the
 figures for Metal2 to Metal4 leave out the via stacks under the TopMetal1 straps and are slightly high.
@@ -603,10 +615,10 @@ figures for Metal2 to Metal4 leave out the via stacks under the TopMetal1 straps
      - 172, 178
      - 167, 178
 
-At 40 um the horizontal channel holds 145 tracks for the 156 nets that run along its west half, before any net
-turns into a pin or takes a detour. The channel cannot carry the buses as planned, whatever the layers of the
+At 40 um the horizontal channel holds 145 tracks for the 176 nets that run along its west half (156 before the
+carrier restore moved into the partitions), before any net turns into a pin or takes a detour. The channel cannot carry the buses as planned, whatever the layers of the
 other nets. Metal5 loses a third of its tracks to the landing pads of the TopMetal1 straps' via stacks, which
-repeat every 50.4 um along the channel. At 80 um the same nets use about half of the horizontal channel, and
+repeat every 50.4 um along the channel. At 80 um the same nets use about 60% of the horizontal channel, and
 the top routes without a violation. Meeting the 40 um limit needs fewer nets along the channel, for example
 a narrower chip position bus or part of the inputs on a second partition edge, which changes the partition.
 The runs that tried 40 um are described in the run record "Top layout to GDS".
@@ -639,18 +651,23 @@ system-synchronously across the ports.
 The power plan's domain root gates (section "Power") put most of the top's registers behind two gate levels:
 their domain's root gate and then the gates that synthesis infers. On the first layout with the root gates the
 tree clocked them up to 0.86 ns after the partitions' SRAMs (flat skew 0.860 ns at slow), so the layout places a
-buffer (sg13g2_buf_4) ahead of each partition's clock pin, which moves the partitions' sinks towards the middle of
-the top's arrivals, and gives each partition's branch the same buffer (sg13g2_buf_8) after its root gate.
+buffer ahead of each partition's clock pin, which moves the partitions' sinks towards the middle of the top's
+arrivals, and a buffer after each partition's root gate. Because the partitions' SRAMs are the earliest sinks, the
+final stage chooses these two cells for each branch on the extracted route, so that every partition's clock pin
+comes just inside the top leg's budget (1.94 ns aimed at, 1.96 ns at most, before the last route). The
+partition's clock pin is fixed on its south edge at 436.4 um, where the top's clock cells beside it were placed.
 
 The layout fixes the core clock mux ``u_core_mux`` where the two channels cross, in the middle of the die, and
 each partition's test clock mux and root gate in the channel beside that partition's clock pin. The top's own
 root gates are left to the placer, which puts each near its registers. Left to the placer as well, the muxes had
 gone to the east edge, and the trunk ran 3 mm east and 2.3 mm back to the west partitions (top leg 2.33 to
 2.43 ns). The tree is built with the slow corner alone, which gives the four partition branches even arrivals.
-On the final layout of 034bdde the top's registers are clocked at 3.53 to 3.97 ns at slow and the partitions'
-sinks at 3.33 to 3.60 ns: flat insertion 3.973 ns and skew 0.642 ns at slow (0.408 ns typical, 0.279 ns fast),
-top leg 1.950 to 1.970 ns and partition leg 1.63 ns (clock insertion check of ``make checks``). The earliest
-sinks are the partitions' code SRAMs, so the skew has 0.058 ns of margin and the top leg 0.030 ns.
+On the final layout of the carrier fold the partitions' sinks are clocked from 3.32 ns at slow and the top's
+registers up to 4.00 ns: flat insertion 3.999 ns and skew 0.679 ns at slow (0.419 ns typical, 0.334 ns fast), top
+leg 1.903 to 1.937 ns and partition leg 1.64 to 1.68 ns (clock insertion check). The earliest sinks are the
+partitions' code SRAMs and the latest the enable registers beside a partition's root gate, so the skew has
+0.021 ns of margin and the top leg 0.063 ns. The layout of 034bdde had insertion 3.973 ns, skew 0.642 ns and top
+legs of 1.950 to 1.970 ns.
 
 Power
 -----
@@ -690,8 +707,9 @@ Power plan
 
 The top stops every unit that a workload does not use at a root gate next to the clock root, holds the inputs of
 what it stops, and regenerates the carrier phase in the combiner instead of carrying it there from the derotator.
-The partition does not change. Its own gates already stop a muted target, and the top stops the whole partition
-outside lock.
+Each target restores the carrier in its own Doppler rotation, so that the combiner rotates nothing (section
+"Carrier restore" below). The partition's own gates already stop a muted target, and the top stops the whole
+partition outside lock.
 
 The RTL holds all of the plan: the domains, their gates and enable registers, the input masks, the register
 enables of the packet decoder and the carrier phase copy. The layout does not place the root gates and the partition
@@ -808,7 +826,7 @@ hold values that no running unit reads. The first edge through the track and dec
 after the correlators have taken their last decision-directed replica (5 cycles), and when it opens again for the
 next pull-in, the chip decision clears its history in the cycles before its first sample, as it does now in idle.
 The writer gate is open from pull-in, so that the last-chip register follows ``CODE_LEN`` until capture. The 31
-cycles of the track drain cover the longest pipeline behind it, the 15 stages of the carrier phase. The combiner
+cycles of the track drain cover the pipelines behind it, among them the 9 stages of the carrier phase copy. The combiner
 gate closes after the 64 cycles that keep the partitions clocked past lock, by which time the mute has reached the
 DAC registers, so that the DAC samples stay zero while it is closed.
 
@@ -880,26 +898,28 @@ two 10-bit registers. These 476 registers draw 3.98 mW at full load (1.77 mW in 
 combiner, with the wires along the north strip).
 
 The combiner regenerates the phase instead. A copy of the carrier NCO (module ``carrier_phase``, on ``track_clk``,
-in the east strip) runs on the derotator's controls delayed by 15 cycles. Only ``nco_run`` and ``adj_strobe`` pass
-through 15 one-bit stages. While ``nco_run`` is set, ``kappa`` and ``adj`` change only in the cycle of
+in the combiner) runs on the derotator's controls delayed by 7 cycles. Only ``nco_run`` and ``adj_strobe`` pass
+through 7 one-bit stages. While ``nco_run`` is set, ``kappa`` and ``adj`` change only in the cycle of
 ``adj_strobe`` and then hold for a dump of 256 cycles, so the copy reads ``adj`` undelayed. It cannot read
-``kappa`` undelayed, because the live value is already new in the 15 pin cycles before the delayed strobe, and it
+``kappa`` undelayed, because the live value is already new in the 7 pin cycles before the delayed strobe, and it
 reloads ``CAR_STEP`` as soon as ``nco_run`` falls. The copy therefore holds the ``kappa`` of each update in a
 register from ``adj_strobe`` to its delayed strobe, where its own step register takes it. Between updates the copy
 steps with its own register, and while its delayed ``nco_run`` is low it takes the live ``kappa``, since those pin
-cycles carry no echo. The copy works on pin cycle ``j`` in cycle ``j + 15``, registers ``rho[23:14]`` of both
-samples in cycle ``j + 17`` and feeds the sine tables where the delay line did, so the combiner's timing from
-cycle ``j + 18`` is unchanged. It has 147 registers and should draw about 0.8 mW, as the derotator's own NCO does,
-which saves about 3.2 mW in every locked workload.
+cycles carry no echo. The copy works on pin cycle ``j`` in cycle ``j + 7`` and registers ``rho[23:14]`` of both
+samples in cycle ``j + 9``, which drive the partitions' ``trk_rho0`` and ``trk_rho1`` pins. Up to ``034bdde`` the
+copy ran 15 cycles behind and fed two sine tables in the combiner, which rotated the sum of the partitions.
 
-Folding the carrier restore into each target's Doppler rotation, so that the top rotates nothing twice, would also
-remove the combiner's rotation. At full load that is 8.4 mW (products 5.93 mW, factors 0.96 mW, sine and cosine
-0.78 mW, the sum ``s_i + s_q`` 0.74 mW) and the phase copy, against about 0.5 mW a partition (an estimate) for the
-phase inputs, their boundary registers and two phase adders a target. The net saving would be about 7 mW in every
-locked workload. The plan does not take it now. The partition's RTL and outline are frozen since RTL freeze, and
-the fold needs two new partition inputs (20 more wires in the horizontal channel), new echo equations here and in
-the model, and a new hardening and sign-off of the partition. It would also leave partial load near 79%, so it
-does not decide the partial-load limit.
+The fold of the carrier restore into each target's Doppler rotation is the third attempt at the partial-load
+limit, after the gating of the top in synthesis and the domain gates of this plan. Measured on the layout of
+``034bdde`` with the power runs of ``make signoff``, the combiner's rotation drew 8.4 mW at full load (products
+5.93 mW, factors 0.96 mW, sine and cosine 0.78 mW, the sum ``s_i + s_q`` 0.74 mW). Each partition takes the
+carrier's table address at its boundary beside the positions, stages it once and adds it to the Doppler table
+address of each target: 40 registers a partition and two 10-bit adders a target. The same change takes out what only carried
+values to their pin cycle: the partition's echo sum leaves two cycles earlier (128 registers a partition less in
+``target_sum``), and the combiner sums the partition pins without its input registers (256) and delays the
+saturated sum, the narrowest point of the path, to the DAC pin cycle. The estimate before the change was a saving
+of about 7 mW in every locked workload, which would leave partial load near 79%, so the fold does not decide the
+partial-load limit either. The measured effect is in "Budget" below.
 
 Budget
 ^^^^^^
@@ -1114,13 +1134,13 @@ the derotator's phase pipeline and the combiner's phase delay line.
      - Chains
      - Planned chain length
    * - ``echo_partition``
-     - 2,805
+     - 2,735
      - 4
-     - 702
+     - 684
    * - ``sefton_erg``
-     - 4,452
+     - 4,042
      - 4
-     - 1,113
+     - 1,011
 
 The partition's boundary registers are the cells of its core test wrapper. In the inward-facing mode the input
 cells hold their value so that the core can be tested from the chains, and in the outward-facing mode the output

@@ -637,7 +637,8 @@ class Partition:
         base = before[latest]
         psi = np.where(active_s, (before - base) & MASK24, 0)
 
-        a = psi >> 14
+        # The table address adds the carrier's, so that the echo leaves with the input's carrier offset
+        a = ((psi >> 14) + carrier_address(tracker)) & 1023
         e_i = np.where(active_s, (u * sincos.COS[a]) >> 12, 0)
         e_q = np.where(active_s, (u * sincos.SIN[a]) >> 12, 0)
         return e_i, e_q, active
@@ -672,16 +673,20 @@ class Partition:
         return echo_i, echo_q
 
 
-# Combiner
+# Carrier restore and combiner
 
-def combine(tracker, sums_i, sums_q):
+def carrier_address(tracker):
+    """Table address of the carrier phase rho(n) of the input sample that reaches the pins when sample n's
+    echo leaves, for every sample."""
     trace = tracker.trace
     theta = np.stack([trace["theta0"], trace["theta1"]], axis=1).reshape(-1)
     rho = (theta + ADVANCE_SAMPLES * np.repeat(trace["kappa"], 2)) & MASK24
-    a = rho >> 14
-    c, s = sincos.COS[a], sincos.SIN[a]
-    out_i = sat_array((sums_i * c - sums_q * s + 1024) >> 11, 14)
-    out_q = sat_array((sums_q * c + sums_i * s + 1024) >> 11, 14)
+    return rho >> 14
+
+
+def combine(tracker, sums_i, sums_q):
+    out_i = sat_array(sums_i, 14)
+    out_q = sat_array(sums_q, 14)
     valid = np.repeat(tracker.adc_valid, 2).astype(bool)
     return np.where(valid, out_i, 0), np.where(valid, out_q, 0)
 
@@ -733,7 +738,7 @@ def write_trace(result, path):
     trace = tracker.trace
     cycles = tracker.cycles
     # Each row is sample cycle j: trk_* and seq_* reach the partition pins in j + 5, echo* leave the
-    # partitions in j + 17 and out_* leave the DAC pins in j + 24. A dump shows in the row of its last
+    # partitions in j + 15 and out_* leave the DAC pins in j + 24. A dump shows in the row of its last
     # cycle and takes effect 15 cycles later. A chip decision shows in the row of the cycle that holds the
     # first sample of the next chip, dec0 before dec1, with its chip index, bit, middle-half sum and
     # sample count, and the sum over all of its samples.

@@ -18,7 +18,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Time the broadcast, position, step, register and BIST inputs
-set inputs [get_ports {code_valid code_first code_data[*] trk_valid trk_locked trk_pos0[*] trk_pos1[*] seq_fetch seq_apply seq_step[*] reg_wr reg_rd reg_addr[*] reg_wdata[*] bist_start}]
+set inputs [get_ports {code_valid code_first code_data[*] trk_valid trk_locked trk_pos0[*] trk_pos1[*] trk_rho0[*] trk_rho1[*] seq_fetch seq_apply seq_step[*] reg_wr reg_rd reg_addr[*] reg_wdata[*] bist_start}]
 set_input_delay {*}$outside -max $input_budget $inputs
 set_input_delay {*}$outside -min $input_hold $inputs
 

@@ -47,7 +47,7 @@ set route_iterations 200
 
 # Floorplan and scan targets
 set utilization_limit 0.60
-set chain_limit 702
+set chain_limit 684
 set top_routing_layer TopMetal1
 set macro_rules {
     RM_IHPSG13_1P_512x64_c2_bm_bist R0 north

@@ -68,7 +68,7 @@ set route_iterations 200
 
 # Floorplan and scan targets
 set utilization_limit 0.90
-set chain_limit 1113
+set chain_limit 1011
 set top_routing_layer TopMetal2
 set macro_rules {
     echo_partition R0 north_half

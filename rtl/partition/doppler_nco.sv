@@ -1,4 +1,4 @@
-// Doppler NCO with sine and cosine of both samples
+// Doppler NCO with sine and cosine of both samples, each turned by the carrier phase of its sample
 
 module doppler_nco (
   input  logic               clk,
@@ -7,6 +7,8 @@ module doppler_nco (
   input  logic [13:0]        shadow_doppler,
   input  logic               active,
   input  logic               active_before,
+  input  logic [9:0]         rho0,
+  input  logic [9:0]         rho1,
   output logic signed [11:0] cosine0,
   output logic signed [11:0] sine0,
   output logic signed [11:0] cosine1,
@@ -18,6 +20,8 @@ module doppler_nco (
   logic [23:0] step_before;
   logic [23:0] phase0;
   logic [23:0] phase1;
+  logic [9:0]  address0;
+  logic [9:0]  address1;
 
   // Take the new step where the apply cycle reaches the NCO
   always_ff @(posedge clk or negedge rst_n) begin
@@ -51,16 +55,20 @@ module doppler_nco (
     end
   end
 
+  // Add the carrier's table address, so that the echo leaves with the carrier offset of the input
+  assign address0 = phase0[23:14] + rho0;
+  assign address1 = phase1[23:14] + rho1;
+
   sincos_rom u_rom0 (
     .clk    (clk),
-    .phase  (phase0[23:14]),
+    .phase  (address0),
     .cosine (cosine0),
     .sine   (sine0)
   );
 
   sincos_rom u_rom1 (
     .clk    (clk),
-    .phase  (phase1[23:14]),
+    .phase  (address1),
     .cosine (cosine1),
     .sine   (sine1)
   );

@@ -12,6 +12,8 @@ module echo_partition #(
   input  logic        trk_locked,
   input  logic [23:0] trk_pos0,
   input  logic [23:0] trk_pos1,
+  input  logic [9:0]  trk_rho0,
+  input  logic [9:0]  trk_rho1,
   input  logic        seq_fetch,
   input  logic        seq_apply,
   input  logic [5:0]  seq_step,
@@ -50,6 +52,8 @@ module echo_partition #(
   logic        bist_start_in;
   logic [23:0] position0_in;
   logic [23:0] position1_in;
+  logic [9:0]  rho0_in;
+  logic [9:0]  rho1_in;
   logic [5:0]  step_in;
   logic [15:0] beat_data_in;
   logic [7:0]  address_in;
@@ -170,6 +174,17 @@ module echo_partition #(
     .enable   (trk_valid),
     .pin      ({trk_pos0, trk_pos1}),
     .core     ({position0_in, position1_in})
+  );
+
+  // The carrier's table address arrives four cycles after the positions of the same samples, when the Doppler
+  // NCO of each target reads its table, so it is qualified by their valid flag four cycles on
+  boundary_in #(.WIDTH(20)) u_rho_in (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .wrp_mode (wrp_mode),
+    .enable   (valid_line[1]),
+    .pin      ({trk_rho0, trk_rho1}),
+    .core     ({rho0_in, rho1_in})
   );
 
   boundary_in #(.WIDTH(6)) u_step_in (
@@ -434,6 +449,8 @@ module echo_partition #(
       .locked         (locked),
       .position0      (position0),
       .position1      (position1),
+      .rho0           (rho0_in),
+      .rho1           (rho1_in),
       .fetch          (fetch),
       .apply_early    (apply_in),
       .apply          (apply),

@@ -12,6 +12,8 @@ module echo_target (
   input  logic               locked,
   input  logic [23:0]        position0,
   input  logic [23:0]        position1,
+  input  logic [9:0]         rho0,
+  input  logic [9:0]         rho1,
   input  logic               fetch,
   input  logic               apply_early,
   input  logic               apply,
@@ -57,6 +59,8 @@ module echo_target (
   logic signed [11:0] sine0;
   logic signed [11:0] cosine1;
   logic signed [11:0] sine1;
+  logic [9:0]         rho_stage0;
+  logic [9:0]         rho_stage1;
 
   // Take half a chip more delay, because the interpolation runs between chip centres
   assign delay_sum = {1'b0, shadow_entry[23:0]} + 25'd256;
@@ -149,6 +153,12 @@ module echo_target (
     .busy           (busy)
   );
 
+  // Stage the carrier's table address on the target's own clock, so that a muted target's tables hold still
+  always_ff @(posedge clk) begin
+    rho_stage0 <= rho0;
+    rho_stage1 <= rho1;
+  end
+
   doppler_nco u_nco (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -156,6 +166,8 @@ module echo_target (
     .shadow_doppler (shadow_entry[37:24]),
     .active         (active_value),
     .active_before  (active_nco),
+    .rho0           (rho_stage0),
+    .rho1           (rho_stage1),
     .cosine0        (cosine0),
     .sine0          (sine0),
     .cosine1        (cosine1),

@@ -22,8 +22,6 @@ module target_sum #(
   logic [15:0] total_q0;
   logic [15:0] total_i1;
   logic [15:0] total_q1;
-  logic [1:0]  valid_line;
-  logic [1:0][63:0] sum_line;
 
   // Add the active targets, whose sum fits in 16 bits
   always_comb begin
@@ -39,24 +37,15 @@ module target_sum #(
     end
   end
 
-  // Register the sum and carry it to the boundary at the interface latency
+  // Register the sum, zero after the last valid cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_line <= '0;
-      sum_line <= '0;
       sum_valid <= 1'b0;
       {sum_i0, sum_q0, sum_i1, sum_q1} <= '0;
     end else begin
-      valid_line <= {valid_line[0], valid};
-      sum_valid <= valid_line[1];
-      if (valid || valid_line[0]) begin
-        sum_line[0] <= valid ? {total_i0, total_q0, total_i1, total_q1} : 64'd0;
-      end
-      if (valid_line[0] || valid_line[1]) begin
-        sum_line[1] <= sum_line[0];
-      end
-      if (valid_line[1] || sum_valid) begin
-        {sum_i0, sum_q0, sum_i1, sum_q1} <= sum_line[1];
+      sum_valid <= valid;
+      if (valid || sum_valid) begin
+        {sum_i0, sum_q0, sum_i1, sum_q1} <= valid ? {total_i0, total_q0, total_i1, total_q1} : 64'd0;
       end
     end
   end

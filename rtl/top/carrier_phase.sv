@@ -1,4 +1,4 @@
-// Carrier phase for the combiner
+// Carrier phase for the partitions' echoes
 
 module carrier_phase (
   input  logic        clk,
@@ -11,7 +11,7 @@ module carrier_phase (
   output logic [9:0]  phase1
 );
 
-  localparam int DELAY = 15;
+  localparam int DELAY = 7;
 
   logic [DELAY-1:0] run_line;
   logic [DELAY-1:0] strobe_line;
@@ -50,14 +50,14 @@ module carrier_phase (
   assign strobe_delayed = strobe_line[DELAY-1];
 
   // Keep the kappa of each carrier update until its delayed strobe
-  // The live kappa can reload CAR_STEP before then, when the run stops within 15 cycles of an update.
+  // The live kappa can reload CAR_STEP before then, when the run stops within 7 cycles of an update.
   always_ff @(posedge clk) begin
     if (adj_strobe) begin
       kappa_strobed <= kappa;
     end
   end
 
-  // Step a copy of the derotator's NCO, pin cycle j in cycle j + 15
+  // Step a copy of the derotator's NCO, pin cycle j in cycle j + 7
   // While running, kappa changes only with adj_strobe, and adj holds for a whole dump, so the copy needs no
   // delayed kappa or adj. Outside a run the echoes are muted and the live kappa serves.
   assign kappa_now = strobe_delayed           ? kappa_strobed
@@ -83,7 +83,7 @@ module carrier_phase (
     end
   end
 
-  // Advance by the pipeline latency of 48 samples and keep the table address, pin cycle j in cycle j + 17
+  // Advance by the pipeline latency of 48 samples and keep the table address, pin cycle j in cycle j + 9
   assign step48 = {step[18:0], 5'd0} + {step[19:0], 4'd0};
   assign rho0   = nco_phase0 + step48;
   assign rho1   = nco_phase1 + step48;

@@ -15,6 +15,8 @@ module combiner (
   input  logic [23:0]      adj,
   input  logic             adj_strobe,
   input  logic             x_valid,
+  output logic [9:0]       rho0,
+  output logic [9:0]       rho1,
   output logic             dac_valid,
   output logic [13:0]      dac_i0,
   output logic [13:0]      dac_q0,
@@ -22,13 +24,26 @@ module combiner (
   output logic [13:0]      dac_q1
 );
 
+  // Carrier phase for the partitions
+  // Each target turns its echo by the carrier phase as well as its Doppler phase, so the combiner rotates
+  // nothing. The copy of the carrier NCO regenerates the phase from the derotator's controls on the track clock,
+  // which runs from the start of pull-in, and gives the table address of pin cycle j in cycle j+9.
+  carrier_phase u_carrier_phase (
+    .clk        (track_clk),
+    .rst_n      (rst_n),
+    .nco_run    (nco_run),
+    .kappa      (kappa),
+    .adj        (adj),
+    .adj_strobe (adj_strobe),
+    .phase0     (rho0),
+    .phase1     (rho1)
+  );
+
   // Track live echoes
-  // The values of ADC pin cycle j are in the echo registers in cycle j+18, the partition sums and
-  // rotation factors in j+19, the products in j+20, the rotated samples in j+21, the output delay
-  // in j+22 and j+23, and the DAC registers in j+24.
-  // The echo sums are zero whenever echo_valid is low, so live[] only gates clocks and blanks
-  // stale data.
-  localparam int LIVE_STAGES = 6;
+  // The values of ADC pin cycle j are on the partition pins in cycle j+15, in the sum registers in j+16, in
+  // the output delay from j+17 to j+23, and in the DAC registers in j+24. The echo sums are zero whenever
+  // echo_valid is low, so live[] only gates clocks and blanks stale data.
+  localparam int LIVE_STAGES = 8;
 
   logic [LIVE_STAGES-1:0] live;
   logic                   live_busy;
@@ -43,140 +58,38 @@ module combiner (
     end
   end
 
-  // Register the partition outputs
-  logic [3:0][15:0] in_i0;
-  logic [3:0][15:0] in_q0;
-  logic [3:0][15:0] in_i1;
-  logic [3:0][15:0] in_q1;
+  // Sum the partitions and saturate
+  function automatic logic [13:0] sum_saturate(input logic [3:0][15:0] echo);
+    logic signed [17:0] total;
+    total = '0;
+    for (int p = 0; p < 4; p++) begin
+      total = total + 18'(signed'(echo[p]));
+    end
+    if (total > 18'sd8191) begin
+      return 14'h1fff;
+    end else if (total < -18'sd8192) begin
+      return 14'h2000;
+    end else begin
+      return total[13:0];
+    end
+  endfunction
+
+  logic [13:0] out_i [LIVE_STAGES][2];
+  logic [13:0] out_q [LIVE_STAGES][2];
 
   always_ff @(posedge clk) begin
     if (|echo_valid) begin
-      in_i0 <= echo_i0;
-      in_q0 <= echo_q0;
-      in_i1 <= echo_i1;
-      in_q1 <= echo_q1;
-    end
-  end
-
-  // Sum the partitions
-  // The rotation uses three products a sample: k1 = C (s_i + s_q), k2 = s_i (S - C) and
-  // k3 = s_q (C + S) give s_i C - s_q S = k1 - k3 and s_q C + s_i S = k1 + k2 exactly.
-  logic signed [17:0] sum_i [2];
-  logic signed [17:0] sum_q [2];
-  logic signed [18:0] sum_iq [2];
-
-  function automatic logic signed [18:0] add8(input logic [3:0][15:0] first, input logic [3:0][15:0] second);
-    logic signed [18:0] total;
-    total = '0;
-    for (int p = 0; p < 4; p++) begin
-      total = total + 19'(signed'(first[p])) + 19'(signed'(second[p]));
-    end
-    return total;
-  endfunction
-
-  always_ff @(posedge clk) begin
-    if (live[0]) begin
-      sum_i[0] <= 18'(add8(in_i0, '0));
-      sum_q[0] <= 18'(add8(in_q0, '0));
-      sum_iq[0] <= add8(in_i0, in_q0);
-      sum_i[1] <= 18'(add8(in_i1, '0));
-      sum_q[1] <= 18'(add8(in_q1, '0));
-      sum_iq[1] <= add8(in_i1, in_q1);
-    end
-  end
-
-  // Look up the carrier phase
-  logic [9:0]         phase [2];
-  logic signed [11:0] cosine [2];
-  logic signed [11:0] sine [2];
-
-  // Regenerate the phase from the derotator's controls on the track clock, which runs from the start of pull-in
-  carrier_phase u_carrier_phase (
-    .clk        (track_clk),
-    .rst_n      (rst_n),
-    .nco_run    (nco_run),
-    .kappa      (kappa),
-    .adj        (adj),
-    .adj_strobe (adj_strobe),
-    .phase0     (phase[0]),
-    .phase1     (phase[1])
-  );
-
-  sincos_rom u_sincos0 (
-    .clk    (clk),
-    .phase  (phase[0]),
-    .cosine (cosine[0]),
-    .sine   (sine[0])
-  );
-
-  sincos_rom u_sincos1 (
-    .clk    (clk),
-    .phase  (phase[1]),
-    .cosine (cosine[1]),
-    .sine   (sine[1])
-  );
-
-  // Form the rotation factors
-  logic signed [11:0] factor_c [2];
-  logic signed [12:0] factor_s_minus_c [2];
-  logic signed [12:0] factor_c_plus_s [2];
-
-  always_ff @(posedge clk) begin
-    if (live_busy) begin
-      for (int k = 0; k < 2; k++) begin
-        factor_c[k] <= cosine[k];
-        factor_s_minus_c[k] <= 13'(sine[k]) - 13'(cosine[k]);
-        factor_c_plus_s[k] <= 13'(cosine[k]) + 13'(sine[k]);
-      end
-    end
-  end
-
-  // Rotate by rho
-  logic signed [30:0] product_1 [2];
-  logic signed [30:0] product_2 [2];
-  logic signed [30:0] product_3 [2];
-
-  always_ff @(posedge clk) begin
-    if (live[1]) begin
-      for (int k = 0; k < 2; k++) begin
-        product_1[k] <= sum_iq[k] * factor_c[k];
-        product_2[k] <= sum_i[k] * factor_s_minus_c[k];
-        product_3[k] <= sum_q[k] * factor_c_plus_s[k];
-      end
-    end
-  end
-
-  // Round and saturate
-  function automatic logic [13:0] round_saturate(input logic signed [30:0] value);
-    logic signed [30:0] rounded;
-    logic signed [19:0] shifted;
-    rounded = value + 31'sd1024;
-    shifted = 20'(rounded >>> 11);
-    if (shifted > 20'sd8191) begin
-      return 14'h1fff;
-    end else if (shifted < -20'sd8192) begin
-      return 14'h2000;
-    end else begin
-      return shifted[13:0];
-    end
-  endfunction
-
-  logic [13:0] out_i [3][2];
-  logic [13:0] out_q [3][2];
-
-  always_ff @(posedge clk) begin
-    if (live[2]) begin
-      for (int k = 0; k < 2; k++) begin
-        out_i[0][k] <= round_saturate(product_1[k] - product_3[k]);
-        out_q[0][k] <= round_saturate(product_1[k] + product_2[k]);
-      end
+      out_i[0][0] <= sum_saturate(echo_i0);
+      out_q[0][0] <= sum_saturate(echo_q0);
+      out_i[0][1] <= sum_saturate(echo_i1);
+      out_q[0][1] <= sum_saturate(echo_q1);
     end
   end
 
   // Delay to the pin cycle
-  for (genvar d = 1; d < 3; d++) begin : g_delay
+  for (genvar d = 1; d < LIVE_STAGES; d++) begin : g_delay
     always_ff @(posedge clk) begin
-      if (live[d + 2]) begin
+      if (live[d - 1]) begin
         out_i[d] <= out_i[d - 1];
         out_q[d] <= out_q[d - 1];
       end
@@ -222,10 +135,10 @@ module combiner (
       dac_q1 <= 14'd0;
     end else if (show || showing) begin
       showing <= show;
-      dac_i0 <= show ? out_i[2][0] : 14'd0;
-      dac_q0 <= show ? out_q[2][0] : 14'd0;
-      dac_i1 <= show ? out_i[2][1] : 14'd0;
-      dac_q1 <= show ? out_q[2][1] : 14'd0;
+      dac_i0 <= show ? out_i[LIVE_STAGES-1][0] : 14'd0;
+      dac_q0 <= show ? out_q[LIVE_STAGES-1][0] : 14'd0;
+      dac_i1 <= show ? out_i[LIVE_STAGES-1][1] : 14'd0;
+      dac_q1 <= show ? out_q[LIVE_STAGES-1][1] : 14'd0;
     end
   end
 

@@ -116,6 +116,8 @@ module sefton_erg (
   logic        trk_locked;
   logic [23:0] trk_pos0;
   logic [23:0] trk_pos1;
+  logic [9:0]  trk_rho0;
+  logic [9:0]  trk_rho1;
   logic        seq_fetch;
   logic        seq_apply;
   logic [5:0]  seq_step;
@@ -389,6 +391,8 @@ module sefton_erg (
     .trk_locked (trk_locked),
     .trk_pos0   (trk_pos0),
     .trk_pos1   (trk_pos1),
+    .trk_rho0   (trk_rho0),
+    .trk_rho1   (trk_rho1),
     .seq_fetch  (seq_fetch),
     .seq_apply  (seq_apply),
     .seq_step   (seq_step),
@@ -423,6 +427,8 @@ module sefton_erg (
     .trk_locked (trk_locked),
     .trk_pos0   (trk_pos0),
     .trk_pos1   (trk_pos1),
+    .trk_rho0   (trk_rho0),
+    .trk_rho1   (trk_rho1),
     .seq_fetch  (seq_fetch),
     .seq_apply  (seq_apply),
     .seq_step   (seq_step),
@@ -457,6 +463,8 @@ module sefton_erg (
     .trk_locked (trk_locked),
     .trk_pos0   (trk_pos0),
     .trk_pos1   (trk_pos1),
+    .trk_rho0   (trk_rho0),
+    .trk_rho1   (trk_rho1),
     .seq_fetch  (seq_fetch),
     .seq_apply  (seq_apply),
     .seq_step   (seq_step),
@@ -491,6 +499,8 @@ module sefton_erg (
     .trk_locked (trk_locked),
     .trk_pos0   (trk_pos0),
     .trk_pos1   (trk_pos1),
+    .trk_rho0   (trk_rho0),
+    .trk_rho1   (trk_rho1),
     .seq_fetch  (seq_fetch),
     .seq_apply  (seq_apply),
     .seq_step   (seq_step),
@@ -531,6 +541,8 @@ module sefton_erg (
     .adj        (adj),
     .adj_strobe (adj_strobe),
     .x_valid    (x_valid),
+    .rho0       (trk_rho0),
+    .rho1       (trk_rho1),
     .dac_valid  (dac_valid),
     .dac_i0     (dac_i0),
     .dac_q0     (dac_q0),
