@@ -36,7 +36,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Put inputs and the clock on the south edge, west of the frame table, and outputs on the east edge
+# Put inputs and the clock on the south edge, west of the frame table, and outputs on the east edge. The clock
+# pin is fixed first, where the top's partition clock cells and trunk were closed: left to the pin placer, it moved
+# 27 um with two new inputs, and the top leg came out 0.3 ns longer.
+place_pin -pin_name clk -layer [lindex $pin_layers 1] -location $clock_pin_um -pin_size {0.2 0.72}
 set_io_pin_constraint -direction input -region "bottom:[join $input_edge_um -]"
 set_io_pin_constraint -direction output -region right:*
 place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -min_distance 2

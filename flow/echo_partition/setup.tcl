@@ -12,6 +12,7 @@ set macro_halo 20
 set code_copy_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set frame_table_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set input_edge_um {20 690}
+set clock_pin_um {436.38 0.36}
 set pin_layers {Metal3 Metal4}
 
 # Routing
@@ -44,6 +45,7 @@ set antenna_margin 10
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 set route_threads 4
 set route_iterations 200
+set route_relief 0.05
 
 # Floorplan and scan targets
 set utilization_limit 0.60

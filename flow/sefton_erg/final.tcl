@@ -81,19 +81,19 @@ proc trim_late_clock_chains {late_by branch_loads near} {
 # crowded west strip, whose clock nets then left 757 violations in the last detailed route.
 trim_late_clock_chains 0.3 4 60
 
-# Give the four partition branches the same buffer after their root gates. The tree builder drives each gated
-# branch, whose only load is the partition's clock pin, with a buffer of its own choosing, and a buf_16 in one of
-# them left that partition 0.07 ns later than the other three (top leg 2.03 ns against 1.95 to 1.97 ns). Made here,
-# the change routes with the other repairs of this stage; made at the tree, it kept detailed routing from closing.
+# Bring the four partitions' clock pins to the same arrival, just inside the top leg's budget. Their SRAMs are the
+# earliest sinks of the block, so a leg that comes early sets the flat skew: with the same cells on every branch the
+# legs spread from 1.75 to 1.94 ns at slow, and the skew reached 0.85 ns. Each branch runs from the root gate
+# through a buffer and the delay buffer at the pin. Every pair of cells from the candidate lists is tried on the
+# extracted wires, and the pair whose pin arrival at slow comes nearest the target without passing the limit stays.
 proc cell_driving {iterm} {
     foreach other [[$iterm getNet] getITerms] {
         if {[$other isOutputSignal]} { return [$other getInst] }
     }
     error "nothing drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
-proc equalize_partition_branches {master} {
+proc balance_partition_legs {target limit branch_cells delay_cells} {
     global partition_master
-    set changed 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ne $partition_master} continue
         set delay [cell_driving [$inst findITerm clk]]
@@ -103,15 +103,29 @@ proc equalize_partition_branches {master} {
                 || ![string match *u_gate* [$gate getName]]} {
             error "the clock branch of [$inst getName] is not gate, buffer, delay buffer"
         }
-        if {[[$buffer getMaster] getName] ne $master} {
-            puts "partition branch: [$inst getName] [$buffer getName] [[$buffer getMaster] getName] -> $master"
-            replace_cell [$buffer getName] $master
-            incr changed
+        set pin [get_pins [$inst getName]/clk]
+        set before [get_property $pin arrival_max_rise]
+        set best {}
+        foreach branch $branch_cells {
+            replace_cell [$buffer getName] $branch
+            foreach cell $delay_cells {
+                replace_cell [$delay getName] $cell
+                set arrival [get_property $pin arrival_max_rise]
+                if {$arrival > $limit} continue
+                set distance [expr {abs($arrival - $target)}]
+                if {![llength $best] || $distance < [lindex $best 0]} {
+                    set best [list $distance $branch $cell $arrival]
+                }
+            }
         }
+        if {![llength $best]} { error "no pair of cells keeps the clock of [$inst getName] within $limit ns" }
+        lassign $best distance branch cell arrival
+        replace_cell [$buffer getName] $branch
+        replace_cell [$delay getName] $cell
+        puts [format "partition leg: %s %.3f ns -> %.3f ns with %s and %s" [$inst getName] $before $arrival $branch $cell]
     }
-    return $changed
 }
-equalize_partition_branches $partition_branch_buffer
+balance_partition_legs $partition_leg_target $partition_leg_limit $partition_branch_cells $partition_delay_cells
 
 # Repair slew, load and setup of the functional mode on the extracted wires, then legalize and fill. Both
 # repairs keep a margin for the wires that the new route moves.
