@@ -716,8 +716,9 @@ enables of the packet decoder and the carrier phase copy. The layout does not pl
 gates beside ``u_core_mux`` at the west edge as "Clock domains" below describes: the core clock mux stands in the
 middle of the die, each partition's gate beside that partition's clock pin, and the top's root gates near their
 loads, and each partition's clock pin has a buffer ahead of it (section "Clock tree"). The budget below was drawn up from the
-measurements at 9ed0795, before the change. The final layout of 034bdde was measured with the power runs of
-``make signoff`` at 034bdde (typical corner, final netlists and extracted parasitics, each run's steady state):
+measurements at 9ed0795, before the change. The final layout, with the carrier restore in the targets, was
+measured with the power runs of ``make signoff`` at d9d978e (typical corner, final netlists and extracted
+parasitics, each run's steady state):
 
 .. list-table::
    :header-rows: 1
@@ -728,24 +729,25 @@ measurements at 9ed0795, before the change. The final layout of 034bdde was meas
      - Block (mW)
      - Share of full load
    * - Full load
-     - 47.94
-     - 15.84
-     - 111.30
+     - 36.46
+     - 16.83
+     - 103.78
      - 
    * - Partial load
-     - 47.42
-     - 10.42
-     - 89.08
-     - 80.0%
+     - 36.38
+     - 10.58
+     - 78.68
+     - 75.8%
    * - Idle
-     - 5.21
+     - 5.18
      - 0.010
-     - 5.25
-     - 4.7%
+     - 5.22
+     - 5.0%
 
-Idle meets its limit of 15%, and partial load misses its limit of 60% by the amount that the budget predicted
-(80.3%). The layout of fb78ae1 measured 111.77, 89.54 (80.1%) and 5.57 mW (5.0%) in the same runs at 674c2e6. The gating share on the final netlists is 93.7% at the top, 99.4% in the partition and 97.7% for the
-block.
+Idle meets its limit of 15%, and partial load misses its limit of 60%. With the combiner's rotation, the budget
+below predicted 80.3%, and the layouts of fb78ae1 and 034bdde measured 80.1% and 80.0% (111.30, 89.08 and
+5.25 mW at 034bdde). The gating share on the final netlists is 93.1% at the top, 99.3% in the partition and 97.6%
+for the block.
 
 Clock domains
 ^^^^^^^^^^^^^
@@ -883,11 +885,12 @@ own.
      - free
 
 The write strobe of the top registers drives a ``clock_gate`` instance of its own, because synthesis infers no
-gate for fields narrower than its minimum. Synthesis of the present RTL gives the top 4,520 registers (the carrier
-restore takes off 476 and adds 147, and the four new gates bring 4 enable registers and 17 drain bits). Of these,
-285 are free, so 93.7% are behind clock gates, and synthesis infers gates for the host interface, the partition
-bus and the drain counters. You can repeat the count with ``scripts/gating_share`` on the synthesized netlist. The
-partition has 2,787 of its 2,805 registers behind gates (99.4%) and does not change.
+gate for fields narrower than its minimum. Synthesis of the RTL of the power plan gave the top 4,520 registers
+(the carrier phase copy takes off 476 and adds 147, and the four new gates bring 4 enable registers and 17 drain
+bits), of which 285 were free (93.7% behind clock gates). With the carrier restore in the targets the top has
+4,110 registers, still with 285 free (93.1%), and the partition 2,735, of which 18 are free (99.3%). Synthesis
+infers gates for the host interface, the partition bus and the drain counters. You can repeat the count with
+``scripts/gating_share`` on the synthesized netlist.
 
 Carrier restore
 ^^^^^^^^^^^^^^^
@@ -919,15 +922,17 @@ values to their pin cycle: the partition's echo sum leaves two cycles earlier (1
 ``target_sum``), and the combiner sums the partition pins without its input registers (256) and delays the
 saturated sum, the narrowest point of the path, to the DAC pin cycle. The estimate before the change was a saving
 of about 7 mW in every locked workload, which would leave partial load near 79%, so the fold does not decide the
-partial-load limit either. The measured effect is in "Budget" below.
+partial-load limit either. Measured, the top's cells fell from 47.94 to 36.46 mW at full load and each
+partition rose from 15.84 to 16.83 mW, and partial load came to 75.8% (table above).
 
 Budget
 ^^^^^^
 
 The budget is counted over the steady state of each run (see "Measuring power"). Full-load standard-cell power of
 the whole block is the top's cells plus four times the partition's standard cells. The SRAMs draw under 0.01 mW in
-every run, so the totals and the standard-cell figures agree to the digits shown. The partition does not change,
-so its budget is its measurement. Rows are rounded and may miss their totals by 0.02 mW. Each top row holds the
+every run, so the totals and the standard-cell figures agree to the digits shown. The partition's budget is its
+measurement. The budget was drawn up for the power plan with the combiner's rotation, before the carrier restore
+moved into the targets, whose measurement is in "Power plan" above. Rows are rounded and may miss their totals by 0.02 mW. Each top row holds the
 unit's cells, the clock buffers and gates that clock only its registers, and the buffers that the layout added in
 its paths.
 

@@ -279,3 +279,77 @@ corner, overflow is global-route overflow, area is the standard-cell area in um2
      -
      -
      - integration notes, "Hand-off views"
+   * - both levels at ``f4e2a07`` (the design of ``034bdde``) rebuilt to GDS in a second checkout, as a reference
+       for the carrier fold
+     - ``f4e2a07``
+     - GDS; clock insertion check as in ``make signoff`` at ``034bdde`` (insertion 3.973 ns, skew 0.642 ns,
+       top legs 1.950 to 1.970 ns)
+     - +0.172, +0.110 (flow)
+     - 0.000
+     - +0.048, +0.110 (flow)
+     - 0
+     -
+     -
+     - Carrier restore in the targets
+   * - both levels with the carrier fold, first build (working tree)
+     - before ``b00cd6a``
+     - GDS; not checked further, since a muted target's tables still followed the carrier address
+     - +0.327, +0.221 (flow)
+     - 0.000
+     - +0.058, +0.065 (flow)
+     - 0
+     -
+     -
+     - Carrier restore in the targets
+   * - both levels with each target's own carrier stage (working tree)
+     - before ``b00cd6a``
+     - partition route stopped on one gcell over its adjusted capacity; with 0.05 of the reserve given back,
+       GDS; clock insertion check failed (top legs 2.26 to 2.43 ns, skew 0.939 ns)
+     - +0.197, +0.158 (flow)
+     - 0.000
+     - +0.049, +0.091 (flow)
+     - 1, then 0
+     -
+     -
+     - Carrier restore in the targets
+   * - both levels with the partition's clock pin fixed where it was (working tree)
+     - before ``d9d978e``
+     - GDS; clock insertion check failed on skew alone (0.848 ns, top legs 1.745 to 1.937 ns)
+     - +0.216, +0.182 (flow)
+     - 0.000
+     - +0.031, +0.110 (flow)
+     - 0
+     -
+     -
+     - Carrier restore in the targets
+   * - top with the partition legs balanced in its final stage
+     - ``d9d978e``
+     - GDS; clock insertion check passed (insertion 3.999 ns, skew 0.679 ns, top legs 1.903 to 1.937 ns)
+     - +0.171 (flow)
+     - 0.000
+     - +0.110 (flow)
+     - 0
+     -
+     -
+     - Carrier restore in the targets
+   * - both levels, ``make signoff SIGNOFF_ARGS=--record`` in the checkout of the work
+     - ``d9d978e``
+     - partition SIGNOFF PASS; top SIGNOFF OPEN on its mutant check alone (25 of 30, the pending row's proof time);
+       the project's checks fail on partial-load power alone (75.8%)
+     - +0.815, +0.295
+     - 0.000
+     - +0.039, +0.111
+     -
+     - 0
+     - 368,492, 552,340
+     - ``signoff.csv``, ``signoff_excerpts.rst``, Carrier restore in the targets
+   * - top, mutant check alone after ``make signoff`` (``--only lock,design,bench,coverage,mutants``)
+     - ``d9d978e``
+     - mutants open again, 25 of 30
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants.rst``

@@ -241,3 +241,106 @@ leave that setup to shift mode (``ae420fb``), and the route closed.
 On ``ae420fb`` two derotator endpoints were left at -0.10 ns on the flow's extraction, which the flat timing check
 reads, while a sign-off run of slack and electrical on that layout passed (setup +0.131 ns, hold +0.109 ns). The
 final stage now repairs setup on its extraction whenever the route leaves less than 0.1 ns and routes again.
+
+Carrier restore in the targets
+------------------------------
+
+This is the third attempt at the partial-load limit, after the top's gating in synthesis (``d96ce95``) and the
+domain gates and carrier phase copy of the power plan (``fb78ae1``). On the layout of ``034bdde`` the combiner's
+rotation of the summed echo drew 8.4 mW at full load and the same at partial load. At ``b00cd6a`` each target adds
+the carrier's table address to its Doppler table address, the combiner only sums the partitions' echo sums and
+saturates them, and the registers that only carried values to their pin cycle go (the combiner's input registers
+and two stages of each partition's ``target_sum``). The specification's "Carrier restore" under "Power plan"
+describes the change, and the design review lists the cases found in it (20 to 24).
+
+The bench found one fault in the first version. The partition took the carrier address at its boundary with
+``trk_valid`` of the same pin cycle, but the address arrives four cycles after the positions of its samples, so at
+the loss of lock in ``+test=workload`` the last four locked cycles were turned with a stale phase::
+
+    BENCH FAIL: DAC mismatch in case line 14634: expected ... (i0 942 q0 -1253 ...), seen ... (i0 933 q0 -1258 ...)
+
+The boundary register now takes the address with the positions' valid flag four cycles on. A review of the change
+then showed that a single stage of the address on the partition's free clock kept a muted target's adders and
+tables switching, so each target stages it on its own gated clock.
+
+Layout
+~~~~~~
+
+The partition's new inputs moved its clock pin 27 um along the south edge, the top's clock cells beside the pin
+moved with it, and the tree builder gave a different trunk: top legs of 2.26 to 2.43 ns at slow against 2.0 ns,
+and a flat skew of 0.939 ns. With the pin fixed where it was, the legs came out 1.75 to 1.94 ns, and the early
+south partitions set the skew at 0.848 ns, since their SRAMs are the block's earliest sinks. The top's final stage
+now picks the buffer after each partition's root gate and the delay buffer at its pin so that each pin comes
+nearest 1.94 ns on the extracted route::
+
+    partition leg: u_part0 1.844 ns -> 1.913 ns with sg13g2_buf_16 and sg13g2_buf_4
+    partition leg: u_part1 1.934 ns -> 1.934 ns with sg13g2_buf_8 and sg13g2_buf_4
+    partition leg: u_part2 1.753 ns -> 1.887 ns with sg13g2_buf_16 and sg13g2_buf_2
+    partition leg: u_part3 1.742 ns -> 1.879 ns with sg13g2_buf_16 and sg13g2_buf_2
+
+In one build the partition's route stage stopped on one gcell over its adjusted capacity by one track, with free
+physical tracks. The stage now routes once more with 0.05 less reserve on every layer when that happens. The same
+flow at ``f4e2a07``, in a second checkout on this machine, gave back the figures of ``034bdde`` exactly (flat
+insertion 3.973 ns, skew 0.642 ns, top legs 1.950 to 1.970 ns), so the flow repeats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Top legs, slow (ns)
+     - Flat insertion, slow (ns)
+     - Flat skew, slow (ns)
+   * - ``034bdde``
+     - 1.950 to 1.970
+     - 3.973
+     - 0.642
+   * - fold, partition clock pin placed freely
+     - 2.260 to 2.427
+     - 4.533
+     - 0.939
+   * - fold, clock pin fixed
+     - 1.745 to 1.937
+     - 3.991
+     - 0.848
+   * - ``d9d978e``, legs balanced
+     - 1.903 to 1.937
+     - 3.999
+     - 0.679
+
+Result
+~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` at ``d9d978e`` gave SIGNOFF PASS for the partition (29 checks) and SIGNOFF
+OPEN for the top, whose 29 other checks passed: its mutant check caught 25 of 30, because the proof that the
+doppler mutant changes no output ran over its time again, as in the CI runs listed in the pending list. Every own
+check passed except the power ratio. The power runs of the same ``make signoff`` measured, at the typical corner
+over each run's steady state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Full load, block (mW)
+     - Top cells, full load (mW)
+     - Partition, full load (mW)
+     - Partial load
+     - Idle, standard cells
+   * - ``034bdde``
+     - 111.30
+     - 47.94
+     - 15.84
+     - 80.0%
+     - 4.7%
+   * - ``d9d978e``
+     - 103.78
+     - 36.46
+     - 16.83
+     - 75.8%
+     - 5.0%
+
+The top lost 11.5 mW, among it the combiner's 8.4 mW (from 13.94 to 5.50 mW), 2.1 mW of layout repair buffers
+and 0.4 mW of clock tree. The four partitions gained 4.0 mW: their targets 6.1 mW, because the tables now follow
+the carrier as well as the Doppler phase, less 3.5 mW in ``target_sum``, whose padding stages went. At partial load the top's cells still draw 99.8% of their full-load power
+and the partitions 62.8%, so the block stays over the limit of 60%. Other figures of the run, against
+``034bdde``: setup slack +0.815 and +0.295 ns (partition, top), hold +0.039 and +0.111 ns, flat setup +0.17 ns and
+hold +0.03 ns, standard-cell area 368,492 and 552,340 um2, 124,976 final cells in the block against 132,006.

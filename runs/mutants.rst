@@ -127,6 +127,13 @@ Its logs show the two proofs that the check gave the mutant: an induction run st
 processor time with no result, and a property-directed reachability run, limited to 30 s, whose log ends at 24 s
 without a result.
 
+The carrier restore's move into the targets (``b00cd6a``) adds the carrier address to the table address in the
+same module, ``doppler_nco``, but leaves the ``doppler`` register and its load at ``seq_apply`` as they were. The
+top's draw stayed the same 30 mutants. Its proof stayed undecided in three runs on the new RTL (25 of 30 each): the
+mutant check of the working tree before the commit, ``make signoff`` at ``d9d978e`` and the mutant check alone
+after it, with a partition flow or nothing else running. The survivors listed below are those of these runs too.
+The partition's draw at ``d9d978e`` caught 28 of 30 and 15 of 20 in control logic.
+
 Survivors that no test at the pins can reach
 --------------------------------------------
 
