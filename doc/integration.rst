@@ -4,10 +4,14 @@ Sefton-ERG integration
 Sefton-ERG is delivered to the chip as one hard block, ``sefton_erg``, with four placed copies of the hardened
 partition ``echo_partition`` inside it. The ADC capture block feeds its west edge, the DAC drive block takes its
 east edge, the host streams enter from the north and the test port from the south. The outline, pins, SRAM
-places, supply taps and grid below are taken from the final layout of commit ``034bdde``, where they are the same
-as in the layout of release 1.0 (``fb78ae1``): the later changes moved only clock cells and buffers. The sign-off
-figures come from ``make signoff`` at ``034bdde``, and each figure names its run. Ports,
-registers and packets are given in the Sefton-ERG interface document.
+places, supply taps and grid below are taken from the final layout of commit ``d9d978e``, in which each partition
+restores the carrier itself. The outline, SRAM places, supply taps and grid are those of release 1.0
+(``fb78ae1``), but the top's signal pins were placed again and many of them have moved. The sign-off figures come
+from ``make signoff`` at ``d9d978e``, and each figure names its run. In that run the partition signed off, and the
+top's sign-off stayed open on its mutant check alone (83.3% of mutants caught against 85%), which the pending list
+of the sign-off holds as a fault of the check. A few figures come from runs on the layouts of ``034bdde`` that
+were not repeated on the layouts of ``d9d978e``, and the text says so where they appear. Ports, registers and
+packets are given in the Sefton-ERG interface document.
 
 Outline
 -------
@@ -75,22 +79,22 @@ West edge (x = 0), Metal3:
      - Position (um)
    * - ``core_rst_n``
      - in
-     - 321.60
+     - 304.32
    * - ``adc_valid``
      - in
-     - 891.84
-   * - ``adc_q1[11:0]``
-     - in
-     - 896.16 to 943.68
+     - 840.00
    * - ``adc_q0[11:0]``
      - in
-     - 948.00 to 995.52
-   * - ``adc_i1[11:0]``
-     - in
-     - 999.84 to 1047.36
+     - 844.32 to 948.00
    * - ``adc_i0[11:0]``
      - in
-     - 1051.68 to 1099.20
+     - 870.24 to 926.40
+   * - ``adc_q1[11:0]``
+     - in
+     - 943.68 to 1047.36
+   * - ``adc_i1[11:0]``
+     - in
+     - 956.64 to 1012.80
    * - ``core_clk``
      - in
      - 1260.00
@@ -103,21 +107,21 @@ East edge (x = 3220), Metal3:
    * - Pins
      - Direction
      - Position (um)
-   * - ``dac_i0[13:0]``
-     - out
-     - 1004.16 to 1125.12
-   * - ``dac_i1[13:0]``
-     - out
-     - 1012.80 to 1094.88
-   * - ``dac_q0[13:0]``
-     - out
-     - 1116.48 to 1189.92
-   * - ``dac_q1[13:0]``
-     - out
-     - 1168.32 to 1241.76
    * - ``dac_valid``
      - out
-     - 1246.08
+     - 1254.72
+   * - ``dac_q1[13:0]``
+     - out
+     - 1259.04 to 1315.20
+   * - ``dac_q0[13:0]``
+     - out
+     - 1319.52 to 1375.68
+   * - ``dac_i1[13:0]``
+     - out
+     - 1380.00 to 1496.64
+   * - ``dac_i0[13:0]``
+     - out
+     - 1401.60 to 1475.04
 
 North edge (y = 2300), Metal4:
 
@@ -141,22 +145,22 @@ North edge (y = 2300), Metal4:
      - 94.08 to 379.68
    * - ``host_rst_n``
      - in
-     - 123.48
+     - 148.68
    * - ``cfg_tvalid``
      - in
-     - 127.68
+     - 152.88
    * - ``cfg_tready``
      - out
-     - 131.88
-   * - ``cfg_tdata[31:0]``
-     - in
-     - 136.08 to 278.88
+     - 157.08
    * - ``cfg_tlast``
      - in
-     - 211.68
+     - 161.28
+   * - ``cfg_tdata[31:0]``
+     - in
+     - 165.48 to 295.68
    * - ``host_clk``
      - in
-     - 341.88
+     - 350.28
 
 South edge (y = 0), Metal4:
 
@@ -166,39 +170,36 @@ South edge (y = 0), Metal4:
    * - Pins
      - Direction
      - Position (um)
-   * - ``scan_in[4:0]``, ``scan_in[12:8]``
+   * - ``scan_in[15:0]``
      - in
-     - 2101.68 to 2139.48
+     - 2101.68 to 2164.68
    * - ``scan_out[3:0]``, ``scan_out[11:8]``
      - out
-     - 2143.68 to 2173.08
+     - 2168.88 to 2198.28
    * - ``test_mode``
      - in
-     - 2177.28
-   * - ``scan_out[19:16]``
-     - out
-     - 2202.48 to 2215.08
-   * - ``scan_in[7:5]``, ``scan_in[15:13]``
-     - in
-     - 2261.28 to 2282.28
+     - 2202.48
    * - ``tck``
      - in
-     - 2286.48
+     - 2299.08
+   * - ``scan_out[19:16]``
+     - out
+     - 2353.68 to 2366.28
    * - ``scan_en``
      - in
-     - 2353.68
-   * - ``trst_n``
-     - in
      - 2370.48
-   * - ``tms``
-     - in
-     - 2399.88
    * - ``tdi``
      - in
-     - 2416.68
+     - 2467.08
    * - ``tdo``
      - out
-     - 2425.08
+     - 2471.28
+   * - ``tms``
+     - in
+     - 2488.08
+   * - ``trst_n``
+     - in
+     - 2517.48
    * - ``scan_out[7:4]``, ``scan_out[15:12]``
      - out
      - 3004.68 to 3034.08
@@ -222,10 +223,10 @@ Clocks
      - west edge, y = 1260.00, the centre of the channel between the partition rows
    * - ``host_clk``
      - 16.0 ns (62.5 MHz)
-     - north edge, x = 341.88
+     - north edge, x = 350.28
    * - ``tck``
      - 40.0 ns (25 MHz)
-     - south edge, x = 2286.48
+     - south edge, x = 2299.08
 
 The three clocks are asynchronous to each other. In test mode (``test_mode`` high) every clock root of the block
 takes ``tck``.
@@ -235,9 +236,12 @@ stop every unit that a workload does not use (Sefton-ERG specification, section 
 registers and ``dac_valid`` are on the free root. The DAC sample registers are behind the combiner's gate, which
 is open from commit through lock and during memory BIST, and the DAC samples are zero while it is closed. Each
 partition's clock passes its test clock mux and root gate, which stand in the channel beside its clock pin, then
-a buffer (sg13g2_buf_8) and a second buffer (``u_partN_clock_delay*``, sg13g2_buf_4) just ahead of the pin. They
-delay the partitions' sinks towards the top's own registers, which sit behind their domain's root gate and then
-the gates that synthesis infers.
+a buffer and a second buffer (``u_partN_clock_delay*``) just ahead of the pin. The partition's clock pin is fixed
+on its south edge, 436.38 um from its west corner, so the clock pins of all four partitions face the horizontal
+channel. The two buffers delay the partitions' sinks towards the top's own registers, which sit behind their
+domain's root gate and then the gates that synthesis infers. The final stage of the layout chooses both buffers
+of each partition on the extracted route, so that the four clock pins are reached at nearly the same time (table
+below).
 
 Data cross the ADC and DAC ports system-synchronously, so the trees of the ADC and DAC blocks must match this
 one. The port budgets below count from the mean clock arrival at the block's port registers. Build the launch
@@ -256,42 +260,74 @@ than this one therefore needs the difference as extra hold delay on its data.
      - Fast
      - Run
    * - Mean arrival at the ``core_clk`` port registers (113 registers)
-     - 3.429 ns
-     - 2.151 ns
-     - 1.413 ns
-     - sign-off of the top at ``034bdde``
+     - 3.281 ns
+     - 2.071 ns
+     - 1.372 ns
+     - sign-off of the top at ``d9d978e``
    * - Skew over those port registers
-     - 0.166 ns
+     - 0.103 ns
      - 0.090 ns
-     - 0.051 ns
-     - sign-off of the top at ``034bdde``
+     - 0.073 ns
+     - sign-off of the top at ``d9d978e``
    * - Latest ``core_clk`` sink (flop or SRAM clock pin, flat)
-     - 3.973 ns
-     - 2.481 ns
-     - 1.626 ns
-     - clock insertion check of ``make checks`` in ``make signoff`` at ``034bdde``
+     - 3.999 ns
+     - 2.490 ns
+     - 1.674 ns
+     - clock insertion check of ``make checks`` in ``make signoff`` at ``d9d978e``
    * - Skew over every ``core_clk`` sink, flat
-     - 0.642 ns
-     - 0.408 ns
-     - 0.278 ns
-     - clock insertion check of ``make checks`` in ``make signoff`` at ``034bdde``
+     - 0.679 ns
+     - 0.419 ns
+     - 0.334 ns
+     - clock insertion check of ``make checks`` in ``make signoff`` at ``d9d978e``
    * - Mean arrival at the ``host_clk`` port registers (77 registers)
      - 1.168 ns
-     - 0.730 ns
+     - 0.7285 ns
      - 0.480 ns
-     - sign-off of the top at ``034bdde``
+     - sign-off of the top at ``d9d978e``
    * - Mean arrival at the ``tck`` port registers (10 registers)
-     - 3.176 ns
-     - 2.024 ns
-     - 1.376 ns
-     - sign-off of the top at ``034bdde``
+     - 3.200 ns
+     - 2.030 ns
+     - 1.379 ns
+     - sign-off of the top at ``d9d978e``
 
 The specification's limits are 5.1 ns of insertion delay from the ``core_clk`` pin to any flop or SRAM clock pin
 and 0.7 ns of skew over them, at each corner. The leg from the pin to each partition's clock pin, the buffers
-included, is 1.950 to 1.970 ns at the slow corner against its budget of 2.0 ns, and the leg inside each
-partition 1.63 ns (same check). The arrivals carry the 5% derates of the
-functional constraints. The check writes every sink's early and late arrival to
-``build/checks/clock/sinks.CORNER.txt`` if you need the arrival at a particular register.
+included, is 1.903 to 1.937 ns at the slow corner against its budget of 2.0 ns, and the leg inside each
+partition 1.639 to 1.682 ns (same check). The arrivals carry the 5% derates of the functional constraints. The
+check writes every sink's early and late arrival to ``build/checks/clock/sinks.CORNER.txt`` if you need the
+arrival at a particular register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Buffer after the root gate
+     - Buffer at the clock pin
+     - Top leg, slow
+     - Partition leg, slow
+   * - ``u_part0``
+     - sg13g2_buf_16
+     - sg13g2_buf_4
+     - 1.923 ns
+     - 1.639 ns
+   * - ``u_part1``
+     - sg13g2_buf_8
+     - sg13g2_buf_4
+     - 1.937 ns
+     - 1.639 ns
+   * - ``u_part2``
+     - sg13g2_buf_16
+     - sg13g2_buf_2
+     - 1.908 ns
+     - 1.679 ns
+   * - ``u_part3``
+     - sg13g2_buf_16
+     - sg13g2_buf_2
+     - 1.903 ns
+     - 1.682 ns
+
+The cells are those of the final layout of ``d9d978e``, and the legs come from the clock insertion check of
+``make checks`` in ``make signoff`` at ``d9d978e``.
 
 Port budgets
 ------------
@@ -459,14 +495,14 @@ must be changed. Both points are open.
      - Value
      - Run
    * - Power at full load (tracking locked, all eight targets), typical corner
-     - 111.2 mW over the steady state, with each partition at the 15.81 mW of its own run
-     - sign-off of the top at ``034bdde``
+     - 103.4 mW over the steady state, with each partition at the 16.73 mW of its own run
+     - sign-off of the top at ``d9d978e``
    * - Static drop at full-load power, top
-     - 0.877% on ``VDD`` (10.5 mV), 0.674% on ``VSS`` (8.08 mV), against its share of 1%
-     - sign-off of the top at ``034bdde``
+     - 0.845% on ``VDD`` (10.1 mV), 0.646% on ``VSS`` (7.75 mV), against its share of 1%
+     - sign-off of the top at ``d9d978e``
    * - Static drop at full-load power, partition
-     - 0.079% on ``VDD``, 0.051% on ``VSS``, against its share of 0.6%
-     - sign-off of the partition at ``034bdde``
+     - 0.064% on ``VDD``, 0.050% on ``VSS``, against its share of 0.6%
+     - sign-off of the partition at ``d9d978e``
 
 The drop was computed with ideal sources on the ten tap shapes. The chip's own drop up to the taps adds to it,
 and the specification's limit of 2% a rail at 1.25 times full-load power holds for the sum.
@@ -479,8 +515,8 @@ taps described under "Supply". TopMetal2 is the highest routing layer of the kit
 whole outline:
 
 - the supply straps and edge buses described under "Supply"
-- signal and clock wires of 195 nets, 75,585 um in all in the layout of ``034bdde``, among them the register
-  read-back over the west column of partitions and the echo sums over the east column
+- signal and clock wires of 149 nets, 79,769 um in all in the layout of ``d9d978e``, among them parts of the
+  west column's echo sums, which run over the east column of partitions
 - routing blockages of 5 um along each long edge of the eight edge buses, because the kit wants 5 um between
   a TopMetal2 wire wider than 2.5 um and a signal wire that runs beside it for over 50 um, a rule that the
   technology LEF does not carry
@@ -489,11 +525,12 @@ Below TopMetal2 the partitions block Metal1 to TopMetal1 over their outlines, an
 TopMetal1 straps fill the strips and channels. A chip TopMetal2 wire that runs along the north or south edge
 outside the outline is at least 13.1 um (north) or 18.8 um (south) from the edge buses, which meets the same rule.
 
-The GDS holds filler cells but no metal fill, so the chip's fill must cover the block. Without fill, every layer
-but GatPoly lies under the kit's minimum density, and none over its maximum. The figures below are global densities
-over each level's outline, from the kit's density deck run by hand on the merged GDS files of ``034bdde`` (run
-record "The extra decks and density on the final layouts"). Beyond these, 800 x 800 um windows lie under 25% on
-Metal1 to Metal5 at the top, and on Metal2 to Metal5 in the partition.
+The GDS holds filler cells but no metal fill, so the chip's fill must cover the block. The figures below are
+global densities over each level's outline, from the kit's density deck run by hand on the merged GDS files of
+``034bdde`` (run record "The extra decks and density on the final layouts"). The sign-off does not check density,
+and the deck was not run again on the layouts of ``d9d978e``, so the table describes the layouts of ``034bdde``.
+There, without fill, every layer but GatPoly lies under the kit's minimum density and none over its maximum, and
+800 x 800 um windows lie under 25% on Metal1 to Metal5 at the top and on Metal2 to Metal5 in the partition.
 
 .. list-table::
    :header-rows: 1
@@ -539,17 +576,19 @@ Metal1 to Metal5 at the top, and on Metal2 to Metal5 in the partition.
      - 0.0%
      - 18.6%
 
-The kit's main DRC rules pass on the merged GDS of the top (sign-off of the top at ``034bdde``), with the
-partitions and kit SRAMs checked as black boxes and the partition clean in its own run of every deck. The kit's
-antenna deck, changed so that it gives no credit to a diode that only a higher metal joins and computes every ratio
-without diodes unless the net has one, found no violation on the merged GDS of the top of ``034bdde`` or of
-``fb78ae1``; it was run once by hand with KLayout on each GDS (30 and 23 minutes), outside ``make checks``, and was
-not seen to fail on a bad input. The kit's extra decks, run by hand on the GDS files of ``034bdde``, found nothing
-in the partition (all six) and nothing on the top in the five that ended there. The top's LU.c latch-up deck had
-not ended after 180 minutes, when the sign-off stopped it at its time limit, nor had a hand run of that deck in
-KLayout's deep mode after 105 minutes. On the earlier layout of ``9ed0795`` the extra decks marked rule M2.d twice
-at Metal2 pads of vias inside ``u_part3``, where the black box drops the partition's Metal2 wire under them (run
-record "Extraction, edge buses and the top's DRC"). A flat DRC of the chip sees the whole wire.
+The kit's main DRC rules pass on the merged GDS of the top (sign-off of the top at ``d9d978e``), with the
+partitions and kit SRAMs checked as black boxes. The partition is clean in its own run of the main rules and of
+the kit's six extra decks (sign-off of the partition at ``d9d978e``). The kit's antenna deck, changed so that it
+gives no credit to a diode that only a higher metal joins and computes every ratio without diodes unless the net
+has one, found no violation on the merged GDS of the top of ``034bdde`` or of ``fb78ae1``. It was run once by hand
+with KLayout on each GDS (30 and 23 minutes), outside ``make checks``, was not seen to fail on a bad input, and was
+not run on the layouts of ``d9d978e``. The top's sign-off leaves the kit's extra decks out, so they were last run
+on the top by hand, on the GDS of ``034bdde``, and not on that of ``d9d978e``. There the five that ended found
+nothing, and the LU.c latch-up deck had not ended after 180 minutes, when the run stopped it at the sign-off's
+time limit, nor had a hand run of that deck in KLayout's deep mode after 105 minutes. On the earlier layout of
+``9ed0795`` the extra decks marked rule M2.d twice on the top, at Metal2 pads of vias inside ``u_part3``, where the
+black box drops the partition's Metal2 wire under them (run record "Extraction, edge buses and the top's DRC"). A
+flat DRC of the chip sees the whole wire.
 
 Test access
 -----------
@@ -566,19 +605,20 @@ Test access is through the south edge: the TAP (``tck``, ``tms``, ``tdi``, ``tdo
      - Planned chain length
    * - four a partition, partition ``p`` on bits ``4p`` to ``4p + 3``
      - ``scan_in[15:0]``, ``scan_out[15:0]``
-     - 2,805 a partition
-     - 702
+     - 2,735 a partition
+     - 684
    * - four of the top
      - ``scan_in[19:16]``, ``scan_out[19:16]``
-     - 4,452
-     - 1,113
+     - 4,042
+     - 1,011
 
 Each level shares its scan flops evenly among its four chains, and every chain holds its level's planned length
 to within 1% (Sefton-ERG specification, section "Test"). The top's chains are the longest, so a pattern takes
-about 1,113 ``tck`` cycles (44.5 us at 25 MHz) to load. The layout of ``034bdde`` stitched the top's chains at
-1,113 flops each, with 5 lockup latches (``scan_lockup_*``) where they pass from one clock root to the next, and
-the partition's chains at 700 to 703 flops. The scan shift check of ``make checks`` flushed every chain of the
-final netlists of ``034bdde`` at 25 MHz (``make signoff`` at ``034bdde``). The TAP's registers and the reset synchronizers are not on the chains.
+about 1,011 ``tck`` cycles (40.4 us at 25 MHz) to load. The layout of ``d9d978e`` stitched the top's chains at
+1,010 and 1,011 flops, with 5 lockup latches (``scan_lockup_*``) where they pass from one clock root to the next,
+and the partition's chains at 683 and 684 flops. The scan shift check of ``make checks`` flushed every chain of the
+final netlists of ``d9d978e`` at 25 MHz (``make signoff`` at ``d9d978e``). The TAP's registers and the reset
+synchronizers are not on the chains.
 
 To shift, hold ``test_mode`` high, which gives every clock root ``tck``, hold the three resets inactive, and
 drive ``scan_en`` high to shift and low to capture, both at 25 MHz. Clock gates are transparent while
@@ -613,9 +653,15 @@ Hand-off views
 ``make handoff`` writes the views of both levels from databases that already exist. It never starts the flow,
 so build the routed partition and the top's final stage with its GDS first (``make top-gds``, which builds the
 partition on the way). The target stops if a stage file or a corner's parasitics are missing or older than the
-database. The rules stand in ``scripts/handoff.mk``. The hand-off of release 1.1 was written at commit ``c990916`` in the clean checkout where ``make signoff`` at
-``034bdde`` had signed off the layouts (only documents changed between the two commits). Its manifests give each file's checksum and commit. The views that the
-sign-off did not read have not been taken through it.
+database. The rules stand in ``scripts/handoff.mk``. The hand-off of release 1.1 was written at commit
+``c990916`` in the clean checkout where ``make signoff`` at ``034bdde`` had signed off the layouts (only documents
+changed between the two commits). Its manifests give each file's checksum and commit. The views that the
+sign-off did not read have not been taken through it. Release 1.1 therefore holds the layouts of ``034bdde``,
+whose partition has no ``trk_rho0`` and ``trk_rho1`` inputs and whose top pins differ from the tables above.
+``make handoff`` at ``0b9e704``, in the checkout where ``make signoff`` at ``d9d978e`` ran (only documents changed
+between the two commits), wrote the views of the layouts of ``d9d978e`` and passed its views check at both levels.
+These views are not a release: no release run was made on them, and the top's release run would fail on its open
+mutant check.
 
 ``make handoff`` ends with a check of each level's views (``scripts/check_views``, also ``make check-views``).
 The final DEF is its reference: the LEF must have the die's size and every pin with the same direction, use and
@@ -624,11 +670,12 @@ arc at every output and the same arcs as the other corners. Every clock-to-outpu
 model to the typical one to the fast one, which shows a fast model written with the slow corner's delays. Each
 SPEF must name the design and its ports, and every file must match its manifest. On the hand-off of release 1.1
 both levels passed (``make check-views`` at ``fb99024``), as they did in ``make handoff`` at ``9b3c759`` in the
-same checkout. A LEF with one pin moved by a track, the slow model under the fast name and a netlist with one
-port renamed each failed (``make check-views-self-test``). The partition's views that the top's sign-off read, from its
-abstract stage, were probed by hand with the same code: all 420 clock-to-output tables fall from slow to fast
-(``bist_done`` 2.05, 1.27 and 0.83 ns at its smallest transition and load). The check
-does not time the models against the sign-off's figures.
+same checkout. Those runs checked the views of ``034bdde``. A
+LEF with one pin moved by a track, the slow model under the fast name and a netlist with one port renamed each
+failed (``make check-views-self-test``). The partition's views that the top's sign-off at ``d9d978e`` read, from
+its abstract stage, were probed by hand with the same code. All 420 clock-to-output tables fall from slow to
+typical to fast (the fastest rise of ``bist_done`` after ``clk`` is 2.46, 1.50 and 0.96 ns). The check does not
+time the models against the sign-off's figures.
 
 .. list-table::
    :header-rows: 1
@@ -666,12 +713,14 @@ Open points
 
 - The taps are reached only by chip TopMetal2 inside the outline, and the inner ones (``VSS`` north, ``VDD``
   south) not at all from the edge.
-- The block has no metal fill, and every layer but GatPoly lies under the kit's minimum density (Metal5 at 9.5%
-  of the top against 35%).
-- The top's Liberty models have been checked against its layout for pins and arcs, but not timed against its
-  sign-off. The partition's LEF and Liberty, as used in the top's sign-off, matched its layout there.
+- The block has no metal fill. On the layouts of ``034bdde`` every layer but GatPoly lay under the kit's minimum
+  density (Metal5 at 9.5% of the top against 35%), and density was not measured on the layouts of ``d9d978e``.
+- The top's Liberty models are checked against its layout for pins and arcs (views of ``d9d978e`` written by
+  ``make handoff`` at ``0b9e704``), but not timed against its sign-off. The partition's
+  LEF and Liberty, as used in the top's sign-off at ``d9d978e``, matched its layout there.
 - The TAP is not a chip-level IEEE 1149.1 TAP (no boundary-scan register, no manufacturer code).
-- The scan chains are planned at 702 flops in the partition and 1,113 at the top, longer than the 700 flops of
-  the first estimate. The power plan does not reach the partial-load limit of 60% (Sefton-ERG specification,
-  section "Budget"). Every target that is not met yet stands in the pending list of the sign-off, with its
-  figure.
+- The scan chains are planned at 684 flops in the partition and 1,011 at the top. The top's are longer than the
+  700 flops of the first estimate. The power plan does not reach the partial-load limit of 60% (Sefton-ERG
+  specification, section "Budget"). Partial load drew 75.8% of full-load power, in total and in standard cells, in
+  the power check of ``make checks`` in ``make signoff`` at ``d9d978e``. Every target that is not met yet stands
+  in the pending list of the sign-off, with its figure.
