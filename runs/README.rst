@@ -353,3 +353,13 @@ corner, overflow is global-route overflow, area is the standard-cell area in um2
      -
      -
      - ``mutants.rst``
+   * - both levels, ``make handoff`` with its views check, in the checkout of the work
+     - ``0b9e704`` (layouts of ``d9d978e``)
+     - views written; PASS at both levels
+     -
+     -
+     -
+     -
+     -
+     -
+     - integration notes, "Hand-off views"
