@@ -895,9 +895,10 @@ infers gates for the host interface, the partition bus and the drain counters. Y
 Carrier restore
 ^^^^^^^^^^^^^^^
 
-The combiner rotates the summed echo by ``rho(n)``. At 9ed0795 the derotator carries ``theta`` and its step
-through nine registers of 24 bits to its outputs, and the combiner delays the table address through 13 stages of
-two 10-bit registers. These 476 registers draw 3.98 mW at full load (1.77 mW in the derotator and 2.21 mW in the
+Each target turns its echo by ``rho(n)`` as well as by its Doppler phase. At 9ed0795, when the combiner still
+rotated the summed echo by ``rho(n)``, the derotator carried ``theta`` and its step
+through nine registers of 24 bits to its outputs, and the combiner delayed the table address through 13 stages of
+two 10-bit registers. These 476 registers drew 3.98 mW at full load (1.77 mW in the derotator and 2.21 mW in the
 combiner, with the wires along the north strip).
 
 The combiner regenerates the phase instead. A copy of the carrier NCO (module ``carrier_phase``, on ``track_clk``,
