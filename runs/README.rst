@@ -363,3 +363,14 @@ corner, overflow is global-route overflow, area is the standard-cell area in um2
      -
      -
      - integration notes, "Hand-off views"
+   * - both levels, ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout from an empty ``build/``
+     - ``ba70d43`` (layouts of ``d9d978e``)
+     - the same as the run at ``d9d978e``: partition SIGNOFF PASS, top SIGNOFF OPEN on its mutant check alone,
+       checks fail on partial-load power alone; the same DEF files and recorded figures
+     - +0.815, +0.295
+     - 0.000
+     - +0.039, +0.111
+     -
+     - 0
+     - 368,492, 552,340
+     - ``signoff.csv`` (unchanged by the run)
