@@ -608,7 +608,10 @@ Where requests meet
        and the core, and a read of a status register returns the value that it holds in the cycle of the read.
    * - Accesses to two partitions, or to a partition whose clock is stopped
      - The decoder makes one access at a time, in packet order and at least 8 cycles apart. It requests the
-       partition's clock and sends the access once that clock has run for two cycles.
+       partition's clock in the cycle after the access waits and sends the access once that clock has run for two
+       cycles. The request lasts until 14 cycles after the access's strobe, or until a read's data return if that
+       is later. An access to a partition whose clock is stopped therefore leaves the decoder two cycles later
+       than one to a partition that is already clocked.
    * - ``TARGET_ENABLE`` write and ``seq_apply`` in one cycle
      - The apply uses the old value, and the write takes effect at the next ``seq_apply``.
    * - ``FT_HIGH`` write while the previous entry still waits for the table

@@ -461,13 +461,56 @@ Partition clock
 ~~~~~~~~~~~~~~~
 
 Each partition's clock passes a root gate in the top's clock control, whose enable comes from a register placed
-beside the gate. The gate is open in the commit and locked states, for 64 cycles after leaving them (so that the
-mute reaches the partition's outputs, 10 cycles deep), while memory BIST runs, and around every register access
-to that partition. The packet decoder requests the clock and issues the access only when the enable register
-has been on for two cycles, because ``reg_wr`` has no ready and a write into a stopped partition would be lost.
-Inside the partition the clock passes a root gate, one gate for each target (closed while the target is muted and
-no activation is pending), gates for the code copy and frame table logic, and then the gates that synthesis
-infers.
+beside the gate. The enable register is set in the cycle after any of these holds:
+
+* the state is commit or locked, or was in one of the 64 cycles before, so that the mute reaches the partition's
+  outputs (10 cycles deep),
+* memory BIST runs (``bist_running``),
+* the packet decoder requests the partition's clock.
+
+The packet decoder requests a partition's clock from the cycle after an access to that partition waits, while a
+read from it waits for its data, and for 14 cycles after the access's strobe (``reg_wr`` or ``reg_rd`` at the
+partition's pins). The strobe of the next access, to another partition, ends those 14 cycles early. The decoder
+issues the access only when the enable register has been set for two cycles, because ``reg_wr`` has no ready and a
+write into a stopped partition would be lost. The core reset clears the enable registers, and ``scan_en`` on each
+gate's test enable opens it in scan test.
+
+Inside the partition the clock passes a root gate, one gate for each target, gates for the code copy and the frame
+table, and then the gates that synthesis infers. Each of the first four kinds has its enable register on the
+partition clock, set in the cycle after its condition holds and kept set for the drain after the condition's last
+cycle, all counted in partition clock cycles. The partition reset clears them, and ``scan_en`` on the test enable
+opens them in scan test. A strobe that is held is one in the partition's boundary register, which takes the pin in
+every cycle, and the input stage is the register after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Condition
+     - Drain
+   * - ``u_root_gate``
+     - a strobe held (``trk_valid``, ``code_valid``, ``reg_wr``, ``reg_rd``, ``seq_fetch``, ``seq_apply`` or
+       ``bist_start``), or the condition of any gate below
+     - 15
+   * - ``g_target[k].u_gate``
+     - target ``k`` active, from the ``seq_apply`` that activates it until it is muted; a code read of target ``k``
+       in flight, from its request to the second cycle after the code copy grants it; ``seq_fetch`` held; or an
+       activation pending: target ``k`` enabled in ``TARGET_ENABLE``, ``trk_valid`` and ``trk_locked`` held together,
+       and the code valid
+     - 15
+   * - ``u_code_gate``
+     - ``code_valid`` held or in the input stage; the code copy busy, with a word waiting to be written or a read in
+       its two cycles of memory latency; a code read requested by any target; ``bist_start`` in the input stage;
+       memory BIST holding the SRAMs
+     - 3
+   * - ``u_frame_gate``
+     - ``seq_fetch`` held or in the input stage; the frame sequencer busy with a table read; a frame table entry
+       posted by a register write and not yet written; ``bist_start`` in the input stage; memory BIST holding the
+       SRAMs
+     - 3
+
+Every gate is therefore closed in the first partition clock cycle after a reset, because no condition holds in the
+reset state.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -754,8 +797,10 @@ Clock domains
 
 The top's registers fall into the clock domains below. Each root gate is a ``clock_gate`` instance
 (sg13g2_slgcp_1) in ``clock_control`` with ``scan_en`` on its test enable. Its enable is a register that is set in
-the cycle after the condition in the table holds, and cleared when the condition has been false for the number of
-cycles given. The gate opens in the cycle after its enable register sets.
+the cycle after the condition in the table holds, and stays set for the drain, the number of cycles given, after
+the condition's last cycle. A condition that holds in one cycle alone therefore keeps a domain with a drain of 15
+open for 16 cycles. The core reset clears the enable registers. The gate passes the clock edge that ends each cycle
+in which its enable register is set.
 
 .. list-table::
    :header-rows: 1
@@ -794,6 +839,15 @@ cycles given. The gate opens in the cycle after its enable register sets.
      - ``g_partition[p].u_gate``
      - partition ``p``
      - as in "Partition clock"
+
+Assertions in the RTL check every gate of this table, of "Partition clock" and of the partition's table against
+the specification in every bench run at both levels: that a gate is open in each cycle that its condition and drain
+give, with its test enable counted, that it is closed in every other cycle, and that a reset closes it. Each check
+reads the gate instance's enable and test enable and the signals that its condition names, and counts the window
+with ``$past``, so that it adds no logic. Windows that reach back across a reset are left out. Inside the
+partition, whose clock stops during a reset, a check that a gate is open is made only while the root gate was open
+over the whole window, and the root gate itself is checked only to close on time. The partition bus checks each
+clock request against the accesses that it covers.
 
 The host side of the FIFOs stays on ``host_root_clk`` and the TAP on ``tck``, both free, and the BIST engines keep
 their gate on ``bist_clk``. In idle only ``core_root_clk``, ``host_root_clk`` and ``tck`` run, with a partition

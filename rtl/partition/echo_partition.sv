@@ -1,5 +1,19 @@
 // Echo partition
 
+// Any or every past value of a signal over a window of cycles, for the gate checks
+`ifndef PAST_ANY_4
+`define PAST_ANY_4(x, b) ($past(x, (b) + 1) || $past(x, (b) + 2) || $past(x, (b) + 3) || $past(x, (b) + 4))
+`define PAST_ANY_16(x, b) (`PAST_ANY_4(x, b) || `PAST_ANY_4(x, (b) + 4) || `PAST_ANY_4(x, (b) + 8) \
+                           || `PAST_ANY_4(x, (b) + 12))
+`define PAST_ANY_64(x, b) (`PAST_ANY_16(x, b) || `PAST_ANY_16(x, (b) + 16) || `PAST_ANY_16(x, (b) + 32) \
+                           || `PAST_ANY_16(x, (b) + 48))
+`define PAST_ALL_4(x, b) ($past(x, (b) + 1) && $past(x, (b) + 2) && $past(x, (b) + 3) && $past(x, (b) + 4))
+`define PAST_ALL_16(x, b) (`PAST_ALL_4(x, b) && `PAST_ALL_4(x, (b) + 4) && `PAST_ALL_4(x, (b) + 8) \
+                           && `PAST_ALL_4(x, (b) + 12))
+`define PAST_ALL_64(x, b) (`PAST_ALL_16(x, b) && `PAST_ALL_16(x, (b) + 16) && `PAST_ALL_16(x, (b) + 32) \
+                           && `PAST_ALL_16(x, (b) + 48))
+`endif
+
 module echo_partition #(
   parameter int TARGETS = 2
 ) (
@@ -565,5 +579,59 @@ module echo_partition #(
 
   // Scan chains are stitched in the layout flow
   assign scan_out = '0;
+
+  // Check every gate against the partition's gate table
+  // The windows count partition clock cycles and reach back one cycle more than the drain. The partition clock
+  // stops during a reset, so a window can reach back across one. The checks that a gate closes hold across a
+  // reset all the same, and those that it stays open are made only where the root gate was open over the whole
+  // window, because every gate is closed in the first cycle after a reset.
+`define GATE_OPEN(gate) (gate.enable || gate.test_enable)
+`define CODE_NEED (beat_valid_in || beat_valid || code_busy || (|request) || bist_request || bist_hold)
+`define FRAME_NEED (fetch_in || fetch || frame_busy || table_write || bist_request || bist_hold)
+`define READ_IN_FLIGHT(k) (request[k] || $past(request[k] && grant[k]) || $past(request[k] && grant[k], 2))
+`define TARGET_NEED(k) (target_active[k] || `READ_IN_FLIGHT(k) || fetch_in \
+                        || (target_enable[k] && valid_in && locked_in && code_ready))
+`define ANY_TARGET_NEED ((|target_active) || (|request) || $past(|(request & grant)) || $past(|(request & grant), 2) \
+                         || fetch_in || ((|target_enable) && valid_in && locked_in && code_ready))
+`define ROOT_NEED (valid_in || beat_valid_in || write_in || read_in || fetch_in || apply_in || bist_start_in \
+                   || `CODE_NEED || `FRAME_NEED || `ANY_TARGET_NEED)
+
+  root_gate_closed: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+    !`PAST_ANY_16(`ROOT_NEED, 0) && !scan_en |-> !`GATE_OPEN(u_root_gate));
+
+  code_gate_closed: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+    !`PAST_ANY_4(`CODE_NEED, 0) && !scan_en |-> !`GATE_OPEN(u_code_gate));
+
+  code_gate_open: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+    u_root_gate.enable && `PAST_ALL_4(u_root_gate.enable, 0) && `PAST_ANY_4(`CODE_NEED, 0) |-> `GATE_OPEN(u_code_gate));
+
+  frame_gate_closed: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+    !`PAST_ANY_4(`FRAME_NEED, 0) && !scan_en |-> !`GATE_OPEN(u_frame_gate));
+
+  frame_gate_open: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+    u_root_gate.enable && `PAST_ALL_4(u_root_gate.enable, 0) && `PAST_ANY_4(`FRAME_NEED, 0) |-> `GATE_OPEN(u_frame_gate));
+
+  for (genvar k = 0; k < TARGETS; k++) begin : g_target_check
+    target_gate_closed: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+      !`PAST_ANY_16(`TARGET_NEED(k), 0) && !scan_en |-> !`GATE_OPEN(g_target[k].u_gate));
+
+    target_gate_open: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+      u_root_gate.enable && `PAST_ALL_16(u_root_gate.enable, 0) && `PAST_ANY_16(`TARGET_NEED(k), 0)
+      |-> `GATE_OPEN(g_target[k].u_gate));
+
+    target_gate_reset: assert property (@(posedge rst_n) !test_mode |-> !g_target[k].u_gate.enable);
+  end
+
+  // Close every gate at a reset
+  gates_reset: assert property (@(posedge rst_n) !test_mode
+    |-> !u_root_gate.enable && !u_code_gate.enable && !u_frame_gate.enable);
+
+`undef GATE_OPEN
+`undef CODE_NEED
+`undef FRAME_NEED
+`undef READ_IN_FLIGHT
+`undef TARGET_NEED
+`undef ANY_TARGET_NEED
+`undef ROOT_NEED
 
 endmodule

@@ -1,5 +1,19 @@
 // Clock roots, root gates and domain resets
 
+// Any or every past value of a signal over a window of cycles, for the gate checks
+`ifndef PAST_ANY_4
+`define PAST_ANY_4(x, b) ($past(x, (b) + 1) || $past(x, (b) + 2) || $past(x, (b) + 3) || $past(x, (b) + 4))
+`define PAST_ANY_16(x, b) (`PAST_ANY_4(x, b) || `PAST_ANY_4(x, (b) + 4) || `PAST_ANY_4(x, (b) + 8) \
+                           || `PAST_ANY_4(x, (b) + 12))
+`define PAST_ANY_64(x, b) (`PAST_ANY_16(x, b) || `PAST_ANY_16(x, (b) + 16) || `PAST_ANY_16(x, (b) + 32) \
+                           || `PAST_ANY_16(x, (b) + 48))
+`define PAST_ALL_4(x, b) ($past(x, (b) + 1) && $past(x, (b) + 2) && $past(x, (b) + 3) && $past(x, (b) + 4))
+`define PAST_ALL_16(x, b) (`PAST_ALL_4(x, b) && `PAST_ALL_4(x, (b) + 4) && `PAST_ALL_4(x, (b) + 8) \
+                           && `PAST_ALL_4(x, (b) + 12))
+`define PAST_ALL_64(x, b) (`PAST_ALL_16(x, b) && `PAST_ALL_16(x, (b) + 16) && `PAST_ALL_16(x, (b) + 32) \
+                           && `PAST_ALL_16(x, (b) + 48))
+`endif
+
 module clock_control (
   input  logic       core_clk,
   input  logic       host_clk,
@@ -214,5 +228,55 @@ module clock_control (
     .test_enable(scan_en),
     .gated_clk(bist_clk)
   );
+
+  // Check every root gate against the clock domain table
+  // A gate is open while its enable or its test enable is high. Each enable follows its condition from the next
+  // cycle and holds for the drain after the condition's last cycle, so the windows below reach back one cycle
+  // more than the drain. A window that reaches back into a reset is left out. The checks use macros and not
+  // nets, so that they add no logic.
+`define GATE_OPEN(gate) (gate.enable || gate.test_enable)
+`define ACQUIRING (start_pending || nco_run || (state != IDLE))
+`define MEMORY_TEST (bist_running || sram_hold)
+`define TRACKING ((state == COMMIT) || (state == LOCKED))
+
+  track_gate_open: assert property (@(posedge core_root_clk) disable iff (!core_reset_n || test_mode)
+    `PAST_ALL_16(core_reset_n, 0) && `PAST_ALL_16(core_reset_n, 16)
+    |-> `GATE_OPEN(u_track_gate) == (`PAST_ANY_16(`ACQUIRING || `MEMORY_TEST, 0)
+                                     || `PAST_ANY_16(`ACQUIRING || `MEMORY_TEST, 16) || scan_en));
+
+  decision_gate_open: assert property (@(posedge core_root_clk) disable iff (!core_reset_n || test_mode)
+    `PAST_ALL_16(core_reset_n, 0)
+    |-> `GATE_OPEN(u_decision_gate) == (`PAST_ANY_16(`ACQUIRING && (state != LOCKED), 0) || scan_en));
+
+  writer_gate_open: assert property (@(posedge core_root_clk) disable iff (!core_reset_n || test_mode)
+    `PAST_ALL_16(core_reset_n, 0)
+    |-> `GATE_OPEN(u_writer_gate) == (`PAST_ANY_16((state == PULLIN) || (state == CAPTURE) || (state == CHECK)
+                                                   || (state == COMMIT) || `MEMORY_TEST, 0) || scan_en));
+
+  // The combiner's condition is the partitions' 64 cycles past tracking, so its window is 80 cycles
+  combiner_gate_open: assert property (@(posedge core_root_clk) disable iff (!core_reset_n || test_mode)
+    `PAST_ALL_64(core_reset_n, 0) && `PAST_ALL_16(core_reset_n, 64)
+    |-> `GATE_OPEN(u_combiner_gate) == (`PAST_ANY_64(`TRACKING, 0) || `PAST_ANY_16(`TRACKING, 64)
+                                        || `PAST_ANY_16(bist_running, 0) || scan_en));
+
+  for (genvar p = 0; p < 4; p++) begin : g_partition_check
+    partition_gate_open: assert property (@(posedge core_root_clk) disable iff (!core_reset_n || test_mode)
+      `PAST_ALL_64(core_reset_n, 0) && $past(core_reset_n, 65)
+      |-> `GATE_OPEN(g_partition[p].u_gate) == (`PAST_ANY_64(`TRACKING, 0) || $past(`TRACKING, 65)
+                                                || $past(bist_running) || $past(part_clock_request[p]) || scan_en));
+
+    partition_gate_reset: assert property (@(posedge core_root_clk) !core_reset_n && !test_mode
+      |-> `GATE_OPEN(g_partition[p].u_gate) == scan_en);
+  end
+
+  // Keep every domain closed through a core reset
+  domain_gates_reset: assert property (@(posedge core_root_clk) !core_reset_n && !test_mode
+    |-> {`GATE_OPEN(u_track_gate), `GATE_OPEN(u_decision_gate), `GATE_OPEN(u_writer_gate),
+         `GATE_OPEN(u_combiner_gate)} == {4{scan_en}});
+
+`undef GATE_OPEN
+`undef ACQUIRING
+`undef MEMORY_TEST
+`undef TRACKING
 
 endmodule

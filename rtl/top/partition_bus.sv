@@ -1,5 +1,19 @@
 // Partition register bus
 
+// Any or every past value of a signal over a window of cycles, for the clock request check
+`ifndef PAST_ANY_4
+`define PAST_ANY_4(x, b) ($past(x, (b) + 1) || $past(x, (b) + 2) || $past(x, (b) + 3) || $past(x, (b) + 4))
+`define PAST_ANY_16(x, b) (`PAST_ANY_4(x, b) || `PAST_ANY_4(x, (b) + 4) || `PAST_ANY_4(x, (b) + 8) \
+                           || `PAST_ANY_4(x, (b) + 12))
+`define PAST_ANY_64(x, b) (`PAST_ANY_16(x, b) || `PAST_ANY_16(x, (b) + 16) || `PAST_ANY_16(x, (b) + 32) \
+                           || `PAST_ANY_16(x, (b) + 48))
+`define PAST_ALL_4(x, b) ($past(x, (b) + 1) && $past(x, (b) + 2) && $past(x, (b) + 3) && $past(x, (b) + 4))
+`define PAST_ALL_16(x, b) (`PAST_ALL_4(x, b) && `PAST_ALL_4(x, (b) + 4) && `PAST_ALL_4(x, (b) + 8) \
+                           && `PAST_ALL_4(x, (b) + 12))
+`define PAST_ALL_64(x, b) (`PAST_ALL_16(x, b) && `PAST_ALL_16(x, (b) + 16) && `PAST_ALL_16(x, (b) + 32) \
+                           && `PAST_ALL_16(x, (b) + 48))
+`endif
+
 module partition_bus (
   input  logic             clk,
   input  logic             rst_n,
@@ -87,5 +101,27 @@ module partition_bus (
       end
     end
   end
+
+  // Check each clock request against the access that it covers
+  // A partition's clock is requested from the cycle after an access to it waits, while a read from it waits for
+  // its data, and for 14 cycles after the strobe of an access to it, which the next access's strobe cuts short.
+`define STROBE(p) (reg_wr[p] || reg_rd[p])
+`define WITHIN_14(x) (`PAST_ANY_4(x, 0) || `PAST_ANY_4(x, 4) || `PAST_ANY_4(x, 8) || $past(x, 13) || $past(x, 14))
+
+  for (genvar p = 0; p < 4; p++) begin : g_request_check
+    clock_request_held: assert property (@(posedge clk) disable iff (!rst_n)
+      `PAST_ALL_16(rst_n, 0) && ($past(request && (request_partition == 2'(p)))
+                                 || $past(reading && (last_partition == 2'(p)))
+                                 || (`WITHIN_14(`STROBE(p)) && !`WITHIN_14((|(reg_wr | reg_rd)) && !`STROBE(p))))
+      |-> part_clock_request[p]);
+
+    clock_request_dropped: assert property (@(posedge clk) disable iff (!rst_n)
+      `PAST_ALL_16(rst_n, 0) && !$past(request && (request_partition == 2'(p)))
+      && !$past(reading && (last_partition == 2'(p))) && !`WITHIN_14(`STROBE(p))
+      |-> !part_clock_request[p]);
+  end
+
+`undef STROBE
+`undef WITHIN_14
 
 endmodule
