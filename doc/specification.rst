@@ -792,6 +792,14 @@ below predicted 80.3%, and the layouts of fb78ae1 and 034bdde measured 80.1% and
 5.25 mW at 034bdde). The gating share on the final netlists is 93.1% at the top, 99.3% in the partition and 97.6%
 for the block.
 
+No design of this partitioning can meet the partial-load limit with two targets a partition. Partial load runs half
+the targets, so with ``T`` the targets' power at full load and ``C`` that of everything else, the ratio
+``(C + T / 2) / (C + T)`` is at most 0.6 only if ``C <= T / 4``. The targets draw 36.97 mW at full load (the two
+``echo_target`` rows of the power breakdown, four copies), so everything else would have to draw at most 9.2 mW.
+The derotator and the tracking loop alone draw 12.2 mW and the clock trees of both levels 27.6 mW, and none of
+them depends on the number of targets (power runs of ``make signoff`` at d9d978e, ``runs/power_breakdown.rst``).
+The limit stays as specified, and is listed as open.
+
 Clock domains
 ^^^^^^^^^^^^^
 
@@ -849,9 +857,18 @@ partition, whose clock stops during a reset, a check that a gate is open is made
 over the whole window, and the root gate itself is checked only to close on time. The partition bus checks each
 clock request against the accesses that it covers.
 
+The sign-off's mutant check simulates the design without its assertions, and a bench may not read inside the
+design, so the testbench checks the gates that clock an SRAM through the SRAM models as well, which count the
+functional clock edges of each memory. No memory is clocked while the core reset is held. In the idle run the
+master store is clocked exactly 34 times after the reset and each capture buffer 18 times, and after the
+configuration no code copy, master store or capture buffer is clocked at all.
+
 The host side of the FIFOs stays on ``host_root_clk`` and the TAP on ``tck``, both free, and the BIST engines keep
 their gate on ``bist_clk``. In idle only ``core_root_clk``, ``host_root_clk`` and ``tck`` run, with a partition
-clock for the cycles of a register access. From pull-in to commit the track, decision and writer clocks run as
+clock for the cycles of a register access. After every core reset, memory BIST holds the SRAMs (``sram_hold``) for the first three
+cycles after the reset releases the core, so the track domain passes 34 clock edges and the writer domain 18 before
+they close when nothing else opens them. Inside each partition the code copy gate has no term for a register
+access, so the code copies are not clocked in idle. From pull-in to commit the track, decision and writer clocks run as
 well. In lock, at full and partial load, the track and combiner clocks and the partition clocks run, and the chip
 decision, capture, check and commit are stopped. Beyond the units of the idle row, idle clocks only the control
 that has to see a change of state: the enable registers and reset synchronizers of the clock control,

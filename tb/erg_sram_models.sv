@@ -82,6 +82,13 @@ module erg_sram_array #(
     end
   end
 
+  // Count the functional clock edges, and expect none while the core reset holds every clock gate closed
+  always @(posedge A_CLK) begin
+    if (status_bit >= 0) erg_tb_pkg::sram_clock_edges[status_bit]++;
+    if (erg_tb_pkg::sram_rule_checks && erg_tb_pkg::core_reset_held && status_bit >= 0)
+      erg_tb_pkg::stop_with_failure($sformatf("%m: functional clock edge at SRAM %0d during a core reset", status_bit));
+  end
+
   // Count the BIST accesses
   always @(posedge A_BIST_CLK) begin
     if (A_BIST_EN && A_BIST_MEN && status_bit >= 0) erg_tb_pkg::sram_bist_accesses[status_bit]++;

@@ -115,6 +115,10 @@ package erg_tb_pkg;
   longint sram_bist_accesses [SRAMS] = '{default: 0};
   bit sram_rule_checks = 1'b0;
 
+  // Functional clock edges at each SRAM, and whether the bench holds the core reset now
+  longint sram_clock_edges [SRAMS] = '{default: 0};
+  bit core_reset_held = 1'b0;
+
   // Stop at the first failure; the flag keeps a pass line from following it in the same time step
   bit failed = 1'b0;
 

@@ -169,6 +169,8 @@ module sefton_erg_tb;
   int mismatch_limit = 1;
   logic skip_model = 1'b0;
   logic sram_checks = 1'b0;
+  longint edges_at_release [SRAMS];
+  longint edges_after_setup [SRAMS];
   longint core_reset_at = 0;
   string first_mismatch = "";
   longint steady_valid_cycles = 0;
@@ -427,6 +429,9 @@ module sefton_erg_tb;
     sram_rule_checks = 1'b1;
   endtask
 
+  // Tell the SRAM models when the core reset is held
+  always @(core_rst_n) core_reset_held = !core_rst_n;
+
   // Release core_rst_n half a cycle after a rising edge, which is edge e(-1)
   task automatic release_core();
     @(negedge core_clk);
@@ -550,6 +555,7 @@ module sefton_erg_tb;
     adc_on = 1'b0;
     release_core();
     progress("core reset released");
+    edges_at_release = sram_clock_edges;
     send_configuration();
     place_case();
   endtask
@@ -797,6 +803,10 @@ module sefton_erg_tb;
   task automatic test_idle();
     logic [31:0] value;
     start_case("idle");
+
+    // Let the memory hold of the reset and the drains behind it pass before counting SRAM clock edges
+    repeat (64) @(negedge core_clk);
+    edges_after_setup = sram_clock_edges;
     run_to_line(case_cycles - 1500);
     expect_reg(REG_STATE, 32'h0000_0000, 32'hFFFF_FFFF, "STATE without a transmission");
     expect_reg(REG_PERIODS, 32'd0, 32'hFFFF_FFFF, "PERIODS without a transmission");
@@ -808,6 +818,24 @@ module sefton_erg_tb;
     check_lock_events(1'b1);
     finish_compare();
     report_steady_window();
+
+    // Expect the tracking and writer domains and every code copy gate closed in idle, register reads of the
+    // partitions included. Only the frame tables may be clocked, for their entries.
+    for (int k = 0; k < SRAMS && sram_checks; k++) begin
+      if (k >= 3 && k % 2 == 0) continue;
+      if (sram_clock_edges[k] != edges_after_setup[k])
+        fail($sformatf("SRAM %0d clocked %0d times in idle", k, sram_clock_edges[k] - edges_after_setup[k]));
+    end
+    progress("no SRAM but the frame tables clocked in idle");
+
+    // Expect the memory hold of the reset to open the tracking domain for 3 + 31 edges and the writer domain for
+    // 3 + 15, and nothing else to open them in the whole run
+    for (int k = 0; k < 3 && sram_checks; k++) begin
+      if (sram_clock_edges[k] - edges_at_release[k] != ((k == SRAM_MASTER) ? 34 : 18))
+        fail($sformatf("SRAM %0d clocked %0d times after the core reset in idle, expected %0d", k,
+                       sram_clock_edges[k] - edges_at_release[k], (k == SRAM_MASTER) ? 34 : 18));
+    end
+    progress("tracking and writer domains open only for the reset's memory hold and their drains");
   endtask
 
   //------------------------------------------------------------------------------------------------
