@@ -134,11 +134,101 @@ mutant check of the working tree before the commit, ``make signoff`` at ``d9d978
 after it, with a partition flow or nothing else running. The survivors listed below are those of these runs too.
 The partition's draw at ``d9d978e`` caught 28 of 30 and 15 of 20 in control logic.
 
+Gate checks
+-----------
+
+Nine survivors of the runs above changed only when a clock gate opens or closes. The specification now states
+each gate's condition and drain exactly (Clocks, "Partition clock"; Power plan, "Clock domains"), and two kinds of
+check follow it.
+
+* Assertions in ``clock_control``, ``echo_partition`` and ``partition_bus`` check in every bench run, at both
+  levels, that every root gate, partition gate, target gate, code copy gate and frame table gate is open in
+  exactly the cycles that its condition and drain give, with its test enable counted, and that a reset closes it.
+  They use ``$past`` windows and add no logic: the synthesized netlists of both levels are unchanged.
+* The sign-off's mutant check simulates the design as Yosys writes it, without assertions, and a bench may not
+  read inside the design. The SRAM models therefore count each memory's functional clock edges, which pass the
+  gates of the tracking and writer domains and of each code copy and frame table. A run fails on an SRAM clock
+  edge while the core reset is held. The idle run expects exactly 34 edges at the master store and 18 at each
+  capture buffer after the core reset (the reset's three cycles of memory hold and each domain's drain), and no
+  edge at a code copy, the master store or a capture buffer after the configuration.
+
+Each check was seen to fail once. Applied by hand in a copy of the working tree and run with
+``signoff run signoff/echo_partition.toml --only design,bench``, these mutants failed the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant, applied by hand
+     - With the assertions
+     - Without them, the testbench alone
+   * - tracking domain's ``drain[1]`` held at 0
+     - ``track_gate_open`` in all 12 runs
+     - idle run: master store clocked 18 times after the reset, 34 expected
+   * - ``domain_enable`` without reset
+     - ``domain_gates_reset`` in ``reset_core`` and the bist run
+     - the same two runs: master store clocked during a core reset
+   * - a code copy gate held open (``bist_hold`` at 1 in ``code_want``)
+     - ``code_gate_closed`` in all 12 runs
+     - idle run: code copy of partition 0 clocked 19 times
+   * - ``code_drain`` read with bit 0 inverted in the enable
+     - not run
+     - idle run: code copy of partition 0 clocked 19 times
+   * - a target gate's test enable inverted
+     - ``target_gate_closed`` in all 12 runs
+     - not caught
+   * - ``fetch_in`` at 1 in ``target_want``
+     - ``target_gate_closed`` in all 12 runs
+     - not caught
+   * - ``code_enable`` without reset
+     - ``gates_reset`` in ``reset_core`` and the bist run
+     - not run
+   * - ``root_drain[1]`` held at 1
+     - ``root_gate_closed`` in 5 runs
+     - not caught
+   * - the code copy's drain loaded with 2 in place of 3
+     - ``code_gate_open`` in all 12 runs
+     - not caught
+   * - the clock request held 13 cycles after a strobe in place of 14
+     - ``clock_request_held`` in 10 runs
+     - not run
+
+The mutant checks of both levels were run at ``62dd685`` with
+``signoff run signoff/NAME.toml -j 4 --only lock,design,bench,coverage,mutants``, nothing else running on the
+machine. The figures before come from the same command at ``1400af8``, which has the assertions but not the
+testbench checks. Over all modules they equal those of ``make signoff`` at ``d9d978e``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules, before
+     - All modules, after
+     - Control logic, before
+     - Control logic, after
+   * - ``echo_partition``
+     - 28 of 30
+     - 28 of 30
+     - 15 of 20
+     - 17 of 20
+   * - ``sefton_erg``
+     - 25 of 30
+     - 26 of 30
+     - 15 of 20
+     - 16 of 20
+
+The top now reaches its bar of 26 with the ``doppler`` mutant's proof undecided, as it was in this run. The top's
+survivor ``drain[1]`` of the tracking domain and ``domain_enable`` without reset are caught, and so are the
+partition's ``code_drain[0]`` inverted and the term of ``code_want`` stuck at 1. The check of ``1400af8`` set the
+partition's ``code_enable`` without reset aside, since it shows only while a clock gate's test pin is high. The
+mutant check at ``62dd685`` took 257 s for the partition and 634 s for the top.
+
 Survivors that no test at the pins can reach
 --------------------------------------------
 
-These are the survivors of the runs above. Most were traced through the RTL, and for those only power or nothing
-changes at the pins. The rows that say so were not traced. All are weaknesses of the bench, not fixed by it.
+These are the survivors of the mutant checks at ``62dd685``. Most were traced through the RTL, and for those only
+power or nothing changes at the pins. The rows that say so were not traced. All are weaknesses of the bench, not
+fixed by it. The gate survivors among them are caught by the RTL's assertions, which the mutant check leaves out,
+and clock no SRAM, so the testbench cannot see them.
 
 .. list-table::
    :header-rows: 1
@@ -153,10 +243,7 @@ changes at the pins. The rows that say so were not traced. All are weaknesses of
        clock edge reloads it.
    * - top: a target gate's test enable inverted
      - The gate stays open, so only power changes. A muted target's registers reload the same values and its
-       echo is masked.
-   * - top: ``drain[1]`` of the tracking domain stuck at 0
-     - The drain counts 16 cycles in place of 31. No register of the tracking domain changes after the 16th
-       cycle of a drain, apart from the derotator's valid flags, which the next start overwrites.
+       echo is masked. ``target_gate_closed`` catches it.
    * - top: a target's ``doppler`` never reset (replaced as proved when its proof finishes)
      - It is loaded at every ``seq_apply`` before the Doppler NCO reads it, and a target becomes active only at
        a ``seq_apply``.
@@ -168,20 +255,14 @@ changes at the pins. The rows that say so were not traced. All are weaknesses of
      - ``reg_rdata`` then follows the core between reads. The top takes ``reg_rdata`` only with ``reg_rvalid``,
        which still comes from its own cell, so no read at the pins changes.
    * - top: ``fetch_in`` stuck at 1 in a partition's ``target_want``
-     - The target's clock runs more, so only power changes.
+     - The target's clock runs more, so only power changes. ``target_gate_closed`` catches it.
    * - top: a prefetch's ``loaded`` never reset
      - The spare pair is cleared at every ``seq_fetch`` and the current pair is loaded from it at ``seq_apply``,
        so no target uses a stale flag.
-   * - top: ``domain_enable`` never reset
-     - It keeps a domain clocked during a core reset, when its registers are held in reset or unused, and the
-       first edge after reset reloads it.
    * - partition: ``root_drain[1]`` stuck at 1
-     - It keeps the partition's root gate open longer, so only power changes.
+     - It keeps the partition's root gate open longer, so only power changes. ``root_gate_closed`` catches it.
    * - partition: ``granted_late`` dropped from a prefetch ``busy``
      - The drain that starts with ``granted`` already keeps the target's gate open through that cycle.
-   * - partition: ``code_enable`` never reset, ``code_drain[0]`` inverted, a term of ``code_want`` stuck at 1
-     - Each changes when the code copy's clock gate opens or closes. No run changed an output, and whether a
-       shorter drain can cut an access was not traced.
    * - partition: a prefetch's ``request`` never reset
      - Not traced. It can only differ after a reset that meets a pending request, which the reset_core run
        makes only by chance.
