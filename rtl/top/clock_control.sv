@@ -238,6 +238,9 @@ module clock_control (
 `define ACQUIRING (start_pending || nco_run || (state != IDLE))
 `define MEMORY_TEST (bist_running || sram_hold)
 `define TRACKING ((state == COMMIT) || (state == LOCKED))
+// Judge a reset from its second cycle, and only one that fell from high within 16 cycles: a simulation can start
+// with the reset low and every register at random, and no edge then resets them
+`define RESET_ACTED (!core_reset_n && $past(!core_reset_n) && `PAST_ANY_16(core_reset_n, 0) && !test_mode)
 
   track_gate_open: assert property (@(posedge core_root_clk) disable iff (!core_reset_n || test_mode)
     `PAST_ALL_16(core_reset_n, 0) && `PAST_ALL_16(core_reset_n, 16)
@@ -265,12 +268,12 @@ module clock_control (
       |-> `GATE_OPEN(g_partition[p].u_gate) == (`PAST_ANY_64(`TRACKING, 0) || $past(`TRACKING, 65)
                                                 || $past(bist_running) || $past(part_clock_request[p]) || scan_en));
 
-    partition_gate_reset: assert property (@(posedge core_root_clk) !core_reset_n && !test_mode
+    partition_gate_reset: assert property (@(posedge core_root_clk) `RESET_ACTED
       |-> `GATE_OPEN(g_partition[p].u_gate) == scan_en);
   end
 
   // Keep every domain closed through a core reset
-  domain_gates_reset: assert property (@(posedge core_root_clk) !core_reset_n && !test_mode
+  domain_gates_reset: assert property (@(posedge core_root_clk) `RESET_ACTED
     |-> {`GATE_OPEN(u_track_gate), `GATE_OPEN(u_decision_gate), `GATE_OPEN(u_writer_gate),
          `GATE_OPEN(u_combiner_gate)} == {4{scan_en}});
 
@@ -278,5 +281,6 @@ module clock_control (
 `undef ACQUIRING
 `undef MEMORY_TEST
 `undef TRACKING
+`undef RESET_ACTED
 
 endmodule
