@@ -474,6 +474,95 @@ Addresses ``0x06`` to ``0xFF`` hold no register. They read as 0, ignore writes a
 ``FT_ADDR`` wraps from 255 to 0. A core reset clears the registers but not the frame table, whose entries stay as
 they were apart from one being written when the reset arrived.
 
+Register frames at the planned boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's planned boundary for 40 um channels (section "Planned boundary for 40 um channels" under
+"Floorplan") replaces the partition's register bus and its second position. Until it is built, the ports and
+timing above hold. The planned ports replace ``reg_wr``, ``reg_rd``, ``reg_addr``, ``reg_wdata``, ``reg_rdata``,
+``reg_rvalid`` and ``trk_pos1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``reg_sel``
+     - in
+     - 1
+     - Frame select, decoded for each partition at the top, high for every beat of a frame
+   * - ``reg_serial``
+     - in
+     - 4
+     - Frame beats, shared by the four partitions
+   * - ``reg_return``
+     - out
+     - 4
+     - Read data, four bits a cycle in the eight cycles of a return, zero in every other cycle
+   * - ``trk_inc1``
+     - in
+     - 10
+     - ``(trk_pos1 - trk_pos0) mod (N 2^9)``, 0 to 512, taken where ``trk_valid`` is high
+   * - ``trk_wrap1``
+     - in
+     - 1
+     - Sample 0 lies in chip ``N - 1`` and sample 1 in chip 0
+
+The partition rebuilds ``trk_pos1`` as ``trk_pos0 + trk_inc1``, or with ``trk_wrap1`` as the low 9 bits of
+``trk_pos0[8:0] + trk_inc1``, so the echo arithmetic and its latency are unchanged.
+
+A frame is a run of cycles with ``reg_sel`` high. The cycles below are counted at the partition pins from the
+frame's first beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Write frame, ``reg_serial``
+     - Read frame, ``reg_serial``
+     - ``reg_return``
+   * - 0
+     - ``0001``
+     - ``0000``
+     - 0
+   * - 1
+     - ``addr[3:0]``
+     - ``addr[3:0]``
+     - 0
+   * - 2
+     - ``addr[7:4]``
+     - ``addr[7:4]``, the last beat of a read
+     - 0
+   * - 3 to 10
+     - ``wdata[4k+3:4k]`` in cycle ``3 + k``, cycle 10 the last beat
+     - ``reg_sel`` low
+     - 0
+   * - 5 to 12 (read)
+     -
+     -
+     - ``rdata[4k+3:4k]`` in cycle ``5 + k``
+
+A write takes effect at the end of cycle 12, the second cycle after its last beat. A read returns the value that
+the register held in cycle 4, two cycles after its last beat. These are the same delays from the last beat as the
+present bus has from its pulse. Between two frames to one partition ``reg_sel`` is low for at least one cycle. The
+partition carries out only a frame of 11 beats that starts with ``0001`` and a frame of 3 beats that starts with
+``0000``. Any other frame, such as one cut short, has no effect and gives no return. The top sends one frame at a
+time to any partition, starts frames at least 12 cycles apart, and starts none before the last return cycle of a
+read. It requests the partition clock as now, sends the first beat once that clock has run for two cycles, and
+keeps it requested until 15 cycles after the last beat or return cycle.
+
+The host sees two changes. Partition writes are carried out at most one every 12 core cycles, where the present
+bus takes one every 8, so a long write burst to a partition fills the configuration FIFO sooner and
+``cfg_tready`` falls more often. A whole frame table of 256 entries (513 payload words with ``FT_ADDR``) takes
+about 54 us a partition in place of 36 us. A read of a partition register leaves its response about 11 core
+cycles (96 ns) later, because the frame and the return take 11 cycles more and a relay register stands in each
+direction. Values, order, errors, the reset outcomes and the outcomes where requests meet are unchanged, with the
+8-cycle spacing read as 12. A core reset clears every frame in flight, and a frame that it cuts has no effect. A
+host reset leaves a frame that has started to finish, and drops the data of such a read, because the frame
+sender and the return receiver are on the core reset alone.
+
 Test access port
 ~~~~~~~~~~~~~~~~
 

@@ -666,6 +666,326 @@ the top routes without a violation. Meeting the 40 um limit needs fewer nets alo
 a narrower chip position bus or part of the inputs on a second partition edge, which changes the partition.
 The runs that tried 40 um are described in the run record "Top layout to GDS".
 
+Planned boundary for 40 um channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This boundary is planned and not yet built. It takes the partition's buses out of the channels, so that both
+channels can be 40 um wide on the present die of 3,220 x 2,300 um, with the partitions at x = 300 and 1,660 um and
+y = 340 and 1,260 um (east strip 240 um, north strip 160 um). The partition outline, its orientations (north row
+R0, south row MX), ``TARGETS``, the top's ports and the DAC output stay as they are.
+
+The partition takes its functional inputs and gives its register read-back on its west edge, keeps its echo sums
+on its east edge and its clock pin on its south edge at 436.4 um, and takes its test and BIST ports on its north
+edge. The west column is fed straight from the west strip. The east column is fed over the west column on
+TopMetal2, and each of its nets drops through a via stack in the vertical channel to the pin facing it. The west
+column's echo sums climb through a via stack beside their pins and run over the east column on TopMetal2 to the
+east strip. The channels are crossed, not followed. Four changes to the buses go with it, and keep the
+TopMetal2 tracks over the west column and the top's timing within reach:
+
+- The register bus becomes a frame bus of four shared data nets and one select a partition, and each partition
+  returns its read data four bits at a time.
+- The chip position bus carries the position of sample 0 and the increment to sample 1 in place of the second
+  position.
+- The carrier phase copy moves from the combiner to the west strip, beside the derotator whose controls it reads,
+  so that the carrier table address enters from the west with the other buses.
+- The code broadcast, the register bus and its return pass a relay register in the west strip, level with the
+  horizontal channel, and the north row's BIST start and results pass one in the east strip's north corner.
+
+The free tracks at 40 um are those of the table above. At 80 um the west half of the horizontal channel carries
+176 nets on 294 free tracks (60%), and that layout routes, so the plan holds every channel and every half to
+60% of its free tracks at 40 um. The tracks of a vertical layer run the whole channel, so each half of the vertical
+channel has all 198. Counted across cut lines in the final DEF of the layout of d9d978e, the router ran the west
+column's echo sums along the east half of the horizontal channel, where 293 nets cross its west end, and 193 nets
+cross the south half of the vertical channel. The plan's routes are therefore held in the layout (layer ranges
+for the TopMetal2 runs, as in runs A and D), and a check after global routing counts the nets across each
+channel half and over each column against the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Free tracks at 40 um
+     - 60%
+     - Present boundary, routed at 80 um (d9d978e)
+     - Planned nets
+     - Planned share
+   * - Horizontal channel, west half
+     - 145
+     - 87
+     - 176
+     - 22
+     - 15%
+   * - Horizontal channel, east half
+     - 145
+     - 87
+     - 293
+     - 19
+     - 13%
+   * - Vertical channel, south half
+     - 198
+     - 119
+     - 193
+     - 50
+     - 25%
+   * - Vertical channel, north half
+     - 198
+     - 119
+     - 107
+     - 14
+     - 7%
+   * - TopMetal2 over the west column, each row
+     - 172
+     - 103
+     - 3
+     - 93
+     - 54%
+   * - TopMetal2 over the east column, each row
+     - 172
+     - 103
+     - 11
+     - 65
+     - 38%
+
+The present boundary's figures are the largest count over cut lines 100 um (horizontal) or 80 um (vertical) apart
+in each area. The planned nets of each channel are the top's own nets and clock nets as counted on that layout
+(22, 19, 40 and 4) and, in each half of the vertical channel, two columns of via stacks at 5 tracks each (two
+each of Metal4 and TopMetal1 and one of Metal2). The 40 top nets of the south half run between the code writer,
+the memory BIST and the packet decoder and tracking loop, and are left where the router puts them.
+
+Nets by bus and edge
+^^^^^^^^^^^^^^^^^^^^
+
+The table counts the planned boundary's nets a partition and where they run in each row. A net that runs over a
+column on TopMetal2 takes one track of that row, and the nets of the two rows are separate, because the rows'
+pins lie at different heights of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Nets a partition
+     - Edge
+     - Route
+     - Channels, along
+     - TopMetal2 over west column
+     - TopMetal2 over east column
+   * - Code broadcast (``code_valid``, ``code_first``, ``code_data``)
+     - 18
+     - west
+     - relay in the west strip, then as the position
+     - none
+     - 18
+     -
+   * - Chip position (``trk_valid``, ``trk_locked``, ``trk_pos0``, ``trk_inc1``, ``trk_wrap1``)
+     - 37
+     - west
+     - west strip to the west column; over the west column, stack, to the east column
+     - none
+     - 37
+     -
+   * - Carrier table address (``trk_rho0``, ``trk_rho1``)
+     - 20
+     - west
+     - as the position
+     - none
+     - 20
+     -
+   * - Step control (``seq_fetch``, ``seq_apply``, ``seq_step``)
+     - 8
+     - west
+     - as the position
+     - none
+     - 8
+     -
+   * - Register frames (``reg_serial`` shared, ``reg_sel`` one a partition)
+     - 5
+     - west
+     - relay in the west strip, then as the position
+     - none
+     - 5
+     -
+   * - Reset (``rst_n``)
+     - 1
+     - west
+     - as the position
+     - none
+     - 1
+     -
+   * - Register return (``reg_return``)
+     - 4
+     - west
+     - east column: stack, over the west column to the west strip, OR of the four, relay
+     - none
+     - 4
+     -
+   * - Echo sums (``echo_valid``, ``echo_i0`` to ``echo_q1``)
+     - 65
+     - east
+     - west column: stack, over the east column to the east strip; east column: into the east strip
+     - none
+     -
+     - 65
+   * - Test and BIST (``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``wrp_mode``, ``bist_start``,
+       ``bist_done``, ``bist_fail``)
+     - 16
+     - north
+     - south row from the south strip; north row through the east strip and the north strip
+     - none
+     -
+     -
+   * - Partition clock (``clk``)
+     - 1
+     - south
+     - clock cells beside the pin in the horizontal channel, as now
+     - 1 a partition
+     -
+     -
+   * - Total
+     - 175
+     -
+     -
+     -
+     - 93
+     - 65
+
+Against the present boundary, the partition loses 79 pins (75 to 9 on its register bus, 50 to 37 on the
+position) and the channels lose every bus. The top's nets along the channels come from the counts above the
+table. On the west edge, the 93 pins lie under free TopMetal2 tracks, and so do the 65 echo pins on the east edge,
+at heights different from the west edge's, because an input's track and an echo's track would meet inside the
+vertical channel. That takes 158 of the 172 free track heights. The top's TopMetal2 straps are laid with offsets
+of 15 um (VDD) and 60 um (VSS) on their 100 um pitch, mirror-symmetric about the channel's centre line at
+y = 1,240 um, so that a pin at one height of the partition lies under a free track in both rows. The test pins lie
+on the north edge west of the code copy, between 20 and 240 um.
+
+Levers
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Decision
+     - Gain
+     - Cost
+   * - Register bus as 4-bit frames, read-back four bits a partition, ORed at the top
+     - taken
+     - 180 nets to 24 (4 shared, 4 selects, 16 returns)
+     - about 40 cells a partition and 120 at the top; a write takes 11 cycles on the bus and a read returns 11
+       cycles later than now; writes at most one every 12 cycles (now 8)
+   * - The same as 1-bit frames
+     - rejected
+     - 3 nets more saved a partition
+     - 41 cycles a write, so loading four frame tables takes about 0.75 ms in place of 0.24 ms
+   * - Read-back chained through the partitions
+     - rejected
+     - none over the OR
+     - a return input on every partition and crossings against the echo's direction
+   * - Chip position as a position and a step, with a copy of the chip NCO in each partition
+     - rejected
+     - 29 nets more than the increment
+     - about 700 cells and its power in every partition; a full state load at commit, because the partition clock
+       is stopped before it; the code length sent to the partition; the new step within two cycles of the filter
+       to keep the same pin cycle
+   * - Chip position as ``trk_pos0`` and the increment to sample 1
+     - taken
+     - 13 nets
+     - about 85 cells a partition and 30 at the top, exact by construction, no latency
+   * - Test and BIST ports on the north edge
+     - taken
+     - 16 nets a partition out of the channels
+     - the north row's test routes of about 5 mm through the east and north strips; shift budget of the test pins
+       16 ns; relays for the north row's BIST start and results
+   * - Reset and register bus on a second edge
+     - taken with the functional inputs on the west edge, where they come from
+     -
+     -
+   * - South strip units placed so that their nets stop climbing
+     - the code broadcast no longer climbs, since its pins face west; nothing else moved
+     - 18 nets of the south half
+     - none; the remaining 40 nets fit, and fences crowded the fenced units in run B
+   * - Long buses on TopMetal2 over the partitions, via stacks in the vertical channel
+     - taken
+     - every bus out of the horizontal channel
+     - via stacks counted as 10 tracks a half; pins at fixed heights; a buffer at each strip end of a run; runs of
+       1.36 mm without a buffer (about 0.12 pF from the layer's capacitance)
+   * - Carrier phase copy in the west strip
+     - taken
+     - 20 nets no longer run west from the east strip, and 50 controls no longer run east along the north strip
+     - none
+
+In reserve, if the pin heights do not close: the echo sums can be chained through the east column (the east
+partition adds the west partition's sum, which crosses the vertical channel straight), which frees the 65 tracks
+over the east column and their stacks, at about 700 cells a partition and two cycles that the combiner's delay
+gives back.
+
+Interface at the planned boundary
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The Sefton-ERG interface document, section "Register frames at the planned boundary", gives the frames, their
+timing at the partition pins and what the host sees. In the partition, ``reg_sel`` and ``reg_serial`` pass wrapper
+cells like every input, a beat counter and the existing address and write-data registers assemble the frame, and
+the frame's last beat issues the same internal write or read pulse as the present ``reg_wr`` or ``reg_rd`` would, in
+the same cycle relative to that beat. The read data are loaded into a 28-bit shift register beside the output
+wrapper cells of ``reg_return``, which hold zero outside the eight return cycles, so that the top can OR the four
+returns. Both levels assert the frame rules.
+
+The top computes ``trk_inc1 = (trk_pos1 - trk_pos0) mod (N 2^9)``, from 0 to 512, as
+``{carry, advanced1[23:15]} - {0, advanced0[23:15]}`` in ``position_advance``, and ``trk_wrap1`` as the carry of
+sample 1 out of chip ``N - 1`` (``carry && last0``). Both are registered with ``trk_pos0`` and reach the pins in the
+same cycle ``j + 5``. The partition rebuilds the second position between its wrapper cells and its second input
+stage:
+
+.. code-block:: text
+
+   pos1 = trk_wrap1 ? {15'd0, (trk_pos0[8:0] + trk_inc1)[8:0]} : trk_pos0 + trk_inc1
+
+A wrap between the samples can only follow a sample 0 in chip ``N - 1``, since the step is below one chip, so the
+partition needs no code length. The chip NCO, the loop filter and the dump are unchanged, so the tracking loop
+still updates the NCO 8 cycles after the dump, within the 10 of its limit. The carrier phase copy keeps its
+registers and gives ``trk_rho0`` and ``trk_rho1`` in cycle ``j + 9`` as now. The code broadcast reaches the
+partitions one cycle later than now, which changes no output while the last beat of a commit arrives before the
+first ``seq_fetch`` of lock. The bench asserts that.
+
+At a core reset the partitions are reset with the top, every relay, frame counter and shift register clears, and
+``reg_sel`` is low from the first cycle after the reset ends. A frame cut by the reset has no effect. At a host
+reset the frame sender and the return receiver, which are on the core reset alone, finish a frame that has started,
+and the data of such a read are dropped, as the interface document says of an access today.
+
+In the inward-facing mode the wrapper cells of ``reg_sel`` and ``reg_serial`` hold, so the beat counter sees a
+constant input, and in the outward-facing mode the cells of ``reg_return`` hold. The chains lose 79 wrapper cells
+and gain 33 frame flops in the partition (2,735 to about 2,690 scan flops, 673 a chain), and the top gains about
+70 flops in relays and the return register (about 1,029 a chain). ``wrp_mode`` and ``test_mode`` stay static.
+``scan_in``, ``scan_out`` and ``scan_en`` are timed in shift with 16 ns outside the partition: the top's 10 ns and
+6 ns of wire for the north row. The north row's ``bist_start``, ``bist_done`` and ``bist_fail`` pass a relay
+register, so its BIST starts and ends a cycle after the south row's. The BIST handshake is a level on each
+partition and the top waits for every ``bist_done``, so the relay changes no result. Every path of the plan stays
+in one cycle, and no timing exception is added.
+
+These checks come with the change:
+
+- an assertion at the top that ``reg_sel`` stays high for exactly 11 or 3 cycles with the matching first beat,
+  and that no frame starts while a return is due;
+- an assertion in the partition that every frame has one of those two forms, and that ``reg_return`` is zero
+  outside the eight cycles after a read;
+- a proof (a small miter in the equivalence check, or sby) that the rebuilt position equals ``trk_pos1`` for
+  every position, increment and code length, and a bench assertion of the same on every cycle;
+- the bench assertion on the code broadcast above;
+- the flow check of the net counts after global routing.
+
+The partition's pins change, so the partition is laid out again, and the top's clock legs are closed again,
+though its clock pin does not move.
+
+Size at the planned boundary
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The partition loses 79 wrapper cells and their enables (about 160 cells) and gains the frame logic, the return
+shift register and the position adder (about 200 cells), so it stays within 0.5% of 18,800 synthesized cells. The
+top gains about 70 flops, the increment and the OR (about 250 cells), loses the 32-bit read multiplexer, and swaps
+the repeaters along the channels for those at the strip ends of the TopMetal2 runs. Its size moves by about 1%. The
+die stays 3,220 x 2,300 um, since the 40 um taken from each channel go to the east and north strips, so no Size
+figure of the tables above moves by more than the cell-count check's 10%. These are estimates from the RTL plan,
+not from a synthesis.
+
 Clock tree
 ----------
 
