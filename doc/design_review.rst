@@ -6,8 +6,12 @@ the plan. They worked concrete cases through it and reported the faults that the
 of the plan added cases 13 to 16, and a review of the power plan against the requirements and the plan added
 cases 18 and 19. A review of the move of the carrier restore into the targets, read against the requirements, the
 plan and the changed RTL, model and specification, added cases 21 to 24, and the bench found case 20 in the same
-change. Each row gives the failing case, its severity, the fix now in the design and
-the test or run that covers it. The runs are those of the top-level testbench (``+test=NAME``) and the flow's
+change. A review of the planned boundary for 40 um channels (the specification's "Planned boundary for 40 um
+channels" and the interface's "Register frames at the planned boundary"), read against the requirements, the rest
+of both documents and the present RTL, added cases 25 to 32. Each row gives the failing case, its severity, the fix
+now in the design and the test or run that covers it. Cases 25 to 32 are still open, so their fix column gives the
+change that the plan needs, and a case marked "blocks the RTL" must be settled in the plan before the boundary's
+RTL is written. The runs are those of the top-level testbench (``+test=NAME``) and the flow's
 reports; the README's results table says which of them pass at its commit.
 
 .. list-table::
@@ -202,3 +206,123 @@ reports; the README's results table says which of them pass at its commit.
      - Corrected with the change: echo sums at ``j + 15``, the partition's mute 10 cycles deep, 176 nets along the
        horizontal channel, planned chains of 684 and 1,011 flops, and the sizes of the top and the block.
      - the floorplan check and the scan shift check, which read the chain table
+   * - 25
+     - The host reads partition 0's ``PART_STATUS`` (``0x1005``), and ``host_rst_n`` is low for one ``host_clk``
+       cycle while the frame is on the bus. In the first cycle after ``cfg_tready`` rises the host sends a read of
+       ``0x1100``. The packet parser is reset by either domain's reset and reaches its read state about 11 core
+       cycles after ``host_rst_n`` rises, while the old frame's last return cycle reaches the top about 15 cycles
+       after its issue. A return receiver kept on the core reset alone, as the plan has it, then reports the old
+       return as the completion of the new read, and the response carries address ``0x1100`` with partition 0's
+       status. A write packet in the same place is taken as done and never sent. The present bus returns its data
+       three cycles after the pulse, before any new packet can arrive.
+     - serious, blocks the RTL
+     - The host reset, synchronized to the core, marks a frame in flight as stale. The receiver drops a stale
+       return without a completion, and the sender, whose counters stay on the core reset alone, starts no frame
+       until the stale frame's last return cycle has passed. Only a frame issued after the reset completes a
+       request. The interface says so in place of "drops the data of such a read".
+     - ``+test=reset_host`` extended with a host reset of one ``host_clk`` cycle at each cycle of a partition read
+       frame, followed in the first cycle after release by a read of another partition and, in a second pass, by
+       a write to a partition, checking the response's address and value and the written register; an assertion
+       that every completion follows an issue made after the last host reset
+   * - 26
+     - The interface puts a write into effect at the end of frame cycle 12 and reads the value of cycle 4, and says
+       that a frame of any other length has no effect. At those cycles the partition must issue its internal pulse
+       from the wrapper cells' copy of the last beat, before the wrapper has captured ``reg_sel`` of the next pin
+       cycle. A frame of 12 beats that starts with ``0001`` is therefore carried out, and a read frame with
+       ``reg_sel`` high for four cycles returns data while ``reg_sel`` is still high. The partition's root gate
+       also opens only in the second cycle after the first beat leaves the wrapper, so a beat counter on the gated
+       root clock would lose beat 0.
+     - minor, blocks the RTL
+     - Choose one rule and write it in the interface: either the partition carries out a frame at its 11th or 3rd
+       beat and ignores further beats until ``reg_sel`` falls, or the pulse comes one cycle later and every frame
+       timing and the host's latency grow by one cycle. The beat counter and the assembly registers run on the
+       partition's free-running clock, beside the second input stage.
+     - a bench of ``echo_partition`` alone that sends the two frames of the interface and the malformed ones
+       (12 beats, 4 beats, cut at every beat) and checks the registers and ``reg_return`` against the rule; the
+       partition's frame assertions
+   * - 27
+     - While idle, one packet writes partition 0's ``FT_HIGH`` (``0x1004``) and the next writes partition 1's
+       ``TARGET_ENABLE`` (``0x1101``). The interface keeps a partition's clock requested until 15 cycles after its
+       last beat, but also says the clock is requested as now, and the present partition bus holds the request of
+       the last partition only. It moves to partition 1 when that frame is issued, 12 cycles after partition 0's
+       first beat, so partition 0's clock stops after the edge that ends its frame cycle 12. The write lands, but
+       the posted entry waits in its register until that clock next runs, and a core reset before then loses an
+       entry that the interface says survives a core reset.
+     - minor
+     - Each partition keeps its own hold count, loaded at each of its beats and return cycles, and its clock stays
+       requested while the count runs. The interface drops "as now".
+     - ``+test=workload`` extended with a frame-table write to one partition followed at once by a write to
+       another while idle, then a core reset before lock, with the echoes compared with the model after lock; an
+       assertion that each partition's clock enable is high for 15 cycles after its last beat or return cycle
+   * - 28
+     - The plan lays the TopMetal2 straps at offsets of 15 um (VDD) and 60 um (VSS), mirror-symmetric about
+       y = 1,240 um. The top's grid script counts its offset from the core's lower edge (11.34 um) to a strap's
+       centre and lays VSS first, with VDD 45 um above (VSS centres at 31.34 um plus multiples of 100 um in the
+       layout of ``d9d978e``). Read that way, an offset of 15 puts the centres at 26.34 and 71.34 um, and only 115
+       partition heights lie under a free 4 um track in both rows, against 158 pins. The offsets are symmetric only
+       as lower strap edges in die coordinates (centres 17.5 and 62.5 um, a grid offset of 6.16 um). There every
+       5 um strap takes three tracks with their 2 um spacing, so a row keeps 167 free heights and not 172 (93 and
+       65 nets are then 56% and 39%). The lowest strap's centred 25 um edge bus would also reach down to y = 5 um
+       and be cut to 18.7 um at the core edge.
+     - minor
+     - Give the strap centres in die coordinates and the grid offset that lays them. The other symmetric phase
+       (centres at 67.5 and 112.5 um modulo 100, grid offset 56.16 um) keeps 184 heights a row, with two tracks
+       under each strap. Widen the edge buses inward from the core edge, and run the top's static drop again.
+     - the floorplan check, extended to test every partition pin height against the TopMetal2 straps in both rows;
+       the static drop check of the top in sign-off (share 1%, 0.845% on VDD at ``d9d978e``)
+   * - 29
+     - The plan routes every bus of the east column and the west column's echo sums through two columns of via
+       stacks in each half of the 40 um vertical channel (93 and 65 stacks a row), counted as 5 tracks a column
+       against the 8 free TopMetal1 tracks of "Channel capacity". That figure counts 2.28 um track positions. The
+       top's grid script puts TopMetal1 straps into the planned channel (x = 1,620 to 1,660 um) at centres of
+       1,636.48 um (VSS, widened to 14 um) and 1,652.48 um (VDD, kept at 6 um because it comes within 1.8 um of
+       the east column), as in the layout of ``d9d978e``. With TopMetal1's width and spacing of 1.64 um, one
+       on-track TopMetal1 wire then fits in the whole channel (x = 1,622.54 or 1,624.82 um), so every stack stands
+       in the west gap, and the 93 input nets a row pass beneath both straps and their vias to the rails at every
+       row to reach the east column's pins. The same vias block Metal2 and Metal4 under the straps, about 28 of
+       each layer's 95 tracks. Runs A and D of the run record "Top layout to GDS" held buses to TopMetal1 and
+       TopMetal2 in this channel and stopped with TopMetal1 and TopMetal2 shorts there, and the global router saw
+       about one TopMetal2 track a gcell over the partitions, where the plan puts pins on adjacent 4 um tracks.
+     - serious, blocks the RTL
+     - Lay the vertical channel's TopMetal1 straps for the stacks (one narrow pair in the middle of the channel,
+       leaving a stack column on either side, or none there with the drop checked), count TopMetal1, Metal2 and
+       Metal4 by the wires that fit, and draw the stack columns by script. Then route the top against a partition
+       abstract that has the planned pins, before the RTL changes.
+     - that route trial, with no violation in the channels and the strips beside them; later the flow check of
+       net counts after global routing
+   * - 30
+     - The plan feeds every partition from the west strip and relays only the code broadcast and the register
+       bus. In the layout of ``d9d978e`` the registers that drive ``trk_pos0`` stand at (2,741, 321) and
+       (3,044, 911) um and those of ``seq_step`` at about (2,510, 321) um, in the south and east strips. A position
+       net from there reaches the north-east partition's west edge over about 2.45 mm west, up to 1.8 mm north and
+       1.37 mm over the west column, some 5 mm, where the partition's 6.0 ns input budget covers about 2.9 mm.
+       Left to the router, these nets would instead climb the vertical channel, which the plan counts with the top's
+       40 nets and the stacks alone. The positions must still reach the pins in cycle ``j + 5``.
+     - serious, blocks the RTL
+     - Decide between a placement region in the west strip, level with the horizontal channel, for the output
+       registers of ``position_advance``, ``frame_stepper`` and the core reset synchronizer, with the timing of
+       their inputs from the chip NCO checked, and a relay stage for the positions, step control and carrier
+       addresses together, paid for out of the combiner's delay so that the DAC latency stays 24 cycles. Write the
+       choice into the floorplan and the cycle plan.
+     - the top's sign-off slack on the partition input paths at the slow corner and the flat timing check; the
+       flow check of net counts in the vertical channel
+   * - 31
+     - The plan proves the rebuilt position "for every position, increment and code length". Over free inputs
+       that is false: ``trk_pos0`` of chip 5, fraction 100, with ``trk_inc1`` of 200 and ``trk_wrap1`` set
+       rebuilds chip 0, fraction 300, an input that no top state sends. The rebuild itself is exact for every
+       input that the top sends. With sample 0 in chip ``N - 1`` at fraction 500 and sample 1 in chip 0 at
+       fraction 10, the increment is 22 and the rebuilt fraction 10 in chip 0. A sample 1 at position 0 gives the
+       flag and fraction 0, and the first cycle after commit, a loss of lock and a code length change (made only
+       in idle, with the positions held) add no case, because the partition needs no code length.
+     - minor
+     - The proof takes the inputs of ``position_advance`` (phase, chip below ``N``, ``N`` from 256 to 32,768
+       with ``chip_minus_length`` equal to chip minus ``N``, step from 2^21 to 2^24 - 1) and compares the rebuilt
+       position with the top's own ``trk_pos1``.
+     - that proof, and the bench assertion on every cycle with ``trk_valid`` high
+   * - 32
+     - The plan's table of levers gave 1-bit frames a gain of 3 nets a partition and the loading of four frame
+       tables with 4-bit frames 0.24 ms. The partition keeps 3 pins with 1-bit frames against 9, so 6 more are
+       saved, and 4 x 513 writes of 12 cycles take 0.21 ms.
+     - minor
+     - Corrected in the specification.
+     - none needed

@@ -874,8 +874,8 @@ Levers
        cycles later than now; writes at most one every 12 cycles (now 8)
    * - The same as 1-bit frames
      - rejected
-     - 3 nets more saved a partition
-     - 41 cycles a write, so loading four frame tables takes about 0.75 ms in place of 0.24 ms
+     - 6 pins more saved a partition
+     - 41 cycles a write, so loading four frame tables takes about 0.75 ms in place of 0.21 ms
    * - Read-back chained through the partitions
      - rejected
      - none over the OR
