@@ -9,9 +9,10 @@ plan and the changed RTL, model and specification, added cases 21 to 24, and the
 change. A review of the planned boundary for 40 um channels (the specification's "Planned boundary for 40 um
 channels" and the interface's "Register frames at the planned boundary"), read against the requirements, the rest
 of both documents and the present RTL, added cases 25 to 32. Each row gives the failing case, its severity, the fix
-now in the design and the test or run that covers it. Cases 25 to 32 are still open, so their fix column gives the
-change that the plan needs, and a case marked "blocks the RTL" must be settled in the plan before the boundary's
-RTL is written. The runs are those of the top-level testbench (``+test=NAME``) and the flow's
+now in the design and the test or run that covers it. The boundary of cases 25 to 32 is planned and not yet built,
+so their fix column gives the answer now in the plan. Cases 28 to 30 rest on the route trial of the specification
+("Route trial" under "Planned boundary for 40 um channels"), which must pass before the boundary's RTL is written
+and has not been run. The runs are those of the top-level testbench (``+test=NAME``) and the flow's
 reports; the README's results table says which of them pass at its commit.
 
 .. list-table::
@@ -216,14 +217,17 @@ reports; the README's results table says which of them pass at its commit.
        status. A write packet in the same place is taken as done and never sent. The present bus returns its data
        three cycles after the pulse, before any new packet can arrive.
      - serious, blocks the RTL
-     - The host reset, synchronized to the core, marks a frame in flight as stale. The receiver drops a stale
-       return without a completion, and the sender, whose counters stay on the core reset alone, starts no frame
-       until the stale frame's last return cycle has passed. Only a frame issued after the reset completes a
-       request. The interface says so in place of "drops the data of such a read".
+     - Planned: the synchronized host reset clears only a request whose first beat has not left, and marks the
+       frame in flight as stale. The counters stay on the core reset alone, so the stale frame finishes at the
+       partition, the receiver drops its return without a completion, and the sender starts no frame until it is
+       complete and 12 cycles have passed. Only a frame issued after the reset completes a request. The
+       specification times the sender and receiver (return nibble ``k`` in ``s + 7 + k``), and the interface
+       states the host's outcome.
      - ``+test=reset_host`` extended with a host reset of one ``host_clk`` cycle at each cycle of a partition read
        frame, followed in the first cycle after release by a read of another partition and, in a second pass, by
        a write to a partition, checking the response's address and value and the written register; an assertion
-       that every completion follows an issue made after the last host reset
+       that every completion follows an issue made after the last host reset (both in the specification's list
+       of checks)
    * - 26
      - The interface puts a write into effect at the end of frame cycle 12 and reads the value of cycle 4, and says
        that a frame of any other length has no effect. At those cycles the partition must issue its internal pulse
@@ -233,13 +237,15 @@ reports; the README's results table says which of them pass at its commit.
        also opens only in the second cycle after the first beat leaves the wrapper, so a beat counter on the gated
        root clock would lose beat 0.
      - minor, blocks the RTL
-     - Choose one rule and write it in the interface: either the partition carries out a frame at its 11th or 3rd
-       beat and ignores further beats until ``reg_sel`` falls, or the pulse comes one cycle later and every frame
-       timing and the host's latency grow by one cycle. The beat counter and the assembly registers run on the
-       partition's free-running clock, beside the second input stage.
+     - Planned: the partition carries out a write at its 11th beat and a read at its 3rd, and ignores every
+       further beat, and every beat of a frame with another first beat, until ``reg_sel`` falls. A frame that ends
+       sooner has no effect. The delays and the host's latency stay as planned, which a later pulse would have
+       lengthened by a cycle. The beat counter, the assembly registers and the return shift register run on the
+       partition clock ahead of its root gate, beside the second input stage, and the carried-out beat opens the
+       root gate as ``reg_wr`` and ``reg_rd`` do now.
      - a bench of ``echo_partition`` alone that sends the two frames of the interface and the malformed ones
-       (12 beats, 4 beats, cut at every beat) and checks the registers and ``reg_return`` against the rule; the
-       partition's frame assertions
+       (12 beats, 4 beats, another first beat, cut at every beat, two frames without a gap) and checks the
+       registers and ``reg_return`` against the rule; the partition's frame assertions
    * - 27
      - While idle, one packet writes partition 0's ``FT_HIGH`` (``0x1004``) and the next writes partition 1's
        ``TARGET_ENABLE`` (``0x1101``). The interface keeps a partition's clock requested until 15 cycles after its
@@ -249,8 +255,9 @@ reports; the README's results table says which of them pass at its commit.
        the posted entry waits in its register until that clock next runs, and a core reset before then loses an
        entry that the interface says survives a core reset.
      - minor
-     - Each partition keeps its own hold count, loaded at each of its beats and return cycles, and its clock stays
-       requested while the count runs. The interface drops "as now".
+     - Planned: each partition has its own hold count, loaded with 15 at each of its beats and return cycles, and
+       its clock stays requested while a request to it waits or its count runs. The interface no longer says "as
+       now" and states the request for each partition.
      - ``+test=workload`` extended with a frame-table write to one partition followed at once by a write to
        another while idle, then a core reset before lock, with the echoes compared with the model after lock; an
        assertion that each partition's clock enable is high for 15 cycles after its last beat or return cycle
@@ -265,11 +272,15 @@ reports; the README's results table says which of them pass at its commit.
        65 nets are then 56% and 39%). The lowest strap's centred 25 um edge bus would also reach down to y = 5 um
        and be cut to 18.7 um at the core edge.
      - minor
-     - Give the strap centres in die coordinates and the grid offset that lays them. The other symmetric phase
-       (centres at 67.5 and 112.5 um modulo 100, grid offset 56.16 um) keeps 184 heights a row, with two tracks
-       under each strap. Widen the edge buses inward from the core edge, and run the top's static drop again.
-     - the floorplan check, extended to test every partition pin height against the TopMetal2 straps in both rows;
-       the static drop check of the top in sign-off (share 1%, 0.845% on VDD at ``d9d978e``)
+     - Planned: VSS centres at 67.5 + 100k um and VDD at 12.5 + 100k um in die coordinates, laid with a grid
+       offset of 56.16 um, mirror-symmetric about y = 1,240 um. Each strap covers two tracks, and the horizontal
+       channel keeps all 10 of its TopMetal2 tracks. The lowest edge bus spans y = 55 to 80 um, so none is cut.
+       The north VDD edge bus lies over the north row and closes the heights from 834 to 870 um, so 176 heights
+       are free in both rows, and the specification places every pin on one of them (53% and 37% of a row).
+       The top's static drop is judged again at the first layout of the boundary.
+     - the route trial of the specification; the floorplan check, extended to test every partition pin height
+       against the TopMetal2 straps in both rows; the static drop check of the top in sign-off (share 1%, 0.845%
+       on VDD at ``d9d978e``)
    * - 29
      - The plan routes every bus of the east column and the west column's echo sums through two columns of via
        stacks in each half of the 40 um vertical channel (93 and 65 stacks a row), counted as 5 tracks a column
@@ -284,12 +295,17 @@ reports; the README's results table says which of them pass at its commit.
        TopMetal2 in this channel and stopped with TopMetal1 and TopMetal2 shorts there, and the global router saw
        about one TopMetal2 track a gcell over the partitions, where the plan puts pins on adjacent 4 um tracks.
      - serious, blocks the RTL
-     - Lay the vertical channel's TopMetal1 straps for the stacks (one narrow pair in the middle of the channel,
-       leaving a stack column on either side, or none there with the drop checked), count TopMetal1, Metal2 and
-       Metal4 by the wires that fit, and draw the stack columns by script. Then route the top against a partition
-       abstract that has the planned pins, before the RTL changes.
-     - that route trial, with no violation in the channels and the strips beside them; later the flow check of
-       net counts after global routing
+     - Planned: the grid script draws one pair of 10 um straps in the middle of the vertical channel (VSS at
+       x = 1,627.6 to 1,637.6 um, VDD at 1,644.0 to 1,654.0 um, rail vias 6 um wide), in place of the two of the
+       50.4 um pattern, and two stack columns beside the partition edges: the west column's echo sums at
+       x = 1,624.82 um and the east column's inputs and return at 1,656.74 um. The stacks reach down to Metal5
+       pins, hold one 1.9 um pad a 4 um track, and never pass under a strap. Counted by the wires that fit, each
+       half has 63 Metal2, 63 Metal4 and 1 TopMetal1 track (127), and the planned 40 and 4 nets take 31% and
+       3%. The route trial of the specification routes the top against the present abstract with the planned
+       pins before any RTL, with its pass and the steps taken if it fails.
+     - the route trial: no gcell over capacity in the channels or on TopMetal2 over the columns, net counts of
+       each channel half within 60%, every stack in its column, and no detailed-route violation in the channels
+       and the strips beside them; later the flow check of net counts after global routing
    * - 30
      - The plan feeds every partition from the west strip and relays only the code broadcast and the register
        bus. In the layout of ``d9d978e`` the registers that drive ``trk_pos0`` stand at (2,741, 321) and
@@ -299,13 +315,15 @@ reports; the README's results table says which of them pass at its commit.
        Left to the router, these nets would instead climb the vertical channel, which the plan counts with the top's
        40 nets and the stacks alone. The positions must still reach the pins in cycle ``j + 5``.
      - serious, blocks the RTL
-     - Decide between a placement region in the west strip, level with the horizontal channel, for the output
-       registers of ``position_advance``, ``frame_stepper`` and the core reset synchronizer, with the timing of
-       their inputs from the chip NCO checked, and a relay stage for the positions, step control and carrier
-       addresses together, paid for out of the combiner's delay so that the DAC latency stays 24 cycles. Write the
-       choice into the floorplan and the cycle plan.
-     - the top's sign-off slack on the partition input paths at the slow corner and the flat timing check; the
-       flow check of net counts in the vertical channel
+     - Planned: a placement region in the west strip (x = 100 to 300 um, y = 1,040 to 1,440 um) holds
+       ``position_advance``, ``frame_stepper`` and ``carrier_phase`` whole, the core reset synchronizer and the
+       relays. The longest input route is then about 2.3 mm, and ``rst_n`` lies next to the channel with about
+       1.5 mm. The cycle plan is unchanged (positions in ``j + 5``). The relay stage, paid for out of the
+       combiner's delay so that the DAC output stays in ``j + 24``, is in reserve and is taken if the route trial
+       or a later layout misses these paths.
+     - the route trial's setup slack into and out of the region at the slow corner; then the top's sign-off slack
+       on the partition input paths and the flat timing check; the flow check of net counts in the vertical
+       channel
    * - 31
      - The plan proves the rebuilt position "for every position, increment and code length". Over free inputs
        that is false: ``trk_pos0`` of chip 5, fraction 100, with ``trk_inc1`` of 200 and ``trk_wrap1`` set
@@ -315,14 +333,16 @@ reports; the README's results table says which of them pass at its commit.
        flag and fraction 0, and the first cycle after commit, a loss of lock and a code length change (made only
        in idle, with the positions held) add no case, because the partition needs no code length.
      - minor
-     - The proof takes the inputs of ``position_advance`` (phase, chip below ``N``, ``N`` from 256 to 32,768
-       with ``chip_minus_length`` equal to chip minus ``N``, step from 2^21 to 2^24 - 1) and compares the rebuilt
-       position with the top's own ``trk_pos1``.
+     - Planned: the proof takes the inputs of ``position_advance`` (phase, chip below ``N``, ``N`` from 256 to
+       32,768 with ``chip_minus_length`` equal to chip minus ``N``, step from 2^21 to 2^24 - 1) and compares the
+       rebuilt position with the top's own ``trk_pos1``. The specification's list of checks says so, with the
+       free-input case that no top state sends.
      - that proof, and the bench assertion on every cycle with ``trk_valid`` high
    * - 32
      - The plan's table of levers gave 1-bit frames a gain of 3 nets a partition and the loading of four frame
        tables with 4-bit frames 0.24 ms. The partition keeps 3 pins with 1-bit frames against 9, so 6 more are
        saved, and 4 x 513 writes of 12 cycles take 0.21 ms.
      - minor
-     - Corrected in the specification.
+     - Corrected in the specification's table of levers: 6 pins more saved a partition, and 0.21 ms for four
+       frame tables with 4-bit frames.
      - none needed

@@ -546,12 +546,23 @@ frame's first beat.
 
 A write takes effect at the end of cycle 12, the second cycle after its last beat. A read returns the value that
 the register held in cycle 4, two cycles after its last beat. These are the same delays from the last beat as the
-present bus has from its pulse. Between two frames to one partition ``reg_sel`` is low for at least one cycle. The
-partition carries out only a frame of 11 beats that starts with ``0001`` and a frame of 3 beats that starts with
-``0000``. Any other frame, such as one cut short, has no effect and gives no return. The top sends one frame at a
-time to any partition, starts frames at least 12 cycles apart, and starts none before the last return cycle of a
-read. It requests the partition clock as now, sends the first beat once that clock has run for two cycles, and
-keeps it requested until 15 cycles after the last beat or return cycle.
+present bus has from its pulse.
+
+A frame starts in a cycle with ``reg_sel`` high after a cycle with it low. The partition acts on each beat as it
+arrives, before it can see where ``reg_sel`` falls:
+
+- A frame whose first beat is ``0001`` is a write, carried out at its 11th beat (cycle 10) with the timing above.
+- A frame whose first beat is ``0000`` is a read, carried out at its 3rd beat (cycle 2). Its return follows in
+  cycles 5 to 12 whatever ``reg_sel`` does meanwhile.
+- The beats after the one that carries a frame out, and every beat of a frame with another first beat, are
+  ignored until ``reg_sel`` falls.
+- A frame that ends before the beat that would carry it out has no effect and gives no return.
+
+Two frames without a low cycle between them are therefore one frame, and the second is ignored. The top sends only
+the two exact forms, one frame at a time to any partition, with ``reg_sel`` low for at least one cycle between
+them. It starts frames at least 12 cycles apart and none before the last return cycle of a read. It requests each
+partition's clock on its own, from the request until 15 cycles after that partition's last beat or return cycle,
+whatever frames follow to other partitions, and sends the first beat once that clock has run for two cycles.
 
 The host sees two changes. Partition writes are carried out at most one every 12 core cycles, where the present
 bus takes one every 8, so a long write burst to a partition fills the configuration FIFO sooner and
@@ -559,9 +570,13 @@ bus takes one every 8, so a long write burst to a partition fills the configurat
 about 54 us a partition in place of 36 us. A read of a partition register leaves its response about 11 core
 cycles (96 ns) later, because the frame and the return take 11 cycles more and a relay register stands in each
 direction. Values, order, errors, the reset outcomes and the outcomes where requests meet are unchanged, with the
-8-cycle spacing read as 12. A core reset clears every frame in flight, and a frame that it cuts has no effect. A
-host reset leaves a frame that has started to finish, and drops the data of such a read, because the frame
-sender and the return receiver are on the core reset alone.
+8-cycle spacing read as 12. A core reset clears every frame in flight, and a frame that it cuts has no effect.
+
+A host reset drops a partition access whose first beat has not left the top. A frame whose first beat has left
+finishes at the partition, so a write in it takes effect, but it completes no packet: the data of such a read are
+dropped, and the top sends no further frame until that frame has ended. A packet that the host sends after the
+reset, even in the first cycle with ``cfg_tready`` high, is carried out by a frame of its own, and its response
+carries its own address and value.
 
 Test access port
 ~~~~~~~~~~~~~~~~

@@ -658,6 +658,10 @@ figures for Metal2 to Metal4 leave out the via stacks under the TopMetal1 straps
      - 172, 178
      - 167, 178
 
+The TopMetal1 figures count track positions 2.28 um apart. With the layer's width and spacing of 1.64 um, and
+the two straps that the grid puts into a 40 um vertical channel (VSS at x = 1,636.48 um widened to 14 um, VDD at
+1,652.48 um), only one on-track TopMetal1 wire fits in that channel.
+
 At 40 um the horizontal channel holds 145 tracks for the 176 nets that run along its west half (156 before the
 carrier restore moved into the partitions), before any net turns into a pin or takes a detour. The channel cannot carry the buses as planned, whatever the layers of the
 other nets. Metal5 loses a third of its tracks to the landing pads of the TopMetal1 straps' via stacks, which
@@ -672,7 +676,8 @@ Planned boundary for 40 um channels
 This boundary is planned and not yet built. It takes the partition's buses out of the channels, so that both
 channels can be 40 um wide on the present die of 3,220 x 2,300 um, with the partitions at x = 300 and 1,660 um and
 y = 340 and 1,260 um (east strip 240 um, north strip 160 um). The partition outline, its orientations (north row
-R0, south row MX), ``TARGETS``, the top's ports and the DAC output stay as they are.
+R0, south row MX), ``TARGETS``, the top's ports and the DAC output stay as they are. The boundary's RTL is written
+only after the route trial at the end of this section has passed.
 
 The partition takes its functional inputs and gives its register read-back on its west edge, keeps its echo sums
 on its east edge and its clock pin on its south edge at 436.4 um, and takes its test and BIST ports on its north
@@ -691,14 +696,21 @@ TopMetal2 tracks over the west column and the top's timing within reach:
 - The code broadcast, the register bus and its return pass a relay register in the west strip, level with the
   horizontal channel, and the north row's BIST start and results pass one in the east strip's north corner.
 
-The free tracks at 40 um are those of the table above. At 80 um the west half of the horizontal channel carries
-176 nets on 294 free tracks (60%), and that layout routes, so the plan holds every channel and every half to
-60% of its free tracks at 40 um. The tracks of a vertical layer run the whole channel, so each half of the vertical
-channel has all 198. Counted across cut lines in the final DEF of the layout of d9d978e, the router ran the west
-column's echo sums along the east half of the horizontal channel, where 293 nets cross its west end, and 193 nets
-cross the south half of the vertical channel. The plan's routes are therefore held in the layout (layer ranges
-for the TopMetal2 runs, as in runs A and D), and a check after global routing counts the nets across each
-channel half and over each column against the table below.
+Every register that drives a partition input stands in a placement region in the west strip, and the top's grid
+leaves room for the pins and the via stacks (sections "Drivers of the partition inputs" and "Vertical channel and
+TopMetal2 heights" below).
+
+The free tracks at 40 um follow from the planned grid (section "Vertical channel and TopMetal2 heights"). The
+horizontal channel keeps the Metal3 and Metal5 tracks of the table above and gains TopMetal2 tracks, because no
+TopMetal2 strap lies in it, and the vertical channel is counted by the wires that fit beside its straps. At 80 um
+the west half of the horizontal channel carries 176 nets on 294 free tracks (60%), and that layout routes, so the
+plan holds every channel and every half to 60% of its free tracks at 40 um. The tracks of a vertical layer run the
+whole channel, so each half of the vertical channel has all of them. Counted across cut lines in the final DEF
+of the layout of d9d978e, the router ran the west column's echo sums along the east half of the horizontal
+channel, where 293 nets cross its west end, and 193 nets cross the south half of the vertical channel. The plan's
+routes are therefore held in the layout (the stack columns drawn by the grid script, layer ranges for the
+TopMetal2 runs as in runs A and D), and a check after global routing counts the nets across each channel half and
+over each column against the table below.
 
 .. list-table::
    :header-rows: 1
@@ -710,47 +722,48 @@ channel half and over each column against the table below.
      - Planned nets
      - Planned share
    * - Horizontal channel, west half
-     - 145
-     - 87
+     - 84 + 57 + 10 = 151
+     - 90
      - 176
      - 22
      - 15%
    * - Horizontal channel, east half
-     - 145
-     - 87
+     - 151
+     - 90
      - 293
      - 19
      - 13%
    * - Vertical channel, south half
-     - 198
-     - 119
+     - 63 + 63 + 1 = 127
+     - 76
      - 193
-     - 50
-     - 25%
+     - 40
+     - 31%
    * - Vertical channel, north half
-     - 198
-     - 119
+     - 127
+     - 76
      - 107
-     - 14
-     - 7%
+     - 4
+     - 3%
    * - TopMetal2 over the west column, each row
-     - 172
-     - 103
+     - 176
+     - 105
      - 3
      - 93
-     - 54%
+     - 53%
    * - TopMetal2 over the east column, each row
-     - 172
-     - 103
+     - 176
+     - 105
      - 11
      - 65
-     - 38%
+     - 37%
 
 The present boundary's figures are the largest count over cut lines 100 um (horizontal) or 80 um (vertical) apart
 in each area. The planned nets of each channel are the top's own nets and clock nets as counted on that layout
-(22, 19, 40 and 4) and, in each half of the vertical channel, two columns of via stacks at 5 tracks each (two
-each of Metal4 and TopMetal1 and one of Metal2). The 40 top nets of the south half run between the code writer,
-the memory BIST and the packet decoder and tracking loop, and are left where the router puts them.
+(22, 19, 40 and 4). The via stacks of the buses stand in two TopMetal1 columns of their own beside the partition
+edges and reach down to Metal5 only, so they take none of the tracks counted here. The 40 top nets of the south
+half run between the code writer, the memory BIST and the packet decoder and tracking loop, and are left where the
+router puts them.
 
 Nets by bus and edge
 ^^^^^^^^^^^^^^^^^^^^
@@ -850,12 +863,133 @@ pins lie at different heights of the die.
 
 Against the present boundary, the partition loses 79 pins (75 to 9 on its register bus, 50 to 37 on the
 position) and the channels lose every bus. The top's nets along the channels come from the counts above the
-table. On the west edge, the 93 pins lie under free TopMetal2 tracks, and so do the 65 echo pins on the east edge,
-at heights different from the west edge's, because an input's track and an echo's track would meet inside the
-vertical channel. That takes 158 of the 172 free track heights. The top's TopMetal2 straps are laid with offsets
-of 15 um (VDD) and 60 um (VSS) on their 100 um pitch, mirror-symmetric about the channel's centre line at
-y = 1,240 um, so that a pin at one height of the partition lies under a free track in both rows. The test pins lie
-on the north edge west of the code copy, between 20 and 240 um.
+table. The 93 west-edge pins and the 65 echo pins lie under free TopMetal2 tracks in both rows, and at different
+heights of the partition, because an input's track and an echo's track would meet inside the vertical channel. The
+test pins lie on the north edge west of the code copy, between 20 and 240 um.
+
+Vertical channel and TopMetal2 heights
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A pin height ``h`` is given in the partition's own coordinates from its south edge, which faces the horizontal
+channel in both rows, so a pin at ``h`` lies at y = 1,260 + ``h`` um in the north row and at y = 1,220 - ``h`` um
+in the south row.
+
+The top's TopMetal2 straps stay 5 um wide on a 100 um pitch, with VSS centred at y = 67.5 + 100k um and VDD at
+y = 12.5 + 100k um (the lowest VDD strap at 112.5 um), all in die coordinates. The grid script counts its offset
+from the core's lower edge (11.34 um) to the first VSS centre and lays VDD 45 um above, so the offset is 56.16 um.
+The pattern is mirror-symmetric about the channel's centre line at y = 1,240 um, VSS onto VDD, so a height that is
+free in one row is free in the other. Each strap covers two 4 um tracks, and no strap lies in the horizontal
+channel (y = 1,220 to 1,260 um), which keeps all 10 of its TopMetal2 tracks. The edge buses keep their rule (the
+two outermost straps of each rail along the north and south edges, widened to 25 um with a 5 um keep-out). The
+lowest of them spans y = 55 to 80 um, so none reaches the core's edge. The north VDD bus at y = 2,100 to 2,125 um
+lies over the north row, though, and closes the heights from 834 to 870 um.
+
+A free height is ``h = 2 + 4i`` um (``i`` from 0 to 219) with ``h mod 100`` not 6, 10, 50 or 54 and ``h`` outside
+834 to 870 um. There are 176, numbered ``n`` = 0 to 175 from the south edge (``h`` = 2, 14, 18, 22 and so on).
+The pins take them as follows, each bus from bit 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge, layer
+     - Place
+     - Order from the south or west end
+   * - 93 inputs and the register return
+     - west, Metal5
+     - even ``n`` from 0 to 174, and ``n`` = 1, 3, 5, 7 and 9
+     - ``reg_return``, ``reg_sel``, ``reg_serial``, ``rst_n``, ``seq_fetch``, ``seq_apply``, ``seq_step``,
+       ``trk_valid``, ``trk_locked``, ``trk_wrap1``, ``trk_inc1``, ``trk_pos0``, ``trk_rho0``, ``trk_rho1``,
+       ``code_valid``, ``code_first``, ``code_data``
+   * - 65 echo sums
+     - east, Metal5
+     - odd ``n`` from 33 to 161 (``h`` = 166 to 774 um), clear of the frame table
+     - ``echo_valid``, ``echo_i0``, ``echo_q0``, ``echo_i1``, ``echo_q1``
+   * - 16 test and BIST pins
+     - north, Metal4
+     - x = 20 + 14k um (``k`` from 0 to 15), west of the code copy
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``wrp_mode``, ``bist_start``, ``bist_done``,
+       ``bist_fail``
+   * - ``clk``
+     - south, Metal4
+     - x = 436.38 um, as now
+     -
+
+A Metal5 pin is 0.5 um along the edge and 1.0 um deep, centred on its height. Over the west column the inputs use
+93 of the 176 heights of a row (53%), and over the east column the echo sums use 65 (37%). Apart from ``n`` = 0
+to 10, which hold the return, the frame nets and ``rst_n`` nearest the channel, an input has an unused or echo
+height on either side, and so does every echo sum.
+
+The vertical channel spans x = 1,620 to 1,660 um. The grid script draws one strap pair in its middle, in place of
+the two straps that the 50.4 um pattern would put there, and two columns of via stacks beside the partition edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - TopMetal1
+     - Use
+   * - 1,620.00 to 1,623.87
+     - none
+     - clearance to the west column
+   * - 1,624.82 (centre)
+     - west stack column, 1.9 um pads
+     - west column's echo sums: Metal5 from the pin, TopVia1, pad, TopVia2, then TopMetal2 east
+   * - 1,627.60 to 1,637.60
+     - VSS strap, 10 um
+     - vias to the Metal1 rails at every row, 6 um wide and centred
+   * - 1,640.78 (centre)
+     - one routing track
+     - left to the router
+   * - 1,644.00 to 1,654.00
+     - VDD strap, 10 um
+     - vias to the Metal1 rails at every row, 6 um wide and centred
+   * - 1,656.74 (centre)
+     - east stack column, 1.9 um pads
+     - east column's inputs and return: TopMetal2 to or from the west, TopVia2, pad, TopVia1, then Metal5 to the
+       pin
+   * - 1,657.69 to 1,660.00
+     - none
+     - clearance to the east column
+
+Every gap in the table is at least the 1.64 um spacing of TopMetal1. A stack stands at the height of its pin and
+holds one pad on each 4 um TopMetal2 track, 2.1 um from the next, so each column holds every height of a row, and
+the Metal5 run between a stack and its pin never passes under a strap. The grid script draws both columns as part
+of each net's wiring, at the heights of the pin table, so the router only joins their ends. Metal2 and Metal4 keep
+63 of their 95 tracks each beside the via arrays, which with the one TopMetal1 track gives the 127 tracks of the
+table above. The pair keeps the 20 um of copper of the present channel straps, and VDD, the rail with less margin
+at ``d9d978e``, gains 4 um. Static drop is judged at the first top layout of the boundary, against the top's share
+of 1.0% (0.845% on VDD at ``d9d978e``), since the stand-in partitions of the route trial draw no current.
+
+Drivers of the partition inputs
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In the layout of ``d9d978e`` the registers that drive ``trk_pos0`` and ``seq_step`` stood in the south and east
+strips. Left there, they would be about 5 mm from the north-east partition's west edge, where the 6.0 ns input
+budget covers about 2.9 mm. At the planned boundary every register that drives a partition input is held in one
+placement region of the west strip, x = 100 to 300 um and y = 1,040 to 1,440 um, level with the horizontal
+channel. Other cells may also be placed there. The region holds:
+
+- ``position_advance`` whole, with the output registers of ``trk_valid``, ``trk_locked``, ``trk_pos0``,
+  ``trk_inc1`` and ``trk_wrap1``;
+- ``frame_stepper`` whole, with ``seq_fetch``, ``seq_apply`` and ``seq_step``;
+- ``carrier_phase`` whole, with ``trk_rho0`` and ``trk_rho1``;
+- the core reset synchronizer, whose output drives ``rst_n``;
+- the relay registers of the code broadcast, the frames and the return.
+
+From the region, the longest route to an input pin runs up to 0.87 mm along the west strip to its height and
+1.36 mm over the west column on TopMetal2, with a buffer at the strip end, about 2.3 mm against the 2.9 mm that the
+6.0 ns budget covers. ``rst_n``, with 3.0 ns, lies at ``h`` = 46 um, so its route is about 1.5 mm, most of it on
+TopMetal2. ``position_advance`` stays one cycle from the chip NCO's registers to its output registers, so the
+tracking loop is drawn towards the region, and the route trial checks the slack into the region as well as out of
+it. The cycle plan is unchanged: positions reach the pins in cycle ``j + 5`` and carrier table addresses in
+``j + 9``.
+
+If the trial or a later layout misses these paths, the positions, step control and carrier addresses pass a relay
+register in the region together, and ``rst_n`` a second reset stage there. The partition pins then see every one
+of them a cycle later (positions in ``j + 6``, carrier addresses in ``j + 10``, echo sums out in ``j + 16``), the
+combiner delays the saturated sum one cycle less, and the DAC output stays in cycle ``j + 24``, so the advance of 48
+samples is unchanged. The partitions leave reset a cycle after the top, before any frame can reach them.
 
 Levers
 ^^^^^^
@@ -906,28 +1040,58 @@ Levers
    * - Long buses on TopMetal2 over the partitions, via stacks in the vertical channel
      - taken
      - every bus out of the horizontal channel
-     - via stacks counted as 10 tracks a half; pins at fixed heights; a buffer at each strip end of a run; runs of
-       1.36 mm without a buffer (about 0.12 pF from the layer's capacitance)
+     - a strap pair of 10 um in place of the present two in the vertical channel, and two drawn stack columns;
+       pins at fixed heights; a buffer at each strip end of a run; runs of 1.36 mm without a buffer (about
+       0.12 pF from the layer's capacitance)
+   * - TopMetal2 straps centred at 67.5 and 12.5 um modulo 100 um
+     - taken
+     - 176 free heights in both rows, 10 TopMetal2 tracks in the horizontal channel
+     - the taps move with the outermost straps; static drop judged again
+   * - Drivers of the partition inputs in a region of the west strip
+     - taken
+     - routes of about 2.3 mm at most in place of about 5 mm
+     - the path from the chip NCO into ``position_advance`` is checked in the route trial
+   * - A relay stage for positions, step control and carrier addresses
+     - in reserve
+     - a whole cycle for the routes from the west strip
+     - about 80 flops, and one cycle of the combiner's delay
    * - Carrier phase copy in the west strip
      - taken
      - 20 nets no longer run west from the east strip, and 50 controls no longer run east along the north strip
      - none
 
-In reserve, if the pin heights do not close: the echo sums can be chained through the east column (the east
+In reserve, if the heights or the stack columns do not close in the route trial: the echo sums can be chained through the east column (the east
 partition adds the west partition's sum, which crosses the vertical channel straight), which frees the 65 tracks
 over the east column and their stacks, at about 700 cells a partition and two cycles that the combiner's delay
-gives back.
+gives back. The sum inputs then take the east edge's echo heights on the west edge, which the inputs leave free,
+and cross the channel without a stack.
 
 Interface at the planned boundary
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The Sefton-ERG interface document, section "Register frames at the planned boundary", gives the frames, their
 timing at the partition pins and what the host sees. In the partition, ``reg_sel`` and ``reg_serial`` pass wrapper
-cells like every input, a beat counter and the existing address and write-data registers assemble the frame, and
-the frame's last beat issues the same internal write or read pulse as the present ``reg_wr`` or ``reg_rd`` would, in
-the same cycle relative to that beat. The read data are loaded into a 28-bit shift register beside the output
-wrapper cells of ``reg_return``, which hold zero outside the eight return cycles, so that the top can OR the four
-returns. Both levels assert the frame rules.
+cells like every input. A beat counter and the existing address and write-data registers assemble the frame on the
+partition clock ahead of the partition's root gate, beside the second input stage, and synthesis gates them by
+their load enables. They must not sit behind the root gate, which opens only in the second cycle after the first
+beat leaves the wrapper, so a counter there would lose that beat. The 11th beat of a write frame, or the 3rd beat
+of a read frame, issues the same internal write or read pulse as the present ``reg_wr`` or ``reg_rd`` would, in the
+same cycle relative to that beat, and opens the root gate as those do now. The pulse is formed from the wrapper
+cells' copy of that beat, before the partition can see whether ``reg_sel`` falls after it. The partition therefore
+carries out a frame at that beat and ignores every further beat until ``reg_sel`` falls, as the interface document
+states. The read data are loaded into a 28-bit shift register beside the output wrapper cells of ``reg_return``,
+on the same clock, and those cells hold zero outside the eight return cycles, so that the top can OR the four
+returns.
+
+At the top, ``partition_bus`` sends the frames and receives the returns. A frame is timed from the cycle ``s`` in
+which the sender drives its first beat. The partition sees that beat in ``s + 1`` (frame cycle 0), and the
+receiver takes return nibble ``k`` in ``s + 7 + k``, after the OR of the four returns and the relay. A write is
+complete for the sender when its last beat leaves in ``s + 10``, and a read when its last nibble arrives in
+``s + 14``. The next frame leaves no earlier than ``s + 12``, and after a read no earlier than its completion in
+``s + 15``. Each partition has its own hold count, loaded with 15 in every cycle in which a beat to that partition
+leaves the sender or a return cycle from it is due. Its clock stays requested while a request to it waits or its
+count runs, so a frame to another partition never stops its clock before a posted entry has reached the frame
+table.
 
 The top computes ``trk_inc1 = (trk_pos1 - trk_pos0) mod (N 2^9)``, from 0 to 512, as
 ``{carry, advanced1[23:15]} - {0, advanced0[23:15]}`` in ``position_advance``, and ``trk_wrap1`` as the carry of
@@ -947,16 +1111,23 @@ partitions one cycle later than now, which changes no output while the last beat
 first ``seq_fetch`` of lock. The bench asserts that.
 
 At a core reset the partitions are reset with the top, every relay, frame counter and shift register clears, and
-``reg_sel`` is low from the first cycle after the reset ends. A frame cut by the reset has no effect. At a host
-reset the frame sender and the return receiver, which are on the core reset alone, finish a frame that has started,
-and the data of such a read are dropped, as the interface document says of an access today.
+``reg_sel`` is low from the first cycle after the reset ends. A frame cut by the reset has no effect.
+
+A host reset reaches ``partition_bus`` through the packet decoder's synchronizer and clears a request whose first
+beat has not left. The beat and return counters, the hold counts and the record of the frame in flight stay on the
+core reset alone, so a frame whose first beat has left finishes at the partition, and a write in it takes effect.
+While the synchronized host reset is low, the frame in flight is marked stale. A stale frame completes no request:
+the receiver takes its return and drops it, and the sender starts no frame until the stale frame is complete and
+12 cycles have passed since its first beat. The mark is needed because the packet parser can request again about
+11 cycles after ``host_rst_n`` rises, before a stale read's last nibble has arrived in ``s + 14``, and that nibble
+would otherwise complete the new request. Only a frame issued after the reset completes a request.
 
 In the inward-facing mode the wrapper cells of ``reg_sel`` and ``reg_serial`` hold, so the beat counter sees a
 constant input, and in the outward-facing mode the cells of ``reg_return`` hold. The chains lose 79 wrapper cells
 and gain 33 frame flops in the partition (2,735 to about 2,690 scan flops, 673 a chain), and the top gains about
-70 flops in relays and the return register (about 1,029 a chain). ``wrp_mode`` and ``test_mode`` stay static.
-``scan_in``, ``scan_out`` and ``scan_en`` are timed in shift with 16 ns outside the partition: the top's 10 ns and
-6 ns of wire for the north row. The north row's ``bist_start``, ``bist_done`` and ``bist_fail`` pass a relay
+90 flops in relays, the return register, the hold counts and the stale mark (about 1,033 a chain). ``wrp_mode``
+and ``test_mode`` stay static. ``scan_in``, ``scan_out`` and ``scan_en`` are timed in shift with 16 ns outside the
+partition: the top's 10 ns and 6 ns of wire for the north row. The north row's ``bist_start``, ``bist_done`` and ``bist_fail`` pass a relay
 register, so its BIST starts and ends a cycle after the south row's. The BIST handshake is a level on each
 partition and the top waits for every ``bist_done``, so the relay changes no result. Every path of the plan stays
 in one cycle, and no timing exception is added.
@@ -965,12 +1136,27 @@ These checks come with the change:
 
 - an assertion at the top that ``reg_sel`` stays high for exactly 11 or 3 cycles with the matching first beat,
   and that no frame starts while a return is due;
-- an assertion in the partition that every frame has one of those two forms, and that ``reg_return`` is zero
-  outside the eight cycles after a read;
-- a proof (a small miter in the equivalence check, or sby) that the rebuilt position equals ``trk_pos1`` for
-  every position, increment and code length, and a bench assertion of the same on every cycle;
+- an assertion at the top that every completion belongs to a frame issued after the last host reset, and that
+  each partition's clock enable is high for 15 cycles after its last beat or return cycle;
+- an assertion in the partition that ``reg_return`` is zero outside the eight cycles after a read that it carried
+  out, and that no read is carried out while a return is still being sent;
+- a bench of ``echo_partition`` alone that sends both frames and malformed ones (12 beats after ``0001``,
+  4 beats after ``0000``, another first beat, a frame cut at every beat, two frames without a low cycle between
+  them) and checks the registers and ``reg_return`` against the frame rule;
+- ``+test=reset_host`` with a host reset of one ``host_clk`` cycle at each cycle of a read frame, followed in the
+  first cycle after release by a read of another partition and, in a second pass, by a write, checking the
+  response's address and value and the written register;
+- ``+test=workload`` with a frame-table write to one partition followed at once by a write to another while
+  idle, then a core reset before lock, with the echoes compared with the model after lock;
+- a proof (a small miter in the equivalence check, or sby) over the inputs of ``position_advance`` that the top
+  can hold: any phase, a chip below ``N``, ``N`` from 256 to 32,768 with ``chip_minus_length`` equal to the chip
+  minus ``N``, and a step from 2^21 to 2^24 - 1. It compares the position rebuilt from ``trk_pos0``, ``trk_inc1``
+  and ``trk_wrap1`` with the top's own ``trk_pos1``. Over free inputs the rebuild is not exact (``trk_pos0`` in
+  chip 5 with ``trk_wrap1`` set gives chip 0), but no top state sends such inputs. A bench assertion compares the
+  two on every cycle with ``trk_valid`` high;
 - the bench assertion on the code broadcast above;
-- the flow check of the net counts after global routing.
+- the route trial below, and after it the flow check of the net counts after global routing, which also tests
+  every partition pin height against the TopMetal2 straps in both rows.
 
 The partition's pins change, so the partition is laid out again, and the top's clock legs are closed again,
 though its clock pin does not move.
@@ -980,11 +1166,132 @@ Size at the planned boundary
 
 The partition loses 79 wrapper cells and their enables (about 160 cells) and gains the frame logic, the return
 shift register and the position adder (about 200 cells), so it stays within 0.5% of 18,800 synthesized cells. The
-top gains about 70 flops, the increment and the OR (about 250 cells), loses the 32-bit read multiplexer, and swaps
+top gains about 90 flops, the increment and the OR (about 280 cells), loses the 32-bit read multiplexer, and swaps
 the repeaters along the channels for those at the strip ends of the TopMetal2 runs. Its size moves by about 1%. The
 die stays 3,220 x 2,300 um, since the 40 um taken from each channel go to the east and north strips, so no Size
 figure of the tables above moves by more than the cell-count check's 10%. These are estimates from the RTL plan,
 not from a synthesis.
+
+Route trial
+^^^^^^^^^^^
+
+Before the boundary's RTL is written, the top is routed against a stand-in of the partition that has the planned
+pins. The trial shows whether the vertical channel, the TopMetal2 heights and the placement region hold as planned.
+It runs in a separate work tree, as the runs of the run record "Top layout to GDS" did, with 4 threads and seed 1,
+and none of its settings enters the flow until it passes. Its runs are recorded in that run record. It has not
+been run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - In the trial
+   * - Partition view
+     - the abstract that the flow writes from the routed partition of ``d9d978e``, with every signal pin replaced
+       by the pins of "Vertical channel and TopMetal2 heights". Its size, obstructions and TopMetal1 supply pins
+       stay as written.
+   * - Partition timing views
+     - the slow and fast views of ``d9d978e``, in which each planned pin takes the arcs of the present pin that
+       stands in for it (table below)
+   * - Top netlist
+     - the synthesized top of ``d9d978e``, with its partition connections rewritten as in the table below
+   * - Relays
+     - a buffer on every relayed net, placed in the region as the relay's stand-in: the code broadcast (18 nets),
+       the frame nets (4 shared, 4 selects) and the returns (16); and one on each north-row BIST net in the east
+       strip's north corner
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planned pin
+     - Present pin whose net and arcs it takes
+   * - ``trk_inc1[9:0]``
+     - ``trk_pos1[9:0]``
+   * - ``trk_wrap1``
+     - ``trk_pos1[10]``
+   * - ``reg_sel``
+     - that partition's ``reg_wr``
+   * - ``reg_serial[3:0]``
+     - ``reg_wdata[3:0]``
+   * - ``reg_return[3:0]``
+     - that partition's ``reg_rdata[3:0]``
+   * - every other pin
+     - itself
+
+The present pins without a planned one (``trk_pos1[23:11]``, ``reg_rd``, ``reg_addr``, ``reg_wdata[31:4]``,
+``reg_rdata[31:4]`` and ``reg_rvalid``) lose their partition connection, and the top's loads of ``reg_rdata[31:4]``
+and ``reg_rvalid`` are tied low. The carrier phase copy keeps its place in the netlist (``u_combiner.u_carrier_phase``) and is held in the
+region with the other drivers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top setting
+     - In the trial
+   * - Die and core
+     - 3,220 x 2,300 um (1.4:1), core as now
+   * - Partitions
+     - x = 300 and 1,660 um, y = 340 and 1,260 um, north row R0 and south row MX, so both channels are 40 um
+   * - Strips
+     - west 300 um, east 240 um, south 340 um, north 160 um
+   * - SRAMs, pins, soft blockages
+     - as now: SRAMs along the south edge, ``core_clk`` on the west edge at y = 1,240 um, soft blockages in both
+       channels and in the north strip east of the west strip
+   * - Placement region
+     - x = 100 to 300 um, y = 1,040 to 1,440 um: ``u_track_loop.u_position_advance``,
+       ``u_track_loop.u_frame_stepper``, ``u_combiner.u_carrier_phase``, ``u_clock_control.u_core_reset`` and the
+       relay stand-ins
+   * - TopMetal2 straps
+     - 5 um on a 100 um pitch, offset 56.16 um (VSS centres at 67.5 + 100k um, VDD 45 um above), edge buses and
+       taps as now
+   * - TopMetal1 straps
+     - as now, except in the vertical channel, where the pair and the stack columns are drawn as in "Vertical
+       channel and TopMetal2 heights"
+   * - Routing
+     - Metal2 to TopMetal2, clocks from Metal3. The nets that cross a column are held to Metal5 to TopMetal2, as
+       runs A and D held theirs. Layer adjustments as now in the strips, and no TopMetal2 adjustment over the
+       columns and in the channels.
+
+The trial runs the top's stages as the flow does, from floorplan to detailed route: grid, placement, clock tree,
+global route with its repair, and detailed route. It passes when every row below holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Pass
+   * - Global route
+     - no gcell over capacity in either channel or on TopMetal2 over either column, from the router's congestion
+       report summed by area as for runs A to D
+   * - Nets across each channel half, counted across cut lines as for the table of planned nets
+     - at most 60% of the free tracks (90 in each horizontal half, 76 in each vertical half), and none of them a
+       net of the partition boundary; the counts are recorded beside the planned 22, 19, 40 and 4
+   * - TopMetal2 over each column, each row
+     - every run at its planned height, 93 over the west column and 65 over the east column; any other net there
+       keeps to heights that no pin takes
+   * - Stack columns
+     - every input and return of the east column drops at x = 1,656.74 um, every echo sum of the west column
+       climbs at x = 1,624.82 um, and no other net uses TopMetal1 in the vertical channel but on its middle track
+   * - Detailed route
+     - no violation in the channels, on TopMetal2 over the columns, or in the strips within 100 um of a channel.
+       Violations elsewhere are recorded.
+   * - Setup at the slow corner, with global-route parasitics
+     - no negative slack into the region's registers or from them and from the relays to the partition pins,
+       ``rst_n`` included
+
+If it fails, the steps below are taken in order, each followed by the trial again:
+
+#. TopMetal2 over a column overflows in the global route while every run keeps its height: the router's gcells
+   see fewer TopMetal2 tracks than the layer has. The grid script then draws the runs over the columns as well,
+   from the strip-end buffer to the stack, as it draws the stacks.
+#. The vertical channel or a stack column fails: the echo sums are chained through the east column (the lever in
+   reserve above), which empties the west stack column and the TopMetal2 over the east column.
+#. The slack into or out of the region is negative: the relay stage of "Drivers of the partition inputs" is taken.
+#. The top's own nets exceed 60% of a channel half: the trial's record lists them by unit, and the plan is
+   reviewed again before any RTL is written.
+
+If none of these passes, the boundary is not built, the channels stay at 80 um, and the miss stays listed with its
+figure.
 
 Clock tree
 ----------
