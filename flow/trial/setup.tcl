@@ -1,0 +1,52 @@
+# Route trial settings
+
+source flow/sefton_erg/setup.tcl
+
+# Stand-in partition and netlist
+set trial_build build/trial
+set block_views [list $trial_build/standin/echo_partition.lef $trial_build/standin/echo_partition]
+
+# Floorplan with channels of 40 um
+set partition_columns {300 1660}
+set partition_rows {340 1260}
+set region_box {100 1040 300 1440}
+set region_patterns {u_track_loop.u_position_advance.* u_track_loop.u_frame_stepper.* u_combiner.u_carrier_phase.*
+    u_clock_control.u_core_reset.*}
+set north_corner_box {3000 2100 3200 2280}
+
+# Power grid
+set tm2_offset 56.16
+set channel_span {1620.0 1660.0}
+set channel_straps {VSS 1627.6 1637.6 VDD 1644.0 1654.0}
+set channel_via_width 6.0
+set channel_tracks {1624.82 1640.78 1656.74}
+
+# Routing of the nets that cross a column
+set crossing_layers Metal5-TopMetal2
+set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.0}
+set strip_adjustments {TopMetal2 0.15}
+
+# Nets that cross a column: the runs between the strip-end buffers and the partition pins
+proc crossing_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[string match trial_run_*_net [$net getName]]} { lappend nets [$net getName] }
+    }
+    return $nets
+}
+
+# A pin on the partition's west edge, in Metal5
+proc is_west_edge_pin {iterm} {
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] eq "Metal5" && [$box xMin] == 0} { return 1 }
+        }
+    }
+    return 0
+}
+
+# Hold the crossing nets to the upper layers
+proc hold_crossing_nets {} {
+    source tools/hooks/net_layers.tcl
+    hold_net_layers [get_nets [crossing_nets]] $::crossing_layers
+}
