@@ -67,6 +67,36 @@ corner, overflow is global-route overflow, area is the standard-cell area in um2
      - 0
      - 662,043
      - Top layout to GDS
+   * - top, route trial of the planned boundary at 40 um, run 1 (stand-in partition views)
+     - ``51d338e`` without the changes of runs 2 and 3 (inputs of ``6b86325``)
+     - global route
+     - -0.461
+     - -0.461
+     - +0.100
+     - 3,520 edges without free tracks
+     -
+     - 518,570
+     - Top layout to GDS, "Route trial of the planned boundary"
+   * - top, route trial, run 2 (buffers at the strip ends)
+     - ``51d338e`` without the changes of run 3
+     - global route
+     - -0.163
+     - -0.429
+     - +0.011
+     - 5 gcells in the channels, none without free tracks
+     -
+     - 527,530
+     - Top layout to GDS, "Route trial of the planned boundary"
+   * - top, route trial, run 3 (unused TopMetal2 heights blocked)
+     - ``51d338e``
+     - global route
+     - -1.041
+     - -21.382
+     - +0.097
+     - 24 gcells in the channels and at the columns, none without free tracks
+     -
+     - 524,138
+     - Top layout to GDS, "Route trial of the planned boundary"
    * - partition, whole sign-off
      - ``ebc87d2``
      - sign-off

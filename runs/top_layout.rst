@@ -154,3 +154,174 @@ A whole sign-off run on the layout of commit ``c1b50dc`` (die 3,360 x 2,200 um) 
   their SRAMs' read-valid flags;
 - setup +0.104 ns and hold +0.017 ns over every mode and corner, clock latency 3.44 ns and skew 0.42 ns
   over the top's own registers, and 38.6 mW for the workload run.
+
+Route trial of the planned boundary
+-----------------------------------
+
+The route trial of the planned boundary (the specification's "Route trial" under "Planned boundary for 40 um
+channels", in the plan's revision ``87cec92``) was run as a layout experiment, with no change to the RTL or the
+flow. Its scripts are in ``flow/trial/`` at ``51d338e``, and ``make -f flow/trial/trial.mk RUN=NAME`` repeats the
+last run after ``make gds abstract top-synth``. The scripts hold the settings of run 3, and runs 1 and 2 lacked the
+changes that the table below gives for the later runs. Every run used 4 threads and seed 1 and went from floorplan
+to global route with its repair. Detailed route was not run, because no global route met the trial's pass.
+
+The inputs were built in the same checkout (``6b86325``), whose RTL differs from ``d9d978e`` only by assertions.
+The partition's abstract was rewritten with the 175 planned pins: 93 inputs and returns on the west edge and 65
+echo sums on the east edge in Metal5 at the planned heights, and 16 test pins on the north edge in Metal4
+(``bist_fail`` has two bits). Each planned pin takes the arcs of the present pin named in the specification's
+table. The synthesized top (21,647 cells) was rewritten by that table, with 116 tie cells on the read-back loads
+that lose their pins, and with a buffer as the stand-in for each relay (42 in the region, 7 in the east strip's
+north corner). The floorplan, grid and region are those of the trial table. The grid script redraws the vertical
+channel's TopMetal1 as one pair of 10 um straps (VSS at x = 1,627.6 to 1,637.6 um, VDD at 1,644.0 to 1,654.0 um),
+which leaves one TopMetal1 track for each stack column and the middle track, and it lays the TopMetal2 straps at
+the planned offset (edge buses at y = 55 to 80 um and 2,100 to 2,125 um, as planned). The stacks themselves were
+left to the router. TopMetal2 gets no adjustment outside the strips. The crossing nets were held to Metal5 to
+TopMetal2.
+
+The pass rows were measured after global route by ``flow/trial/measure.py``, from the router's congestion report
+(gcells over their adjusted capacity, counted by area) and from the route guides (nets across cut lines 100 um
+apart along the horizontal channel and 80 um apart along the vertical one, as in the specification's table). Setup
+is at the slow corner on global-route parasitics (``flow/trial/region_timing.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Channels and TopMetal2 over the columns
+     - Rest of the die
+     - TopMetal2 runs at their height, of 316 planned
+   * - 1
+     - Trial table as written, every net of an east-column input or return and of a west-column echo sum held to
+       Metal5 to TopMetal2 from end to end
+     - 1,367 gcells over capacity in the channels, 2,390 over the partitions
+     - 8,859 gcells over capacity, 3,520 gcell edges without a free track
+     - 3 (37 boundary nets on TopMetal2 over a column)
+   * - 2
+     - A buffer at each strip end of a run, level with its pin and fixed there (186 at the west strip, 130 at the
+       east strip). Only the 316 runs between these buffers and the pins are held to the upper layers.
+     - 5 gcells, overflow 1 each, at the west mouth of the horizontal channel
+     - 9,196 gcells over capacity, every edge with free tracks (14,663 edges over their adjusted capacity)
+     - 77 (289 on TopMetal2 over their column)
+   * - 3
+     - As 2, with every TopMetal2 track over a column blocked where no run of that column lies (85 to 119 tracks a
+       partition), and the relay stand-ins kept from the repairs
+     - 24 gcells, overflow 1 or 2: 7 at the west mouth of the horizontal channel and 2 further east in it,
+       5 at the north-west corner of ``u_part0``, 10 in the vertical channel beside the VSS strap
+     - 8,954 gcells over capacity, every edge with free tracks (14,220 edges over their adjusted capacity)
+     - 79 (259 on TopMetal2 over their column)
+
+For comparison, the flow's own top at 80 um, built from the synthesized top of the same checkout, left 7,676 gcell
+edges over their adjusted capacity after its global route, every one with free tracks. The runs at 40 um had about
+twice that, most of it in the west strip around the region and in the south strip above the master code store, both
+outside the trial's pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel half
+     - Limit (60%)
+     - Planned
+     - Run 1
+     - Run 2
+     - Run 3
+   * - Horizontal, west
+     - 90
+     - 22
+     - 107 (8 boundary)
+     - 44 (21 boundary)
+     - 81 (38 boundary)
+   * - Horizontal, east
+     - 90
+     - 19
+     - 91 (1)
+     - 15 (0)
+     - 13 (0)
+   * - Vertical, south
+     - 76
+     - 40
+     - 138 (63)
+     - 50 (6)
+     - 54 (21)
+   * - Vertical, north
+     - 76
+     - 4
+     - 134 (83)
+     - 38 (22)
+     - 43 (24)
+
+Each figure is the largest count over the half's cut lines, and the bracket gives the nets of the partition
+boundary among them, which the pass allows none of. The top's own nets stayed within 60% in every half of every run
+(at most 43 in the west half, 33 in the south half and 19 in the north half at run 3), but the north half carries
+four to five times the planned 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack at the slow corner (ns)
+     - Run 1
+     - Run 2
+     - Run 3
+   * - Into the region's registers
+     - +0.119
+     - +0.161
+     - -1.041
+   * - From the region's registers
+     - +0.119
+     - +0.269
+     - -0.247
+   * - From the region and the relays to the partition pins, ``rst_n`` included
+     - +0.579
+     - +0.269
+     - +1.173
+   * - Whole top after global-route repair
+     - -0.461
+     - -0.163
+     - -1.041
+
+In runs 1 and 2 the placement repair took the relay stand-ins for plain buffers and removed all of them in run 1
+and 30 of 42 in run 2, so only run 3 times the relayed nets. A relay stand-in is a buffer, so its path is timed
+from the register that feeds the relay and the figure is pessimistic.
+
+Run 1 failed because the held nets could climb the west strip on TopMetal1 alone, the only upright layer in their
+range, which has a few tracks between the straps. The router overflowed the west strip and the vertical channel and
+ran the buses along the horizontal channel on Metal5. The buffers at the strip ends in run 2 take the climb onto
+the lower layers and clear the vertical channel, but the global router swaps the runs between gcell rows over a
+partition, where no upright layer is free, and makes up the height on TopMetal1 in the west strip and on TopMetal1
+and Metal4 in the vertical channel, where the hold lets a net leave its range near a pin. Blocking the unused
+TopMetal2 tracks in run 3 left each gcell row only the tracks of its own runs, but the router still traded the runs
+between rows, and it moved more of them into the horizontal channel, whose 10 TopMetal2 tracks stay open. The north
+row's ``seq_step[5]``, for example, runs 80 um below its pin at ``h`` = 122 um and climbs to it on TopMetal1 in the
+west strip and on Metal4 in the vertical channel. The gcells that a run can share are 6.3 um tall against the 4 um
+pitch of the layer, so no capacity setting holds a run to the height of its pin.
+
+The slack into the region moved with the placement of the tracking loop more than with the boundary. The worst path
+runs from the chip NCO's step register through about 7 ns of logic into ``frame_stepper``'s ``seq_step`` registers.
+It had +0.161 ns in run 2 and -1.041 ns in run 3, where the only changes were the relay stand-ins and the blocked
+tracks. In the flow's layout at 80 um, without a region, the same endpoints had +0.64 ns (``frame_stepper``), +0.49
+ns (``position_advance``) and +0.24 ns (``carrier_phase``). The chip NCO's registers are spread between the west
+strip and the south strip (mean at x = 1,110 um). The core reset synchronizer, held in the region, missed the
+recovery check at the memory BIST at the east end of the south strip by 0.247 ns in run 3. The whole-top figure of
+run 2 was an SRAM read into a capture buffer's register, and that of run 1 the north row's ``scan_en``, which now
+runs about 5 mm to the north edge. It is timed at core clock in the flow and is outside the trial's pass.
+
+The trial does not pass. Its global route leaves gcells over capacity in both channels and at the corners of the
+west column, puts boundary nets in three of the four channel halves, and keeps only 79 of the 316 planned TopMetal2
+runs at their heights, so the stack columns cannot hold as drawn. It points to the plan's first fall-back: the grid
+script must draw the runs over the columns, from the strip-end buffer to the stack, together with the stacks. Run 3
+showed that blocking the unused tracks is not enough. Whether the router then leaves drawn signal wiring alone, and
+how the stacks join the drawn runs, is untested. The negative slack into and out of the region points to the third
+fall-back as well: with the relay stage, only the relays and a second reset stage must stand in the region, and
+``position_advance``, ``frame_stepper`` and the reset synchronizer can follow the tracking loop. The west strip's
+congestion around the region, about twice that of the 80 um layout, is not in the trial's pass but would be met in
+detailed routing.
+
+Not run or not checked: detailed route and its violations in the channels, where each stack stands (the guides
+resolve 6.3 um, not the 2.28 um of a TopMetal1 track), static drop over the changed grid, hold, and the shift and
+BIST modes. A repeat of run 3 with ``trial.mk`` gave the same figures.
+
+.. figure:: ../doc/images/route_trial_congestion.png
+   :width: 100%
+
+   Run 3 after global route (``51d338e``): gcells over their adjusted capacity in red, the route guides of
+   TopMetal2 runs longer than 50 um in green, and the placement regions in blue.
