@@ -8,7 +8,7 @@ import sys
 import pya
 
 sys.path.insert(0, "flow/trial")
-from measure import PARTITIONS, WIDTH, HEIGHT, DIE, read_guides  # noqa: E402
+from measure import PARTITIONS, WIDTH, HEIGHT, DIE, read_drawn, read_guides  # noqa: E402
 
 SCALE = 0.5
 MARGIN = 10
@@ -43,8 +43,10 @@ for match in re.finditer(r"- \S+ (RM_IHPSG13_1P_(\d+)x(\d+)\S*) \+ \w+ \( (\d+) 
     width = 416.64 if match.group(3) == "32" else 784.48
     painter.drawRect(rectangle(x, y, x + width, y + 191.34))
 
-# Draw the TopMetal2 guides over the partitions in green
+# Draw the TopMetal2 guides and drawn runs over the partitions in green
 guides = read_guides(f"{results}/groute.guide")
+for net, boxes in read_drawn(f"{results}/groute.def")[0].items():
+    guides[net].extend(boxes)
 painter.setPen(pya.QPen(pya.QColor(0, 150, 0)))
 painter.setBrush(pya.QBrush(pya.QColor(0, 150, 0)))
 for boxes in guides.values():

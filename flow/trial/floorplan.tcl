@@ -161,7 +161,6 @@ proc pin_centre_y {iterm} {
     expr {([$box yMin] + [$box yMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
 
-set run_buffer sg13g2_buf_4
 set west_end [expr {$west_x - $partition_halo - 0.5}]
 set east_end [expr {$east_x + $partition_width + $partition_halo + 0.5}]
 set count 0

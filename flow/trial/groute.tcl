@@ -10,6 +10,12 @@ open_stage clock
 set_routing_layers -signal $signal_layers -clock $clock_layers
 hold_crossing_nets
 
+# Draw the crossing nets whole, TopMetal2 runs and stacks included, which the global router then leaves as they are.
+# Held by layer range alone, the runs left their heights by a gcell or more.
+source flow/trial/runs.tcl
+set block [ord::get_db_block]
+draw_runs [lmap name [crossing_nets] { $block findNet $name }]
+
 # Leave room on the crowded lower layers, which also speeds detailed routing
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

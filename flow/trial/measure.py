@@ -77,6 +77,43 @@ def read_guides(path):
     return guides
 
 
+VIA_LAYERS = {"Via1": ("Metal1", "Metal2"), "Via2": ("Metal2", "Metal3"), "Via3": ("Metal3", "Metal4"),
+              "Via4": ("Metal4", "Metal5"), "TopVia1": ("Metal5", "TopMetal1"), "TopVia2": ("TopMetal1", "TopMetal2")}
+STACK_COLUMNS = (1624.82, 1656.74)
+
+
+def read_drawn(def_path):
+    """Wire segments and vias of every net that the DEF gives wiring, in microns"""
+    segments = defaultdict(list)
+    vias = defaultdict(list)
+    text = Path(def_path).read_text()
+    section = text[text.index("\nNETS "):text.index("END NETS")]
+    for entry in section.split(";"):
+        if "ROUTED" not in entry:
+            continue
+        net = re.search(r"-\s+(\S+)", entry).group(1)
+        for path in re.split(r"\+ ROUTED|NEW", entry)[1:]:
+            tokens = re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)|(\S+)", path)
+            layer, x, y = None, None, None
+            for point_x, point_y, word in tokens:
+                if word:
+                    if layer is None:
+                        layer = word
+                        continue
+                    base = word.split("_")[0].replace("EWNS", "")
+                    if base in VIA_LAYERS:
+                        lower, upper = VIA_LAYERS[base]
+                        vias[net].append((x, y, base))
+                        layer = upper if layer == lower else lower
+                    continue
+                new_x = x if point_x == "*" else int(point_x) / 1000.0
+                new_y = y if point_y == "*" else int(point_y) / 1000.0
+                if x is not None and (new_x, new_y) != (x, y):
+                    segments[net].append((min(x, new_x), min(y, new_y), max(x, new_x), max(y, new_y), layer))
+                x, y = new_x, new_y
+    return segments, vias
+
+
 def partition_pins(def_path):
     """Partition pins on each net, from the DEF"""
     pins = defaultdict(list)
@@ -179,6 +216,9 @@ def main(results):
 
     guides = read_guides(results / "groute.guide")
     pins = partition_pins(results / "groute.def")
+    drawn, vias = read_drawn(results / "groute.def")
+    for net, boxes in drawn.items():
+        guides[net].extend(boxes)
     boundary_nets = {net for net, members in pins.items() if any(pin != "clk" for _, pin in members)}
     print("nets across each channel half (largest over its cut lines)")
     for half, (count, boundary, where) in crossings(guides, boundary_nets).items():
@@ -189,6 +229,25 @@ def main(results):
         print(f"  {inst}  {count:4d} {off:4d} {others:4d}")
     boundary, others = stacks(guides, boundary_nets)
     print(f"TopMetal1 in the vertical channel: {boundary} boundary nets, {others} other nets")
+    runs, at_height, in_column = drawn_runs(drawn, vias, pins)
+    print(f"drawn runs: {runs}, on TopMetal2 at their pins' height {at_height}, stacks in their column {in_column}")
+
+
+def drawn_runs(drawn, vias, pins):
+    """Drawn runs, those whose TopMetal2 lies at their pins' height, and those with both stacks in their column"""
+    runs = at_height = in_column = 0
+    for net, boxes in drawn.items():
+        top = [box for box in boxes if box[4] == "TopMetal2"]
+        if not top:
+            continue
+        runs += 1
+        heights = {pin_height(inst, pin) for inst, pin in pins.get(net, [])} - {None}
+        if heights and all(y1 == y2 and y1 in heights for _, y1, _, y2, _ in top):
+            at_height += 1
+        columns = {round(x, 2) for x, _, name in vias[net] if name == "TopVia2"} & set(STACK_COLUMNS)
+        if len(columns) == 1:
+            in_column += 1
+    return runs, at_height, in_column
 
 
 if __name__ == "__main__":

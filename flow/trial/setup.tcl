@@ -50,3 +50,11 @@ proc hold_crossing_nets {} {
     source tools/hooks/net_layers.tcl
     hold_net_layers [get_nets [crossing_nets]] $::crossing_layers
 }
+
+# Drawn runs: the stack columns in the vertical channel, the stacks and Metal4 jogs in the halos beside the strips'
+# edges, and the points of the strip-end buffer's pins that the wire lands on, in the cell's own coordinates
+set run_buffer sg13g2_buf_4
+set stack_columns {1624.82 1656.74}
+set strip_stacks {297.5 2982.5}
+set strip_jogs {296.5 2983.5}
+set run_buffer_points {X {0.875 2.6} A {2.925 1.68}}
