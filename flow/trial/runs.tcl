@@ -11,17 +11,22 @@ proc buffer_pin_point {iterm} {
     list [expr {$left + round($x * $units)}] [expr {$bottom + round($y * $units)}]
 }
 
-# Climb from a cell pin on Metal1 to Metal5 at height y: Metal3 along the row into the halo, then Metal4 upright
+# Climb from a cell pin on Metal1 to Metal5 at height y: a short Metal2 step, Metal3 along the row into the halo,
+# then Metal4 upright. The Metal2 step goes the way that leaves the Metal4 piece long enough for the layer's
+# minimum area, which a lone via pad misses.
 proc climb_from_pin {encoder point jog y} {
     set tech [ord::get_db_tech]
+    set step [expr {round(0.5 * [[ord::get_db_block] getDbUnitsPerMicron])}]
     lassign $point x pin_y
+    set row_y [expr {abs($pin_y + $step - $y) > abs($pin_y - $step - $y) ? $pin_y + $step : $pin_y - $step}]
     $encoder newPath [$tech findLayer Metal1] ROUTED
     $encoder addPoint $x $pin_y
     $encoder addTechVia [$tech findVia Via1_YY]
+    $encoder addPoint $x $row_y
     $encoder addTechVia [$tech findVia Via2_YY]
-    $encoder addPoint $jog $pin_y
+    $encoder addPoint $jog $row_y
     $encoder addTechVia [$tech findVia Via3_YY]
-    if {$pin_y != $y} { $encoder addPoint $jog $y }
+    $encoder addPoint $jog $y
     $encoder addTechVia [$tech findVia Via4_YY]
 }
 

@@ -55,6 +55,6 @@ proc hold_crossing_nets {} {
 # edges, and the points of the strip-end buffer's pins that the wire lands on, in the cell's own coordinates
 set run_buffer sg13g2_buf_4
 set stack_columns {1624.82 1656.74}
-set strip_stacks {297.5 2982.5}
+set strip_stacks {297.3 2982.7}
 set strip_jogs {296.5 2983.5}
 set run_buffer_points {X {0.875 2.6} A {2.925 1.68}}
