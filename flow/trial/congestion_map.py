@@ -12,7 +12,6 @@ from measure import PARTITIONS, WIDTH, HEIGHT, DIE, read_drawn, read_guides  # n
 
 SCALE = 0.5
 MARGIN = 10
-REGIONS = [(100, 1040, 300, 1440), (3000, 2100, 3200, 2280)]
 
 
 def to_pixels(x, y):
@@ -67,8 +66,9 @@ for match in pattern.finditer(report):
 # Outline the placement regions in blue
 painter.setPen(pya.QPen(pya.QBrush(pya.QColor(0, 0, 220)), 2.0))
 painter.setBrush(pya.QBrush(pya.Qt.NoBrush))
-for box in REGIONS:
-    painter.drawRect(rectangle(*box))
+regions = definition[definition.index("\nREGIONS "):definition.index("END REGIONS")]
+for match in re.finditer(r"- \S+ \( (\d+) (\d+) \) \( (\d+) (\d+) \)", regions):
+    painter.drawRect(rectangle(*(int(match.group(index)) / 1000 for index in range(1, 5))))
 painter.end()
 
 if not image.save(target, "PNG"):

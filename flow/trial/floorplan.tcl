@@ -106,6 +106,21 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[name_matches $name $region_patterns] || $name in [dict get $relays region]} { lappend region_cells $inst }
 }
+
+# Size the drivers' region from its cells' area at the placement density, across the strip's width beside the
+# partitions and centred on the horizontal channel. At 200 x 400 um the region held its cells at 19%, the placer
+# kept other cells out of it, and the rest of the strip was filled to 50 to 68% around it.
+set cell_area 0.0
+foreach inst $region_cells {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+}
+lassign $region_span region_left region_right
+set row_width [expr {$region_right - $region_left - $partition_halo}]
+set region_half [expr {$cell_area / $place_density / $row_width / 2.0}]
+set region_box [list $region_left [expr {round($channel_y - $region_half)}] $region_right \
+    [expr {round($channel_y + $region_half)}]]
+puts [format "region cells %.0f um2 at density %.2f" $cell_area $place_density]
 hold_in_region drivers $region_box $region_cells
 hold_in_region north_corner $north_corner_box [lmap name [dict get $relays north_corner] { $block findInst $name }]
 

@@ -9,7 +9,7 @@ set block_views [list $trial_build/standin/echo_partition.lef $trial_build/stand
 # Floorplan with channels of 40 um
 set partition_columns {300 1660}
 set partition_rows {340 1260}
-set region_box {100 1040 300 1440}
+set region_span {100 300}
 set region_patterns {u_track_loop.u_position_advance.* u_track_loop.u_frame_stepper.* u_combiner.u_carrier_phase.*
     u_clock_control.u_core_reset.*}
 set north_corner_box {3000 2100 3200 2280}
