@@ -97,6 +97,26 @@ corner, overflow is global-route overflow, area is the standard-cell area in um2
      -
      - 524,138
      - Top layout to GDS, "Route trial of the planned boundary"
+   * - top, route trial, run 4 (runs and stacks drawn before global route)
+     - ``bf4c2da``
+     - global route
+     - -1.032
+     - -22.960
+     - +0.090
+     - 3 gcells in the channels, 40 over the west columns, 2,130 edges without free tracks
+     -
+     - 526,114
+     - Top layout to GDS, "Route trial, drawn runs"
+   * - top, route trial, run 5 (drawn runs, drivers' region sized from its cells)
+     - ``898cebb``
+     - global route
+     - +0.099
+     - 0.000
+     - +0.048
+     - 3 gcells in the channels, 587 over the west columns, 2,550 edges without free tracks
+     -
+     - 521,520
+     - Top layout to GDS, "Route trial, drawn runs"
    * - partition, whole sign-off
      - ``ebc87d2``
      - sign-off

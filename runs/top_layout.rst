@@ -325,3 +325,155 @@ BIST modes. A repeat of run 3 with ``trial.mk`` gave the same figures.
 
    Run 3 after global route (``51d338e``): gcells over their adjusted capacity in red, the route guides of
    TopMetal2 runs longer than 50 um in green, and the placement regions in blue.
+
+Route trial, drawn runs
+-----------------------
+
+Two more runs of the route trial took the plan's first fall-back, and the second also resized the drivers' region
+after a reading of run 3's placement. Both used the inputs, 4 threads and seed 1 of the trial above and went from
+floorplan to global route with its repair. Run 4 is ``bf4c2da`` and run 5 is ``898cebb``, whose scripts
+``make -f flow/trial/trial.mk RUN=NAME`` repeats.
+
+The global-route stage now draws each of the 316 crossing nets whole before the router starts
+(``flow/trial/runs.tcl``), as routed wiring of that net. An input or return leaves its strip-end buffer's pin on a
+short Metal2 step and Metal3 along the row, rises on Metal4 in the partition halo to its pins' height, climbs a
+TopVia1 and TopVia2 stack at x = 297.3 um, runs on TopMetal2 over the west column, and drops in the east stack
+column at x = 1,656.74 um to the east partition's pin on Metal5, with a Metal5 stub to the west partition's pin
+where that is on the net. A west column's echo sum climbs in the west stack column at x = 1,624.82 um and runs
+over the east column to a stack at x = 2,982.7 um and its buffer. The whole net is drawn because the strip-end
+buffer alone drives or takes the run, so the router joins only the buffer's other pin to its driver or loads.
+
+The form was tried first on five nets of run 3's clock-tree database. The global router kept routed wiring and
+made no guide for a drawn net, also for a net whose drawing stopped at the strip stack, whose buffer was then left
+unconnected. Hence each net is drawn from the buffer's pin to the partition's. FIXED wiring was not needed and
+not tried. The detailed router's check of the drawn wiring alone first found 316 TopMetal1 spacing faults between
+the strip stacks and the partitions' edge and 383 minimum-area faults on Metal2 and Metal4. With the stacks 0.2 um
+further out and the Metal2 step it found none besides the open nets, on the clock-tree database and on run 5's
+routed one. Run 4 was global-routed before that correction, which moves no wire by more than 0.5 um.
+
+The drivers' region was read from run 3's placement. It held its 328 cells (203 registers, 14,600 um2) in
+77,800 um2 of rows, 19% full. The placer kept other cells out of it, its own cells gathered along its south edge,
+and the rest of the west strip was filled to 50 to 68% in bins of 50 x 100 um. The region was therefore not too
+small but too large. Run 5 sizes it from its cells' area at the placement density of 0.55 that the flow uses
+elsewhere, across the strip beside the partitions and centred on the horizontal channel: 13,476 um2 at the
+floorplan gave x = 100 to 300 um, y = 1,177 to 1,303 um. After placement its 287 cells (14,120 um2) fill it to
+about 57%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Channels and the columns
+     - Rest of the die
+     - Runs at their height, of 316
+   * - 3
+     - blocked TopMetal2 heights (above)
+     - 24 gcells over capacity
+     - 8,954 gcells over capacity, every edge with free tracks
+     - 79
+   * - 4
+     - runs and stacks drawn
+     - 3 gcells in the channels; 14 on TopMetal2 and 26 on TopMetal1 over the west columns
+     - 10,108 gcells over capacity; after the repair 2,130 edges without a free track
+     - 316, each stack in its column
+   * - 5
+     - as 4, with the region sized from its cells
+     - 3 gcells in the channels; 6 on TopMetal2 and 581 on TopMetal1 over the west columns
+     - 7,312 gcells over capacity; after the repair 2,550 edges without a free track
+     - 316, each stack in its column
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel half
+     - Limit (60%)
+     - Planned
+     - Run 3
+     - Run 4
+     - Run 5
+   * - Horizontal, west
+     - 90
+     - 22
+     - 81 (38 boundary)
+     - 38 (0)
+     - 47 (0)
+   * - Horizontal, east
+     - 90
+     - 19
+     - 13 (0)
+     - 13 (0)
+     - 13 (0)
+   * - Vertical, south
+     - 76
+     - 40
+     - 54 (21)
+     - 36 (1)
+     - 39 (1)
+   * - Vertical, north
+     - 76
+     - 4
+     - 43 (24)
+     - 26 (6)
+     - 25 (7)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack at the slow corner (ns)
+     - Run 3
+     - Run 4
+     - Run 5
+   * - Into the region's registers
+     - -1.041
+     - -1.032
+     - +0.164
+   * - From the region's registers
+     - -0.247
+     - -0.300
+     - +0.483
+   * - From the region and the relays to the partition pins, ``rst_n`` included
+     - +1.173
+     - +0.714
+     - +0.689
+   * - Whole top after global-route repair
+     - -1.041
+     - -1.032
+     - +0.099
+
+Drawing the runs did what the first fall-back asked. Every run keeps its height and every stack its column, no
+other net uses TopMetal1 in the vertical channel, and no bus of the boundary runs along a channel. The boundary
+nets left in the vertical channel are the north row's test nets (``scan_in``, ``scan_out``, ``scan_en`` and
+``test_mode`` of ``u_part1``, one ``scan_in`` of ``u_part0``) and ``test_mode`` of ``u_part3``, which the router
+takes up the channel from the test pins on the south edge where the plan sends them through the east and north
+strips. The timer gave a drawn run about 0.17 pF of wire, although the router warns that nets with drawn wiring
+but no global route get no wire parasitics in its estimate. Run 4's placement is that of run 3, so its slack is
+too. With the region sized, placement slack rose from -2.115 to +0.514 ns, and every path of the trial met at
+global route, the worst into ``frame_stepper`` from the chip NCO's step register as before. The relay stage is
+not needed on this evidence.
+
+What is left over capacity comes from the west strip. In the row of gcells at y = 1,096 um the router counts
+about 760 upright tracks of adjusted capacity across the strip's 47 gcells, and the routes of runs 3 to 5 ask for
+1,010 to 1,020 of them. About 1,000 nets cross any horizontal line through the strip between y = 900 and 1,500 um.
+Neither change touched that. The overflow at the west mouth of the horizontal channel (3 gcells,
+overflow 1 to 3) and on TopMetal2 over the west column (6 gcells in run 5, overflow 1, all in the gcell column at
+x = 302 to 315 um) spills from it. In run 5 the router also looked for upright room on TopMetal1 over ``u_part2``,
+in the narrow gaps between the partition's supply pins (x = 350 to 440 um and 598 um), for nets between the
+region and the south strip such as ``trk_pos0[13]``. Run 4's 14 gcells on TopMetal2 lay mostly along the south
+edge of the south row, where the south strip spilled over. With run 5's placement the south strip had about a
+quarter of run 4's gcells over capacity. Why runs 4 and 5 end with edges
+that have no free track, where run 3 ended with none, was not traced.
+
+The trial does not pass. The runs hold their heights and the slack is met, but gcells stay over capacity in the
+horizontal channel and on TopMetal2 over the west column, and boundary test nets cross the vertical channel.
+Detailed route was not run. None of the plan's fall-backs reaches the west strip's upright capacity or the test
+nets' path, so by the plan's rule the plan is reviewed again before any RTL.
+
+Not run or not checked: detailed route and its violations, static drop, hold beyond the stage summary (+0.090 and
++0.048 ns), the shift and BIST modes, and a repeat of either run.
+
+.. figure:: ../doc/images/route_trial_drawn_runs.png
+   :width: 100%
+
+   Run 5 after global route (``898cebb``): gcells over their adjusted capacity in red, the drawn runs and the
+   TopMetal2 route guides longer than 50 um in green, and the placement regions in blue.
