@@ -424,3 +424,14 @@ corner, overflow is global-route overflow, area is the standard-cell area in um2
      - 0
      - 368,492, 552,340
      - ``signoff.csv`` (unchanged by the run)
+   * - both levels, the kit's extra decks and density by hand (``--only drc``) again
+     - ``c4fbe46`` (layouts of ``d9d978e``)
+     - partition: main rules and extra rules clean, density under the kit's minimum on every layer but GatPoly
+       (no fill); top: no deck ended, its runs stopped by lack of memory and from outside
+     -
+     -
+     -
+     -
+     - 0 in the partition; top unchecked
+     -
+     - Extraction, edge buses and the top's DRC

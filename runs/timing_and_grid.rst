@@ -156,3 +156,110 @@ The density figures are in the integration notes, section "Keep-outs". The densi
 but GatPoly's and, at the top, 28 to 40 windows of 800 x 800 um on each of Metal1 to Metal5 (6 on each of Metal2 to
 Metal5 in the partition). Rule M2.d, which marked two Metal2 pads at ``9ed0795``, belongs to an extra deck that
 ended on the top in 633 s with no marker.
+
+The extra decks and density on the layouts of ``d9d978e``
+---------------------------------------------------------
+
+The hand run was repeated on the GDS files that ``make gds abstract top-gds`` built at ``c4fbe46``. Every commit
+since ``d9d978e`` changes documents alone, and the flow ended with the same slack as there (final stage of the
+top +0.171 ns), so these are the layouts of ``d9d978e``. Each level ran ``signoff run ... --only drc`` from a
+working copy of its configuration with ``extra_rules`` and ``density`` on (not committed), in its own output
+folder. The GDS files carry the date they were written, so compare builds by these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - sha256
+   * - partition ``route.def``
+     - ``4d2131a75c233a9e834695ffc0096dec62f754ea33bd5e4b410b4fcd22ea743d``
+   * - top ``final.def``
+     - ``117210579393f82a4f6b977c26345c9f786ac56ccd2e9bd0ad55ce1755fac659``
+   * - partition netlist from synthesis
+     - ``e7181ad41b6707c24cc0184b58cd9d1220e9ef99442755fa6b1c0aedd1c53a27``
+   * - top netlist from synthesis
+     - ``00ae38e56cf4fb6c78bff8f135fddf359a75ecbae68ea2feb7faf43cbc7d27cd``
+
+The partition's main rules and extra rules found no marker (3,474 s in all). Density failed as before, because
+the block has no fill. The top's run was stopped three times and no deck ended there, so the top is unchecked by
+the extra decks and density on these layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Main rules
+     - Extra decks
+     - Density
+   * - partition
+     - clean (front 157 s, back 132 s, wells 140 s)
+     - clean, every extra rule in one deck (3,238 s), because the run had two cores and the sign-off splits
+       that deck into six only on more
+     - every layer but GatPoly under its minimum, none over its maximum (308 s)
+   * - top
+     - not run, still waiting for a core when each run was stopped
+     - not finished: each run was stopped 12 minutes or less into the decks, before any deck ended
+     - not finished: stopped in rule M1Fil.h, 12 minutes into the deck
+
+The 32 density markers of the partition are the global minimum of Activ, Metal1 to Metal5, TopMetal1 and
+TopMetal2, each drawn as the whole 1,320 x 880 um outline, and every one of the six 800 x 800 um windows on each
+of Metal2 to Metal5, each under 25%. No Metal1 window is marked. The global figures moved by less than half a point
+from those of ``034bdde`` in the integration notes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Kit's range
+     - ``034bdde``
+     - ``d9d978e``
+   * - Activ
+     - 35% to 55%
+     - 29.3%
+     - 29.25%
+   * - GatPoly
+     - 15% at least
+     - 18.4%
+     - 18.44%
+   * - Metal1
+     - 35% to 60%
+     - 25.4%
+     - 25.29%
+   * - Metal2
+     - 35% to 60%
+     - 13.7%
+     - 13.89%
+   * - Metal3
+     - 35% to 60%
+     - 14.6%
+     - 14.70%
+   * - Metal4
+     - 35% to 60%
+     - 17.7%
+     - 17.97%
+   * - Metal5
+     - 35% to 60%
+     - 7.4%
+     - 7.41%
+   * - TopMetal1
+     - 25% to 70%
+     - 7.3%
+     - 6.89%
+   * - TopMetal2
+     - 25% to 70%
+     - 0.0%
+     - 0.00%
+
+The top's first run had four cores, so the sign-off split the extra rules into six decks and ran four of them at
+once. In flat mode each held 13 to 14 GB, and with other work on the machine the kernel killed two of them for
+want of memory, 6 and 12 minutes after they started. The run itself then ended on a SIGTERM from outside it, 30
+minutes after its start. The second run, on two cores, was killed from outside after 11 minutes, while it was
+still preparing the GDS that the decks read. The third, also on two cores, was stopped after 24 minutes to free
+the memory for a whole sign-off running on the same machine, and was not run again. The first run's density deck,
+before it was stopped, had marked the global minimum of Activ and of Metal1 to Metal5, as at ``034bdde``.
+
+Two cores would not have been enough for the top in any case. On two cores or fewer the sign-off runs every
+extra rule as one deck under one 180-minute limit, and at ``034bdde`` the NW part alone took 5,732 s and LU.c
+did not end in 180 minutes. A complete run of the top needs at least three cores, so that the deck is split, and
+about 40 GB of free memory for three flat decks at once. LU.c would still need a higher ``patience`` in the
+working copy to end within its limit.
