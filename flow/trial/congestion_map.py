@@ -8,7 +8,8 @@ import sys
 import pya
 
 sys.path.insert(0, "flow/trial")
-from measure import PARTITIONS, WIDTH, HEIGHT, DIE, read_drawn, read_guides  # noqa: E402
+import measure  # noqa: E402
+from measure import WIDTH, HEIGHT, DIE, read_drawn, read_guides  # noqa: E402
 
 SCALE = 0.5
 MARGIN = 10
@@ -34,7 +35,8 @@ painter.setPen(pya.QPen(pya.QColor(0, 0, 0)))
 painter.setBrush(pya.QBrush(pya.QColor(245, 245, 245)))
 painter.drawRect(rectangle(0, 0, DIE[0], DIE[1]))
 painter.setBrush(pya.QBrush(pya.QColor(210, 210, 210)))
-for left, bottom, _ in PARTITIONS.values():
+measure.locate_partitions(f"{results}/groute.def")
+for left, bottom, _ in measure.PARTITIONS.values():
     painter.drawRect(rectangle(left, bottom, left + WIDTH, bottom + HEIGHT))
 definition = open(f"{results}/groute.def").read()
 for match in re.finditer(r"- \S+ (RM_IHPSG13_1P_(\d+)x(\d+)\S*) \+ \w+ \( (\d+) (\d+) \)", definition):

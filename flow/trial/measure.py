@@ -19,6 +19,22 @@ H_CHANNEL = (SOUTH_Y + HEIGHT, NORTH_Y)
 V_CHANNEL = (WEST_X + WIDTH, EAST_X)
 CROSS_X = (H_CHANNEL[0] + H_CHANNEL[1]) / 2
 CROSS_Y = (V_CHANNEL[0] + V_CHANNEL[1]) / 2
+STACK_COLUMNS = (V_CHANNEL[0] + 4.82, V_CHANNEL[1] - 3.26)
+
+
+def locate_partitions(def_path):
+    """Take the columns of the partitions from the DEF, since a run may move them east"""
+    global WEST_X, EAST_X, PARTITIONS, V_CHANNEL, CROSS_Y, STACK_COLUMNS
+    text = Path(def_path).read_text()
+    columns = {}
+    for name in PARTITIONS:
+        match = re.search(r"- " + name + r" echo_partition .*?\( (-?\d+) (-?\d+) \)", text)
+        columns[name] = int(match.group(1)) / 1000.0
+    WEST_X, EAST_X = columns["u_part0"], columns["u_part1"]
+    PARTITIONS = {name: (columns[name], bottom, orientation) for name, (_, bottom, orientation) in PARTITIONS.items()}
+    V_CHANNEL = (WEST_X + WIDTH, EAST_X)
+    CROSS_Y = (V_CHANNEL[0] + V_CHANNEL[1]) / 2
+    STACK_COLUMNS = (V_CHANNEL[0] + 4.82, V_CHANNEL[1] - 3.26)
 PLANNED = {"horizontal west": 22, "horizontal east": 19, "vertical south": 40, "vertical north": 4}
 LIMITS = {"horizontal west": 90, "horizontal east": 90, "vertical south": 76, "vertical north": 76}
 
@@ -56,6 +72,26 @@ def congestion(report):
     return counts
 
 
+def strip_rows(report):
+    """The west strip's gcell row with the most upright overflow: its gcells over capacity, their capacity and usage"""
+    rows = defaultdict(lambda: [0, 0, 0])
+    text = Path(report).read_text()
+    pattern = re.compile(r"violation type: Vertical congestion.*?capacity:(\d+) usage:(\d+).*?bbox = \(([\d.]+), "
+                         r"([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", re.S)
+    for match in pattern.finditer(text):
+        x1, y1, x2 = (float(match.group(i)) for i in (3, 4, 5))
+        if (x1 + x2) / 2 >= WEST_X:
+            continue
+        row = rows[round(y1, 1)]
+        row[0] += 1
+        row[1] += int(match.group(1))
+        row[2] += int(match.group(2))
+    if not rows:
+        return None
+    y, (count, capacity, usage) = max(rows.items(), key=lambda item: item[1][2] - item[1][1])
+    return y, count, capacity, usage, len(rows)
+
+
 def read_guides(path):
     guides = defaultdict(list)
     net = None
@@ -79,7 +115,6 @@ def read_guides(path):
 
 VIA_LAYERS = {"Via1": ("Metal1", "Metal2"), "Via2": ("Metal2", "Metal3"), "Via3": ("Metal3", "Metal4"),
               "Via4": ("Metal4", "Metal5"), "TopVia1": ("Metal5", "TopMetal1"), "TopVia2": ("TopMetal1", "TopMetal2")}
-STACK_COLUMNS = (1624.82, 1656.74)
 
 
 def read_drawn(def_path):
@@ -143,8 +178,8 @@ def pin_height(inst, pin):
 def crossings(guides, boundary_nets):
     """Most nets across a cut line in each channel half, and the boundary nets among them"""
     cuts = {
-        "horizontal west": [("x", value) for value in range(350, 1620, 100)],
-        "horizontal east": [("x", value) for value in range(1710, 2980, 100)],
+        "horizontal west": [("x", WEST_X + 50 + 100 * step) for step in range(13)],
+        "horizontal east": [("x", EAST_X + 50 + 100 * step) for step in range(13)],
         "vertical south": [("y", value) for value in range(380, 1220, 80)],
         "vertical north": [("y", value) for value in range(1300, 2140, 80)],
     }
@@ -203,6 +238,7 @@ def stacks(guides, boundary_nets):
 
 def main(results):
     results = Path(results)
+    locate_partitions(results / "groute.def")
     counts = congestion(results / "groute.congestion.rpt")
     print("gcells over capacity by area (count, summed overflow)")
     totals = defaultdict(lambda: [0, 0])
@@ -213,6 +249,14 @@ def main(results):
         detail = ", ".join(f"{direction.lower()} {count}/{overflow}"
                            for (name, direction), (count, overflow) in sorted(counts.items()) if name == area)
         print(f"  {area:18s} {totals[area][0]:6d} {totals[area][1]:7d}   {detail}")
+
+    row = strip_rows(results / "groute.congestion.rpt")
+    if row:
+        y, count, capacity, usage, rows = row
+        print(f"west strip upright overflow in {rows} gcell rows, worst at y = {y}: {count} gcells over capacity,"
+              f" capacity {capacity}, usage {usage}")
+    else:
+        print("west strip upright overflow in no gcell row")
 
     guides = read_guides(results / "groute.guide")
     pins = partition_pins(results / "groute.def")
@@ -244,7 +288,7 @@ def drawn_runs(drawn, vias, pins):
         heights = {pin_height(inst, pin) for inst, pin in pins.get(net, [])} - {None}
         if heights and all(y1 == y2 and y1 in heights for _, y1, _, y2, _ in top):
             at_height += 1
-        columns = {round(x, 2) for x, _, name in vias[net] if name == "TopVia2"} & set(STACK_COLUMNS)
+        columns = {round(x, 2) for x, _, name in vias[net] if name == "TopVia2"} & {round(x, 2) for x in STACK_COLUMNS}
         if len(columns) == 1:
             in_column += 1
     return runs, at_height, in_column

@@ -108,6 +108,19 @@ def main(source, target, relays_out):
             planned["bist_fail"] = [relay_output(net, f"bist_fail{index}_{bit}", "north_corner")
                                     for bit, net in enumerate(fails)][::-1]
 
+            # Pass the north row's test nets through a buffer in the same corner, so that they run up the east strip
+            # and along the north strip. Left to the router, they crossed the vertical channel from the test port.
+            for name in ("test_mode", "scan_en", "wrp_mode"):
+                bits = connections[name][::-1]
+                planned[name] = [relay_input(net, f"test_{name}{index}_{bit}", "north_corner")
+                                 for bit, net in enumerate(bits)][::-1]
+            scan_in = connections["scan_in"][::-1]
+            planned["scan_in"] = [relay_input(net, f"test_scan_in{index}_{bit}", "north_corner")
+                                  for bit, net in enumerate(scan_in)][::-1]
+            scan_out = connections["scan_out"][::-1]
+            planned["scan_out"] = [relay_output(net, f"test_scan_out{index}_{bit}", "north_corner")
+                                   for bit, net in enumerate(scan_out)][::-1]
+
         body = ",\n".join(f"    .{name}({format_connection(bits)})" for name, bits in planned.items())
         text = text[:match.start()] + match.group(1) + "\n" + body + match.group(3) + text[match.end():]
         rewritten += 1

@@ -70,8 +70,10 @@ proc place_clock_cells {} {
     puts "placed $placed clock muxes and gates on the trunk"
 }
 
-# Spread cells at the target density
-global_placement -density $place_density -random_seed $place_seed -timing_driven
+# Spread cells at the target density, and further where the routes estimate more than the tracks. The west strip
+# was filled to 50 to 68% around the drivers' region, where its routes asked for a third more upright tracks
+# than the strip has.
+global_placement -density $place_density -random_seed $place_seed -timing_driven -routability_driven
 
 # Stitch the chains by location, then buffer scan_en and other wide nets
 scan_stitch $scan_chains

@@ -6,20 +6,24 @@ source flow/sefton_erg/setup.tcl
 set trial_build build/trial
 set block_views [list $trial_build/standin/echo_partition.lef $trial_build/standin/echo_partition]
 
-# Floorplan with channels of 40 um
-set partition_columns {300 1660}
+# Floorplan with channels of 40 um. The west strip takes the 40 um that the narrower channels free, rounded up to
+# 18 TopMetal1 pitches so that the vertical channel's straps and stack columns keep their tracks, and the east
+# strip gives it up (199 um, about 14% full).
+set partition_columns {341.04 1701.04}
 set partition_rows {340 1260}
-set region_span {100 300}
+set region_span {100 341.04}
 set region_patterns {u_track_loop.u_position_advance.* u_track_loop.u_frame_stepper.* u_combiner.u_carrier_phase.*
     u_clock_control.u_core_reset.*}
-set north_corner_box {3000 2100 3200 2280}
+set north_corner_box {3030 2100 3210 2280}
+set decoder_patterns {u_packet_decoder.*}
 
 # Power grid
+set tm1_offset 4.24
 set tm2_offset 56.16
-set channel_span {1620.0 1660.0}
-set channel_straps {VSS 1627.6 1637.6 VDD 1644.0 1654.0}
+set channel_span {1661.04 1701.04}
+set channel_straps {VSS 1668.64 1678.64 VDD 1685.04 1695.04}
 set channel_via_width 6.0
-set channel_tracks {1624.82 1640.78 1656.74}
+set channel_tracks {1665.86 1681.82 1697.78}
 
 # Routing of the nets that cross a column
 set crossing_layers Metal5-TopMetal2
@@ -54,7 +58,7 @@ proc hold_crossing_nets {} {
 # Drawn runs: the stack columns in the vertical channel, the stacks and Metal4 jogs in the halos beside the strips'
 # edges, and the points of the strip-end buffer's pins that the wire lands on, in the cell's own coordinates
 set run_buffer sg13g2_buf_4
-set stack_columns {1624.82 1656.74}
-set strip_stacks {297.3 2982.7}
-set strip_jogs {296.5 2983.5}
+set stack_columns {1665.86 1697.78}
+set strip_stacks {338.34 3023.74}
+set strip_jogs {337.54 3024.54}
 set run_buffer_points {X {0.875 2.6} A {2.925 1.68}}
