@@ -58,11 +58,14 @@ foreach inst [$block getInsts] {
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
-# Keep logic out of both channels
+# Keep logic out of both channels and out of the north strip east of the west strip. Held across the north strip
+# beside the host pins, the packet decoder drew its nets to the other units over the whole height of the west
+# strip and over the north-west partition, so it stays at the strip's north end.
 lassign $partition_size partition_width partition_height
 foreach {x1 y1 x2 y2} [list \
         [expr {$west_x + $partition_width}] $south_y $east_x [expr {$north_y + $partition_height}] \
-        $west_x [expr {$south_y + $partition_height}] [expr {$east_x + $partition_width}] $north_y] {
+        $west_x [expr {$south_y + $partition_height}] [expr {$east_x + $partition_width}] $north_y \
+        $west_x [expr {$north_y + $partition_height}] [lindex $die_area 2] [lindex $die_area 3]] {
     set channel [odb::dbBlockage_create $block [expr {int($x1 * $units)}] [expr {int($y1 * $units)}] \
         [expr {int($x2 * $units)}] [expr {int($y2 * $units)}]]
     $channel setSoft
@@ -121,32 +124,6 @@ set region_box [list $region_left [expr {round($channel_y - $region_half)}] $reg
     [expr {round($channel_y + $region_half)}]]
 puts [format "region cells %.0f um2 at density %.2f" $cell_area $place_density]
 hold_in_region drivers $region_box $region_cells
-
-# Size the packet decoder's region from its registers' area at the placement density, in the north-west corner
-# across the north strip beside the host pins. Left to the placer, the decoder filled the west strip from
-# y = 1,200 to 2,100 um, whose upright tracks the fan-out of the drivers' region and the tracking loop need.
-set decoder_cells [lmap inst [$block getInsts] {
-    if {![name_matches [$inst getName] $decoder_patterns]} continue
-    set inst
-}]
-set decoder_area 0.0
-foreach inst $decoder_cells {
-    set master [$inst getMaster]
-    set decoder_area [expr {$decoder_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
-}
-lassign [core_box] core_left core_bottom core_right core_top
-set decoder_bottom [expr {$north_y + $partition_height + $partition_halo}]
-set decoder_right [expr {round($core_left + $decoder_area / $place_density / ($core_top - $decoder_bottom))}]
-set decoder_box [list $core_left $decoder_bottom $decoder_right $core_top]
-
-# Keep logic out of the north strip east of the decoder's region
-set north_strip [odb::dbBlockage_create $block [expr {int($decoder_right * $units)}] \
-    [expr {int(($north_y + $partition_height) * $units)}] [expr {int([lindex $die_area 2] * $units)}] \
-    [expr {int([lindex $die_area 3] * $units)}]]
-$north_strip setSoft
-puts [format "decoder cells %.0f um2 at density %.2f" $decoder_area $place_density]
-hold_in_region decoder $decoder_box $decoder_cells
-
 hold_in_region north_corner $north_corner_box [lmap name [dict get $relays north_corner] { $block findInst $name }]
 
 # Keep the relay stand-ins through the repairs, which would otherwise take them for plain buffers

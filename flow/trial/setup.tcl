@@ -15,7 +15,6 @@ set region_span {100 341.04}
 set region_patterns {u_track_loop.u_position_advance.* u_track_loop.u_frame_stepper.* u_combiner.u_carrier_phase.*
     u_clock_control.u_core_reset.*}
 set north_corner_box {3030 2100 3210 2280}
-set decoder_patterns {u_packet_decoder.*}
 
 # Power grid
 set tm1_offset 4.24
