@@ -117,6 +117,28 @@ corner, overflow is global-route overflow, area is the standard-cell area in um2
      -
      - 521,520
      - Top layout to GDS, "Route trial, drawn runs"
+   * - top, route trial, run 6 (west strip 341 um, test buffers in the north corner, spreading for routes,
+       packet decoder across the north strip)
+     - ``e77c56b``
+     - global route
+     - +0.126
+     - 0.000
+     - +0.100
+     - 4 gcells in the channels, 1,167 over the columns, 6,172 edges without free tracks
+     -
+     - 534,047
+     - Top layout to GDS, "Route trial, third attempt"
+   * - top, route trial, run 7 (as 6, packet decoder at the west strip's north end)
+     - ``deb06c7``
+     - global route
+     - +0.278
+     - 0.000
+     - +0.095
+     - 5 gcells at the horizontal channel's west mouth, none over the columns; edges without free tracks not
+       reported
+     -
+     - 522,161
+     - Top layout to GDS, "Route trial, third attempt"
    * - partition, whole sign-off
      - ``ebc87d2``
      - sign-off

@@ -477,3 +477,119 @@ Not run or not checked: detailed route and its violations, static drop, hold bey
 
    Run 5 after global route (``898cebb``): gcells over their adjusted capacity in red, the drawn runs and the
    TopMetal2 route guides longer than 50 um in green, and the placement regions in blue.
+
+Route trial, third attempt
+--------------------------
+
+The third attempt went after the two misses of runs 4 and 5: the west strip's upright overflow, which spilled into
+the horizontal channel and over the west column, and the north row's test nets across the vertical channel. It kept
+the inputs, the drawn runs and stacks, 4 threads and seed 1 of the runs above, and went from floorplan to global
+route with its repair. Run 6 is ``e77c56b`` and run 7 is ``deb06c7``. Each took under two minutes, and
+``make -f flow/trial/trial.mk RUN=NAME`` repeats them.
+
+Run 5's global route was read first. Across the west strip's worst gcell row (y = 1,172 um, just south of the
+drivers' region) the router counted 760 upright tracks and a usage of 1,170. Of the nets whose guides cross that
+row, about 480 join a pin between y = 340 and 1,000 um to one between 1,000 and 1,500 um, so the demand is the
+strip's own logic stacked along its height: ADC pins, front end and derotator at the bottom, tracking loop,
+drivers' region and packet decoder above. The fan-out from the region to the strip-end buffers and the relays take
+about 55 to 90 of the nets at a row. The strip held 263,600 um2 of cells (39% of its rows) and the east strip
+61,300 um2 (11%).
+
+These changes went in:
+
+- The partitions move east by 41.04 um, to x = 341.04 and 1,701.04 um, so the west strip takes the 40 um that the
+  40 um channels free, rounded up to 18 TopMetal1 pitches. The vertical channel's strap pair, its stack columns
+  (x = 1,665.86 and 1,697.78 um), the strip stacks and the TopMetal1 pattern move with the partitions, so every
+  stack keeps its track. The pins' heights, the TopMetal2 straps, the channels and the die are unchanged. The east
+  strip gives up the width: at 199 um it holds 58,100 um2 of cells in about 443,000 um2 of rows (13%, against the
+  flow's density of 0.55).
+- Each of the north row's test nets (``test_mode``, ``scan_en``, ``wrp_mode``, ``scan_in`` and ``scan_out``, 22
+  nets) passes a buffer in the east strip's north corner, beside the BIST relays, so it runs up the east strip and
+  along the north strip as planned.
+- Global placement also spreads cells for routes (``-routability_driven``).
+- Run 6 alone held the packet decoder's registers (53,100 um2) in a region across the north strip beside the host
+  pins (x = 10 to 685 um), with the north strip open there.
+
+The drivers' region was not split into one a row. Every net that it drives feeds both rows, so a region a row needs
+a copy of each output register in each row, which is an RTL change outside the trial. Those nets are also only
+about 70 of the 1,325 that cross run 7's worst row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure after global route
+     - Run 5
+     - Run 6
+     - Run 7
+   * - Channels
+     - 3 gcells at the horizontal channel's west mouth
+     - 4 gcells there
+     - 5 gcells there, usage 6 of 5 tracks each
+   * - Over the columns, TopMetal2 and TopMetal1
+     - 6 and 581 gcells
+     - 306 and 861 gcells
+     - none
+   * - Rest of the die
+     - west strip 5,787 gcells (overflow 24,795), south strip 934
+     - west strip 9,631 (41,514), north strip 423
+     - west strip 4,924 (17,804), south strip 50
+   * - West strip's worst row: y, capacity, usage
+     - 1,172 um, 760, 1,170
+     - 2,136 um, 849, 1,842
+     - 1,178 um, 847, 1,245
+   * - Nets across the halves (west, east, south, north), boundary nets
+     - 47, 13, 39, 25 (8 of the boundary)
+     - 38, 17, 18, 1 (none)
+     - 42, 26, 27, 5 (none)
+   * - Runs at their height and stacks in their column, of 316
+     - 316
+     - 316
+     - 316, no other net on TopMetal2 over a column
+   * - Slack at slow into, out of the region and to the pins (ns)
+     - +0.164, +0.483, +0.689
+     - +0.189, +0.394, +1.054
+     - +0.281, +0.404, +0.981
+   * - Whole top after the repair: setup, hold (ns)
+     - +0.099, +0.048
+     - +0.126, +0.100
+     - +0.278, +0.095
+
+The 5 gcells of run 7 lie in the row from y = 1,215.9 to 1,222.2 um between x = 340 and 372 um, across
+``u_part2``'s north edge where the horizontal channel opens into the west strip, for example
+``u_track_loop.periods[13]``. The measure counts them over ``u_part2``. Run 7's worst row, as summed by the measure
+from the router's report::
+
+    west strip upright overflow in 147 gcell rows, worst at y = 1178.1: 54 gcells over capacity, capacity 847, usage 1245
+
+The test buffers took the boundary nets out of the vertical channel in both runs. The wider strip removed the
+overflow over the columns and left a quarter less overflow in the west strip than run 5, but its worst row is as
+far over as before. Run 7 cannot tell how much of this comes from the width and how much from the spreading. In
+run 6 the decoder's region stretched the decoder's nets to the tracking loop, the region and the derotator over the
+whole height of the strip and over ``u_part0`` on TopMetal2 (73 nets), so run 7 left the decoder at the strip's
+north end. In run 7 the router dropped the non-default rule of 142 nets, 87 of them clock nets, to relieve
+congestion.
+
+Across run 7's worst row, each cell labelled with the unit of its nearest register, about 310 of the 1,325 nets
+touch the carrier phase copy, 270 the packet decoder, 180 the derotator, 85 ``position_advance`` and 70 the
+fan-out and relays. Only the copy's registers are members of the drivers' region, which is sized from them, so its
+1,500 cells spread above and below the region.
+
+The trial does not pass. Run 7 meets every measured row of the pass but one: global route leaves 5 gcells one track
+over capacity at the west mouth of the horizontal channel, the spill of a west strip that needs about 1,245 upright
+tracks where it has 847. Detailed route was not run. Over its three attempts the trial went from 24 gcells over
+capacity in the channels and at the columns with 79 runs at their height (run 3), through the drawn runs with slack
+met but 587 gcells at the columns (run 5), to the 5 gcells of run 7. The plan's fall-backs do not reach the west
+strip's upright tracks, so by its rule the boundary is not built, the channels stay at 80 um, and the miss stays
+listed with run 7's figures. A next plan would need about half as many tracks again in that row, or fewer nets
+across it. Untried candidates are the carrier phase copy and ``position_advance`` held in a region sized from their
+whole area, and the derotator and tracking loop spread into the south strip, which is under a third full. The west
+strip of 341 um and the test buffers belong in that plan.
+
+Not run or not checked: detailed route, static drop over the moved TopMetal1 pattern, hold beyond the stage
+summary, the shift and BIST modes, peak memory, and a repeat of either run.
+
+.. figure:: ../doc/images/route_trial_third_attempt.png
+   :width: 100%
+
+   Run 7 after global route (``deb06c7``): gcells over their adjusted capacity in red, the drawn runs and the
+   TopMetal2 route guides longer than 50 um in green, and the placement regions in blue.
