@@ -571,8 +571,8 @@ congestion.
 
 Across run 7's worst row, each cell labelled with the unit of its nearest register, about 310 of the 1,325 nets
 touch the carrier phase copy, 270 the packet decoder, 180 the derotator, 85 ``position_advance`` and 70 the
-fan-out and relays. Only the copy's registers are members of the drivers' region, which is sized from them, so its
-1,500 cells spread above and below the region.
+fan-out and relays. Only the copy's registers are members of the drivers' region, which is sized from them, so the
+copy's other cells (about 1,500 in all) spread above and below the region.
 
 The trial does not pass. Run 7 meets every measured row of the pass but one: global route leaves 5 gcells one track
 over capacity at the west mouth of the horizontal channel, the spill of a west strip that needs about 1,245 upright
