@@ -68,7 +68,7 @@ corner, overflow is global-route overflow, area is the standard-cell area in um2
      - 662,043
      - Top layout to GDS
    * - top, route trial of the planned boundary at 40 um, run 1 (stand-in partition views)
-     - ``51d338e`` without the changes of runs 2 and 3 (inputs of ``6b86325``)
+     - ``6eafb5b`` without the changes of runs 2 and 3 (inputs of ``6b86325``)
      - global route
      - -0.461
      - -0.461
@@ -78,7 +78,7 @@ corner, overflow is global-route overflow, area is the standard-cell area in um2
      - 518,570
      - Top layout to GDS, "Route trial of the planned boundary"
    * - top, route trial, run 2 (buffers at the strip ends)
-     - ``51d338e`` without the changes of run 3
+     - ``6eafb5b`` without the changes of run 3
      - global route
      - -0.163
      - -0.429
@@ -88,7 +88,7 @@ corner, overflow is global-route overflow, area is the standard-cell area in um2
      - 527,530
      - Top layout to GDS, "Route trial of the planned boundary"
    * - top, route trial, run 3 (unused TopMetal2 heights blocked)
-     - ``51d338e``
+     - ``6eafb5b``
      - global route
      - -1.041
      - -21.382
@@ -98,7 +98,7 @@ corner, overflow is global-route overflow, area is the standard-cell area in um2
      - 524,138
      - Top layout to GDS, "Route trial of the planned boundary"
    * - top, route trial, run 4 (runs and stacks drawn before global route)
-     - ``bf4c2da``
+     - ``7280058``
      - global route
      - -1.032
      - -22.960
@@ -108,7 +108,7 @@ corner, overflow is global-route overflow, area is the standard-cell area in um2
      - 526,114
      - Top layout to GDS, "Route trial, drawn runs"
    * - top, route trial, run 5 (drawn runs, drivers' region sized from its cells)
-     - ``898cebb``
+     - ``0c2b54b``
      - global route
      - +0.099
      - 0.000
@@ -119,7 +119,7 @@ corner, overflow is global-route overflow, area is the standard-cell area in um2
      - Top layout to GDS, "Route trial, drawn runs"
    * - top, route trial, run 6 (west strip 341 um, test buffers in the north corner, spreading for routes,
        packet decoder across the north strip)
-     - ``e77c56b``
+     - ``1599f62``
      - global route
      - +0.126
      - 0.000
@@ -129,7 +129,7 @@ corner, overflow is global-route overflow, area is the standard-cell area in um2
      - 534,047
      - Top layout to GDS, "Route trial, third attempt"
    * - top, route trial, run 7 (as 6, packet decoder at the west strip's north end)
-     - ``deb06c7``
+     - ``741555c``
      - global route
      - +0.278
      - 0.000

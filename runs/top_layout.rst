@@ -159,8 +159,8 @@ Route trial of the planned boundary
 -----------------------------------
 
 The route trial of the planned boundary (the specification's "Route trial" under "Planned boundary for 40 um
-channels", in the plan's revision ``87cec92``) was run as a layout experiment, with no change to the RTL or the
-flow. Its scripts are in ``flow/trial/`` at ``51d338e``, and ``make -f flow/trial/trial.mk RUN=NAME`` repeats the
+channels", in the plan's revision ``bb71886``) was run as a layout experiment, with no change to the RTL or the
+flow. Its scripts are in ``flow/trial/`` at ``6eafb5b``, and ``make -f flow/trial/trial.mk RUN=NAME`` repeats the
 last run after ``make gds abstract top-synth``. The scripts hold the settings of run 3, and runs 1 and 2 lacked the
 changes that the table below gives for the later runs. Every run used 4 threads and seed 1 and went from floorplan
 to global route with its repair. Detailed route was not run, because no global route met the trial's pass.
@@ -323,7 +323,7 @@ BIST modes. A repeat of run 3 with ``trial.mk`` gave the same figures.
 .. figure:: ../doc/images/route_trial_congestion.png
    :width: 100%
 
-   Run 3 after global route (``51d338e``): gcells over their adjusted capacity in red, the route guides of
+   Run 3 after global route (``6eafb5b``): gcells over their adjusted capacity in red, the route guides of
    TopMetal2 runs longer than 50 um in green, and the placement regions in blue.
 
 Route trial, drawn runs
@@ -331,7 +331,7 @@ Route trial, drawn runs
 
 Two more runs of the route trial took the plan's first fall-back, and the second also resized the drivers' region
 after a reading of run 3's placement. Both used the inputs, 4 threads and seed 1 of the trial above and went from
-floorplan to global route with its repair. Run 4 is ``bf4c2da`` and run 5 is ``898cebb``, whose scripts
+floorplan to global route with its repair. Run 4 is ``7280058`` and run 5 is ``0c2b54b``, whose scripts
 ``make -f flow/trial/trial.mk RUN=NAME`` repeats.
 
 The global-route stage now draws each of the 316 crossing nets whole before the router starts
@@ -475,7 +475,7 @@ Not run or not checked: detailed route and its violations, static drop, hold bey
 .. figure:: ../doc/images/route_trial_drawn_runs.png
    :width: 100%
 
-   Run 5 after global route (``898cebb``): gcells over their adjusted capacity in red, the drawn runs and the
+   Run 5 after global route (``0c2b54b``): gcells over their adjusted capacity in red, the drawn runs and the
    TopMetal2 route guides longer than 50 um in green, and the placement regions in blue.
 
 Route trial, third attempt
@@ -484,7 +484,7 @@ Route trial, third attempt
 The third attempt went after the two misses of runs 4 and 5: the west strip's upright overflow, which spilled into
 the horizontal channel and over the west column, and the north row's test nets across the vertical channel. It kept
 the inputs, the drawn runs and stacks, 4 threads and seed 1 of the runs above, and went from floorplan to global
-route with its repair. Run 6 is ``e77c56b`` and run 7 is ``deb06c7``. Each took under two minutes, and
+route with its repair. Run 6 is ``1599f62`` and run 7 is ``741555c``. Each took under two minutes, and
 ``make -f flow/trial/trial.mk RUN=NAME`` repeats them.
 
 Run 5's global route was read first. Across the west strip's worst gcell row (y = 1,172 um, just south of the
@@ -591,5 +591,5 @@ summary, the shift and BIST modes, peak memory, and a repeat of either run.
 .. figure:: ../doc/images/route_trial_third_attempt.png
    :width: 100%
 
-   Run 7 after global route (``deb06c7``): gcells over their adjusted capacity in red, the drawn runs and the
+   Run 7 after global route (``741555c``): gcells over their adjusted capacity in red, the drawn runs and the
    TopMetal2 route guides longer than 50 um in green, and the placement regions in blue.
