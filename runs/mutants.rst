@@ -143,7 +143,8 @@ check follow it.
 
 * Assertions in ``clock_control``, ``echo_partition`` and ``partition_bus`` check in every bench run, at both
   levels, that every root gate, partition gate, target gate, code copy gate and frame table gate is open in
-  exactly the cycles that its condition and drain give, with its test enable counted, and that a reset closes it.
+  exactly the cycles that its condition and drain give, with its test enable counted, and that a core reset
+  closes the top's gates.
   They use ``$past`` windows and add no logic: the synthesized netlists of both levels are unchanged.
 * The sign-off's mutant check simulates the design as Yosys writes it, without assertions, and a bench may not
   read inside the design. The SRAM models therefore count each memory's functional clock edges, which pass the
@@ -180,7 +181,8 @@ Each check was seen to fail once. Applied by hand in a copy of the working tree 
      - ``target_gate_closed`` in all 12 runs
      - not caught
    * - ``code_enable`` without reset
-     - ``gates_reset`` in ``reset_core`` and the bist run
+     - ``gates_reset`` in ``reset_core`` and the bist run, a check at the release of the partition's reset that
+       was taken out at the next commit (see below)
      - not run
    * - ``root_drain[1]`` held at 1
      - ``root_gate_closed`` in 5 runs
@@ -221,6 +223,14 @@ survivor ``drain[1]`` of the tracking domain and ``domain_enable`` without reset
 partition's ``code_drain[0]`` inverted and the term of ``code_want`` stuck at 1. The check of ``1400af8`` set the
 partition's ``code_enable`` without reset aside, since it shows only while a clock gate's test pin is high. The
 mutant check at ``62dd685`` took 257 s for the partition and 634 s for the top.
+
+The first ``make signoff`` of the release failed gate-level runs at both levels on these assertions, which the
+gate-level runs keep wherever a level above or below stays RTL. From random starts the core reset can begin low, so
+no edge resets the registers, and the checks of the reset failed at the first clock edge (``83bdc66``). The top's
+reset checks now judge a reset from its second cycle and only once it has fallen from high, and the partition's
+checks at the release of its reset were taken out, because its clock stops during a reset and no sampled history
+can tell a reset that acted from one that did not. ``code_enable`` without reset is therefore caught by no check,
+and the sign-off sets it aside.
 
 Survivors that no test at the pins can reach
 --------------------------------------------

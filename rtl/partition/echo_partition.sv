@@ -585,6 +585,8 @@ module echo_partition #(
   // stops during a reset, so a window can reach back across one. The checks that a gate closes hold across a
   // reset all the same, and those that it stays open are made only where the root gate was open over the whole
   // window, because every gate is closed in the first cycle after a reset.
+  // No check judges the reset itself: the partition clock stops during it, and a gate-level run can start with
+  // the reset low and the registers at random.
 `define GATE_OPEN(gate) (gate.enable || gate.test_enable)
 `define CODE_NEED (beat_valid_in || beat_valid || code_busy || (|request) || bist_request || bist_hold)
 `define FRAME_NEED (fetch_in || fetch || frame_busy || table_write || bist_request || bist_hold)
@@ -619,12 +621,8 @@ module echo_partition #(
       u_root_gate.enable && `PAST_ALL_16(u_root_gate.enable, 0) && `PAST_ANY_16(`TARGET_NEED(k), 0)
       |-> `GATE_OPEN(g_target[k].u_gate));
 
-    target_gate_reset: assert property (@(posedge rst_n) !test_mode |-> !g_target[k].u_gate.enable);
   end
 
-  // Close every gate at a reset
-  gates_reset: assert property (@(posedge rst_n) !test_mode
-    |-> !u_root_gate.enable && !u_code_gate.enable && !u_frame_gate.enable);
 
 `undef GATE_OPEN
 `undef CODE_NEED
