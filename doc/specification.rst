@@ -1424,7 +1424,8 @@ the targets, so with ``T`` the targets' power at full load and ``C`` that of eve
 ``(C + T / 2) / (C + T)`` is at most 0.6 only if ``C <= T / 4``. The targets draw 36.97 mW at full load (the two
 ``echo_target`` rows of the power breakdown, four copies), so everything else would have to draw at most 9.2 mW.
 The derotator and the tracking loop alone draw 12.2 mW and the clock trees of both levels 27.6 mW, and none of
-them depends on the number of targets (power runs of ``make signoff`` at d9d978e, ``runs/power_breakdown.rst``).
+them depends on the number of targets (power runs of ``make signoff`` at 04ed49c, whose layouts are those of d9d978e,
+``runs/power_breakdown.rst``).
 The limit stays as specified, and is listed as open.
 
 Clock domains

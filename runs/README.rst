@@ -457,3 +457,54 @@ corner, overflow is global-route overflow, area is the standard-cell area in um2
      - 0 in the partition; top unchecked
      -
      - Extraction, edge buses and the top's DRC
+   * - both levels, mutant checks alone after the gate checks (``--only lock,design,bench,coverage,mutants``)
+     - ``62dd685``
+     - partition 28 of 30 and 17 of 20; top 26 of 30 and 16 of 20 with the ``doppler`` mutant undecided
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants.rst``, "Gate checks"
+   * - top, mutant check alone
+     - ``83bdc66``, ``04ed49c``
+     - 26 of 30 and 16 of 20 in both, with the ``doppler`` mutant undecided (661 s and 659 s)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants.rst``
+   * - both levels, ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout from an empty ``build/``
+     - ``04ed49c`` (release 1.2, layouts of ``d9d978e``)
+     - partition SIGNOFF PASS (29 checks); top SIGNOFF PASS (30 checks, mutants 26 of 30 with the ``doppler``
+       mutant undecided); checks fail on partial-load power alone (75.8%); the same DEF files and recorded figures
+     - +0.815, +0.295
+     - 0.000
+     - +0.039, +0.111
+     -
+     - 0
+     - 368,492, 552,340
+     - ``release.rst``, ``signoff_excerpts.rst``
+   * - both levels, ``make handoff`` and ``make release`` in the same checkout
+     - ``04ed49c``
+     - views written and checked at both levels; release runs SIGNOFF PASS, partition 30 checks, top 31
+     - +0.815, +0.295
+     - 0.000
+     - +0.039, +0.111
+     -
+     - 0
+     - 368,492, 552,340
+     - ``release.rst``
+   * - both levels, ``.ci/run`` in a clean clone with an empty home
+     - ``04ed49c``
+     - pass in 7 minutes; mutants partition 28 of 30, top 26 of 30 with the ``doppler`` mutant undecided
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release.rst``

@@ -1,3 +1,117 @@
+Release 1.2
+===========
+
+Release 1.2 is commit ``04ed49c``. Its layouts are those of ``d9d978e``, which moved the carrier restore into each
+target's Doppler rotation; the commits since add clock-gate assertions and bench checks, which leave the synthesized
+netlists unchanged, and documents. Its runs were made in one clean checkout with ``build/`` empty, 4 threads and
+placement seed 1, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``make signoff SIGNOFF_ARGS=--record`` (87 minutes)
+     - both levels built to GDS from the committed files, with the same DEF files and synthesized netlists as
+       the build of ``c4fbe46`` (``runs/timing_and_grid.rst``); SIGNOFF PASS for the partition (29 checks) and for
+       the top (30 checks); the project's checks pass but for the partial-load ratio, as the pending list says, so
+       make ended with an error there (``signoff_excerpts.rst``); ``runs/signoff.csv`` unchanged, since every
+       recorded figure came out the same
+   * - ``make handoff`` (39 s)
+     - every view of both levels written to ``build/handoff/``, 19 files for the top and 17 for the partition,
+       each listed in its ``MANIFEST.tsv`` with size, checksum and commit, working tree clean; the views check
+       passed at both levels
+   * - ``make release`` (39 minutes)
+     - ``signoff run --release`` of each level: SIGNOFF PASS for the partition (30 checks) and the top (31
+       checks); the top's mutant check caught 26 of 30 and 16 of 20 with the ``doppler`` mutant undecided
+
+The top's mutant check was run on ``04ed49c`` four times: alone (``--only lock,design,bench,coverage,mutants``,
+659 s), within ``make signoff``, within ``make release``, and in CI (``.ci/run`` in a clean clone with an empty
+home, 7 minutes in all). Each caught 26 of 30 over all modules and 16 of 20 in control logic, with the proof of the
+equivalent ``doppler`` mutant undecided, so the bar of 26 holds whether or not that proof ends.
+
+Partition release run of release 1.2
+------------------------------------
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 5 s
+    PASS  structure    6 of 6 items passed, 16 s
+    PASS  placement    3 of 3 items passed, 43 s
+    PASS  equiv        6 of 6 items passed, 51 s
+    PASS  antenna      1 of 1 items passed, 62 s
+    PASS  grid         7 of 7 items passed, 64 s
+    PASS  crossings    6 of 6 items passed, 69 s
+    PASS  bench        15 of 15 items passed, 72 s
+    PASS  parasitics   3 of 3 items passed, 92 s
+    PASS  electrical   28 of 28 items passed, 94 s
+    PASS  slack        63 of 63 items passed, 97 s
+    PASS  corners      15 of 15 items passed, 98 s
+    PASS  coverage     3 of 3 items passed, 117 s
+    PASS  macros       11 of 11 items passed, 206 s
+    PASS  clocks       15 of 15 items passed, 216 s
+    PASS  exceptions   3 of 3 items passed, 229 s
+    PASS  constrained  26 of 26 items passed, 229 s
+    PASS  sdc          29 of 29 items passed, 229 s
+    PASS  gatesim      24 of 24 items passed, 289 s
+    PASS  power        3 of 3 items passed, 324 s
+    PASS  routing      6 of 6 items passed, 334 s
+    PASS  mutants      2 of 2 items passed, 359 s
+    PASS  ir           2 of 2 items passed, 365 s
+    PASS  drc          3 of 3 items passed, 473 s
+    PASS  lvs          11 of 11 items passed, 477 s
+    PASS  rtl          7 of 7 items passed, 484 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS echo_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Top release run of release 1.2
+------------------------------
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 5 s
+    PASS  structure    7 of 7 items passed, 26 s
+    PASS  equiv        6 of 6 items passed, 47 s
+    PASS  bench        17 of 17 items passed, 55 s
+    PASS  crossings    15 of 15 items passed, 92 s
+    PASS  parasitics   3 of 3 items passed, 151 s
+    PASS  placement    3 of 3 items passed, 153 s
+    PASS  electrical   28 of 28 items passed, 154 s
+    PASS  slack        72 of 72 items passed, 157 s
+    PASS  corners      15 of 15 items passed, 165 s
+    PASS  coverage     3 of 3 items passed, 173 s
+    PASS  grid         7 of 7 items passed, 198 s
+    PASS  antenna      1 of 1 items passed, 202 s
+    PASS  power        5 of 5 items passed, 249 s
+    PASS  gatesim      24 of 24 items passed, 250 s
+    PASS  constrained  26 of 26 items passed, 301 s
+    PASS  clocks       27 of 27 items passed, 301 s
+    PASS  exceptions   3 of 3 items passed, 301 s
+    PASS  sdc          34 of 34 items passed, 303 s
+    PASS  macros       15 of 15 items passed, 354 s
+    PASS  routing      6 of 6 items passed, 356 s
+    PASS  ir           2 of 2 items passed, 654 s
+    PASS  mutants      2 of 2 items passed, 1177 s
+    PASS  rtl          7 of 7 items passed, 1330 s
+    PASS  lvs          12 of 12 items passed, 1632 s
+    PASS  drc          3 of 3 items passed, 1860 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sefton_erg: 31 passed; not applicable: frozen, rebuilt, faults
+
 Release 1.1
 ===========
 

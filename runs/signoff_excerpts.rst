@@ -1,48 +1,54 @@
 Sign-off report excerpts
 ========================
 
-Short excerpts of ``make signoff SIGNOFF_ARGS=--record`` at commit ``d9d978e``, in the checkout of the work, whose
-``build/`` held the layouts that the same committed inputs had built before the commit, so make rebuilt nothing.
-The lines are given as the sign-off command and the project's checks printed them. Each run's notes and items are
-in its report, which ``signoff run`` writes under ``build/signoff/``. The run of ``034bdde``, on the layouts before
-the carrier restore moved into the targets, gave SIGNOFF PASS at both levels (partition 29 checks, top 30) and is
-described in ``runs/release.rst``.
+..
+   Excerpts copied from the output of ``make signoff SIGNOFF_ARGS=--record`` (release 1.2); rerun that command
+   for the whole output.
+
+Short excerpts of ``make signoff SIGNOFF_ARGS=--record`` at commit ``04ed49c`` (release 1.2), run in a clean
+checkout with an empty ``build/``, 4 threads and placement seed 1, so both levels were built from the committed
+files. Its layouts are those of ``d9d978e``: the DEF files and the synthesized netlists have the same checksums as
+the build of ``c4fbe46`` recorded in ``runs/timing_and_grid.rst``. The lines are given as the sign-off command and
+the project's checks printed them, with long lines wrapped and notes left out. Each run's notes and items are in its
+report, which ``signoff run`` writes under ``build/signoff/``. ``--record`` wrote the same figures that
+``runs/signoff.csv`` already held, so the file did not change. ``make signoff`` ended with an error only because
+``make checks`` fails on the partial-load ratio, which the pending list holds.
 
 Partition
 ---------
 
 ::
 
-    PASS  lock         2 of 2 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
     N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  size         2 of 2 items passed, 3 s
-    PASS  design       14 of 14 items passed, 5 s
-    PASS  structure    6 of 6 items passed, 11 s
-    PASS  crossings    6 of 6 items passed, 25 s
-    PASS  antenna      1 of 1 items passed, 26 s
-    PASS  grid         7 of 7 items passed, 40 s
-    PASS  placement    3 of 3 items passed, 42 s
-    PASS  equiv        6 of 6 items passed, 44 s
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  design       14 of 14 items passed, 8 s
+    PASS  structure    6 of 6 items passed, 13 s
+    PASS  crossings    6 of 6 items passed, 44 s
+    PASS  placement    3 of 3 items passed, 51 s
     PASS  bench        15 of 15 items passed, 58 s
-    PASS  parasitics   3 of 3 items passed, 61 s
-    PASS  corners      15 of 15 items passed, 63 s
-    PASS  electrical   28 of 28 items passed, 63 s
-    PASS  slack        63 of 63 items passed, 65 s
-    PASS  clocks       15 of 15 items passed, 137 s
-    PASS  constrained  26 of 26 items passed, 146 s
-    PASS  exceptions   3 of 3 items passed, 152 s
-    PASS  sdc          29 of 29 items passed, 153 s
-    PASS  gatesim      24 of 24 items passed, 194 s
-    PASS  macros       11 of 11 items passed, 216 s
-    PASS  coverage     3 of 3 items passed, 218 s
-    PASS  routing      6 of 6 items passed, 226 s
-    PASS  power        3 of 3 items passed, 245 s
-    PASS  mutants      2 of 2 items passed, 253 s
-    PASS  ir           2 of 2 items passed, 275 s
-    PASS  lvs          11 of 11 items passed, 341 s
-    PASS  rtl          7 of 7 items passed, 357 s
-    PASS  drc          3 of 3 items passed, 1194 s
+    PASS  equiv        6 of 6 items passed, 58 s
+    PASS  antenna      1 of 1 items passed, 72 s
+    PASS  grid         7 of 7 items passed, 74 s
+    PASS  parasitics   3 of 3 items passed, 86 s
+    PASS  electrical   28 of 28 items passed, 92 s
+    PASS  slack        63 of 63 items passed, 95 s
+    PASS  corners      15 of 15 items passed, 100 s
+    PASS  coverage     3 of 3 items passed, 120 s
+    PASS  macros       11 of 11 items passed, 131 s
+    PASS  clocks       15 of 15 items passed, 134 s
+    PASS  exceptions   3 of 3 items passed, 134 s
+    PASS  constrained  26 of 26 items passed, 134 s
+    PASS  sdc          29 of 29 items passed, 134 s
+    PASS  gatesim      24 of 24 items passed, 292 s
+    PASS  power        3 of 3 items passed, 300 s
+    PASS  routing      6 of 6 items passed, 333 s
+    PASS  mutants      2 of 2 items passed, 354 s
+    PASS  ir           2 of 2 items passed, 364 s
+    PASS  lvs          11 of 11 items passed, 464 s
+    PASS  rtl          7 of 7 items passed, 478 s
+    PASS  drc          3 of 3 items passed, 1506 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        1 of 1 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -56,42 +62,42 @@ Partition
 Top
 ---
 
-The mutant check is open on the pending list's row for the proof time of one equivalent mutant::
-
-    fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent); see /var/cache/sefton-erg/build/signoff/sefton_erg/mutants/mutants.csv
+The top's mutant check caught 26 of 30 over all modules and 16 of 20 in control logic, with the proof of the one
+equivalent mutant (``doppler``, a never-reset register of a target's Doppler NCO) undecided, so the bar holds
+without it.
 
 ::
 
-    PASS  lock         2 of 2 items passed, 0 s
-    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
     PASS  design       14 of 14 items passed, 2 s
-    PASS  size         2 of 2 items passed, 3 s
-    PASS  structure    7 of 7 items passed, 15 s
-    PASS  equiv        6 of 6 items passed, 30 s
-    PASS  bench        17 of 17 items passed, 62 s
-    PASS  crossings    15 of 15 items passed, 62 s
-    PASS  placement    3 of 3 items passed, 100 s
-    PASS  electrical   28 of 28 items passed, 109 s
-    PASS  parasitics   3 of 3 items passed, 110 s
-    PASS  slack        72 of 72 items passed, 115 s
-    PASS  grid         7 of 7 items passed, 118 s
-    PASS  corners      15 of 15 items passed, 122 s
-    PASS  antenna      1 of 1 items passed, 128 s
-    PASS  coverage     3 of 3 items passed, 175 s
-    PASS  constrained  26 of 26 items passed, 207 s
-    PASS  clocks       27 of 27 items passed, 207 s
-    PASS  exceptions   3 of 3 items passed, 207 s
-    PASS  sdc          34 of 34 items passed, 208 s
-    PASS  gatesim      24 of 24 items passed, 227 s
-    PASS  macros       15 of 15 items passed, 244 s
-    PASS  power        5 of 5 items passed, 468 s
-    PASS  ir           2 of 2 items passed, 931 s
-    PASS  routing      6 of 6 items passed, 940 s
-    OPEN  mutants      1 of 2 items passed, 1008 s
-    PASS  rtl          7 of 7 items passed, 1041 s
-    PASS  lvs          12 of 12 items passed, 1319 s
-    PASS  drc          3 of 3 items passed, 1498 s
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  structure    7 of 7 items passed, 24 s
+    PASS  equiv        6 of 6 items passed, 80 s
+    PASS  crossings    15 of 15 items passed, 92 s
+    PASS  bench        17 of 17 items passed, 129 s
+    PASS  placement    3 of 3 items passed, 148 s
+    PASS  parasitics   3 of 3 items passed, 156 s
+    PASS  electrical   28 of 28 items passed, 159 s
+    PASS  slack        72 of 72 items passed, 164 s
+    PASS  antenna      1 of 1 items passed, 172 s
+    PASS  corners      15 of 15 items passed, 174 s
+    PASS  grid         7 of 7 items passed, 179 s
+    PASS  coverage     3 of 3 items passed, 241 s
+    PASS  constrained  26 of 26 items passed, 282 s
+    PASS  exceptions   3 of 3 items passed, 282 s
+    PASS  clocks       27 of 27 items passed, 282 s
+    PASS  sdc          34 of 34 items passed, 284 s
+    PASS  gatesim      24 of 24 items passed, 315 s
+    PASS  power        5 of 5 items passed, 332 s
+    PASS  macros       15 of 15 items passed, 401 s
+    PASS  routing      6 of 6 items passed, 596 s
+    PASS  ir           2 of 2 items passed, 988 s
+    PASS  mutants      2 of 2 items passed, 1029 s
+    PASS  rtl          7 of 7 items passed, 1231 s
+    PASS  lvs          12 of 12 items passed, 1517 s
+    PASS  drc          3 of 3 items passed, 1702 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -100,7 +106,7 @@ The mutant check is open on the pending list's row for the proof time of one equ
         synth_cells=21640 die_area_um2=7.406e+06 core_area_um2=7.2811e+06 cell_area_um2=5.5234e+05
         wire_length_um=4.7377e+06 power_mw=103.38 period_ns=8.695 setup_slack_ns=0.2953 hold_slack_ns=0.11148
         timed_endpoints=38195 exceptions=13 excepted_endpoints=468 max_delays_ns=8
-    SIGNOFF OPEN sefton_erg (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS sefton_erg: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 Project checks
 --------------
@@ -135,7 +141,26 @@ Project checks
     clock_insertion: result fast sinks 14780 insertion 1.674 skew 0.334
     clock_insertion: PASS: insertion delay within 5.1 ns and skew within 0.7 ns at every corner
     gating_share: PASS: every level and the whole block at 90% or more
+    power_ratio: full     echo_partition-workload                    16.730 mW total,   16.727 mW standard cells
+        (dut.u_part0, 2 copies)
+    power_ratio: full     echo_partition-workload-u_part1            16.929 mW total,   16.925 mW standard cells
+        (dut.u_part1, 2 copies)
+    power_ratio: full     sefton_erg-workload                        36.460 mW standard cells, 0.003 mW SRAMs
+    power_ratio: full     whole block                               103.781 mW total,  103.764 mW standard cells
+    power_ratio: partial  echo_partition-partial                     10.555 mW total,   10.554 mW standard cells
+        (dut.u_part0, 2 copies)
+    power_ratio: partial  echo_partition-partial-u_part1             10.595 mW total,   10.594 mW standard cells
+        (dut.u_part1, 2 copies)
+    power_ratio: partial  sefton_erg-partial                         36.373 mW standard cells, 0.003 mW SRAMs
+    power_ratio: partial  whole block                                78.678 mW total,   78.668 mW standard cells
+    power_ratio: idle     echo_partition-idle                         0.010 mW total,    0.009 mW standard cells
+        (dut.u_part0, 2 copies)
+    power_ratio: idle     echo_partition-idle-u_part1                 0.010 mW total,    0.009 mW standard cells
+        (dut.u_part1, 2 copies)
+    power_ratio: idle     sefton_erg-idle                             5.182 mW standard cells, 0.001 mW SRAMs
+    power_ratio: idle     whole block                                 5.223 mW total,    5.220 mW standard cells
     power_ratio: partial  top cells 99.8%, partition cells 62.8% of full load
+    power_ratio: idle     top cells 14.2%, partition cells 0.1% of full load
     power_ratio: whole block, idle/full, standard cells        5.0% (limit 15%)
     power_ratio: whole block, partial/full, total             75.8% (limit 60%)
     power_ratio: whole block, partial/full, standard cells    75.8% (limit 60%)
