@@ -508,3 +508,13 @@ corner, overflow is global-route overflow, area is the standard-cell area in um2
      -
      -
      - ``release.rst``
+   * - top, layout repair buffers counted by repair from each stage's DEF (``scripts/repair_buffers``)
+     - ``04ed49c`` and route trial runs 5 to 7
+     - 10,103 final repair cells for 6.006 mW; the trial's run 7 had 14% fewer at global route
+     -
+     -
+     -
+     -
+     -
+     -
+     - Top layout to GDS, "Layout repair buffers"

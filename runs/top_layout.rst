@@ -593,3 +593,200 @@ summary, the shift and BIST modes, peak memory, and a repeat of either run.
 
    Run 7 after global route (``741555c``): gcells over their adjusted capacity in red, the drawn runs and the
    TopMetal2 route guides longer than 50 um in green, and the placement regions in blue.
+
+Layout repair buffers
+---------------------
+
+Of the top's 32,961 final cells, 10,103 are buffers, inverters and diodes that the layout flow added, and they
+draw 6.006 mW of the top's full-load power (``make signoff`` at ``04ed49c``, whose layouts are those of
+``d9d978e``). The flow names each such cell after the repair that made it, so ``scripts/repair_buffers`` counts
+them by name in each stage's DEF file of that run's ``build/``, and takes their power from the sign-off's power
+run on the full workload. The table below is its output::
+
+    scripts/repair_buffers --power build/signoff/sefton_erg-workload/power/instances.tsv \
+        global_place=build/flow/sefton_erg/global_place.def place=build/flow/sefton_erg/place.def ... \
+        final=build/flow/sefton_erg/final.def
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair (cell names)
+     - global_place
+     - place
+     - clock
+     - groute
+     - route
+     - final
+     - Power of final (mW)
+   * - setup repair (``rebuffer``)
+     - 6,357
+     - 4,807
+     - 4,573
+     - 4,573
+     - 4,573
+     - 5,685
+     - 3.555
+   * - hold repair (``hold``)
+     - 0
+     - 5
+     - 397
+     - 1,159
+     - 1,159
+     - 1,987
+     - 0.199
+   * - slew repair (``load_slew``)
+     - 969
+     - 874
+     - 696
+     - 767
+     - 767
+     - 772
+     - 0.635
+   * - wire length repair (``max_length``)
+     - 1,232
+     - 1,070
+     - 749
+     - 749
+     - 749
+     - 749
+     - 0.980
+   * - fanout repair (``fanout``)
+     - 281
+     - 239
+     - 208
+     - 494
+     - 494
+     - 494
+     - 0.120
+   * - load repair (``max_cap``)
+     - 192
+     - 169
+     - 147
+     - 148
+     - 148
+     - 152
+     - 0.323
+   * - input port buffers (``input``)
+     - 90
+     - 90
+     - 90
+     - 90
+     - 90
+     - 90
+     - 0.144
+   * - output port buffers (``output``)
+     - 113
+     - 113
+     - 113
+     - 113
+     - 113
+     - 113
+     - 0.051
+   * - antenna diodes (``ANTENNA``)
+     - 0
+     - 0
+     - 0
+     - 2
+     - 52
+     - 61
+     - 0.000
+   * - all
+     - 9,234
+     - 7,367
+     - 6,973
+     - 8,095
+     - 8,145
+     - 10,103
+     - 6.006
+
+What the table shows, read with each stage's log:
+
+- The ``rebuffer`` cells, named as setup repair, are mostly not made by it. Timing-driven global placement
+  buffers nets inside itself and keeps what it inserts (``GPL-0107``, 14.15% more area at its first timing
+  pass), and 6,357 such cells stand after global placement, when the electrical repair that follows has named
+  its own 2,674 by their kind. The place stage's setup repair then removed
+  2,207 buffers of every kind and inserted 430, leaving 4,807. The final stage's setup repair on the routed,
+  extracted layout inserted 1,112 more (69 endpoints under its 0.15 ns margin). Together they are 5,685 cells
+  and 3.555 mW, 59% of the repair buffers' power.
+- Hold repair added 1,987 cells for 0.199 mW: 5 at placement, 392 more by the clock stage, 762 at global
+  route and 828 in the final stage's hold repair in the shift mode, where every root takes the test clock and
+  the crossings between the three clocks become paths.
+- Slew, wire-length, fanout and load repair together hold 2,167 cells and 2.058 mW. The place stage's electrical
+  repair inserted 2,674 of them in 1,778 nets after global placement, and the setup repair that follows it
+  removed some; few were added later.
+- Port buffers (203) and antenna diodes (61) are small in count and power.
+
+What the new floorplan does to them: the planned boundary was laid out only as the route trial with stand-in
+partitions, to global route, so only the global-route counts compare. The trial's netlist is the top's
+synthesized netlist with the partitions' connections of the planned boundary and relay buffers on shared input nets
+(``flow/trial/netlist.py``), so the top's own logic is the same but the nets across the channels are fewer and
+the channels narrower:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair (cell names)
+     - 80 um, 04ed49c
+     - trial run 5
+     - trial run 6
+     - trial run 7
+   * - setup repair (``rebuffer``)
+     - 4,573
+     - 4,255
+     - 4,244
+     - 4,127
+   * - hold repair (``hold``)
+     - 1,159
+     - 1,000
+     - 1,165
+     - 1,175
+   * - slew repair (``load_slew``)
+     - 767
+     - 379
+     - 982
+     - 395
+   * - wire length repair (``max_length``)
+     - 749
+     - 500
+     - 561
+     - 516
+   * - fanout repair (``fanout``)
+     - 494
+     - 429
+     - 361
+     - 437
+   * - load repair (``max_cap``)
+     - 148
+     - 106
+     - 169
+     - 102
+   * - input port buffers (``input``)
+     - 90
+     - 96
+     - 97
+     - 96
+   * - output port buffers (``output``)
+     - 113
+     - 113
+     - 105
+     - 105
+   * - antenna diodes (``ANTENNA``)
+     - 2
+     - 0
+     - 0
+     - 0
+   * - all
+     - 8,095
+     - 6,878
+     - 7,684
+     - 6,953
+
+Run 7 of the trial had 1,142 fewer repair buffers at global route than the 80 um layout (14% fewer), most of them in
+slew repair (372 fewer), the cells named as setup repair (446) and wire-length repair (233), which follow the
+nets' length, and the planned boundary takes nets out of the channels. Hold
+repair is about the same (1,175 against 1,159), because it follows the clock tree's spread and not the nets'
+length. Run 6, whose packet decoder region stretched the decoder's nets over the whole west strip, had 215 more
+slew repair cells than the 80 um layout, so a placement that lengthens nets gives the savings back at once.
+The final stage's setup and hold repair, which add 1,940 of the 10,103 cells at 80 um, were not reached by the
+trial. No layout of the planned boundary was routed or measured for power, so its effect on the 6.0 mW is not
+known beyond these counts.
