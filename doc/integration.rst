@@ -8,8 +8,10 @@ places, supply taps and grid below are taken from the final layout of commit ``d
 restores the carrier itself. The outline, SRAM places, supply taps and grid are those of release 1.0
 (``fb78ae1``), but the top's signal pins were placed again and many of them have moved. The sign-off figures come
 from ``make signoff`` at ``d9d978e``, and each figure names its run. In that run the partition signed off, and the
-top's sign-off stayed open on its mutant check alone (83.3% of mutants caught against 85%), which the pending list
-of the sign-off holds as a fault of the check. A few figures come from runs on the layouts of ``034bdde`` that
+top's sign-off stayed open on its mutant check alone (83.3% of mutants caught against 85%). Release 1.2 (commit
+``04ed49c``) holds the same layouts: its ``make signoff``, from a clean checkout, built the same DEF files, gave the
+same figures and SIGNOFF PASS at both levels, the top's mutant check catching 86.7% with the bench's checks of the
+clock gates, and its release runs passed at both levels. A few figures come from runs on the layouts of ``034bdde`` that
 were not repeated on the layouts of ``d9d978e``, and the text says so where they appear. Ports, registers and
 packets are given in the Sefton-ERG interface document.
 
@@ -527,10 +529,10 @@ outside the outline is at least 13.1 um (north) or 18.8 um (south) from the edge
 
 The GDS holds filler cells but no metal fill, so the chip's fill must cover the block. The figures below are
 global densities over each level's outline, from the kit's density deck run by hand on the merged GDS files of
-``034bdde`` (run record "The extra decks and density on the final layouts"). The sign-off does not check density,
-and the deck was not run again on the layouts of ``d9d978e``, so the table describes the layouts of ``034bdde``.
-There, without fill, every layer but GatPoly lies under the kit's minimum density and none over its maximum, and
-800 x 800 um windows lie under 25% on Metal1 to Metal5 at the top and on Metal2 to Metal5 in the partition.
+release 1.2 (commit ``04ed49c``, run record "The extra decks and density at release 1.2"). The sign-off does not
+check density. Without fill, every layer but GatPoly lies under the kit's minimum density and none over its
+maximum, and 800 x 800 um windows lie under 25% on Metal1 to Metal5 at the top (33 to 40 windows a layer) and on
+Metal2 to Metal5 in the partition (6 a layer).
 
 .. list-table::
    :header-rows: 1
@@ -541,48 +543,49 @@ There, without fill, every layer but GatPoly lies under the kit's minimum densit
      - Top, merged
    * - Activ
      - 35% to 55%
-     - 29.3%
-     - 28.0%
+     - 29.25%
+     - 27.75%
    * - GatPoly
      - 15% at least
-     - 18.4%
-     - 18.6%
+     - 18.44%
+     - 18.70%
    * - Metal1
      - 35% to 60%
-     - 25.4%
-     - 23.6%
+     - 25.29%
+     - 23.24%
    * - Metal2
      - 35% to 60%
-     - 13.7%
-     - 13.7%
+     - 13.89%
+     - 12.87%
    * - Metal3
      - 35% to 60%
-     - 14.6%
-     - 15.1%
+     - 14.70%
+     - 14.34%
    * - Metal4
      - 35% to 60%
-     - 17.7%
-     - 17.8%
+     - 17.97%
+     - 17.34%
    * - Metal5
      - 35% to 60%
-     - 7.4%
-     - 9.5%
+     - 7.41%
+     - 9.40%
    * - TopMetal1
      - 25% to 70%
-     - 7.3%
-     - 24.6%
+     - 6.89%
+     - 24.15%
    * - TopMetal2
      - 25% to 70%
-     - 0.0%
-     - 18.6%
+     - 0.00%
+     - 18.71%
 
 The kit's main DRC rules pass on the merged GDS of the top (sign-off of the top at ``d9d978e``), with the
 partitions and kit SRAMs checked as black boxes. The partition is clean in its own run of the main rules and of
 the kit's six extra decks (sign-off of the partition at ``d9d978e``). The kit's antenna deck, changed so that it
 gives no credit to a diode that only a higher metal joins and computes every ratio without diodes unless the net
-has one, found no violation on the merged GDS of the top of ``034bdde`` or of ``fb78ae1``. It was run once by hand
-with KLayout on each GDS (30 and 23 minutes), outside ``make checks``, was not seen to fail on a bad input, and was
-not run on the layouts of ``d9d978e``. The top's sign-off leaves the kit's extra decks out, so they were last run
+has one, found no violation on the merged GDS of the top of ``034bdde``, of ``fb78ae1`` and of release 1.2. It was
+run by hand with KLayout on each GDS (30, 23 and 22 minutes), outside ``make checks``, and failed as it should on a
+one-transistor GDS with a large Metal1 plate on the gate (run record "The extra decks and density at release
+1.2"). The top's sign-off leaves the kit's extra decks out, so they were last run
 on the top by hand, on the GDS of ``034bdde``, and not on that of ``d9d978e``. There the five that ended found
 nothing, and the LU.c latch-up deck had not ended after 180 minutes, when the run stopped it at the sign-off's
 time limit, nor had a hand run of that deck in KLayout's deep mode after 105 minutes. On the earlier layout of
@@ -659,9 +662,11 @@ changed between the two commits). Its manifests give each file's checksum and co
 sign-off did not read have not been taken through it. Release 1.1 therefore holds the layouts of ``034bdde``,
 whose partition has no ``trk_rho0`` and ``trk_rho1`` inputs and whose top pins differ from the tables above.
 ``make handoff`` at ``0b9e704``, in the checkout where ``make signoff`` at ``d9d978e`` ran (only documents changed
-between the two commits), wrote the views of the layouts of ``d9d978e`` and passed its views check at both levels.
-These views are not a release: no release run was made on them, and the top's release run would fail on its open
-mutant check.
+between the two commits), wrote the views of the layouts of ``d9d978e`` and passed its views check at both levels,
+but no release run was made on them. Release 1.2 is commit ``04ed49c``, whose layouts are those of ``d9d978e``:
+``make handoff`` wrote its views in the clean checkout where ``make signoff`` at ``04ed49c`` had signed off both
+levels, the views check passed at both levels, and ``make release`` passed at both levels in the same checkout
+(run record "Release 1.2"). Its manifests name ``04ed49c`` with a clean working tree.
 
 ``make handoff`` ends with a check of each level's views (``scripts/check_views``, also ``make check-views``).
 The final DEF is its reference: the LEF must have the die's size and every pin with the same direction, use and
@@ -713,14 +718,14 @@ Open points
 
 - The taps are reached only by chip TopMetal2 inside the outline, and the inner ones (``VSS`` north, ``VDD``
   south) not at all from the edge.
-- The block has no metal fill. On the layouts of ``034bdde`` every layer but GatPoly lay under the kit's minimum
-  density (Metal5 at 9.5% of the top against 35%), and density was not measured on the layouts of ``d9d978e``.
-- The top's Liberty models are checked against its layout for pins and arcs (views of ``d9d978e`` written by
-  ``make handoff`` at ``0b9e704``), but not timed against its sign-off. The partition's
+- The block has no metal fill. On the layouts of release 1.2 every layer but GatPoly lies under the kit's minimum
+  density (Metal2 at 12.9% of the top against 35%).
+- The top's Liberty models are checked against its layout for pins and arcs (views of release 1.2 written by
+  ``make handoff`` at ``04ed49c``), but not timed against its sign-off. The partition's
   LEF and Liberty, as used in the top's sign-off at ``d9d978e``, matched its layout there.
 - The TAP is not a chip-level IEEE 1149.1 TAP (no boundary-scan register, no manufacturer code).
 - The scan chains are planned at 684 flops in the partition and 1,011 at the top. The top's are longer than the
   700 flops of the first estimate. The power plan does not reach the partial-load limit of 60% (Sefton-ERG
   specification, section "Budget"). Partial load drew 75.8% of full-load power, in total and in standard cells, in
-  the power check of ``make checks`` in ``make signoff`` at ``d9d978e``. Every target that is not met yet stands
+  the power check of ``make checks`` in ``make signoff`` at ``04ed49c`` (release 1.2), as at ``d9d978e``. Every target that is not met yet stands
   in the pending list of the sign-off, with its figure.

@@ -263,3 +263,46 @@ extra rule as one deck under one 180-minute limit, and at ``034bdde`` the NW par
 did not end in 180 minutes. A complete run of the top needs at least three cores, so that the deck is split, and
 about 40 GB of free memory for three flat decks at once. LU.c would still need a higher ``patience`` in the
 working copy to end within its limit.
+
+The extra decks and density at release 1.2
+------------------------------------------
+
+The hand runs were repeated on the GDS files of release 1.2, built by ``make signoff`` at ``04ed49c`` in its clean
+checkout (``runs/release.rst``). The DEF files and synthesized netlists there have the checksums in the table of
+the previous section, so these are again the layouts of ``d9d978e``. Each level ran ``signoff run ... --only drc``
+in that checkout, from a working copy of its configuration with ``extra_rules`` and ``density`` on (not
+committed), each in its own output folder and one level at a time, with nothing else running on the machine but
+the hand antenna run below. The partition had four cores, so the sign-off split the extra rules into six decks.
+The top had three, so that its flat decks would fit in memory together, and its working copy also set
+``patience = 3``, which gives each deck three times the sign-off's time limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Main rules
+     - Extra decks
+     - Density
+   * - partition
+     - clean (front 151 s, back 148 s, wells 158 s)
+     - all six clean, the longest LU.c (1,399 s) and NW (1,171 s); 1,832 s for the whole run
+     - every layer but GatPoly under its minimum, none over its maximum (307 s)
+   * - top
+     - clean (front 370 s, back 331 s, wells 525 s)
+     - five of six clean: NW (5,480 s), LU.a (1,526 s), LU.d (539 s), LU.d1 (509 s) and the Metal1 deck
+       (490 s); the deck of LU.c and LU.c1 had not ended after 140 minutes, when this row was written, and its run
+       goes on (below)
+     - every layer but GatPoly under its minimum, none over its maximum (4,039 s)
+
+The partition's density deck marked the same 32 places as on the layouts of ``d9d978e`` above: the global minimum
+of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2, and the six 800 x 800 um windows on each of Metal2 to Metal5.
+The top's marked the global minimum of the same layers, and 33 windows on Metal1, 40 on Metal2, 38 on Metal3, 39 on
+Metal4 and 40 on Metal5. The global densities are in the integration notes, section "Keep-outs".
+
+The kit's antenna deck, changed so that it gives no credit to a diode that only a higher metal joins and computes
+every ratio without diodes unless the net has one, was run by hand with KLayout on the merged top GDS of the same
+checkout (the whole block, partitions included). It found no violation, in 1,343 s. The changed deck was then seen
+to fail once on a bad input: a GDS of one transistor whose 0.13 x 1 um gate is joined to a 100 x 97.5 um Metal1
+plate gave 7 markers, Ant.b on Metal1 and on each layer above it, where the cumulative ratio stays over the limit.
+The changed deck is generated on the machine from the kit's own by a substitution of three expressions, and is
+not part of the project.
