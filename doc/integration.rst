@@ -579,19 +579,18 @@ Metal2 to Metal5 in the partition (6 a layer).
      - 18.71%
 
 The kit's main DRC rules pass on the merged GDS of the top (sign-off of the top at ``d9d978e``), with the
-partitions and kit SRAMs checked as black boxes. The partition is clean in its own run of the main rules and of
-the kit's six extra decks (sign-off of the partition at ``d9d978e``). The kit's antenna deck, changed so that it
-gives no credit to a diode that only a higher metal joins and computes every ratio without diodes unless the net
-has one, found no violation on the merged GDS of the top of ``034bdde``, of ``fb78ae1`` and of release 1.2. It was
-run by hand with KLayout on each GDS (30, 23 and 22 minutes), outside ``make checks``, and failed as it should on a
-one-transistor GDS with a large Metal1 plate on the gate (run record "The extra decks and density at release
-1.2"). The top's sign-off leaves the kit's extra decks out, so they were last run
-on the top by hand, on the GDS of ``034bdde``, and not on that of ``d9d978e``. There the five that ended found
-nothing, and the LU.c latch-up deck had not ended after 180 minutes, when the run stopped it at the sign-off's
-time limit, nor had a hand run of that deck in KLayout's deep mode after 105 minutes. On the earlier layout of
-``9ed0795`` the extra decks marked rule M2.d twice on the top, at Metal2 pads of vias inside ``u_part3``, where the
-black box drops the partition's Metal2 wire under them (run record "Extraction, edge buses and the top's DRC"). A
-flat DRC of the chip sees the whole wire.
+partitions and kit SRAMs checked as black boxes. The partition is clean in its own run of the main rules and of the
+kit's six extra decks (sign-off of the partition at ``d9d978e``). The kit's antenna deck, changed so that it gives
+no credit to a diode that only a higher metal joins and computes every ratio without diodes unless the net has one,
+found no violation on the merged GDS of the top of ``034bdde``, of ``fb78ae1`` and of release 1.2. It was run by
+hand with KLayout on each GDS (30, 23 and 22 minutes), outside ``make checks``, and failed as it should on a
+one-transistor GDS with a large Metal1 plate on the gate (run record "The extra decks and density at release 1.2").
+The top's sign-off leaves the kit's extra decks out, so they were run on the top by hand, on the GDS of release
+1.2, with the partitions as black boxes: all six are clean, the latch-up deck of LU.c and LU.c1 after 195 minutes,
+which is longer than the sign-off's limit of 180 (run record "The extra decks and density at release 1.2"). On the
+earlier layout of ``9ed0795`` the extra decks marked rule M2.d twice on the top, at Metal2 pads of vias inside
+``u_part3``, where the black box drops the partition's Metal2 wire under them (run record "Extraction, edge buses
+and the top's DRC"). A flat DRC of the chip sees the whole wire.
 
 Test access
 -----------

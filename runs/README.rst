@@ -518,3 +518,15 @@ corner, overflow is global-route overflow, area is the standard-cell area in um2
      -
      -
      - Top layout to GDS, "Layout repair buffers"
+   * - both levels, the kit's extra decks and density by hand (``--only drc``) on the GDS files of release 1.2;
+       the stricter antenna deck on the top's
+     - ``04ed49c`` (layouts of ``d9d978e``)
+     - main rules and all six extra decks clean at both levels (the top's LU.c deck 11,708 s); density under the
+       kit's minimum on every layer but GatPoly (no fill); antenna clean
+     -
+     -
+     -
+     -
+     - 0 but density (32 partition, 198 top markers)
+     -
+     - Extraction, edge buses and the top's DRC, "The extra decks and density at release 1.2"

@@ -289,10 +289,17 @@ The top had three, so that its flat decks would fit in memory together, and its 
      - every layer but GatPoly under its minimum, none over its maximum (307 s)
    * - top
      - clean (front 370 s, back 331 s, wells 525 s)
-     - five of six clean: NW (5,480 s), LU.a (1,526 s), LU.d (539 s), LU.d1 (509 s) and the Metal1 deck
-       (490 s); the deck of LU.c and LU.c1 had not ended after 140 minutes, when this row was written, and its run
-       goes on (below)
+     - all six clean: LU.c and LU.c1 (11,708 s), NW (5,480 s), LU.a (1,526 s), LU.d (539 s), LU.d1 (509 s)
+       and the Metal1 deck (490 s); 12,798 s for the whole run
      - every layer but GatPoly under its minimum, none over its maximum (4,039 s)
+
+The top's run checks the partitions as black boxes, as the top's sign-off does, and the partition's own run
+checks inside them. The deck of LU.c and LU.c1, which had not ended on the top in 180 minutes at ``034bdde``,
+ended here after 195 minutes with no marker, within the working copy's longer limit; the sign-off's own limit
+would have stopped it 15 minutes earlier. A second run of the same deck in KLayout's deep mode with four threads,
+started 138 minutes into the first to see whether it ended sooner, had not ended after 70 minutes and was stopped
+when the first ended. The largest process of the top's run held 7.3 GB, far under the 13 to 14 GB of the runs at
+``c4fbe46``.
 
 The partition's density deck marked the same 32 places as on the layouts of ``d9d978e`` above: the global minimum
 of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2, and the six 800 x 800 um windows on each of Metal2 to Metal5.
