@@ -585,8 +585,10 @@ module echo_partition #(
   // stops during a reset, so a window can reach back across one. The checks that a gate closes hold across a
   // reset all the same, and those that it stays open are made only where the root gate was open over the whole
   // window, because every gate is closed in the first cycle after a reset.
-  // No check judges the reset itself: the partition clock stops during it, and a gate-level run can start with
-  // the reset low and the registers at random.
+  // The reset checks run on both edges of rst_n, because the partition clock stops during a reset. A check starts
+  // where rst_n falls from high and is judged at the next edge, the release, so a run that starts with the reset
+  // low and every register at random is judged only from its first reset that fell from high. The release is named
+  // in the property because Verilator samples the new value at time 0, so a rise there can pass for a fall.
 `define GATE_OPEN(gate) (gate.enable || gate.test_enable)
 `define CODE_NEED (beat_valid_in || beat_valid || code_busy || (|request) || bist_request || bist_hold)
 `define FRAME_NEED (fetch_in || fetch || frame_busy || table_write || bist_request || bist_hold)
@@ -621,8 +623,12 @@ module echo_partition #(
       u_root_gate.enable && `PAST_ALL_16(u_root_gate.enable, 0) && `PAST_ANY_16(`TARGET_NEED(k), 0)
       |-> `GATE_OPEN(g_target[k].u_gate));
 
+    target_gate_reset: assert property (@(edge rst_n) rst_n |=> rst_n || test_mode || !g_target[k].u_gate.enable);
   end
 
+  // Close every gate at a reset
+  gates_reset: assert property (@(edge rst_n) rst_n
+    |=> rst_n || test_mode || (!u_root_gate.enable && !u_code_gate.enable && !u_frame_gate.enable));
 
 `undef GATE_OPEN
 `undef CODE_NEED
