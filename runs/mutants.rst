@@ -144,7 +144,7 @@ check follow it.
 * Assertions in ``clock_control``, ``echo_partition`` and ``partition_bus`` check in every bench run, at both
   levels, that every root gate, partition gate, target gate, code copy gate and frame table gate is open in
   exactly the cycles that its condition and drain give, with its test enable counted, and that a core reset
-  closes the top's gates.
+  closes it.
   They use ``$past`` windows and add no logic: the synthesized netlists of both levels are unchanged.
 * The sign-off's mutant check simulates the design as Yosys writes it, without assertions, and a bench may not
   read inside the design. The SRAM models therefore count each memory's functional clock edges, which pass the
@@ -181,9 +181,9 @@ Each check was seen to fail once. Applied by hand in a copy of the working tree 
      - ``target_gate_closed`` in all 12 runs
      - not caught
    * - ``code_enable`` without reset
-     - ``gates_reset`` in ``reset_core`` and the bist run, a check at the release of the partition's reset that
-       was taken out at the next commit (see below)
-     - not run
+     - ``gates_reset`` in ``reset_core`` and the bist run, again at ``7189e9e`` with the check restored (see
+       below)
+     - not caught by ``reset_core`` and the bist run, the only runs tried
    * - ``root_drain[1]`` held at 1
      - ``root_gate_closed`` in 5 runs
      - not caught
@@ -227,10 +227,66 @@ mutant check at ``62dd685`` took 257 s for the partition and 634 s for the top.
 The first ``make signoff`` of the release failed gate-level runs at both levels on these assertions, which the
 gate-level runs keep wherever a level above or below stays RTL. From random starts the core reset can begin low, so
 no edge resets the registers, and the checks of the reset failed at the first clock edge (``83bdc66``). The top's
-reset checks now judge a reset from its second cycle and only once it has fallen from high, and the partition's
-checks at the release of its reset were taken out, because its clock stops during a reset and no sampled history
-can tell a reset that acted from one that did not. ``code_enable`` without reset is therefore caught by no check,
-and the sign-off sets it aside.
+reset checks now judge a reset from its second cycle and only once it has fallen from high. The partition's checks
+at the release of its reset (``gates_reset`` and ``target_gate_reset``) were taken out at ``04ed49c``, because its
+clock stops during a reset and no sampled history can tell a reset that acted from one that did not, and from then
+``code_enable`` without reset was caught by no check.
+
+Both checks are back at ``7189e9e``, clocked on both edges of the partition's ``rst_n``. A check starts where
+``rst_n`` falls from high and is judged at the release that follows, so a release from a start with the reset low
+is not judged. In a small bench outside the project, run in Verilator and in the simulator, the form of
+``83bdc66`` failed at such a release with an enable register at 1, and the restored form did not. Both failed at a
+release after a fall from high when the reset did not clear the register. That bench was not kept.
+
+The mutant was applied by hand to a copy of the tree at ``7189e9e``, with ``code_enable <= 1'b0;`` removed from
+the reset branch of the enable registers, and run with ``signoff run signoff/echo_partition.toml --only
+design,bench -j 2``. Two of the 12 runs failed, both on the restored check, and the other 10 passed (39 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Message
+   * - ``test=reset_core``
+     - ``[72918000] %Error: echo_partition.sv:629: Assertion failed in sefton_erg_tb.dut.u_part2.gates_reset:
+       'assert' failed.``
+   * - ``test=bist +core_reset_at=1000``
+     - ``[31877000] %Error: echo_partition.sv:629: Assertion failed in sefton_erg_tb.dut.u_part0.gates_reset:
+       'assert' failed.``
+
+In the other runs no reset falls while a code copy gate is open, and the first judged release finds the register
+at its start value of 0. The same two runs of that build pass with assertions switched off
+(``+verilator+noassert``), so the testbench alone does not catch the mutant, and the sign-off's mutant check,
+which runs without assertions, still sets it aside. In the simulator, four-state, ``reset_core`` of the mutant
+fails the same check at 209.98 ns in all four partitions, whose ``code_enable`` is still unknown at the first
+judged release, and at 72,917.57 ns in partitions 2 and 3. Unmutated, ``reset_core`` and the bist run pass there.
+
+The unmutated RTL of ``7189e9e`` passes these runs, each with its own output folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+     - Time
+   * - ``signoff run signoff/echo_partition.toml --only lock,design,bench,coverage -j 2``
+     - lock, design, bench (15 of 15) and coverage pass
+     - 80 s
+   * - ``signoff run signoff/sefton_erg.toml --only lock,design,bench,coverage -j 2``
+     - lock, design, bench (17 of 17) and coverage pass
+     - 81 s
+   * - ``signoff run signoff/echo_partition.toml --only gatesim -j 2``
+     - 24 of 24 pass
+     - 306 s
+   * - ``signoff run signoff/sefton_erg.toml --only gatesim -j 2``
+     - 24 of 24 pass
+     - 319 s
+
+The gate-level runs read the synthesized netlists and routed layouts of release 1.2 (built at ``04ed49c``, whose
+RTL differs from ``7189e9e`` only in these assertions), from three random starts and from all ones. The top's
+runs keep the partition as RTL, so the restored checks ran in all 24 of them. The two bench pairs ran side by side,
+and so did the two gate-level runs. The partition synthesized at ``7189e9e`` with the project's synthesis script
+gives a netlist byte for byte equal to that of release 1.2, so the restored checks add no logic.
 
 Survivors that no test at the pins can reach
 --------------------------------------------
