@@ -250,6 +250,15 @@ def main(results):
                            for (name, direction), (count, overflow) in sorted(counts.items()) if name == area)
         print(f"  {area:18s} {totals[area][0]:6d} {totals[area][1]:7d}   {detail}")
 
+    whole = [sum(value[0] for value in totals.values()), sum(value[1] for value in totals.values())]
+    print(f"  {'whole die':18s} {whole[0]:6d} {whole[1]:7d}")
+
+    # The router drops a net's non-default rule where it cannot route it with the rule's spacing
+    log = (results / "groute.log").read_text()
+    dropped = re.findall(r"GRT-0273\] Disabled NDR \(to reduce congestion\) for net: (\S+)", log)
+    clocks = [net for net in dropped if net.startswith("clknet") or "clk" in net]
+    print(f"non-default rules dropped: {len(dropped)} nets, {len(clocks)} of them clock nets by name")
+
     row = strip_rows(results / "groute.congestion.rpt")
     if row:
         y, count, capacity, usage, rows = row
