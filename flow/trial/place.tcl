@@ -70,6 +70,38 @@ proc place_clock_cells {} {
     puts "placed $placed clock muxes and gates on the trunk"
 }
 
+# Hold the hub's units in their boxes, each cell labelled with its unit from the floorplan's netlist
+proc hold_units_in_boxes {name labels units boxes} {
+    set block [ord::get_db_block]
+    set scale [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+        lassign [lmap value $box { expr {int(round($value * $scale))} }] x1 y1 x2 y2
+        odb::dbBox_create $region $x1 $y1 $x2 $y2
+    }
+    set group [odb::dbGroup_create $region $name]
+    set handle [open $labels]
+    set count 0
+    set area 0.0
+    foreach line [split [string trim [read $handle]] \n] {
+        set split [string first " " $line]
+        set unit [string range $line [expr {$split + 1}] end]
+        if {$unit ni $units} continue
+        set inst [$block findInst [string range $line 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL" || [$inst getGroup] ne "NULL" || [$inst getRegion] ne "NULL"} continue
+        if {[$inst isFixed]} continue
+        $group addInst $inst
+        incr count
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $scale / $scale}]
+    }
+    close $handle
+    if {$count == 0} { error "no cell of $units in $labels" }
+    puts [format "region %s: %d cells, %.0f um2, in %s" $name $count $area $boxes]
+}
+hold_units_in_boxes hub $results/labels.txt $hub_units $hub_boxes
+
 # Spread cells at the target density, and further where the routes estimate more than the tracks. The west strip
 # was filled to 50 to 68% around the drivers' region, where its routes asked for a third more upright tracks
 # than the strip has.

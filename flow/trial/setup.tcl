@@ -12,8 +12,19 @@ set block_views [list $trial_build/standin/echo_partition.lef $trial_build/stand
 set partition_columns {341.04 1701.04}
 set partition_rows {340 1260}
 set region_span {100 341.04}
-set region_patterns {u_track_loop.u_position_advance.* u_track_loop.u_frame_stepper.* u_combiner.u_carrier_phase.*
-    u_clock_control.u_core_reset.*}
+set region_patterns {u_clock_control.u_core_reset.*}
+
+# Placement plan of the top's units, attempt 1. The hub of the data flow, from the front end to the tracking loop
+# and the packet decoder with the registers that drive the partition inputs, stands in the south-west corner and
+# along both strips from it, where the routes have both strips' widths. The SRAMs move to the east end of the south
+# strip, the ADC pins to the corner and the test pins to the east edge beside the memory BIST.
+set hub_units {{front end} derotator {chip decision} {tracking loop} {carrier phase copy} position_advance
+    frame_stepper {packet decoder}}
+set hub_boxes {{10.08 11.34 1472 336} {10.08 336 337 900}}
+set adc_region {20 330}
+set test_side right
+set test_region {230 700}
+set sram_end_x 3190
 set north_corner_box {3030 2100 3210 2280}
 
 # Power grid

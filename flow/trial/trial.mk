@@ -5,7 +5,7 @@
 SHELL := /bin/bash
 include tools/tools.mk
 
-RUN ?= run7
+RUN ?= run8
 TRIAL := build/trial
 RESULTS := $(TRIAL)/$(RUN)
 PARTITION := build/flow/echo_partition
@@ -15,6 +15,7 @@ STAGES := pdn place clock_tree clock groute region_timing
 trial: $(TRIAL)/sefton_erg.v
 	mkdir -p $(RESULTS)
 	FLOW_RESULTS=$(RESULTS) FLOW_NETLIST=$(TRIAL)/sefton_erg.v $(call layout,flow/trial/floorplan.tcl,$(RESULTS)/floorplan.log)
+	python3 flow/trial/units.py $(RESULTS)/floorplan.def --labels $(RESULTS)/labels.txt > $(RESULTS)/units.txt
 	for stage in $(STAGES); do \
 		echo "trial: $(RUN) $$stage"; \
 		FLOW_RESULTS=$(RESULTS) $(call layout,flow/trial/$$stage.tcl,$(RESULTS)/$$stage.log); \
