@@ -20,7 +20,7 @@ set region_patterns {u_clock_control.u_core_reset.*}
 # strip, the ADC pins to the corner and the test pins to the east edge beside the memory BIST.
 set hub_units {{front end} derotator {chip decision} {tracking loop} {carrier phase copy} position_advance
     frame_stepper {packet decoder}}
-set hub_boxes {{10.08 11.34 1472 336} {10.08 336 337 900}}
+set hub_boxes {{10.08 11.34 1472 336}}
 set adc_region {20 330}
 set test_side right
 set test_region {230 700}
