@@ -100,7 +100,10 @@ proc hold_units_in_boxes {name labels units boxes} {
     if {$count == 0} { error "no cell of $units in $labels" }
     puts [format "region %s: %d cells, %.0f um2, in %s" $name $count $area $boxes]
 }
-hold_units_in_boxes hub $results/labels.txt $hub_units $hub_boxes
+foreach entry $unit_regions {
+    lassign $entry name units boxes
+    hold_units_in_boxes $name $results/labels.txt $units $boxes
+}
 
 # Spread cells at the target density, and further where the routes estimate more than the tracks. The west strip
 # was filled to 50 to 68% around the drivers' region, where its routes asked for a third more upright tracks
