@@ -110,6 +110,18 @@ foreach entry $unit_regions {
 # than the strip has.
 global_placement -density $place_density -random_seed $place_seed -timing_driven -routability_driven
 
+# Release the units' regions once global placement has arranged them. Held on, they acted as fences: the clock tree
+# and the repair found no room for buffers in the strips they cover (run 10 reached 9.6 ns of clock insertion).
+foreach entry $unit_regions {
+    set name [lindex $entry 0]
+    set block [ord::get_db_block]
+    set group [$block findGroup $name]
+    foreach inst [$group getInsts] { $group removeInst $inst }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy [$block findRegion $name]
+}
+puts "released [llength $unit_regions] unit regions after global placement"
+
 # Stitch the chains by location, then buffer scan_en and other wide nets
 scan_stitch $scan_chains
 global_connect
