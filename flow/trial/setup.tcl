@@ -14,21 +14,17 @@ set partition_rows {340 1260}
 set region_span {100 341.04}
 set region_patterns {u_clock_control.u_core_reset.*}
 
-# Placement plan of the top's units (specification, "Placement of the top's units"): each entry names a region,
-# the units whose cells it holds and its boxes. Attempt 2 stacks the units along the west strip in the order that
-# the count of nets between units gives the fewest nets across the worst row, each region sized from its units'
-# whole cell area at the placement density: carrier phase copy in the corner beside the south strip, derotator,
-# ADC pins and front end, tracking loop around the relays at the level of the horizontal channel, position_advance
-# and frame_stepper, packet decoder below the host pins.
-set unit_regions {
-    {carrier {{carrier phase copy}} {{10.08 11.34 290 120}}}
-    {derotator {derotator} {{10.08 120 290 223} {10.08 223 337 560}}}
-    {front {{front end}} {{10.08 560 337 640}}}
-    {track {{tracking loop} {chip decision}} {{10.08 640 337 1228} {10.08 1252 337 1330} {10.08 1228 100 1252}}}
-    {advance {position_advance frame_stepper} {{10.08 1330 337 1375}}}
-    {decoder {{packet decoder}} {{10.08 1375 337 1806}}}
-}
-set adc_region {480 720}
+# Placement plan of the top's units, attempt 1. The hub of the data flow, from the front end to the tracking loop
+# and the packet decoder with the registers that drive the partition inputs, stands in the south-west corner and
+# along both strips from it, where the routes have both strips' widths. The SRAMs move to the east end of the south
+# strip, the ADC pins to the corner and the test pins to the east edge beside the memory BIST.
+set hub_units {{front end} derotator {chip decision} {tracking loop} {carrier phase copy} position_advance
+    frame_stepper {packet decoder}}
+set hub_boxes {{10.08 11.34 1472 336}}
+set adc_region {20 330}
+set test_side bottom
+set test_region {1000 1450}
+set sram_end_x 3190
 set north_corner_box {3030 2100 3210 2280}
 
 # Power grid
