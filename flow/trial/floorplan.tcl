@@ -33,7 +33,15 @@ foreach name $partitions x [list $west_x $east_x $west_x $east_x] y [list $north
 
 # Place the SRAMs along the south edge, pins facing north
 set core [core_box]
-set x $sram_start_x
+# From the east end, so that the south strip's west part is free for the hub
+set sram_length [expr {-$sram_gap}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in [list $capture_master $master_code_master]} {
+        set sram_length [expr {$sram_length + [lindex [macro_size $inst] 0] + $sram_gap}]
+    }
+}
+set x [expr {$sram_end_x - $sram_length}]
+puts [format "SRAMs from x = %.2f to %.2f um" $x $sram_end_x]
 set captures [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $capture_master} continue
     set inst
@@ -78,7 +86,7 @@ set_io_pin_constraint -pin_names [get_ports {adc_* core_rst_n}] -region "left:[j
 set_io_pin_constraint -pin_names [get_ports {dac_*}] -region "right:[join $dac_region -]"
 set_io_pin_constraint -pin_names [get_ports {cfg_* sts_* host_clk host_rst_n}] -region "top:[join $host_region -]"
 set_io_pin_constraint -pin_names [get_ports {tck tms tdi tdo trst_n test_mode scan_en scan_in[*] scan_out[*]}] \
-    -region "bottom:[join $test_region -]"
+    -region "$test_side:[join $test_region -]"
 place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -min_distance 4
 
 # Swap flops for scan flops before the grid, as the flow does

@@ -100,9 +100,11 @@ proc hold_units_in_boxes {name labels units boxes} {
     if {$count == 0} { error "no cell of $units in $labels" }
     puts [format "region %s: %d cells, %.0f um2, in %s" $name $count $area $boxes]
 }
-foreach entry $unit_regions {
-    lassign $entry name units boxes
-    hold_units_in_boxes $name $results/labels.txt $units $boxes
+hold_units_in_boxes hub $results/labels.txt $hub_units $hub_boxes
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[name_matches [$inst getName] $hub_patterns] && [$inst getGroup] eq "NULL"} {
+        [[ord::get_db_block] findGroup hub] addInst $inst
+    }
 }
 
 # Spread cells at the target density, and further where the routes estimate more than the tracks. The west strip
@@ -110,17 +112,14 @@ foreach entry $unit_regions {
 # than the strip has.
 global_placement -density $place_density -random_seed $place_seed -timing_driven -routability_driven
 
-# Release the units' regions once global placement has arranged them. Held on, they acted as fences: the clock tree
-# and the repair found no room for buffers in the strips they cover (run 10 reached 9.6 ns of clock insertion).
-foreach entry $unit_regions {
-    set name [lindex $entry 0]
-    set block [ord::get_db_block]
-    set group [$block findGroup $name]
-    foreach inst [$group getInsts] { $group removeInst $inst }
-    odb::dbGroup_destroy $group
-    odb::dbRegion_destroy [$block findRegion $name]
-}
-puts "released [llength $unit_regions] unit regions after global placement"
+# Release the hub's region once global placement has arranged it. Held on, it acted as a fence: the clock tree and
+# the repair found no room for buffers in the part of the strips it covers.
+set block [ord::get_db_block]
+set group [$block findGroup hub]
+foreach inst [$group getInsts] { $group removeInst $inst }
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy [$block findRegion hub]
+puts "released the hub region after global placement"
 
 # Stitch the chains by location, then buffer scan_en and other wide nets
 scan_stitch $scan_chains

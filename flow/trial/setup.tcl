@@ -12,21 +12,23 @@ set block_views [list $trial_build/standin/echo_partition.lef $trial_build/stand
 set partition_columns {341.04 1701.04}
 set partition_rows {340 1260}
 set region_span {100 341.04}
-set region_patterns {u_clock_control.u_core_reset.*}
+set region_patterns {}
 
-# Placement plan of the top's units (specification, "Placement of the top's units"): each entry names a region,
-# the units whose cells it holds during global placement and its boxes. Attempt 3 takes the order of attempt 2
-# over the whole height of the west strip, since in run 11 the regions sized at the placement density left the
-# strip above 1,806 um empty and every row below it over capacity, and moves the derotator and the carrier phase
-# copy into the corner and the south strip's band above the capture buffers, which run 11 left almost empty.
-set unit_regions {
-    {derotator {derotator {carrier phase copy}} {{10.08 11.34 290 223} {10.08 223 337 336} {341 223 1183 336}}}
-    {front {{front end}} {{10.08 336 337 420}}}
-    {track {{tracking loop} {chip decision}} {{10.08 420 337 1228} {10.08 1252 337 1300} {10.08 1228 100 1252}}}
-    {advance {position_advance frame_stepper} {{10.08 1300 337 1360}}}
-    {decoder {{packet decoder}} {{10.08 1360 337 2286}}}
-}
-set adc_region {260 500}
+# Placement plan of the top's units, attempt 1. The hub of the data flow, from the front end to the tracking loop
+# and the packet decoder with the registers that drive the partition inputs, stands in the south-west corner and
+# along both strips from it, where the routes have both strips' widths. The SRAMs move to the east end of the south
+# strip, the ADC pins to the corner and the test pins to the east edge beside the memory BIST.
+set hub_units {{front end} derotator {chip decision} {tracking loop} {carrier phase copy} position_advance
+    frame_stepper {packet decoder}}
+# Run 12's hub filled its box to 66% against the placement density of 0.55: the band above the SRAMs takes the
+# rest. The core reset synchronizer stands in the hub, which holds most of its loads; from the region at the level
+# of the horizontal channel its reset net ran up over u_part2.
+set hub_boxes {{10.08 11.34 1472 336} {1472 223 3010 336}}
+set hub_patterns {u_clock_control.u_core_reset.*}
+set adc_region {20 330}
+set test_side bottom
+set test_region {1000 1450}
+set sram_end_x 3190
 set north_corner_box {3030 2100 3210 2280}
 
 # Power grid
