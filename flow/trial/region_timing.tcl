@@ -48,14 +48,21 @@ proc worst {label args} {
         [get_full_name [$found startpoint]] [get_full_name [$found endpoint]]]
 }
 set report $results/region.timing.rpt
-set flop_pins [get_pins -of_objects [get_cells $region_flops] -filter "direction == input"]
-worst "into the region's registers" -to $flop_pins
-worst "from the region's registers" -from [get_cells $region_flops]
-worst "from the region to partition inputs" -from [get_cells $region_flops] -to [get_pins $input_pins]
+# From run 14 the region holds the relays alone, and the core reset synchronizer stands with its loads
+if {[llength $region_flops]} {
+    set flop_pins [get_pins -of_objects [get_cells $region_flops] -filter "direction == input"]
+    worst "into the region's registers" -to $flop_pins
+    worst "from the region's registers" -from [get_cells $region_flops]
+    worst "from the region to partition inputs" -from [get_cells $region_flops] -to [get_pins $input_pins]
+} else {
+    puts "into and from the region's registers: the region holds no register"
+}
 worst "through the relays to partition inputs" -through [get_pins -of_objects [get_cells $relays]] -to [get_pins $input_pins]
 worst "to partition rst_n" -to [get_pins u_part*/rst_n]
 worst "to any partition input pin" -to [get_pins $input_pins]
 report_checks -path_delay max -to [get_pins $input_pins] -group_path_count 3 -format full_clock_expanded > $report
-report_checks -path_delay max -to $flop_pins -group_path_count 3 -format full_clock_expanded >> $report
+if {[llength $region_flops]} {
+    report_checks -path_delay max -to $flop_pins -group_path_count 3 -format full_clock_expanded >> $report
+}
 report_checks -path_delay max -through [get_pins -of_objects [get_cells $relays]] -to [get_pins $input_pins] \
     -group_path_count 3 -format full_clock_expanded >> $report
