@@ -33,3 +33,9 @@ $(TRIAL)/standin/echo_partition.lef: $(PARTITION)/echo_partition.lef flow/trial/
 
 $(TRIAL)/sefton_erg.v: build/flow/sefton_erg/synth/sefton_erg.v $(TRIAL)/standin/echo_partition.lef flow/trial/netlist.py
 	python3 flow/trial/netlist.py $< $@ $(TRIAL)/relays.txt
+
+# Detailed route of a run whose global route meets the pass
+.PHONY: route
+route:
+	FLOW_RESULTS=$(RESULTS) $(call layout,flow/trial/route.tcl,$(RESULTS)/route.log)
+	grep -hE '^(global route|detailed route):' $(RESULTS)/route.log
