@@ -12,7 +12,7 @@ set block_views [list $trial_build/standin/echo_partition.lef $trial_build/stand
 set partition_columns {341.04 1701.04}
 set partition_rows {340 1260}
 set region_span {100 341.04}
-set region_patterns {}
+set region_patterns {u_clock_control.u_core_reset.*}
 
 # Placement plan of the top's units, attempt 1. The hub of the data flow, from the front end to the tracking loop
 # and the packet decoder with the registers that drive the partition inputs, stands in the south-west corner and
@@ -20,11 +20,12 @@ set region_patterns {}
 # strip, the ADC pins to the corner and the test pins to the east edge beside the memory BIST.
 set hub_units {{front end} derotator {chip decision} {tracking loop} {carrier phase copy} position_advance
     frame_stepper {packet decoder}}
-# Run 12's hub filled its box to 66% against the placement density of 0.55: the band above the SRAMs takes the
-# rest. The core reset synchronizer stands in the hub, which holds most of its loads; from the region at the level
-# of the horizontal channel its reset net ran up over u_part2.
-set hub_boxes {{10.08 11.34 1472 336} {1472 223 3010 336}}
-set hub_patterns {u_clock_control.u_core_reset.*}
+# Run 12's hub filled its box to 66% against the placement density of 0.55. In run 14 a band above the SRAMs to
+# the east strip took the rest, but the hub spread east and the nets from it to the west strip crowded the corner,
+# and the core reset synchronizer in the hub missed recovery at the combiner. The band now ends at x = 2,300 um,
+# which brings the hub to the placement density, and the synchronizer stays at the level of the horizontal channel.
+set hub_boxes {{10.08 11.34 1472 336} {1472 223 2300 336}}
+set hub_patterns {}
 set adc_region {20 330}
 set test_side bottom
 set test_region {1000 1450}
