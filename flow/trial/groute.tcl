@@ -37,7 +37,9 @@ foreach strip $strips {
     }
 }
 file delete $results/groute.congestion.rpt
-global_route -allow_congestion -congestion_report_file $results/groute.congestion.rpt
+# As many rounds against congestion as the flow's own route stage takes (run 12: 549 gcells over capacity with
+# the default rounds, 64 with these)
+global_route -allow_congestion -congestion_iterations $route_iterations -congestion_report_file $results/groute.congestion.rpt
 write_guides $results/groute.first.guide
 
 # Repair on global-route wires at both corners, then route the changes

@@ -20,16 +20,15 @@ set region_patterns {u_clock_control.u_core_reset.*}
 # strip, the ADC pins to the corner and the test pins to the east edge beside the memory BIST.
 set hub_units {{front end} derotator {chip decision} {tracking loop} {carrier phase copy} position_advance
     frame_stepper {packet decoder}}
-# Run 12's hub filled its box to 66% against the placement density of 0.55. In run 14 a band above the SRAMs to
-# the east strip took the rest, but the hub spread east and the nets from it to the west strip crowded the corner,
-# and the core reset synchronizer in the hub missed recovery at the combiner. The band now ends at x = 2,300 um,
-# which brings the hub to the placement density, and the synchronizer stays at the level of the horizontal channel.
-set hub_boxes {{10.08 11.34 1472 336} {1472 223 2300 336}}
+# Runs 14 and 15 let the hub spread into a band above the SRAMs. Both crowded the corner more than run 12, whose hub
+# filled its box to 66%, so run 16 keeps run 12's box. The SRAMs end 10 um further west, since at x = 3,190 um the
+# code store's grid left a TopMetal1 spacing fault against the core edge's supply.
+set hub_boxes {{10.08 11.34 1462 336}}
 set hub_patterns {}
 set adc_region {20 330}
 set test_side bottom
 set test_region {1000 1450}
-set sram_end_x 3190
+set sram_end_x 3180
 set north_corner_box {3030 2100 3210 2280}
 
 # Power grid

@@ -5,7 +5,7 @@
 SHELL := /bin/bash
 include tools/tools.mk
 
-RUN ?= run15
+RUN ?= run16
 TRIAL := build/trial
 RESULTS := $(TRIAL)/$(RUN)
 PARTITION := build/flow/echo_partition
