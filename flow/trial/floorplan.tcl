@@ -69,6 +69,12 @@ foreach inst [$block getInsts] {
 # Keep logic out of both channels and out of the north strip east of the west strip. Held across the north strip
 # beside the host pins, the packet decoder drew its nets to the other units over the whole height of the west
 # strip and over the north-west partition, so it stays at the strip's north end.
+# A partial blockage at the corner's mouth, where the hub's nets turn up the west strip
+lassign [lmap value $corner_mouth { expr {int(round($value * $units))} }] x1 y1 x2 y2
+set mouth [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+$mouth setMaxDensity $corner_mouth_density
+puts "corner mouth held to $corner_mouth_density% of its rows in $corner_mouth"
+
 lassign $partition_size partition_width partition_height
 foreach {x1 y1 x2 y2} [list \
         [expr {$west_x + $partition_width}] $south_y $east_x [expr {$north_y + $partition_height}] \

@@ -25,6 +25,12 @@ set hub_units {{front end} derotator {chip decision} {tracking loop} {carrier ph
 # code store's grid left a TopMetal1 spacing fault against the core edge's supply.
 set hub_boxes {{10.08 11.34 1462 336}}
 set hub_patterns {}
+
+# Run 16 left 228 gcells over capacity, most at the corner's mouth (x = 200 to 400 um, y = 200 to 400 um), where
+# the hub's nets to the west strip turn upward between the capture buffer and u_part2. Cells there are held to a
+# third of the rows, so that the turn keeps its tracks.
+set corner_mouth {150 150 470 336}
+set corner_mouth_density 30
 set adc_region {20 330}
 set test_side bottom
 set test_region {1000 1450}

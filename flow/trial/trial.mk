@@ -5,7 +5,7 @@
 SHELL := /bin/bash
 include tools/tools.mk
 
-RUN ?= run16
+RUN ?= run17
 TRIAL := build/trial
 RESULTS := $(TRIAL)/$(RUN)
 PARTITION := build/flow/echo_partition
