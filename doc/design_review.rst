@@ -8,11 +8,14 @@ cases 18 and 19. A review of the move of the carrier restore into the targets, r
 plan and the changed RTL, model and specification, added cases 21 to 24, and the bench found case 20 in the same
 change. A review of the planned boundary for 40 um channels (the specification's "Planned boundary for 40 um
 channels" and the interface's "Register frames at the planned boundary"), read against the requirements, the rest
-of both documents and the present RTL, added cases 25 to 32. Each row gives the failing case, its severity, the fix
+of both documents and the present RTL, added cases 25 to 32. A review of the placement plan for the route trial (the specification's "Placement of the
+top's units"), read against the requirements, the plan, the specification's floorplan and the trial's records, added
+cases 33 to 41. Each row gives the failing case, its severity, the fix
 now in the design and the test or run that covers it. The boundary of cases 25 to 32 is planned and not yet built,
 so their fix column gives the answer now in the plan. Cases 28 to 30 rest on the route trial of the specification
 ("Route trial" under "Planned boundary for 40 um channels"), which must pass before the boundary's RTL is written
-and has not been run. The runs are those of the top-level testbench (``+test=NAME``) and the flow's
+and did not pass over the four attempts that the run record "Top layout to GDS" gives, so the boundary is not built.
+The runs are those of the top-level testbench (``+test=NAME``) and the flow's
 reports; the README's results table says which of them pass at its commit.
 
 .. list-table::
@@ -346,3 +349,78 @@ reports; the README's results table says which of them pass at its commit.
      - Corrected in the specification's table of levers: 6 pins more saved a partition, and 0.21 ms for four
        frame tables with 4-bit frames.
      - none needed
+   * - 33
+     - The placement plan moves ``position_advance``, ``frame_stepper`` and the carrier phase copy out of the one
+       region at the level of the horizontal channel that case 30 keeps them in. With the copy in the south-west
+       corner, ``trk_rho1`` to ``u_part1`` (pin at h = 666 um, strip-end buffer at y = 1,926 um) runs 3.2 to 3.6 mm,
+       against the 2.9 mm that the 6.0 ns budget was planned for. ``trk_valid`` and ``trk_locked`` come from
+       ``u_track_loop``, not ``position_advance``, and in run 9 that path to ``u_part1`` had +0.075 ns.
+     - serious
+     - The plan holds every driver of a partition input in the hub of the south strip's west part and keeps the
+       relay stage in reserve. The trial times every partition input at the slow corner on global-route wires:
+       in run 16 the worst is +1.364 ns (``code_data`` through the relays) and ``rst_n`` +1.608 ns. Case 30's
+       region stands only if the boundary is built as reviewed.
+     - the trial's timing rows after global route (run record "Route trial of the placement plan"); the flat
+       timing of a built boundary, not run
+   * - 34
+     - The plan gives no reset distribution. With the units held in regions through the clock tree and the repair,
+       the core reset synchronizer's recovery to ``u_chip_nco.phase[0]`` misses by 6.34 ns in run 8 and to the
+       combiner's DAC registers by 2.43 ns in run 9.
+     - serious
+     - The regions hold the units through global placement alone and are then released (from run 11), so that
+       the repair can build the reset tree through them. The synchronizer stays at the level of the horizontal
+       channel: moved into the hub in run 14, it missed recovery at the combiner by 0.642 ns. Run 16's whole-top
+       setup, recovery included, is +0.548 ns.
+     - the whole top's setup after global route in each run, with its worst path
+   * - 35
+     - The plan's figures behind its conclusion cannot be repeated: no committed script enumerates the 720 orders,
+       the count between units is not defined, and the 2.3 ratio comes from run 7, where 44% of the tracking loop
+       stood outside the west strip. Run 10, in the plan's order, counts 1,647 nets across its worst row after
+       placement, not the 1,080 expected.
+     - serious
+     - The plan now gives the counts of each run's global-route DEF from ``crossings.py`` beside the router's
+       figures, and drops the 127%, 295-net and 545 um estimates.
+     - the plan's table, repeated by ``crossings.py`` on the named runs
+   * - 36
+     - The conclusion that no placement meets 80% rests on orders of six whole units along one strip. Neither a
+       split unit nor an arrangement in two directions is counted, and 80% is not one of the trial's pass rows.
+     - minor
+     - The plan states what was counted and measured (runs 11 and 13 along the west strip, runs 12 and 16 in the
+       south strip) and the trial is judged by its pass rows.
+     - the run record's tables
+   * - 37
+     - The regions sized at the placement density end at y = 1,806 um and leave a fifth of the west strip empty,
+       and the derotator's boxes hold it at 58.5%.
+     - minor
+     - Run 13 spread the regions over the whole strip at about 0.43 (worst row 1,268 against 847); the plan takes
+       the hub instead.
+     - runs 11 and 13
+   * - 38
+     - The unit labels give the fixed strip-end buffers to the units beside them: 86 of the 351 cells of
+       ``position_advance`` and ``frame_stepper``, 40 of the copy's and 130 of the combiner's.
+     - minor
+     - The plan says so, and the regions take no fixed cell.
+     - the plan's text; ``hold_units_in_boxes`` skips fixed cells
+   * - 39
+     - The carrier phase copy reads the loop filter's ``kappa`` and ``adj`` (56 nets) more than the derotator (35),
+       so the plan's corner puts it 0.5 to 1.3 mm from its inputs.
+     - minor
+     - The table says so; in the hub the copy stands beside both.
+     - the trial's whole-top setup after global route
+   * - 40
+     - Moving the SRAMs to the east end changes the reviewed floorplan (capture buffers nearest the west strip) and
+       puts the 93 replica nets and the code broadcast about 2 mm from the tracking loop and the relays; the plan
+       cites runs that the record did not yet hold, and names no stage for its counts.
+     - minor
+     - The plan states the move as a change to the reviewed floorplan. The replica and broadcast paths meet timing
+       after global route in run 16, and the record gives every run and its stage.
+     - the run record; a built boundary's sign-off, not run
+   * - 41
+     - The plan gives the east strip, which it finds above 80%, no plan; it leaves out the code writer's nets
+       (149 to the west strip's units) and the code store's 84 to the test logic; and the packet decoder's host
+       port registers stand at least 480 um, in the hub about 2 mm, from the host pins, against the
+       specification's rule that each port is registered next to its pins.
+     - minor
+     - The pairs are added and the east strip's limit is stated (199 um, the die area goal). The host port
+       registers are not held beside the pins in any run: open, to be taken with the boundary if it is built.
+     - not covered

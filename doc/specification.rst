@@ -1293,6 +1293,158 @@ If it fails, the steps below are taken in order, each followed by the trial agai
 If none of these passes, the boundary is not built, the channels stay at 80 um, and the miss stays listed with its
 figure.
 
+Placement of the top's units
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The route trial's runs 3 to 7 held only the registers that drive the partition inputs in a region and left the rest
+of the top to the placer, which stacked the top's own logic along the west strip: run 7's worst row there carried
+about 1,245 upright wires where the router counts 847 tracks. This plan places the top's units by the data flow,
+holds each in a region sized from its whole cell area, and counts the tracks that each strip needs. Synthesis keeps
+hierarchical names on registers and macros alone, so each logic cell is given the unit that the cells joined to it
+hold most (``flow/trial/units.py``), and the nets whose pins span a line of a strip are counted from a placement
+(``flow/trial/crossings.py``). Both scripts stood in ``flow/trial/`` with the trial (run record "Top layout to
+GDS", "Route trial of the placement plan", which names their commits).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um2)
+     - Place in the plan
+     - Data flow that puts it there
+   * - Front end (``u_front_end``)
+     - 861
+     - 14,753
+     - hub
+     - takes the ADC samples from the pins on the west edge, in the corner (y = 20 to 330 um)
+   * - Derotator (``u_derotator``)
+     - 6,296
+     - 81,320
+     - hub
+     - takes the front end's samples, feeds the tracking loop (102 nets)
+   * - Tracking loop with the chip decision (``u_track_loop``)
+     - 5,596
+     - 119,871
+     - hub
+     - takes the derotated samples and the code replica from the code store (93 nets), gives the chip decisions to
+       the code writer (38)
+   * - Carrier phase copy (``u_combiner.u_carrier_phase``)
+     - 832
+     - 15,464
+     - hub
+     - reads the loop filter's ``kappa`` and ``adj`` (56 nets) and the derotator's controls (35), drives
+       ``trk_rho0`` and ``trk_rho1``
+   * - ``position_advance`` and ``frame_stepper``
+     - 351
+     - 7,977
+     - hub
+     - take the chip NCO's position (55 nets) and the step commands from the packet decoder (47), drive the
+       position and step buses
+   * - Packet decoder (``u_packet_decoder``)
+     - 3,325
+     - 77,629
+     - hub
+     - its registers set every unit, most of all the tracking loop (253 nets); the host streams run up the west
+       strip to the pins on the north edge
+   * - Relays (stand-ins) and the core reset synchronizer
+     - 162 and 2
+     - 2,130
+     - region in the west strip at the level of the horizontal channel, x = 100 to 341 um
+     - the code broadcast, register frames and returns, and ``rst_n``, beside the strip-end buffers of both rows
+   * - Code writer (``u_code_writer``, without its SRAMs)
+     - 1,440
+     - 37,310
+     - south strip, left to the placer
+     - between the chip decisions, the capture buffers and the code store
+   * - Capture buffers A and B, code store
+     - 3 SRAMs
+     - 79,720, 79,720 and 150,100
+     - along the south edge from x = 1,482 to 3,180 um, in that order
+     - moved east, so that the hub has the south strip's west part
+   * - Combiner (``u_combiner`` without the copy)
+     - 1,911
+     - 49,847
+     - east strip, left to the placer
+     - sums the echoes from the partitions' east edges for the DAC pins
+   * - Test logic (``u_test_controller``, ``u_mbist``)
+     - 969
+     - 23,727
+     - south strip, left to the placer
+     - the test port on the south edge (x = 1,000 to 1,450 um) and the SRAMs' BIST
+
+The hub is one region, x = 10 to 1,462 um and y = 11 to 336 um in the south strip (474,000 um2 of box for
+312,000 um2 of cells, 66%), held through global placement and then released, so that the clock tree and the repair
+can put their buffers in it. The areas are those of the trial's netlist, from the synthesized top of "Route trial";
+the labels also give the fixed strip-end buffers to the unit beside them (about 180 of the cells above, 130 of them
+the combiner's). The clock control's gates (154 cells, 4,222 um2) stand beside their domains, and the layout's
+repair adds about a tenth.
+
+The units are joined by these nets of the synthesized top, counted a pair of units at a time: packet decoder and
+tracking loop 253, derotator and tracking loop 102, chip decision and tracking loop 99, code store and tracking loop
+93, code store and test logic 84, front end and packet decoder 77, derotator and front end 76, carrier phase copy and
+tracking loop 56, ``position_advance`` and tracking loop 55, code writer and packet decoder 47, code writer and
+tracking loop 40, code writer and chip decision 38, and the partitions and the combiner 263, the relays 96,
+``position_advance`` 72 and the carrier phase copy 43. The packet decoder's registers set every unit and the tracking
+loop reads from five, so in a strip of 341 um neither can stand at one end without its nets crossing the strip's
+middle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip, direction of the count
+     - Capacity (tracks across a line)
+     - 80%
+     - Run 7, west strip stack
+     - Run 11, plan by order
+     - Run 16, hub
+     - Release 1.2 at 80 um
+   * - West strip, upright tracks across a row (341 um)
+     - 847
+     - 678
+     - 1,273 at y = 1,184 um
+     - 1,533 at y = 1,273 um
+     - 951 at y = 340 um
+     - 979 (300 um wide)
+   * - South strip, horizontal tracks across a column (340 um)
+     - about 850 beside the SRAMs, fewer over them
+     - about 680
+     - 774 at x = 1,229 um
+     - 744 at x = 1,273 um
+     - 925 at x = 347 um
+     - 982
+   * - East strip, upright tracks across a row (199 um)
+     - about 490
+     - about 390
+     - 457 at y = 1,310 um
+     - 421 at y = 1,279 um
+     - 430 at y = 1,292 um
+     - 386 (200 um wide)
+
+The capacity is the router's with the flow's layer adjustments (Metal2 0.4, Metal3 0.3, Metal4 to TopMetal2 0.15):
+847 upright tracks summed over run 7's worst row of the west strip, 15 to 17 horizontal tracks a gcell of 6.3 um in
+the south strip beside the SRAMs, and the east strip by its width. A net is counted where its pins' bounding box
+spans the line, the least that a route needs, on each run's global-route DEF. In the west strip's stack of run 7 the
+count (1,273) is 2.2% above the router's usage (1,245). In the hub, whose nets spread over two directions, it
+overstates: run 16's counts stand above the west strip's capacity at the corner and above the south strip's next to
+it, where the router left 138 and 89 gcells over capacity.
+
+The west strip cannot hold the top's units at 80% of its capacity in any order along it. Stacked by the order that
+gives the fewest nets between units across the worst row (run 11), the strip's worst row needed 1,325 upright tracks
+against 847, more than run 7, because regions at the placement density left the strip's top fifth empty; spread
+over the whole strip with the derotator in the south strip (run 13) it needed 1,268. Only the hub in the south
+strip's west part, with the SRAMs moved east, leaves the strips near their capacity: the count still exceeds 80%
+in the corner's rows and columns, so the plan does not meet the 80% that it aims at, but the router left 228 gcells
+over capacity over the whole die, against 4,981 in run 7 and 4,688 in the layout of release 1.2 at 80 um. The east
+strip stays above 80% in every run: it carries the north row's 130 echo sums down to the DAC pins, and at 199 um
+it has no width to spare, since the die is held at 7,406,000 um2 by the sign-off's die area goal and the west and
+east strips share 540 um.
+
+This plan changes the reviewed plan in three places, which the design review's cases 33 to 41 take up: the registers
+that drive the partition inputs stand in the hub and not in one region at the level of the horizontal channel
+(case 30), the SRAMs move to the east end of the south strip, and the packet decoder's host port registers stand
+about 2 mm from the host pins.
+
 Clock tree
 ----------
 
