@@ -594,6 +594,152 @@ summary, the shift and BIST modes, peak memory, and a repeat of either run.
    Run 7 after global route (``741555c``): gcells over their adjusted capacity in red, the drawn runs and the
    TopMetal2 route guides longer than 50 um in green, and the placement regions in blue.
 
+Route trial of the placement plan
+---------------------------------
+
+The fourth attempt at 40 um channels placed the top's own logic by the data flow (the specification's "Placement
+of the top's units") and judged each run over the whole die. It kept the trial's inputs, the drawn runs and stacks,
+the 341 um west strip and the test buffers of run 7, 4 threads and seed 1, and went from floorplan to global route
+with its repair; ``make -f flow/trial/trial.mk RUN=NAME`` repeats a run at its commit, and ``... RUN=NAME route``
+adds the detailed route. ``flow/trial/units.py`` labels each cell with its unit, the placement script holds each
+unit's cells in its region, and the measure now sums the gcells over their adjusted capacity over the whole die and
+counts the nets whose non-default rule the router dropped. The pass, from the job's rows: global route leaves no
+gcell over capacity anywhere on the die, no clock net loses its non-default rule, setup at the slow corner on
+global-route wires is met over the whole top, and a detailed route of that run ends with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Change
+     - Gcells over capacity (summed overflow), whole die and where
+     - Rules dropped (clock nets)
+     - Setup, hold after global route (ns)
+   * - 7
+     - ``741555c``
+     - third attempt, for comparison
+     - 4,981 (17,873): west strip 4,924, 5 at the horizontal channel's west mouth
+     - 142 (87)
+     - +0.278, +0.095
+   * - 8
+     - ``b353d4e``
+     - attempt 1: the hub (front end to packet decoder with the drivers) held in the south strip's west part and the
+       west strip up to y = 900 um, the SRAMs moved to the east end, ADC pins in the corner, test pins on the east
+       edge
+     - 18,487 (111,071): west strip 7,664, over ``u_part2`` 7,134, south strip 2,559
+     - 598 (184)
+     - -6.339, -4.010
+   * - 9
+     - ``98c1005``
+     - attempt 1: the hub in the south strip alone, since the packet decoder took run 8's west box
+     - 19,500 (70,582): south strip 8,690, over ``u_part2`` 6,073, west strip 4,626
+     - 561 (139)
+     - -5.258, -0.280
+   * - 10
+     - ``339cb9f``
+     - attempt 2: the units along the west strip in the order of fewest nets between units, each in a region sized
+       at the placement density
+     - stopped in global route: the regions fenced the clock tree's buffers out of the strip, and the clock reached
+       9.6 ns of insertion
+     -
+     - -6.635 after the clock tree
+   * - 11
+     - ``e1fcd29``
+     - attempt 2: the regions released after global placement
+     - 11,426 (67,148): west strip 11,052, worst row 1,325 upright wires against 847
+     - 134 (84)
+     - -0.263, -0.021
+   * - 12
+     - ``fa53bcb``
+     - attempt 1: run 9 with the hub's region released after global placement and the test pins back on the south
+       edge (x = 1,000 to 1,450 um)
+     - 549 (667): south strip 235, west strip 153, over ``u_part2`` 139 (one reset net), east strip 19, horizontal
+       channel 1
+     - 0
+     - +0.475, +0.101
+   * - 13
+     - ``20ebaf0``
+     - attempt 3: attempt 2's order over the whole height of the west strip, the derotator and copy in the corner
+       and the band above the capture buffers
+     - 16,205 (64,191): west strip 9,522, south strip 4,382, over ``u_part2`` 1,999
+     - 90 (52)
+     - -0.408, +0.029
+   * - 14
+     - ``f7e278b``
+     - attempt 1: the hub also in the band above the SRAMs to the east strip, the core reset synchronizer in the hub
+     - 2,993 (7,695): west strip 2,549 at the corner, south strip 444
+     - 0
+     - -0.642 (recovery at the combiner), -0.033
+   * - 15
+     - ``c094fec``
+     - attempt 1: the band ends at x = 2,300 um, the synchronizer back at the level of the horizontal channel
+     - 1,726 (4,311): west strip 1,541 at the corner, south strip 185
+     - 0
+     - +0.039, +0.003
+   * - 16
+     - ``76720b2``
+     - attempt 1: run 12's hub box, the SRAMs ending at x = 3,180 um, global route with the flow route stage's
+       rounds against congestion
+     - 228 (333): west strip 138 and south strip 89 at the corner's mouth, east strip 1; none in the channels
+     - 0
+     - +0.548, +0.101
+   * - 17
+     - ``dcb236a``
+     - attempt 1: cells at the corner's mouth (x = 150 to 470 um, y = 150 to 336 um) held to 30% of its rows
+     - 533 (719): south strip 207, west strip 176, over ``u_part3`` 139 (one net), east strip 10
+     - 0
+     - +0.421, +0.103
+
+In runs 12, 16 and 17 a detailed route followed (``route.tcl``, which first routes globally once more for the
+guides): run 12 ended with one violation, a TopMetal1 spacing fault of the code store's grid against the core edge's
+supply at x = 3,196.5 um, which run 16 removed by ending the SRAMs 10 um further west; runs 16 and 17 ended with no
+violation. The global route of the route stage left 64, 124 and 535 gcells over capacity in runs 12, 16 and 17.
+Partition inputs had at least +0.975, +1.364 and +1.146 ns at the slow corner after global route, and ``rst_n``
++0.975, +1.608 and +1.146 ns. In run 16 the clock reached 3.21 ns of insertion at most, against 3.48 ns in run 7.
+The boundary nets across the vertical channel that the earlier trial's pass rows count were 2 in its south half and
+1 in its north half in run 16.
+
+Runs 8 to 10 held the units in their regions through the clock tree and the repair, which the placer treats as
+fences, so their timing and part of their congestion come from buffers kept out of the regions; from run 11 the
+regions guide global placement alone. Along the west strip (attempt 2, runs 10 and 11) the stack of the units in the
+order with the fewest nets between units did worse than run 7: regions at the placement density packed the strip's
+lower four fifths, and every row there was over capacity. Spreading them over the whole strip and moving the
+derotator into the south strip (attempt 3, run 13) did no better. The hub in the south strip's west part, with the
+SRAMs moved east so that it has 1,452 um of the strip (attempt 1), left the west strip only the nets to the relays,
+the strip-end buffers and the host pins, and from run 12 on the die was near its capacity. What is left over
+capacity sits at the corner's mouth, where the hub's nets turn up the west strip between capture buffer A's halo and
+``u_part2``. Bands above the SRAMs that spread the hub east (runs 14 and 15) and a partial blockage at the mouth
+(run 17) each crowded the corner more.
+
+The trial does not pass: run 16, the best, meets every row but the first, with 228 gcells over their adjusted
+capacity after the global route of its repair stage (124 after the detailed route stage's own global route) and
+none in the channels. By the same count the layout of release 1.2 at 80 um, which routes without a violation, leaves
+4,688 gcells over capacity in its route stage's global route. The attempts spent, the boundary is not built, the
+channels stay at 80 um, and the miss stays listed with run 16's figures. Run 16 also moves the SRAMs away from the
+reviewed floorplan and leaves the host port registers about 2 mm from their pins (design review cases 33 to 41).
+
+Not run or not checked: static drop over the moved SRAMs, hold beyond the stage summary, the shift and BIST modes,
+peak memory, and a repeat of any run.
+
+.. figure:: ../doc/images/route_trial_plan_run16.png
+   :width: 100%
+
+   Run 16 after global route (``76720b2``, drawn by ``flow/trial/congestion_map.py``): gcells over their adjusted
+   capacity in red, the drawn runs and the TopMetal2 route guides longer than 50 um in green, and the regions that
+   stay in the DEF in blue.
+
+.. figure:: ../doc/images/route_trial_plan_run11.png
+   :width: 100%
+
+   Run 11 after global route (``e1fcd29``), the units stacked along the west strip.
+
+.. figure:: ../doc/images/route_trial_plan_run13.png
+   :width: 100%
+
+   Run 13 after global route (``20ebaf0``), the units spread over the whole west strip with the derotator in the
+   south strip.
+
 Layout repair buffers
 ---------------------
 
