@@ -134,11 +134,43 @@ corner, overflow is global-route overflow, area is the standard-cell area in um2
      - +0.278
      - 0.000
      - +0.095
-     - 5 gcells at the horizontal channel's west mouth, none over the columns; edges without free tracks not
-       reported
+     - 5 gcells at the horizontal channel's west mouth, none over the columns; 4,981 gcells over capacity over the
+       whole die (summed overflow 17,873), 4,924 of them in the west strip
      -
      - 522,161
      - Top layout to GDS, "Route trial, third attempt"
+   * - top, route trial of the placement plan, run 11 (units along the west strip, regions released after global
+       placement)
+     - ``e1fcd29``
+     - global route
+     - -0.263
+     - -4.038
+     - -0.021
+     - 11,426 gcells over capacity over the whole die, none in the channels
+     -
+     - not taken
+     - Top layout to GDS, "Route trial of the placement plan"
+   * - top, route trial of the placement plan, run 13 (units over the whole west strip, derotator in the south
+       strip)
+     - ``20ebaf0``
+     - global route
+     - -0.408
+     - -1.429
+     - +0.029
+     - 16,205 gcells over capacity over the whole die, 57 in the horizontal channel's west half
+     -
+     - not taken
+     - Top layout to GDS, "Route trial of the placement plan"
+   * - top, route trial of the placement plan, run 16 (hub in the south strip's west part, SRAMs moved east)
+     - ``76720b2``
+     - detailed route
+     - +0.548
+     - 0.000
+     - +0.101
+     - 228 gcells over capacity over the whole die after global route, none in the channels
+     - 0
+     - not taken
+     - Top layout to GDS, "Route trial of the placement plan"
    * - partition, whole sign-off
      - ``ebc87d2``
      - sign-off

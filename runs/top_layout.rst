@@ -576,7 +576,8 @@ copy's other cells (about 1,500 in all) spread above and below the region.
 
 The trial does not pass. Run 7 meets every measured row of the pass but one: global route leaves 5 gcells one track
 over capacity at the west mouth of the horizontal channel, the spill of a west strip that needs about 1,245 upright
-tracks where it has 847. Detailed route was not run. Over its three attempts the trial went from 24 gcells over
+tracks where it has 847. The pass counted the channels and the columns alone: over the whole die, run 7 left 4,981
+gcells over capacity (summed overflow 17,873), 4,924 of them in the west strip and 5 in the channels. Detailed route was not run. Over its three attempts the trial went from 24 gcells over
 capacity in the channels and at the columns with 79 runs at their height (run 3), through the drawn runs with slack
 met but 587 gcells at the columns (run 5), to the 5 gcells of run 7. The plan's fall-backs do not reach the west
 strip's upright tracks, so by its rule the boundary is not built, the channels stay at 80 um, and the miss stays
