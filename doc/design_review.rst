@@ -421,6 +421,8 @@ reports; the README's results table says which of them pass at its commit.
        port registers stand at least 480 um, in the hub about 2 mm, from the host pins, against the
        specification's rule that each port is registered next to its pins.
      - minor
-     - The pairs are added and the east strip's limit is stated (199 um, the die area goal). The host port
-       registers are not held beside the pins in any run: open, to be taken with the boundary if it is built.
-     - not covered
+     - The pairs are added and the east strip's limit is stated (199 um, the die area goal). Run 18 held the
+       packet decoder's host side beside the host pins and left 3,217 gcells over capacity, against run 16's 228,
+       because the streams' FIFO nets then climb the whole west strip. Open: the host port registers stand in the
+       hub in the best run.
+     - run 18 (run record "Route trial of the placement plan"); not covered in the best run

@@ -1443,7 +1443,7 @@ east strips share 540 um.
 This plan changes the reviewed plan in three places, which the design review's cases 33 to 41 take up: the registers
 that drive the partition inputs stand in the hub and not in one region at the level of the horizontal channel
 (case 30), the SRAMs move to the east end of the south strip, and the packet decoder's host port registers stand
-about 2 mm from the host pins.
+about 2 mm from the host pins, since held beside them (run 18) the streams' FIFO nets climbed the whole west strip.
 
 Clock tree
 ----------

@@ -691,11 +691,19 @@ global-route wires is met over the whole top, and a detailed route of that run e
      - 533 (719): south strip 207, west strip 176, over ``u_part3`` 139 (one net), east strip 10
      - 0
      - +0.421, +0.103
+   * - 18
+     - ``3546790``
+     - attempt 1: run 16 with the packet decoder's host side (host interface, parser, the streams' FIFOs, host
+       reset synchronizer) held beside the host pins on the north edge
+     - 3,217 (9,162): west strip 3,205, worst row at the corner 1,174 upright wires against 847
+     - 0
+     - +0.313, +0.026
 
-In runs 12, 16 and 17 a detailed route followed (``route.tcl``, which first routes globally once more for the
+In runs 12, 16, 17 and 18 a detailed route followed (``route.tcl``, which first routes globally once more for the
 guides): run 12 ended with one violation, a TopMetal1 spacing fault of the code store's grid against the core edge's
-supply at x = 3,196.5 um, which run 16 removed by ending the SRAMs 10 um further west; runs 16 and 17 ended with no
-violation. The global route of the route stage left 64, 124 and 535 gcells over capacity in runs 12, 16 and 17.
+supply at x = 3,196.5 um, which run 16 removed by ending the SRAMs 10 um further west; runs 16, 17 and 18 ended with
+no violation, in 10 and 13 s of routing for runs 16 and 17 and about 15 minutes for run 18. The global route of the
+route stage left 64, 124, 535 and 2,739 gcells over capacity in runs 12, 16, 17 and 18.
 Partition inputs had at least +0.975, +1.364 and +1.146 ns at the slow corner after global route, and ``rst_n``
 +0.975, +1.608 and +1.146 ns. In run 16 the clock reached 3.21 ns of insertion at most, against 3.48 ns in run 7.
 The boundary nets across the vertical channel that the earlier trial's pass rows count were 2 in its south half and
@@ -711,7 +719,9 @@ SRAMs moved east so that it has 1,452 um of the strip (attempt 1), left the west
 the strip-end buffers and the host pins, and from run 12 on the die was near its capacity. What is left over
 capacity sits at the corner's mouth, where the hub's nets turn up the west strip between capture buffer A's halo and
 ``u_part2``. Bands above the SRAMs that spread the hub east (runs 14 and 15) and a partial blockage at the mouth
-(run 17) each crowded the corner more.
+(run 17) each crowded the corner more. Holding the packet decoder's host side beside the host pins (run 18), as the
+specification registers each port next to its pins, sent the streams' FIFO nets up the whole west strip and left
+3,217 gcells over capacity, so run 16 keeps the host port registers in the hub, about 2 mm from their pins.
 
 The trial does not pass: run 16, the best, meets every row but the first, with 228 gcells over their adjusted
 capacity after the global route of its repair stage (124 after the detailed route stage's own global route) and
