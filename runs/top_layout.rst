@@ -702,7 +702,7 @@ global-route wires is met over the whole top, and a detailed route of that run e
 In runs 12, 16, 17 and 18 a detailed route followed (``route.tcl``, which first routes globally once more for the
 guides): run 12 ended with one violation, a TopMetal1 spacing fault of the code store's grid against the core edge's
 supply at x = 3,196.5 um, which run 16 removed by ending the SRAMs 10 um further west; runs 16, 17 and 18 ended with
-no violation, in 10 and 13 s of routing for runs 16 and 17 and about 15 minutes for run 18. The global route of the
+no violation, in 10 and 13 s of routing for runs 16 and 17 and 12 minutes for run 18. The global route of the
 route stage left 64, 124, 535 and 2,739 gcells over capacity in runs 12, 16, 17 and 18.
 Partition inputs had at least +0.975, +1.364 and +1.146 ns at the slow corner after global route, and ``rst_n``
 +0.975, +1.608 and +1.146 ns. In run 16 the clock reached 3.21 ns of insertion at most, against 3.48 ns in run 7.
