@@ -1178,8 +1178,9 @@ Route trial
 Before the boundary's RTL is written, the top is routed against a stand-in of the partition that has the planned
 pins. The trial shows whether the vertical channel, the TopMetal2 heights and the placement region hold as planned.
 It runs in a separate work tree, as the runs of the run record "Top layout to GDS" did, with 4 threads and seed 1,
-and none of its settings enters the flow until it passes. Its runs are recorded in that run record. It has not
-been run.
+and none of its settings enters the flow until it passes. Its runs are recorded in that run record. It ran in
+seven runs over three attempts and did not pass, and a second trial with the top's units placed by the data flow
+("Placement of the top's units" below) did not pass either.
 
 .. list-table::
    :header-rows: 1
@@ -1299,7 +1300,8 @@ Placement of the top's units
 The route trial's runs 3 to 7 held only the registers that drive the partition inputs in a region and left the rest
 of the top to the placer, which stacked the top's own logic along the west strip: run 7's worst row there carried
 about 1,245 upright wires where the router counts 847 tracks. This plan places the top's units by the data flow,
-holds each in a region sized from its whole cell area, and counts the tracks that each strip needs. Synthesis keeps
+holds those that the data flow joins most in one region sized from their whole cell area, and counts the tracks that
+each strip needs. Synthesis keeps
 hierarchical names on registers and macros alone, so each logic cell is given the unit that the cells joined to it
 hold most (``flow/trial/units.py``), and the nets whose pins span a line of a strip are counted from a placement
 (``flow/trial/crossings.py``). Both scripts stood in ``flow/trial/`` with the trial (run record "Top layout to
