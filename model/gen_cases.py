@@ -264,6 +264,19 @@ FAST_STEP = 0x810000
 FAST_RATE = FAST_STEP / (1 << 24) * radar.SAMPLE_RATE * (1 + FAST_PPM * 1e-6)
 FAST_OFFSET = 0.61
 
+WRAP_LENGTH = 4097
+WRAP_PPM = 15
+WRAP_RATE = FAST_STEP / (1 << 24) * radar.SAMPLE_RATE * (1 + WRAP_PPM * 1e-6)
+WRAP_OFFSET = 0.145
+
+
+def wrap_targets():
+    """Eight targets, one of which has its delayed sample 0 step from chip 4,095 straight into chip 0."""
+    table = spread_targets(83, WRAP_LENGTH, 1, lowest_gain=100)
+    table[0][3].delay = 257.5
+    return table
+
+
 ALL = [
     Case("workload", """
 Full load: tracking locks on a 1,023-chip code at 100 Mchip/s (30 ppm fast) with a 150 kHz carrier
@@ -307,6 +320,14 @@ end of the code (delays near 0 and near N).""",
          carrier_hz=20e3, car_step=step_of(20e3),
          steps=[[Target(d, 1e3 * (t - 4), 40 + 12 * t) for t, d in enumerate(
              (0.0, 0.3, 0.5, 1.7, 64.2, 1022.6, 1024.0, 1024.8))]], seed=53),
+    Case("wrap_skip", f"""
+Short last word at the highest chip rate: CODE_LEN {WRAP_LENGTH:,}, so the last code word holds chip 4,096 alone,
+CHIP_STEP 0x{FAST_STEP:X} and the radar {WRAP_PPM} ppm fast, with eight targets. The radar starts {WRAP_OFFSET} chip
+into a chip, which puts a cycle with two chip boundaries on the second period start of lock (cycle 20,589):
+sample 0 lies in chip 4,095 and sample 1 in chip 4,096, and the next sample 0 lies in chip 0. The delay of
+target 3 (257.5 chips) makes its delayed sample 0 take the same step in cycle 20,821 of the advanced stream.""",
+         cycles=22400, code_length=WRAP_LENGTH, chip_rate=WRAP_RATE, chip_step=FAST_STEP,
+         chip_offset=WRAP_OFFSET, carrier_hz=25e3, steps=wrap_targets(), seed=83),
     Case("acq32k", """
 Full-length acquisition: a 32,768-chip code at 108 Mchip/s locks after pull-in, capture, check and
 commit of whole periods. No target is enabled; compare dac.hex from the steady state (locked) only.""",

@@ -859,7 +859,10 @@ module sefton_erg_tb;
       "fast_chip": run_locked_case("fast_chip", 1'b0, 0, 1'b1);
       "delay_steps": run_locked_case("delay_steps", 1'b0, 0, 1'b1);
       "carrier": run_locked_case("carrier", 1'b0, 0, 1'b0, 1'b1);
-      "short_code": run_locked_case("short_code", 1'b0);
+      "short_code": begin
+        run_locked_case("short_code", 1'b0);
+        test_wrap_skip();
+      end
       "host_errors": test_host_errors();
       "reset_core": test_reset_core();
       "reset_host": test_reset_host();
@@ -878,5 +881,6 @@ module sefton_erg_tb;
   `include "erg_tb_host.svh"
   `include "erg_tb_resets.svh"
   `include "erg_tb_bist.svh"
+  `include "erg_tb_periods.svh"
 
 endmodule
