@@ -99,8 +99,12 @@ module replica_reader (
     end
   end
 
+  // Take word 0 from its register on every advance into it, because sample 0 can step over a last word of
+  // one chip, and the next word then still holds the last word
   always_ff @(posedge clk) begin
-    if (first_arrives || advance) begin
+    if (advance && advance_word == 9'd0) begin
+      current_word <= first_word;
+    end else if (first_arrives || advance) begin
       current_word <= next_word;
     end
   end
