@@ -302,8 +302,7 @@ class LoopFilter:
 
 class FrameStepper:
     def __init__(self, registers, code_length):
-        self.steps = max(registers["FRAME_STEPS"], 1)
-        self.periods = max(registers["STEP_PERIODS"], 1)
+        self.registers = registers
         self.fetch_chip = code_length - FETCH_LEAD_CHIPS
         self.previous_pos1 = 0
         self.locked = False
@@ -312,32 +311,37 @@ class FrameStepper:
         """Returns (fetch, apply, step) for one cycle of advanced positions.
 
         seq_fetch goes out in the first cycle of a period whose trk_pos1 chip index is at least
-        N - 128. A period start that finds no fetch keeps the count at STEP_PERIODS - 1, so the step
-        waits one period. FRAME_STEPS 0 acts as 1.
+        N - 128 and names the step after the current one under FRAME_STEPS of that cycle. The step
+        that a fetch named takes over at its apply, whatever FRAME_STEPS has become since. A period
+        start that finds no fetch keeps the count at STEP_PERIODS - 1, so the step waits one period.
+        FRAME_STEPS and STEP_PERIODS of 0 act as 1.
         """
+        steps = max(self.registers["FRAME_STEPS"], 1)
+        periods = max(self.registers["STEP_PERIODS"], 1)
         fetch = apply = False
         step = None
         if locked and not self.locked:
-            self.step = self.steps - 1
-            self.count = self.periods - 1
+            self.step = steps - 1
+            self.count = periods - 1
             self.fetched = False
             self.fetched_this_period = False
         self.locked = locked
         if locked:
             if pos0 < self.previous_pos1 or pos1 < pos0:
                 self.fetched_this_period = False
-                if self.count + 1 >= self.periods and self.fetched:
+                if self.count + 1 >= periods and self.fetched:
                     self.count = 0
-                    self.step = (self.step + 1) % self.steps
+                    self.step = self.fetched_step
                     self.fetched = False
                     apply, step = True, self.step
-                elif self.count + 1 < self.periods:
+                elif self.count + 1 < periods:
                     self.count += 1
             if (not self.fetched_this_period and pos1 >> 9 >= self.fetch_chip
-                    and self.count + 1 >= self.periods):
+                    and self.count + 1 >= periods):
                 self.fetched = True
                 self.fetched_this_period = True
-                fetch, step = True, (self.step + 1) % self.steps
+                self.fetched_step = self.step + 1 if self.step + 1 < steps else 0
+                fetch, step = True, self.fetched_step
         self.previous_pos1 = pos1
         return fetch, apply, step
 
@@ -350,8 +354,9 @@ DECISION_COLUMNS = tuple(f"dec{k}_{f}" for k in range(2) for f in DECISION_FIELD
 class Tracker:
     """Front end to partition pins: one pass over the cycles of a case."""
 
-    def __init__(self, registers, adc_valid, adc):
+    def __init__(self, registers, adc_valid, adc, writes=()):
         self.registers = registers
+        self.writes = list(writes)
         self.adc_valid = adc_valid
         self.adc = adc
         self.length = registers["CODE_LEN"]
@@ -468,7 +473,13 @@ class Tracker:
         adc = self.adc.tolist()
         valid = self.adc_valid.tolist()
 
+        writes = sorted(self.writes)
         for j in range(self.cycles):
+            # Land the host's timed writes at the start of their cycle
+            while writes and writes[0][0] <= j:
+                _, address, value = writes.pop(0)
+                registers.write(address, value)
+
             # Start pull-in or close a dump at the start of the cycle
             if self.state == IDLE and j == self.pullin_start:
                 self.start_pullin(j)
@@ -697,13 +708,24 @@ class Result:
     pass
 
 
-def simulate(cfg_words, adc_valid, adc):
-    """Run the design on one case; adc is (cycles, 4) as i0, q0, i1, q1."""
+# Registers that the model reads in every cycle, so that a host write during a case lands where it should.
+# Every other register is read once, at the start.
+LIVE_REGISTERS = {"FRAME_STEPS", "STEP_PERIODS"}
+
+
+def simulate(cfg_words, adc_valid, adc, writes=()):
+    """Run the design on one case; adc is (cycles, 4) as i0, q0, i1, q1.
+
+    writes holds (cycle, address, value) of host writes that land during the case.
+    """
+    for _, address, _ in writes:
+        if TOP_REGISTERS.get(address, (None,))[0] not in LIVE_REGISTERS:
+            raise ValueError(f"the model cannot take a write of register 0x{address:04x} during a case")
     registers = Registers()
     registers.load(cfg_words)
     adc_valid = np.asarray(adc_valid, dtype=np.int64)
     adc = np.where(adc_valid[:, None] != 0, np.asarray(adc, dtype=np.int64), 0)
-    tracker = Tracker(registers, adc_valid, adc).run()
+    tracker = Tracker(registers, adc_valid, adc, writes).run()
 
     partitions = [Partition(registers, p, tracker) for p in range(PARTITIONS)]
     echoes = [part.echo() for part in partitions]
