@@ -77,6 +77,7 @@ class Case:
     compare_all: bool = True
     locks: bool = True
     registers: dict = field(default_factory=dict)
+    frame_changes: tuple = ()         # (k, value): FRAME_STEPS written after the k-th seq_fetch of lock
 
 
 # Configuration stream
@@ -128,6 +129,37 @@ def stimulus(case):
     return valid, adc
 
 
+# Host writes during a case
+
+# The bench sends each write this many cycles after its seq_fetch, and the model lands it a nominal host path
+# later. Every cycle between the fetch and its apply gives the same frame, so the margin to the apply covers the
+# stream's latency.
+WRITE_AFTER_FETCH = 16
+WRITE_LANDING = 32
+WRITE_MARGIN = 96
+
+
+def landed(writes):
+    return [(line + WRITE_LANDING, address, value) for line, address, value in writes]
+
+
+def timed_writes(case, words, valid, adc):
+    """(line, address, value) of each FRAME_STEPS write, placed after its seq_fetch in the run before it."""
+    writes = []
+    for k, value in case.frame_changes:
+        trace = erg.simulate(words, valid, adc, landed(writes)).tracker.trace
+        fetches = np.flatnonzero(trace["seq_fetch"])
+        applies = np.flatnonzero(trace["seq_apply"])
+        if k >= len(fetches):
+            raise SystemExit(f"gen_cases: {case.name} has no seq_fetch {k}")
+        line = int(fetches[k]) + WRITE_AFTER_FETCH
+        after = applies[applies > fetches[k]]
+        if not len(after) or after[0] - line < WRITE_MARGIN:
+            raise SystemExit(f"gen_cases: {case.name} leaves no room for a write after seq_fetch {k}")
+        writes.append((line, REGISTER_ADDRESS["FRAME_STEPS"], value))
+    return writes
+
+
 # Case files
 
 NEVER = 0xFFFFFFFF
@@ -171,8 +203,11 @@ def summary(case, result):
                 mismatches=mismatches, length=case.code_length, flags=int(case.compare_all))
 
 
-def write_case(case, result, words, valid, adc, directory):
+def write_case(case, result, words, valid, adc, writes, directory):
     os.makedirs(directory, exist_ok=True)
+    if writes:
+        with open(os.path.join(directory, "writes.hex"), "w") as handle:
+            handle.write(hex_lines((pack(w, (32, 16, 32)) for w in writes), 20))
     with open(os.path.join(directory, "cfg.hex"), "w") as handle:
         handle.write(hex_lines((pack(w, (4, 32)) for w in words), 9))
     with open(os.path.join(directory, "adc.hex"), "w") as handle:
@@ -306,6 +341,15 @@ delay by 100 chips or more so that the delayed positions cross code word boundar
          cycles=16000, chip_rate=80e6 * (1 - 20e-6), chip_step=chip_step_of(80e6),
          carrier_hz=-12e3, car_step=step_of(-12e3), frame_steps=4, step_periods=1,
          steps=spread_targets(37, 1023, 4, move=100.0), seed=37),
+    Case("frame_cut", """
+FRAME_STEPS changed between a seq_fetch and its seq_apply: a 511-chip code at 110 Mchip/s with steps every
+period, FRAME_STEPS 2 and different entries in steps 0 to 3. The host writes FRAME_STEPS 4 after the
+fetch of step 0 while step 1 plays, and FRAME_STEPS 2 after the fetch of step 3 while step 2 plays, so
+the frame plays 0, 1, 0, 1, 2, 3, 0, 1. Each write goes out 16 cycles after its fetch (writes.hex gives
+the case line, address and value of each).""",
+         cycles=9000, code_length=511, chip_rate=110e6 * (1 + 20e-6), chip_step=chip_step_of(110e6),
+         carrier_hz=-30e3, car_step=step_of(-30e3), frame_steps=2, step_periods=1,
+         steps=spread_targets(89, 511, 4, move=60.0), frame_changes=((2, 4), (5, 2)), seed=89),
     Case("carrier", """
 Carrier restore: CAR_STEP for a 77 kHz offset at 230 MS/s and one target (partition 0, slot 0) with a
 5.13 kHz Doppler step, so the output carries the offset plus the Doppler. The radar starts 0.03 turn
@@ -356,7 +400,8 @@ def main():
         print(f"gen_cases: {case.name} ({case.cycles} cycles)", flush=True)
         words = configuration(case)
         valid, adc = stimulus(case)
-        result = erg.simulate(words, valid, adc)
+        writes = timed_writes(case, words, valid, adc)
+        result = erg.simulate(words, valid, adc, landed(writes))
         report(case, result)
         total += case.cycles
         problems = unexpected(case, result)
@@ -367,7 +412,7 @@ def main():
             continue
         if args.dry:
             continue
-        write_case(case, result, words, valid, adc, os.path.join(CASES_DIR, case.name))
+        write_case(case, result, words, valid, adc, writes, os.path.join(CASES_DIR, case.name))
         if not args.no_trace:
             erg.write_trace(result, os.path.join(TRACE_DIR, case.name + ".csv"))
     print(f"gen_cases: {len(chosen)} cases, {total} cycles")
