@@ -37,6 +37,8 @@ module frame_stepper (
 
   // Sequence the steps over periods of the advanced stream
   // A new lock starts one step and one period short of a wrap, so the first full period fetches step 0.
+  // The apply takes the step that its fetch named and still holds on seq_step, because FRAME_STEPS can
+  // change in between.
   always_comb begin
     step_next           = step;
     count_next          = count;
@@ -57,7 +59,7 @@ module frame_stepper (
       fetched_period_next = 1'b0;
       if (due_start && fetched_next) begin
         count_next   = 8'd0;
-        step_next    = 7'(step_next) + 7'd1 >= steps ? 6'd0 : step_next + 6'd1;
+        step_next    = seq_step;
         fetched_next = 1'b0;
         apply_now    = 1'b1;
       end else if (!due_start) begin
@@ -96,14 +98,12 @@ module frame_stepper (
     end
   end
 
-  // Hold the step between its strobes
+  // Hold the fetched step until the next fetch
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_step <= 6'd0;
     end else if (locked && fetch_now) begin
       seq_step <= step_following;
-    end else if (locked && apply_now) begin
-      seq_step <= step_next;
     end
   end
 
