@@ -78,6 +78,7 @@ class Case:
     locks: bool = True
     registers: dict = field(default_factory=dict)
     frame_changes: tuple = ()         # (k, value): FRAME_STEPS written after the k-th seq_fetch of lock
+    skips_last_chip: bool = False     # sample 0 must step from chip N - 2 into chip 0 while locked
 
 
 # Configuration stream
@@ -258,6 +259,41 @@ def unexpected(case, result):
                             else f"lost lock in cycle {losses[0]}, before the stop")
         elif np.abs(result.dac[losses[0] + erg.LATENCY_CYCLES:, 1:]).any():
             problems.append("DAC outputs not zero after the loss of lock")
+    if case.skips_last_chip:
+        problems += missing_skips(case, result)
+    return problems
+
+
+def steps_over_last(chips, on, length):
+    """Cycles in which sample 0 lies in chip N - 2 and the next cycle's sample 0 in chip 0, both cycles on."""
+    return np.flatnonzero(on[:-1] & on[1:] & (chips[:-1] == length - 2) & (chips[1:] == 0))
+
+
+def missing_skips(case, result):
+    """Check that the replica and an active target each see sample 0 step over a one-chip last word.
+
+    Only a case of one frame step is judged, since the delays are taken from step 0.
+    """
+    trace = result.tracker.trace
+    n = case.code_length
+    problems = []
+    if n % 64 != 1 or len(case.steps) != 1:
+        return ["skips_last_chip needs a last word of one chip and a single frame step"]
+
+    # Take a locked wrap, not the one that starts lock, which the preload serves
+    locked = trace["trk_locked"].astype(bool)
+    if not len(steps_over_last(trace["chip0"], locked, n)):
+        problems.append("sample 0 never steps over the last chip at a locked period start")
+
+    # Fold each active target's delay into the advanced positions
+    found = False
+    for p, partition in enumerate(result.partitions):
+        for slot in range(erg.TARGETS):
+            delay = case.steps[0][erg.TARGETS * p + slot].entry() & erg.MASK24
+            q = (trace["trk_pos0"] - delay - erg.HALF_CHIP_Q9) % (n << 9)
+            found |= len(steps_over_last(q >> 9, partition.active[slot], n)) > 0
+    if not found:
+        problems.append("no active target's delayed sample 0 steps over the last chip")
     return problems
 
 
@@ -371,7 +407,7 @@ into a chip, which puts a cycle with two chip boundaries on the second period st
 sample 0 lies in chip 4,095 and sample 1 in chip 4,096, and the next sample 0 lies in chip 0. The delay of
 target 3 (257.5 chips) makes its delayed sample 0 take the same step in cycle 20,821 of the advanced stream.""",
          cycles=22400, code_length=WRAP_LENGTH, chip_rate=WRAP_RATE, chip_step=FAST_STEP,
-         chip_offset=WRAP_OFFSET, carrier_hz=25e3, steps=wrap_targets(), seed=83),
+         chip_offset=WRAP_OFFSET, carrier_hz=25e3, steps=wrap_targets(), skips_last_chip=True, seed=83),
     Case("acq32k", """
 Full-length acquisition: a 32,768-chip code at 108 Mchip/s locks after pull-in, capture, check and
 commit of whole periods. No target is enabled; compare dac.hex from the steady state (locked) only.""",
