@@ -170,10 +170,15 @@
     check_error_packets();
     check_write_bursts();
     check_backpressure();
+    check_spaced_accesses_locked();
 
     // The design kept tracking through all of it
     check_steady_state();
     run_to_line(case_cycles);
     check_lock_events(1'b0);
     finish_compare();
+
+    // Repeat the spaced accesses with the partition clocks stopped between them
+    stop_tracking();
+    check_spaced_accesses("with CONTROL.run 0");
   endtask

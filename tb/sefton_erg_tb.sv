@@ -885,5 +885,6 @@ module sefton_erg_tb;
   `include "erg_tb_resets.svh"
   `include "erg_tb_bist.svh"
   `include "erg_tb_periods.svh"
+  `include "erg_tb_spacing.svh"
 
 endmodule
