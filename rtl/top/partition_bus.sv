@@ -46,7 +46,10 @@ module partition_bus (
   assign selected = 4'b0001 << request_partition;
 
   // Issue one access at a time, at least 8 cycles apart, once the partition clock runs
-  assign issue = request && !reading && !request_done && (gap >= 4'd7) && part_clock_ready[request_partition];
+  // The clock request must still be set in the issue cycle, because it opens the root gate for the strobe's
+  // cycle. part_clock_ready follows the request of the cycle before, which can have just ended.
+  assign issue = request && !reading && !request_done && (gap >= 4'd7) && part_clock_ready[request_partition]
+                 && part_clock_request[request_partition];
   assign read_return = reading && reg_rvalid[last_partition];
 
   always_ff @(posedge clk or negedge rst_n) begin
