@@ -715,7 +715,8 @@ Where requests meet
        partition's clock in the cycle after the access waits and sends the access once that clock has run for two
        cycles. The request lasts until 14 cycles after the access's strobe, or until a read's data return if that
        is later. An access to a partition whose clock is stopped therefore leaves the decoder two cycles later
-       than one to a partition that is already clocked.
+       than one to a partition that is already clocked. An access that waits in the cycle in which the previous
+       request to its partition ends is sent as one to a stopped partition.
    * - ``TARGET_ENABLE`` write and ``seq_apply`` in one cycle
      - The apply uses the old value, and the write takes effect at the next ``seq_apply``.
    * - ``FT_HIGH`` write while the previous entry still waits for the table

@@ -472,9 +472,9 @@ beside the gate. The enable register is set in the cycle after any of these hold
 The packet decoder requests a partition's clock from the cycle after an access to that partition waits, while a
 read from it waits for its data, and for 14 cycles after the access's strobe (``reg_wr`` or ``reg_rd`` at the
 partition's pins). The strobe of the next access, to another partition, ends those 14 cycles early. The decoder
-issues the access only when the enable register has been set for two cycles, because ``reg_wr`` has no ready and a
-write into a stopped partition would be lost. The core reset clears the enable registers, and ``scan_en`` on each
-gate's test enable opens it in scan test.
+issues the access only when the enable register has been set for two cycles and the partition's clock request is
+still set, because ``reg_wr`` has no ready and a strobe that the gate does not clock is lost. The core reset
+clears the enable registers, and ``scan_en`` on each gate's test enable opens it in scan test.
 
 Inside the partition the clock passes a root gate, one gate for each target, gates for the code copy and the frame
 table, and then the gates that synthesis infers. Each of the first four kinds has its enable register on the
