@@ -201,10 +201,14 @@ comes in the cycle whose ``trk_pos0`` or ``trk_pos1`` holds the first position o
 the shadow parameters take effect from sample 0 of that cycle. ``seq_fetch`` leads ``seq_apply`` by at least
 64 cycles. A target is muted (contributes zero) until a ``seq_apply`` at which it is enabled, tracking is
 locked, the code is valid and the two code words for its new delay have arrived. Those words are fetched only
-while the first three conditions hold, so a target enabled within a few cycles of a ``seq_apply`` can stay muted
-until the next one. It is muted again from the first cycle with ``trk_locked`` low or without valid code. A
-change of ``TARGET_ENABLE`` takes effect at the next ``seq_apply``, and a write that lands in the cycle of a
-``seq_apply`` takes effect at the one after.
+while the first three conditions hold, and not before the ``seq_fetch``. A target whose three conditions have
+held for 40 cycles or more before the ``seq_apply``, counted from its ``seq_fetch`` at the earliest, is active
+from that apply. With fewer it can stay muted until the next one. It is muted again from the first cycle with
+``trk_locked`` low or without valid code.
+
+A change of ``TARGET_ENABLE`` takes effect at the next ``seq_apply``. Counted at the partition pins, a
+``seq_apply`` uses ``TARGET_ENABLE`` as left by every write whose ``reg_wr`` pulse comes before it, and a write
+pulsed in the cycle of the ``seq_apply`` or later takes effect at the one after.
 
 Configuration stream
 --------------------
@@ -717,8 +721,8 @@ Where requests meet
        is later. An access to a partition whose clock is stopped therefore leaves the decoder two cycles later
        than one to a partition that is already clocked. An access that waits in the cycle in which the previous
        request to its partition ends is sent as one to a stopped partition.
-   * - ``TARGET_ENABLE`` write and ``seq_apply`` in one cycle
-     - The apply uses the old value, and the write takes effect at the next ``seq_apply``.
+   * - ``TARGET_ENABLE`` write and ``seq_apply`` in one cycle at the partition pins
+     - The apply uses the old value, and the write takes effect at the next ``seq_apply`` (see "Frame steps").
    * - ``FT_HIGH`` write while the previous entry still waits for the table
      - Not possible: accesses are 8 cycles apart, and a posted entry waits at most ``TARGETS`` cycles for the
        sequencer. The partition asserts it.
