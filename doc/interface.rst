@@ -279,7 +279,7 @@ Status stream
      - the header word that failed
    * - Lock event
      - ``0x90``, ``[23:16]`` 0, ``[15:8]`` 0, ``[7:0]`` new state (``STATE[7:0]``)
-     - ``PERIODS`` at the change
+     - ``PERIODS`` at the change, including the period whose start begins lock
    * - Abort
      - ``0xEF000000`` alone, with ``sts_tlast``
      -
@@ -387,7 +387,7 @@ Registers are 32 bits; unused bits read 0 and ignore writes. A write to a read-o
      - RO
      - 0
      - ``[31:0]`` code periods that the chip NCO has started since the core reset, counted while the
-       acquisition state is not idle
+       acquisition state is not idle, the start from chip 0 at pull-in included
    * - ``0x12``
      - ``DET_LEVEL``
      - RO
@@ -409,11 +409,13 @@ The acquisition states are 0 idle, 2 pull-in, 3 capture, 4 check, 5 commit and 6
 A write to a read-write register takes effect in the cycle after the decoder takes its word, and the core reads
 these registers continuously. ``DET_THRESHOLD`` applies at the end of each detector window, ``CHECK_THRESHOLD`` at
 the end of each check, ``LOCK_THRESHOLD``, ``PULLIN_DUMPS`` and ``LOSS_DUMPS`` at the end of each dump,
-``LOOP_GAINS``, ``CHIP_STEP`` and ``CAR_STEP`` at each loop update (the two steps also when pull-in starts), and
-``FRAME_STEPS`` and ``STEP_PERIODS`` at each code period while locked. Write ``CODE_LEN`` only while
-``CONTROL.run`` is 0 and the state is idle, because a change while tracking gives no defined result. Clearing
-``CONTROL.run`` returns the state to idle at once. Setting it starts pull-in after the next detector window that
-finds a signal.
+``LOOP_GAINS``, ``CHIP_STEP`` and ``CAR_STEP`` at each loop update (the two steps also when pull-in starts),
+``STEP_PERIODS`` at each code period while locked, and ``FRAME_STEPS`` when lock begins and at each
+``seq_fetch``. A loop update reads each field once, in its own cycle between the end of its dump and its
+correction, so a write landing in that window can reach that update in part (for example the new chip
+proportional shift with the old integral shift). Write ``CODE_LEN`` only while ``CONTROL.run`` is 0 and the
+state is idle, because a change while tracking gives no defined result. Clearing ``CONTROL.run`` returns the
+state to idle at once. Setting it starts pull-in after the next detector window that finds a signal.
 
 ``STATE[9]`` and ``DET_LEVEL`` change at the end of each detector window, ``PROMPT`` at the end of each dump, and
 ``MISMATCHES`` and ``STATE[11]`` at the end of each check. ``STATE[10]`` is set from the cycle after the BIST
@@ -697,10 +699,11 @@ Where requests meet
        yet written, because targets are muted until the broadcast is complete.
    * - Host frame table write and sequencer read in one cycle
      - The sequencer's reads for a ``seq_fetch`` go first, one slot a cycle, and the posted write waits until they
-       end. A shadow entry therefore holds the whole old entry or the whole new one. The host cannot see when a
-       step is fetched, so a write to an entry of the next step lands before or after its fetch in free order,
-       and takes effect at that step or at its next turn. Write a step's entries while it is not the next step,
-       or while ``CONTROL.run`` is 0.
+       end. A shadow entry therefore holds the whole old entry or the whole new one. Counted at the partition pins,
+       an ``FT_HIGH`` write pulsed before a ``seq_fetch`` is in the entries that the fetch reads, and one pulsed in
+       the cycle of the ``seq_fetch`` or later is not. The host cannot see when a step is fetched, so a write to an
+       entry of the next step lands before or after its fetch in free order, and takes effect at that step or at
+       its next turn. Write a step's entries while it is not the next step, or while ``CONTROL.run`` is 0.
    * - Host frame table write during memory BIST
      - Refused with error 0x03 while ``STATE[10]`` is set, and the entry is unchanged. An entry accepted before
        that reaches the table before BIST does, and BIST then overwrites it, so load the frame tables again
