@@ -290,7 +290,8 @@ Acquisition states
      - commit, else capture of the next period
    * - Commit (5)
      - the period after the check, in which the master store is written and the code broadcast
-     - locked, from the first sample of the following period
+     - locked, from the cycle that holds the first sample of the following period, so both samples of that cycle
+       take their replica from the master store
    * - Locked (6)
      - ``LOSS_DUMPS`` consecutive dumps with ``|P_I| < LOCK_THRESHOLD``, at the cycle where the last one's
        correction would take effect
@@ -311,13 +312,13 @@ Frame steps
 The top steps the frame table on the advanced position stream that it sends to the partitions. A code
 period starts in the cycle whose ``trk_pos0`` is below the previous cycle's ``trk_pos1``, or whose
 ``trk_pos1`` is below its ``trk_pos0``. On entering lock the step is ``FRAME_STEPS - 1`` and the period count
-``STEP_PERIODS - 1``. Each new period while locked increments the period count. When it reaches
-``STEP_PERIODS``, it restarts at 0 and the step that the last ``seq_fetch`` named takes over, with
-``seq_apply`` in that cycle. Without a ``seq_fetch`` in the period before, the step waits for the next period.
-``seq_fetch`` is sent in the first cycle of a period whose ``trk_pos1`` chip index reaches ``N - 128``, if the
-next period start will advance the step. It names ``step + 1``, or 0 when ``step + 1`` is ``FRAME_STEPS`` or
-more, so a change of ``FRAME_STEPS`` takes effect at the next ``seq_fetch``. Both strobes carry the fetched
-step on ``seq_step``.
+``STEP_PERIODS - 1``. Each new period while locked increments the period count, and when it reaches or passes
+``STEP_PERIODS`` it restarts at 0 and the step advances, with ``seq_apply`` in that cycle, provided that a
+``seq_fetch`` was sent in the period before. ``seq_fetch`` is sent in the first cycle of a period whose
+``trk_pos1`` chip index reaches ``N - 128``, if the next period start will advance the step. It names the next
+step, which is step + 1, or 0 when step + 1 is ``FRAME_STEPS`` or more, and the apply takes the fetched step.
+Both carry the new step on ``seq_step``. A change of ``FRAME_STEPS`` therefore takes effect at the next
+``seq_fetch``. The step already fetched takes over at its ``seq_apply``, and the count goes on from it.
 If no ``seq_fetch`` was sent in a period, because lock began after its fetch point, the period count stays at
 ``STEP_PERIODS - 1`` and the step advances at the end of the next period.
 
