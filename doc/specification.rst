@@ -263,7 +263,17 @@ Near two samples a chip the early and late correlators give no error while the N
 correctly, so the loop senses chip timing but hardly frequency. Its pull-in range at the nominal 115 Mchip/s is
 therefore about 200 ppm. The model locked every one of 40 random starts at 50 to 200 ppm and none at 0.5%, so
 ``CHIP_STEP`` must be programmed within 200 ppm of the radar's chip rate. A radar 10 to 20 ppm fast against the core
-clock, as in the plan, is well inside that range.
+clock, as in the plan, is well inside that range. At 32,768 chips and 10 to 20 ppm, acquisition can still take up
+to about 50 code periods (14 ms at 115 Mchip/s), because a chip can slip between the captured and the checked
+period, so the check fails, and lock can be lost within a few dumps of being gained. The model locked 60 of 60
+random starts there within 40 code periods, two of them after losing lock.
+
+For the same reason the echo follows the input only to within the span in which the correlators give no error.
+In the model, with the radar 10 to 100 ppm off ``CHIP_STEP``, the echo's delay stays within about half a chip of
+the configured delay at two samples a chip and within 0.3 chip at four samples a chip, with a mean error below
+0.05 chip. Its carrier settles to within 0.01 rad of the input's about 15,000 cycles after pull-in starts. A short
+code can lock earlier, and in the first 8,000 cycles of such a lock the carrier can be up to 0.35 rad off and, at
+100 ppm, the delay up to one chip.
 
 Acquisition states
 ~~~~~~~~~~~~~~~~~~
