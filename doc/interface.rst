@@ -475,6 +475,10 @@ cycle, three cycles after ``reg_rd``, with the value that the register held two 
 issues at most one partition access every 8 cycles, to any partition, and only once that partition's clock has
 run for two cycles.
 
+``PART_STATUS`` shows a change at most 12 cycles after its cause at the partition pins. For the code-valid bit
+the cause is the last beat of the broadcast or the period start that measures ``N``, whichever comes later. For
+a target-active bit it is the ``seq_apply`` that activates the target, or the first cycle with ``trk_locked`` low.
+
 Addresses ``0x06`` to ``0xFF`` hold no register. They read as 0, ignore writes and draw no error. ``FT_LOW`` and
 ``FT_HIGH`` read back the values last written to them, not the table, and the host cannot read the frame table.
 ``FT_ADDR`` wraps from 255 to 0. A core reset clears the registers but not the frame table, whose entries stay as
@@ -613,7 +617,8 @@ Shift-DR. ``tdo`` changes on the falling edge of ``tck``. Test-Logic-Reset selec
      - BYPASS
      - 1 bit
 
-Any other code selects BYPASS. The IR captures ``0b0001``, and BYPASS and MBIST_RUN capture 0.
+Any other code selects BYPASS. The IR captures ``0b0001``, BYPASS and MBIST_RUN capture 0, and WRAPPER captures
+the current modes.
 
 .. list-table::
    :header-rows: 1
@@ -637,9 +642,11 @@ The fail bits read 0 while ``[11]`` is 0. The done bit is cleared when a run sta
 0 after a run that a TAP reset stopped. A finished result stays readable through a TAP reset.
 
 An Update-DR of MBIST_RUN with 1 starts a run only while the BIST controller is idle, the core is out of reset and
-the TAP reset has been released. An update while a run is under way is ignored, and one during a core reset is
-lost. A run first stops acquisition and mutes every target, waits 32 cycles, and then tests every SRAM with
-March C-, which takes a little over 5,120 cycles for the 512-word SRAMs. A completed run leaves every SRAM holding
+the TAP reset has been released. MBIST_RUN and WRAPPER are updated at the rising edge of ``tck`` that leaves
+Update-DR. An update while a run is under way is ignored, and one during a core reset is lost. The update crosses
+into the core clock, so one made in the last 20 ns before ``core_rst_n`` rises may start a run or be lost. A run
+first stops acquisition and mutes every target, waits 32 cycles, and then tests every SRAM with March C-, which
+takes a little over 5,120 cycles for the 512-word SRAMs. A completed run leaves every SRAM holding
 zeros, apart from faulty bits, and a stopped one leaves them partly overwritten. A TAP reset through ``trst_n``
 stops a run. Test-Logic-Reset reached through ``tms`` resets the instruction and the wrapper modes but does not
 stop a run.
@@ -673,9 +680,12 @@ domain is reset from its port through them, on ``tck``, and the port is held ina
        ``cfg_tready`` and ``sts_tvalid`` stay low until the reset has been released in both domains. The
        decoder abandons a partly received packet and takes the next word as a header. The status
        generator drops the rest of a packet that it was sending. Registers and tracking are kept. Read
-       responses and errors not yet sent, status words in the FIFO and any lock event that falls due before the
-       FIFOs restart are lost, so read ``STATE`` after a host reset. A partition access already sent to
-       the partition completes, but the data of such a read are dropped.
+       responses and errors not yet sent, status words in the FIFO and every lock event that the host has not
+       taken in full are lost, including the event of any change of ``STATE.locked`` before the FIFOs restart.
+       With ``sts_tready`` high and no other status traffic, the event of a change 24 or more core cycles
+       before ``host_rst_n`` falls has been taken, and that of a later change may reach the host or be lost.
+       Read ``STATE`` after a host reset. A partition access already sent to the partition completes, but the
+       data of such a read are dropped.
    * - ``trst_n``
      - Resets the TAP to Test-Logic-Reset, the wrapper modes to functional, and stops a running memory
        BIST.
