@@ -867,7 +867,10 @@ module sefton_erg_tb;
         test_wrap_skip();
       end
       "host_errors": test_host_errors();
-      "reset_core": test_reset_core();
+      "reset_core": begin
+        test_reset_core();
+        test_reset_behind_code_read();
+      end
       "reset_host": test_reset_host();
       "bist": test_bist();
       default: fail({"unknown test ", test});
@@ -886,5 +889,6 @@ module sefton_erg_tb;
   `include "erg_tb_bist.svh"
   `include "erg_tb_periods.svh"
   `include "erg_tb_spacing.svh"
+  `include "erg_tb_partition.svh"
 
 endmodule
