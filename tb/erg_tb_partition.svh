@@ -2,6 +2,19 @@
 
   localparam string READ_RESET_CASE = "workload";
   localparam longint LOCK_WAIT = 40000;
+  localparam int REENABLE_ATTEMPTS = 6;
+
+  // Cycles from the frame table reads of a seq_fetch to its seq_apply at the partition pins, beyond the chips
+  // that the fetch leads by
+  localparam int FETCH_READ_DELAY = 3;
+
+  // Cycles before the seq_apply at which the first attempt hands the enables to the driver. Its four writes then
+  // reach the partitions 8 cycles apart, from about 17 cycles before the apply.
+  localparam int ENABLE_LEAD = 30;
+
+  function automatic longint frame_table_reads(int p);
+    return sram_reads[4 + 2 * p];
+  endfunction
 
   function automatic longint code_copy_reads(int p);
     return sram_reads[3 + 2 * p];
@@ -51,4 +64,76 @@
     check_reset_registers("after the core reset behind a code read");
     expect_no_response("after the core reset behind a code read");
     progress("registers read back after the core reset behind a code read");
+  endtask
+
+  //------------------------------------------------------------------------------------------------
+  // Targets enabled again just before a seq_apply
+
+  task automatic write_enables(logic [31:0] value);
+    for (int p = 0; p < PARTITIONS; p++) write_regs(part_addr(p, PREG_TARGET_ENABLE), '{value});
+  endtask
+
+  function automatic logic [3:0] active_bits(logic [31:0] status);
+    return status[7:4];
+  endfunction
+
+  // Wait for the frame table reads of the next seq_fetch in partition 0, and give the cycle of its seq_apply
+  task automatic next_apply(output longint apply_cycle);
+    longint earlier;
+    real cycles_per_chip;
+    earlier = frame_table_reads(0);
+    while (frame_table_reads(0) == earlier) @(negedge core_clk);
+    cycles_per_chip = 8388608.0 / real'(top_shadow[REG_CHIP_STEP]);
+    apply_cycle = core_cycle + longint'(128.0 * cycles_per_chip) - FETCH_READ_DELAY;
+  endtask
+
+  // Clear TARGET_ENABLE before a seq_fetch and set it again so that the writes reach the partitions a few cycles
+  // before the seq_apply. The four writes follow each other, and each attempt moves them by two cycles. Every
+  // target must be active again from the apply after the next.
+  task automatic test_enable_before_apply();
+    longint apply_cycle;
+    longint send_cycle;
+    logic [31:0] value;
+    int muted;
+    int kept;
+
+    // Let the end of the case take lock away, then play it again without comparing
+    wait_lock_event(u_sts.lock_events.size(), ST_IDLE, "after the case");
+    place_case();
+    dac_compare = 1'b0;
+    wait_lock_event(events_at_place, ST_LOCKED, "in the replay");
+    muted = 0;
+    kept = 0;
+    for (int attempt = 0; attempt < REENABLE_ATTEMPTS; attempt++) begin
+      // Check that every target is active after a step with TARGET_ENABLE all ones
+      next_apply(apply_cycle);
+      wait_cycle(apply_cycle + 16);
+      for (int p = 0; p < PARTITIONS; p++)
+        expect_reg(part_addr(p, PREG_PART_STATUS), {24'd0, enable_shadow[p][3:0], 4'b0001}, 32'hFFFF_FFFF,
+                   $sformatf("PART_STATUS of partition %0d at the step before attempt %0d", p, attempt));
+
+      // Clear the enables before the next fetch and set them again just before its apply
+      write_enables(32'd0);
+      next_apply(apply_cycle);
+      send_cycle = apply_cycle - ENABLE_LEAD - 2 * attempt;
+      if (send_cycle <= core_cycle) fail("the seq_apply is too close to its seq_fetch to time the writes");
+      wait_cycle(send_cycle);
+      write_enables(32'hFFFF_FFFF);
+      wait_cycle(apply_cycle + 16);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        read_reg(part_addr(p, PREG_PART_STATUS), value);
+        if (active_bits(value) == 4'd0) muted++;
+        else kept++;
+      end
+      progress($sformatf("attempt %0d: enables sent %0d cycles before the seq_apply, %0d partitions muted so far",
+                         attempt, apply_cycle - send_cycle, muted));
+    end
+    next_apply(apply_cycle);
+    wait_cycle(apply_cycle + 16);
+    for (int p = 0; p < PARTITIONS; p++)
+      expect_reg(part_addr(p, PREG_PART_STATUS), {24'd0, enable_shadow[p][3:0], 4'b0001}, 32'hFFFF_FFFF,
+                 $sformatf("PART_STATUS of partition %0d after the last attempt", p));
+    if (muted == 0 || kept == 0)
+      fail($sformatf("the writes missed the seq_apply's window: %0d partitions muted, %0d kept", muted, kept));
+    progress($sformatf("targets enabled again before a seq_apply: %0d partitions muted there, %0d kept", muted, kept));
   endtask

@@ -856,10 +856,13 @@ module sefton_erg_tb;
       "idle": test_idle();
       "partial": run_locked_case("partial", 1'b1);
       "acq32k": run_locked_case("acq32k", 1'b0, 1000);
-      "fast_chip": run_locked_case("fast_chip", 1'b0, 0, 1'b1);
       "delay_steps": begin
         run_locked_case("delay_steps", 1'b0, 0, 1'b1);
         test_frame_cut();
+      end
+      "fast_chip": begin
+        run_locked_case("fast_chip", 1'b0, 0, 1'b1);
+        test_enable_before_apply();
       end
       "carrier": run_locked_case("carrier", 1'b0, 0, 1'b0, 1'b1);
       "short_code": begin
