@@ -3,6 +3,7 @@
   localparam string READ_RESET_CASE = "workload";
   localparam longint LOCK_WAIT = 40000;
   localparam int REENABLE_ATTEMPTS = 6;
+  localparam int STATUS_PERIODS = 10;
 
   // Cycles from the frame table reads of a seq_fetch to its seq_apply at the partition pins, beyond the chips
   // that the fetch leads by
@@ -11,6 +12,12 @@
   // Cycles before the seq_apply at which the first attempt hands the enables to the driver. Its four writes then
   // reach the partitions 8 cycles apart, from about 17 cycles before the apply.
   localparam int ENABLE_LEAD = 30;
+
+  // Cycles from a read handed to the driver to the first partition clock edge that it brings. The positions start
+  // from chip 0 at pull-in, so in the replayed workload case their first chip 0 reaches the partition pins 1,422
+  // cycles after line 0.
+  localparam int READ_CLOCK_LATENCY = 10;
+  localparam int STATUS_CHIP0 = 1422;
 
   function automatic longint frame_table_reads(int p);
     return sram_reads[4 + 2 * p];
@@ -136,4 +143,65 @@
     if (muted == 0 || kept == 0)
       fail($sformatf("the writes missed the seq_apply's window: %0d partitions muted, %0d kept", muted, kept));
     progress($sformatf("targets enabled again before a seq_apply: %0d partitions muted there, %0d kept", muted, kept));
+  endtask
+
+  //------------------------------------------------------------------------------------------------
+  // Code valid outside lock
+
+  // Invert every fifth chip of the odd code periods of the case's transmission, so that every check fails
+  task automatic invert_odd_periods();
+    real chips_per_sample;
+    real position;
+    longint chip;
+    for (longint line = signal_start; line < case_cycles; line++) begin
+      for (int s = 0; s < 2; s++) begin
+        chips_per_sample = real'(top_shadow[REG_CHIP_STEP]) / 16777216.0;
+        position = real'(2 * (line - signal_start) + s) * chips_per_sample;
+        chip = longint'($floor(position));
+        if ((chip / code_length) % 2 == 1 && (chip % code_length) % 5 == 0) begin
+          if (s == 0) adc_mem[line][47:24] = {12'(-$signed(adc_mem[line][47:36])), 12'(-$signed(adc_mem[line][35:24]))};
+          else adc_mem[line][23:0] = {12'(-$signed(adc_mem[line][23:12])), 12'(-$signed(adc_mem[line][11:0]))};
+        end
+      end
+    end
+  endtask
+
+  // After lock is lost, play the transmission again with checks that fail, and read PART_STATUS with each
+  // partition clock started near a period start of the positions
+  task automatic test_status_outside_lock();
+    real period;
+    longint target;
+    int reads;
+
+    for (int p = 0; p < PARTITIONS; p++)
+      expect_reg(part_addr(p, PREG_PART_STATUS), 32'h0000_0001, 32'hFFFF_FFFF,
+                 $sformatf("PART_STATUS of partition %0d after lock was lost", p));
+    invert_odd_periods();
+    place_case();
+    dac_compare = 1'b0;
+    period = real'(code_length) * 8388608.0 / real'(top_shadow[REG_CHIP_STEP]);
+    reads = 0;
+    for (int k = 0; k < STATUS_PERIODS; k++) begin
+      // Start one partition's clock at each offset of the sweep and the other three behind it
+      for (int j = 0; j < PARTITIONS; j++) begin
+        target = adc_base + STATUS_CHIP0 + longint'(real'(k + 1) * period) - READ_CLOCK_LATENCY
+                 + (k - STATUS_PERIODS / 2) + 12 * j;
+        wait_cycle(target);
+        u_cfg.push(header(OP_READ, part_addr((k + j) % PARTITIONS, PREG_PART_STATUS)), 1'b1);
+      end
+      for (int j = 0; j < PARTITIONS; j++) begin
+        packet_t response;
+        int p;
+        p = (k + j) % PARTITIONS;
+        u_sts.next_response(response, RESPONSE_TIMEOUT);
+        if (response.header != header(STS_READ, part_addr(p, PREG_PART_STATUS)) || response.value != 32'h0000_0001)
+          fail($sformatf("PART_STATUS of partition %0d read %h %h outside lock, expected 00000001", p,
+                         response.header, response.value));
+        reads++;
+      end
+      progress($sformatf("period %0d: PART_STATUS read with the first clock %0d cycles from chip 0", k,
+                         k - STATUS_PERIODS / 2));
+    end
+    expect_reg(REG_STATE, 32'd0, 32'h0000_0100, "STATE while the checks fail");
+    progress($sformatf("PART_STATUS read %0d times outside lock, code valid in every read", reads));
   endtask

@@ -852,7 +852,10 @@ module sefton_erg_tb;
     for (int i = 0; i < 64; i++) valid_history[i] = 1'b0;
     $display("sefton_erg_tb: test %s, core_clk period %0.3f ns", test, core_period_ns);
     case (test)
-      "workload": test_workload();
+      "workload": begin
+        test_workload();
+        test_status_outside_lock();
+      end
       "idle": test_idle();
       "partial": run_locked_case("partial", 1'b1);
       "acq32k": run_locked_case("acq32k", 1'b0, 1000);
