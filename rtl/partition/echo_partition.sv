@@ -583,8 +583,9 @@ module echo_partition #(
   // Check every gate against the partition's gate table
   // The windows count partition clock cycles and reach back one cycle more than the drain. The partition clock
   // stops during a reset, so a window can reach back across one. The checks that a gate closes hold across a
-  // reset all the same, and those that it stays open are made only where the root gate was open over the whole
-  // window, because every gate is closed in the first cycle after a reset.
+  // reset all the same, and those that it stays open are made only where the root gate was open in every cycle
+  // that the check reads, because every gate is closed in the first cycle after a reset. A target's read in flight
+  // looks two cycles further back than its window, so its check needs the root gate open for 18 cycles.
   // The reset checks run on both edges of rst_n, because the partition clock stops during a reset. A check starts
   // where rst_n falls from high and is judged at the next edge, the release, so a run that starts with the reset
   // low and every register at random is judged only from its first reset that fell from high. The release is named
@@ -620,7 +621,8 @@ module echo_partition #(
       !`PAST_ANY_16(`TARGET_NEED(k), 0) && !scan_en |-> !`GATE_OPEN(g_target[k].u_gate));
 
     target_gate_open: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
-      u_root_gate.enable && `PAST_ALL_16(u_root_gate.enable, 0) && `PAST_ANY_16(`TARGET_NEED(k), 0)
+      u_root_gate.enable && `PAST_ALL_16(u_root_gate.enable, 0) && $past(u_root_gate.enable, 17)
+      && $past(u_root_gate.enable, 18) && `PAST_ANY_16(`TARGET_NEED(k), 0)
       |-> `GATE_OPEN(g_target[k].u_gate));
 
     target_gate_reset: assert property (@(edge rst_n) rst_n |=> rst_n || test_mode || !g_target[k].u_gate.enable);
