@@ -1,5 +1,19 @@
 // Echo of one target
 
+// Any or every past value of a signal over a window of cycles, for the spare pair check
+`ifndef PAST_ANY_4
+`define PAST_ANY_4(x, b) ($past(x, (b) + 1) || $past(x, (b) + 2) || $past(x, (b) + 3) || $past(x, (b) + 4))
+`define PAST_ANY_16(x, b) (`PAST_ANY_4(x, b) || `PAST_ANY_4(x, (b) + 4) || `PAST_ANY_4(x, (b) + 8) \
+                           || `PAST_ANY_4(x, (b) + 12))
+`define PAST_ANY_64(x, b) (`PAST_ANY_16(x, b) || `PAST_ANY_16(x, (b) + 16) || `PAST_ANY_16(x, (b) + 32) \
+                           || `PAST_ANY_16(x, (b) + 48))
+`define PAST_ALL_4(x, b) ($past(x, (b) + 1) && $past(x, (b) + 2) && $past(x, (b) + 3) && $past(x, (b) + 4))
+`define PAST_ALL_16(x, b) (`PAST_ALL_4(x, b) && `PAST_ALL_4(x, (b) + 4) && `PAST_ALL_4(x, (b) + 8) \
+                           && `PAST_ALL_4(x, (b) + 12))
+`define PAST_ALL_64(x, b) (`PAST_ALL_16(x, b) && `PAST_ALL_16(x, (b) + 16) && `PAST_ALL_16(x, (b) + 32) \
+                           && `PAST_ALL_16(x, (b) + 48))
+`endif
+
 module echo_target (
   input  logic               clk,
   input  logic               rst_n,
@@ -191,7 +205,10 @@ module echo_target (
     .echo_q1     (echo_q1)
   );
 
-  // Check that a target that stays on across a step has its spare pair ready
-  assert property (@(posedge clk) disable iff (!rst_n) apply && active && prepare |-> spare_ready);
+  // Check that a target that stays on across a step has its spare pair ready, where it was enabled, locked and
+  // had valid code over the 64 cycles by which seq_fetch leads at least. Its words are fetched only under those
+  // conditions, so a target enabled again a few cycles before the apply is muted there and active from the next.
+  assert property (@(posedge clk) disable iff (!rst_n) apply && active && prepare && `PAST_ALL_64(prepare, 0)
+                   |-> spare_ready);
 
 endmodule
