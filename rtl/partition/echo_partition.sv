@@ -359,6 +359,7 @@ module echo_partition #(
     .clk          (root_clk),
     .rst_n        (rst_n),
     .valid        (valid),
+    .code_first   (beat_first),
     .position0    (position0),
     .position1    (position1),
     .code_length  (code_length),

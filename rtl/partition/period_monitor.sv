@@ -4,6 +4,7 @@ module period_monitor (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        valid,
+  input  logic        code_first,
   input  logic [23:0] position0,
   input  logic [23:0] position1,
   output logic [15:0] code_length,
@@ -12,24 +13,28 @@ module period_monitor (
   output logic        length_known
 );
 
-  logic        valid_before;
+  logic        consecutive;
   logic [23:0] position_before;
   logic        wrap_between;
   logic        wrap_within;
   logic [14:0] final_chip;
 
   // Take the chip just before each period start as chip N - 1. A sample advances less than one chip, so the
-  // last chip of a period is never skipped and the first position of a period lies in chip 0. Requiring chip 0
-  // keeps a stream that resumes after a stopped clock from passing for a period start.
-  assign wrap_between = valid && valid_before && (position0 < position_before) && (position0[23:9] == 15'd0);
+  // last chip of a period is never skipped and the first position of a period lies in chip 0.
+  assign wrap_between = valid && consecutive && (position0 < position_before) && (position0[23:9] == 15'd0);
   assign wrap_within = valid && (position1 < position0) && (position1[23:9] == 15'd0);
   assign final_chip = wrap_within ? position0[23:9] : position_before[23:9];
 
+  // Compare positions of two cycles only from code_first until the positions stop. The top runs the partition
+  // clock in every cycle from commit through lock, but outside them only around register accesses, and the first
+  // position after such a gap would be compared with one from before it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_before <= 1'b0;
-    end else begin
-      valid_before <= valid;
+      consecutive <= 1'b0;
+    end else if (!valid) begin
+      consecutive <= 1'b0;
+    end else if (code_first) begin
+      consecutive <= 1'b1;
     end
   end
 
