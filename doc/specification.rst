@@ -1649,11 +1649,11 @@ check reads the gate instance's enable and test enable and the signals that its 
 window with ``$past``, so that it adds no logic. Windows that reach back across a reset are left out, and a core
 reset is judged only once it has fallen from high, because a gate-level run can start with the reset low and every
 register at random. At the top a reset is judged from its second cycle. Inside the partition, whose clock stops
-during a reset, a check that a gate is open is made only while the root gate was open over the whole window, and the
-root gate itself is checked only to close on time. The partition's reset checks are clocked on both edges of
-``rst_n``: each starts where ``rst_n`` falls from high and is judged at the release that follows, when the enable of
-the root, code copy, frame table and every target gate must be low unless ``test_mode`` is high. The partition bus
-checks each clock request against the accesses that it covers.
+during a reset, a check that a gate is open is made only while the root gate was open in every cycle that the check
+reads, and the root gate itself is checked only to close on time. The partition's reset checks are clocked on both
+edges of ``rst_n``: each starts where ``rst_n`` falls from high and is judged at the release that follows, when the
+enable of the root, code copy, frame table and every target gate must be low unless ``test_mode`` is high. The
+partition bus checks each clock request against the accesses that it covers.
 
 The sign-off's mutant check simulates the design without its assertions, and a bench may not read inside the
 design, so the testbench checks the gates that clock an SRAM through the SRAM models as well, which count the
