@@ -19,6 +19,9 @@ module erg_cfg_driver
   longint accepted = 0;
   longint ready_low_cycles = 0;
   longint host_cycles = 0;
+  int edges_since_core_reset = CORE_RESET_SETTLE + 2;
+
+  always @(negedge core_rst_n) edges_since_core_reset = 0;
 
   initial begin
     cfg_tvalid = 1'b0;
@@ -57,7 +60,8 @@ module erg_cfg_driver
   // Accept and check on the rising edge
   always @(posedge host_clk) begin
     host_cycles <= host_cycles + 1;
-    if (cfg_tready && (!host_rst_n || !core_rst_n)) begin
+    if (edges_since_core_reset <= CORE_RESET_SETTLE + 1) edges_since_core_reset++;
+    if (cfg_tready && (!host_rst_n || (!core_rst_n && edges_since_core_reset > CORE_RESET_SETTLE))) begin
       stop_with_failure($sformatf("cfg_tready high while a reset is asserted (host_rst_n %b, core_rst_n %b) at %0t",
                                   host_rst_n, core_rst_n, $time));
     end

@@ -28,6 +28,9 @@ module erg_sts_monitor
   logic held = 1'b0;
   logic [32:0] held_word = 33'd0;
   logic reset_since_held = 1'b0;
+  int edges_since_core_reset = CORE_RESET_SETTLE + 2;
+
+  always @(negedge core_rst_n) edges_since_core_reset = 0;
 
   initial sts_tready = 1'b1;
 
@@ -80,10 +83,14 @@ module erg_sts_monitor
   // Take words and check the handshake on the rising edge
   always @(posedge host_clk) begin
     logic [31:0] word;
+    if (edges_since_core_reset <= CORE_RESET_SETTLE + 1) edges_since_core_reset++;
+
+    // A packet still open once the host side has taken the core reset is closed by the abort word
+    if (open && edges_since_core_reset == CORE_RESET_SETTLE + 1) reset_while_open = 1'b1;
     if (!host_rst_n || !core_rst_n) begin
-      if (sts_tvalid) fail($sformatf("sts_tvalid high in reset (host_rst_n %b, core_rst_n %b)", host_rst_n, core_rst_n));
+      if (sts_tvalid && (!host_rst_n || edges_since_core_reset > CORE_RESET_SETTLE))
+        fail($sformatf("sts_tvalid high in reset (host_rst_n %b, core_rst_n %b)", host_rst_n, core_rst_n));
       reset_since_held = 1'b1;
-      if (open && !core_rst_n) reset_while_open = 1'b1;
       // A host reset ends the host's own packet, so no abort follows it
       if (!host_rst_n) begin
         open = 1'b0;

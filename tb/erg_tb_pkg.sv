@@ -10,6 +10,9 @@ package erg_tb_pkg;
   localparam logic [7:0] STS_LOCK = 8'h90;
   localparam logic [31:0] ABORT_WORD = 32'hEF00_0000;
 
+  // Rising edges of host_clk after core_rst_n falls at which the host side may still transfer words
+  localparam int CORE_RESET_SETTLE = 4;
+
   // Error codes
   localparam logic [7:0] ERR_OPCODE = 8'h01;
   localparam logic [7:0] ERR_LENGTH = 8'h02;

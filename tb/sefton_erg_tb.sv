@@ -874,10 +874,14 @@ module sefton_erg_tb;
       end
       "host_errors": test_host_errors();
       "reset_core": begin
+        test_core_reset_edges();
         test_reset_core();
         test_reset_behind_code_read();
       end
-      "reset_host": test_reset_host();
+      "reset_host": begin
+        test_host_reset_strobes();
+        test_reset_host();
+      end
       "bist": test_bist();
       default: fail({"unknown test ", test});
     endcase
@@ -892,6 +896,7 @@ module sefton_erg_tb;
 
   `include "erg_tb_host.svh"
   `include "erg_tb_resets.svh"
+  `include "erg_tb_reset_edges.svh"
   `include "erg_tb_bist.svh"
   `include "erg_tb_periods.svh"
   `include "erg_tb_spacing.svh"
