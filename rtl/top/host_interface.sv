@@ -3,8 +3,7 @@
 module host_interface (
   input  logic        host_clk,
   input  logic        host_rst_n,
-  input  logic        fifo_rst_n,
-  input  logic        core_reset_n,
+  input  logic        hold,
   input  logic        cfg_tvalid,
   output logic        cfg_tready,
   input  logic [31:0] cfg_tdata,
@@ -35,6 +34,7 @@ module host_interface (
   logic        load;
   logic        taken;
   logic        status_open;
+  logic        status_open_next;
   logic        abort_pending;
 
   // Register the configuration pins, keeping a word taken just before a core reset so that it still opens a packet
@@ -64,11 +64,11 @@ module host_interface (
   // Offer a slot only if the word in flight and the next one both fit, because the pins are registered
   assign committed = {1'b0, config_used} + {3'd0, config_write} + {3'd0, cfg_tready};
 
-  always_ff @(posedge host_clk or negedge fifo_rst_n) begin
-    if (!fifo_rst_n) begin
+  always_ff @(posedge host_clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
       cfg_tready <= 1'b0;
     end else begin
-      cfg_tready <= committed <= 4'd3;
+      cfg_tready <= !hold && (committed <= 4'd3);
     end
   end
 
@@ -81,7 +81,7 @@ module host_interface (
       discard <= 1'b0;
     end else begin
       packet_open <= open_next;
-      if (!core_reset_n) begin
+      if (hold) begin
         discard <= open_next;
       end else if (accepted && in_last) begin
         discard <= 1'b0;
@@ -92,10 +92,14 @@ module host_interface (
   // Drive the status pins from registers
   assign load = ~sts_tvalid | sts_tready;
   assign taken = sts_tvalid & sts_tready;
-  assign status_read = load & ~abort_pending & ~status_empty;
+  assign status_read = load & ~hold & ~abort_pending & ~status_empty;
 
-  always_ff @(posedge host_clk or negedge fifo_rst_n) begin
-    if (!fifo_rst_n) begin
+  always_ff @(posedge host_clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
+      sts_tvalid <= 1'b0;
+      sts_tdata <= 32'd0;
+      sts_tlast <= 1'b0;
+    end else if (hold) begin
       sts_tvalid <= 1'b0;
       sts_tdata <= 32'd0;
       sts_tlast <= 1'b0;
@@ -112,17 +116,17 @@ module host_interface (
   end
 
   // Close a status packet that a core reset cut with the abort word
+  assign status_open_next = taken ? ~sts_tlast : status_open;
+
   always_ff @(posedge host_clk or negedge host_rst_n) begin
     if (!host_rst_n) begin
       status_open <= 1'b0;
       abort_pending <= 1'b0;
     end else begin
-      if (taken) begin
-        status_open <= ~sts_tlast;
-      end
-      if (!core_reset_n && status_open) begin
+      status_open <= status_open_next;
+      if (hold && status_open_next) begin
         abort_pending <= 1'b1;
-      end else if (load && core_reset_n) begin
+      end else if (load && !hold) begin
         abort_pending <= 1'b0;
       end
     end

@@ -40,7 +40,10 @@ module mbist (
   } state_t;
 
   state_t     state;
+  logic       tap_reset_stretched_n;
+  logic       tap_reset_held_n;
   logic       tap_reset_n;
+  logic       toggle_crossed;
   logic       toggle_synced;
   logic       toggle_last;
   logic       start;
@@ -53,25 +56,38 @@ module mbist (
   logic       all_done;
 
   // Bring the TAP reset and the start toggle into the core clock
+  // The TAP reset is seen as data, two edges after a stretch of four, so that it acts only at clock edges. A TAP
+  // reset also clears the toggle, and that change takes three stages, so it arrives inside the stretch and never
+  // starts a run.
   reset_sync u_tap_reset (
     .clk(clk),
     .rst_in_n(trst_n),
-    .rst_n(tap_reset_n)
+    .rst_n(tap_reset_stretched_n)
+  );
+
+  reset_sync u_tap_reset_stretch (
+    .clk(clk),
+    .rst_in_n(tap_reset_stretched_n),
+    .rst_n(tap_reset_held_n)
+  );
+
+  sync_2ff u_tap_reset_sync (
+    .clk(clk),
+    .rst_n(1'b1),
+    .d(tap_reset_held_n),
+    .q(tap_reset_n)
   );
 
   sync_2ff u_start_sync (
     .clk(clk),
-    .rst_n(tap_reset_n),
+    .rst_n(1'b1),
     .d(start_toggle),
-    .q(toggle_synced)
+    .q(toggle_crossed)
   );
 
-  always_ff @(posedge clk or negedge tap_reset_n) begin
-    if (!tap_reset_n) begin
-      toggle_last <= 1'b0;
-    end else begin
-      toggle_last <= toggle_synced;
-    end
+  always_ff @(posedge clk) begin
+    toggle_synced <= toggle_crossed;
+    toggle_last <= toggle_synced;
   end
 
   assign start = toggle_synced != toggle_last;

@@ -44,10 +44,15 @@ module packet_decoder (
   input  logic [3:0]       part_clock_ready
 );
 
-  logic        host_reset_core_n;
-  logic        core_reset_host_n;
-  logic        fifo_core_rst_n;
-  logic        fifo_host_rst_n;
+  logic        host_reset_stretched_n;
+  logic        host_reset_seen_n;
+  logic        host_acknowledged;
+  logic        fifo_reset;
+  logic        core_hold;
+  logic        fifo_reset_seen;
+  logic        host_waiting;
+  logic        host_acknowledge;
+  logic        host_hold;
   logic        config_write;
   logic [32:0] config_write_data;
   logic [2:0]  config_used;
@@ -78,20 +83,63 @@ module packet_decoder (
   logic        response_taken;
 
   // Reset both FIFOs as a unit from either domain
+  // Each side is reset at once by its own domain's reset and cleared at a clock edge while the other domain's
+  // reset is seen, so that the stream pins change only on host_clk and the register strobes only on clk. The
+  // core holds its side until the host has seen the request, so that neither side restarts against pointers
+  // that the other has yet to clear.
   reset_sync u_host_reset_sync (
     .clk(clk),
     .rst_in_n(host_rst_n),
-    .rst_n(host_reset_core_n)
+    .rst_n(host_reset_stretched_n)
   );
 
-  reset_sync u_core_reset_sync (
+  sync_2ff u_host_reset_seen (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(host_reset_stretched_n),
+    .q(host_reset_seen_n)
+  );
+
+  sync_2ff u_host_acknowledge_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(host_acknowledge),
+    .q(host_acknowledged)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_reset <= 1'b1;
+    end else if (!host_reset_seen_n) begin
+      fifo_reset <= 1'b1;
+    end else if (host_acknowledged) begin
+      fifo_reset <= 1'b0;
+    end
+  end
+
+  assign core_hold = fifo_reset || !host_reset_seen_n;
+
+  // Hold the host side while the core's request is seen, and after a host reset until it has been seen
+  sync_2ff u_fifo_reset_sync (
     .clk(host_clk),
-    .rst_in_n(rst_n),
-    .rst_n(core_reset_host_n)
+    .rst_n(host_rst_n),
+    .d(fifo_reset),
+    .q(fifo_reset_seen)
   );
 
-  assign fifo_core_rst_n = rst_n & host_reset_core_n;
-  assign fifo_host_rst_n = host_rst_n & core_reset_host_n;
+  always_ff @(posedge host_clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
+      host_waiting <= 1'b1;
+      host_acknowledge <= 1'b0;
+    end else begin
+      if (fifo_reset_seen) begin
+        host_waiting <= 1'b0;
+      end
+      host_acknowledge <= fifo_reset_seen;
+    end
+  end
+
+  assign host_hold = host_waiting || fifo_reset_seen;
 
   // Take the BIST flag through a register of its own, because it comes from the far end of the die. BIST touches
   // no SRAM until 32 cycles after the flag rises, so a frame-table write accepted one cycle late still lands first.
@@ -109,8 +157,7 @@ module packet_decoder (
   host_interface u_host_interface (
     .host_clk(host_clk),
     .host_rst_n(host_rst_n),
-    .fifo_rst_n(fifo_host_rst_n),
-    .core_reset_n(core_reset_host_n),
+    .hold(host_hold),
     .cfg_tvalid(cfg_tvalid),
     .cfg_tready(cfg_tready),
     .cfg_tdata(cfg_tdata),
@@ -129,12 +176,14 @@ module packet_decoder (
 
   stream_fifo #(.WIDTH(33)) u_config_fifo (
     .write_clk(host_clk),
-    .write_rst_n(fifo_host_rst_n),
+    .write_rst_n(host_rst_n),
+    .write_clear(host_hold),
     .write(config_write),
     .write_data(config_write_data),
     .write_used(config_used),
     .read_clk(clk),
-    .read_rst_n(fifo_core_rst_n),
+    .read_rst_n(rst_n),
+    .read_clear(core_hold),
     .read(config_read),
     .read_data(config_read_data),
     .empty(config_empty)
@@ -142,12 +191,14 @@ module packet_decoder (
 
   stream_fifo #(.WIDTH(33)) u_status_fifo (
     .write_clk(clk),
-    .write_rst_n(fifo_core_rst_n),
+    .write_rst_n(rst_n),
+    .write_clear(core_hold),
     .write(status_write),
     .write_data(status_write_data),
     .write_used(status_used),
     .read_clk(host_clk),
-    .read_rst_n(fifo_host_rst_n),
+    .read_rst_n(host_rst_n),
+    .read_clear(host_hold),
     .read(status_read),
     .read_data(status_read_data),
     .empty(status_empty)
@@ -156,7 +207,8 @@ module packet_decoder (
   // Core side
   packet_parser u_parser (
     .clk(clk),
-    .rst_n(fifo_core_rst_n),
+    .rst_n(rst_n),
+    .clear(core_hold),
     .fifo_empty(config_empty),
     .fifo_data(config_read_data),
     .fifo_read(config_read),
@@ -212,7 +264,7 @@ module packet_decoder (
 
   partition_bus u_partition_bus (
     .clk(clk),
-    .rst_n(fifo_core_rst_n),
+    .rst_n(rst_n),
     .request(bus_request),
     .request_write(bus_write),
     .request_partition(bus_partition),
@@ -234,7 +286,7 @@ module packet_decoder (
   status_generator u_status_generator (
     .clk(clk),
     .rst_n(rst_n),
-    .fifo_rst_n(fifo_core_rst_n),
+    .clear(core_hold),
     .response(response),
     .response_header(response_header),
     .response_data(response_data),

@@ -3,6 +3,7 @@
 module packet_parser (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clear,
   input  logic        fifo_empty,
   input  logic [32:0] fifo_data,
   output logic        fifo_read,
@@ -65,10 +66,12 @@ module packet_parser (
   logic [15:0] response_address;
 
   // Hold the next word of the FIFO in a register
-  assign fifo_read = !fifo_empty && (!word_valid || word_taken);
+  assign fifo_read = !clear && !fifo_empty && (!word_valid || word_taken);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      word_valid <= 1'b0;
+    end else if (clear) begin
       word_valid <= 1'b0;
     end else if (fifo_read) begin
       word_valid <= 1'b1;
@@ -101,8 +104,8 @@ module packet_parser (
   assign read_word = state == READ;
   assign top_access = top_mapped && !refused;
   assign partition_access = partition_mapped && !refused;
-  assign register_write = write_word && top_access;
-  assign bus_request = (write_word || read_word) && partition_access;
+  assign register_write = !clear && write_word && top_access;
+  assign bus_request = !clear && (write_word || read_word) && partition_access;
   assign bus_write = state == WRITE;
 
   always_comb begin
@@ -149,6 +152,10 @@ module packet_parser (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      state <= HEADER;
+      response <= 1'b0;
+      discard_after <= 1'b0;
+    end else if (clear) begin
       state <= HEADER;
       response <= 1'b0;
       discard_after <= 1'b0;

@@ -3,7 +3,7 @@
 module status_generator (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        fifo_rst_n,
+  input  logic        clear,
   input  logic        response,
   input  logic [31:0] response_header,
   input  logic [31:0] response_data,
@@ -56,8 +56,10 @@ module status_generator (
   end
 
   // Send the read response or error first, then the lock event, one word a cycle
-  always_ff @(posedge clk or negedge fifo_rst_n) begin
-    if (!fifo_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sending <= 1'b0;
+    end else if (clear) begin
       sending <= 1'b0;
     end else if (start) begin
       sending <= 1'b1;
