@@ -101,8 +101,9 @@ output registers directly, because the stream handshake must take effect in the 
 every cycle with ``dac_valid`` low. The ADC samples of a cycle with ``adc_valid`` low are taken as zero. The DAC
 samples are also zero while every target is muted.
 
-While the core is in reset, ``dac_valid`` and the DAC samples are 0. While either stream domain is in reset,
-``cfg_tready``, ``sts_tvalid``, ``sts_tlast`` and ``sts_tdata`` are 0. While the TAP is in reset, ``tdo`` is 0.
+While the core is in reset, ``dac_valid`` and the DAC samples are 0. While the host domain is in reset,
+``cfg_tready``, ``sts_tvalid``, ``sts_tlast`` and ``sts_tdata`` are 0, and a core reset reaches them at
+``host_clk`` edges (see "Resets"). While the TAP is in reset, ``tdo`` is 0.
 Each ``scan_out`` bit follows the last register of its chain.
 
 Partition ports
@@ -669,9 +670,12 @@ domain is reset from its port through them, on ``tck``, and the port is held ina
      - What it does alone
    * - ``core_rst_n``
      - Clears the datapath, registers, tracking, code, partitions and the core side of both stream FIFOs.
-       ``dac_valid`` is low and the DAC samples zero. Both FIFOs are cleared as a unit, ``cfg_tready`` and
-       ``sts_tvalid`` stay low until the reset has been released in both domains. If the host was
-       receiving a status packet, an abort word closes it once the FIFO restarts. If a configuration
+       ``dac_valid`` is low and the DAC samples zero. Both FIFOs are cleared as a unit. The host side takes
+       the reset at a rising edge of ``host_clk``, so a word can still be transferred at the first four rising
+       edges after ``core_rst_n`` falls, and it then counts as sent on both sides. From the fifth,
+       ``cfg_tready``, ``sts_tvalid``, ``sts_tlast`` and ``sts_tdata`` are 0 until the reset has been released
+       in both domains. If the host was receiving a status packet, an abort word closes it once the FIFO
+       restarts. If a configuration
        packet was open on the host side, the decoder discards words up to its ``cfg_tlast``; otherwise the
        next word is a header. A packet whose last word had been accepted but not yet carried out is lost
        without a response. A running memory BIST stops, MBIST_STATUS reads 0 until the next run ends, and the
