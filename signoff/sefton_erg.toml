@@ -71,8 +71,15 @@ reason = "lockup latches hold shifted data for half a cycle where a scan chain p
 # Clock-domain crossings: core_clk, host_clk and tck are asynchronous to each other
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist.status_done", "u_packet_decoder.u_config_fifo.read_gray", "u_packet_decoder.u_config_fifo.write_gray", "u_packet_decoder.u_status_fifo.read_gray", "u_packet_decoder.u_status_fifo.write_gray", "u_test_controller.bist_toggle"]
-reason = "Gray-coded stream FIFO pointers, the BIST start toggle and the BIST done flag, each into a two-stage synchronizer"
+from = ["u_mbist.status_done", "u_packet_decoder.u_config_fifo.read_gray", "u_packet_decoder.u_status_fifo.read_gray", "u_test_controller.bist_toggle", "u_packet_decoder.fifo_reset", "u_packet_decoder.host_acknowledge"]
+reason = "Gray-coded FIFO read pointers, the BIST start toggle, the BIST done flag and the stream FIFOs' reset request and its acknowledge, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_packet_decoder.u_config_fifo.write_gray", "u_packet_decoder.u_status_fifo.write_gray"]
+stages = 3
+gated_by = ["u_packet_decoder.fifo_reset", "u_packet_decoder.u_host_reset_seen.q", "u_packet_decoder.host_waiting", "u_packet_decoder.u_fifo_reset_sync.q"]
+reason = "Gray-coded FIFO write pointers into three stages, so that a pointer cleared by one domain's reset arrives after the other side's clear; the last stage takes that clear"
 
 [[crossing]]
 scheme = "reset"
@@ -94,8 +101,9 @@ reason = "core domain reset, released by its synchronizer"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_clock_control.u_core_reset.stage[1]", "u_clock_control.u_host_reset.stage[1]"]
-reason = "each domain's reset also resets both stream FIFOs, released in the other domain by a synchronizer of its own"
+from = ["u_clock_control.u_host_reset.stage[1]"]
+to = ["u_packet_decoder.u_host_reset_sync.stage"]
+reason = "the host reset is stretched in core_clk before a synchronizer takes it as data"
 
 [[crossing]]
 scheme = "qualified"
