@@ -117,11 +117,11 @@
     progress("core reset asserted while locked, both streams in mid-packet");
 
     // Close the open packet with words shaped like reads, then queue a read for the first cycle after release
+    repeat (CORE_RESET_CYCLES) @(negedge core_clk);
+    if (cfg_tready || sts_tvalid) fail("a stream is ready or valid during the core reset");
     u_cfg.push(header(OP_READ, REG_ID), 1'b0);
     u_cfg.push(header(OP_READ, REG_CHIP_STEP), 1'b1);
     u_cfg.push(header(OP_READ, REG_CODE_LEN), 1'b1);
-    repeat (CORE_RESET_CYCLES) @(negedge core_clk);
-    if (cfg_tready || sts_tvalid) fail("a stream is ready or valid during the core reset");
     u_sts.set_ready_mode(READY_ALWAYS);
     u_sts.clear();
     release_core();
