@@ -1,6 +1,5 @@
 // Resets of one domain against the other domain's clock
 
-  localparam real HOST_PERIOD_NS = 16.0;
   localparam real HOST_PATH_NS = 5.0;
   localparam real RESET_LEAD_NS = 3.0;
   localparam int EDGE_SETTLE_CYCLES = 40;

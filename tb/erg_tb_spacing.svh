@@ -4,7 +4,6 @@
   // 20 cycles the second access reaches the partition bus as the first access's clock request ends.
   localparam int GAP_FIRST = 12;
   localparam int GAP_LAST = 27;
-  localparam real HOST_PERIOD_NS = 16.0;
   localparam int HOST_SPACING_MAX = 16;
   localparam real PHASE_MARGIN_NS = 0.1;
   localparam int SPACING_SETTLE = 24;

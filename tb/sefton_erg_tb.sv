@@ -216,13 +216,15 @@ module sefton_erg_tb;
     end
   end
 
+  localparam real HOST_PERIOD_NS = 16.0;
+
   initial begin
     #4.7;
     forever begin
       host_clk = 1'b1;
-      #8.0;
+      #(HOST_PERIOD_NS / 2.0);
       host_clk = 1'b0;
-      #8.0;
+      #(HOST_PERIOD_NS / 2.0);
     end
   end
 
