@@ -47,8 +47,10 @@ reports; the README's results table says which of them pass at its commit.
      - A core reset in mid-packet left ``cfg_tready`` high and replayed old words; a host reset moved a Gray
        pointer by several bits, so ``sts_tvalid`` offered stale words.
      - serious
-     - Each FIFO is reset as a unit from either domain's reset, and both handshakes stay low while either side
-       is in reset.
+     - Each FIFO is reset as a unit. Each side is cleared at once by its own domain's reset and, at an edge of
+       its own clock, by the other domain's reset through a synchronizer, and a handshake holds each side until
+       the other has cleared. Both handshakes stay low until both sides restart, from the fifth ``host_clk``
+       edge after ``core_rst_n`` falls.
      - ``+test=reset_core``, ``+test=reset_host``
    * - R4
      - The SRAM needs both enables low in the cycle before and after a change of ``A_BIST_EN``; a prefetch read
