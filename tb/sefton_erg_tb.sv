@@ -884,7 +884,10 @@ module sefton_erg_tb;
         test_host_reset_strobes();
         test_reset_host();
       end
-      "bist": test_bist();
+      "bist": begin
+        test_bist();
+        test_bist_status_reset();
+      end
       default: fail({"unknown test ", test});
     endcase
     // A run that skipped the model comparison never passes
@@ -900,6 +903,7 @@ module sefton_erg_tb;
   `include "erg_tb_resets.svh"
   `include "erg_tb_reset_edges.svh"
   `include "erg_tb_bist.svh"
+  `include "erg_tb_bist_reset.svh"
   `include "erg_tb_periods.svh"
   `include "erg_tb_spacing.svh"
   `include "erg_tb_partition.svh"
