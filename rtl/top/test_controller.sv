@@ -31,6 +31,9 @@ module test_controller (
   logic [31:0] dr_capture;
   logic [31:0] dr_shifted;
   logic        done_synced;
+  logic [2:0]  done_history;
+  logic [10:0] fail_held;
+  logic        result_shown;
 
   tap_fsm u_fsm (
     .tck(tck),
@@ -66,13 +69,31 @@ module test_controller (
     end
   end
 
-  // Take the BIST fail bits only while the synchronized done is high, which they precede and outlast
+  // Bring the BIST done flag into tck
   sync_2ff u_done_sync (
     .clk(tck),
     .rst_n(rst_n),
     .d(bist_done),
     .q(done_synced)
   );
+
+  // Hold the BIST fail bits in tck
+  // Take the copy as the synchronized done rises, and show it from the third edge after that, when done has been
+  // sampled high again after the copy. A core reset clears the fail bits at once but reaches tck two edges late,
+  // so a reset early enough to spoil the copy also keeps it hidden.
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      done_history <= 3'd0;
+      fail_held <= 11'd0;
+    end else begin
+      done_history <= {done_history[1:0], done_synced};
+      if (done_synced && !done_history[0]) begin
+        fail_held <= bist_fail;
+      end
+    end
+  end
+
+  assign result_shown = done_synced && done_history[2];
 
   // Select the data register; unlisted codes select BYPASS
   always_comb begin
@@ -87,7 +108,7 @@ module test_controller (
         dr_shifted[0] = tdi;
       end
       MBIST_STATUS: begin
-        dr_capture[11:0] = {done_synced, bist_fail & {11{done_synced}}};
+        dr_capture[11:0] = {result_shown, fail_held & {11{result_shown}}};
         dr_shifted[11] = tdi;
       end
       WRAPPER: begin
