@@ -118,10 +118,10 @@ to = ["u_packet_decoder.u_host_interface.sts_tdata", "u_packet_decoder.u_host_in
 reason = "status FIFO words are read only behind the synchronized write pointer"
 
 [[crossing]]
-scheme = "static"
+scheme = "qualified"
 from = ["u_mbist.u_capture_a_engine.fail", "u_mbist.u_capture_b_engine.fail", "u_mbist.u_master_engine.fail", "u_part*.bist_fail"]
-to = ["u_test_controller.dr_shift"]
-reason = "BIST fail bits hold still once BIST is done; the TAP reads them after the synchronized done flag is set"
+to = ["u_test_controller.fail_held"]
+reason = "BIST fail bits are copied into tck as the synchronized done flag rises, and are read only while it stays high"
 
 [[crossing]]
 scheme = "static"
