@@ -1736,7 +1736,7 @@ own.
    * - partition bus ``reg_addr``, ``reg_wdata``
      - 40
      - enable ``request`` (a register) in place of the strobe that starts an access, which reads
-       ``part_clock_ready``
+       ``part_clock_ready`` and ``part_clock_request``
    * - top registers ``PULLIN_DUMPS``, ``LOSS_DUMPS``, ``FRAME_STEPS``, ``STEP_PERIODS``, ``CONTROL.run``
      - 32
      - one clock gate on the register write strobe
