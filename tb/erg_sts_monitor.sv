@@ -29,8 +29,20 @@ module erg_sts_monitor
   logic [32:0] held_word = 33'd0;
   logic reset_since_held = 1'b0;
   int edges_since_core_reset = CORE_RESET_SETTLE + 2;
+  int edges_since_host_release = 0;
+  logic host_reset_acted = 1'b0;
 
   always @(negedge core_rst_n) edges_since_core_reset = 0;
+
+  // Judge the pins in reset only after a host reset that fell once its synchronizer had released
+  always @(posedge host_clk) begin
+    if (host_rst_n && edges_since_host_release < 2) edges_since_host_release++;
+  end
+
+  always @(negedge host_rst_n) begin
+    if (edges_since_host_release >= 2) host_reset_acted = 1'b1;
+    edges_since_host_release = 0;
+  end
 
   initial sts_tready = 1'b1;
 
@@ -88,7 +100,7 @@ module erg_sts_monitor
     // A packet still open once the host side has taken the core reset is closed by the abort word
     if (open && edges_since_core_reset == CORE_RESET_SETTLE + 1) reset_while_open = 1'b1;
     if (!host_rst_n || !core_rst_n) begin
-      if (sts_tvalid && (!host_rst_n || edges_since_core_reset > CORE_RESET_SETTLE))
+      if (sts_tvalid && host_reset_acted && (!host_rst_n || edges_since_core_reset > CORE_RESET_SETTLE))
         fail($sformatf("sts_tvalid high in reset (host_rst_n %b, core_rst_n %b)", host_rst_n, core_rst_n));
       reset_since_held = 1'b1;
       // A host reset ends the host's own packet, so no abort follows it

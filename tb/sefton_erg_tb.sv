@@ -415,8 +415,9 @@ module sefton_erg_tb;
   //------------------------------------------------------------------------------------------------
   // Resets
 
-  // Pulse the core reset once after its synchronizer has released. A simulated register resets on the falling
-  // edge of its reset, and the partitions' reset comes from the synchronizer, which can start low and never fall.
+  // Pulse the core reset and then the host reset once after each synchronizer has released. A simulated register
+  // resets on the falling edge of its reset, and the registers behind a synchronizer see only its output, which
+  // can start low and never fall.
   task automatic assert_all_resets();
     #0.5;
     core_rst_n = 1'b0;
@@ -428,6 +429,10 @@ module sefton_erg_tb;
     repeat (2) @(posedge core_clk);
     #0.5;
     core_rst_n = 1'b0;
+    host_rst_n = 1'b1;
+    repeat (2) @(posedge host_clk);
+    #0.5;
+    host_rst_n = 1'b0;
     sram_rule_checks = 1'b1;
   endtask
 
