@@ -31,6 +31,7 @@ module erg_sts_monitor
   int edges_since_core_reset = CORE_RESET_SETTLE + 2;
   int edges_since_host_release = 0;
   logic host_reset_acted = 1'b0;
+  logic valid_seen;
 
   always @(negedge core_rst_n) edges_since_core_reset = 0;
 
@@ -92,7 +93,9 @@ module erg_sts_monitor
     endcase
   end
 
-  // Take words and check the handshake on the rising edge
+  // Take words and check the handshake on the rising edge, once a host reset has acted
+  assign valid_seen = sts_tvalid && host_reset_acted;
+
   always @(posedge host_clk) begin
     logic [31:0] word;
     if (edges_since_core_reset <= CORE_RESET_SETTLE + 1) edges_since_core_reset++;
@@ -100,7 +103,7 @@ module erg_sts_monitor
     // A packet still open once the host side has taken the core reset is closed by the abort word
     if (open && edges_since_core_reset == CORE_RESET_SETTLE + 1) reset_while_open = 1'b1;
     if (!host_rst_n || !core_rst_n) begin
-      if (sts_tvalid && host_reset_acted && (!host_rst_n || edges_since_core_reset > CORE_RESET_SETTLE))
+      if (valid_seen && (!host_rst_n || edges_since_core_reset > CORE_RESET_SETTLE))
         fail($sformatf("sts_tvalid high in reset (host_rst_n %b, core_rst_n %b)", host_rst_n, core_rst_n));
       reset_since_held = 1'b1;
       // A host reset ends the host's own packet, so no abort follows it
@@ -111,16 +114,16 @@ module erg_sts_monitor
     end
 
     if (held && !reset_since_held) begin
-      if (!sts_tvalid) fail("sts_tvalid fell before the word was taken");
+      if (!valid_seen) fail("sts_tvalid fell before the word was taken");
       if ({sts_tlast, sts_tdata} != held_word)
         fail($sformatf("word changed while stalled, %h then %h", held_word, {sts_tlast, sts_tdata}));
     end
-    held = sts_tvalid && !sts_tready;
+    held = valid_seen && !sts_tready;
     held_word = {sts_tlast, sts_tdata};
     reset_since_held = 1'b0;
     if (held) valid_stalled_cycles++;
 
-    if (sts_tvalid && sts_tready) begin
+    if (valid_seen && sts_tready) begin
       word = sts_tdata;
       if (!open) begin
         case (word[31:24])
