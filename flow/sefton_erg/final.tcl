@@ -192,4 +192,63 @@ if {$trimmed || $setup_short || $electrical_short} {
     extract_stage final
     puts "final: [electrical_violations] slew and load violations on the new extraction"
 }
+# Protect each gate that the router's antenna repair left over the ratio with a diode beside it, and route again.
+# The router puts its diodes only in free sites, so with the fill in place a gate in a full row keeps its
+# violation: scan_in[7] reached a ratio of 1,839 against 200 on its climb to TopMetal1. Only the new diodes move
+# in legalization.
+proc antenna_gates {report} {
+    set gates {}
+    set net ""
+    set gate ""
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^Net: (\S+)} $line -> net]} {
+            set gate ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+)} $line -> inst pin]} {
+            set gate [list $net $inst $pin]
+        } elseif {[string match *VIOLATED* $line] && $gate ne "" && $gate ni $gates} {
+            lappend gates $gate
+        }
+    }
+    close $channel
+    return $gates
+}
+set gates [antenna_gates $results/final.antenna.rpt]
+if {[llength $gates]} {
+    set block [ord::get_db_block]
+    set diode [[ord::get_db] findMaster $antenna_diode]
+    remove_fillers
+    set placed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend placed $inst
+        }
+    }
+    set index 0
+    foreach gate $gates {
+        lassign $gate net_name inst_name pin_name
+        set box [[[$block findInst $inst_name] findITerm $pin_name] getBBox]
+        set cell [odb::dbInst_create $block $diode antenna_eco_$index]
+        $cell setLocation [$box xMin] [$box yMin]
+        $cell setPlacementStatus PLACED
+        set net [$block findNet $net_name]
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        [$cell findITerm A] connect $net
+        $net setDoNotTouch $kept
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        puts "antenna: antenna_eco_$index beside $inst_name/$pin_name on $net_name"
+        incr index
+    }
+    detailed_placement
+    foreach inst $placed { $inst setPlacementStatus PLACED }
+    check_placement
+    filler_placement $fill_cells
+    global_connect
+    check_supplies
+    route_final
+    extract_stage final
+}
 report_stage final
