@@ -562,3 +562,35 @@ corner, overflow is global-route overflow, area is the standard-cell area in um2
      - 0 but density (32 partition, 198 top markers)
      -
      - Extraction, edge buses and the top's DRC, "The extra decks and density at release 1.2"
+   * - both levels, mended RTL, ``make signoff SIGNOFF_ARGS=--record`` from an empty ``build/``
+     - ``1187d5f``
+     - both levels to GDS; partition sign-off stopped on gatesim alone (a random start left the host side
+       unreset in the bench)
+     - +0.790 (sign-off), +0.111 (top, flow)
+     - 0.000
+     - +0.041 (sign-off), +0.013 (top, flow)
+     -
+     - 0
+     - 366,620, 548,979
+     - ``port_defects.rst``
+   * - both levels, the sign-off again on the same layouts after the bench's reset fix, with the top's antenna
+       repair in its final stage
+     - ``bd15b3d`` (partition), ``0c59412`` (top)
+     - partition SIGNOFF PASS (29 checks); top SIGNOFF PASS (30 checks); checks pass but partial-load power
+     - +0.790, +0.439
+     - 0.000
+     - +0.041, +0.110
+     -
+     - 0
+     - 366,620, 548,979
+     - ``port_defects.rst``, ``signoff_excerpts.rst``
+   * - both levels, ``.ci/run`` in a clean clone with an empty home
+     - ``bd15b3d``
+     - pass in 26 minutes on a machine busy with the sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``port_defects.rst``

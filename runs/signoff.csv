@@ -1,34 +1,34 @@
 name,figure,value
-echo_partition,bench_cycles,16368
+echo_partition,bench_cycles,29909
 echo_partition,bench_dac_msps,230.02
-echo_partition,bench_steady_end_ns,125353
-echo_partition,bench_steady_start_ns,70556.9
-echo_partition,cell_area_um2,368492
+echo_partition,bench_steady_end_ns,125388
+echo_partition,bench_steady_start_ns,70591.7
+echo_partition,cell_area_um2,366618
 echo_partition,core_area_um2,1.11043e+06
 echo_partition,die_area_um2,1.1616e+06
 echo_partition,excepted_endpoints,0
 echo_partition,exceptions,11
-echo_partition,hold_slack_ns,0.038639
+echo_partition,hold_slack_ns,0.040662
 echo_partition,period_ns,8.695
-echo_partition,power_mw,16.7303
-echo_partition,setup_slack_ns,0.815152
-echo_partition,synth_cells,18757
-echo_partition,timed_endpoints,23869
-echo_partition,wire_length_um,1.43931e+06
-sefton_erg,bench_cycles,16368
+echo_partition,power_mw,17.0007
+echo_partition,setup_slack_ns,0.789748
+echo_partition,synth_cells,18746
+echo_partition,timed_endpoints,23868
+echo_partition,wire_length_um,1.43643e+06
+sefton_erg,bench_cycles,29909
 sefton_erg,bench_dac_msps,230.02
-sefton_erg,bench_steady_end_ns,125353
-sefton_erg,bench_steady_start_ns,70556.9
-sefton_erg,cell_area_um2,552340
+sefton_erg,bench_steady_end_ns,125388
+sefton_erg,bench_steady_start_ns,70591.7
+sefton_erg,cell_area_um2,548979
 sefton_erg,core_area_um2,7.28106e+06
 sefton_erg,die_area_um2,7.406e+06
 sefton_erg,excepted_endpoints,468
 sefton_erg,exceptions,13
-sefton_erg,hold_slack_ns,0.111478
+sefton_erg,hold_slack_ns,0.11009
 sefton_erg,max_delays_ns,8
 sefton_erg,period_ns,8.695
-sefton_erg,power_mw,103.385
-sefton_erg,setup_slack_ns,0.2953
-sefton_erg,synth_cells,21640
-sefton_erg,timed_endpoints,38195
-sefton_erg,wire_length_um,4.73775e+06
+sefton_erg,power_mw,104.658
+sefton_erg,setup_slack_ns,0.438845
+sefton_erg,synth_cells,21720
+sefton_erg,timed_endpoints,38445
+sefton_erg,wire_length_um,4.86535e+06
