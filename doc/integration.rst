@@ -13,7 +13,9 @@ top's sign-off stayed open on its mutant check alone (83.3% of mutants caught ag
 same figures and SIGNOFF PASS at both levels, the top's mutant check catching 86.7% with the bench's checks of the
 clock gates, and its release runs passed at both levels. A few figures come from runs on the layouts of ``034bdde`` that
 were not repeated on the layouts of ``d9d978e``, and the text says so where they appear. Ports, registers and
-packets are given in the Sefton-ERG interface document.
+packets are given in the Sefton-ERG interface document. The layouts built from the RTL that mends the defects of
+run record "Defects found at the ports" sign off at both levels from the same scripts, but have not been handed off,
+so this document and its views describe release 1.2.
 
 Outline
 -------

@@ -1498,11 +1498,11 @@ each partition's test clock mux and root gate in the channel beside that partiti
 root gates are left to the placer, which puts each near its registers. Left to the placer as well, the muxes had
 gone to the east edge, and the trunk ran 3 mm east and 2.3 mm back to the west partitions (top leg 2.33 to
 2.43 ns). The tree is built with the slow corner alone, which gives the four partition branches even arrivals.
-On the final layout of the carrier fold the partitions' sinks are clocked from 3.32 ns at slow and the top's
-registers up to 4.00 ns: flat insertion 3.999 ns and skew 0.679 ns at slow (0.419 ns typical, 0.334 ns fast), top
-leg 1.903 to 1.937 ns and partition leg 1.64 to 1.68 ns (clock insertion check). The earliest sinks are the
-partitions' code SRAMs and the latest the enable registers beside a partition's root gate, so the skew has
-0.021 ns of margin and the top leg 0.063 ns. The layout of 034bdde had insertion 3.973 ns, skew 0.642 ns and top
+On the final layouts the partitions' sinks are clocked from 3.23 ns at slow and the top's registers up to
+3.75 ns: flat insertion 3.750 ns and skew 0.523 ns at slow (0.348 ns typical, 0.267 ns fast), top leg 1.801 to
+1.898 ns and partition leg 1.647 to 1.648 ns (clock insertion check at ``0c59412``). The earliest sinks are the
+partitions' SRAMs, so the skew has 0.177 ns of margin and the top leg 0.102 ns. The layout of release 1.2 had
+insertion 3.999 ns, skew 0.679 ns and top legs of 1.903 to 1.937 ns. The layout of 034bdde had insertion 3.973 ns, skew 0.642 ns and top
 legs of 1.950 to 1.970 ns.
 
 Power
