@@ -115,6 +115,9 @@ module capture_check (
       flag_pos1 <= in_index1[4:0];
       flag_word0 <= in_index0[14:5];
       flag_word1 <= in_index1[14:5];
+    end else begin
+      flag_valid <= 2'b00;
+      flag_start <= 1'b0;
     end
   end
 
@@ -192,7 +195,8 @@ module capture_check (
   // Hold completed words
   // A period whose last word holds one chip can complete two words in one cycle. The second one
   // has only bit 0 and waits in the spill register, which is free again long before the next
-  // word completes (a word is at least 16 cycles).
+  // word completes (a word is at least 16 cycles). The words that the last decisions complete go
+  // on after the state leaves acquisition, so that a check whose period has ended still counts.
   logic        word_valid;
   logic [31:0] word_data;
   logic [9:0]  word_addr;
@@ -207,7 +211,7 @@ module capture_check (
     if (!rst_n) begin
       word_valid <= 1'b0;
       spill_valid <= 1'b0;
-    end else if (!acquiring || stop) begin
+    end else if (stop) begin
       word_valid <= 1'b0;
       spill_valid <= 1'b0;
     end else begin
@@ -264,9 +268,6 @@ module capture_check (
     if (!rst_n) begin
       read1_valid <= 1'b0;
       read2_valid <= 1'b0;
-    end else if (!acquiring) begin
-      read1_valid <= 1'b0;
-      read2_valid <= 1'b0;
     end else begin
       read1_valid <= buffer_read;
       read2_valid <= read1_valid;
@@ -308,8 +309,6 @@ module capture_check (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_valid <= 1'b0;
-    end else if (!acquiring) begin
-      count_valid <= 1'b0;
     end else begin
       count_valid <= read2_valid;
     end
@@ -325,6 +324,7 @@ module capture_check (
   end
 
   // Accumulate and judge
+  // Every captured period starts the count again, which also drops the count of a check cut short.
   logic [5:0]  word_count;
   logic [15:0] running_count;
   logic [15:0] total;
@@ -335,7 +335,7 @@ module capture_check (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running_count <= 16'd0;
-    end else if (!acquiring || (count_valid && count_last)) begin
+    end else if (start0 || start1 || (count_valid && count_last)) begin
       running_count <= 16'd0;
     end else if (count_valid) begin
       running_count <= total;
@@ -346,7 +346,7 @@ module capture_check (
     if (!rst_n) begin
       check_done <= 1'b0;
     end else begin
-      check_done <= acquiring & count_valid & count_last;
+      check_done <= count_valid & count_last;
     end
   end
 
@@ -354,7 +354,7 @@ module capture_check (
     if (!rst_n) begin
       mismatches <= 16'd0;
       check_pass <= 1'b0;
-    end else if (acquiring && count_valid && count_last) begin
+    end else if (count_valid && count_last) begin
       mismatches <= total;
       check_pass <= total <= check_threshold;
     end

@@ -4,6 +4,8 @@ module chip_decision (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               active,
+  input  logic               closing,
+  input  logic               drained,
   input  logic signed [11:0] y_i0,
   input  logic signed [11:0] y_i1,
   input  logic               middle0,
@@ -63,19 +65,22 @@ module chip_decision (
   assign sequence1 = open_sequence + 4'(boundary0);
 
   // Record each decision in a ring of the last 16 chips
-  // The ring starts cleared, so a chip before the first one reads as +1.
+  // The ring starts cleared, so a chip before the first one reads as +1. When tracking stops, the chip still open
+  // after the last sample is decided from the samples it has, because the correlators still need it for the
+  // samples that they hold.
   always_comb begin
     history_next = history;
     if (boundary0) begin
       history_next[sequence0] = bit0;
     end
-    if (boundary1) begin
+    if (boundary1 || closing) begin
       history_next[sequence1] = bit1;
     end
   end
 
   assign enable = active || open_sequence != 4'd0 || history != 16'd0 || chip_sum != 15'sd0 || middle_seen;
 
+  // Clear the ring only once the correlators hold no sample, since they read it until then
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chip_sum      <= 15'sd0;
@@ -83,12 +88,12 @@ module chip_decision (
       open_sequence <= 4'd0;
       history       <= 16'd0;
     end else if (enable) begin
-      if (!active) begin
+      if (!active && drained) begin
         chip_sum      <= 15'sd0;
         middle_seen   <= 1'b0;
         open_sequence <= 4'd0;
         history       <= 16'd0;
-      end else begin
+      end else if (active) begin
         chip_sum      <= boundary1 ? 15'sd0 : sum1;
         middle_seen   <= !boundary1 && seen1_after;
         open_sequence <= open_sequence + 4'(boundary0) + 4'(boundary1);

@@ -5,6 +5,7 @@ module correlator (
   input  logic               rst_n,
   input  logic        [15:0] code_length,
   input  logic               active,
+  output logic               holding,
   input  logic               locked,
   input  logic               dump_first,
   input  logic               dump_last,
@@ -103,6 +104,7 @@ module correlator (
 
   assign sample        = pipe[HOLD - 1];
   assign sample_active = pipe_active[HOLD - 1];
+  assign holding       = pipe_active != '0;
 
   // Read the master code once locked
   replica_reader u_replica_reader (

@@ -438,6 +438,8 @@ module track_loop (
   logic               decide_middle1;
   logic               decide_boundary0;
   logic               decide_boundary1;
+  logic               decide_closing;
+  logic               correlator_holding;
   logic        [14:0] decide_chip0;
   logic        [14:0] decide_chip1;
 
@@ -447,6 +449,7 @@ module track_loop (
   assign decide_middle1   = sample_middle1 && decision_enable;
   assign decide_boundary0 = sample_boundary0 && decision_enable;
   assign decide_boundary1 = sample_boundary1 && decision_enable;
+  assign decide_closing   = sample_active && !nco_active && decision_enable;
   assign decide_chip0     = sample_chip0 & {15{decision_enable}};
   assign decide_chip1     = sample_chip1 & {15{decision_enable}};
 
@@ -454,6 +457,8 @@ module track_loop (
     .clk        (decision_clk),
     .rst_n      (rst_n),
     .active     (sample_active),
+    .closing    (decide_closing),
+    .drained    (!correlator_holding),
     .y_i0       (decide_i0),
     .y_i1       (decide_i1),
     .middle0    (decide_middle0),
@@ -477,6 +482,7 @@ module track_loop (
     .rst_n        (rst_n),
     .code_length  (code_length),
     .active       (sample_active),
+    .holding      (correlator_holding),
     .locked       (sample_locked),
     .dump_first   (dump_count == 8'd0),
     .dump_last    (dump_count == 8'd255),
