@@ -412,12 +412,17 @@ A write to a read-write register takes effect in the cycle after the decoder tak
 these registers continuously. ``DET_THRESHOLD`` applies at the end of each detector window, ``CHECK_THRESHOLD`` at
 the end of each check, ``LOCK_THRESHOLD``, ``PULLIN_DUMPS`` and ``LOSS_DUMPS`` at the end of each dump,
 ``LOOP_GAINS``, ``CHIP_STEP`` and ``CAR_STEP`` at each loop update (the two steps also when pull-in starts),
-``STEP_PERIODS`` at each code period while locked, and ``FRAME_STEPS`` when lock begins and at each
-``seq_fetch``. A loop update reads each field once, in its own cycle between the end of its dump and its
-correction, so a write landing in that window can reach that update in part (for example the new chip
-proportional shift with the old integral shift). Write ``CODE_LEN`` only while ``CONTROL.run`` is 0 and the
-state is idle, because a change while tracking gives no defined result. Clearing ``CONTROL.run`` returns the
-state to idle at once. Setting it starts pull-in after the next detector window that finds a signal.
+``STEP_PERIODS`` at each code period while locked, and ``FRAME_STEPS`` when lock begins and at each ``seq_fetch``. A
+loop update reads each field once, in its own cycle between the end of its dump and its correction, so a write
+landing in that window can reach that update in part (for example the new chip proportional shift with the old
+integral shift). Write ``CODE_LEN`` only while ``CONTROL.run`` is 0 and the state is idle, because a change while
+tracking gives no defined result. Clearing ``CONTROL.run`` stops tracking. The samples at the pins up to the cycle
+in which the write takes effect are the last ones taken, and ``STATE`` reads idle from 7 cycles later. A dump whose
+samples were all taken still sets ``PROMPT``, and a check whose period has ended (``PERIODS`` counts the period
+start that ends it) still sets ``MISMATCHES`` and ``STATE[11]``, up to 12 cycles after the write takes effect. A
+dump or a check that the stop cuts short sets neither. A memory BIST start stops tracking in the same way, with the
+first cycle in which ``STATE[10]`` is set as the last one taken. Setting ``CONTROL.run`` starts pull-in after the
+next detector window that finds a signal.
 
 ``STATE[9]`` and ``DET_LEVEL`` change at the end of each detector window, ``PROMPT`` at the end of each dump, and
 ``MISMATCHES`` and ``STATE[11]`` at the end of each check. ``STATE[10]`` is set from the cycle after the BIST
@@ -747,10 +752,10 @@ Where requests meet
    * - Clearing ``CONTROL.run`` and a state change in one cycle
      - The state returns to idle.
    * - Memory BIST started during traffic
-     - Acquisition returns to idle at once, a lock event reports state 0 if the block was locked, every target
-       is muted and the DAC samples are zero. Register traffic goes on, apart from ``FT_HIGH`` (errors 0x03 and
-       0x04). After BIST, acquisition starts again from idle if ``CONTROL.run`` is set, and the code is valid
-       again after the next commit.
+     - Acquisition stops as when ``CONTROL.run`` is cleared (see "Top registers"), a lock event reports state 0 if
+       the block was locked, every target is muted and the DAC samples are zero. Register traffic goes on, apart
+       from ``FT_HIGH`` (errors 0x03 and 0x04). After BIST, acquisition starts again from idle if ``CONTROL.run`` is
+       set, and the code is valid again after the next commit.
    * - MBIST_RUN update during a run, or during a core reset
      - Ignored during a run, and lost during a core reset.
    * - Capture write and check read of a capture buffer

@@ -237,6 +237,11 @@ The replica ``r`` is the chip decision itself before lock (decision-directed: th
 chip of the sample stream) and the master code store once locked. The correlators hold each sample until
 the decision of its next chip is known, which takes 6 cycles at the lowest chip rate.
 
+When tracking stops (see "Acquisition states"), the chip still open after the last sample taken is decided from the
+samples it has, and every dump whose samples were all taken still closes with these decisions. Its ``P_I`` is then
+that of the same dump without the stop, unless its last chip was cut short, and a dump that the stop cuts short
+never closes.
+
 Loop update
 ~~~~~~~~~~~
 
@@ -307,8 +312,12 @@ Acquisition states
        correction would take effect
      - idle
 
-Clearing ``CONTROL.run`` returns every state to idle at once, and so does the start of memory BIST. Idle
-holds both NCOs at zero, stops the partitions' clocks and mutes every echo.
+Clearing ``CONTROL.run`` stops tracking, and so does the start of memory BIST. The samples at the pins up to the
+cycle in which the stop takes effect are the last ones taken, and the state is idle from 7 cycles later. The dumps
+that those samples complete still close, and a check whose period has ended (the period start that ends it was
+taken) still ends, so their results reach ``PROMPT``, ``MISMATCHES`` and ``STATE[11]`` up to 12 cycles after the
+stop takes effect. A check that the stop cuts short gives no result. Idle holds both NCOs at zero, stops the
+partitions' clocks and mutes every echo.
 
 Capture writes 32 decisions a word, chip ``32w + b`` in bit ``b`` of word ``w``, words 0 to 511 into capture
 buffer A and 512 to 1,023 into B; the last word is padded with zeros. Check reads the same words and counts
