@@ -274,11 +274,18 @@ period, so the check fails, and lock can be lost within a few dumps of being gai
 random starts there within 40 code periods, two of them after losing lock.
 
 For the same reason the echo follows the input only to within the span in which the correlators give no error.
-In the model, with the radar 10 to 100 ppm off ``CHIP_STEP``, the echo's delay stays within about half a chip of
-the configured delay at two samples a chip and within 0.3 chip at four samples a chip, with a mean error below
-0.05 chip. Its carrier settles to within 0.01 rad of the input's about 15,000 cycles after pull-in starts. A short
-code can lock earlier, and in the first 8,000 cycles of such a lock the carrier can be up to 0.35 rad off and, at
-100 ppm, the delay up to one chip.
+The loop's corrections grow with the input amplitude (the magnitude of the complex sample before noise), so the
+model's figures below hold for amplitudes of 600 to 1,200 with ``LOOP_GAINS`` at its reset value, noise of up to 40
+rms on each of I and Q, the radar up to 200 ppm off ``CHIP_STEP`` either way, and ``CAR_STEP`` within 5e-5 turn a
+sample (11.5 kHz) of the carrier offset. From 1,000 cycles after lock, the echo's delay stays within 0.7 chip of the
+configured delay near two samples a chip, within 0.5 chip near four and within 0.3 chip between, and its error
+averages below 0.02 chip over many starts. In the first 1,000 cycles of lock it can be up to 1.2 chips off near two
+samples a chip, and up to 2.5 chips in a lock that is lost again within a few dumps. The echo's carrier is within
+0.1 rad of the input's from 16,000 cycles after pull-in starts and within 0.02 rad from 28,000 cycles. A short code
+can lock earlier, and the carrier can then be up to 1.1 rad off, with its largest error in the first 4,000 cycles of
+lock. A weaker input settles more slowly (at an amplitude of 450, to within 0.02 rad only about 41,000 cycles after
+pull-in starts), and a stronger one moves the delay further (at 1,800, up to 1.1 chips near two samples a chip and
+0.9 chip near four).
 
 Acquisition states
 ~~~~~~~~~~~~~~~~~~
