@@ -4,7 +4,6 @@ module chip_decision (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               active,
-  input  logic               closing,
   input  logic               drained,
   input  logic signed [11:0] y_i0,
   input  logic signed [11:0] y_i1,
@@ -65,15 +64,13 @@ module chip_decision (
   assign sequence1 = open_sequence + 4'(boundary0);
 
   // Record each decision in a ring of the last 16 chips
-  // The ring starts cleared, so a chip before the first one reads as +1. When tracking stops, the chip still open
-  // after the last sample is decided from the samples it has, because the correlators still need it for the
-  // samples that they hold.
+  // The ring starts cleared, so a chip before the first one reads as +1.
   always_comb begin
     history_next = history;
     if (boundary0) begin
       history_next[sequence0] = bit0;
     end
-    if (boundary1 || closing) begin
+    if (boundary1) begin
       history_next[sequence1] = bit1;
     end
   end

@@ -73,6 +73,9 @@ module track_loop (
 
   // Run control, pin cycle j in cycle j
   logic               stop;
+  logic               stopping;
+  logic        [1:0]  stop_count;
+  logic        [3:0]  stopping_delay;
   logic        [2:0]  start_count;
   logic               loss_pending;
   logic        [2:0]  run_delay;
@@ -96,6 +99,11 @@ module track_loop (
   logic               advanced_start;
   logic               fetch_reached;
   logic               stepper_locked;
+  logic               stop_pin;
+  logic               after_stop;
+  logic               chip_ends;
+  logic               intake_over;
+  logic               take;
 
   // Acquisition state, pin cycle j in cycle j + 5
   logic        [2:0]  pin_state;
@@ -126,6 +134,7 @@ module track_loop (
   logic               sample_middle0;
   logic               sample_middle1;
   logic               sample_period_start;
+  logic               sample_after_stop;
   logic        [3:0]  sequence0;
   logic        [15:0] history;
 
@@ -143,9 +152,36 @@ module track_loop (
   logic        [23:0] filter_adj;
   logic               step_load;
   logic        [23:0] filter_step;
+  logic               filter_running;
 
-  // Stop at once on a cleared run bit or memory BIST
+  // Stop on a cleared run bit or memory BIST
+  // The loop takes no correction from the stop on, but the chip NCO runs four more cycles, so that the chip in
+  // progress can take all its samples and every dump that ended by the stop closes as it would have without it.
   assign stop = !control_run || bist_request || bist_running;
+
+  always_ff @(posedge track_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stopping   <= 1'b0;
+      stop_count <= 2'd0;
+    end else if (!nco_run) begin
+      stopping   <= 1'b0;
+      stop_count <= 2'd0;
+    end else if (stopping) begin
+      stop_count <= stop_count + 2'd1;
+    end else if (stop) begin
+      stopping <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge track_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stopping_delay <= 4'd0;
+    end else begin
+      stopping_delay <= {stopping_delay[2:0], stopping};
+    end
+  end
+
+  assign filter_running = nco_run && !stopping;
 
   // Start pull-in eight cycles after the window that found a signal
   // The window ends at pin cycle 256w + 255 and window_end follows in 256w + 258, so nco_run rises six
@@ -167,9 +203,9 @@ module track_loop (
   always_ff @(posedge track_clk or negedge rst_n) begin
     if (!rst_n) begin
       nco_run <= 1'b0;
-    end else if (stop || (carrier_load && loss_pending)) begin
+    end else if ((stopping && stop_count == 2'd3) || (carrier_load && loss_pending)) begin
       nco_run <= 1'b0;
-    end else if (start_count == 3'd1) begin
+    end else if (start_count == 3'd1 && !stop) begin
       nco_run <= 1'b1;
     end
   end
@@ -235,6 +271,23 @@ module track_loop (
   assign chip_after       = boundary0 ? chip_one : chip;
   assign pin_period_start = nco_period_start || start_inside;
 
+  // End the intake once the chip in progress at the stop has ended
+  // The stop's own cycle ends it only with a boundary after sample 1; a later cycle with either boundary.
+  assign stop_pin   = stopping_delay[2] && !stopping_delay[3];
+  assign after_stop = stopping_delay[3];
+  assign chip_ends  = (stop_pin && boundary1) || (after_stop && (boundary0 || boundary1));
+  assign take       = nco_active && !intake_over;
+
+  always_ff @(posedge track_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      intake_over <= 1'b0;
+    end else if (!nco_active) begin
+      intake_over <= 1'b0;
+    end else if (take && chip_ends) begin
+      intake_over <= 1'b1;
+    end
+  end
+
   // Advance the position for the partitions
   position_advance u_position_advance (
     .clk               (track_clk),
@@ -280,6 +333,8 @@ module track_loop (
       pin_state_next = IDLE;
     end else if (pin_state == IDLE) begin
       pin_state_next = PULLIN;
+    end else if (after_stop) begin
+      pin_state_next = pin_state;
     end else begin
       if (effect && capture_pending && pin_state == PULLIN) begin
         pin_state_next = CAPTURE;
@@ -404,15 +459,16 @@ module track_loop (
       sample_active       <= 1'b0;
       sample_period_start <= 1'b0;
     end else begin
-      sample_active       <= nco_active;
-      sample_period_start <= nco_active && pin_period_start;
+      sample_active       <= take;
+      sample_period_start <= (take && start_inside) || (nco_period_start && (take || sample_active));
     end
   end
 
   assign sample_locked = pin_state == LOCKED;
 
   always_ff @(posedge track_clk) begin
-    if (nco_active) begin
+    if (take) begin
+      sample_after_stop <= after_stop;
       dump_count       <= pin_state == IDLE ? 8'd0 : dump_count + 8'd1;
       sample_i0        <= y_i0;
       sample_q0        <= y_q0;
@@ -438,7 +494,6 @@ module track_loop (
   logic               decide_middle1;
   logic               decide_boundary0;
   logic               decide_boundary1;
-  logic               decide_closing;
   logic               correlator_holding;
   logic        [14:0] decide_chip0;
   logic        [14:0] decide_chip1;
@@ -449,7 +504,6 @@ module track_loop (
   assign decide_middle1   = sample_middle1 && decision_enable;
   assign decide_boundary0 = sample_boundary0 && decision_enable;
   assign decide_boundary1 = sample_boundary1 && decision_enable;
-  assign decide_closing   = sample_active && !nco_active && decision_enable;
   assign decide_chip0     = sample_chip0 & {15{decision_enable}};
   assign decide_chip1     = sample_chip1 & {15{decision_enable}};
 
@@ -457,7 +511,6 @@ module track_loop (
     .clk        (decision_clk),
     .rst_n      (rst_n),
     .active     (sample_active),
-    .closing    (decide_closing),
     .drained    (!correlator_holding),
     .y_i0       (decide_i0),
     .y_i1       (decide_i1),
@@ -485,7 +538,7 @@ module track_loop (
     .holding      (correlator_holding),
     .locked       (sample_locked),
     .dump_first   (dump_count == 8'd0),
-    .dump_last    (dump_count == 8'd255),
+    .dump_last    (dump_count == 8'd255 && !sample_after_stop),
     .y_i0         (sample_i0),
     .y_q0         (sample_q0),
     .y_i1         (sample_i1),
@@ -513,7 +566,7 @@ module track_loop (
   loop_filter u_loop_filter (
     .clk          (track_clk),
     .rst_n        (rst_n),
-    .running      (nco_run),
+    .running      (filter_running),
     .loop_gains   (loop_gains),
     .chip_step    (chip_step),
     .car_step     (car_step),
