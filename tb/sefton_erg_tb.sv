@@ -551,8 +551,9 @@ module sefton_erg_tb;
     progress($sformatf("case %s placed with line 0 in cycle %0d", case_name, adc_base));
   endtask
 
-  // Reset every domain, release the core at edge e(-1), configure and play the case
-  task automatic start_case(string name);
+  // Reset every domain, release the core at edge e(-1), configure and play the case. The core is released at the
+  // first falling core edge after a host edge, or core_delay falling edges later.
+  task automatic start_case(string name, int core_delay = 0);
     load_case(name);
     assert_all_resets();
     repeat (8) @(posedge host_clk);
@@ -560,6 +561,7 @@ module sefton_erg_tb;
     release_host();
     repeat (3) @(posedge host_clk);
     adc_on = 1'b0;
+    repeat (core_delay) @(negedge core_clk);
     release_core();
     progress("core reset released");
     edges_at_release = sram_clock_edges;
@@ -874,7 +876,10 @@ module sefton_erg_tb;
         run_locked_case("fast_chip", 1'b0, 0, 1'b1);
         test_enable_before_apply();
       end
-      "carrier": run_locked_case("carrier", 1'b0, 0, 1'b0, 1'b1);
+      "carrier": begin
+        run_locked_case("carrier", 1'b0, 0, 1'b0, 1'b1);
+        test_run_clear();
+      end
       "short_code": begin
         run_locked_case("short_code", 1'b0);
         test_wrap_skip();
@@ -912,5 +917,6 @@ module sefton_erg_tb;
   `include "erg_tb_periods.svh"
   `include "erg_tb_spacing.svh"
   `include "erg_tb_partition.svh"
+  `include "erg_tb_run_clear.svh"
 
 endmodule
