@@ -237,11 +237,6 @@ The replica ``r`` is the chip decision itself before lock (decision-directed: th
 chip of the sample stream) and the master code store once locked. The correlators hold each sample until
 the decision of its next chip is known, which takes 6 cycles at the lowest chip rate.
 
-When tracking stops (see "Acquisition states"), the chip still open after the last sample taken is decided from the
-samples it has, and every dump whose samples were all taken still closes with these decisions. Its ``P_I`` is then
-that of the same dump without the stop, unless its last chip was cut short, and a dump that the stop cuts short
-never closes.
-
 Loop update
 ~~~~~~~~~~~
 
@@ -319,11 +314,12 @@ Acquisition states
        correction would take effect
      - idle
 
-Clearing ``CONTROL.run`` stops tracking, and so does the start of memory BIST. The samples at the pins up to the
-cycle in which the stop takes effect are the last ones taken, and the state is idle from 7 cycles later. The dumps
-that those samples complete still close, and a check whose period has ended (the period start that ends it was
-taken) still ends, so their results reach ``PROMPT``, ``MISMATCHES`` and ``STATE[11]`` up to 12 cycles after the
-stop takes effect. A check that the stop cuts short gives no result. Idle holds both NCOs at zero, stops the
+Clearing ``CONTROL.run`` stops tracking, and so does the start of memory BIST. The loop takes no correction from the
+cycle in which the stop takes effect, and the state holds from the next cycle until it returns to idle. The chip NCO
+runs 4 cycles longer, and samples are taken until the chip in progress in the stop's cycle has ended, so that every
+dump whose last cycle is the stop's or earlier closes as it would without the stop. A later dump never closes. A
+check ends if the boundary that ends its period lies in the samples taken, and ``PERIODS`` then counts that period
+start. The Sefton-ERG interface gives the timing (section "Top registers"). Idle holds both NCOs at zero, stops the
 partitions' clocks and mutes every echo.
 
 Capture writes 32 decisions a word, chip ``32w + b`` in bit ``b`` of word ``w``, words 0 to 511 into capture
