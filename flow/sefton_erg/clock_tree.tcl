@@ -16,6 +16,69 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Build the tree within the cells' fanout limit of 8 and a bounded skew
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
 
+# Replace the tree builder's trunk, from the core_clk port to the five clock muxes, with three levels of the
+# strongest buffer: one at the port, one where the channels cross beside the core clock mux, and one in the
+# channel beside each pair of partition muxes. The tree builder's trunk changes with the placement below it: on
+# one placement it ran six levels, with a buf_1 and a buf_2 driving 750 um wires, and the partitions' clock pins
+# came 2.17 to 2.37 ns after the port on the extracted route, against the top leg's 2.0 ns.
+set block [ord::get_db_block]
+set trunk {}
+set nets [list [$block findNet core_clk]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        lappend trunk [$inst getName]
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+        }
+    }
+}
+if {![llength $trunk]} { error "no buffer found on the core_clk trunk" }
+puts "clock trunk: removing [llength $trunk] buffers: $trunk"
+remove_buffers {*}$trunk
+
+# Sort the five mux inputs by their place along the channel
+set west {}
+set east {}
+set middle {}
+foreach iterm [[$block findNet core_clk] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne "sg13g2_mux2_1"} { error "core_clk reaches [$inst getName] outside the clock muxes" }
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    set x [expr {[lindex [$inst getLocation] 0] / double([$block getDbUnitsPerMicron])}]
+    if {[string match *u_core_mux* [$inst getName]]} {
+        lappend middle $pin
+    } elseif {$x < [lindex $trunk_taps 2]} {
+        lappend west $pin
+    } else {
+        lappend east $pin
+    }
+}
+if {[llength $west] != 2 || [llength $east] != 2 || [llength $middle] != 1} {
+    error "clock trunk: expected two west, two east and one middle mux, found $west / $east / $middle"
+}
+proc trunk_level {net loads location name} {
+    global trunk_buffer
+    insert_buffer -net $net -load_pins $loads -buffer_cell $trunk_buffer -location $location -buffer_name $name \
+        -net_name $name
+    set net [get_nets -of_objects [get_pins [lindex $loads 0]]]
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    if {[get_property $driver ref_name] ne $trunk_buffer} { error "clock trunk: no $trunk_buffer drives [lindex $loads 0]" }
+    puts "clock trunk: [get_full_name $driver] at $location drives [llength $loads] muxes"
+    get_full_name $net
+}
+set loads [concat $west $middle $east]
+set net [trunk_level core_clk $loads [lrange $trunk_taps 0 1] clock_trunk_port]
+set net [trunk_level $net $loads [lrange $trunk_taps 2 3] clock_trunk_middle]
+trunk_level $net $west [lrange $trunk_taps 4 5] clock_trunk_west
+trunk_level $net $east [lrange $trunk_taps 6 7] clock_trunk_east
+
+
 # Delay each partition's clock at its pin by a buffer, which centres the partitions' sinks, 1.4 to 1.7 ns after
 # the pin, on the arrivals of the top's registers behind the root gates. A buf_2 there, which also drives the
 # partition's own trunk wire to its first buffer, left the top leg at 1.99 to 2.06 ns; a buf_4 takes 0.03 ns off.

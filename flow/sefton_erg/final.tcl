@@ -140,6 +140,19 @@ check_supplies
 # Route anew on a fresh global route; the detailed route keeps every wire that still connects its pins, and goes
 # on for up to half an hour while it gains
 source tools/hooks/route.tcl
+proc violation_nets {report} {
+    set block [ord::get_db_block]
+    set nets {}
+    set handle [open $report]
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+        set net [$block findNet [string map {\\ {}} $name]]
+        if {$net eq "NULL"} { error "final: the violation report names $name, which is no net" }
+        if {[$net isSpecial] || $net in $nets} continue
+        lappend nets $net
+    }
+    close $handle
+    return $nets
+}
 proc route_final {} {
     global route_adjustments route_iterations results signal_layers
     foreach {layer adjustment} $route_adjustments {
@@ -149,9 +162,24 @@ proc route_final {} {
         if {[$category getName] eq "Global route"} { odb::dbMarkerCategory_destroy $category }
     }
     global_route -allow_congestion -congestion_iterations $route_iterations
-    detailed_route {*}[detailed_route_options 1800] -output_drc $results/final.drc.rpt \
+    set options [list {*}[detailed_route_options 1800] -output_drc $results/final.drc.rpt \
         -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-        -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+        -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1]
+    detailed_route {*}$options
+
+    # Route the nets of the violations left once more, first and from their guides among the finished wires. The
+    # router stops when its count falls slowly, which left 14 to 23 violations over the master code SRAM's pin edge
+    # on one placement, and routing the same nets again in the normal order left as many.
+    for {set round 1} {$round <= 3} {incr round} {
+        set nets [violation_nets $results/final.drc.rpt]
+        if {![llength $nets]} break
+        puts "final: routing the [llength $nets] nets of the violations left first, round $round"
+        foreach net $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        detailed_route {*}$options -first_nets [lmap net $nets {$net getName}]
+    }
     check_antennas -report_file $results/final.antenna.rpt
     write_verilog $results/final.v
     save_stage final

@@ -55,10 +55,12 @@ set tap_clock_ports {tck}
 set clock_cluster_size 8
 set clock_max_skew 0.3
 set partition_clock_delay sg13g2_buf_4
+set trunk_buffer sg13g2_buf_16
+set trunk_taps {20 1258 1620 1258 760 1258 2090 1258}
 set partition_leg_target 1.94
 set partition_leg_limit 1.96
 set partition_branch_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
-set partition_delay_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set partition_delay_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set hold_margin 0.1
 
 # Global and detailed route
