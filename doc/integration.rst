@@ -4,8 +4,9 @@ Sefton-ERG integration
 Sefton-ERG is delivered to the chip as one hard block, ``sefton_erg``, with four placed copies of the hardened
 partition ``echo_partition`` inside it. The ADC capture block feeds its west edge, the DAC drive block takes its
 east edge, the host streams enter from the north and the test port from the south. The outline, pins, SRAM
-places, supply taps and grid below are taken from the final layout of commit ``d9d978e``, in which each partition
-restores the carrier itself. The outline, SRAM places, supply taps and grid are those of release 1.0
+places, supply taps, grid and clock tree below are taken from the layout of ``a42763f``, in which each partition
+restores the carrier itself. In that layout the top was laid out again, with a new clock trunk, and the partition
+keeps the layout built at ``1187d5f``. The outline, SRAM places, supply taps and grid are those of release 1.0
 (``fb78ae1``), but the top's signal pins were placed again and many of them have moved. The sign-off figures come
 from ``make signoff`` at ``d9d978e``, and each figure names its run. In that run the partition signed off, and the
 top's sign-off stayed open on its mutant check alone (83.3% of mutants caught against 85%). Release 1.2 (commit
@@ -14,8 +15,9 @@ same figures and SIGNOFF PASS at both levels, the top's mutant check catching 86
 clock gates, and its release runs passed at both levels. A few figures come from runs on the layouts of ``034bdde`` that
 were not repeated on the layouts of ``d9d978e``, and the text says so where they appear. Ports, registers and
 packets are given in the Sefton-ERG interface document. The layouts built from the RTL that mends the defects of
-run record "Defects found at the ports" sign off at both levels from the same scripts, but have not been handed off,
-so this document and its views describe release 1.2.
+run record "Defects found at the ports" sign off at both levels from the same scripts, but have not been handed off.
+A figure that names an earlier commit or release was measured on that layout and has not been repeated on the
+layout of ``a42763f``, and the views under "Hand-off views" are those of release 1.2.
 
 Outline
 -------
@@ -81,24 +83,24 @@ West edge (x = 0), Metal3:
    * - Pins
      - Direction
      - Position (um)
-   * - ``core_rst_n``
-     - in
-     - 304.32
-   * - ``adc_valid``
-     - in
-     - 840.00
    * - ``adc_q0[11:0]``
      - in
-     - 844.32 to 948.00
+     - 749.28 to 848.64
    * - ``adc_i0[11:0]``
      - in
-     - 870.24 to 926.40
-   * - ``adc_q1[11:0]``
-     - in
-     - 943.68 to 1047.36
+     - 788.16 to 844.32
    * - ``adc_i1[11:0]``
      - in
-     - 956.64 to 1012.80
+     - 852.96 to 913.44
+   * - ``adc_q1[11:0]``
+     - in
+     - 857.28 to 952.32
+   * - ``adc_valid``
+     - in
+     - 956.64
+   * - ``core_rst_n``
+     - in
+     - 1086.24
    * - ``core_clk``
      - in
      - 1260.00
@@ -122,10 +124,10 @@ East edge (x = 3220), Metal3:
      - 1319.52 to 1375.68
    * - ``dac_i1[13:0]``
      - out
-     - 1380.00 to 1496.64
+     - 1380.00 to 1453.44
    * - ``dac_i0[13:0]``
      - out
-     - 1401.60 to 1475.04
+     - 1436.16 to 1496.64
 
 North edge (y = 2300), Metal4:
 
@@ -137,34 +139,34 @@ North edge (y = 2300), Metal4:
      - Position (um)
    * - ``sts_tvalid``
      - out
-     - 81.48
+     - 89.88
    * - ``sts_tready``
      - in
-     - 85.68
+     - 94.08
    * - ``sts_tlast``
      - out
-     - 89.88
+     - 98.28
    * - ``sts_tdata[31:0]``
      - out
-     - 94.08 to 379.68
-   * - ``host_rst_n``
-     - in
-     - 148.68
+     - 102.48 to 388.08
    * - ``cfg_tvalid``
      - in
-     - 152.88
+     - 131.88
    * - ``cfg_tready``
      - out
-     - 157.08
+     - 136.08
    * - ``cfg_tlast``
      - in
-     - 161.28
+     - 140.28
    * - ``cfg_tdata[31:0]``
      - in
-     - 165.48 to 295.68
+     - 144.48 to 278.88
+   * - ``host_rst_n``
+     - in
+     - 283.08
    * - ``host_clk``
      - in
-     - 350.28
+     - 354.48
 
 South edge (y = 0), Metal4:
 
@@ -183,27 +185,27 @@ South edge (y = 0), Metal4:
    * - ``test_mode``
      - in
      - 2202.48
-   * - ``tck``
-     - in
-     - 2299.08
-   * - ``scan_out[19:16]``
-     - out
-     - 2353.68 to 2366.28
    * - ``scan_en``
      - in
-     - 2370.48
-   * - ``tdi``
+     - 2206.68
+   * - ``tck``
      - in
-     - 2467.08
+     - 2336.88
+   * - ``scan_out[19:16]``
+     - out
+     - 2412.48 to 2437.68
    * - ``tdo``
      - out
-     - 2471.28
+     - 2509.08
+   * - ``tdi``
+     - in
+     - 2513.28
    * - ``tms``
      - in
-     - 2488.08
+     - 2525.88
    * - ``trst_n``
      - in
-     - 2517.48
+     - 2584.68
    * - ``scan_out[7:4]``, ``scan_out[15:12]``
      - out
      - 3004.68 to 3034.08
@@ -227,25 +229,28 @@ Clocks
      - west edge, y = 1260.00, the centre of the channel between the partition rows
    * - ``host_clk``
      - 16.0 ns (62.5 MHz)
-     - north edge, x = 350.28
+     - north edge, x = 354.48
    * - ``tck``
      - 40.0 ns (25 MHz)
-     - south edge, x = 2299.08
+     - south edge, x = 2336.88
 
 The three clocks are asynchronous to each other. In test mode (``test_mode`` high) every clock root of the block
 takes ``tck``.
 
-Behind the ``core_clk`` pin the tree passes the test clock mux and then the root gates of the power plan, which
-stop every unit that a workload does not use (Sefton-ERG specification, section "Clock domains"). The ADC port
+Behind the ``core_clk`` pin a trunk of three levels of ``sg13g2_buf_16`` (``clock_trunk_*``) runs along the
+horizontal channel: one buffer at the pin, one where the channels cross (x = 1620 um), and one beside each pair of
+partition clock muxes (x = 760 um for the west column, 2090 um for the east). The buffer where the channels cross
+also drives the top's own test clock mux, and behind that mux the tree passes the root gates of the power plan,
+which stop every unit that a workload does not use (Sefton-ERG specification, section "Clock domains"). The ADC port
 registers and ``dac_valid`` are on the free root. The DAC sample registers are behind the combiner's gate, which
 is open from commit through lock and during memory BIST, and the DAC samples are zero while it is closed. Each
 partition's clock passes its test clock mux and root gate, which stand in the channel beside its clock pin, then
-a buffer and a second buffer (``u_partN_clock_delay*``) just ahead of the pin. The partition's clock pin is fixed
-on its south edge, 436.38 um from its west corner, so the clock pins of all four partitions face the horizontal
-channel. The two buffers delay the partitions' sinks towards the top's own registers, which sit behind their
-domain's root gate and then the gates that synthesis infers. The final stage of the layout chooses both buffers
-of each partition on the extracted route, so that the four clock pins are reached at nearly the same time (table
-below).
+a branch buffer and a delay cell (``u_partN_clock_delay*``) just ahead of the pin. The partition's clock pin is
+fixed on its south edge, 436.38 um from its west corner, so the clock pins of all four partitions face the
+horizontal channel. The branch buffer and the delay cell delay the partitions' sinks towards the top's own
+registers, which sit behind their domain's root gate and then the gates that synthesis infers. The final stage of
+the layout chooses both cells of each partition, among buffers and delay gates, on the extracted route, so that
+the four clock pins are reached at nearly the same time (table below).
 
 Data cross the ADC and DAC ports system-synchronously, so the trees of the ADC and DAC blocks must match this
 one. The port budgets below count from the mean clock arrival at the block's port registers. Build the launch
@@ -273,16 +278,21 @@ than this one therefore needs the difference as extra hold delay on its data.
      - 0.090 ns
      - 0.073 ns
      - sign-off of the top at ``d9d978e``
+   * - Earliest ``core_clk`` sink (flop or SRAM clock pin, flat)
+     - 3.104 ns
+     - 1.962 ns
+     - 1.293 ns
+     - clock insertion check (``make check-clock``) on the layout of ``a42763f``
    * - Latest ``core_clk`` sink (flop or SRAM clock pin, flat)
-     - 3.999 ns
-     - 2.490 ns
-     - 1.674 ns
-     - clock insertion check of ``make checks`` in ``make signoff`` at ``d9d978e``
+     - 4.555 ns
+     - 2.895 ns
+     - 1.952 ns
+     - clock insertion check (``make check-clock``) on the layout of ``a42763f``
    * - Skew over every ``core_clk`` sink, flat
-     - 0.679 ns
-     - 0.419 ns
-     - 0.334 ns
-     - clock insertion check of ``make checks`` in ``make signoff`` at ``d9d978e``
+     - 1.452 ns
+     - 0.933 ns
+     - 0.659 ns
+     - clock insertion check (``make check-clock``) on the layout of ``a42763f``
    * - Mean arrival at the ``host_clk`` port registers (77 registers)
      - 1.168 ns
      - 0.7285 ns
@@ -295,43 +305,63 @@ than this one therefore needs the difference as extra hold delay on its data.
      - sign-off of the top at ``d9d978e``
 
 The specification's limits are 5.1 ns of insertion delay from the ``core_clk`` pin to any flop or SRAM clock pin
-and 0.7 ns of skew over them, at each corner. The leg from the pin to each partition's clock pin, the buffers
-included, is 1.903 to 1.937 ns at the slow corner against its budget of 2.0 ns, and the leg inside each
-partition 1.639 to 1.682 ns (same check). The arrivals carry the 5% derates of the functional constraints. The
-check writes every sink's early and late arrival to ``build/checks/clock/sinks.CORNER.txt`` if you need the
-arrival at a particular register.
+and 0.7 ns of skew over them, at each corner. The layout of ``a42763f`` keeps the insertion delay within its
+limit at every corner, but its flat skew is over the limit at the slow and typical corners, which is an open point
+(see "Open points"). The earliest and latest sinks of the table above are these clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest sink
+     - Latest sink
+   * - Slow
+     - ``u_clock_control.part_clock_ready[0]$_DFF_PN0_/CLK``
+     - ``u_packet_decoder.u_registers.det_threshold[12]$_DFFE_PN0P_/CLK``
+   * - Typical
+     - ``u_clock_control.part_enable[1]$_DFF_PN0_/CLK``
+     - ``u_packet_decoder.u_registers.det_threshold[12]$_DFFE_PN0P_/CLK``
+   * - Fast
+     - ``u_clock_control.part_enabled_before[3]$_DFF_PN0_/CLK``
+     - ``u_packet_decoder.u_parser.response_data[19]$_DFFE_PP_/CLK``
+
+The leg from the pin to each partition's clock pin, the branch buffer and delay cell included, is 1.963 to
+1.984 ns at the slow corner against its budget of 2.0 ns, and the leg inside each partition 1.712 to 1.716 ns
+against 2.6 ns (same check). The arrivals carry the 5% derates of the functional constraints. The check writes
+every sink's early and late arrival to ``build/checks/clock/sinks.CORNER.txt`` if you need the arrival at a
+particular register.
 
 .. list-table::
    :header-rows: 1
 
    * - Partition
-     - Buffer after the root gate
-     - Buffer at the clock pin
+     - Branch buffer after the root gate
+     - Delay cell at the clock pin
      - Top leg, slow
      - Partition leg, slow
    * - ``u_part0``
      - sg13g2_buf_16
-     - sg13g2_buf_4
-     - 1.923 ns
-     - 1.639 ns
+     - sg13g2_dlygate4sd2_1
+     - 1.968 ns
+     - 1.713 ns
    * - ``u_part1``
-     - sg13g2_buf_8
-     - sg13g2_buf_4
-     - 1.937 ns
-     - 1.639 ns
+     - sg13g2_buf_16
+     - sg13g2_dlygate4sd2_1
+     - 1.984 ns
+     - 1.714 ns
    * - ``u_part2``
      - sg13g2_buf_16
-     - sg13g2_buf_2
-     - 1.908 ns
-     - 1.679 ns
+     - sg13g2_dlygate4sd2_1
+     - 1.967 ns
+     - 1.712 ns
    * - ``u_part3``
      - sg13g2_buf_16
-     - sg13g2_buf_2
-     - 1.903 ns
-     - 1.682 ns
+     - sg13g2_dlygate4sd2_1
+     - 1.963 ns
+     - 1.716 ns
 
-The cells are those of the final layout of ``d9d978e``, and the legs come from the clock insertion check of
-``make checks`` in ``make signoff`` at ``d9d978e``.
+The cells are those of the final DEF of the layout of ``a42763f``, and the legs come from the clock insertion
+check (``make check-clock``) on that layout.
 
 Port budgets
 ------------
@@ -519,7 +549,7 @@ taps described under "Supply". TopMetal2 is the highest routing layer of the kit
 whole outline:
 
 - the supply straps and edge buses described under "Supply"
-- signal and clock wires of 149 nets, 79,769 um in all in the layout of ``d9d978e``, among them parts of the
+- signal and clock wires of 173 nets, 112,553 um in all in the layout of ``a42763f``, among them parts of the
   west column's echo sums, which run over the east column of partitions
 - routing blockages of 5 um along each long edge of the eight edge buses, because the kit wants 5 um between
   a TopMetal2 wire wider than 2.5 um and a signal wire that runs beside it for over 50 um, a rule that the
@@ -613,16 +643,16 @@ Test access is through the south edge: the TAP (``tck``, ``tms``, ``tdi``, ``tdo
      - 684
    * - four of the top
      - ``scan_in[19:16]``, ``scan_out[19:16]``
-     - 4,042
+     - 4,069
      - 1,011
 
 Each level shares its scan flops evenly among its four chains, and every chain holds its level's planned length
 to within 1% (Sefton-ERG specification, section "Test"). The top's chains are the longest, so a pattern takes
-about 1,011 ``tck`` cycles (40.4 us at 25 MHz) to load. The layout of ``d9d978e`` stitched the top's chains at
-1,010 and 1,011 flops, with 5 lockup latches (``scan_lockup_*``) where they pass from one clock root to the next,
-and the partition's chains at 683 and 684 flops. The scan shift check of ``make checks`` flushed every chain of the
-final netlists of ``d9d978e`` at 25 MHz (``make signoff`` at ``d9d978e``). The TAP's registers and the reset
-synchronizers are not on the chains.
+about 1,018 ``tck`` cycles (40.7 us at 25 MHz) to load. The layout of ``a42763f`` stitched the top's chains at
+1,016 to 1,018 flops, with 5 lockup latches (``scan_lockup_*``) where they pass from one clock root to the next,
+and the partition's layout of ``1187d5f`` stitched its chains at 683 to 685 flops. The scan shift check of
+``make checks`` flushed every chain of the final netlists of ``d9d978e`` at 25 MHz (``make signoff`` at
+``d9d978e``). The TAP's registers and the reset synchronizers are not on the chains.
 
 To shift, hold ``test_mode`` high, which gives every clock root ``tck``, hold the three resets inactive, and
 drive ``scan_en`` high to shift and low to capture, both at 25 MHz. Clock gates are transparent while
@@ -724,6 +754,11 @@ Open points
 - The top's Liberty models are checked against its layout for pins and arcs (views of release 1.2 written by
   ``make handoff`` at ``04ed49c``), but not timed against its sign-off. The partition's
   LEF and Liberty, as used in the top's sign-off at ``d9d978e``, matched its layout there.
+- The flat skew of ``core_clk`` on the layout of ``a42763f`` is 1.452 ns at the slow corner and 0.933 ns at the
+  typical corner, over the specification's limit of 0.7 ns. At both corners the latest sink is
+  ``u_packet_decoder.u_registers.det_threshold[12]`` and the earliest is a register of ``u_clock_control``
+  (``part_clock_ready[0]`` at slow, ``part_enable[1]`` at typical). The fast corner and the insertion delay at
+  every corner are within their limits.
 - The TAP is not a chip-level IEEE 1149.1 TAP (no boundary-scan register, no manufacturer code).
 - The scan chains are planned at 684 flops in the partition and 1,011 at the top. The top's are longer than the
   700 flops of the first estimate. The power plan does not reach the partial-load limit of 60% (Sefton-ERG
