@@ -279,4 +279,87 @@ if {[llength $gates]} {
     route_final
     extract_stage final
 }
+# Bring every port register's clock within the sign-off's port skew of the mean arrival at the port registers. The
+# core_clk registers whose data input or output reaches a pin through buffers alone are found here, and each one clocked more than
+# port_register_early before their mean gets a delay gate ahead of its clock pin, after which hold is repaired. On
+# the layout of the stop mend the last register of a scan chain, a partition clock enable clocked ahead of the
+# partition gates, came 0.91 ns before the mean at slow against the sign-off's 0.5 ns.
+set port_register_early 0.4
+set port_register_delay sg13g2_dlygate4sd3_1
+proc pin_register {iterm} {
+    global core_registers
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ni {D Q} || ![dict exists $core_registers [string map {\\ {}} [$inst getName]]]
+            || ![string match sg13g2_* [[$inst getMaster] getName]]} { return "" }
+    return $inst
+}
+set core_registers {}
+foreach cell [all_registers -edge_triggered -cells -clock core_clk] {
+    dict set core_registers [get_full_name $cell] 1
+}
+proc port_registers {} {
+    set block [ord::get_db_block]
+    set registers {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+        set nets [list $net]
+        set seen {}
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            if {$net in $seen} continue
+            lappend seen $net
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[[$iterm getMTerm] getName] eq "CLK"} continue
+                set outward [expr {[$bterm getIoType] eq "OUTPUT"}]
+                if {$outward != [$iterm isOutputSignal]} continue
+                set register [pin_register $iterm]
+                if {$register ne ""} {
+                    if {$register ni $registers} { lappend registers $register }
+                } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+                    foreach other [$inst getITerms] {
+                        if {[$other isOutputSignal] != $outward && [$other getNet] ne "NULL"} { lappend nets [$other getNet] }
+                    }
+                }
+            }
+        }
+    }
+    return $registers
+}
+set registers [port_registers]
+set total 0.0
+foreach register $registers {
+    set total [expr {$total + [get_property [get_pins [$register getName]/CLK] arrival_max_rise]}]
+}
+if {![llength $registers]} { error "final: no port register found" }
+set mean [expr {$total / [llength $registers]}]
+puts [format "final: %d port registers, mean clock arrival %.3f ns at slow" [llength $registers] $mean]
+set delayed 0
+foreach register $registers {
+    set name [$register getName]
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    if {$arrival >= $mean - $port_register_early} continue
+    if {!$delayed} { remove_fillers }
+    lassign [$register getLocation] x y
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -net [get_full_name [get_nets -of_objects [get_pins $name/CLK]]] -load_pins [list $name/CLK] \
+        -buffer_cell $port_register_delay -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name port_clock_delay -net_name port_clock_delay
+    puts [format "final: %s clocked at %.3f ns gets %s" $name $arrival $port_register_delay]
+    incr delayed
+}
+if {$delayed} {
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    check_placement
+    filler_placement $fill_cells
+    global_connect
+    check_supplies
+    route_final
+    extract_stage final
+}
+
 report_stage final
