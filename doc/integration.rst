@@ -3,21 +3,16 @@ Sefton-ERG integration
 
 Sefton-ERG is delivered to the chip as one hard block, ``sefton_erg``, with four placed copies of the hardened
 partition ``echo_partition`` inside it. The ADC capture block feeds its west edge, the DAC drive block takes its
-east edge, the host streams enter from the north and the test port from the south. The outline, pins, SRAM
-places, supply taps, grid and clock tree below are taken from the layout of ``a42763f``, in which each partition
-restores the carrier itself. In that layout the top was laid out again, with a new clock trunk, and the partition
-keeps the layout built at ``1187d5f``. The outline, SRAM places, supply taps and grid are those of release 1.0
-(``fb78ae1``), but the top's signal pins were placed again and many of them have moved. The sign-off figures come
-from ``make signoff`` at ``d9d978e``, and each figure names its run. In that run the partition signed off, and the
-top's sign-off stayed open on its mutant check alone (83.3% of mutants caught against 85%). Release 1.2 (commit
-``04ed49c``) holds the same layouts: its ``make signoff``, from a clean checkout, built the same DEF files, gave the
-same figures and SIGNOFF PASS at both levels, the top's mutant check catching 86.7% with the bench's checks of the
-clock gates, and its release runs passed at both levels. A few figures come from runs on the layouts of ``034bdde`` that
-were not repeated on the layouts of ``d9d978e``, and the text says so where they appear. Ports, registers and
-packets are given in the Sefton-ERG interface document. The layouts built from the RTL that mends the defects of
-run record "Defects found at the ports" sign off at both levels from the same scripts, but have not been handed off.
-A figure that names an earlier commit or release was measured on that layout and has not been repeated on the
-layout of ``a42763f``, and the views under "Hand-off views" are those of release 1.2.
+east edge, the host streams enter from the north and the test port from the south. The outline, pins, SRAM places,
+supply taps, grid and clock tree below are taken from the layout of ``a3d6f71``, in which each partition restores
+the carrier itself. There the top is laid out from the RTL that mends the stop of tracking, with a new clock trunk,
+and the partition keeps the layout built at ``1187d5f``. The outline, SRAM places, supply taps and grid are those of
+release 1.0 (``fb78ae1``), but the top's signal pins were placed again and many of them have moved. The partition's
+sign-off at ``73a4879`` and the top's at ``a3d6f71`` give SIGNOFF PASS at both levels, and ``make handoff``
+wrote the views of these layouts (see "Hand-off views"). No release run was made on them, so release 1.2
+(``04ed49c``, the layouts of ``d9d978e``) is still the last release. A figure that names an earlier commit or
+release was measured on that layout and has not been repeated on the layout of ``a3d6f71``. Ports, registers and
+packets are given in the Sefton-ERG interface document.
 
 Outline
 -------
@@ -242,15 +237,17 @@ horizontal channel: one buffer at the pin, one where the channels cross (x = 162
 partition clock muxes (x = 760 um for the west column, 2090 um for the east). The buffer where the channels cross
 also drives the top's own test clock mux, and behind that mux the tree passes the root gates of the power plan,
 which stop every unit that a workload does not use (Sefton-ERG specification, section "Clock domains"). The ADC port
-registers and ``dac_valid`` are on the free root. The DAC sample registers are behind the combiner's gate, which
-is open from commit through lock and during memory BIST, and the DAC samples are zero while it is closed. Each
-partition's clock passes its test clock mux and root gate, which stand in the channel beside its clock pin, then
-a branch buffer and a delay cell (``u_partN_clock_delay*``) just ahead of the pin. The partition's clock pin is
-fixed on its south edge, 436.38 um from its west corner, so the clock pins of all four partitions face the
-horizontal channel. The branch buffer and the delay cell delay the partitions' sinks towards the top's own
-registers, which sit behind their domain's root gate and then the gates that synthesis infers. The final stage of
-the layout chooses both cells of each partition, among buffers and delay gates, on the extracted route, so that
-the four clock pins are reached at nearly the same time (table below).
+registers and ``dac_valid`` are on the free root. The DAC sample registers are behind the combiner's gate, which is
+open from commit through lock and during memory BIST, and the DAC samples are zero while it is closed. Each
+partition's clock passes its test clock mux and root gate, which stand in the channel beside its clock pin, then a
+branch buffer and a delay cell (``u_partN_clock_delay*``) just ahead of the pin. The partition's clock pin is fixed
+on its south edge, 436.38 um from its west corner, so the clock pins of all four partitions face the horizontal
+channel. The branch buffer and the delay cell delay the partitions' sinks towards the top's own registers, which sit
+behind their domain's root gate and then the gates that synthesis infers. The final stage of the layout chooses both
+cells of each partition, among buffers and delay gates, on the extracted route, so that the four clock pins are
+reached at nearly the same time (table below). One register of the top, ``u_clock_control.part_enabled_before[3]``,
+the last of a scan chain, has a delay gate (``port_clock_delay*``, ``sg13g2_dlygate4sd3_1``) ahead of its clock pin,
+which keeps it within the port registers' skew.
 
 Data cross the ADC and DAC ports system-synchronously, so the trees of the ADC and DAC blocks must match this
 one. The port budgets below count from the mean clock arrival at the block's port registers. Build the launch
@@ -269,43 +266,43 @@ than this one therefore needs the difference as extra hold delay on its data.
      - Fast
      - Run
    * - Mean arrival at the ``core_clk`` port registers (113 registers)
-     - 3.281 ns
-     - 2.071 ns
-     - 1.372 ns
-     - sign-off of the top at ``d9d978e``
+     - 3.822 ns
+     - 2.472 ns
+     - 1.684 ns
+     - sign-off of the top at ``a3d6f71``
    * - Skew over those port registers
-     - 0.103 ns
-     - 0.090 ns
-     - 0.073 ns
-     - sign-off of the top at ``d9d978e``
+     - 0.326 ns
+     - 0.279 ns
+     - 0.230 ns
+     - sign-off of the top at ``a3d6f71``
    * - Earliest ``core_clk`` sink (flop or SRAM clock pin, flat)
      - 3.104 ns
      - 1.962 ns
-     - 1.293 ns
-     - clock insertion check (``make check-clock``) on the layout of ``a42763f``
+     - 1.294 ns
+     - clock insertion check (``make check-clock``) on the layout of ``a3d6f71``
    * - Latest ``core_clk`` sink (flop or SRAM clock pin, flat)
-     - 4.555 ns
+     - 4.556 ns
      - 2.895 ns
      - 1.952 ns
-     - clock insertion check (``make check-clock``) on the layout of ``a42763f``
+     - clock insertion check (``make check-clock``) on the layout of ``a3d6f71``
    * - Skew over every ``core_clk`` sink, flat
      - 1.452 ns
      - 0.933 ns
-     - 0.659 ns
-     - clock insertion check (``make check-clock``) on the layout of ``a42763f``
+     - 0.658 ns
+     - clock insertion check (``make check-clock``) on the layout of ``a3d6f71``
    * - Mean arrival at the ``host_clk`` port registers (77 registers)
-     - 1.168 ns
-     - 0.7285 ns
-     - 0.480 ns
-     - sign-off of the top at ``d9d978e``
+     - 1.103 ns
+     - 0.698 ns
+     - 0.470 ns
+     - sign-off of the top at ``a3d6f71``
    * - Mean arrival at the ``tck`` port registers (10 registers)
-     - 3.200 ns
-     - 2.030 ns
-     - 1.379 ns
-     - sign-off of the top at ``d9d978e``
+     - 3.756 ns
+     - 2.356 ns
+     - 1.578 ns
+     - sign-off of the top at ``a3d6f71``
 
 The specification's limits are 5.1 ns of insertion delay from the ``core_clk`` pin to any flop or SRAM clock pin
-and 0.7 ns of skew over them, at each corner. The layout of ``a42763f`` keeps the insertion delay within its
+and 0.7 ns of skew over them, at each corner. The layout of ``a3d6f71`` keeps the insertion delay within its
 limit at every corner, but its flat skew is over the limit at the slow and typical corners, which is an open point
 (see "Open points"). The earliest and latest sinks of the table above are these clock pins:
 
@@ -322,7 +319,7 @@ limit at every corner, but its flat skew is over the limit at the slow and typic
      - ``u_clock_control.part_enable[1]$_DFF_PN0_/CLK``
      - ``u_packet_decoder.u_registers.det_threshold[12]$_DFFE_PN0P_/CLK``
    * - Fast
-     - ``u_clock_control.part_enabled_before[3]$_DFF_PN0_/CLK``
+     - ``u_clock_control.part_enable[3]$_DFF_PN0_/CLK``
      - ``u_packet_decoder.u_parser.response_data[19]$_DFFE_PP_/CLK``
 
 The leg from the pin to each partition's clock pin, the branch buffer and delay cell included, is 1.963 to
@@ -360,7 +357,7 @@ particular register.
      - 1.963 ns
      - 1.716 ns
 
-The cells are those of the final DEF of the layout of ``a42763f``, and the legs come from the clock insertion
+The cells are those of the final DEF of the layout of ``a3d6f71``, and the legs come from the clock insertion
 check (``make check-clock``) on that layout.
 
 Port budgets
@@ -529,14 +526,14 @@ must be changed. Both points are open.
      - Value
      - Run
    * - Power at full load (tracking locked, all eight targets), typical corner
-     - 103.4 mW over the steady state, with each partition at the 16.73 mW of its own run
-     - sign-off of the top at ``d9d978e``
+     - 105.2 mW over the steady state, with each partition at the 17.00 mW of its own run
+     - sign-off of the top at ``a3d6f71``
    * - Static drop at full-load power, top
-     - 0.845% on ``VDD`` (10.1 mV), 0.646% on ``VSS`` (7.75 mV), against its share of 1%
-     - sign-off of the top at ``d9d978e``
+     - 0.846% on ``VDD`` (10.1 mV), 0.652% on ``VSS`` (7.82 mV), against its share of 1%
+     - sign-off of the top at ``a3d6f71``
    * - Static drop at full-load power, partition
-     - 0.064% on ``VDD``, 0.050% on ``VSS``, against its share of 0.6%
-     - sign-off of the partition at ``d9d978e``
+     - 0.064% on ``VDD``, 0.051% on ``VSS``, against its share of 0.6%
+     - sign-off of the partition at ``73a4879``
 
 The drop was computed with ideal sources on the ten tap shapes. The chip's own drop up to the taps adds to it,
 and the specification's limit of 2% a rail at 1.25 times full-load power holds for the sum.
@@ -549,7 +546,7 @@ taps described under "Supply". TopMetal2 is the highest routing layer of the kit
 whole outline:
 
 - the supply straps and edge buses described under "Supply"
-- signal and clock wires of 173 nets, 112,553 um in all in the layout of ``a42763f``, among them parts of the
+- signal and clock wires of 173 nets, 112,553 um in all in the layout of ``a3d6f71``, among them parts of the
   west column's echo sums, which run over the east column of partitions
 - routing blockages of 5 um along each long edge of the eight edge buses, because the kit wants 5 um between
   a TopMetal2 wire wider than 2.5 um and a signal wire that runs beside it for over 50 um, a rule that the
@@ -610,9 +607,9 @@ Metal2 to Metal5 in the partition (6 a layer).
      - 0.00%
      - 18.71%
 
-The kit's main DRC rules pass on the merged GDS of the top (sign-off of the top at ``d9d978e``), with the
-partitions and kit SRAMs checked as black boxes. The partition is clean in its own run of the main rules and of the
-kit's six extra decks (sign-off of the partition at ``d9d978e``). The kit's antenna deck, changed so that it gives
+The kit's main DRC rules pass on the merged GDS of the top (sign-off of the top at ``a3d6f71``), with the
+partitions and kit SRAMs checked as black boxes. The partition is clean in its own run of the main rules (sign-off
+of the partition at ``73a4879``), and of the kit's six extra decks on its layout of release 1.2. The kit's antenna deck, changed so that it gives
 no credit to a diode that only a higher metal joins and computes every ratio without diodes unless the net has one,
 found no violation on the merged GDS of the top of ``034bdde``, of ``fb78ae1`` and of release 1.2. It was run by
 hand with KLayout on each GDS (30, 23 and 22 minutes), outside ``make checks``, and failed as it should on a
@@ -648,11 +645,10 @@ Test access is through the south edge: the TAP (``tck``, ``tms``, ``tdi``, ``tdo
 
 Each level shares its scan flops evenly among its four chains, and every chain holds its level's planned length
 to within 1% (Sefton-ERG specification, section "Test"). The top's chains are the longest, so a pattern takes
-about 1,018 ``tck`` cycles (40.7 us at 25 MHz) to load. The layout of ``a42763f`` stitched the top's chains at
+about 1,018 ``tck`` cycles (40.7 us at 25 MHz) to load. The layout of ``a3d6f71`` stitched the top's chains at
 1,016 to 1,018 flops, with 5 lockup latches (``scan_lockup_*``) where they pass from one clock root to the next,
 and the partition's layout of ``1187d5f`` stitched its chains at 683 to 685 flops. The scan shift check of
-``make checks`` flushed every chain of the final netlists of ``d9d978e`` at 25 MHz (``make signoff`` at
-``d9d978e``). The TAP's registers and the reset synchronizers are not on the chains.
+``make checks`` flushed every chain of the final netlists of ``a3d6f71`` at 25 MHz. The TAP's registers and the reset synchronizers are not on the chains.
 
 To shift, hold ``test_mode`` high, which gives every clock root ``tck``, hold the three resets inactive, and
 drive ``scan_en`` high to shift and low to capture, both at 25 MHz. Clock gates are transparent while
@@ -684,20 +680,22 @@ field of its IDCODE (``0x05EF7001``) is zero and must be assigned at chip level.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels from databases that already exist. It never starts the flow,
-so build the routed partition and the top's final stage with its GDS first (``make top-gds``, which builds the
+``make handoff`` writes the views of both levels from databases that already exist. It never starts the flow, so
+build the routed partition and the top's final stage with its GDS first (``make top-gds``, which builds the
 partition on the way). The target stops if a stage file or a corner's parasitics are missing or older than the
-database. The rules stand in ``scripts/handoff.mk``. The hand-off of release 1.1 was written at commit
-``c990916`` in the clean checkout where ``make signoff`` at ``034bdde`` had signed off the layouts (only documents
-changed between the two commits). Its manifests give each file's checksum and commit. The views that the
-sign-off did not read have not been taken through it. Release 1.1 therefore holds the layouts of ``034bdde``,
-whose partition has no ``trk_rho0`` and ``trk_rho1`` inputs and whose top pins differ from the tables above.
-``make handoff`` at ``0b9e704``, in the checkout where ``make signoff`` at ``d9d978e`` ran (only documents changed
-between the two commits), wrote the views of the layouts of ``d9d978e`` and passed its views check at both levels,
-but no release run was made on them. Release 1.2 is commit ``04ed49c``, whose layouts are those of ``d9d978e``:
-``make handoff`` wrote its views in the clean checkout where ``make signoff`` at ``04ed49c`` had signed off both
-levels, the views check passed at both levels, and ``make release`` passed at both levels in the same checkout
-(run record "Release 1.2"). Its manifests name ``04ed49c`` with a clean working tree.
+database. The rules stand in ``scripts/handoff.mk``. The hand-off of release 1.1 was written at commit ``c990916``
+in the clean checkout where ``make signoff`` at ``034bdde`` had signed off the layouts (only documents changed
+between the two commits). Its manifests give each file's checksum and commit. The views that the sign-off did not
+read have not been taken through it. Release 1.1 therefore holds the layouts of ``034bdde``, whose partition has no
+``trk_rho0`` and ``trk_rho1`` inputs and whose top pins differ from the tables above. ``make handoff`` at
+``0b9e704``, in the checkout where ``make signoff`` at ``d9d978e`` ran (only documents changed between the two
+commits), wrote the views of the layouts of ``d9d978e`` and passed its views check at both levels, but no release
+run was made on them. Release 1.2 is commit ``04ed49c``, whose layouts are those of ``d9d978e``: ``make handoff``
+wrote its views in the clean checkout where ``make signoff`` at ``04ed49c`` had signed off both levels, the views
+check passed at both levels, and ``make release`` passed at both levels in the same checkout (run record "Release
+1.2"). Its manifests name ``04ed49c`` with a clean working tree. ``make handoff`` wrote the views
+of the layouts of ``a3d6f71`` in the checkout where their sign-off had run, the views check passed at both levels,
+and the manifests name the commit with a clean working tree. No release run was made on them.
 
 ``make handoff`` ends with a check of each level's views (``scripts/check_views``, also ``make check-views``).
 The final DEF is its reference: the LEF must have the die's size and every pin with the same direction, use and
@@ -754,7 +752,7 @@ Open points
 - The top's Liberty models are checked against its layout for pins and arcs (views of release 1.2 written by
   ``make handoff`` at ``04ed49c``), but not timed against its sign-off. The partition's
   LEF and Liberty, as used in the top's sign-off at ``d9d978e``, matched its layout there.
-- The flat skew of ``core_clk`` on the layout of ``a42763f`` is 1.452 ns at the slow corner and 0.933 ns at the
+- The flat skew of ``core_clk`` on the layout of ``a3d6f71`` is 1.452 ns at the slow corner and 0.933 ns at the
   typical corner, over the specification's limit of 0.7 ns. At both corners the latest sink is
   ``u_packet_decoder.u_registers.det_threshold[12]`` and the earliest is a register of ``u_clock_control``
   (``part_clock_ready[0]`` at slow, ``part_enable[1]`` at typical). The fast corner and the insertion delay at
@@ -762,6 +760,6 @@ Open points
 - The TAP is not a chip-level IEEE 1149.1 TAP (no boundary-scan register, no manufacturer code).
 - The scan chains are planned at 684 flops in the partition and 1,011 at the top. The top's are longer than the
   700 flops of the first estimate. The power plan does not reach the partial-load limit of 60% (Sefton-ERG
-  specification, section "Budget"). Partial load drew 75.8% of full-load power, in total and in standard cells, in
-  the power check of ``make checks`` in ``make signoff`` at ``04ed49c`` (release 1.2), as at ``d9d978e``. Every target that is not met yet stands
+  specification, section "Budget"). Partial load drew 75.6% of full-load power, in total and in standard cells, in
+  the power check of ``make checks`` on the layouts of ``a3d6f71`` (75.8% at release 1.2). Every target that is not met yet stands
   in the pending list of the sign-off, with its figure.

@@ -1505,17 +1505,26 @@ final stage chooses these two cells for each branch on the extracted route, so t
 comes just inside the top leg's budget (1.94 ns aimed at, 1.96 ns at most, before the last route). The
 partition's clock pin is fixed on its south edge at 436.4 um, where the top's clock cells beside it were placed.
 
-The layout fixes the core clock mux ``u_core_mux`` where the two channels cross, in the middle of the die, and
-each partition's test clock mux and root gate in the channel beside that partition's clock pin. The top's own
-root gates are left to the placer, which puts each near its registers. Left to the placer as well, the muxes had
-gone to the east edge, and the trunk ran 3 mm east and 2.3 mm back to the west partitions (top leg 2.33 to
-2.43 ns). The tree is built with the slow corner alone, which gives the four partition branches even arrivals.
-On the final layouts the partitions' sinks are clocked from 3.23 ns at slow and the top's registers up to
-3.75 ns: flat insertion 3.750 ns and skew 0.523 ns at slow (0.348 ns typical, 0.267 ns fast), top leg 1.801 to
-1.898 ns and partition leg 1.647 to 1.648 ns (clock insertion check at ``0c59412``). The earliest sinks are the
-partitions' SRAMs, so the skew has 0.177 ns of margin and the top leg 0.102 ns. The layout of release 1.2 had
-insertion 3.999 ns, skew 0.679 ns and top legs of 1.903 to 1.937 ns. The layout of 034bdde had insertion 3.973 ns, skew 0.642 ns and top
-legs of 1.950 to 1.970 ns.
+The layout fixes the core clock mux ``u_core_mux`` where the two channels cross, in the middle of the die, and each
+partition's test clock mux and root gate in the channel beside that partition's clock pin. The top's own root gates
+are left to the placer. Left to the placer as well, the muxes had gone to the east edge, and the trunk ran 3 mm east
+and 2.3 mm back to the west partitions (top leg 2.33 to 2.43 ns). The tree is built with the slow corner alone,
+which gives the four partition branches even arrivals, and its trunk from the ``core_clk`` pin to the five clock
+muxes is then replaced by three levels of ``sg13g2_buf_16``: one at the pin, one where the channels cross and one
+beside each pair of partition muxes. The tree builder's own trunk changes with the placement below it, and on one
+placement it had six levels and brought the partitions' clock pins 2.17 to 2.37 ns after the pin. With this trunk
+the pins come about 1.45 ns after the pin before the final stage, which reaches the target with a delay gate
+(``sg13g2_dlygate4sd2_1``) at each partition's clock pin. The sign-off holds the port registers' clocks within 0.5
+ns of their mean, so the final stage also puts a delay gate (``sg13g2_dlygate4sd3_1``) ahead of any port register
+clocked more than 0.4 ns before it. On the final layout one register has one, the last of a scan chain, which is a
+partition clock enable clocked ahead of the partition gates.
+
+On the final layouts the top leg is 1.963 to 1.984 ns and the partition leg 1.712 to 1.716 ns at slow, and the flat
+insertion is 4.556 ns, but the flat skew is 1.452 ns at slow and 0.933 ns typical, over its limit of 0.7 ns (0.658
+ns fast; clock insertion check at ``a3d6f71``). The earliest sinks are the partitions' clock-enable registers,
+clocked ahead of the partition gates (3.104 ns at slow), and the latest the top's packet decoder and tracking
+registers (up to 4.556 ns), which the tree builder gives 18 buffer levels on this placement. The layout of
+``0c59412``, before the stop of tracking was mended, had insertion 3.750 ns and skew 0.523 ns.
 
 Power
 -----
@@ -2025,7 +2034,7 @@ the derotator's phase pipeline and the combiner's phase delay line.
      - 4
      - 684
    * - ``sefton_erg``
-     - 4,042
+     - 4,069
      - 4
      - 1,011
 

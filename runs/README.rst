@@ -594,3 +594,74 @@ corner, overflow is global-route overflow, area is the standard-cell area in um2
      -
      -
      - ``port_defects.rst``
+   * - top, stop mend's first netlist, the tree builder's trunk
+     - ``27f24eb``
+     - final stage stopped: no branch cells keep the top leg within 1.96 ns (legs 2.17 to 2.37 ns)
+     - -2.377 (route)
+     - -33.2
+     - +0.029
+     -
+     -
+     -
+     - ``tracking_stop.rst``
+   * - top, stop mend's second netlist, hand-built trunk, ``buf_16`` feeding the domain root gates, delay gates at
+       the partition pins, violation nets routed again first
+     - ``c27e0e7`` with those scripts, not committed
+     - GDS; flat skew 1.264 ns at slow
+     - -0.612 (flow)
+     - -0.612
+     - +0.109
+     -
+     - 0
+     -
+     - ``tracking_stop.rst``
+   * - as above, and each inferred clock gate moved to the middle of its registers
+     - ``c27e0e7`` with those scripts, not committed
+     - GDS; flat skew 1.531 ns at slow after the detailed route
+     - -1.106 (flow)
+     - -4.695
+     - +0.105
+     -
+     - 0
+     -
+     - ``tracking_stop.rst``
+   * - top, hand-built trunk and delay gates only
+     - ``a42763f``
+     - GDS; top sign-off failed on its port skew alone (0.906 ns against 0.5 ns); flat skew 1.452 ns
+     - +0.213 (sign-off)
+     - 0.000
+     - +0.100 (sign-off)
+     -
+     - 0
+     - 554,690
+     - ``tracking_stop.rst``
+   * - top, as above with a delay gate ahead of each port register clocked over 0.4 ns early
+     - ``a3d6f71``
+     - SIGNOFF PASS (30 checks); checks fail on flat skew and flat timing, and on partial-load power
+     - +0.214
+     - 0.000
+     - +0.109
+     -
+     - 0
+     - 555,590
+     - ``tracking_stop.rst``, ``signoff_excerpts.rst``
+   * - partition, the sign-off of the unchanged layout of ``1187d5f`` with the bench of the stop mend
+     - ``73a4879``
+     - SIGNOFF PASS (29 checks)
+     - +0.790
+     - 0.000
+     - +0.041
+     -
+     - 0
+     - 366,620
+     - ``tracking_stop.rst``, ``signoff_excerpts.rst``
+   * - both levels, ``.ci/run`` in a clean clone with an empty home
+     - ``a3d6f71``
+     - pass in 22 minutes on a machine busy with the sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``tracking_stop.rst``

@@ -1,0 +1,134 @@
+Stop of tracking at the end of a dump or a check
+================================================
+
+Tests written from the interface and the specification found that clearing ``CONTROL.run`` just after a dump or
+a check ended lost that dump's or check's result. ``PROMPT`` took a partial sum, because the chip decisions were
+cleared while the correlators still held the dump's last samples, and ``MISMATCHES`` and ``STATE[11]`` kept the
+previous check while ``PERIODS`` counted the period that ended the new one, because the capture and check
+pipeline was cleared with the state. A memory BIST start stops tracking through the same path.
+
+Mends
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Result in the bench
+   * - ``27f24eb``
+     - The chip decision ring is kept until the correlators hold no sample, the chip open at the stop is decided
+       from the samples it has, and the capture and check words, reads and counts go on after the state leaves
+       acquisition
+     - the check sweep passes; a clear landing in the last cycle of a dump still fails, because the chip that
+       starts with that cycle's second sample was decided from that one sample, outside its middle half:
+       ``PROMPT 00056dc5 after a stop taken in line 768: neither |P_I| 04b8d6 of dump 0 nor 05664f of dump 1``
+   * - ``c27e0e7``
+     - The loop takes no correction from the stop, the chip NCO runs 4 cycles longer and samples are taken until
+       the chip in progress at the stop has ended; a dump whose last cycle follows the stop does not close, the
+       state holds in those cycles, and a period start at the boundary that ends the last chip is counted. The
+       forced decision of ``27f24eb`` is gone.
+     - ``signoff run --only design,bench`` of the top at ``73a4879``: 17 of 17 items
+
+The interface ("Top registers") and the specification ("Acquisition states") give the rule and its timing.
+
+Test
+----
+
+The carrier run has a further phase (``tb/erg_tb_run_clear.svh``) on a case of its own, ``run_clear`` (N = 300,
+110 Mchip/s, so about two samples a chip, every fifth chip of each odd period inverted, so that every check fails
+with 60 mismatches). The case generator writes the model's dumps, checks and period starts beside it
+(``results.hex``). Each stop is a replay from a core reset. The phase clears ``CONTROL.run`` with the write's host
+edge swept in half-cycle steps around the end of dump 1 (line 775) and around the period start that ends check 0
+(line 1519), and starts memory BIST five times near the end of dump 1. After each stop it reads the registers and
+requires ``PROMPT`` to be the model's ``|P_I|`` of dump 0 or of dump 1 and nothing else, ``PERIODS`` to lie
+between the model's counts, ``MISMATCHES`` and ``STATE[11]`` to be those of the last check whose ending period
+start ``PERIODS`` counts, and ``STATE`` to be idle, and each of these to change once over the sweep.
+
+On ``1133a32``, before the mends, the phase fails at the second BIST start with ``PROMPT 00054f7b after a stop taken
+in line 773: neither |P_I| 04b8d6 of dump 0 nor 05664f of dump 1``. A copy that printed instead of stopping also
+showed the partial sums 0x055715, 0x054F7B and 0x055EBD for clears in lines 768 to 773, and ``MISMATCHES 0 and STATE
+00000200 with PERIODS 5`` after stops in lines 1512 to 1517, where 60 mismatches and ``STATE[11]`` set are due.
+
+The phase adds 173 replays, about 326,000 core cycles, and 5 s to the carrier run at RTL. A probe on the run bit,
+not committed, showed the landings of the write covering every cycle from 5 before to 38 after the end of dump 1 and
+from 4 before to 34 after the check's period start.
+
+What the test leaves open:
+
+- The bench cannot see the landing of the write. The coverage rests on the write taking effect 6 or 7 cycles after
+  the host edge that takes it, which only the probe measured.
+- The registers are read 40 cycles after the host edge, which assumes the documented 18 cycles of settling.
+- One dump end in pull-in and one failing check are swept, in one case. Stops while locked and a check that passes
+  are not covered, nor one check's count replacing another's.
+- The five BIST starts land 1 before to 9 after the dump's end, none in its last cycle and none at a check's end.
+
+Layout
+------
+
+Only the top changes. Its netlist placed differently, and the tree builder gave the trunk from the ``core_clk``
+port to the clock muxes six levels, with a ``buf_1`` and a ``buf_2`` driving 750 um runs. The partitions' clock pins
+came 2.17 to 2.37 ns after the port, and the final stage found no pair of branch cells within the top leg's
+1.96 ns. The runs below are of the top from the clock tree on, on the netlists of ``27f24eb`` (the first two
+rows and the first layout of the third) and ``c27e0e7`` (the rest); setup at slow, flat skew from ``make
+check-clock``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - Result
+   * - tree builder's trunk (scripts of ``0c59412``)
+     - final stage stopped: no branch cells keep the top leg within 1.96 ns
+   * - trunk buffers resized to ``buf_16``
+     - detailed route left 19 violations
+   * - hand-built trunk of three ``buf_16`` levels, ``buf_16`` on the buffers feeding the domain root gates, delay
+       gates as leg cells
+     - first placement: final route left 23 violations over the master code SRAM's pin edge; with the stop mend's
+       second netlist and the violations' nets routed again first, final setup -0.612 ns, flat skew 1.264 ns
+   * - as above, and each inferred clock gate moved to the middle of its registers
+     - final setup -1.106 ns, skew 1.531 ns after the detailed route
+   * - hand-built trunk and delay gates only (``a42763f``)
+     - final setup +0.145 ns, hold +0.081 ns, no route violation; legs 1.963 to 1.984 ns, insertion 4.555 ns,
+       flat skew 1.452 ns at slow, 0.933 ns typical and 0.659 ns fast against 0.7 ns; the top's sign-off failed
+       on its port skew alone (``part_enabled_before[3]``, the last register of a scan chain, 0.906 ns before
+       the port registers' mean at slow against 0.5 ns)
+   * - as above, and in the final stage a delay gate ahead of each port register clocked over 0.4 ns before their
+       mean (``a3d6f71``, kept)
+     - one register delayed; final setup +0.145 ns, hold +0.109 ns, no route or antenna violation; flat skew
+       1.452 ns at slow, 0.933 ns typical and 0.658 ns fast
+
+The skew misses its limit. The earliest sinks are the partition clock enables beside the partition gates (3.10 ns
+at slow), and the latest are the top's packet decoder and tracking registers (up to 4.56 ns): the tree builder gave
+most of the top's registers 18 buffer levels, where the layout of ``0c59412`` had 15, and the partitions' legs stand
+at the top leg's budget.
+
+Sign-off
+--------
+
+The runs were made in one checkout with 4 threads and placement seed 1 for the layout; the top was built by ``make
+top-gds`` from the tree stage on, its placement being that of the stop mend's netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``signoff run signoff/echo_partition.toml --record`` at ``73a4879``, the partition's layout of ``1187d5f``
+     - SIGNOFF PASS (29 checks), setup +0.790 ns, hold +0.041 ns, 17.00 mW, mutants 28 of 30 and 17 of 20
+   * - ``signoff run signoff/sefton_erg.toml --record`` at ``a42763f``
+     - SIGNOFF FAIL on clocks alone: port skew 0.906 ns at slow and 0.646 ns typical against 0.5 ns, at the last
+       register of a scan chain
+   * - ``signoff run signoff/sefton_erg.toml --record`` at ``a3d6f71``
+     - SIGNOFF PASS (30 checks), setup +0.214 ns, hold +0.109 ns, 105.2 mW, port skew 0.326 ns at slow, IR drop
+       0.846% and 0.652%, coverage 99.3% and 99.2%, mutants 26 of 30 and 16 of 20
+   * - ``.ci/run`` in a clean clone with an empty home at ``a3d6f71``
+     - pass in 22 minutes 16 seconds, on a machine busy with the sign-off
+   * - ``make handoff`` on the layouts of ``a3d6f71``
+     - 19 files for the top and 17 for the partition, each in its manifest; the views check passed at both levels
+   * - ``make checks`` with the power runs on the layouts of ``a3d6f71``
+     - the scan flush of all twenty chains, the four-state check, memory BIST on the final netlists, the gating share
+       (top 92.6%) and the cell counts (122,223) pass; flat timing (-0.14 ns setup, -0.04 ns hold), the flat skew
+       (1.452 ns) and partial-load power (75.6%, 79.78 against 105.59 mW; idle 5.6%) fail
+
+``make release`` was not run on these layouts.
