@@ -8,8 +8,8 @@ supply taps, grid and clock tree below are taken from the layout of ``a3d6f71``,
 the carrier itself. There the top is laid out from the RTL that mends the stop of tracking, with a new clock trunk,
 and the partition keeps the layout built at ``1187d5f``. The outline, SRAM places, supply taps and grid are those of
 release 1.0 (``fb78ae1``), but the top's signal pins were placed again and many of them have moved. The partition's
-sign-off at ``73a4879`` and the top's at ``a3d6f71`` give SIGNOFF PASS at both levels, and ``make handoff``
-wrote the views of these layouts (see "Hand-off views"). No release run was made on them, so release 1.2
+sign-off at ``73a4879`` and the top's at ``a3d6f71`` give SIGNOFF PASS at both levels, and ``make handoff`` at
+``316dbb8`` wrote the views of these layouts (see "Hand-off views"). No release run was made on them, so release 1.2
 (``04ed49c``, the layouts of ``d9d978e``) is still the last release. A figure that names an earlier commit or
 release was measured on that layout and has not been repeated on the layout of ``a3d6f71``. Ports, registers and
 packets are given in the Sefton-ERG interface document.
@@ -693,9 +693,9 @@ commits), wrote the views of the layouts of ``d9d978e`` and passed its views che
 run was made on them. Release 1.2 is commit ``04ed49c``, whose layouts are those of ``d9d978e``: ``make handoff``
 wrote its views in the clean checkout where ``make signoff`` at ``04ed49c`` had signed off both levels, the views
 check passed at both levels, and ``make release`` passed at both levels in the same checkout (run record "Release
-1.2"). Its manifests name ``04ed49c`` with a clean working tree. ``make handoff`` wrote the views
-of the layouts of ``a3d6f71`` in the checkout where their sign-off had run, the views check passed at both levels,
-and the manifests name the commit with a clean working tree. No release run was made on them.
+1.2"). Its manifests name ``04ed49c`` with a clean working tree. ``make handoff`` at ``316dbb8`` wrote the views of
+the layouts of ``a3d6f71`` in the checkout where their sign-off had run, the views check passed at both levels, and
+the manifests name ``316dbb8`` with a clean working tree. No release run was made on them.
 
 ``make handoff`` ends with a check of each level's views (``scripts/check_views``, also ``make check-views``).
 The final DEF is its reference: the LEF must have the die's size and every pin with the same direction, use and

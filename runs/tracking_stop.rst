@@ -124,7 +124,7 @@ top-gds`` from the tree stage on, its placement being that of the stop mend's ne
        0.846% and 0.652%, coverage 99.3% and 99.2%, mutants 26 of 30 and 16 of 20
    * - ``.ci/run`` in a clean clone with an empty home at ``a3d6f71``
      - pass in 22 minutes 16 seconds, on a machine busy with the sign-off
-   * - ``make handoff`` on the layouts of ``a3d6f71``
+   * - ``make handoff`` at ``316dbb8`` on the layouts of ``a3d6f71``, clean working tree
      - 19 files for the top and 17 for the partition, each in its manifest; the views check passed at both levels
    * - ``make checks`` with the power runs on the layouts of ``a3d6f71``
      - the scan flush of all twenty chains, the four-state check, memory BIST on the final netlists, the gating share
