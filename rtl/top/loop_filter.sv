@@ -33,6 +33,7 @@ module loop_filter (
   logic signed [24:0] error;
   logic signed [23:0] frequency;
   logic signed [23:0] carrier_frequency;
+  logic               taken;
 
   // Shared shifter and adders
   logic signed [22:0] shift_operand;
@@ -128,7 +129,7 @@ module loop_filter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frequency <= 24'sd0;
-    end else if (!running) begin
+    end else if (!running && !taken) begin
       frequency <= 24'sd0;
     end else if (strobe[3]) begin
       frequency <= filter_saturated;
@@ -162,6 +163,18 @@ module loop_filter (
     end
   end
 
+  // A correction is taken whole or not at all: once its carrier part is loaded, its chip step is loaded too, and
+  // the frequency registers are kept until then, however soon after the carrier load the loop stops running.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken <= 1'b0;
+    end else if (strobe[1]) begin
+      taken <= running;
+    end else if (strobe[6]) begin
+      taken <= 1'b0;
+    end
+  end
+
   // Clamp the chip step
   always_ff @(posedge clk) begin
     if (strobe[5]) begin
@@ -175,7 +188,7 @@ module loop_filter (
     end
   end
 
-  // Hand the step to the chip NCO in the eighth cycle after the dump
-  assign step_load = strobe[6] && running;
+  // Hand the step to the chip NCO in the eighth cycle after the dump, if the correction's carrier part was loaded
+  assign step_load = strobe[6] && taken;
 
 endmodule
