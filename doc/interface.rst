@@ -388,8 +388,9 @@ Registers are 32 bits; unused bits read 0 and ignore writes. A write to a read-o
      - ``PERIODS``
      - RO
      - 0
-     - ``[31:0]`` code periods that the chip NCO has started since the core reset, counted while the
-       acquisition state is not idle, the start from chip 0 at pull-in included
+     - ``[31:0]`` code periods that the chip NCO has started since the core reset: the start from chip 0 at
+       pull-in, and every later start of chip 0 directly after a sample taken. Samples are taken while the
+       acquisition state is not idle, and after a stop only until the chip in progress has ended (see below).
    * - ``0x12``
      - ``DET_LEVEL``
      - RO

@@ -319,8 +319,9 @@ cycle in which the stop takes effect, and the state holds from the next cycle un
 runs 4 cycles longer, and samples are taken until the chip in progress in the stop's cycle has ended, so that every
 dump whose last cycle is the stop's or earlier closes as it would without the stop. A later dump never closes. A
 check ends if the boundary that ends its period lies in the samples taken, and ``PERIODS`` then counts that period
-start. The Sefton-ERG interface gives the timing (section "Top registers"). Idle holds both NCOs at zero, stops the
-partitions' clocks and mutes every echo.
+start. A period start after the boundary that ends the chip in progress is not counted, although the chip NCO can
+still pass one while the state holds. The Sefton-ERG interface gives the timing (section "Top registers"). Idle
+holds both NCOs at zero, stops the partitions' clocks and mutes every echo.
 
 Capture writes 32 decisions a word, chip ``32w + b`` in bit ``b`` of word ``w``, words 0 to 511 into capture
 buffer A and 512 to 1,023 into B; the last word is padded with zeros. Check reads the same words and counts
