@@ -273,10 +273,11 @@ The loop's corrections grow with the input amplitude (the magnitude of the compl
 model's figures below hold for amplitudes of 600 to 1,200 with ``LOOP_GAINS`` at its reset value, noise of up to 40
 rms on each of I and Q, the radar up to 200 ppm off ``CHIP_STEP`` either way, and ``CAR_STEP`` within 5e-5 turn a
 sample (11.5 kHz) of the carrier offset. From 1,000 cycles after lock, the echo's delay stays within 0.7 chip of the
-configured delay near two samples a chip, within 0.5 chip near four and within 0.3 chip between, and its error
-averages below 0.02 chip over many starts. In the first 1,000 cycles of lock it can be up to 1.2 chips off near two
-samples a chip, and up to 2.5 chips in a lock that is lost again within a few dumps. The echo's carrier is within
-0.1 rad of the input's from 16,000 cycles after pull-in starts and within 0.02 rad from 28,000 cycles. A short code
+configured delay near two samples a chip (``CHIP_STEP`` 0x7C0000 to 0x810000), within 0.5 chip near four (0x400000 to
+0x440000) and within 0.3 chip between (0x440000 to 0x7C0000), and its error averages below 0.02 chip over many
+starts in each of these ranges. In the first 1,000 cycles of lock it can be up to 1.2 chips off near two samples a
+chip, and up to 2.5 chips there in a lock that is lost again within five dumps. The echo's carrier is within 0.1 rad
+of the input's from 16,000 cycles after pull-in starts and within 0.02 rad from 28,000 cycles. A short code
 can lock earlier, and the carrier can then be up to 1.1 rad off, with its largest error in the first 4,000 cycles of
 lock. A weaker input settles more slowly (at an amplitude of 450, to within 0.02 rad only about 41,000 cycles after
 pull-in starts), and a stronger one moves the delay further (at 1,800, up to 1.1 chips near two samples a chip and
