@@ -354,9 +354,11 @@ DECISION_COLUMNS = tuple(f"dec{k}_{f}" for k in range(2) for f in DECISION_FIELD
 class Tracker:
     """Front end to partition pins: one pass over the cycles of a case."""
 
-    def __init__(self, registers, adc_valid, adc, writes=()):
+    def __init__(self, registers, adc_valid, adc, writes=(), frozen_from=None, kept=()):
         self.registers = registers
         self.writes = list(writes)
+        self.frozen_from = frozen_from
+        self.kept = set(kept)
         self.adc_valid = adc_valid
         self.adc = adc
         self.length = registers["CODE_LEN"]
@@ -409,9 +411,14 @@ class Tracker:
     def close_dump(self, cycle, dump):
         early, prompt_i, prompt_q, late = self.correlators.close(dump)
         update = self.loop.update(early, prompt_i, prompt_q, late)
-        self.nco.sigma = update["sigma"]
-        self.carrier.kappa = update["kappa"]
-        self.carrier.adjust = update["adj"]
+
+        # A frozen loop takes no part of a correction from its dump on, or only the parts kept
+        frozen = self.frozen_from is not None and dump >= self.frozen_from
+        if not frozen or "step" in self.kept:
+            self.nco.sigma = update["sigma"]
+        if not frozen or "carrier" in self.kept:
+            self.carrier.kappa = update["kappa"]
+            self.carrier.adjust = update["adj"]
         prompt = abs(prompt_i)
         self.dump_log.append(dict(dump=dump, last_cycle=cycle - EFFECT_DELAY - 1, effect_cycle=cycle,
                                   E=early, P_I=prompt_i, P_Q=prompt_q, L=late, **update))
@@ -713,10 +720,12 @@ class Result:
 LIVE_REGISTERS = {"FRAME_STEPS", "STEP_PERIODS"}
 
 
-def simulate(cfg_words, adc_valid, adc, writes=()):
+def simulate(cfg_words, adc_valid, adc, writes=(), frozen_from=None, kept=()):
     """Run the design on one case; adc is (cycles, 4) as i0, q0, i1, q1.
 
-    writes holds (cycle, address, value) of host writes that land during the case.
+    writes holds (cycle, address, value) of host writes that land during the case. With frozen_from, the
+    loop takes no correction from that dump on, apart from the parts named in kept ("step" for sigma,
+    "carrier" for kappa and adj).
     """
     for _, address, _ in writes:
         if TOP_REGISTERS.get(address, (None,))[0] not in LIVE_REGISTERS:
@@ -725,7 +734,7 @@ def simulate(cfg_words, adc_valid, adc, writes=()):
     registers.load(cfg_words)
     adc_valid = np.asarray(adc_valid, dtype=np.int64)
     adc = np.where(adc_valid[:, None] != 0, np.asarray(adc, dtype=np.int64), 0)
-    tracker = Tracker(registers, adc_valid, adc, writes).run()
+    tracker = Tracker(registers, adc_valid, adc, writes, frozen_from, kept).run()
 
     partitions = [Partition(registers, p, tracker) for p in range(PARTITIONS)]
     echoes = [part.echo() for part in partitions]
