@@ -81,6 +81,7 @@ class Case:
     skips_last_chip: bool = False     # sample 0 must step from chip N - 2 into chip 0 while locked
     inverted_chips: int = 0           # every k-th chip of each odd code period is sent inverted
     results: bool = False             # also write results.hex with the dumps, checks and period starts
+    loop_stop: bool = False           # also write frozen.hex, the DAC stream with the loop frozen at one correction
 
 
 # Configuration stream
@@ -224,7 +225,7 @@ def summary(case, result):
 
 
 # Records of results.hex: kind, case line and value
-RESULT_DUMP, RESULT_CHECK, RESULT_PERIOD = 1, 2, 3
+RESULT_DUMP, RESULT_CHECK, RESULT_PERIOD, RESULT_FROZEN = 1, 2, 3, 4
 
 
 def period_starts(tracker):
@@ -246,11 +247,60 @@ def results(tracker):
     return [(kind, line, value) for line, kind, value in sorted(records)]
 
 
-def write_case(case, result, words, valid, adc, writes, directory):
+# A stop in cycle c takes a correction that takes effect in cycle E when E <= c + 2, and the DAC then shows the
+# samples of cycles up to c + 4. The stops swept are those from 4 cycles before E to 4 after.
+STOP_TAKES = 2
+STOP_LAST_SAMPLES = 4
+STOP_SWEEP = 4
+
+
+def frozen_correction(case, words, valid, adc, result):
+    """First correction of the steady state whose parts each change the DAC samples that every swept stop shows.
+
+    For each stop, the expected stream (the normal one if the stop takes the correction, else the one frozen from
+    its dump) must differ from the normal, the frozen, the chip-step-only and the carrier-only streams, whichever
+    are not expected, in a DAC line from the correction's effect up to the last line that the stop shows. All four
+    streams must agree before the effect. Gives the dump, its effect cycle and the frozen stream.
+    """
+    meta = summary(case, result)
+    latency = erg.LATENCY_CYCLES
+    for dump in result.tracker.dump_log:
+        effect = dump["effect_cycle"]
+        if effect + latency - 2 * STOP_SWEEP < meta["first"]:
+            continue
+        if effect + latency + STOP_SWEEP + STOP_LAST_SAMPLES + 64 > case.cycles:
+            break
+        streams = {"normal": result.dac}
+        for name, kept in (("frozen", ()), ("step", ("step",)), ("carrier", ("carrier",))):
+            streams[name] = erg.simulate(words, valid, adc, frozen_from=dump["dump"], kept=kept).dac
+        first = effect + latency
+        if any((stream[:first] != result.dac[:first]).any() for stream in streams.values()):
+            raise SystemExit(f"gen_cases: {case.name} streams differ before the effect of dump {dump['dump']}")
+        sensed = True
+        for stop in range(effect - STOP_SWEEP, effect + STOP_SWEEP + 1):
+            expected = streams["normal" if effect <= stop + STOP_TAKES else "frozen"]
+            last = stop + STOP_LAST_SAMPLES + latency
+            for stream in streams.values():
+                if stream is not expected and (stream[first:last + 1] == expected[first:last + 1]).all():
+                    sensed = False
+        print(f"  dump {dump['dump']} takes effect in {effect}: "
+              f"{'each part changes the DAC for every stop' if sensed else 'a part goes unseen'}")
+        if sensed:
+            return dump["dump"], effect, streams["frozen"]
+    raise SystemExit(f"gen_cases: {case.name} has no correction whose parts each change the DAC")
+
+
+def write_case(case, result, words, valid, adc, writes, directory, frozen=None):
     os.makedirs(directory, exist_ok=True)
     if case.results:
+        records = results(result.tracker)
+        if frozen:
+            records = sorted(records + [(RESULT_FROZEN, frozen[1], frozen[0])], key=lambda r: (r[1], r[0]))
         with open(os.path.join(directory, "results.hex"), "w") as handle:
-            handle.write(hex_lines((pack(r, (4, 32, 24)) for r in results(result.tracker)), 15))
+            handle.write(hex_lines((pack(r, (4, 32, 24)) for r in records), 15))
+    if frozen:
+        with open(os.path.join(directory, "frozen.hex"), "w") as handle:
+            handle.write(hex_lines((pack(d, (4, 14, 14, 14, 14)) for d in frozen[2]), 15))
     if writes:
         with open(os.path.join(directory, "writes.hex"), "w") as handle:
             handle.write(hex_lines((pack(w, (32, 16, 32)) for w in writes), 20))
@@ -271,6 +321,9 @@ def write_case(case, result, words, valid, adc, writes, directory):
             handle.write("results.hex is generated with them. Each line holds a kind (1 dump, 2 check, 3 period start),\n"
                          "the case line and a value: for a dump its last line and |P_I|, for a check the line of the\n"
                          "period start that ends it and bit 16 passed with bits 15:0 mismatches, and 0 for a period start.\n")
+            if frozen:
+                handle.write("Kind 4 gives the line in which the frozen correction takes effect and its dump. frozen.hex\n"
+                             "holds the DAC lines of the model with the loop taking no correction from that dump on.\n")
     return meta
 
 
@@ -442,6 +495,14 @@ inverted, so every check fails with 60 mismatches and the design never locks."""
          cycles=3000, code_length=300, chip_rate=110e6 * (1 + 20e-6), chip_step=chip_step_of(110e6),
          carrier_hz=-30e3, car_step=step_of(-30e3), registers={"PULLIN_DUMPS": 2}, enables=(0, 0, 0, 0),
          steps=[[Target(100.0, 0.0, 100)] * TARGETS_ALL], inverted_chips=5, locks=False, results=True, seed=97),
+    Case("loop_stop", """
+Run bit cleared around a loop correction while locked: a 300-chip code at 110 Mchip/s (two samples a chip) with
+PULLIN_DUMPS 2, noise 20 and eight targets. The generator picks the first correction of the steady state whose
+chip step and carrier part each change the DAC samples that a stop from 4 cycles before its effect to 4 after
+still shows.""",
+         cycles=2600, code_length=300, chip_rate=110e6 * (1 + 20e-6), chip_step=chip_step_of(110e6),
+         carrier_hz=-30e3, car_step=step_of(-30e3), registers={"PULLIN_DUMPS": 2},
+         steps=spread_targets(5, 300, 1), results=True, loop_stop=True, seed=5),
     Case("carrier", """
 Carrier restore: CAR_STEP for a 77 kHz offset at 230 MS/s and one target (partition 0, slot 0) with a
 5.13 kHz Doppler step, so the output carries the offset plus the Doppler. The radar starts 0.03 turn
@@ -502,9 +563,10 @@ def main():
             for problem in problems:
                 print(f"gen_cases: {case.name} {problem}")
             continue
+        frozen = frozen_correction(case, words, valid, adc, result) if case.loop_stop else None
         if args.dry:
             continue
-        write_case(case, result, words, valid, adc, writes, os.path.join(CASES_DIR, case.name))
+        write_case(case, result, words, valid, adc, writes, os.path.join(CASES_DIR, case.name), frozen)
         if not args.no_trace:
             erg.write_trace(result, os.path.join(TRACE_DIR, case.name + ".csv"))
     print(f"gen_cases: {len(chosen)} cases, {total} cycles")
