@@ -879,6 +879,7 @@ module sefton_erg_tb;
       "carrier": begin
         run_locked_case("carrier", 1'b0, 0, 1'b0, 1'b1);
         test_run_clear();
+        test_loop_stop();
       end
       "short_code": begin
         run_locked_case("short_code", 1'b0);
@@ -918,5 +919,6 @@ module sefton_erg_tb;
   `include "erg_tb_spacing.svh"
   `include "erg_tb_partition.svh"
   `include "erg_tb_run_clear.svh"
+  `include "erg_tb_loop_stop.svh"
 
 endmodule
