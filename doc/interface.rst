@@ -417,14 +417,17 @@ the end of each check, ``LOCK_THRESHOLD``, ``PULLIN_DUMPS`` and ``LOSS_DUMPS`` a
 loop update reads each field once, in its own cycle between the end of its dump and its correction, so a write
 landing in that window can reach that update in part (for example the new chip proportional shift with the old
 integral shift). Write ``CODE_LEN`` only while ``CONTROL.run`` is 0 and the state is idle, because a change while
-tracking gives no defined result. Clearing ``CONTROL.run`` stops tracking. The loop takes no correction from the
-cycle in which the write takes effect, but samples are taken until the chip in progress in that cycle has ended, at
-most 4 cycles later, and ``STATE`` reads idle from 11 cycles after the write takes effect. A dump whose last sample
-is at the pins in that cycle or earlier still sets ``PROMPT``, with the value that it has without the stop, and a
-check whose period ends with a sample taken (``PERIODS`` counts the period start that ends it) still sets
-``MISMATCHES`` and ``STATE[11]``, all within 18 cycles of the write taking effect. A later dump or check sets
-neither. A memory BIST start stops tracking in the same way from the first cycle in which ``STATE[10]`` is set.
-Setting ``CONTROL.run`` starts pull-in after the next detector window that finds a signal.
+tracking gives no defined result. Clearing ``CONTROL.run`` stops tracking. If the write takes effect in cycle ``c``,
+the loop takes a correction whole when its new ``sigma``, ``kappa`` and ``adj`` take effect (specification, "Loop
+update") in cycle ``c + 2`` or earlier, and takes no part of a later one. Samples are taken until the chip in
+progress in cycle ``c`` has ended, at most 4 cycles later. The echoes of the samples of cycles up to ``c + 4`` still
+leave on the DAC pins, and the DAC samples from those of cycle ``c + 5`` on are zero. ``STATE`` reads idle from 11
+cycles after the write takes effect. A dump whose last sample is at the pins in cycle ``c`` or earlier still sets
+``PROMPT``, with the value that it has without the stop, and a check whose period ends with a sample taken
+(``PERIODS`` counts the period start that ends it) still sets ``MISMATCHES`` and ``STATE[11]``, all within 18 cycles
+of the write taking effect. A later dump or check sets neither. A memory BIST start stops tracking in the same way
+from the first cycle in which ``STATE[10]`` is set. Setting ``CONTROL.run`` starts pull-in after the next detector
+window that finds a signal.
 
 ``STATE[9]`` and ``DET_LEVEL`` change at the end of each detector window, ``PROMPT`` at the end of each dump, and
 ``MISMATCHES`` and ``STATE[11]`` at the end of each check. ``STATE[10]`` is set from the cycle after the BIST

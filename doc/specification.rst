@@ -315,14 +315,16 @@ Acquisition states
        correction would take effect
      - idle
 
-Clearing ``CONTROL.run`` stops tracking, and so does the start of memory BIST. The loop takes no correction from the
-cycle in which the stop takes effect, and the state holds from the next cycle until it returns to idle. The chip NCO
-runs 4 cycles longer, and samples are taken until the chip in progress in the stop's cycle has ended, so that every
-dump whose last cycle is the stop's or earlier closes as it would without the stop. A later dump never closes. A
-check ends if the boundary that ends its period lies in the samples taken, and ``PERIODS`` then counts that period
-start. A period start after the boundary that ends the chip in progress is not counted, although the chip NCO can
-still pass one while the state holds. The Sefton-ERG interface gives the timing (section "Top registers"). Idle
-holds both NCOs at zero, stops the partitions' clocks and mutes every echo.
+Clearing ``CONTROL.run`` stops tracking, and so does the start of memory BIST. A correction whose new ``sigma``,
+``kappa`` and ``adj`` take effect in cycle ``E`` is taken whole when ``E`` is at most 2 cycles after the cycle in
+which the stop takes effect, and not at all otherwise, because the loop filter decides on it in cycle ``E - 2``,
+before it loads any part of it, and sees the stop one cycle late. The state holds from the cycle after the stop
+until it returns to idle. The chip NCO runs 4 cycles longer, and samples are taken until the chip in progress in the
+stop's cycle has ended, so that every dump whose last cycle is the stop's or earlier closes as it would without the
+stop. A later dump never closes. A check ends if the boundary that ends its period lies in the samples taken, and
+``PERIODS`` then counts that period start. A period start after the boundary that ends the chip in progress is not
+counted, although the chip NCO can still pass one while the state holds. The Sefton-ERG interface gives the timing
+(section "Top registers"). Idle holds both NCOs at zero, stops the partitions' clocks and mutes every echo.
 
 Capture writes 32 decisions a word, chip ``32w + b`` in bit ``b`` of word ``w``, words 0 to 511 into capture
 buffer A and 512 to 1,023 into B; the last word is padded with zeros. Check reads the same words and counts
