@@ -63,6 +63,61 @@ What the test leaves open:
   are not covered, nor one check's count replacing another's.
 - The five BIST starts land 1 before to 9 after the dump's end, none in its last cycle and none at a check's end.
 
+Whole corrections
+-----------------
+
+The loop filter loaded a correction's carrier part (``kappa`` and ``adj``) when the loop was running two cycles
+after the dump closed, and its chip step five cycles later only if the loop was still running then. A stop seen
+between the two loads therefore took the carrier part alone, and a stop seen just after the correction's effect
+cycle ``E`` left the chip step out, while the chip NCO ran its last four cycles on the old step. ``82c18e8`` loads
+the chip step whenever the same correction's carrier part was loaded. A stop whose write takes effect in cycle
+``c`` now takes a correction whole when ``E <= c + 2`` and not at all otherwise, which the interface ("Top
+registers") and the specification ("Acquisition states") state.
+
+The carrier run has a further phase (``tb/erg_tb_loop_stop.svh``) on the case ``loop_stop``: N = 300 at 110
+Mchip/s and 20 ppm fast, so about two samples a chip, noise 20, eight targets and ``PULLIN_DUMPS`` 2, locked from
+line 1832. The model can freeze the loop from a given dump on, whole or with one part of each correction kept. The
+generator takes the first correction of the steady state for which, at every stop from ``E - 4`` to ``E + 4``, the
+stream expected and each of the other three (the normal, the frozen, the chip step alone and the carrier part alone)
+differ in a DAC line that the stop shows. That is dump 7, taking effect in line 2326. It moves ``sigma`` by 846
+(1.2 LSB of the partitions' Q15.9 position over the 48-sample advance) and ``kappa`` by 2, with an ``adj`` of
+10,636. The generator writes ``frozen.hex``, the DAC stream with no correction from dump 7 on.
+
+Each stop is a replay from a core reset. The host edge of ``CONTROL = 0`` is swept in half-cycle steps until the
+stops cover every cycle from ``E - 4`` to ``E + 4``, and memory BIST is started six times near ``E``. The phase
+takes ``c`` from the DAC, since the samples of cycle ``c + 5`` on are zero, and requires ``c`` to lie 5 to 8
+cycles after the host edge and to rise with it. Every DAC line from ``E - 8`` to the last one shown must then match
+``dac.hex`` if ``E <= c + 2`` and ``frozen.hex`` otherwise, and the 16 lines after it must be zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``signoff run signoff/sefton_erg.toml --only design,bench``
+     - Result
+   * - at ``7e34913`` with the model, case and bench commits on top
+     - bench 16 of 17 items, the carrier run fails: ``CONTROL.run cleared at E-8: stop in line 2325 (E-1) with the
+       correction of dump 7 taken, DAC line 2350 is 1da97ffefd6bff1, expected 1daafffefd9fff1 (1da9400bfd6bff1
+       without it)``
+   * - at ``58dd7e6``, the mend ``82c18e8`` with those commits
+     - bench 17 of 17 items in 554 s. In the carrier run, 23 replays cover ``E - 6`` to ``E + 10`` and take the
+       correction from ``E - 2`` on, and the six BIST starts land in ``E - 6``, ``E - 5``, ``E``, ``E + 1``,
+       ``E + 2`` and ``E + 5``
+
+On ``7e34913`` a copy of the phase that printed instead of stopping, with five BIST starts landing in ``E - 1`` to
+``E + 7``, missed at every stop in ``E - 2`` to ``E + 2``, from the run bit and from BIST, each time first at line
+2350 (cycle ``E``), and matched the model at ``E - 6`` to ``E - 3`` and ``E + 3`` to ``E + 10``. A probe on the run
+bit and the BIST flag, not committed, agreed with the stop cycle read from the DAC in every replay of that copy and of
+the mended RTL. The phase adds 29 replays, about 85,000 core cycles (0.74 ms of simulated time) and about 1.3 s of
+the carrier run's 6.06 s at RTL.
+
+What this test leaves open:
+
+- The stop's cycle is read from the DAC, so the test rests on the mute from cycle ``c + 5``, which only the probe
+  confirmed independently.
+- One correction in one locked case is swept. A correction in pull-in, one whose step is clamped and one at a period
+  start or frame step are not covered, and no register is read after these stops.
+- The BIST starts follow the 4.6-cycle tck grid and miss ``E - 4`` to ``E - 1``, ``E + 3`` and ``E + 4``.
+
 Layout
 ------
 
