@@ -88,4 +88,53 @@ foreach inst [[ord::get_db_block] getInsts] {
     insert_buffer -net [$net getName] -buffer_cell $partition_clock_delay -buffer_name [$inst getName]_clock_delay \
         -net_name [$inst getName]_clock
 }
+
+# Route the tree's long nets on the two top metals, without the tree's non-default rule. On the thin metals the
+# wires' resistance set most of the delay: on the extracted route of the stop mend's layout the top's registers came
+# 2.3 ns later than on the cells alone, and the tree, balanced on placement estimates, spread them from 3.80 to
+# 4.56 ns at slow while the partitions' sinks lay at 3.46 to 3.69 ns. On this placement the tree alone put the top's
+# registers at 3.50 to 4.23 ns at global route (1st to 99th percentile); with the 131 clock nets that span 400 um or
+# more on the top metals they lie at 3.45 to 3.93 ns on the extracted route. The top metals have few free tracks
+# between the supply straps in the strips: with the 242 nets of 200 um or more, or with the tree's double-spacing
+# rule kept on the nets of 400 or 800 um, the detailed route left 118 to 1,388 shorts and spacing faults, most of
+# them between clock nets on TopMetal1 and TopMetal2.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set long_nets {}
+set clock_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    incr clock_nets
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} { lappend xs $x; lappend ys $y }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set box [$bpin getBBox]
+            lappend xs [$box xMin]
+            lappend ys [$box yMin]
+        }
+    }
+    if {[llength $xs] < 2} continue
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+                     - [tcl::mathfunc::min {*}$ys]) / double($units)}]
+    if {$span >= $clock_top_span} { lappend long_nets [$net getName] }
+}
+if {![llength $long_nets]} { error "clock tree: no clock net spans $clock_top_span um or more" }
+puts "clock tree: [llength $long_nets] of $clock_nets clock nets span $clock_top_span um or more and go on $clock_top_layers"
+set_net_routing -layers $clock_top_layers [get_nets $long_nets]
+
+# Take the tree's non-default rule off these nets, since the top metals' own spacing is wide
+set ruled 0
+foreach name $long_nets {
+    set net [$block findNet $name]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ruled
+    }
+}
+puts "clock tree: $ruled of them had a non-default rule, now taken off"
 save_stage clock_tree
