@@ -89,15 +89,15 @@ foreach inst [[ord::get_db_block] getInsts] {
         -net_name [$inst getName]_clock
 }
 
-# Route the tree's long nets on the two top metals, without the tree's non-default rule. On the thin metals the
-# wires' resistance set most of the delay: on the extracted route of the stop mend's layout the top's registers came
-# 2.3 ns later than on the cells alone, and the tree, balanced on placement estimates, spread them from 3.80 to
-# 4.56 ns at slow while the partitions' sinks lay at 3.46 to 3.69 ns. On this placement the tree alone put the top's
-# registers at 3.50 to 4.23 ns at global route (1st to 99th percentile); with the 131 clock nets that span 400 um or
-# more on the top metals they lie at 3.45 to 3.93 ns on the extracted route. The top metals have few free tracks
-# between the supply straps in the strips: with the 242 nets of 200 um or more, or with the tree's double-spacing
-# rule kept on the nets of 400 or 800 um, the detailed route left 118 to 1,388 shorts and spacing faults, most of
-# them between clock nets on TopMetal1 and TopMetal2.
+# Route the tree's long nets on Metal5 and the two top metals, without the tree's non-default rule. On the thin
+# metals the wires' resistance set most of the delay: on the extracted route of the stop mend's layout the top's
+# registers came 2.3 ns later than on the cells alone, and the tree, balanced on placement estimates, spread them
+# from 3.80 to 4.56 ns at slow while the partitions' sinks lay at 3.46 to 3.69 ns. At global route on this placement
+# the tree alone put the top's registers at 3.50 to 4.23 ns (1st to 99th percentile), and with the 59 clock nets that
+# span 800 um or more kept to Metal5 and the top metals, at 3.32 to 3.77 ns. Kept to the top metals alone, the 131 nets of
+# 400 um or more left 55 shorts and spacing faults between clock nets on TopMetal2 after the final route, where few
+# tracks run between the supply straps along the south strip; the nets of 200 um or more, or the tree's double-spacing
+# rule kept on the nets of 400 or 800 um, left 118 to 1,388 after the first detailed route.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set long_nets {}

@@ -62,8 +62,8 @@ set partition_leg_limit 1.96
 set partition_branch_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set partition_delay_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set hold_margin 0.1
-set clock_top_layers TopMetal1-TopMetal2
-set clock_top_span 400
+set clock_top_layers Metal5-TopMetal2
+set clock_top_span 800
 set early_register_margin 0.25
 set early_register_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_2}
 
