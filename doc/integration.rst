@@ -4,15 +4,16 @@ Sefton-ERG integration
 Sefton-ERG is delivered to the chip as one hard block, ``sefton_erg``, with four placed copies of the hardened
 partition ``echo_partition`` inside it. The ADC capture block feeds its west edge, the DAC drive block takes its
 east edge, the host streams enter from the north and the test port from the south. The outline, pins, SRAM places,
-supply taps, grid and clock tree below are taken from the layout of ``a3d6f71``, in which each partition restores
-the carrier itself. There the top is laid out from the RTL that mends the stop of tracking, with a new clock trunk,
-and the partition keeps the layout built at ``1187d5f``. The outline, SRAM places, supply taps and grid are those of
+supply taps, grid and clock tree below are taken from the layout of commit ``98e9311``, in which each partition
+restores the carrier itself. There the top is laid out from the RTL in which a stop of tracking takes a loop
+correction whole or not at all, with its long clock nets on the upper metals, and the partition keeps the layout
+built at ``1187d5f``. The outline, SRAM places, supply taps and grid are those of
 release 1.0 (``fb78ae1``), but the top's signal pins were placed again and many of them have moved. The partition's
 sign-off at ``73a4879`` and the top's at ``a3d6f71`` give SIGNOFF PASS at both levels, and ``make handoff`` at
 ``316dbb8`` wrote the views of these layouts (see "Hand-off views"). No release run was made on them, so release 1.2
 (``04ed49c``, the layouts of ``d9d978e``) is still the last release. A figure that names an earlier commit or
-release was measured on that layout and has not been repeated on the layout of ``a3d6f71``. Ports, registers and
-packets are given in the Sefton-ERG interface document.
+release was measured on that layout and has not been repeated on the present one. Ports, registers and packets are
+given in the Sefton-ERG interface document.
 
 Outline
 -------
@@ -78,24 +79,24 @@ West edge (x = 0), Metal3:
    * - Pins
      - Direction
      - Position (um)
-   * - ``adc_q0[11:0]``
-     - in
-     - 749.28 to 848.64
-   * - ``adc_i0[11:0]``
-     - in
-     - 788.16 to 844.32
-   * - ``adc_i1[11:0]``
-     - in
-     - 852.96 to 913.44
    * - ``adc_q1[11:0]``
      - in
-     - 857.28 to 952.32
+     - 887.52 to 935.04
+   * - ``adc_i1[11:0]``
+     - in
+     - 939.36 to 1004.16
+   * - ``adc_i0[11:0]``
+     - in
+     - 986.88 to 1060.32
    * - ``adc_valid``
      - in
-     - 956.64
+     - 1008.48
+   * - ``adc_q0[11:0]``
+     - in
+     - 1012.80 to 1094.88
    * - ``core_rst_n``
      - in
-     - 1086.24
+     - 1099.20
    * - ``core_clk``
      - in
      - 1260.00
@@ -116,13 +117,13 @@ East edge (x = 3220), Metal3:
      - 1259.04 to 1315.20
    * - ``dac_q0[13:0]``
      - out
-     - 1319.52 to 1375.68
+     - 1319.52 to 1418.88
    * - ``dac_i1[13:0]``
      - out
-     - 1380.00 to 1453.44
+     - 1354.08 to 1436.16
    * - ``dac_i0[13:0]``
      - out
-     - 1436.16 to 1496.64
+     - 1440.48 to 1496.64
 
 North edge (y = 2300), Metal4:
 
@@ -132,36 +133,39 @@ North edge (y = 2300), Metal4:
    * - Pins
      - Direction
      - Position (um)
-   * - ``sts_tvalid``
+   * - ``sts_tdata[22:0]``
      - out
-     - 89.88
-   * - ``sts_tready``
-     - in
-     - 94.08
-   * - ``sts_tlast``
-     - out
-     - 98.28
-   * - ``sts_tdata[31:0]``
-     - out
-     - 102.48 to 388.08
+     - 56.28 to 148.68
    * - ``cfg_tvalid``
      - in
-     - 131.88
-   * - ``cfg_tready``
-     - out
-     - 136.08
+     - 152.88
    * - ``cfg_tlast``
      - in
-     - 140.28
+     - 157.08
    * - ``cfg_tdata[31:0]``
      - in
-     - 144.48 to 278.88
+     - 161.28 to 291.48
+   * - ``cfg_tready``
+     - out
+     - 295.68
    * - ``host_rst_n``
      - in
-     - 283.08
+     - 299.88
+   * - ``sts_tdata[31:23]``
+     - out
+     - 304.08 to 337.68
+   * - ``sts_tlast``
+     - out
+     - 341.88
+   * - ``sts_tready``
+     - in
+     - 346.08
+   * - ``sts_tvalid``
+     - out
+     - 350.28
    * - ``host_clk``
      - in
-     - 354.48
+     - 396.48
 
 South edge (y = 0), Metal4:
 
@@ -185,22 +189,22 @@ South edge (y = 0), Metal4:
      - 2206.68
    * - ``tck``
      - in
-     - 2336.88
+     - 2362.08
    * - ``scan_out[19:16]``
      - out
-     - 2412.48 to 2437.68
+     - 2366.28 to 2378.88
    * - ``tdo``
      - out
-     - 2509.08
-   * - ``tdi``
-     - in
      - 2513.28
    * - ``tms``
      - in
-     - 2525.88
+     - 2534.28
+   * - ``tdi``
+     - in
+     - 2538.48
    * - ``trst_n``
      - in
-     - 2584.68
+     - 2572.08
    * - ``scan_out[7:4]``, ``scan_out[15:12]``
      - out
      - 3004.68 to 3034.08
@@ -224,10 +228,10 @@ Clocks
      - west edge, y = 1260.00, the centre of the channel between the partition rows
    * - ``host_clk``
      - 16.0 ns (62.5 MHz)
-     - north edge, x = 354.48
+     - north edge, x = 396.48
    * - ``tck``
      - 40.0 ns (25 MHz)
-     - south edge, x = 2336.88
+     - south edge, x = 2362.08
 
 The three clocks are asynchronous to each other. In test mode (``test_mode`` high) every clock root of the block
 takes ``tck``.
@@ -245,9 +249,57 @@ on its south edge, 436.38 um from its west corner, so the clock pins of all four
 channel. The branch buffer and the delay cell delay the partitions' sinks towards the top's own registers, which sit
 behind their domain's root gate and then the gates that synthesis infers. The final stage of the layout chooses both
 cells of each partition, among buffers and delay gates, on the extracted route, so that the four clock pins are
-reached at nearly the same time (table below). One register of the top, ``u_clock_control.part_enabled_before[3]``,
-the last of a scan chain, has a delay gate (``port_clock_delay*``, ``sg13g2_dlygate4sd3_1``) ahead of its clock pin,
-which keeps it within the port registers' skew.
+reached at nearly the same time (table below).
+
+Every clock net that spans 800 um or more is routed on Metal5, TopMetal1 and TopMetal2 alone, without the tree's
+non-default rule, because on the thin metals the wire resistance would set most of the insertion delay of the top's
+registers. There are 59 such nets, among them the trunk nets that leave the buffer at the pin and the buffer where
+the channels cross, and seven nets of the ``tck`` tree. In the final DEF they carry 30,031 um of Metal5,
+14,008 um of TopMetal1 and 30,529 um of TopMetal2, and 78 um of Metal2 to Metal4 where they reach their pins.
+
+The clock-enable registers of a partition are clocked ahead of its root gate, so they are the earliest sinks of the
+tree. The global-route stage puts a delay cell (``early_clock_delay_*``) ahead of every top register clocked more
+than 0.25 ns before the median of the top's registers, and chooses the cell that brings it nearest that median. On
+this layout those are the enable registers of ``u_part2`` and ``u_part3``. The arrivals below are those of the
+global route's wire estimates at the slow corner, against a median of 3.563 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register in ``u_clock_control``
+     - Delay cell
+     - Arrival without it
+     - Arrival with it
+   * - ``part_enabled_before[2]``
+     - sg13g2_dlygate4sd3_1
+     - 3.025 ns
+     - 3.634 ns
+   * - ``part_enable[2]``
+     - sg13g2_dlygate4sd3_1
+     - 3.025 ns
+     - 3.633 ns
+   * - ``part_clock_ready[2]``
+     - sg13g2_dlygate4sd3_1
+     - 3.041 ns
+     - 3.651 ns
+   * - ``part_enabled_before[3]``
+     - sg13g2_dlygate4sd2_1
+     - 3.226 ns
+     - 3.522 ns
+   * - ``part_clock_ready[3]``
+     - sg13g2_dlygate4sd2_1
+     - 3.235 ns
+     - 3.551 ns
+   * - ``part_enable[3]``
+     - sg13g2_dlygate4sd2_1
+     - 3.235 ns
+     - 3.540 ns
+
+At the other end, the final stage shortens the buffer chains of the top's registers that come 0.2 ns or more after
+their median on the extracted route. On this layout it took 18 buffers out of the chains of 87 registers in the code
+writer, the memory BIST, the packet decoder and the tracking loop, with 0.150 to 0.187 ns of buffer delay taken
+off each. The final stage also puts a delay gate ahead of any port register clocked more than 0.4 ns before the port
+registers' mean, but on this layout none is that early, so no port register has one.
 
 Data cross the ADC and DAC ports system-synchronously, so the trees of the ADC and DAC blocks must match this
 one. The port budgets below count from the mean clock arrival at the block's port registers. Build the launch
@@ -276,20 +328,20 @@ than this one therefore needs the difference as extra hold delay on its data.
      - 0.230 ns
      - sign-off of the top at ``a3d6f71``
    * - Earliest ``core_clk`` sink (flop or SRAM clock pin, flat)
-     - 3.104 ns
-     - 1.962 ns
-     - 1.294 ns
-     - clock insertion check (``make check-clock``) on the layout of ``a3d6f71``
+     - 3.348 ns
+     - 2.045 ns
+     - 1.308 ns
+     - clock insertion check (``make check-clock``) on the layout of ``98e9311``
    * - Latest ``core_clk`` sink (flop or SRAM clock pin, flat)
-     - 4.556 ns
-     - 2.895 ns
-     - 1.952 ns
-     - clock insertion check (``make check-clock``) on the layout of ``a3d6f71``
+     - 3.954 ns
+     - 2.474 ns
+     - 1.618 ns
+     - clock insertion check (``make check-clock``) on the layout of ``98e9311``
    * - Skew over every ``core_clk`` sink, flat
-     - 1.452 ns
-     - 0.933 ns
-     - 0.658 ns
-     - clock insertion check (``make check-clock``) on the layout of ``a3d6f71``
+     - 0.607 ns
+     - 0.429 ns
+     - 0.311 ns
+     - clock insertion check (``make check-clock``) on the layout of ``98e9311``
    * - Mean arrival at the ``host_clk`` port registers (77 registers)
      - 1.103 ns
      - 0.698 ns
@@ -302,9 +354,10 @@ than this one therefore needs the difference as extra hold delay on its data.
      - sign-off of the top at ``a3d6f71``
 
 The specification's limits are 5.1 ns of insertion delay from the ``core_clk`` pin to any flop or SRAM clock pin
-and 0.7 ns of skew over them, at each corner. The layout of ``a3d6f71`` keeps the insertion delay within its
-limit at every corner, but its flat skew is over the limit at the slow and typical corners, which is an open point
-(see "Open points"). The earliest and latest sinks of the table above are these clock pins:
+and 0.7 ns of skew over them, at each corner. The block meets both at every corner (table above). The flat timing
+check (``make check-flat-timing``) on the same layout meets setup and hold in every mode at the slow and fast corners,
+with a worst setup slack of 0.20 ns (``func``, slow) and a worst hold slack of 0.04 ns (``func``, fast). The earliest
+and latest sinks of the table above are these clock pins:
 
 .. list-table::
    :header-rows: 1
@@ -313,17 +366,17 @@ limit at every corner, but its flat skew is over the limit at the slow and typic
      - Earliest sink
      - Latest sink
    * - Slow
-     - ``u_clock_control.part_clock_ready[0]$_DFF_PN0_/CLK``
-     - ``u_packet_decoder.u_registers.det_threshold[12]$_DFFE_PN0P_/CLK``
+     - ``u_clock_control.part_enabled_before[1]$_DFF_PN0_/CLK``
+     - ``u_packet_decoder.u_registers.det_threshold[17]$_DFFE_PN0P_/CLK``
    * - Typical
-     - ``u_clock_control.part_enable[1]$_DFF_PN0_/CLK``
-     - ``u_packet_decoder.u_registers.det_threshold[12]$_DFFE_PN0P_/CLK``
+     - ``u_clock_control.part_enabled_before[1]$_DFF_PN0_/CLK``
+     - ``u_code_writer.u_commit_broadcast.assembled[23]$_DFFE_PP_/CLK``
    * - Fast
-     - ``u_clock_control.part_enable[3]$_DFF_PN0_/CLK``
-     - ``u_packet_decoder.u_parser.response_data[19]$_DFFE_PP_/CLK``
+     - ``u_clock_control.part_enabled_before[1]$_DFF_PN0_/CLK``
+     - ``u_code_writer.u_commit_broadcast.assembled[23]$_DFFE_PP_/CLK``
 
-The leg from the pin to each partition's clock pin, the branch buffer and delay cell included, is 1.963 to
-1.984 ns at the slow corner against its budget of 2.0 ns, and the leg inside each partition 1.712 to 1.716 ns
+The leg from the pin to each partition's clock pin, the branch buffer and delay cell included, is 1.909 to
+1.941 ns at the slow corner against its budget of 2.0 ns, and the leg inside each partition 1.646 to 1.716 ns
 against 2.6 ns (same check). The arrivals carry the 5% derates of the functional constraints. The check writes
 every sink's early and late arrival to ``build/checks/clock/sinks.CORNER.txt`` if you need the arrival at a
 particular register.
@@ -338,27 +391,27 @@ particular register.
      - Partition leg, slow
    * - ``u_part0``
      - sg13g2_buf_16
-     - sg13g2_dlygate4sd2_1
-     - 1.968 ns
-     - 1.713 ns
+     - sg13g2_buf_2
+     - 1.939 ns
+     - 1.646 ns
    * - ``u_part1``
-     - sg13g2_buf_16
+     - sg13g2_buf_8
      - sg13g2_dlygate4sd2_1
-     - 1.984 ns
-     - 1.714 ns
+     - 1.909 ns
+     - 1.716 ns
    * - ``u_part2``
      - sg13g2_buf_16
      - sg13g2_dlygate4sd2_1
-     - 1.967 ns
+     - 1.924 ns
      - 1.712 ns
    * - ``u_part3``
      - sg13g2_buf_16
      - sg13g2_dlygate4sd2_1
-     - 1.963 ns
+     - 1.941 ns
      - 1.716 ns
 
-The cells are those of the final DEF of the layout of ``a3d6f71``, and the legs come from the clock insertion
-check (``make check-clock``) on that layout.
+The cells are those of the final DEF, and the legs come from the clock insertion check (``make check-clock``) on the
+layout of ``98e9311``.
 
 Port budgets
 ------------
@@ -543,11 +596,12 @@ Keep-outs
 
 Nothing from the chip may be placed or routed over the block, on any layer, apart from the supply wires to the
 taps described under "Supply". TopMetal2 is the highest routing layer of the kit, and the block uses it across the
-whole outline:
+whole outline (wire lengths from the final DEF of ``98e9311``):
 
 - the supply straps and edge buses described under "Supply"
-- signal and clock wires of 173 nets, 112,553 um in all in the layout of ``a3d6f71``, among them parts of the
-  west column's echo sums, which run over the east column of partitions
+- signal wires of 98 nets, 62,311 um in all, among them parts of the west column's echo sums, which run over the
+  east column of partitions
+- clock wires of 56 nets, 32,842 um in all, 48 of them among the long clock nets described under "Clocks"
 - routing blockages of 5 um along each long edge of the eight edge buses, because the kit wants 5 um between
   a TopMetal2 wire wider than 2.5 um and a signal wire that runs beside it for over 50 um, a rule that the
   technology LEF does not carry
@@ -640,13 +694,13 @@ Test access is through the south edge: the TAP (``tck``, ``tms``, ``tdi``, ``tdo
      - 684
    * - four of the top
      - ``scan_in[19:16]``, ``scan_out[19:16]``
-     - 4,069
+     - 4,070
      - 1,011
 
 Each level shares its scan flops evenly among its four chains, and every chain holds its level's planned length
 to within 1% (Sefton-ERG specification, section "Test"). The top's chains are the longest, so a pattern takes
-about 1,018 ``tck`` cycles (40.7 us at 25 MHz) to load. The layout of ``a3d6f71`` stitched the top's chains at
-1,016 to 1,018 flops, with 5 lockup latches (``scan_lockup_*``) where they pass from one clock root to the next,
+about 1,020 ``tck`` cycles (40.8 us at 25 MHz) to load. The layout of ``98e9311`` stitched the top's chains at
+1,015 to 1,020 flops, with 5 lockup latches (``scan_lockup_*``) where they pass from one clock root to the next,
 and the partition's layout of ``1187d5f`` stitched its chains at 683 to 685 flops. The scan shift check of
 ``make checks`` flushed every chain of the final netlists of ``a3d6f71`` at 25 MHz. The TAP's registers and the reset synchronizers are not on the chains.
 
@@ -752,11 +806,6 @@ Open points
 - The top's Liberty models are checked against its layout for pins and arcs (views of release 1.2 written by
   ``make handoff`` at ``04ed49c``), but not timed against its sign-off. The partition's
   LEF and Liberty, as used in the top's sign-off at ``d9d978e``, matched its layout there.
-- The flat skew of ``core_clk`` on the layout of ``a3d6f71`` is 1.452 ns at the slow corner and 0.933 ns at the
-  typical corner, over the specification's limit of 0.7 ns. At both corners the latest sink is
-  ``u_packet_decoder.u_registers.det_threshold[12]`` and the earliest is a register of ``u_clock_control``
-  (``part_clock_ready[0]`` at slow, ``part_enable[1]`` at typical). The fast corner and the insertion delay at
-  every corner are within their limits.
 - The TAP is not a chip-level IEEE 1149.1 TAP (no boundary-scan register, no manufacturer code).
 - The scan chains are planned at 684 flops in the partition and 1,011 at the top. The top's are longer than the
   700 flops of the first estimate. The power plan does not reach the partial-load limit of 60% (Sefton-ERG
