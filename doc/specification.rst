@@ -1518,17 +1518,24 @@ muxes is then replaced by three levels of ``sg13g2_buf_16``: one at the pin, one
 beside each pair of partition muxes. The tree builder's own trunk changes with the placement below it, and on one
 placement it had six levels and brought the partitions' clock pins 2.17 to 2.37 ns after the pin. With this trunk
 the pins come about 1.45 ns after the pin before the final stage, which reaches the target with a delay gate
-(``sg13g2_dlygate4sd2_1``) at each partition's clock pin. The sign-off holds the port registers' clocks within 0.5
-ns of their mean, so the final stage also puts a delay gate (``sg13g2_dlygate4sd3_1``) ahead of any port register
-clocked more than 0.4 ns before it. On the final layout one register has one, the last of a scan chain, which is a
-partition clock enable clocked ahead of the partition gates.
+(``sg13g2_dlygate4sd2_1``) or a buffer at each partition's clock pin.
 
-On the final layouts the top leg is 1.963 to 1.984 ns and the partition leg 1.712 to 1.716 ns at slow, and the flat
-insertion is 4.556 ns, but the flat skew is 1.452 ns at slow and 0.933 ns typical, over its limit of 0.7 ns (0.658
-ns fast; clock insertion check at ``a3d6f71``). The earliest sinks are the partitions' clock-enable registers,
-clocked ahead of the partition gates (3.104 ns at slow), and the latest the top's packet decoder and tracking
-registers (up to 4.556 ns), which the tree builder gives 18 buffer levels on this placement. The layout of
-``0c59412``, before the stop of tracking was mended, had insertion 3.750 ns and skew 0.523 ns.
+The tree's wires on the thin metals set most of the top's insertion: the tree builder balances on placement
+estimates, and on the extracted route the wires' resistance delayed the top's registers by up to 2.3 ns and spread
+them over 0.75 ns. The clock nets that span 800 um or more, the trunk and the upper levels of the domain trees, are
+therefore kept to Metal5, TopMetal1 and TopMetal2 without the tree's double-spacing rule. Kept to the two top metals
+alone, the nets of 400 um or more left shorts between clock nets on TopMetal2 after the final route, since few
+tracks run between the supply straps along the south strip. The partitions' clock-enable registers, clocked ahead of the partition gates, come earliest; the global-route
+stage puts a delay cell ahead of each of the top's registers clocked more than 0.25 ns before the median of the top's
+registers, and the final stage shortens the buffer chains above registers that come late. The sign-off holds the port
+registers' clocks within 0.5 ns of their mean, so the final stage also puts a delay gate
+(``sg13g2_dlygate4sd3_1``) ahead of any port register clocked more than 0.4 ns before it; on the final layout none
+needs one.
+
+On the final layouts the top leg is 1.909 to 1.941 ns and the partition leg 1.646 to 1.716 ns at slow. The flat
+insertion is 3.954 ns at slow, and the flat skew 0.607 ns at slow, 0.429 ns typical and 0.311 ns fast, within its
+limit of 0.7 ns (clock insertion check at ``98e9311``). The earliest sink at slow is a partition clock-enable
+register (3.348 ns) and the latest a register of the packet decoder (3.954 ns).
 
 Power
 -----

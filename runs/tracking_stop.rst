@@ -187,3 +187,48 @@ top-gds`` from the tree stage on, its placement being that of the stop mend's ne
        (1.452 ns) and partial-load power (75.6%, 79.78 against 105.59 mW; idle 5.6%) fail
 
 ``make release`` was not run on these layouts.
+
+Layout of the whole-correction mend
+-----------------------------------
+
+The mend ``82c18e8`` changes the top alone, and the partition keeps its layout of ``1187d5f``. The top was laid out
+once more from its new netlist, and the layout had to bring back the flat skew and flat timing that the layout of
+``0c59412`` met and that of ``a3d6f71`` missed (skew 1.452 ns at slow).
+
+On the layout of ``a3d6f71`` the top's registers came 2.3 ns later on the extracted route than on the cells alone:
+the tree builder balances on placement estimates, which left most of the thin metals' wire delay out, and the
+registers spread from 3.80 to 4.56 ns at slow while the partitions' sinks lay at 3.46 to 3.69 ns. The global route's
+estimate gave the registers' median within 0.01 ns of the extracted route there, so each idea below was first judged
+at global route, in 40 s a trial, on the placement of the new netlist (the same for every row), and built to the end
+only where it promised a skew under the limit. Five options of the tree builder (sink clusters of 4, clusters at
+most 60 um across, buffers at most 150 um apart, a sharper slew aim, and only ``buf_4`` to ``buf_16``) each gave a
+later or wider spread than its default (median 3.78 to 5.83 ns against 3.77 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock nets kept to upper metals (early-register margin)
+     - Result
+   * - none (0.3 ns), global route only
+     - top's registers at 3.50 to 4.23 ns (1st to 99th percentile), latest 4.79 ns
+   * - TopMetal1 and TopMetal2, nets of 200 um or more (242), with the tree's double-spacing rule (0.3 ns)
+     - first detailed route stopped with 1,388 shorts and spacing faults on TopMetal1, TopMetal2 and Metal5
+   * - the same for nets of 400 um (131 nets) and of 800 um (59 nets)
+     - first detailed route stopped with 507 and 118 faults, most of them between clock nets on TopMetal1
+   * - TopMetal1 and TopMetal2, nets of 200 um, without the rule (0.3 ns)
+     - first detailed route stopped with 725 faults
+   * - TopMetal1 and TopMetal2, nets of 400 um, without the rule (0.3 ns; ``20e236d``)
+     - first detailed route clean, extracted registers at 3.45 to 3.93 ns; the final stage's route left 55 faults,
+       mostly shorts between clock nets on TopMetal2 along the south strip, where few tracks run between the
+       supply straps
+   * - Metal5, TopMetal1 and TopMetal2, nets of 400 um, without the rule (0.25 ns)
+     - no route or antenna fault; final setup +0.151 ns, hold +0.100 ns; flat skew 0.654 ns at slow, 0.436 ns
+       typical, 0.297 ns fast; flat timing +0.15 ns setup, +0.04 ns hold
+   * - Metal5, TopMetal1 and TopMetal2, nets of 800 um, without the rule (0.25 ns; ``98e9311``, kept)
+     - no route or antenna fault; final setup +0.199 ns, hold +0.058 ns; flat insertion 3.954 ns, skew 0.607 ns at
+       slow, 0.429 ns typical, 0.311 ns fast; top legs 1.909 to 1.941 ns; flat timing +0.20 ns setup, +0.04 ns hold
+
+The last two rows were built in checkouts of their own with the same files but for ``setup.tcl``, and the kept one's
+build was taken into the main checkout, whose ``make top-gds`` then found every stage up to date. In the kept layout
+the global-route stage delayed six partition clock-enable registers by 0.30 to 0.61 ns, the final stage took 18
+buffers off late chains, and no port register needed a delay gate.
