@@ -19,16 +19,16 @@ sefton_erg,bench_cycles,29909
 sefton_erg,bench_dac_msps,230.02
 sefton_erg,bench_steady_end_ns,125388
 sefton_erg,bench_steady_start_ns,70591.7
-sefton_erg,cell_area_um2,555586
+sefton_erg,cell_area_um2,563063
 sefton_erg,core_area_um2,7.28106e+06
 sefton_erg,die_area_um2,7.406e+06
 sefton_erg,excepted_endpoints,468
 sefton_erg,exceptions,13
-sefton_erg,hold_slack_ns,0.109035
+sefton_erg,hold_slack_ns,0.071705
 sefton_erg,max_delays_ns,8
 sefton_erg,period_ns,8.695
-sefton_erg,power_mw,105.198
-sefton_erg,setup_slack_ns,0.213714
-sefton_erg,synth_cells,21807
-sefton_erg,timed_endpoints,38532
-sefton_erg,wire_length_um,4.82464e+06
+sefton_erg,power_mw,105.556
+sefton_erg,setup_slack_ns,0.274439
+sefton_erg,synth_cells,21772
+sefton_erg,timed_endpoints,38542
+sefton_erg,wire_length_um,4.84471e+06

@@ -947,3 +947,103 @@ slew repair cells than the 80 um layout, so a placement that lengthens nets give
 The final stage's setup and hold repair, which add 1,940 of the 10,103 cells at 80 um, were not reached by the
 trial. No layout of the planned boundary was routed or measured for power, so its effect on the 6.0 mW is not
 known beyond these counts.
+
+Layout repair buffers of the layout of 98e9311
+----------------------------------------------
+
+The same count on the layouts of ``98e9311`` (``runs/tracking_stop.rst``), from the stage DEF files of that build
+and the power run of ``make power-runs`` on the full workload there. Of the top's 33,535 final cells, 10,580 are
+repair buffers, inverters and diodes, and they draw 6.791 mW of the top's 37.550 mW at full load. The command is the
+one above; its output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair (cell names)
+     - global_place
+     - place
+     - clock
+     - groute
+     - route
+     - final
+     - Power of final (mW)
+   * - setup repair (``rebuffer``)
+     - 6,400
+     - 5,236
+     - 4,801
+     - 4,800
+     - 4,800
+     - 6,082
+     - 3.913
+   * - hold repair (``hold``)
+     - 0
+     - 6
+     - 366
+     - 1,107
+     - 1,107
+     - 2,336
+     - 0.358
+   * - slew repair (``load_slew``)
+     - 837
+     - 777
+     - 597
+     - 630
+     - 630
+     - 645
+     - 0.675
+   * - wire length repair (``max_length``)
+     - 1,322
+     - 1,121
+     - 797
+     - 797
+     - 797
+     - 797
+     - 1.304
+   * - fanout repair (``fanout``)
+     - 264
+     - 222
+     - 180
+     - 285
+     - 285
+     - 285
+     - 0.049
+   * - load repair (``max_cap``)
+     - 215
+     - 200
+     - 171
+     - 176
+     - 176
+     - 180
+     - 0.335
+   * - input port buffers (``input``)
+     - 90
+     - 90
+     - 90
+     - 90
+     - 90
+     - 90
+     - 0.099
+   * - output port buffers (``output``)
+     - 113
+     - 113
+     - 113
+     - 113
+     - 113
+     - 113
+     - 0.057
+   * - antenna diodes (``ANTENNA``)
+     - 0
+     - 0
+     - 0
+     - 9
+     - 45
+     - 52
+     - 0.000
+   * - all
+     - 9,241
+     - 7,765
+     - 7,115
+     - 8,007
+     - 8,043
+     - 10,580
+     - 6.791
