@@ -665,3 +665,54 @@ corner, overflow is global-route overflow, area is the standard-cell area in um2
      -
      -
      - ``tracking_stop.rst``
+   * - top, whole-correction netlist, clock nets of 200, 400 or 800 um or more on TopMetal1 and TopMetal2, with
+       the tree's double-spacing rule
+     - ``82c18e8`` with ``20e236d``'s scripts and those settings, not committed
+     - detailed route stopped with 1,388, 507 and 118 faults
+     - -0.510 to +0.237 (groute)
+     -
+     -
+     -
+     - 118 to 1,388
+     -
+     - ``tracking_stop.rst``
+   * - top, nets of 400 um or more on TopMetal1 and TopMetal2 without the rule
+     - ``20e236d``
+     - final route left 55 faults on TopMetal2
+     - -0.837 (route)
+     - -11.9
+     - +0.015
+     -
+     - 55
+     -
+     - ``tracking_stop.rst``
+   * - top, nets of 400 um or more on Metal5, TopMetal1 and TopMetal2 without the rule
+     - ``20e236d`` with that setting, not committed
+     - GDS; flat skew 0.654 ns at slow
+     - +0.151 (flow)
+     - 0.000
+     - +0.100
+     -
+     - 0
+     -
+     - ``tracking_stop.rst``
+   * - top, nets of 800 um or more on Metal5, TopMetal1 and TopMetal2 without the rule
+     - ``98e9311``
+     - SIGNOFF PASS (30 checks); checks pass but for partial-load power; flat skew 0.607 ns at slow
+     - +0.274
+     - 0.000
+     - +0.072
+     -
+     - 0
+     - 563,063
+     - ``tracking_stop.rst``, ``signoff_excerpts.rst``
+   * - partition, the sign-off of the unchanged layout of ``1187d5f`` with the bench of the whole-correction mend
+     - ``20e236d``
+     - SIGNOFF PASS (29 checks)
+     - +0.790
+     - 0.000
+     - +0.041
+     -
+     - 0
+     - 366,618
+     - ``tracking_stop.rst``, ``signoff_excerpts.rst``

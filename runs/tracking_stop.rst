@@ -232,3 +232,33 @@ The last two rows were built in checkouts of their own with the same files but f
 build was taken into the main checkout, whose ``make top-gds`` then found every stage up to date. In the kept layout
 the global-route stage delayed six partition clock-enable registers by 0.30 to 0.61 ns, the final stage took 18
 buffers off late chains, and no port register needed a delay gate.
+
+Sign-off and release of that layout
+-----------------------------------
+
+The runs were made in the main checkout with placement seed 1, the layout stages at 4 threads, with the partition's
+layout of ``1187d5f`` and the top's of ``98e9311``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``signoff run signoff/echo_partition.toml --record`` at ``20e236d``
+     - SIGNOFF PASS (29 checks), setup +0.790 ns, hold +0.041 ns, 17.00 mW, IR drop 0.064% and 0.051%, coverage
+       100% and 100%, mutants 28 of 30 and 17 of 20; the recorded figures came out as before
+   * - ``make power-runs`` for each workload at ``98e9311`` (the top's runs at ``d3084d8``, which adds documents
+       only)
+     - full load 105.95 mW for the block, partial load 80.11 mW (75.6%), idle 5.49 mW (5.2% in standard cells);
+       ``make power-table`` and ``make power-breakdown`` wrote their files from these runs
+   * - ``make checks`` on the layouts of ``98e9311``
+     - the scan flush of all twenty chains (top chains 1,015 to 1,020 flops), the four-state check, flat timing
+       (+0.20 ns setup, +0.04 ns hold), the clock insertion check (skew 0.607 ns at slow), memory BIST on the final
+       netlists, the gating share (top 92.6%) and the cell counts (123,007) pass; partial-load power (75.6%) fails
+   * - ``signoff run signoff/sefton_erg.toml --record`` at ``d63ae4f``
+     - SIGNOFF PASS (30 checks), setup +0.274 ns, hold +0.072 ns, 105.56 mW, port skew 0.272 ns at slow, IR drop
+       0.854% and 0.661%, coverage 99.3% and 99.2%, mutants 26 of 30 and 16 of 20
+   * - ``make handoff`` at ``d63ae4f``, clean working tree
+     - 19 files for the top and 17 for the partition, each in its manifest; the views check passed at both levels
+   * - ``scripts/repair_buffers`` on the stage DEF files and the full-load power run
+     - 10,580 repair cells in the top's final layout, 6.791 mW (``runs/top_layout.rst``)
