@@ -1,3 +1,126 @@
+Release 1.3
+===========
+
+Release 1.3 is commit ``aca0269``. Its layouts are those of ``98e9311``: the partition's layout of ``1187d5f``, whose
+RTL has not changed since, and the top laid out from the RTL in which a stop of tracking takes a loop correction
+whole or not at all (``82c18e8``), with its long clock nets on Metal5 and the top metals. The commits between
+``98e9311`` and ``aca0269`` add documents, run records and the recorded figures only. Its runs were made in the main
+checkout with placement seed 1 and the layout stages at 4 threads, in this order (``runs/tracking_stop.rst``,
+"Sign-off and release of that layout"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``make top-final`` in a checkout whose files were those of ``98e9311``, then ``make top-gds`` at ``98e9311``
+     - the top from synthesis to the final stage; in the main checkout, into which that build was taken, every
+       stage was up to date and only the GDS was merged; the partition's stages up to date from its build of
+       ``1187d5f``
+   * - ``signoff run signoff/echo_partition.toml --record`` at ``20e236d``
+     - SIGNOFF PASS (29 checks); every recorded figure came out as before
+   * - ``make power-runs`` for each workload, then ``make checks``
+     - every own check passes but the partial-load ratio (75.6%), as the pending list says
+   * - ``signoff run signoff/sefton_erg.toml --record`` at ``d63ae4f``
+     - SIGNOFF PASS (30 checks); the new figures written to ``runs/signoff.csv`` and committed as ``fddee16``
+   * - ``make handoff`` at ``d63ae4f`` (27 s)
+     - every view of both levels written to ``build/handoff/``, 19 files for the top and 17 for the partition,
+       each listed in its ``MANIFEST.tsv`` with size, checksum and commit, working tree clean; the views check
+       passed at both levels
+   * - ``make release``, started at ``fddee16`` (57 minutes; the top's run ran at ``aca0269``)
+     - ``signoff run --release`` of each level: SIGNOFF PASS for the partition (30 checks) and the top (31
+       checks), each with its recorded figures matching ``runs/signoff.csv``; the top's mutant check caught 26 of
+       30 and 16 of 20
+   * - ``make ir-maps``, ``make power-table``, ``make power-breakdown``
+     - the drop maps from the release runs and the power table and breakdown from the power runs
+
+The release was not made from an empty ``build/`` in a clean checkout, as release 1.2 was: the partition's layout
+stages and the top's were taken from the builds in which they were made, where ``make`` found them up to date.
+
+``.ci/run`` in a clean clone with an empty home passed at ``aca0269`` in 27 minutes, beside the release run.
+
+Partition release run of release 1.3
+------------------------------------
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 3 s
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  structure    6 of 6 items passed, 9 s
+    PASS  crossings    6 of 6 items passed, 24 s
+    PASS  antenna      1 of 1 items passed, 28 s
+    PASS  placement    3 of 3 items passed, 607 s
+    PASS  grid         7 of 7 items passed, 620 s
+    PASS  parasitics   3 of 3 items passed, 628 s
+    PASS  electrical   28 of 28 items passed, 628 s
+    PASS  corners      15 of 15 items passed, 629 s
+    PASS  slack        63 of 63 items passed, 629 s
+    PASS  equiv        6 of 6 items passed, 633 s
+    PASS  routing      6 of 6 items passed, 665 s
+    PASS  coverage     3 of 3 items passed, 686 s
+    PASS  lvs          11 of 11 items passed, 728 s
+    PASS  bench        15 of 15 items passed, 728 s
+    PASS  macros       11 of 11 items passed, 738 s
+    PASS  clocks       15 of 15 items passed, 756 s
+    PASS  exceptions   3 of 3 items passed, 756 s
+    PASS  constrained  26 of 26 items passed, 756 s
+    PASS  sdc          29 of 29 items passed, 757 s
+    PASS  drc          3 of 3 items passed, 799 s
+    PASS  rtl          7 of 7 items passed, 914 s
+    PASS  mutants      2 of 2 items passed, 916 s
+    PASS  power        3 of 3 items passed, 1238 s
+    PASS  ir           2 of 2 items passed, 1269 s
+    PASS  gatesim      24 of 24 items passed, 1347 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS echo_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Top release run of release 1.3
+------------------------------
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  structure    7 of 7 items passed, 23 s
+    PASS  crossings    16 of 16 items passed, 78 s
+    PASS  equiv        6 of 6 items passed, 746 s
+    PASS  placement    3 of 3 items passed, 873 s
+    PASS  bench        17 of 17 items passed, 879 s
+    PASS  antenna      1 of 1 items passed, 911 s
+    PASS  grid         7 of 7 items passed, 915 s
+    PASS  parasitics   3 of 3 items passed, 940 s
+    PASS  electrical   28 of 28 items passed, 974 s
+    PASS  slack        72 of 72 items passed, 982 s
+    PASS  corners      15 of 15 items passed, 987 s
+    PASS  coverage     3 of 3 items passed, 1100 s
+    PASS  routing      6 of 6 items passed, 1102 s
+    PASS  constrained  26 of 26 items passed, 1123 s
+    PASS  clocks       27 of 27 items passed, 1123 s
+    PASS  exceptions   3 of 3 items passed, 1123 s
+    PASS  sdc          34 of 34 items passed, 1124 s
+    PASS  rtl          7 of 7 items passed, 1140 s
+    PASS  macros       15 of 15 items passed, 1169 s
+    PASS  lvs          12 of 12 items passed, 1404 s
+    PASS  gatesim      24 of 24 items passed, 1546 s
+    PASS  power        5 of 5 items passed, 1566 s
+    PASS  drc          3 of 3 items passed, 1603 s
+    PASS  mutants      2 of 2 items passed, 1629 s
+    PASS  ir           2 of 2 items passed, 1664 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sefton_erg: 31 passed; not applicable: frozen, rebuilt, faults
+
 Release 1.2
 ===========
 
