@@ -313,3 +313,42 @@ to fail once on a bad input: a GDS of one transistor whose 0.13 x 1 um gate is j
 plate gave 7 markers, Ant.b on Metal1 and on each layer above it, where the cumulative ratio stays over the limit.
 The changed deck is generated on the machine from the kit's own by a substitution of three expressions, and is
 not part of the project.
+
+The extra decks and density on the layouts of 98e9311
+-----------------------------------------------------
+
+The hand run was repeated on the GDS files of the layouts of ``98e9311`` (the partition's is that of its layout of
+``1187d5f``, merged again from the same DEF), each level as ``signoff run ... --only drc`` from a working copy of its
+configuration with ``extra_rules`` and ``density`` on (not committed) and its own output folder; the top's copy also
+set ``patience = 2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Main rules
+     - Extra decks
+     - Density
+   * - partition (6 cores)
+     - clean
+     - clean: 862 rules in one run of 1,412 s
+     - every layer but GatPoly under its minimum, none over its maximum; the same 32 markers as before
+   * - top (4 cores)
+     - front (2,127 s) and wells (2,146 s) clean; back (1,970 s) marked 7,168 ``metal1_pin_Offgrid`` places, every
+       one inside the kit's SRAMs in the partitions
+     - one of six ended, clean (3,679 s, with LU.d1); the run stopped after 6,129 s when the kernel's
+       out-of-memory killer ended a KLayout process, and the other five did not end
+     - every layer but GatPoly under its minimum, none over its maximum (3,328 s)
+
+The top's run started while the partition's sign-off was running, whose output folder held no report yet, so it
+found no partition report and checked the partitions flat, with the kit's SRAMs inside them: the
+``metal1_pin_Offgrid`` markers all lie within the outlines of those SRAM cells (checked by script against the merged
+GDS), in the kit's own layout, which the sign-off and the runs above treat as black boxes. The top's sign-off at
+``d63ae4f``, with the partitions as black boxes, found the main rules clean. While the top's extra decks ran, the
+partition's and the top's sign-off, the power runs and the project's checks shared the machine's 47 GB, and the
+kernel stopped five KLayout processes of 11 to 23 GB. The top's extra decks other than the one that ended were not
+run again, so on these layouts they are unchecked.
+
+The top's density deck marked the global minimum of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2, and 32
+windows on Metal1, 40 on Metal2, 38 on Metal3, 39 on Metal4 and 40 on Metal5. The global densities are in the
+integration notes, section "Keep-outs". The changed antenna deck was not run on these layouts.
