@@ -7,13 +7,12 @@ east edge, the host streams enter from the north and the test port from the sout
 supply taps, grid and clock tree below are taken from the layout of commit ``98e9311``, in which each partition
 restores the carrier itself. There the top is laid out from the RTL in which a stop of tracking takes a loop
 correction whole or not at all, with its long clock nets on the upper metals, and the partition keeps the layout
-built at ``1187d5f``. The outline, SRAM places, supply taps and grid are those of
-release 1.0 (``fb78ae1``), but the top's signal pins were placed again and many of them have moved. The partition's
-sign-off at ``73a4879`` and the top's at ``a3d6f71`` give SIGNOFF PASS at both levels, and ``make handoff`` at
-``316dbb8`` wrote the views of these layouts (see "Hand-off views"). No release run was made on them, so release 1.2
-(``04ed49c``, the layouts of ``d9d978e``) is still the last release. A figure that names an earlier commit or
-release was measured on that layout and has not been repeated on the present one. Ports, registers and packets are
-given in the Sefton-ERG interface document.
+built at ``1187d5f``. The outline, SRAM places, supply taps and grid are those of release 1.0 (``fb78ae1``), but the
+top's signal pins were placed again and many of them have moved. The partition's sign-off at ``20e236d`` and the
+top's at ``d63ae4f`` give SIGNOFF PASS at both levels, ``make handoff`` at ``d63ae4f`` wrote the views of these
+layouts (see "Hand-off views"), and ``make release`` passed at both levels on them: they are release 1.3
+(``aca0269``). A figure that names an earlier commit or release was measured on that layout and has not been
+repeated on the present one. Ports, registers and packets are given in the Sefton-ERG interface document.
 
 Outline
 -------
@@ -318,15 +317,15 @@ than this one therefore needs the difference as extra hold delay on its data.
      - Fast
      - Run
    * - Mean arrival at the ``core_clk`` port registers (113 registers)
-     - 3.822 ns
-     - 2.472 ns
-     - 1.684 ns
-     - sign-off of the top at ``a3d6f71``
+     - 3.325 ns
+     - 2.074 ns
+     - 1.351 ns
+     - sign-off of the top at ``d63ae4f``
    * - Skew over those port registers
-     - 0.326 ns
-     - 0.279 ns
-     - 0.230 ns
-     - sign-off of the top at ``a3d6f71``
+     - 0.272 ns
+     - 0.148 ns
+     - 0.076 ns
+     - sign-off of the top at ``d63ae4f``
    * - Earliest ``core_clk`` sink (flop or SRAM clock pin, flat)
      - 3.348 ns
      - 2.045 ns
@@ -343,15 +342,15 @@ than this one therefore needs the difference as extra hold delay on its data.
      - 0.311 ns
      - clock insertion check (``make check-clock``) on the layout of ``98e9311``
    * - Mean arrival at the ``host_clk`` port registers (77 registers)
-     - 1.103 ns
-     - 0.698 ns
-     - 0.470 ns
-     - sign-off of the top at ``a3d6f71``
+     - 1.083 ns
+     - 0.685 ns
+     - 0.457 ns
+     - sign-off of the top at ``d63ae4f``
    * - Mean arrival at the ``tck`` port registers (10 registers)
-     - 3.756 ns
-     - 2.356 ns
-     - 1.578 ns
-     - sign-off of the top at ``a3d6f71``
+     - 3.409 ns
+     - 2.125 ns
+     - 1.406 ns
+     - sign-off of the top at ``d63ae4f``
 
 The specification's limits are 5.1 ns of insertion delay from the ``core_clk`` pin to any flop or SRAM clock pin
 and 0.7 ns of skew over them, at each corner. The block meets both at every corner (table above). The flat timing
@@ -579,14 +578,14 @@ must be changed. Both points are open.
      - Value
      - Run
    * - Power at full load (tracking locked, all eight targets), typical corner
-     - 105.2 mW over the steady state, with each partition at the 17.00 mW of its own run
-     - sign-off of the top at ``a3d6f71``
+     - 105.6 mW over the steady state, with each partition at the 17.00 mW of its own run
+     - sign-off of the top at ``d63ae4f``
    * - Static drop at full-load power, top
-     - 0.846% on ``VDD`` (10.1 mV), 0.652% on ``VSS`` (7.82 mV), against its share of 1%
-     - sign-off of the top at ``a3d6f71``
+     - 0.854% on ``VDD`` (10.2 mV), 0.661% on ``VSS`` (7.93 mV), against its share of 1%
+     - sign-off of the top at ``d63ae4f``
    * - Static drop at full-load power, partition
      - 0.064% on ``VDD``, 0.051% on ``VSS``, against its share of 0.6%
-     - sign-off of the partition at ``73a4879``
+     - sign-off of the partition at ``20e236d``
 
 The drop was computed with ideal sources on the ten tap shapes. The chip's own drop up to the taps adds to it,
 and the specification's limit of 2% a rail at 1.25 times full-load power holds for the sum.
@@ -611,11 +610,12 @@ TopMetal1 straps fill the strips and channels. A chip TopMetal2 wire that runs a
 outside the outline is at least 13.1 um (north) or 18.8 um (south) from the edge buses, which meets the same rule.
 
 The GDS holds filler cells but no metal fill, so the chip's fill must cover the block. The figures below are
-global densities over each level's outline, from the kit's density deck run by hand on the merged GDS files of
-release 1.2 (commit ``04ed49c``, run record "The extra decks and density at release 1.2"). The sign-off does not
-check density. Without fill, every layer but GatPoly lies under the kit's minimum density and none over its
-maximum, and 800 x 800 um windows lie under 25% on Metal1 to Metal5 at the top (33 to 40 windows a layer) and on
-Metal2 to Metal5 in the partition (6 a layer).
+global densities over each level's outline, from the kit's density deck run by hand on the merged GDS files of the
+layouts of ``98e9311`` (the partition's GDS is that of its layout of ``1187d5f``; ``runs/timing_and_grid.rst``,
+"The extra decks and density on the layouts of 98e9311"). The sign-off does not check density. Without fill,
+every layer but GatPoly lies under the kit's minimum density and none over its maximum, and 800 x 800 um
+windows lie under 25% on Metal1 to Metal5 at the top (32 to 40 windows a layer) and on Metal2 to Metal5 in the
+partition (6 a layer).
 
 .. list-table::
    :header-rows: 1
@@ -626,54 +626,55 @@ Metal2 to Metal5 in the partition (6 a layer).
      - Top, merged
    * - Activ
      - 35% to 55%
-     - 29.25%
-     - 27.75%
+     - 29.26%
+     - 27.80%
    * - GatPoly
      - 15% at least
-     - 18.44%
-     - 18.70%
+     - 18.48%
+     - 18.72%
    * - Metal1
      - 35% to 60%
-     - 25.29%
-     - 23.24%
+     - 25.27%
+     - 23.27%
    * - Metal2
      - 35% to 60%
-     - 13.89%
-     - 12.87%
+     - 13.83%
+     - 12.81%
    * - Metal3
      - 35% to 60%
-     - 14.70%
-     - 14.34%
+     - 14.80%
+     - 14.43%
    * - Metal4
      - 35% to 60%
-     - 17.97%
-     - 17.34%
+     - 17.90%
+     - 17.45%
    * - Metal5
      - 35% to 60%
-     - 7.41%
-     - 9.40%
+     - 7.42%
+     - 9.51%
    * - TopMetal1
      - 25% to 70%
-     - 6.89%
-     - 24.15%
+     - 6.56%
+     - 23.94%
    * - TopMetal2
      - 25% to 70%
      - 0.00%
-     - 18.71%
+     - 19.13%
 
-The kit's main DRC rules pass on the merged GDS of the top (sign-off of the top at ``a3d6f71``), with the
+The kit's main DRC rules pass on the merged GDS of the top (sign-off of the top at ``d63ae4f``), with the
 partitions and kit SRAMs checked as black boxes. The partition is clean in its own run of the main rules (sign-off
-of the partition at ``73a4879``), and of the kit's six extra decks on its layout of release 1.2. The kit's antenna deck, changed so that it gives
-no credit to a diode that only a higher metal joins and computes every ratio without diodes unless the net has one,
-found no violation on the merged GDS of the top of ``034bdde``, of ``fb78ae1`` and of release 1.2. It was run by
-hand with KLayout on each GDS (30, 23 and 22 minutes), outside ``make checks``, and failed as it should on a
-one-transistor GDS with a large Metal1 plate on the gate (run record "The extra decks and density at release 1.2").
-The top's sign-off leaves the kit's extra decks out, so they were run on the top by hand, on the GDS of release
-1.2, with the partitions as black boxes: all six are clean, the latch-up deck of LU.c and LU.c1 after 195 minutes,
-which is longer than the sign-off's limit of 180 (run record "The extra decks and density at release 1.2"). On the
-earlier layout of ``9ed0795`` the extra decks marked rule M2.d twice on the top, at Metal2 pads of vias inside
-``u_part3``, where the black box drops the partition's Metal2 wire under them (run record "Extraction, edge buses
-and the top's DRC"). A flat DRC of the chip sees the whole wire.
+of the partition at ``20e236d``), and in a hand run of all the kit's extra rules on the same layout. On the top, a
+hand run of the extra decks on the GDS of ``98e9311`` found the front-end and well decks clean, marked 7,168 off-grid
+Metal1 pin places that all lie inside the kit's SRAMs in the partitions, and ended one of the six extra decks
+clean; the other five were stopped by the machine's out-of-memory killer and are unchecked on this layout (run
+record "The extra decks and density on the layouts of 98e9311"). On the GDS of release 1.2 all six were clean on the
+top, the latch-up deck of LU.c and LU.c1 after 195 minutes. The kit's antenna deck, changed so that it gives no
+credit to a diode that only a higher metal joins and computes every ratio without diodes unless the net has one,
+found no violation on the merged GDS of the top of ``034bdde``, of ``fb78ae1`` and of release 1.2, and was not run
+on this layout; the sign-off's antenna check passes on it. On the earlier layout of ``9ed0795`` the extra decks
+marked rule M2.d twice on the top, at Metal2 pads of vias inside ``u_part3``, where the black box drops the
+partition's Metal2 wire under them (run record "Extraction, edge buses and the top's DRC"). A flat DRC of the chip
+sees the whole wire.
 
 Test access
 -----------
@@ -702,7 +703,8 @@ to within 1% (Sefton-ERG specification, section "Test"). The top's chains are th
 about 1,020 ``tck`` cycles (40.8 us at 25 MHz) to load. The layout of ``98e9311`` stitched the top's chains at
 1,015 to 1,020 flops, with 5 lockup latches (``scan_lockup_*``) where they pass from one clock root to the next,
 and the partition's layout of ``1187d5f`` stitched its chains at 683 to 685 flops. The scan shift check of
-``make checks`` flushed every chain of the final netlists of ``a3d6f71`` at 25 MHz. The TAP's registers and the reset synchronizers are not on the chains.
+``make checks`` flushed every chain of the final netlists of ``98e9311`` at 25 MHz. The TAP's registers and the
+reset synchronizers are not on the chains.
 
 To shift, hold ``test_mode`` high, which gives every clock root ``tck``, hold the three resets inactive, and
 drive ``scan_en`` high to shift and low to capture, both at 25 MHz. Clock gates are transparent while
@@ -748,8 +750,10 @@ run was made on them. Release 1.2 is commit ``04ed49c``, whose layouts are those
 wrote its views in the clean checkout where ``make signoff`` at ``04ed49c`` had signed off both levels, the views
 check passed at both levels, and ``make release`` passed at both levels in the same checkout (run record "Release
 1.2"). Its manifests name ``04ed49c`` with a clean working tree. ``make handoff`` at ``316dbb8`` wrote the views of
-the layouts of ``a3d6f71`` in the checkout where their sign-off had run, the views check passed at both levels, and
-the manifests name ``316dbb8`` with a clean working tree. No release run was made on them.
+the layouts of ``a3d6f71``, on which no release run was made. Release 1.3 is commit ``aca0269``, whose layouts are
+those of ``98e9311``: ``make handoff`` at ``d63ae4f`` wrote their views in the checkout where both levels had been
+signed off, the views check passed at both levels, the manifests name ``d63ae4f`` with a clean working tree, and
+``make release`` passed at both levels in the same checkout (run record "Release 1.3").
 
 ``make handoff`` ends with a check of each level's views (``scripts/check_views``, also ``make check-views``).
 The final DEF is its reference: the LEF must have the die's size and every pin with the same direction, use and
@@ -801,14 +805,16 @@ Open points
 
 - The taps are reached only by chip TopMetal2 inside the outline, and the inner ones (``VSS`` north, ``VDD``
   south) not at all from the edge.
-- The block has no metal fill. On the layouts of release 1.2 every layer but GatPoly lies under the kit's minimum
-  density (Metal2 at 12.9% of the top against 35%).
-- The top's Liberty models are checked against its layout for pins and arcs (views of release 1.2 written by
-  ``make handoff`` at ``04ed49c``), but not timed against its sign-off. The partition's
-  LEF and Liberty, as used in the top's sign-off at ``d9d978e``, matched its layout there.
+- The block has no metal fill. On the layouts of ``98e9311`` every layer but GatPoly lies under the kit's minimum
+  density (Metal2 at 12.8% of the top against 35%).
+- The top's Liberty models are checked against its layout for pins and arcs (views written by ``make handoff`` at
+  ``d63ae4f``), but not timed against its sign-off. The partition's LEF and Liberty, as used in the top's sign-off
+  at ``d9d978e``, matched its layout there.
+- The top's extra DRC decks, other than the one that ended in the hand run, are unchecked on this layout (see
+  "Keep-outs").
 - The TAP is not a chip-level IEEE 1149.1 TAP (no boundary-scan register, no manufacturer code).
 - The scan chains are planned at 684 flops in the partition and 1,011 at the top. The top's are longer than the
   700 flops of the first estimate. The power plan does not reach the partial-load limit of 60% (Sefton-ERG
   specification, section "Budget"). Partial load drew 75.6% of full-load power, in total and in standard cells, in
-  the power check of ``make checks`` on the layouts of ``a3d6f71`` (75.8% at release 1.2). Every target that is not met yet stands
-  in the pending list of the sign-off, with its figure.
+  the power check of ``make checks`` on the layouts of ``98e9311`` (75.8% at release 1.2). Every target that is not
+  met yet stands in the pending list of the sign-off, with its figure.

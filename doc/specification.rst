@@ -1584,9 +1584,9 @@ enables of the packet decoder and the carrier phase copy. The layout does not pl
 gates beside ``u_core_mux`` at the west edge as "Clock domains" below describes: the core clock mux stands in the
 middle of the die, each partition's gate beside that partition's clock pin, and the top's root gates near their
 loads, and each partition's clock pin has a buffer ahead of it (section "Clock tree"). The budget below was drawn up from the
-measurements at 9ed0795, before the change. The final layout, with the carrier restore in the targets, was
-measured with the power runs of ``make signoff`` at d9d978e (typical corner, final netlists and extracted
-parasitics, each run's steady state):
+measurements at 9ed0795, before the change. The final layout, with the carrier restore in the targets, is
+measured with the power runs of ``make power-runs`` on the layouts of 98e9311 (typical corner, final netlists and
+extracted parasitics, each run's steady state):
 
 .. list-table::
    :header-rows: 1
@@ -1597,33 +1597,32 @@ parasitics, each run's steady state):
      - Block (mW)
      - Share of full load
    * - Full load
-     - 36.46
-     - 16.83
-     - 103.78
+     - 37.55
+     - 17.10
+     - 105.95
      - 
    * - Partial load
-     - 36.38
-     - 10.58
-     - 78.68
-     - 75.8%
+     - 37.44
+     - 10.67
+     - 80.11
+     - 75.6%
    * - Idle
-     - 5.18
+     - 5.45
      - 0.010
-     - 5.22
-     - 5.0%
+     - 5.49
+     - 5.2%
 
 Idle meets its limit of 15%, and partial load misses its limit of 60%. With the combiner's rotation, the budget
 below predicted 80.3%, and the layouts of fb78ae1 and 034bdde measured 80.1% and 80.0% (111.30, 89.08 and
-5.25 mW at 034bdde). The gating share on the final netlists is 93.1% at the top, 99.3% in the partition and 97.6%
-for the block.
+5.25 mW at 034bdde). The gating share on the final netlists of 98e9311 is 92.6% at the top, 99.3% in the partition
+and 97.5% for the block.
 
 No design of this partitioning can meet the partial-load limit with two targets a partition. Partial load runs half
 the targets, so with ``T`` the targets' power at full load and ``C`` that of everything else, the ratio
-``(C + T / 2) / (C + T)`` is at most 0.6 only if ``C <= T / 4``. The targets draw 36.97 mW at full load (the two
-``echo_target`` rows of the power breakdown, four copies), so everything else would have to draw at most 9.2 mW.
-The derotator and the tracking loop alone draw 12.2 mW and the clock trees of both levels 27.6 mW, and none of
-them depends on the number of targets (power runs of ``make signoff`` at 04ed49c, whose layouts are those of d9d978e,
-``runs/power_breakdown.rst``).
+``(C + T / 2) / (C + T)`` is at most 0.6 only if ``C <= T / 4``. The targets draw 37.34 mW at full load (the two
+``echo_target`` rows of the power breakdown, four copies), so everything else would have to draw at most 9.3 mW.
+The derotator and the tracking loop alone draw 12.6 mW and the clock trees of both levels 28.5 mW, and none of
+them depends on the number of targets (power runs on the layouts of 98e9311, ``runs/power_breakdown.rst``).
 The limit stays as specified, and is listed as open.
 
 Clock domains
@@ -1825,7 +1824,8 @@ values to their pin cycle: the partition's echo sum leaves two cycles earlier (1
 saturated sum, the narrowest point of the path, to the DAC pin cycle. The estimate before the change was a saving
 of about 7 mW in every locked workload, which would leave partial load near 79%, so the fold does not decide the
 partial-load limit either. Measured, the top's cells fell from 47.94 to 36.46 mW at full load and each
-partition rose from 15.84 to 16.83 mW, and partial load came to 75.8% (table above).
+partition rose from 15.84 to 16.83 mW, and partial load came to 75.8% (power runs of ``make signoff`` at d9d978e;
+75.6% on the layouts of 98e9311, table above).
 
 Budget
 ^^^^^^
@@ -2045,7 +2045,7 @@ the derotator's phase pipeline and the combiner's phase delay line.
      - 4
      - 684
    * - ``sefton_erg``
-     - 4,069
+     - 4,070
      - 4
      - 1,011
 
