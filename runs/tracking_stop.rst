@@ -262,3 +262,11 @@ layout of ``1187d5f`` and the top's of ``98e9311``.
      - 19 files for the top and 17 for the partition, each in its manifest; the views check passed at both levels
    * - ``scripts/repair_buffers`` on the stage DEF files and the full-load power run
      - 10,580 repair cells in the top's final layout, 6.791 mW (``runs/top_layout.rst``)
+   * - ``make release``, started at ``fddee16`` (the top's run at ``aca0269``)
+     - SIGNOFF PASS with the release bars for the partition (30 checks) and the top (31 checks); release 1.3
+       (``runs/release.rst``); ``make ir-maps`` drew the drop maps from these runs
+   * - ``.ci/run`` in a clean clone with an empty home at ``aca0269``
+     - pass in 27 minutes, beside the release run
+   * - the kit's extra decks and density by hand (``runs/timing_and_grid.rst``)
+     - partition clean but for density; on the top the front-end and well decks clean, the back-end deck's markers
+       all inside the kit's SRAMs, one extra deck of six clean and five lost to the out-of-memory killer
