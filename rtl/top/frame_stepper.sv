@@ -69,10 +69,14 @@ module frame_stepper (
 
     due_fetch      = 9'(count_next) + 9'd1 >= 9'(periods);
     step_following = 7'(step_next) + 7'd1 >= steps ? 6'd0 : step_next + 6'd1;
-    if (!fetched_period_next && fetch_reached && due_fetch) begin
-      fetched_next        = 1'b1;
+    // Only the first cycle of a period at its fetch point may fetch: a step that falls due later in the
+    // period, because STEP_PERIODS was lowered, waits for the next period's fetch point.
+    if (!fetched_period_next && fetch_reached) begin
       fetched_period_next = 1'b1;
-      fetch_now           = 1'b1;
+      if (due_fetch) begin
+        fetched_next = 1'b1;
+        fetch_now    = 1'b1;
+      end
     end
   end
 
