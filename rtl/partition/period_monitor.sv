@@ -20,9 +20,13 @@ module period_monitor (
   logic [14:0] final_chip;
 
   // Take the chip just before each period start as chip N - 1. A sample advances less than one chip, so the
-  // last chip of a period is never skipped and the first position of a period lies in chip 0.
-  assign wrap_between = valid && consecutive && (position0 < position_before) && (position0[23:9] == 15'd0);
-  assign wrap_within = valid && (position1 < position0) && (position1[23:9] == 15'd0);
+  // last chip of a period is never skipped and the first position of a period lies in chip 0. A period start
+  // is a wrap from chip N - 1, which is 255 or more, into chip 0; a correction that lowers the chip rate can
+  // move a position back by less than 48 chips without a wrap, and that fall is no period start.
+  assign wrap_between = valid && consecutive && (position0 < position_before) && (position0[23:9] == 15'd0)
+                     && (position_before[23:9] >= 15'd255);
+  assign wrap_within = valid && (position1 < position0) && (position1[23:9] == 15'd0)
+                    && (position0[23:9] >= 15'd255);
   assign final_chip = wrap_within ? position0[23:9] : position_before[23:9];
 
   // Compare positions of two cycles only from code_first until the positions stop. The top runs the partition
