@@ -107,6 +107,7 @@ module track_loop (
 
   // Acquisition state, pin cycle j in cycle j + 5
   logic        [2:0]  pin_state;
+  logic               check_failed_decided;
   logic        [2:0]  pin_state_next;
   logic               armed;
   logic               armed_next;
@@ -445,11 +446,21 @@ module track_loop (
     end
   end
 
+  // Keep the result of the last check, delayed with the state so that STATE[11] and the state field change
+  // in the same cycle
+  always_ff @(posedge track_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_failed_decided <= 1'b0;
+    end else if (check_done) begin
+      check_failed_decided <= !check_pass;
+    end
+  end
+
   always_ff @(posedge track_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_failed <= 1'b0;
-    end else if (check_done) begin
-      check_failed <= !check_pass;
+    end else begin
+      check_failed <= check_failed_decided;
     end
   end
 
