@@ -336,8 +336,9 @@ Frame steps
 ~~~~~~~~~~~
 
 The top steps the frame table on the advanced position stream that it sends to the partitions. A code
-period starts in the cycle whose ``trk_pos0`` is below the previous cycle's ``trk_pos1``, or whose
-``trk_pos1`` is below its ``trk_pos0``. On entering lock the step is ``FRAME_STEPS - 1`` and the period count
+period starts in the cycle where that stream wraps from chip ``N - 1`` into chip 0, either between the previous
+cycle's ``trk_pos1`` and this cycle's ``trk_pos0`` or between this cycle's ``trk_pos0`` and ``trk_pos1``. A fall
+of the position after a correction that lowers ``sigma`` is no period start. On entering lock the step is ``FRAME_STEPS - 1`` and the period count
 ``STEP_PERIODS - 1``. Each new period while locked increments the period count, and when it reaches or passes
 ``STEP_PERIODS`` it restarts at 0 and the step advances, with ``seq_apply`` in that cycle, provided that a
 ``seq_fetch`` was sent in the period before. ``seq_fetch`` is sent in the first cycle of a period whose
@@ -345,8 +346,9 @@ period starts in the cycle whose ``trk_pos0`` is below the previous cycle's ``tr
 step, which is step + 1, or 0 when step + 1 is ``FRAME_STEPS`` or more, and the apply takes the fetched step.
 Both carry the new step on ``seq_step``. A change of ``FRAME_STEPS`` therefore takes effect at the next
 ``seq_fetch``. The step already fetched takes over at its ``seq_apply``, and the count goes on from it.
-If no ``seq_fetch`` was sent in a period, because lock began after its fetch point, the period count stays at
-``STEP_PERIODS - 1`` and the step advances at the end of the next period.
+If no ``seq_fetch`` was sent in a period whose end would advance the step, because lock began or
+``STEP_PERIODS`` was lowered after its fetch point, the period count does not change at that period start and the
+step advances at the end of the next period.
 
 Units
 -----
