@@ -312,7 +312,9 @@ Acquisition states
        take their replica from the master store
    * - Locked (6)
      - ``LOSS_DUMPS`` consecutive dumps with ``|P_I| < LOCK_THRESHOLD``, at the cycle where the last one's
-       correction would take effect
+       correction would take effect. Only dumps whose correction takes effect 7 or more cycles after the first
+       cycle of lock count, so a dump that ended during commit is not counted even when its correction comes
+       after lock has begun
      - idle
 
 Clearing ``CONTROL.run`` stops tracking, and so does the start of memory BIST. A correction whose new ``sigma``,
