@@ -159,15 +159,15 @@ def derotate(x_i, x_q, theta):
 # Chip NCO
 
 class ChipNco:
-    def __init__(self, code_length, chip_step):
+    def __init__(self, code_length, registers):
         self.length = code_length
-        self.chip_step = chip_step
+        self.registers = registers
         self.hold()
 
     def hold(self):
         self.phi = 0
         self.chip = 0
-        self.sigma = self.chip_step
+        self.sigma = self.registers["CHIP_STEP"]
 
     def next_position(self):
         # The step into the first sample of a cycle is the previous cycle's sigma, so a new sigma moves
@@ -278,7 +278,7 @@ class LoopFilter:
         self.ki = (gains >> 4) & 0xF
         self.ckp = (gains >> 8) & 0xF
         self.cki = (gains >> 12) & 0xF
-        self.chip_step = registers["CHIP_STEP"]
+        self.registers = registers
         self.car_step = registers["CAR_STEP"]
         self.reset()
 
@@ -289,7 +289,7 @@ class LoopFilter:
     def update(self, early, prompt_i, prompt_q, late):
         err = abs(early) - abs(late)
         self.freq = sat(self.freq + (err >> self.ki), 24)
-        sigma = min(max(self.chip_step + self.freq + (err >> self.kp), SIGMA_MIN), MASK24)
+        sigma = min(max(self.registers["CHIP_STEP"] + self.freq + (err >> self.kp), SIGMA_MIN), MASK24)
         perr = prompt_q if prompt_i >= 0 else -prompt_q
         self.cfreq = sat(self.cfreq + (perr >> self.cki), 24)
         kappa = (self.car_step + self.cfreq) & MASK24
@@ -304,6 +304,7 @@ class FrameStepper:
     def __init__(self, registers, code_length):
         self.registers = registers
         self.fetch_chip = code_length - FETCH_LEAD_CHIPS
+        self.last_chip = code_length - 1
         self.previous_pos1 = 0
         self.locked = False
 
@@ -314,7 +315,9 @@ class FrameStepper:
         N - 128 and names the step after the current one under FRAME_STEPS of that cycle. The step
         that a fetch named takes over at its apply, whatever FRAME_STEPS has become since. A period
         start that finds no fetch keeps the count at STEP_PERIODS - 1, so the step waits one period.
-        FRAME_STEPS and STEP_PERIODS of 0 act as 1.
+        FRAME_STEPS and STEP_PERIODS of 0 act as 1. A period starts where a position wraps from chip
+        N - 1 into chip 0, whether between the cycles or between the samples of one. A fall of the
+        position after a correction that lowers sigma starts none.
         """
         steps = max(self.registers["FRAME_STEPS"], 1)
         periods = max(self.registers["STEP_PERIODS"], 1)
@@ -327,7 +330,7 @@ class FrameStepper:
             self.fetched_this_period = False
         self.locked = locked
         if locked:
-            if pos0 < self.previous_pos1 or pos1 < pos0:
+            if self.wraps(self.previous_pos1, pos0) or self.wraps(pos0, pos1):
                 self.fetched_this_period = False
                 if self.count + 1 >= periods and self.fetched:
                     self.count = 0
@@ -344,6 +347,9 @@ class FrameStepper:
                 fetch, step = True, self.fetched_step
         self.previous_pos1 = pos1
         return fetch, apply, step
+
+    def wraps(self, before, after):
+        return before >> 9 == self.last_chip and after >> 9 == 0
 
 
 # Tracking loop and acquisition
@@ -366,7 +372,7 @@ class Tracker:
         self.windows = detector_windows(adc_valid, adc)
 
         self.carrier = CarrierNco(registers["CAR_STEP"])
-        self.nco = ChipNco(self.length, registers["CHIP_STEP"])
+        self.nco = ChipNco(self.length, registers)
         self.loop = LoopFilter(registers)
         self.stepper = FrameStepper(registers, self.length)
 
@@ -717,7 +723,7 @@ class Result:
 
 # Registers that the model reads in every cycle, so that a host write during a case lands where it should.
 # Every other register is read once, at the start.
-LIVE_REGISTERS = {"FRAME_STEPS", "STEP_PERIODS"}
+LIVE_REGISTERS = {"FRAME_STEPS", "STEP_PERIODS", "CHIP_STEP"}
 
 
 def simulate(cfg_words, adc_valid, adc, writes=(), frozen_from=None, kept=()):
