@@ -82,6 +82,7 @@ class Case:
     inverted_chips: int = 0           # every k-th chip of each odd code period is sent inverted
     results: bool = False             # also write results.hex with the dumps, checks and period starts
     loop_stop: bool = False           # also write frozen.hex, the DAC stream with the loop frozen at one correction
+    step_drop: int = 0                # CHIP_STEP lowered by this for the loop update that lands just after a locked wrap
 
 
 # Configuration stream
@@ -93,7 +94,7 @@ def write_packet(address, values):
     return words
 
 
-def configuration(case):
+def configuration_settings(case):
     settings = dict(TUNED)
     settings.update({
         "CODE_LEN": case.code_length,
@@ -103,6 +104,11 @@ def configuration(case):
         "STEP_PERIODS": case.step_periods,
     })
     settings.update(case.registers)
+    return settings
+
+
+def configuration(case):
+    settings = configuration_settings(case)
 
     # Top registers 0x02 to 0x0C in one packet
     first, last = 0x02, 0x0C
@@ -179,6 +185,65 @@ def timed_writes(case, words, valid, adc):
             raise SystemExit(f"gen_cases: {case.name} leaves no room for a write after seq_fetch {k}")
         writes.append((line, REGISTER_ADDRESS["FRAME_STEPS"], value))
     return writes
+
+
+# A loop update that lowers sigma by more than sigma/48 moves the advanced position back. The generator picks the
+# first correction that takes effect in the cycle after a locked wrap of the advanced positions, with every
+# target active, and has the host lower CHIP_STEP by step_drop for it and raise it by as much for the next, so
+# that the chip NCO comes back to the radar, before restoring it. Each write goes out this many cycles after the
+# effect of the update before the one that it is meant for, so that it lands well clear of both updates' reads.
+DROP_WRITE_AFTER = 64
+
+
+def wrap_cycle(trace, j, length):
+    """The advanced positions wrap from chip N - 1 into chip 0 inside cycle j or just before it."""
+    chip0 = trace["trk_pos0"] >> 9
+    chip1 = trace["trk_pos1"] >> 9
+    last = length - 1
+    return (chip0[j] == last and chip1[j] == 0) or (chip1[j - 1] == last and chip0[j] == 0 and chip1[j] == 0)
+
+
+def drop_writes(case, words, valid, adc):
+    """(line, address, value) of the CHIP_STEP writes around the update that lands after a locked wrap."""
+    if not case.step_drop:
+        return []
+    result = erg.simulate(words, valid, adc)
+    trace = result.tracker.trace
+    together = np.logical_and.reduce([result.partitions[p].active[slot] for p in range(erg.PARTITIONS)
+                                      for slot in range(erg.TARGETS) if case.enables[p] >> slot & 1])
+    step = configuration_settings(case)["CHIP_STEP"]
+    address = REGISTER_ADDRESS["CHIP_STEP"]
+    for dump in result.tracker.dump_log:
+        effect = dump["effect_cycle"]
+        if effect + 2 * erg.DUMP_CYCLES >= case.cycles:
+            break
+        if together[effect - 1] and wrap_cycle(trace, effect - 1, case.code_length):
+            print(f"  dump {dump['dump']} takes effect in {effect}, the cycle after a wrap")
+            return [(effect - erg.DUMP_CYCLES + DROP_WRITE_AFTER, address, step - case.step_drop),
+                    (effect + DROP_WRITE_AFTER, address, step + case.step_drop),
+                    (effect + erg.DUMP_CYCLES + DROP_WRITE_AFTER, address, step)]
+    raise SystemExit(f"gen_cases: {case.name} has no correction in the cycle after a locked wrap")
+
+
+def missing_fall(case, result):
+    """Check that the lowered update moves sample 0 back within chip 0 in the cycle after the wrap."""
+    trace = result.tracker.trace
+    pos0 = trace["trk_pos0"]
+    pos1 = trace["trk_pos1"]
+    sigma = trace["sigma"]
+    on = trace["trk_locked"].astype(bool)
+    falls = np.flatnonzero(on[:-1] & on[1:] & (pos0[1:] < pos1[:-1]) & (pos1[:-1] >> 9 == 0)) + 1
+    if len(falls) != 1:
+        return [f"{len(falls)} falls of the position within chip 0 while locked, expected 1"]
+    fall = int(falls[0])
+    problems = []
+    if pos0[fall] >> 9 != 0 or not wrap_cycle(trace, fall - 1, case.code_length):
+        problems.append(f"the fall in cycle {fall} does not stay in chip 0 just after a wrap")
+    if sigma[fall - 1] - sigma[fall] <= sigma[fall - 1] // 48:
+        problems.append(f"sigma falls by only {sigma[fall - 1] - sigma[fall]} in cycle {fall}")
+    print(f"  cycle {fall}: trk_pos0 {pos0[fall]:06x} below trk_pos1 {pos1[fall - 1]:06x} of the wrap, sigma "
+          f"{sigma[fall - 1]:06x} to {sigma[fall]:06x}")
+    return problems
 
 
 # Case files
@@ -363,6 +428,8 @@ def unexpected(case, result):
             problems.append("DAC outputs not zero after the loss of lock")
     if case.skips_last_chip:
         problems += missing_skips(case, result)
+    if case.step_drop:
+        problems += missing_fall(case, result)
     return problems
 
 
@@ -437,6 +504,10 @@ FAST_STEP = 0x810000
 FAST_RATE = FAST_STEP / (1 << 24) * radar.SAMPLE_RATE * (1 + FAST_PPM * 1e-6)
 FAST_OFFSET = 0.61
 
+FALL_STEP = 0x7E3000
+FALL_RATE = FALL_STEP / (1 << 24) * radar.SAMPLE_RATE * (1 + 20e-6)
+FALL_DROP = 200000
+
 WRAP_LENGTH = 4097
 WRAP_PPM = 15
 WRAP_RATE = FAST_STEP / (1 << 24) * radar.SAMPLE_RATE * (1 + WRAP_PPM * 1e-6)
@@ -503,6 +574,18 @@ still shows.""",
          cycles=2600, code_length=300, chip_rate=110e6 * (1 + 20e-6), chip_step=chip_step_of(110e6),
          carrier_hz=-30e3, car_step=step_of(-30e3), registers={"PULLIN_DUMPS": 2},
          steps=spread_targets(5, 300, 1), results=True, loop_stop=True, seed=5),
+    Case("step_fall", f"""
+A correction that lowers sigma by more than sigma/48 just after a wrap: a 320-chip code with CHIP_STEP
+0x{FALL_STEP:X} (two samples a chip), the radar 20 ppm fast, PULLIN_DUMPS 2, eight targets and two frame steps of
+two periods each. The host lowers CHIP_STEP by {FALL_DROP:,} for the first loop update of lock that takes effect in
+the cycle after a wrap of the advanced positions with every target active, raises it by as much for the next
+update and then restores it (writes.hex). That is dump 9, which takes effect in cycle 2,838: sigma falls from
+0x7E2F02 to 0x7B25A4, and trk_pos0 (0x000093) lies below the previous trk_pos1 (0x0000BA, the wrap's first position)
+and still in chip 0. The fall is no period start, so the partitions keep N = 320 and the frame steps keep their
+count, with the applies in cycles 2,837 and 3,486.""",
+         cycles=5700, code_length=320, chip_rate=FALL_RATE, chip_step=FALL_STEP, chip_offset=0.8,
+         carrier_hz=-30e3, car_step=step_of(-30e3), registers={"PULLIN_DUMPS": 2}, frame_steps=2, step_periods=2,
+         steps=spread_targets(5, 320, 2, move=30.0), step_drop=FALL_DROP, seed=5),
     Case("carrier", """
 Carrier restore: CAR_STEP for a 77 kHz offset at 230 MS/s and one target (partition 0, slot 0) with a
 5.13 kHz Doppler step, so the output carries the offset plus the Doppler. The radar starts 0.03 turn
@@ -553,7 +636,7 @@ def main():
         print(f"gen_cases: {case.name} ({case.cycles} cycles)", flush=True)
         words = configuration(case)
         valid, adc = stimulus(case)
-        writes = timed_writes(case, words, valid, adc)
+        writes = timed_writes(case, words, valid, adc) + drop_writes(case, words, valid, adc)
         result = erg.simulate(words, valid, adc, landed(writes))
         report(case, result)
         total += case.cycles
