@@ -884,6 +884,7 @@ module sefton_erg_tb;
       "short_code": begin
         run_locked_case("short_code", 1'b0);
         test_wrap_skip();
+        test_step_fall();
       end
       "host_errors": test_host_errors();
       "reset_core": begin
