@@ -180,19 +180,19 @@ core; in the outward-facing mode the output cells hold their value and the input
 Code broadcast
 ~~~~~~~~~~~~~~
 
-A code word holds 64 chips, chip ``64m + j`` in bit ``j`` of word ``m``. A chip bit of 0 stands for +1 and
-a bit of 1 for -1. The top broadcasts word ``m`` as four beats on consecutive cycles with
-``code_valid`` high, beat ``b`` carrying bits ``[16b+15:16b]``. ``code_first`` is high on beat 0 of word 0
-only, and the words follow in order from 0 to ``M - 1`` with ``M = ceil(N / 64)``. Gaps between words are
-allowed. Each partition writes every word to its code copy at address ``m`` and keeps word 0 in a register
-as well. The partition has no code length register: it takes ``N`` from the position stream as the chip index
-just before a period start plus one. A period start is a wrap from chip ``N - 1`` into chip 0, where the position
-falls from a chip of 255 or more into chip 0. A fall after a correction that lowers ``sigma``, which is less than 48
-chips, is no period start. A period start between two cycles counts only from ``code_first`` until ``trk_valid`` falls, because outside commit and
-lock the partition clock runs only around register accesses. Its code is valid once it has measured ``N`` and
-``ceil(N / 64)`` words have been written since ``code_first``, and stays valid until the next ``code_first``,
-memory BIST (which overwrites the code copy) or reset. The top's clock control keeps the partition clock running
-through commit and the period start that follows it, so the partition sees both.
+A code word holds 64 chips, chip ``64m + j`` in bit ``j`` of word ``m``. A chip bit of 0 stands for +1 and a bit of
+1 for -1. The top broadcasts word ``m`` as four beats on consecutive cycles with ``code_valid`` high, beat ``b``
+carrying bits ``[16b+15:16b]``. ``code_first`` is high on beat 0 of word 0 only, and the words follow in order from
+0 to ``M - 1`` with ``M = ceil(N / 64)``. Gaps between words are allowed. Each partition writes every word to its
+code copy at address ``m`` and keeps word 0 in a register as well. The partition has no code length register: it
+takes ``N`` from the position stream as the chip index just before a period start plus one. A period start is a
+wrap of the position from chip ``N - 1`` into chip 0, and a fall of the position after a correction that lowers
+sigma is none (specification, "Chip NCO and chip position"). A period start between two cycles counts only from
+``code_first`` until ``trk_valid`` falls, because outside commit and lock the partition clock runs only around
+register accesses. Its code is valid once it has measured ``N`` and ``ceil(N / 64)`` words have been written since
+``code_first``, and stays valid until the next ``code_first``, memory BIST (which overwrites the code copy) or
+reset. The top's clock control keeps the partition clock running through commit and the period start that follows
+it, so the partition sees both.
 
 Frame steps
 ~~~~~~~~~~~

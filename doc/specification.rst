@@ -157,6 +157,12 @@ zero gives an echo aligned with the input at the pins:
 The positions of cycle ``j`` reach the partition pins in cycle ``j + 5``, with ``trk_valid`` high unless the
 state is idle and ``trk_locked`` high when the state is locked.
 
+A code period of the advanced positions starts where ``A`` wraps from chip ``N - 1`` into chip 0. ``A`` can also
+fall without a wrap. From the last sample before a correction to the first sample after it, ``A`` steps by the old
+``sigma`` less 48 times the fall of ``sigma``, so a correction that lowers ``sigma`` by more than ``sigma / 48``
+moves ``A`` back, by less than 48 chips. Such a fall is no period start, even where it stays in chip 0 just after a
+wrap.
+
 Chip decision
 ~~~~~~~~~~~~~
 
@@ -337,20 +343,19 @@ a register for the same reason as the partitions do.
 Frame steps
 ~~~~~~~~~~~
 
-The top steps the frame table on the advanced position stream that it sends to the partitions. A code
-period starts in the cycle where that stream wraps from chip ``N - 1`` into chip 0, either between the previous
-cycle's ``trk_pos1`` and this cycle's ``trk_pos0`` or between this cycle's ``trk_pos0`` and ``trk_pos1``. A fall
-of the position after a correction that lowers ``sigma`` is no period start. On entering lock the step is ``FRAME_STEPS - 1`` and the period count
-``STEP_PERIODS - 1``. Each new period while locked increments the period count, and when it reaches or passes
-``STEP_PERIODS`` it restarts at 0 and the step advances, with ``seq_apply`` in that cycle, provided that a
-``seq_fetch`` was sent in the period before. ``seq_fetch`` is sent in the first cycle of a period whose
-``trk_pos1`` chip index reaches ``N - 128``, if the next period start will advance the step. It names the next
-step, which is step + 1, or 0 when step + 1 is ``FRAME_STEPS`` or more, and the apply takes the fetched step.
-Both carry the new step on ``seq_step``. A change of ``FRAME_STEPS`` therefore takes effect at the next
-``seq_fetch``. The step already fetched takes over at its ``seq_apply``, and the count goes on from it.
-If no ``seq_fetch`` was sent in a period whose end would advance the step, because lock began or
-``STEP_PERIODS`` was lowered after its fetch point, the period count does not change at that period start and the
-step advances at the end of the next period.
+The top steps the frame table on the advanced position stream that it sends to the partitions. A code period starts
+in the cycle where that stream wraps from chip ``N - 1`` into chip 0, either between the previous cycle's
+``trk_pos1`` and this cycle's ``trk_pos0`` or between this cycle's ``trk_pos0`` and ``trk_pos1``. On entering lock
+the step is ``FRAME_STEPS - 1`` and the period count ``STEP_PERIODS - 1``. Each new period while locked increments
+the period count, and when it reaches or passes ``STEP_PERIODS`` it restarts at 0 and the step advances, with
+``seq_apply`` in that cycle, provided that a ``seq_fetch`` was sent in the period before. ``seq_fetch`` is sent in
+the first cycle of a period whose ``trk_pos1`` chip index reaches ``N - 128``, if the next period start will advance
+the step. It names the next step, which is step + 1, or 0 when step + 1 is ``FRAME_STEPS`` or more, and the apply
+takes the fetched step. Both carry the new step on ``seq_step``. A change of ``FRAME_STEPS`` therefore takes effect
+at the next ``seq_fetch``. The step already fetched takes over at its ``seq_apply``, and the count goes on from it.
+If no ``seq_fetch`` was sent in a period whose end would advance the step, because lock began or ``STEP_PERIODS``
+was lowered after its fetch point, the period count does not change at that period start and the step advances at
+the end of the next period.
 
 Units
 -----
