@@ -4,15 +4,13 @@ Sefton-ERG integration
 Sefton-ERG is delivered to the chip as one hard block, ``sefton_erg``, with four placed copies of the hardened
 partition ``echo_partition`` inside it. The ADC capture block feeds its west edge, the DAC drive block takes its
 east edge, the host streams enter from the north and the test port from the south. The outline, pins, SRAM places,
-supply taps, grid and clock tree below are taken from the layout of commit ``98e9311``, in which each partition
-restores the carrier itself. There the top is laid out from the RTL in which a stop of tracking takes a loop
-correction whole or not at all, with its long clock nets on the upper metals, and the partition keeps the layout
-built at ``1187d5f``. The outline, SRAM places, supply taps and grid are those of release 1.0 (``fb78ae1``), but the
-top's signal pins were placed again and many of them have moved. The partition's sign-off at ``20e236d`` and the
-top's at ``d63ae4f`` give SIGNOFF PASS at both levels, ``make handoff`` at ``d63ae4f`` wrote the views of these
-layouts (see "Hand-off views"), and ``make release`` passed at both levels on them: they are release 1.3
-(``aca0269``). A figure that names an earlier commit or release was measured on that layout and has not been
-repeated on the present one. Ports, registers and packets are given in the Sefton-ERG interface document.
+supply taps, grid and clock tree below are taken from the layouts of both levels built from commit ``ec95364`` in
+an empty build. The outline, SRAM places, supply taps and grid are those of release 1.0
+(``fb78ae1``), but the top's signal pins were placed again and many of them have moved. The sign-offs of both
+levels at ``629e91e`` give SIGNOFF PASS on these layouts, and ``make handoff`` at ``0363870`` wrote their views (see
+"Hand-off views"). No release run has been made on them. A figure that names an earlier commit or release was
+measured on that layout and has not been repeated on the present one. Ports, registers and packets are given in the
+Sefton-ERG interface document.
 
 Outline
 -------
@@ -80,22 +78,22 @@ West edge (x = 0), Metal3:
      - Position (um)
    * - ``adc_q1[11:0]``
      - in
-     - 887.52 to 935.04
+     - 740.64 to 844.32
    * - ``adc_i1[11:0]``
      - in
-     - 939.36 to 1004.16
+     - 783.84 to 852.96
    * - ``adc_i0[11:0]``
      - in
-     - 986.88 to 1060.32
-   * - ``adc_valid``
-     - in
-     - 1008.48
+     - 831.36 to 896.16
    * - ``adc_q0[11:0]``
      - in
-     - 1012.80 to 1094.88
+     - 865.92 to 943.68
+   * - ``adc_valid``
+     - in
+     - 948.00
    * - ``core_rst_n``
      - in
-     - 1099.20
+     - 1081.92
    * - ``core_clk``
      - in
      - 1260.00
@@ -113,13 +111,13 @@ East edge (x = 3220), Metal3:
      - 1254.72
    * - ``dac_q1[13:0]``
      - out
-     - 1259.04 to 1315.20
-   * - ``dac_q0[13:0]``
-     - out
-     - 1319.52 to 1418.88
+     - 1259.04 to 1341.12
    * - ``dac_i1[13:0]``
      - out
-     - 1354.08 to 1436.16
+     - 1310.88 to 1436.16
+   * - ``dac_q0[13:0]``
+     - out
+     - 1332.48 to 1410.24
    * - ``dac_i0[13:0]``
      - out
      - 1440.48 to 1496.64
@@ -132,39 +130,45 @@ North edge (y = 2300), Metal4:
    * - Pins
      - Direction
      - Position (um)
-   * - ``sts_tdata[22:0]``
+   * - ``sts_tvalid``
      - out
-     - 56.28 to 148.68
+     - 89.88
+   * - ``sts_tready``
+     - in
+     - 94.08
+   * - ``sts_tlast``
+     - out
+     - 98.28
+   * - ``sts_tdata`` bits 0 to 5, 14, 26 and 29 to 31
+     - out
+     - 102.48 to 144.48
+   * - ``host_rst_n``
+     - in
+     - 148.68
    * - ``cfg_tvalid``
      - in
      - 152.88
-   * - ``cfg_tlast``
-     - in
-     - 157.08
-   * - ``cfg_tdata[31:0]``
-     - in
-     - 161.28 to 291.48
    * - ``cfg_tready``
      - out
-     - 295.68
-   * - ``host_rst_n``
+     - 157.08
+   * - ``cfg_tlast``
      - in
-     - 299.88
-   * - ``sts_tdata[31:23]``
-     - out
-     - 304.08 to 337.68
-   * - ``sts_tlast``
-     - out
-     - 341.88
-   * - ``sts_tready``
+     - 161.28
+   * - ``cfg_tdata[31:0]``
      - in
-     - 346.08
-   * - ``sts_tvalid``
+     - 165.48 to 304.08
+   * - ``sts_tdata[15]``, ``sts_tdata[12]``
      - out
-     - 350.28
+     - 232.68, 236.88
+   * - ``sts_tdata`` bits 10, 11, 13, 16 to 25, 27 and 28
+     - out
+     - 308.28 to 367.08
    * - ``host_clk``
      - in
-     - 396.48
+     - 371.28
+   * - ``sts_tdata[9:6]``
+     - out
+     - 375.48 to 388.08
 
 South edge (y = 0), Metal4:
 
@@ -188,22 +192,22 @@ South edge (y = 0), Metal4:
      - 2206.68
    * - ``tck``
      - in
-     - 2362.08
+     - 2320.08
    * - ``scan_out[19:16]``
      - out
-     - 2366.28 to 2378.88
-   * - ``tdo``
-     - out
-     - 2513.28
-   * - ``tms``
-     - in
-     - 2534.28
-   * - ``tdi``
-     - in
-     - 2538.48
+     - 2492.28 to 2504.88
    * - ``trst_n``
      - in
-     - 2572.08
+     - 2656.08
+   * - ``tdo``
+     - out
+     - 2689.68
+   * - ``tdi``
+     - in
+     - 2698.08
+   * - ``tms``
+     - in
+     - 2702.28
    * - ``scan_out[7:4]``, ``scan_out[15:12]``
      - out
      - 3004.68 to 3034.08
@@ -227,10 +231,10 @@ Clocks
      - west edge, y = 1260.00, the centre of the channel between the partition rows
    * - ``host_clk``
      - 16.0 ns (62.5 MHz)
-     - north edge, x = 396.48
+     - north edge, x = 371.28
    * - ``tck``
      - 40.0 ns (25 MHz)
-     - south edge, x = 2362.08
+     - south edge, x = 2320.08
 
 The three clocks are asynchronous to each other. In test mode (``test_mode`` high) every clock root of the block
 takes ``tck``.
@@ -252,61 +256,30 @@ reached at nearly the same time (table below).
 
 Every clock net that spans 800 um or more is routed on Metal5, TopMetal1 and TopMetal2 alone, without the tree's
 non-default rule, because on the thin metals the wire resistance would set most of the insertion delay of the top's
-registers. There are 59 such nets, among them the trunk nets that leave the buffer at the pin and the buffer where
-the channels cross, and seven nets of the ``tck`` tree. In the final DEF they carry 30,031 um of Metal5,
-14,008 um of TopMetal1 and 30,529 um of TopMetal2, and 78 um of Metal2 to Metal4 where they reach their pins.
+registers. There are 47 such nets, among them the trunk nets that leave the buffer at the pin and the buffer where
+the channels cross, five nets of the ``tck`` tree and the root net of ``host_clk``. In the final DEF they carry
+19,954 um of Metal5, 16,297 um of TopMetal1 and 29,049 um of TopMetal2, and 66 um of Metal2 to Metal4 where they
+reach their pins.
 
 The clock-enable registers of a partition are clocked ahead of its root gate, so they are the earliest sinks of the
-tree. The global-route stage puts a delay cell (``early_clock_delay_*``) ahead of every top register clocked more
-than 0.25 ns before the median of the top's registers, and chooses the cell that brings it nearest that median. On
-this layout those are the enable registers of ``u_part2`` and ``u_part3``. The arrivals below are those of the
-global route's wire estimates at the slow corner, against a median of 3.563 ns.
+tree (``part_enable[3]`` at every corner, table below). The global-route stage puts a delay cell
+(``early_clock_delay_*``) ahead of every top register clocked more than 0.25 ns before the median of the top's
+registers, and chooses the cell that brings it nearest that median. On this layout no register was that early at
+global route, so the final DEF has no such cell.
 
-.. list-table::
-   :header-rows: 1
+At the other end, the final stage shortens the buffer chains of the top's registers that come late on the extracted
+route, 0.3 ns or more after their median before the final route and 0.2 ns or more on the extraction of that route.
+On this layout it took no buffer out. The final stage also puts a delay gate ahead of any port register clocked more
+than 0.4 ns before the port registers' mean, but on this layout none is that early, so no port register has one.
 
-   * - Register in ``u_clock_control``
-     - Delay cell
-     - Arrival without it
-     - Arrival with it
-   * - ``part_enabled_before[2]``
-     - sg13g2_dlygate4sd3_1
-     - 3.025 ns
-     - 3.634 ns
-   * - ``part_enable[2]``
-     - sg13g2_dlygate4sd3_1
-     - 3.025 ns
-     - 3.633 ns
-   * - ``part_clock_ready[2]``
-     - sg13g2_dlygate4sd3_1
-     - 3.041 ns
-     - 3.651 ns
-   * - ``part_enabled_before[3]``
-     - sg13g2_dlygate4sd2_1
-     - 3.226 ns
-     - 3.522 ns
-   * - ``part_clock_ready[3]``
-     - sg13g2_dlygate4sd2_1
-     - 3.235 ns
-     - 3.551 ns
-   * - ``part_enable[3]``
-     - sg13g2_dlygate4sd2_1
-     - 3.235 ns
-     - 3.540 ns
-
-At the other end, the final stage shortens the buffer chains of the top's registers that come 0.2 ns or more after
-their median on the extracted route. On this layout it took 18 buffers out of the chains of 87 registers in the code
-writer, the memory BIST, the packet decoder and the tracking loop, with 0.150 to 0.187 ns of buffer delay taken
-off each. The final stage also puts a delay gate ahead of any port register clocked more than 0.4 ns before the port
-registers' mean, but on this layout none is that early, so no port register has one.
-
-Data cross the ADC and DAC ports system-synchronously, so the trees of the ADC and DAC blocks must match this
-one. The port budgets below count from the mean clock arrival at the block's port registers. Build the launch
-tree of the ADC block and the capture tree of the DAC block to the same mean arrival, from the same chip-level
-clock point that drives ``core_clk``. A difference between those trees and this one is added to or taken from the
-3.9 ns and 3.5 ns budgets one for one. Because the minimum delays are 0 ns, the block was checked for hold with
-ADC data that change no earlier than the mean arrival at its port registers. An ADC block whose tree is earlier
-than this one therefore needs the difference as extra hold delay on its data.
+Data cross the ADC and DAC ports system-synchronously, so the trees of the ADC and DAC blocks must match this one. The
+port budgets below count from the mean clock arrival over the top's own registers of the port's clock, as the sign-off
+measures it on the layout, and the sign-off keeps every ``core_clk`` port register within 0.5 ns of that mean (table
+below). Build the launch tree of the ADC block and the capture tree of the DAC block to the same mean arrival, from
+the same chip-level clock point that drives ``core_clk``. A difference between those trees and this one is added to or
+taken from the 3.9 ns and 3.5 ns budgets one for one. Because the minimum delays are 0 ns, the block was checked for
+hold with ADC data that change no earlier than that mean arrival. An ADC block whose tree is earlier than this one
+therefore needs the difference as extra hold delay on its data.
 
 .. list-table::
    :header-rows: 1
@@ -316,47 +289,47 @@ than this one therefore needs the difference as extra hold delay on its data.
      - Typical
      - Fast
      - Run
-   * - Mean arrival at the ``core_clk`` port registers (113 registers)
-     - 3.325 ns
-     - 2.074 ns
-     - 1.351 ns
-     - sign-off of the top at ``d63ae4f``
-   * - Skew over those port registers
-     - 0.272 ns
-     - 0.148 ns
-     - 0.076 ns
-     - sign-off of the top at ``d63ae4f``
+   * - Mean arrival over the top's ``core_clk`` registers (3,846)
+     - 3.162 ns
+     - 1.992 ns
+     - 1.322 ns
+     - sign-off of the top at ``629e91e``
+   * - Largest distance of a ``core_clk`` port register (113 registers) from that mean
+     - 0.220 ns
+     - 0.175 ns
+     - 0.135 ns
+     - sign-off of the top at ``629e91e``
    * - Earliest ``core_clk`` sink (flop or SRAM clock pin, flat)
-     - 3.348 ns
-     - 2.045 ns
-     - 1.308 ns
-     - clock insertion check (``make check-clock``) on the layout of ``98e9311``
+     - 3.143 ns
+     - 1.940 ns
+     - 1.267 ns
+     - clock insertion check (``make check-clock``) at ``0363870``
    * - Latest ``core_clk`` sink (flop or SRAM clock pin, flat)
-     - 3.954 ns
-     - 2.474 ns
-     - 1.618 ns
-     - clock insertion check (``make check-clock``) on the layout of ``98e9311``
+     - 3.763 ns
+     - 2.340 ns
+     - 1.550 ns
+     - clock insertion check (``make check-clock``) at ``0363870``
    * - Skew over every ``core_clk`` sink, flat
-     - 0.607 ns
-     - 0.429 ns
-     - 0.311 ns
-     - clock insertion check (``make check-clock``) on the layout of ``98e9311``
-   * - Mean arrival at the ``host_clk`` port registers (77 registers)
-     - 1.083 ns
-     - 0.685 ns
-     - 0.457 ns
-     - sign-off of the top at ``d63ae4f``
-   * - Mean arrival at the ``tck`` port registers (10 registers)
-     - 3.409 ns
-     - 2.125 ns
-     - 1.406 ns
-     - sign-off of the top at ``d63ae4f``
+     - 0.620 ns
+     - 0.399 ns
+     - 0.283 ns
+     - clock insertion check (``make check-clock``) at ``0363870``
+   * - Mean arrival over the ``host_clk`` registers (240, of which 77 are port registers)
+     - 1.283 ns
+     - 0.795 ns
+     - 0.519 ns
+     - sign-off of the top at ``629e91e``
+   * - Mean arrival over the ``tck`` registers (72, of which 10 are port registers)
+     - 3.164 ns
+     - 1.988 ns
+     - 1.322 ns
+     - sign-off of the top at ``629e91e``
 
 The specification's limits are 5.1 ns of insertion delay from the ``core_clk`` pin to any flop or SRAM clock pin
 and 0.7 ns of skew over them, at each corner. The block meets both at every corner (table above). The flat timing
-check (``make check-flat-timing``) on the same layout meets setup and hold in every mode at the slow and fast corners,
-with a worst setup slack of 0.20 ns (``func``, slow) and a worst hold slack of 0.04 ns (``func``, fast). The earliest
-and latest sinks of the table above are these clock pins:
+check (``make check-flat-timing``) at ``0363870`` meets setup and hold in every mode at the slow and fast corners,
+with a worst setup slack of 0.14 ns (``func`` and ``bist``, slow) and a worst hold slack of 0.05 ns (every mode,
+fast). The earliest and latest sinks of the table above are these clock pins:
 
 .. list-table::
    :header-rows: 1
@@ -365,17 +338,17 @@ and latest sinks of the table above are these clock pins:
      - Earliest sink
      - Latest sink
    * - Slow
-     - ``u_clock_control.part_enabled_before[1]$_DFF_PN0_/CLK``
-     - ``u_packet_decoder.u_registers.det_threshold[17]$_DFFE_PN0P_/CLK``
+     - ``u_clock_control.part_enable[3]$_DFF_PN0_/CLK``
+     - ``u_packet_decoder.u_parser.header[25]$_DFFE_PP_/CLK``
    * - Typical
-     - ``u_clock_control.part_enabled_before[1]$_DFF_PN0_/CLK``
-     - ``u_code_writer.u_commit_broadcast.assembled[23]$_DFFE_PP_/CLK``
+     - ``u_clock_control.part_enable[3]$_DFF_PN0_/CLK``
+     - ``u_packet_decoder.u_parser.header[25]$_DFFE_PP_/CLK``
    * - Fast
-     - ``u_clock_control.part_enabled_before[1]$_DFF_PN0_/CLK``
-     - ``u_code_writer.u_commit_broadcast.assembled[23]$_DFFE_PP_/CLK``
+     - ``u_clock_control.part_enable[3]$_DFF_PN0_/CLK``
+     - ``u_packet_decoder.u_status_generator.event_periods[16]$_DFFE_PP_/CLK``
 
-The leg from the pin to each partition's clock pin, the branch buffer and delay cell included, is 1.909 to
-1.941 ns at the slow corner against its budget of 2.0 ns, and the leg inside each partition 1.646 to 1.716 ns
+The leg from the pin to each partition's clock pin, the branch buffer and delay cell included, is 1.866 to
+1.945 ns at the slow corner against its budget of 2.0 ns, and the leg inside each partition 1.704 to 1.707 ns
 against 2.6 ns (same check). The arrivals carry the 5% derates of the functional constraints. The check writes
 every sink's early and late arrival to ``build/checks/clock/sinks.CORNER.txt`` if you need the arrival at a
 particular register.
@@ -390,35 +363,35 @@ particular register.
      - Partition leg, slow
    * - ``u_part0``
      - sg13g2_buf_16
-     - sg13g2_buf_2
-     - 1.939 ns
-     - 1.646 ns
-   * - ``u_part1``
-     - sg13g2_buf_8
      - sg13g2_dlygate4sd2_1
-     - 1.909 ns
-     - 1.716 ns
+     - 1.945 ns
+     - 1.705 ns
+   * - ``u_part1``
+     - sg13g2_buf_16
+     - sg13g2_dlygate4sd2_1
+     - 1.892 ns
+     - 1.707 ns
    * - ``u_part2``
      - sg13g2_buf_16
      - sg13g2_dlygate4sd2_1
-     - 1.924 ns
-     - 1.712 ns
+     - 1.878 ns
+     - 1.704 ns
    * - ``u_part3``
      - sg13g2_buf_16
      - sg13g2_dlygate4sd2_1
-     - 1.941 ns
-     - 1.716 ns
+     - 1.866 ns
+     - 1.706 ns
 
-The cells are those of the final DEF, and the legs come from the clock insertion check (``make check-clock``) on the
-layout of ``98e9311``.
+The cells are those of the final DEF, and the legs come from the clock insertion check (``make check-clock``) at
+``0363870``.
 
 Port budgets
 ------------
 
-Each budget is the external share of the period, counted from the mean clock arrival at the port registers.
-Minimum delays are 0 ns. Every input is taken as driven by ``sg13g2_buf_4`` and every output as loaded with
-15 fF. Every functional port is registered next to its pins, so the block's own share is the wire to that
-register.
+Each budget is the external share of the period, counted from the mean clock arrival over the top's registers of its
+clock (see "Clocks"). Minimum delays are 0 ns. Every input is taken as driven by ``sg13g2_buf_4`` and every output
+as loaded with 15 fF. Every functional port is registered next to its pins, so the block's own share is the wire to
+that register.
 
 .. list-table::
    :header-rows: 1
@@ -578,14 +551,14 @@ must be changed. Both points are open.
      - Value
      - Run
    * - Power at full load (tracking locked, all eight targets), typical corner
-     - 105.6 mW over the steady state, with each partition at the 17.00 mW of its own run
-     - sign-off of the top at ``d63ae4f``
+     - 103.8 mW over the steady state, with each partition at the 16.51 mW of its own run
+     - sign-off of the top at ``629e91e``
    * - Static drop at full-load power, top
-     - 0.854% on ``VDD`` (10.2 mV), 0.661% on ``VSS`` (7.93 mV), against its share of 1%
-     - sign-off of the top at ``d63ae4f``
+     - 0.849% on ``VDD`` (10.2 mV), 0.656% on ``VSS`` (7.87 mV), against its share of 1%
+     - sign-off of the top at ``629e91e``
    * - Static drop at full-load power, partition
-     - 0.064% on ``VDD``, 0.051% on ``VSS``, against its share of 0.6%
-     - sign-off of the partition at ``20e236d``
+     - 0.063% on ``VDD``, 0.051% on ``VSS``, against its share of 0.6%
+     - sign-off of the partition at ``629e91e``
 
 The drop was computed with ideal sources on the ten tap shapes. The chip's own drop up to the taps adds to it,
 and the specification's limit of 2% a rail at 1.25 times full-load power holds for the sum.
@@ -595,12 +568,12 @@ Keep-outs
 
 Nothing from the chip may be placed or routed over the block, on any layer, apart from the supply wires to the
 taps described under "Supply". TopMetal2 is the highest routing layer of the kit, and the block uses it across the
-whole outline (wire lengths from the final DEF of ``98e9311``):
+whole outline (wire lengths from the top's final DEF of ``ec95364``):
 
 - the supply straps and edge buses described under "Supply"
-- signal wires of 98 nets, 62,311 um in all, among them parts of the west column's echo sums, which run over the
+- signal wires of 108 nets, 65,681 um in all, among them parts of the west column's echo sums, which run over the
   east column of partitions
-- clock wires of 56 nets, 32,842 um in all, 48 of them among the long clock nets described under "Clocks"
+- clock wires of 53 nets, 31,343 um in all, 43 of them among the long clock nets described under "Clocks"
 - routing blockages of 5 um along each long edge of the eight edge buses, because the kit wants 5 um between
   a TopMetal2 wire wider than 2.5 um and a signal wire that runs beside it for over 50 um, a rule that the
   technology LEF does not carry
@@ -609,13 +582,13 @@ Below TopMetal2 the partitions block Metal1 to TopMetal1 over their outlines, an
 TopMetal1 straps fill the strips and channels. A chip TopMetal2 wire that runs along the north or south edge
 outside the outline is at least 13.1 um (north) or 18.8 um (south) from the edge buses, which meets the same rule.
 
-The GDS holds filler cells but no metal fill, so the chip's fill must cover the block. The figures below are
-global densities over each level's outline, from the kit's density deck run by hand on the merged GDS files of the
-layouts of ``98e9311`` (the partition's GDS is that of its layout of ``1187d5f``; ``runs/timing_and_grid.rst``,
-"The extra decks and density on the layouts of 98e9311"). The sign-off does not check density. Without fill,
-every layer but GatPoly lies under the kit's minimum density and none over its maximum, and 800 x 800 um
-windows lie under 25% on Metal1 to Metal5 at the top (32 to 40 windows a layer) and on Metal2 to Metal5 in the
-partition (6 a layer).
+The GDS holds filler cells but no metal fill, so the chip's fill must cover the block. The sign-off does not check
+density, and the kit's density deck was not run on the layouts of ``ec95364``. The figures below are global
+densities over each level's outline from a hand run of that deck on earlier layouts, the merged GDS files of the
+layouts of ``98e9311`` (the partition's GDS is that of its layout of ``1187d5f``; run record "Extraction, edge buses
+and the top's DRC", section "The extra decks and density on the layouts of 98e9311"). There, without fill, every
+layer but GatPoly lay under the kit's minimum density and none over its maximum, and 800 x 800 um windows lay under
+25% on Metal1 to Metal5 at the top (32 to 40 windows a layer) and on Metal2 to Metal5 in the partition (6 a layer).
 
 .. list-table::
    :header-rows: 1
@@ -661,20 +634,21 @@ partition (6 a layer).
      - 0.00%
      - 19.13%
 
-The kit's main DRC rules pass on the merged GDS of the top (sign-off of the top at ``d63ae4f``), with the
-partitions and kit SRAMs checked as black boxes. The partition is clean in its own run of the main rules (sign-off
-of the partition at ``20e236d``), and in a hand run of all the kit's extra rules on the same layout. On the top, a
-hand run of the extra decks on the GDS of ``98e9311`` found the front-end and well decks clean, marked 7,168 off-grid
-Metal1 pin places that all lie inside the kit's SRAMs in the partitions, and ended one of the six extra decks
-clean; the other five were stopped by the machine's out-of-memory killer and are unchecked on this layout (run
-record "The extra decks and density on the layouts of 98e9311"). On the GDS of release 1.2 all six were clean on the
-top, the latch-up deck of LU.c and LU.c1 after 195 minutes. The kit's antenna deck, changed so that it gives no
-credit to a diode that only a higher metal joins and computes every ratio without diodes unless the net has one,
-found no violation on the merged GDS of the top of ``034bdde``, of ``fb78ae1`` and of release 1.2, and was not run
-on this layout; the sign-off's antenna check passes on it. On the earlier layout of ``9ed0795`` the extra decks
-marked rule M2.d twice on the top, at Metal2 pads of vias inside ``u_part3``, where the black box drops the
-partition's Metal2 wire under them (run record "Extraction, edge buses and the top's DRC"). A flat DRC of the chip
-sees the whole wire.
+The kit's main DRC rules pass on the merged GDS of the top (sign-off of the top at ``629e91e``), with the
+partitions and kit SRAMs checked as black boxes, and the partition is clean in its own run of the main rules
+(sign-off of the partition at ``629e91e``). The sign-off's antenna check passes at both levels on the same runs. The
+kit's extra decks and its changed antenna deck were not run on the layouts of ``ec95364``, and the figures that
+follow come from hand runs on earlier layouts. All the extra rules were clean on the partition's layout of
+``1187d5f``. On the top, a hand run of the extra decks on the GDS of ``98e9311`` found the front-end and well decks
+clean, marked 7,168 off-grid Metal1 pin places that all lie inside the kit's SRAMs in the partitions, and ended one
+of the six extra decks clean; the other five were stopped by the machine's out-of-memory killer (run record
+"Extraction, edge buses and the top's DRC", section "The extra decks and density on the layouts of 98e9311"). On
+the GDS of release 1.2 all six were clean on the top, the latch-up deck of LU.c and LU.c1 after 195 minutes. The
+kit's antenna deck, changed so that it gives no credit to a diode that only a higher metal joins and computes every
+ratio without diodes unless the net has one, found no violation on the merged GDS of the top of ``034bdde``, of
+``fb78ae1`` and of release 1.2. On the earlier layout of ``9ed0795`` the extra decks marked rule M2.d twice on the
+top, at Metal2 pads of vias inside ``u_part3``, where the black box drops the partition's Metal2 wire under them
+(same run record). A flat DRC of the chip sees the whole wire.
 
 Test access
 -----------
@@ -695,15 +669,15 @@ Test access is through the south edge: the TAP (``tck``, ``tms``, ``tdi``, ``tdo
      - 684
    * - four of the top
      - ``scan_in[19:16]``, ``scan_out[19:16]``
-     - 4,070
+     - 4,071
      - 1,011
 
 Each level shares its scan flops evenly among its four chains, and every chain holds its level's planned length
 to within 1% (Sefton-ERG specification, section "Test"). The top's chains are the longest, so a pattern takes
-about 1,020 ``tck`` cycles (40.8 us at 25 MHz) to load. The layout of ``98e9311`` stitched the top's chains at
-1,015 to 1,020 flops, with 5 lockup latches (``scan_lockup_*``) where they pass from one clock root to the next,
-and the partition's layout of ``1187d5f`` stitched its chains at 683 to 685 flops. The scan shift check of
-``make checks`` flushed every chain of the final netlists of ``98e9311`` at 25 MHz. The TAP's registers and the
+about 1,018 ``tck`` cycles (40.7 us at 25 MHz) to load. The layouts of ``ec95364`` stitch the top's chains at
+1,017 to 1,018 flops, with 5 lockup latches (``scan_lockup_*``) where they pass from one clock root to the next,
+and the partition's chains at 682 to 685 flops. The scan shift check of ``make checks`` at ``0363870`` flushed
+every chain of these final netlists at 25 MHz. The TAP's registers and the
 reset synchronizers are not on the chains.
 
 To shift, hold ``test_mode`` high, which gives every clock root ``tck``, hold the three resets inactive, and
@@ -753,7 +727,10 @@ check passed at both levels, and ``make release`` passed at both levels in the s
 the layouts of ``a3d6f71``, on which no release run was made. Release 1.3 is commit ``aca0269``, whose layouts are
 those of ``98e9311``: ``make handoff`` at ``d63ae4f`` wrote their views in the checkout where both levels had been
 signed off, the views check passed at both levels, the manifests name ``d63ae4f`` with a clean working tree, and
-``make release`` passed at both levels in the same checkout (run record "Release 1.3").
+``make release`` passed at both levels in the same checkout (run record "Release 1.3"). ``make handoff`` at
+``0363870`` wrote the views of the layouts of ``ec95364`` from the build in which both levels were signed off at
+``629e91e``, with a clean working tree, and the views check passed at both levels (19 files at the top and 17 in
+the partition, each listed in its ``MANIFEST.tsv``).
 
 ``make handoff`` ends with a check of each level's views (``scripts/check_views``, also ``make check-views``).
 The final DEF is its reference: the LEF must have the die's size and every pin with the same direction, use and
@@ -764,10 +741,10 @@ SPEF must name the design and its ports, and every file must match its manifest.
 both levels passed (``make check-views`` at ``fb99024``), as they did in ``make handoff`` at ``9b3c759`` in the
 same checkout. Those runs checked the views of ``034bdde``. A
 LEF with one pin moved by a track, the slow model under the fast name and a netlist with one port renamed each
-failed (``make check-views-self-test``). The partition's views that the top's sign-off at ``d9d978e`` read, from
-its abstract stage, were probed by hand with the same code. All 420 clock-to-output tables fall from slow to
-typical to fast (the fastest rise of ``bist_done`` after ``clk`` is 2.46, 1.50 and 0.96 ns). The check does not
-time the models against the sign-off's figures.
+failed (``make check-views-self-test``). The partition's LEF and Liberty files of the hand-off at ``0363870`` are
+those that the top's sign-off at ``629e91e`` read from the partition's abstract stage (same SHA-256), so the check
+covers them. In that hand-off all 420 clock-to-output tables of the partition and all 452 of the top fall from slow
+to typical to fast. The check does not time the models against the sign-off's figures.
 
 .. list-table::
    :header-rows: 1
@@ -805,16 +782,15 @@ Open points
 
 - The taps are reached only by chip TopMetal2 inside the outline, and the inner ones (``VSS`` north, ``VDD``
   south) not at all from the edge.
-- The block has no metal fill. On the layouts of ``98e9311`` every layer but GatPoly lies under the kit's minimum
-  density (Metal2 at 12.8% of the top against 35%).
-- The top's Liberty models are checked against its layout for pins and arcs (views written by ``make handoff`` at
-  ``d63ae4f``), but not timed against its sign-off. The partition's LEF and Liberty, as used in the top's sign-off
-  at ``d9d978e``, matched its layout there.
-- The top's extra DRC decks, other than the one that ended in the hand run, are unchecked on this layout (see
-  "Keep-outs").
+- The block has no metal fill. On the layouts of ``98e9311`` every layer but GatPoly lay under the kit's minimum
+  density (Metal2 at 12.8% of the top against 35%). The density deck was not run on the layouts of ``ec95364``.
+- The Liberty models of both levels are checked against their layouts for pins and arcs (views written by
+  ``make handoff`` at ``0363870``), but not timed against their sign-off.
+- The kit's extra DRC decks and its changed antenna deck were not run on the layouts of ``ec95364`` at either level,
+  and on the top's earlier layout of ``98e9311`` five of the six extra decks did not end (see "Keep-outs").
 - The TAP is not a chip-level IEEE 1149.1 TAP (no boundary-scan register, no manufacturer code).
 - The scan chains are planned at 684 flops in the partition and 1,011 at the top. The top's are longer than the
   700 flops of the first estimate. The power plan does not reach the partial-load limit of 60% (Sefton-ERG
-  specification, section "Budget"). Partial load drew 75.6% of full-load power, in total and in standard cells, in
-  the power check of ``make checks`` on the layouts of ``98e9311`` (75.8% at release 1.2). Every target that is not
-  met yet stands in the pending list of the sign-off, with its figure.
+  specification, section "Budget"). Partial load drew 76.0% of full-load power, in total and in standard cells, in
+  the power check of ``make checks`` at ``0363870`` on the layouts of ``ec95364``. Every target that is not met yet
+  stands in the pending list of the sign-off, with its figure.
