@@ -1541,10 +1541,11 @@ registers' clocks within 0.5 ns of their mean, so the final stage also puts a de
 (``sg13g2_dlygate4sd3_1``) ahead of any port register clocked more than 0.4 ns before it; on the final layout none
 needs one.
 
-On the final layouts the top leg is 1.909 to 1.941 ns and the partition leg 1.646 to 1.716 ns at slow. The flat
-insertion is 3.954 ns at slow, and the flat skew 0.607 ns at slow, 0.429 ns typical and 0.311 ns fast, within its
-limit of 0.7 ns (clock insertion check at ``98e9311``). The earliest sink at slow is a partition clock-enable
-register (3.348 ns) and the latest a register of the packet decoder (3.954 ns).
+On the final layouts the top leg is 1.866 to 1.945 ns and the partition leg 1.704 to 1.707 ns at slow. The flat
+insertion is 3.763 ns at slow, and the flat skew 0.620 ns at slow, 0.399 ns typical and 0.283 ns fast, within its
+limit of 0.7 ns (clock insertion check on the layouts of ``ec95364``). The earliest sink at slow is a partition
+clock-enable register (3.143 ns) and the latest a register of the packet decoder (3.763 ns). On these layouts no
+register was clocked early enough at global route to get a delay cell.
 
 Power
 -----
@@ -1594,7 +1595,7 @@ gates beside ``u_core_mux`` at the west edge as "Clock domains" below describes:
 middle of the die, each partition's gate beside that partition's clock pin, and the top's root gates near their
 loads, and each partition's clock pin has a buffer ahead of it (section "Clock tree"). The budget below was drawn up from the
 measurements at 9ed0795, before the change. The final layout, with the carrier restore in the targets, is
-measured with the power runs of ``make power-runs`` on the layouts of 98e9311 (typical corner, final netlists and
+measured with the power runs of ``make power-runs`` on the layouts of ec95364 (typical corner, final netlists and
 extracted parasitics, each run's steady state):
 
 .. list-table::
@@ -1606,32 +1607,32 @@ extracted parasitics, each run's steady state):
      - Block (mW)
      - Share of full load
    * - Full load
-     - 37.55
-     - 17.10
-     - 105.95
+     - 37.73
+     - 16.61
+     - 104.17
      - 
    * - Partial load
-     - 37.44
-     - 10.67
-     - 80.11
-     - 75.6%
+     - 37.64
+     - 10.38
+     - 79.17
+     - 76.0%
    * - Idle
-     - 5.45
+     - 5.67
      - 0.010
-     - 5.49
-     - 5.2%
+     - 5.71
+     - 5.5%
 
 Idle meets its limit of 15%, and partial load misses its limit of 60%. With the combiner's rotation, the budget
 below predicted 80.3%, and the layouts of fb78ae1 and 034bdde measured 80.1% and 80.0% (111.30, 89.08 and
-5.25 mW at 034bdde). The gating share on the final netlists of 98e9311 is 92.6% at the top, 99.3% in the partition
+5.25 mW at 034bdde). The gating share on the final netlists of ec95364 is 92.6% at the top, 99.3% in the partition
 and 97.5% for the block.
 
 No design of this partitioning can meet the partial-load limit with two targets a partition. Partial load runs half
 the targets, so with ``T`` the targets' power at full load and ``C`` that of everything else, the ratio
-``(C + T / 2) / (C + T)`` is at most 0.6 only if ``C <= T / 4``. The targets draw 37.34 mW at full load (the two
-``echo_target`` rows of the power breakdown, four copies), so everything else would have to draw at most 9.3 mW.
-The derotator and the tracking loop alone draw 12.6 mW and the clock trees of both levels 28.5 mW, and none of
-them depends on the number of targets (power runs on the layouts of 98e9311, ``runs/power_breakdown.rst``).
+``(C + T / 2) / (C + T)`` is at most 0.6 only if ``C <= T / 4``. The targets draw 37.04 mW at full load (the two
+``echo_target`` rows of the power breakdown, four copies), so everything else would have to draw at most 9.26 mW.
+The derotator and the tracking loop alone draw 12.7 mW and the clock trees of both levels 26.5 mW, and none of
+them depends on the number of targets (power runs on the layouts of ec95364, ``runs/power_breakdown.rst``).
 The limit stays as specified, and is listed as open.
 
 Clock domains
@@ -1834,7 +1835,7 @@ saturated sum, the narrowest point of the path, to the DAC pin cycle. The estima
 of about 7 mW in every locked workload, which would leave partial load near 79%, so the fold does not decide the
 partial-load limit either. Measured, the top's cells fell from 47.94 to 36.46 mW at full load and each
 partition rose from 15.84 to 16.83 mW, and partial load came to 75.8% (power runs of ``make signoff`` at d9d978e;
-75.6% on the layouts of 98e9311, table above).
+76.0% on the layouts of ec95364, table above).
 
 Budget
 ^^^^^^
@@ -2054,7 +2055,7 @@ the derotator's phase pipeline and the combiner's phase delay line.
      - 4
      - 684
    * - ``sefton_erg``
-     - 4,070
+     - 4,071
      - 4
      - 1,011
 
