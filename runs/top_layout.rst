@@ -1047,3 +1047,103 @@ one above; its output:
      - 8,043
      - 10,580
      - 6.791
+
+Layout repair buffers of the layout of ec95364
+----------------------------------------------
+
+The same count on the layouts of ``ec95364`` (``runs/step_fetch.rst``), from the stage DEF files of that build and
+the power run of ``make power-runs`` on the full workload there. Of the top's 33,255 final cells, 10,276 are repair
+buffers, inverters and diodes, and they draw 6.903 mW of the top's 37.728 mW at full load. The command is the one
+above; its output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair (cell names)
+     - global_place
+     - place
+     - clock
+     - groute
+     - route
+     - final
+     - Power of final (mW)
+   * - setup repair (``rebuffer``)
+     - 6,627
+     - 5,014
+     - 4,848
+     - 4,844
+     - 4,844
+     - 6,084
+     - 4.011
+   * - hold repair (``hold``)
+     - 0
+     - 6
+     - 259
+     - 854
+     - 854
+     - 1,642
+     - 0.268
+   * - slew repair (``load_slew``)
+     - 1,344
+     - 1,177
+     - 885
+     - 922
+     - 922
+     - 964
+     - 0.947
+   * - wire length repair (``max_length``)
+     - 1,348
+     - 1,202
+     - 801
+     - 801
+     - 801
+     - 801
+     - 1.109
+   * - fanout repair (``fanout``)
+     - 320
+     - 270
+     - 190
+     - 292
+     - 292
+     - 292
+     - 0.115
+   * - load repair (``max_cap``)
+     - 281
+     - 258
+     - 217
+     - 217
+     - 217
+     - 232
+     - 0.214
+   * - input port buffers (``input``)
+     - 90
+     - 90
+     - 90
+     - 90
+     - 90
+     - 90
+     - 0.187
+   * - output port buffers (``output``)
+     - 113
+     - 113
+     - 113
+     - 113
+     - 113
+     - 113
+     - 0.052
+   * - antenna diodes (``ANTENNA``)
+     - 0
+     - 0
+     - 0
+     - 3
+     - 54
+     - 58
+     - 0.000
+   * - all
+     - 10,123
+     - 8,130
+     - 7,403
+     - 8,136
+     - 8,187
+     - 10,276
+     - 6.903
