@@ -312,12 +312,14 @@ class FrameStepper:
         """Returns (fetch, apply, step) for one cycle of advanced positions.
 
         seq_fetch goes out in the first cycle of a period whose trk_pos1 chip index is at least
-        N - 128 and names the step after the current one under FRAME_STEPS of that cycle. The step
-        that a fetch named takes over at its apply, whatever FRAME_STEPS has become since. A period
-        start that finds no fetch keeps the count at STEP_PERIODS - 1, so the step waits one period.
-        FRAME_STEPS and STEP_PERIODS of 0 act as 1. A period starts where a position wraps from chip
-        N - 1 into chip 0, whether between the cycles or between the samples of one. A fall of the
-        position after a correction that lowers sigma starts none.
+        N - 128, if the next period start will advance the step, and names the step after the current
+        one under FRAME_STEPS of that cycle. Only that cycle can fetch, so a step that falls due later
+        in the period because STEP_PERIODS was lowered is not fetched in it. The step that a fetch named
+        takes over at its apply, whatever FRAME_STEPS has become since. A period start that finds no
+        fetch leaves the count as it is, so the step waits one period. FRAME_STEPS and STEP_PERIODS of
+        0 act as 1. A period starts where a position wraps from chip N - 1 into chip 0, whether between
+        the cycles or between the samples of one. A fall of the position after a correction that lowers
+        sigma starts none.
         """
         steps = max(self.registers["FRAME_STEPS"], 1)
         periods = max(self.registers["STEP_PERIODS"], 1)
@@ -339,12 +341,12 @@ class FrameStepper:
                     apply, step = True, self.step
                 elif self.count + 1 < periods:
                     self.count += 1
-            if (not self.fetched_this_period and pos1 >> 9 >= self.fetch_chip
-                    and self.count + 1 >= periods):
-                self.fetched = True
+            if not self.fetched_this_period and pos1 >> 9 >= self.fetch_chip:
                 self.fetched_this_period = True
-                self.fetched_step = self.step + 1 if self.step + 1 < steps else 0
-                fetch, step = True, self.fetched_step
+                if self.count + 1 >= periods:
+                    self.fetched = True
+                    self.fetched_step = self.step + 1 if self.step + 1 < steps else 0
+                    fetch, step = True, self.fetched_step
         self.previous_pos1 = pos1
         return fetch, apply, step
 
