@@ -78,6 +78,8 @@ class Case:
     locks: bool = True
     registers: dict = field(default_factory=dict)
     frame_changes: tuple = ()         # (k, value): FRAME_STEPS written after the k-th seq_fetch of lock
+    period_writes: tuple = ()         # (k, lines, register, value): a write landing that many lines before the
+                                      # k-th period start of lock in the advanced stream (after it if negative)
     skips_last_chip: bool = False     # sample 0 must step from chip N - 2 into chip 0 while locked
     inverted_chips: int = 0           # every k-th chip of each odd code period is sent inverted
     results: bool = False             # also write results.hex with the dumps, checks and period starts
@@ -166,8 +168,8 @@ WRITE_LANDING = 32
 WRITE_MARGIN = 96
 
 
-def landed(writes):
-    return [(line + WRITE_LANDING, address, value) for line, address, value in writes]
+def landed(writes, landing=WRITE_LANDING):
+    return [(line + landing, address, value) for line, address, value in writes]
 
 
 def timed_writes(case, words, valid, adc):
@@ -243,6 +245,81 @@ def missing_fall(case, result):
         problems.append(f"sigma falls by only {sigma[fall - 1] - sigma[fall]} in cycle {fall}")
     print(f"  cycle {fall}: trk_pos0 {pos0[fall]:06x} below trk_pos1 {pos1[fall - 1]:06x} of the wrap, sigma "
           f"{sigma[fall - 1]:06x} to {sigma[fall]:06x}")
+    return problems
+
+
+# Writes timed to the period starts of lock. The bench sends each CUT_LANDING lines before the model lands it, a
+# nominal path through the stream and the decoder to the frame stepper's line. Every landing from CUT_SPREAD lines
+# earlier to CUT_SPREAD later must give the same DAC lines, so the path need not be known exactly.
+CUT_LANDING = 7
+CUT_SPREAD = 12
+STEP_FETCH, STEP_APPLY, STEP_PERIOD = 1, 2, 3
+
+
+def locked_period_starts(trace, length):
+    """Lines of the period starts of the advanced stream while locked: a wrap from chip N - 1 into chip 0 between
+    the previous line's trk_pos1 and trk_pos0, or between trk_pos0 and trk_pos1, as the model's frame stepper
+    finds them."""
+    locked = trace["trk_locked"].astype(bool)
+    chip0, chip1 = trace["trk_pos0"] >> 9, trace["trk_pos1"] >> 9
+    previous = np.concatenate([[0], chip1[:-1]])
+    wraps = ((previous == length - 1) & (chip0 == 0)) | ((chip0 == length - 1) & (chip1 == 0))
+    return np.flatnonzero(locked & wraps)
+
+
+def cut_writes(case, words, valid, adc):
+    """(line, address, value) of each period write, as the bench sends it."""
+    if not case.period_writes:
+        return []
+    starts = locked_period_starts(erg.simulate(words, valid, adc).tracker.trace, case.code_length)
+    writes = []
+    for k, lines, name, value in case.period_writes:
+        if k >= len(starts):
+            raise SystemExit(f"gen_cases: {case.name} has no period start {k} in lock")
+        writes.append((int(starts[k]) - lines - CUT_LANDING, REGISTER_ADDRESS[name], value))
+    return writes
+
+
+def step_records(result):
+    """(kind, line, step) of every seq_fetch, seq_apply and period start of lock, by line."""
+    trace = result.tracker.trace
+    records = [(STEP_FETCH, int(j), int(trace["seq_step"][j])) for j in np.flatnonzero(trace["seq_fetch"])]
+    records += [(STEP_APPLY, int(j), int(trace["seq_step"][j])) for j in np.flatnonzero(trace["seq_apply"])]
+    records += [(STEP_PERIOD, int(j), 0) for j in locked_period_starts(trace, result.tracker.length)]
+    return sorted(records, key=lambda r: (r[1], r[0]))
+
+
+def cut_problems(case, words, valid, adc, writes, result):
+    """Check that each write that lowers STEP_PERIODS lands after the fetch point of a period without seq_fetch,
+    that the DAC lines do not depend on the exact landing, and that every seq_apply follows its seq_fetch by at
+    least 64 lines."""
+    trace = result.tracker.trace
+    starts = locked_period_starts(trace, case.code_length)
+    fetches = np.flatnonzero(trace["seq_fetch"])
+    reached = (trace["trk_pos1"] >> 9) >= case.code_length - erg.FETCH_LEAD_CHIPS
+    problems = []
+    periods = case.step_periods
+    for (k, lines, name, value), (line, _, _) in zip(case.period_writes, writes):
+        landing = line + CUT_LANDING
+        if name == "STEP_PERIODS" and value < periods and lines > 0:
+            first, end = int(starts[k - 1]), int(starts[k])
+            point = first + int(np.flatnonzero(reached[first:end])[0])
+            if landing <= point + CUT_SPREAD:
+                problems.append(f"STEP_PERIODS {value} lands in line {landing}, too close to the fetch point {point}")
+            if ((fetches >= first) & (fetches < end)).any():
+                problems.append(f"the period from line {first} to {end} has a seq_fetch, so no step is cut")
+            print(f"  STEP_PERIODS {value} lands in line {landing}: fetch point {point}, period start {end}")
+        if name == "STEP_PERIODS":
+            periods = value
+    for shift in (-CUT_SPREAD, CUT_SPREAD):
+        moved = erg.simulate(words, valid, adc, landed(writes, CUT_LANDING + shift)).dac
+        if (moved != result.dac).any():
+            first = int(np.flatnonzero((moved != result.dac).any(axis=1))[0])
+            problems.append(f"landing the writes {shift} lines off changes DAC line {first}")
+    for apply in np.flatnonzero(trace["seq_apply"]):
+        before = fetches[fetches < apply]
+        if not len(before) or apply - before[-1] < 64:
+            problems.append(f"seq_apply in line {apply} without a seq_fetch 64 lines before it")
     return problems
 
 
@@ -369,6 +446,9 @@ def write_case(case, result, words, valid, adc, writes, directory, frozen=None):
     if writes:
         with open(os.path.join(directory, "writes.hex"), "w") as handle:
             handle.write(hex_lines((pack(w, (32, 16, 32)) for w in writes), 20))
+    if case.period_writes:
+        with open(os.path.join(directory, "steps.hex"), "w") as handle:
+            handle.write(hex_lines((pack(r, (4, 32, 24)) for r in step_records(result)), 15))
     with open(os.path.join(directory, "cfg.hex"), "w") as handle:
         handle.write(hex_lines((pack(w, (4, 32)) for w in words), 9))
     with open(os.path.join(directory, "adc.hex"), "w") as handle:
@@ -382,6 +462,9 @@ def write_case(case, result, words, valid, adc, writes, directory, frozen=None):
     with open(os.path.join(directory, "README.txt"), "w") as handle:
         handle.write(case.about.strip() + "\n")
         handle.write("The files are generated by model/gen_cases.py; rerun it rather than editing them.\n")
+        if case.period_writes:
+            handle.write("steps.hex is generated with them. Each line holds a kind (1 seq_fetch, 2 seq_apply, 3 period\n"
+                         "start of the advanced stream while locked), the case line and the step named.\n")
         if case.results:
             handle.write("results.hex is generated with them. Each line holds a kind (1 dump, 2 check, 3 period start),\n"
                          "the case line and a value: for a dump its last line and |P_I|, for a check the line of the\n"
@@ -559,6 +642,21 @@ the case line, address and value of each).""",
          cycles=9000, code_length=511, chip_rate=110e6 * (1 + 20e-6), chip_step=chip_step_of(110e6),
          carrier_hz=-30e3, car_step=step_of(-30e3), frame_steps=2, step_periods=1,
          steps=spread_targets(89, 511, 4, move=60.0), frame_changes=((2, 4), (5, 2)), seed=89),
+    Case("period_cut", """
+STEP_PERIODS lowered after a period's fetch point: a 300-chip code at 110 Mchip/s with PULLIN_DUMPS 2, eight
+targets and different entries in steps 0 to 3, locked with FRAME_STEPS 4 and STEP_PERIODS 2. In a period that
+follows an apply, whose fetch point finds no step due, the host writes FRAME_STEPS 3 and STEP_PERIODS 1 to land 9
+and 5 cycles before its end, so that step 2 takes over at the end of the next period. The host writes 4 and 2 back
+40 cycles after that apply, and in a later period that follows an apply it writes FRAME_STEPS 1 and STEP_PERIODS 0
+to land 20 and 17 cycles before its end, so that step 0 takes over at the end of the next period. writes.hex gives
+the case line at which the bench sends each write, which the model lands 7 lines later; any landing up to 12
+lines earlier or later gives the same DAC lines.""",
+         cycles=5200, code_length=300, chip_rate=110e6 * (1 + 20e-6), chip_step=chip_step_of(110e6),
+         carrier_hz=-30e3, car_step=step_of(-30e3), registers={"PULLIN_DUMPS": 2}, frame_steps=4, step_periods=2,
+         steps=spread_targets(61, 300, 4, move=30.0),
+         period_writes=((3, 9, "FRAME_STEPS", 3), (3, 5, "STEP_PERIODS", 1), (4, -40, "FRAME_STEPS", 4),
+                        (4, -40, "STEP_PERIODS", 2), (7, 20, "FRAME_STEPS", 1), (7, 17, "STEP_PERIODS", 0)),
+         seed=61),
     Case("run_clear", """
 Run bit cleared at the end of a dump or a check: a 300-chip code at 110 Mchip/s (two samples a chip) with
 PULLIN_DUMPS 2 and no target enabled. Every fifth chip of each odd code period of the transmission is sent
@@ -637,10 +735,15 @@ def main():
         words = configuration(case)
         valid, adc = stimulus(case)
         writes = timed_writes(case, words, valid, adc) + drop_writes(case, words, valid, adc)
-        result = erg.simulate(words, valid, adc, landed(writes))
+        landing = WRITE_LANDING
+        if case.period_writes:
+            writes, landing = cut_writes(case, words, valid, adc), CUT_LANDING
+        result = erg.simulate(words, valid, adc, landed(writes, landing))
         report(case, result)
         total += case.cycles
         problems = unexpected(case, result)
+        if case.period_writes:
+            problems += cut_problems(case, words, valid, adc, writes, result)
         if problems:
             failed.append(case.name)
             for problem in problems:
