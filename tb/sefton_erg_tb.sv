@@ -871,6 +871,7 @@ module sefton_erg_tb;
       "delay_steps": begin
         run_locked_case("delay_steps", 1'b0, 0, 1'b1);
         test_frame_cut();
+        test_period_cut();
       end
       "fast_chip": begin
         run_locked_case("fast_chip", 1'b0, 0, 1'b1);
@@ -921,5 +922,6 @@ module sefton_erg_tb;
   `include "erg_tb_partition.svh"
   `include "erg_tb_run_clear.svh"
   `include "erg_tb_loop_stop.svh"
+  `include "erg_tb_period_cut.svh"
 
 endmodule
