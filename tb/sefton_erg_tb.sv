@@ -880,6 +880,7 @@ module sefton_erg_tb;
       "carrier": begin
         run_locked_case("carrier", 1'b0, 0, 1'b0, 1'b1);
         test_run_clear();
+        test_check_state();
         test_loop_stop();
       end
       "short_code": begin
@@ -923,5 +924,6 @@ module sefton_erg_tb;
   `include "erg_tb_run_clear.svh"
   `include "erg_tb_loop_stop.svh"
   `include "erg_tb_period_cut.svh"
+  `include "erg_tb_check_state.svh"
 
 endmodule
