@@ -1,3 +1,121 @@
+Release 1.4
+===========
+
+Release 1.4 is commit ``ddabb90``. Its layouts are those of ``ec95364``, which holds the mends of the late step
+fetch, the fall of the position without a wrap and the check result (``runs/step_fetch.rst``,
+``runs/position_fall.rst``). Both levels were laid out once from an empty ``build/`` in the main checkout, with
+placement seed 1 and the layout stages at 4 threads. The commits between ``ec95364`` and ``ddabb90`` add the
+documents, the recorded figures, the tests of the three mends and their run records. The runs, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``make gds abstract``, then ``make top-gds``, from an empty ``build/`` with the files of ``ec95364``
+     - both levels from synthesis to GDS, the partition's views written one corner a run
+   * - ``signoff run signoff/echo_partition.toml --record`` at ``629e91e``
+     - SIGNOFF PASS (29 checks)
+   * - ``make power-runs`` for each workload, then ``make checks``, at ``629e91e``
+     - every own check passes but the partial-load ratio (76.0%), as the pending list says
+   * - ``signoff run signoff/sefton_erg.toml --record`` at ``629e91e``
+     - SIGNOFF PASS (30 checks); the figures of both runs written to ``runs/signoff.csv`` and committed as
+       ``e84d2e2``
+   * - ``make handoff`` at ``0363870`` (28 s)
+     - every view of both levels written to ``build/handoff/``, 19 files for the top and 17 for the partition,
+       each listed in its ``MANIFEST.tsv`` with size, checksum and commit, working tree clean; the views check
+       passed at both levels
+   * - ``make release`` at ``ddabb90`` (66 minutes)
+     - ``signoff run --release`` of each level: SIGNOFF PASS for the partition (30 checks) and the top (31
+       checks), each with its recorded figures matching ``runs/signoff.csv``; the top's mutant check caught 26 of
+       30 and 16 of 20, the partition's 28 of 30 and 17 of 20
+   * - ``make ir-maps``, ``make power-table``, ``make power-breakdown``
+     - the drop maps from the release runs and the power table and breakdown from the power runs
+
+``.ci/run`` in a clean clone with an empty home passed at ``ddabb90`` in 34 minutes, beside the release run.
+
+Partition release run of release 1.4
+------------------------------------
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  structure    6 of 6 items passed, 11 s
+    PASS  antenna      1 of 1 items passed, 28 s
+    PASS  crossings    6 of 6 items passed, 29 s
+    PASS  equiv        6 of 6 items passed, 59 s
+    PASS  grid         7 of 7 items passed, 889 s
+    PASS  routing      6 of 6 items passed, 903 s
+    PASS  placement    3 of 3 items passed, 940 s
+    PASS  coverage     3 of 3 items passed, 940 s
+    PASS  electrical   28 of 28 items passed, 956 s
+    PASS  parasitics   3 of 3 items passed, 957 s
+    PASS  slack        63 of 63 items passed, 959 s
+    PASS  corners      15 of 15 items passed, 959 s
+    PASS  bench        15 of 15 items passed, 961 s
+    PASS  lvs          11 of 11 items passed, 1000 s
+    PASS  drc          3 of 3 items passed, 1039 s
+    PASS  macros       11 of 11 items passed, 1043 s
+    PASS  clocks       15 of 15 items passed, 1045 s
+    PASS  constrained  26 of 26 items passed, 1045 s
+    PASS  exceptions   3 of 3 items passed, 1045 s
+    PASS  sdc          29 of 29 items passed, 1046 s
+    PASS  mutants      2 of 2 items passed, 1138 s
+    PASS  rtl          7 of 7 items passed, 1164 s
+    PASS  gatesim      24 of 24 items passed, 1732 s
+    PASS  power        3 of 3 items passed, 1746 s
+    PASS  ir           2 of 2 items passed, 1781 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS echo_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Top release run of release 1.4
+------------------------------
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 6 s
+    PASS  structure    7 of 7 items passed, 28 s
+    PASS  equiv        6 of 6 items passed, 45 s
+    PASS  antenna      1 of 1 items passed, 168 s
+    PASS  grid         7 of 7 items passed, 1048 s
+    PASS  placement    3 of 3 items passed, 1102 s
+    PASS  crossings    16 of 16 items passed, 1228 s
+    PASS  bench        17 of 17 items passed, 1239 s
+    PASS  parasitics   3 of 3 items passed, 1264 s
+    PASS  electrical   28 of 28 items passed, 1265 s
+    PASS  slack        72 of 72 items passed, 1266 s
+    PASS  corners      15 of 15 items passed, 1268 s
+    PASS  coverage     3 of 3 items passed, 1287 s
+    PASS  constrained  26 of 26 items passed, 1473 s
+    PASS  clocks       27 of 27 items passed, 1473 s
+    PASS  exceptions   3 of 3 items passed, 1474 s
+    PASS  sdc          34 of 34 items passed, 1474 s
+    PASS  rtl          7 of 7 items passed, 1483 s
+    PASS  macros       15 of 15 items passed, 1636 s
+    PASS  routing      6 of 6 items passed, 1668 s
+    PASS  lvs          12 of 12 items passed, 1753 s
+    PASS  drc          3 of 3 items passed, 1908 s
+    PASS  gatesim      24 of 24 items passed, 1936 s
+    PASS  mutants      2 of 2 items passed, 1945 s
+    PASS  power        5 of 5 items passed, 1955 s
+    PASS  ir           2 of 2 items passed, 2063 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sefton_erg: 31 passed; not applicable: frozen, rebuilt, faults
+
 Release 1.3
 ===========
 
