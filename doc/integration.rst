@@ -8,7 +8,7 @@ supply taps, grid and clock tree below are taken from the layouts of both levels
 an empty build. The outline, SRAM places, supply taps and grid are those of release 1.0
 (``fb78ae1``), but the top's signal pins were placed again and many of them have moved. The sign-offs of both
 levels at ``629e91e`` give SIGNOFF PASS on these layouts, and ``make handoff`` at ``0363870`` wrote their views (see
-"Hand-off views"). No release run has been made on them. A figure that names an earlier commit or release was
+"Hand-off views"), and ``make release`` passed at both levels at ``ddabb90``, so they are release 1.4. A figure that names an earlier commit or release was
 measured on that layout and has not been repeated on the present one. Ports, registers and packets are given in the
 Sefton-ERG interface document.
 
@@ -303,17 +303,17 @@ therefore needs the difference as extra hold delay on its data.
      - 3.143 ns
      - 1.940 ns
      - 1.267 ns
-     - clock insertion check (``make check-clock``) at ``0363870``
+     - clock insertion check (``make check-clock``) at ``629e91e``
    * - Latest ``core_clk`` sink (flop or SRAM clock pin, flat)
      - 3.763 ns
      - 2.340 ns
      - 1.550 ns
-     - clock insertion check (``make check-clock``) at ``0363870``
+     - clock insertion check (``make check-clock``) at ``629e91e``
    * - Skew over every ``core_clk`` sink, flat
      - 0.620 ns
      - 0.399 ns
      - 0.283 ns
-     - clock insertion check (``make check-clock``) at ``0363870``
+     - clock insertion check (``make check-clock``) at ``629e91e``
    * - Mean arrival over the ``host_clk`` registers (240, of which 77 are port registers)
      - 1.283 ns
      - 0.795 ns
@@ -327,7 +327,7 @@ therefore needs the difference as extra hold delay on its data.
 
 The specification's limits are 5.1 ns of insertion delay from the ``core_clk`` pin to any flop or SRAM clock pin
 and 0.7 ns of skew over them, at each corner. The block meets both at every corner (table above). The flat timing
-check (``make check-flat-timing``) at ``0363870`` meets setup and hold in every mode at the slow and fast corners,
+check (``make check-flat-timing``) at ``629e91e`` meets setup and hold in every mode at the slow and fast corners,
 with a worst setup slack of 0.14 ns (``func`` and ``bist``, slow) and a worst hold slack of 0.05 ns (every mode,
 fast). The earliest and latest sinks of the table above are these clock pins:
 
@@ -383,7 +383,7 @@ particular register.
      - 1.706 ns
 
 The cells are those of the final DEF, and the legs come from the clock insertion check (``make check-clock``) at
-``0363870``.
+``629e91e``.
 
 Port budgets
 ------------
@@ -583,51 +583,52 @@ TopMetal1 straps fill the strips and channels. A chip TopMetal2 wire that runs a
 outside the outline is at least 13.1 um (north) or 18.8 um (south) from the edge buses, which meets the same rule.
 
 The GDS holds filler cells but no metal fill, so the chip's fill must cover the block. The sign-off does not check
-density, and the kit's density deck was not run on the layouts of ``ec95364``. The figures below are global
-densities over each level's outline from a hand run of that deck on earlier layouts, the merged GDS files of the
-layouts of ``98e9311`` (the partition's GDS is that of its layout of ``1187d5f``; run record "Extraction, edge buses
-and the top's DRC", section "The extra decks and density on the layouts of 98e9311"). There, without fill, every
-layer but GatPoly lay under the kit's minimum density and none over its maximum, and 800 x 800 um windows lay under
-25% on Metal1 to Metal5 at the top (32 to 40 windows a layer) and on Metal2 to Metal5 in the partition (6 a layer).
+density. The figures below are global densities over each level's outline from hand runs of the kit's density
+deck: on the partition's GDS of ``ec95364``, and for the top on the merged GDS of ``98e9311``, since the deck has
+not ended on the top of ``ec95364`` (run record "Extraction, edge buses and the top's DRC", sections "The extra
+decks and density on the layouts of 98e9311" and "The extra decks and density on the layouts of ec95364").
+Without fill, every layer but GatPoly lies under the kit's minimum density and none over its maximum, and 800 x
+800 um windows lie under 25% on Metal2 to Metal5 in the partition (6 a layer) and lay so on Metal1 to Metal5 at
+the top of ``98e9311`` (32 to 40 windows a layer).
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
      - Kit's range
-     - Partition
-     - Top, merged
+     - Partition (``ec95364``)
+     - Top, merged (``98e9311``)
    * - Activ
      - 35% to 55%
-     - 29.26%
+     - 29.20%
      - 27.80%
    * - GatPoly
      - 15% at least
-     - 18.48%
+     - 18.45%
      - 18.72%
    * - Metal1
      - 35% to 60%
-     - 25.27%
+     - 25.23%
      - 23.27%
    * - Metal2
      - 35% to 60%
-     - 13.83%
+     - 13.75%
      - 12.81%
    * - Metal3
      - 35% to 60%
-     - 14.80%
+     - 14.41%
      - 14.43%
    * - Metal4
      - 35% to 60%
-     - 17.90%
+     - 18.08%
      - 17.45%
    * - Metal5
      - 35% to 60%
-     - 7.42%
+     - 7.33%
      - 9.51%
    * - TopMetal1
      - 25% to 70%
-     - 6.56%
+     - 6.72%
      - 23.94%
    * - TopMetal2
      - 25% to 70%
@@ -637,9 +638,11 @@ layer but GatPoly lay under the kit's minimum density and none over its maximum,
 The kit's main DRC rules pass on the merged GDS of the top (sign-off of the top at ``629e91e``), with the
 partitions and kit SRAMs checked as black boxes, and the partition is clean in its own run of the main rules
 (sign-off of the partition at ``629e91e``). The sign-off's antenna check passes at both levels on the same runs. The
-kit's extra decks and its changed antenna deck were not run on the layouts of ``ec95364``, and the figures that
-follow come from hand runs on earlier layouts. All the extra rules were clean on the partition's layout of
-``1187d5f``. On the top, a hand run of the extra decks on the GDS of ``98e9311`` found the front-end and well decks
+partition's GDS of ``ec95364`` passes all 862 of the kit's main and extra rules in a hand run with density
+(``signoff run --only drc`` from a working copy of its configuration, 1,597 s), which marked density alone, in the
+same 32 places as on the earlier layouts. The top's extra decks and the changed antenna deck were
+not run on the layouts of ``ec95364``, and the figures that follow come from hand runs on earlier layouts. On the
+top, a hand run of the extra decks on the GDS of ``98e9311`` found the front-end and well decks
 clean, marked 7,168 off-grid Metal1 pin places that all lie inside the kit's SRAMs in the partitions, and ended one
 of the six extra decks clean; the other five were stopped by the machine's out-of-memory killer (run record
 "Extraction, edge buses and the top's DRC", section "The extra decks and density on the layouts of 98e9311"). On
@@ -676,7 +679,7 @@ Each level shares its scan flops evenly among its four chains, and every chain h
 to within 1% (Sefton-ERG specification, section "Test"). The top's chains are the longest, so a pattern takes
 about 1,018 ``tck`` cycles (40.7 us at 25 MHz) to load. The layouts of ``ec95364`` stitch the top's chains at
 1,017 to 1,018 flops, with 5 lockup latches (``scan_lockup_*``) where they pass from one clock root to the next,
-and the partition's chains at 682 to 685 flops. The scan shift check of ``make checks`` at ``0363870`` flushed
+and the partition's chains at 682 to 685 flops. The scan shift check of ``make checks`` at ``629e91e`` flushed
 every chain of these final netlists at 25 MHz. The TAP's registers and the
 reset synchronizers are not on the chains.
 
@@ -730,7 +733,10 @@ signed off, the views check passed at both levels, the manifests name ``d63ae4f`
 ``make release`` passed at both levels in the same checkout (run record "Release 1.3"). ``make handoff`` at
 ``0363870`` wrote the views of the layouts of ``ec95364`` from the build in which both levels were signed off at
 ``629e91e``, with a clean working tree, and the views check passed at both levels (19 files at the top and 17 in
-the partition, each listed in its ``MANIFEST.tsv``).
+the partition, each listed in its ``MANIFEST.tsv``). Release 1.4 is commit ``ddabb90``, whose layouts are those of
+``ec95364``: ``make release`` passed at both levels at ``ddabb90`` in the same checkout (run record "Release 1.4"),
+and the commits between ``0363870`` and ``ddabb90`` add tests, documents, run records and the pending list's
+figures only.
 
 ``make handoff`` ends with a check of each level's views (``scripts/check_views``, also ``make check-views``).
 The final DEF is its reference: the LEF must have the die's size and every pin with the same direction, use and
@@ -783,14 +789,15 @@ Open points
 - The taps are reached only by chip TopMetal2 inside the outline, and the inner ones (``VSS`` north, ``VDD``
   south) not at all from the edge.
 - The block has no metal fill. On the layouts of ``98e9311`` every layer but GatPoly lay under the kit's minimum
-  density (Metal2 at 12.8% of the top against 35%). The density deck was not run on the layouts of ``ec95364``.
+  density (Metal2 at 12.8% of the top against 35%), and so does the partition of ``ec95364`` (Metal2 at 13.75%).
 - The Liberty models of both levels are checked against their layouts for pins and arcs (views written by
   ``make handoff`` at ``0363870``), but not timed against their sign-off.
-- The kit's extra DRC decks and its changed antenna deck were not run on the layouts of ``ec95364`` at either level,
-  and on the top's earlier layout of ``98e9311`` five of the six extra decks did not end (see "Keep-outs").
+- The kit's extra DRC decks were run on the partition's layout of ``ec95364`` (clean) but not on the top's, and the
+  changed antenna deck on neither. On the top's earlier layout of ``98e9311`` five of the six extra decks did not
+  end (see "Keep-outs").
 - The TAP is not a chip-level IEEE 1149.1 TAP (no boundary-scan register, no manufacturer code).
 - The scan chains are planned at 684 flops in the partition and 1,011 at the top. The top's are longer than the
   700 flops of the first estimate. The power plan does not reach the partial-load limit of 60% (Sefton-ERG
   specification, section "Budget"). Partial load drew 76.0% of full-load power, in total and in standard cells, in
-  the power check of ``make checks`` at ``0363870`` on the layouts of ``ec95364``. Every target that is not met yet
+  the power check of ``make checks`` at ``629e91e`` on the layouts of ``ec95364``. Every target that is not met yet
   stands in the pending list of the sign-off, with its figure.
