@@ -716,3 +716,23 @@ corner, overflow is global-route overflow, area is the standard-cell area in um2
      - 0
      - 366,618
      - ``tracking_stop.rst``, ``signoff_excerpts.rst``
+   * - partition, the period monitor's mend (a fall without a wrap is no period start), from an empty build
+     - ``ec95364`` (sign-off at ``629e91e``)
+     - SIGNOFF PASS (29 checks)
+     - +0.617
+     - 0.000
+     - +0.063
+     -
+     - 0
+     - 366,079
+     - ``step_fetch.rst``, ``position_fall.rst``, ``signoff_excerpts.rst``
+   * - top, the frame stepper's and the check result's mends, with the new partition's views, from an empty build
+     - ``ec95364`` (sign-off at ``629e91e``)
+     - SIGNOFF PASS (30 checks); checks pass but for partial-load power; flat skew 0.620 ns at slow
+     - +0.210
+     - 0.000
+     - +0.109
+     -
+     - 0
+     - 558,115
+     - ``step_fetch.rst``, ``signoff_excerpts.rst``

@@ -146,6 +146,13 @@ route, so the global-route stage added no delay cell, where the layout of ``98e9
      - 19 files for the top and 17 for the partition, each in its manifest; the views check passed at both levels
    * - ``scripts/repair_buffers`` on the stage DEF files and the full-load power run
      - 10,276 repair cells in the top's final layout, 6.903 mW (``runs/top_layout.rst``)
+   * - ``make release`` at ``ddabb90``, with the bench of all three mends
+     - SIGNOFF PASS with the release bars for the partition (30 checks) and the top (31 checks); release 1.4
+       (``runs/release.rst``); ``make ir-maps`` drew the drop maps from these runs
+   * - ``.ci/run`` in a clean clone with an empty home at ``ddabb90``
+     - pass in 34 minutes, beside the release run
+   * - the kit's extra decks and density by hand on the partition (``runs/timing_and_grid.rst``)
+     - all 862 main and extra rules clean; density under the minimum, in the same 32 places as before
 
 Against the layouts of release 1.3, every target that those met is still met. Flat timing and skew moved within
 their limits: flat setup from +0.20 to +0.14 ns, flat hold from +0.04 to +0.05 ns, and the flat skew at slow from
@@ -153,5 +160,4 @@ their limits: flat setup from +0.20 to +0.14 ns, flat hold from +0.04 to +0.05 n
 fell from +0.790 to +0.617 ns and the top's from +0.274 to +0.210 ns, and both hold slacks rose. Partial-load power
 is 76.0% against 75.6%, and stays open.
 
-The kit's extra DRC decks and density were not run on these layouts. They were run by hand on the GDS files of
-``98e9311`` and release 1.2 (``runs/timing_and_grid.rst``).
+The top's extra DRC decks and density were not run to their end on these layouts (``runs/timing_and_grid.rst``).
