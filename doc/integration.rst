@@ -4,13 +4,13 @@ Sefton-ERG integration
 Sefton-ERG is delivered to the chip as one hard block, ``sefton_erg``, with four placed copies of the hardened
 partition ``echo_partition`` inside it. The ADC capture block feeds its west edge, the DAC drive block takes its
 east edge, the host streams enter from the north and the test port from the south. The outline, pins, SRAM places,
-supply taps, grid and clock tree below are taken from the layouts of both levels built from commit ``ec95364`` in
-an empty build. The outline, SRAM places, supply taps and grid are those of release 1.0
-(``fb78ae1``), but the top's signal pins were placed again and many of them have moved. The sign-offs of both
-levels at ``629e91e`` give SIGNOFF PASS on these layouts, and ``make handoff`` at ``0363870`` wrote their views (see
-"Hand-off views"), and ``make release`` passed at both levels at ``ddabb90``, so they are release 1.4. A figure that names an earlier commit or release was
-measured on that layout and has not been repeated on the present one. Ports, registers and packets are given in the
-Sefton-ERG interface document.
+supply taps, grid and clock tree below are taken from the layouts of both levels built from commit ``ec95364`` in an
+empty build. The outline, SRAM places, supply taps and grid are those of release 1.0 (``fb78ae1``), but the top's
+signal pins were placed again and many of them have moved. The sign-offs of both levels at ``629e91e`` give SIGNOFF
+PASS on these layouts, and ``make handoff`` at ``0363870`` wrote their views (see "Hand-off views"), and ``make
+release`` passed at both levels at ``ddabb90``, so they are release 1.4. A figure that names an earlier commit or
+release was measured on that layout and has not been repeated on the present one. Ports, registers and packets are
+given in the Sefton-ERG interface document.
 
 Outline
 -------
