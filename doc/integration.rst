@@ -583,13 +583,11 @@ TopMetal1 straps fill the strips and channels. A chip TopMetal2 wire that runs a
 outside the outline is at least 13.1 um (north) or 18.8 um (south) from the edge buses, which meets the same rule.
 
 The GDS holds filler cells but no metal fill, so the chip's fill must cover the block. The sign-off does not check
-density. The figures below are global densities over each level's outline from hand runs of the kit's density
-deck: on the partition's GDS of ``ec95364``, and for the top on the merged GDS of ``98e9311``, since the deck has
-not ended on the top of ``ec95364`` (run record "Extraction, edge buses and the top's DRC", sections "The extra
-decks and density on the layouts of 98e9311" and "The extra decks and density on the layouts of ec95364").
-Without fill, every layer but GatPoly lies under the kit's minimum density and none over its maximum, and 800 x
-800 um windows lie under 25% on Metal2 to Metal5 in the partition (6 a layer) and lay so on Metal1 to Metal5 at
-the top of ``98e9311`` (32 to 40 windows a layer).
+density. The figures below are global densities over each level's outline from hand runs of the kit's density deck
+on the GDS files of ``ec95364``, the top's merged with the partitions (run record "Extraction, edge buses and the
+top's DRC", section "The extra decks and density on the layouts of ec95364"). Without fill, every layer but GatPoly
+lies under the kit's minimum density and none over its maximum, and 800 x 800 um windows lie under 25% on Metal1 to
+Metal5 at the top (33 to 40 windows a layer) and on Metal2 to Metal5 in the partition (6 a layer).
 
 .. list-table::
    :header-rows: 1
@@ -597,61 +595,62 @@ the top of ``98e9311`` (32 to 40 windows a layer).
    * - Layer
      - Kit's range
      - Partition (``ec95364``)
-     - Top, merged (``98e9311``)
+     - Top, merged (``ec95364``)
    * - Activ
      - 35% to 55%
      - 29.20%
-     - 27.80%
+     - 27.74%
    * - GatPoly
      - 15% at least
      - 18.45%
-     - 18.72%
+     - 18.71%
    * - Metal1
      - 35% to 60%
      - 25.23%
-     - 23.27%
+     - 23.22%
    * - Metal2
      - 35% to 60%
      - 13.75%
-     - 12.81%
+     - 12.99%
    * - Metal3
      - 35% to 60%
      - 14.41%
-     - 14.43%
+     - 14.48%
    * - Metal4
      - 35% to 60%
      - 18.08%
-     - 17.45%
+     - 17.93%
    * - Metal5
      - 35% to 60%
      - 7.33%
-     - 9.51%
+     - 9.90%
    * - TopMetal1
      - 25% to 70%
      - 6.72%
-     - 23.94%
+     - 24.18%
    * - TopMetal2
      - 25% to 70%
      - 0.00%
-     - 19.13%
+     - 19.18%
 
-The kit's main DRC rules pass on the merged GDS of the top (sign-off of the top at ``629e91e``), with the
-partitions and kit SRAMs checked as black boxes, and the partition is clean in its own run of the main rules
-(sign-off of the partition at ``629e91e``). The sign-off's antenna check passes at both levels on the same runs. The
-partition's GDS of ``ec95364`` passes all 862 of the kit's main and extra rules in a hand run with density
-(``signoff run --only drc`` from a working copy of its configuration, 1,597 s), which marked density alone, in the
-same 32 places as on the earlier layouts. The top's extra decks and the changed antenna deck were
-not run on the layouts of ``ec95364``, and the figures that follow come from hand runs on earlier layouts. On the
-top, a hand run of the extra decks on the GDS of ``98e9311`` found the front-end and well decks
-clean, marked 7,168 off-grid Metal1 pin places that all lie inside the kit's SRAMs in the partitions, and ended one
-of the six extra decks clean; the other five were stopped by the machine's out-of-memory killer (run record
-"Extraction, edge buses and the top's DRC", section "The extra decks and density on the layouts of 98e9311"). On
-the GDS of release 1.2 all six were clean on the top, the latch-up deck of LU.c and LU.c1 after 195 minutes. The
-kit's antenna deck, changed so that it gives no credit to a diode that only a higher metal joins and computes every
-ratio without diodes unless the net has one, found no violation on the merged GDS of the top of ``034bdde``, of
-``fb78ae1`` and of release 1.2. On the earlier layout of ``9ed0795`` the extra decks marked rule M2.d twice on the
-top, at Metal2 pads of vias inside ``u_part3``, where the black box drops the partition's Metal2 wire under them
-(same run record). A flat DRC of the chip sees the whole wire.
+The kit's main DRC rules pass on the merged GDS of the top (sign-off of the top at ``629e91e``), with the partitions
+and kit SRAMs checked as black boxes, and the partition is clean in its own run of the main rules (sign-off of the
+partition at ``629e91e``). The sign-off's antenna check passes at both levels on the same runs. The partition's GDS
+of ``ec95364`` passes all 862 of the kit's main and extra rules in a hand run with density (``signoff run --only
+drc`` from a working copy of its configuration, 1,597 s), which marked density alone, in the same 32 places as on
+the earlier layouts. On the top's merged GDS of ``ec95364``, with the partitions and kit SRAMs as black boxes, a
+hand run found the front-end, well and back-end decks clean and ended five of the six extra decks. Four were clean,
+and one marked 22 places of rule M3.d (minimum Metal3 area) on the edges of ``u_part0`` and ``u_part2``, each a
+piece of a Via3 pad of the partition's own wire that the black box cuts. In the merged GDS each of those Metal3
+shapes has 0.1449 um2 or more against the rule's 0.144 um2, and a flat DRC of the chip sees the whole shape. The
+latch-up deck (LU.c and LU.c1) did not end in that run and is unchecked on these layouts. It was clean on the GDS of
+release 1.2 after 195 minutes (run record "Extraction, edge buses and the top's DRC", sections "The extra decks and
+density on the layouts of ec95364" and "The extra decks and density at release 1.2"). The kit's antenna deck,
+changed so that it gives no credit to a diode that only a higher metal joins and computes every ratio without diodes
+unless the net has one, found no violation on the merged GDS of the top of ``034bdde``, of ``fb78ae1`` and of
+release 1.2. On the earlier layout of ``9ed0795`` the extra decks marked rule M2.d twice on the top, at Metal2 pads
+of vias inside ``u_part3``, where the black box drops the partition's Metal2 wire under them (same run record). A
+flat DRC of the chip sees the whole wire.
 
 Test access
 -----------
@@ -788,13 +787,13 @@ Open points
 
 - The taps are reached only by chip TopMetal2 inside the outline, and the inner ones (``VSS`` north, ``VDD``
   south) not at all from the edge.
-- The block has no metal fill. On the layouts of ``98e9311`` every layer but GatPoly lay under the kit's minimum
-  density (Metal2 at 12.8% of the top against 35%), and so does the partition of ``ec95364`` (Metal2 at 13.75%).
+- The block has no metal fill. On the layouts of ``ec95364`` every layer but GatPoly lies under the kit's minimum
+  density (Metal2 at 12.99% of the top and 13.75% of the partition, against 35%).
 - The Liberty models of both levels are checked against their layouts for pins and arcs (views written by
   ``make handoff`` at ``0363870``), but not timed against their sign-off.
-- The kit's extra DRC decks were run on the partition's layout of ``ec95364`` (clean) but not on the top's, and the
-  changed antenna deck on neither. On the top's earlier layout of ``98e9311`` five of the six extra decks did not
-  end (see "Keep-outs").
+- The kit's latch-up deck did not end on the top of ``ec95364``, and the changed antenna deck was run on neither
+  level of these layouts. The other extra decks are clean at both levels but for markers that the top's black boxes
+  make at the partitions' edges (see "Keep-outs").
 - The TAP is not a chip-level IEEE 1149.1 TAP (no boundary-scan register, no manufacturer code).
 - The scan chains are planned at 684 flops in the partition and 1,011 at the top. The top's are longer than the
   700 flops of the first estimate. The power plan does not reach the partial-load limit of 60% (Sefton-ERG

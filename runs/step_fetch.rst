@@ -160,4 +160,6 @@ their limits: flat setup from +0.20 to +0.14 ns, flat hold from +0.04 to +0.05 n
 fell from +0.790 to +0.617 ns and the top's from +0.274 to +0.210 ns, and both hold slacks rose. Partial-load power
 is 76.0% against 75.6%, and stays open.
 
-The top's extra DRC decks and density were not run to their end on these layouts (``runs/timing_and_grid.rst``).
+The kit's extra DRC decks and density were run by hand on these layouts (``runs/timing_and_grid.rst``). The
+partition is clean on all 862 rules. On the top five of the six extra decks ended, clean but for markers that the
+black boxes make at the partitions' edges, and the latch-up deck did not end.

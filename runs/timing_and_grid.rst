@@ -352,3 +352,38 @@ run again, so on these layouts they are unchecked.
 The top's density deck marked the global minimum of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2, and 32
 windows on Metal1, 40 on Metal2, 38 on Metal3, 39 on Metal4 and 40 on Metal5. The global densities are in the
 integration notes, section "Keep-outs". The changed antenna deck was not run on these layouts.
+
+The extra decks and density on the layouts of ec95364
+-----------------------------------------------------
+
+The hand run was repeated on the GDS files of the layouts of ``ec95364`` (``runs/step_fetch.rst``), each level as
+``signoff run ... --only drc`` from a working copy of its configuration with ``extra_rules`` and ``density`` on (not
+committed) and its own output folder; the top's copy also set ``patience = 3``. The partition's run shared the
+machine with the top's release run, and the top's started after the release, with the partition's release report
+in place, so the partitions were checked as black boxes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Main rules
+     - Extra decks
+     - Density
+   * - partition (4 cores, 1,597 s)
+     - clean
+     - clean: 862 rules
+     - every layer but GatPoly under its minimum (Activ 29.20%, Metal2 13.75%, TopMetal2 0.00%), none over its
+       maximum; the same 32 markers as on the earlier layouts
+   * - top (3 cores)
+     - front (297 s), wells (473 s) and back (286 s) clean
+     - five of six ended: four clean (4,907 s, 1,335 s, 438 s and 494 s), and one (469 s) marked 22 places of
+       ``M3.d`` (minimum Metal3 area); the latch-up deck (``LU.c``, ``LU.c1``) had not ended after more than two
+       hours and was stopped
+     - every layer but GatPoly under its minimum (Activ 27.74%, Metal2 12.99%, TopMetal1 24.18%), none over its
+       maximum (3,684 s); 33 to 40 windows under 25% on each of Metal1 to Metal5
+
+The 22 ``M3.d`` markers lie on the partitions' edges (``u_part0`` and ``u_part2``), each a piece of a Via3 pad of a
+partition's own wire that the black box cuts. In the merged GDS each of the 22 Metal3 shapes under them has 0.1449
+to 0.8169 um2, at or above the rule's 0.144 um2 (checked by script on the flat shapes). A flat DRC of the chip
+sees the whole shape. The latch-up deck took 195 minutes on the layouts of release 1.2, and the run was stopped
+with it unfinished, so the latch-up rules are unchecked on the top of ``ec95364``.
